@@ -43,3 +43,7 @@ max = 150
 figure = "report_latency_spread"
 value = "bench_max_report_latency - bench_min_report_latency"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 1560000
