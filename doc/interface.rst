@@ -459,6 +459,13 @@ the address entered partition p in cycle timestamp - 150, and the frame's
 dispatch started in cycle timestamp - 150 - k for RF channel k (k =
 10p + c).
 
+``TIME_LO`` returns the count that stamps the reports, as it stands in
+the cycle in which the core domain takes the read. A dropped report
+shows in ``REPORT_DROPPED`` and ``STATUS.REPORT_OVERFLOW`` from the
+cycle in which the counter reads t + 4, where t is the timestamp that
+the report would have carried (four cycles after its ``report_valid``
+cycle). Drops in consecutive cycles are each counted.
+
 acq_group ports
 ---------------
 
@@ -808,6 +815,10 @@ Requests that meet
        arrives later waits for the next boundary.
    * - ``STATUS`` event against a write that clears its bit
      - The bit stays set.
+   * - ``REPORT_DROPPED`` or ``STATUS`` read against a report drop
+     - The read returns the drop if the core domain takes it in the
+       cycle in which the drop shows in the registers (under AXI4-Stream
+       packets) or later, and else does not.
    * - AHB access against a core reset
      - ERROR if the core domain is in reset when the access reaches it;
        an access accepted before the reset falls ends with ERROR or
@@ -822,4 +833,5 @@ Requests that meet
        Q-2 and none from cycle Q on. Whether an event of cycle Q-1 is
        included is free. A report counts in its ``report_valid`` cycle, a
        replay in the cycle in which its last byte is taken and a lost
-       sample in the cycle of its history write.
+       sample in the cycle of its history write. ``REPORT_DROPPED``
+       follows its own row above.

@@ -14,8 +14,6 @@ module acq_merge (
   output wire [63:0]  m_axis_tdata,
   output wire         m_axis_tlast,
   input  wire         m_axis_tready,
-  output reg  [63:0]  time_count,
-  output reg  [15:0]  report_dropped,
   output reg          report_overflow
 );
 
@@ -25,6 +23,8 @@ module acq_merge (
   localparam [1:0] REPLAY      = 2'd3;
 
   // timestamp counter
+  reg [63:0] time_count;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       time_count <= 64'd0;
@@ -85,7 +85,6 @@ module acq_merge (
       report_write_ptr <= 4'd0;
       report_read_ptr  <= 4'd0;
       report_count     <= 5'd0;
-      report_dropped   <= 16'd0;
       report_overflow  <= 1'b0;
     end else begin
       if (report_push)
@@ -94,8 +93,6 @@ module acq_merge (
         report_read_ptr <= report_read_ptr + 4'd1;
       report_count    <= report_count + {4'd0, report_push} - {4'd0, report_pop};
       report_overflow <= report_drop;
-      if (report_drop)
-        report_dropped <= report_dropped + 16'd1;
     end
   end
 

@@ -20,10 +20,8 @@ module acq_regs (
   output reg  [31:0]  config_wdata,
   input  wire [3:0]   config_ready,
   input  wire [127:0] config_rdata,
-  input  wire [63:0]  time_count,
   input  wire [15:0]  adc_dropped,
   input  wire         adc_overflow,
-  input  wire [15:0]  report_dropped,
   input  wire         report_overflow,
   input  wire         frame_sent,
   input  wire         break_marked
@@ -43,7 +41,9 @@ module acq_regs (
 
   // local registers
   reg  [2:0]  status;
+  reg  [63:0] time_count;
   reg  [31:0] time_high;
+  reg  [15:0] report_dropped;
   reg  [15:0] breaks;
   reg  [31:0] frames;
   reg  [31:0] local_rdata;
@@ -69,7 +69,8 @@ module acq_regs (
     endcase
   end
 
-  // event pulses, registered before the counters
+  // event pulses, registered before the counters. report_overflow comes from a flop in the merger
+  // at the far side of the die, so it is captured here before any logic.
   reg [3:0] events;
 
   always @(posedge clk or negedge rst_n) begin
@@ -83,19 +84,31 @@ module acq_regs (
   wire [2:0] status_set   = events[2:0];
   wire [2:0] status_clear = status_write ? access_wdata[2:0] : 3'd0;
 
+  // copy of the merger's timestamp counter. it has the same clock and reset, so both always hold
+  // the same value, and the copy saves 64 wires between the strips.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      time_count <= 64'd0;
+    else
+      time_count <= time_count + 64'd1;
+  end
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      status    <= 3'd0;
-      bin_base  <= 6'd45;
-      time_high <= 32'd0;
-      breaks    <= 16'd0;
-      frames    <= 32'd0;
+      status         <= 3'd0;
+      bin_base       <= 6'd45;
+      time_high      <= 32'd0;
+      report_dropped <= 16'd0;
+      breaks         <= 16'd0;
+      frames         <= 32'd0;
     end else begin
       status <= (status & ~status_clear) | status_set;
       if (bin_base_write)
         bin_base <= access_wdata[5:0];
       if (time_low_read)
         time_high <= time_count[63:32];
+      if (events[1])
+        report_dropped <= report_dropped + 16'd1;
       if (events[2])
         breaks <= breaks + 16'd1;
       if (events[3])

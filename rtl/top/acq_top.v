@@ -132,8 +132,6 @@ module acq_top (
   wire [31:0]  config_wdata;
   wire [3:0]   config_ready;
   wire [127:0] config_rdata;
-  wire [63:0]  time_count;
-  wire [15:0]  report_dropped;
   wire         report_overflow;
 
   acq_ahb u_ahb (
@@ -181,10 +179,8 @@ module acq_top (
     .config_wdata    (config_wdata),
     .config_ready    (config_ready),
     .config_rdata    (config_rdata),
-    .time_count      (time_count),
     .adc_dropped     (adc_dropped),
     .adc_overflow    (adc_overflow),
-    .report_dropped  (report_dropped),
     .report_overflow (report_overflow),
     .frame_sent      (frame_sent),
     .break_marked    (break_marked)
@@ -341,8 +337,6 @@ module acq_top (
     .m_axis_tdata    (m_axis_tdata),
     .m_axis_tlast    (m_axis_tlast),
     .m_axis_tready   (m_axis_tready),
-    .time_count      (time_count),
-    .report_dropped  (report_dropped),
     .report_overflow (report_overflow)
   );
 

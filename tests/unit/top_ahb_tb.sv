@@ -66,11 +66,10 @@ module top_ahb_tb;
   wire [31:0]  config_wdata;
   reg  [3:0]   config_ready = 4'd0;
   reg  [127:0] config_rdata = 128'd0;
-  reg  [63:0]  time_count = 64'h0000_0012_FFFF_F800;
   reg  [15:0]  adc_dropped = 16'h1234;
   reg          adc_overflow = 1'b0;
   reg          collide = 1'b0;
-  reg  [15:0]  report_dropped = 16'hBEEF;
+  reg          collide_drop = 1'b0;
   reg          report_overflow = 1'b0;
   reg          frame_sent = 1'b0;
   reg          break_marked = 1'b0;
@@ -98,6 +97,10 @@ module top_ahb_tb;
     .access_rdata  (access_rdata)
   );
 
+  // the core domain takes the waiting access in the next cycle
+  wire take_next  = (dut_ahb.core_state == 2'b00) & dut_ahb.request_sync;
+  wire drop_pulse = report_overflow | (collide_drop & take_next);
+
   acq_regs dut_regs (
     .clk             (core_clk),
     .rst_n           (core_rst_n),
@@ -120,11 +123,9 @@ module top_ahb_tb;
     .config_wdata    (config_wdata),
     .config_ready    (config_ready),
     .config_rdata    (config_rdata),
-    .time_count      (time_count),
     .adc_dropped     (adc_dropped),
-    .adc_overflow    (adc_overflow | (collide & (dut_ahb.core_state == 2'b00) & dut_ahb.request_sync)),
-    .report_dropped  (report_dropped),
-    .report_overflow (report_overflow),
+    .adc_overflow    (adc_overflow | (collide & take_next)),
+    .report_overflow (drop_pulse),
     .frame_sent      (frame_sent),
     .break_marked    (break_marked)
   );
@@ -141,9 +142,71 @@ module top_ahb_tb;
     end
   endtask
 
-  always @(posedge core_clk) begin
-    time_count <= time_count + 64'd1;
+  // reference timestamp counter
+  bit [63:0] time_model = 64'd0;
+
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      time_model <= 64'd0;
+    else
+      time_model <= time_model + 64'd1;
   end
+
+  task automatic deposit_time(input bit [63:0] value);
+    @(negedge core_clk);
+    dut_regs.time_count = value;
+    time_model = value;
+  endtask
+
+  // a drop shows in the registers at its timestamp + 4, two cycles after the merger's pulse
+  localparam int DROP_SHOWN = 2;
+
+  // drop pulses and the cycle in which the core domain takes each access
+  longint    core_cycle = 0;
+  longint    drop_cycles [$];
+  longint    take_cycle = 0;
+  longint    clear_cycle = 0;
+  bit [63:0] take_time;
+  bit        access_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    core_cycle  <= core_cycle + 1;
+    access_seen <= access_valid;
+    if (access_valid && !access_seen) begin
+      take_cycle <= core_cycle;
+      take_time  <= time_model;
+      if (access_write && access_addr == 14'h0001 && access_wdata[1])
+        clear_cycle <= core_cycle;
+    end
+    if (!core_rst_n)
+      drop_cycles.delete();
+    else if (drop_pulse)
+      drop_cycles.push_back(core_cycle);
+  end
+
+  function automatic bit [15:0] drops_shown(input longint cycle);
+    int count;
+    count = 0;
+    foreach (drop_cycles[i])
+      if (drop_cycles[i] + DROP_SHOWN <= cycle)
+        count++;
+    return 16'(count);
+  endfunction
+
+  // a drop that shows in the cycle after a clearing write is taken meets the clear and keeps the bit
+  function automatic bit drop_flag_shown(input longint cycle);
+    foreach (drop_cycles[i])
+      if (drop_cycles[i] + DROP_SHOWN <= cycle && drop_cycles[i] + DROP_SHOWN > clear_cycle)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit drop_shows_at(input longint cycle);
+    foreach (drop_cycles[i])
+      if (drop_cycles[i] + DROP_SHOWN == cycle)
+        return 1'b1;
+    return 1'b0;
+  endfunction
 
   // coefficient port model: ready after a programmable wait, fields held while valid
   reg [31:0] coef_store [0:127];
@@ -403,6 +466,14 @@ module top_ahb_tb;
     end
   endtask
 
+  // drops in consecutive cycles, as the merger pulses for back-to-back reports
+  task automatic drop_burst(input int length);
+    @(negedge core_clk);
+    report_overflow = 1'b1;
+    repeat (length) @(negedge core_clk);
+    report_overflow = 1'b0;
+  endtask
+
   bit [5:0]  bin_model = 6'd45;
   bit [31:0] coef_model [0:127];
   bit [31:0] group_model [0:3][0:255];
@@ -494,10 +565,16 @@ module top_ahb_tb;
 
   bit        resp;
   bit [31:0] rdata;
-  bit [63:0] before_read;
-  bit [63:0] after_read;
+  bit [63:0] low_time;
   bit [31:0] low_word;
   bit [31:0] high_word;
+  bit [15:0] count_before;
+  int        carry_between;
+  int        carry_before;
+  int        edge_in [2];
+  int        edge_out [2];
+  int        clear_met;
+  int        clear_missed;
   int        requests_before [0:3];
   int        coef_before;
   int        refused;
@@ -533,7 +610,7 @@ module top_ahb_tb;
     expect_read(16'h0008, 32'd45, "BIN_BASE after reset");
     expect_read(16'h0014, 32'd0, "TIME_HI after reset");
     expect_read(16'h0018, 32'h00001234, "ADC_DROPPED");
-    expect_read(16'h001C, 32'h0000BEEF, "REPORT_DROPPED");
+    expect_read(16'h001C, 32'd0, "REPORT_DROPPED after reset");
     expect_read(16'h0020, 32'd0, "BREAKS after reset");
     expect_read(16'h0024, 32'd0, "FRAMES after reset");
 
@@ -576,6 +653,7 @@ module top_ahb_tb;
     expect_read(16'h0004, 32'd1, "STATUS.ADC_OVERFLOW");
     pulse(REPORT_OVERFLOW, 2);
     expect_read(16'h0004, 32'd3, "STATUS.REPORT_OVERFLOW");
+    expect_read(16'h001C, 32'd2, "REPORT_DROPPED counts two drops");
     pulse(BREAK, 1);
     expect_read(16'h0004, 32'd7, "STATUS.STREAM_BREAK");
     write_word(16'h0004, 32'h00000002);
@@ -589,18 +667,90 @@ module top_ahb_tb;
     expect_read(16'h0004, 32'd1, "an event in the cycle of its clearing write keeps the bit");
     write_word(16'h0004, 32'h00000001);
     expect_read(16'h0004, 32'd0, "STATUS cleared again");
+    collide_drop = 1'b1;
+    write_word(16'h0004, 32'h00000002);
+    collide_drop = 1'b0;
+    check(drop_cycles[$] + DROP_SHOWN == clear_cycle + 1, "the drop shows in the cycle after its clearing write is taken");
+    expect_read(16'h0004, 32'd2, "a drop that meets its clearing write keeps the bit");
+    expect_read(16'h001C, 32'd3, "REPORT_DROPPED counts the drop that met the write");
+    write_word(16'h0004, 32'h00000002);
+    expect_read(16'h0004, 32'd0, "STATUS cleared after the drop");
+
+    // report drops in consecutive cycles, and the 16-bit count wrapping
+    if (verbose) $display("%0t: report drops", $realtime);
+    expect_read_value(16'h001C, rdata);
+    count_before = rdata[15:0];
+    drop_burst(5);
+    expect_read(16'h001C, {16'd0, count_before + 16'd5}, "drops in five consecutive cycles each counted");
+    drop_burst(65536 + 3);
+    expect_read(16'h001C, {16'd0, count_before + 16'd8}, "REPORT_DROPPED wraps");
+
+    // reads taken around a drop return it from the cycle in which it shows
+    for (int n = 0; n < 80; n++) begin
+      repeat (6) @(posedge core_clk);
+      if (!n[0])
+        write_word(16'h0004, 32'h00000002);
+      fork
+        expect_read_value(n[0] ? 16'h001C : 16'h0004, rdata);
+        begin
+          repeat ($urandom_range(8)) @(negedge core_clk);
+          drop_burst($urandom_range(3, 1));
+        end
+      join
+      if (n[0])
+        check(rdata == {16'd0, drops_shown(take_cycle)},
+              $sformatf("REPORT_DROPPED %0d taken in cycle %0d, expected %0d", rdata, take_cycle, drops_shown(take_cycle)));
+      else
+        check(rdata[1] == drop_flag_shown(take_cycle),
+              $sformatf("STATUS.REPORT_OVERFLOW %0d taken in cycle %0d", rdata[1], take_cycle));
+      if (drop_shows_at(take_cycle))
+        edge_in[n % 2]++;
+      if (drop_shows_at(take_cycle + 1))
+        edge_out[n % 2]++;
+    end
+    for (int r = 0; r < 2; r++) begin
+      check(edge_in[r] > 0, $sformatf("%s read taken in the cycle in which a drop shows (%0d)", r ? "REPORT_DROPPED" : "STATUS", edge_in[r]));
+      check(edge_out[r] > 0, $sformatf("%s read taken one cycle before a drop shows (%0d)", r ? "REPORT_DROPPED" : "STATUS", edge_out[r]));
+    end
+
+    // clearing writes around a drop
+    for (int n = 0; n < 40; n++) begin
+      fork
+        write_word(16'h0004, 32'h00000002);
+        begin
+          repeat ($urandom_range(9, 3)) @(negedge core_clk);
+          pulse(REPORT_OVERFLOW, 1);
+        end
+      join
+      if (drop_shows_at(clear_cycle + 1))
+        clear_met++;
+      if (drop_shows_at(clear_cycle))
+        clear_missed++;
+      expect_read_value(16'h0004, rdata);
+      check(rdata[1] == drop_flag_shown(take_cycle),
+            $sformatf("STATUS.REPORT_OVERFLOW %0d after a clearing write taken in cycle %0d", rdata[1], clear_cycle));
+      write_word(16'h0004, 32'h00000002);
+    end
+    check(clear_met > 0, $sformatf("a drop met its clearing write (%0d)", clear_met));
+    check(clear_missed > 0, $sformatf("a drop showed in the cycle of a clearing write (%0d)", clear_missed));
+    $display("drop edges: reads %0d %0d %0d %0d, clears %0d %0d", edge_in[0], edge_out[0], edge_in[1], edge_out[1], clear_met, clear_missed);
 
     // timestamp: TIME_LO latches the high word, checked across a carry into bit 32
     for (int n = 0; n < 40; n++) begin
-      before_read = time_count;
+      deposit_time(64'h0000_0012_FFFF_FFFF - 64'($urandom_range(48)));
       expect_read_value(16'h0010, low_word);
-      after_read = time_count;
+      low_time = take_time;
       expect_read_value(16'h0014, high_word);
-      check({high_word, low_word} >= before_read && {high_word, low_word} <= after_read,
-            $sformatf("TIME 0x%08x_%08x within 0x%016x..0x%016x", high_word, low_word, before_read, after_read));
-      repeat ($urandom_range(40)) @(posedge core_clk);
+      check({high_word, low_word} == low_time,
+            $sformatf("TIME 0x%08x_%08x, expected 0x%016x", high_word, low_word, low_time));
+      if (low_time[63:32] != take_time[63:32])
+        carry_between++;
+      if (low_time[63:32] == 32'h13)
+        carry_before++;
     end
-    check(time_count[63:32] == 32'h13, "timestamp reads crossed a carry into bit 32");
+    check(carry_between > 0, $sformatf("a carry into bit 32 between TIME_LO and TIME_HI (%0d)", carry_between));
+    check(carry_before > 0, $sformatf("a TIME_LO read just after a carry into bit 32 (%0d)", carry_before));
+    $display("timestamp carries: %0d between TIME_LO and TIME_HI, %0d before TIME_LO", carry_between, carry_before);
 
     // coefficients
     coef_wait_max = 80;
@@ -707,6 +857,12 @@ module top_ahb_tb;
     check(refused <= 3, $sformatf("%0d accesses refused after the core reset ended", refused));
     bin_model = 6'd45;
     expect_read(16'h0004, 32'd0, "STATUS cleared by core reset");
+    expect_read(16'h001C, 32'd0, "REPORT_DROPPED cleared by core reset");
+    expect_read_value(16'h0010, low_word);
+    low_time = take_time;
+    expect_read_value(16'h0014, high_word);
+    check({high_word, low_word} == low_time,
+          $sformatf("TIME 0x%08x_%08x after the core reset, expected 0x%016x", high_word, low_word, low_time));
 
     // the window after the core reset in which an access may still be refused
     for (int delay = 0; delay <= 100; delay += 4) begin

@@ -31,8 +31,6 @@ module top_merge_tb;
   wire [63:0]  tdata;
   wire         tlast;
   reg          tready = 1'b0;
-  wire [63:0]  time_count;
-  wire [15:0]  report_dropped;
   wire         report_overflow;
 
   acq_merge dut (
@@ -51,8 +49,6 @@ module top_merge_tb;
     .m_axis_tdata    (tdata),
     .m_axis_tlast    (tlast),
     .m_axis_tready   (tready),
-    .time_count      (time_count),
-    .report_dropped  (report_dropped),
     .report_overflow (report_overflow)
   );
 
@@ -102,6 +98,8 @@ module top_merge_tb;
   replay_t replays_queued [4][$];
   replay_t replays_expected [4][$];
   int      report_pulses = 0;
+  longint  pulse_cycles [$];
+  longint  skipped_stamps [$];
 
   function automatic bit [7:0] sample_byte(input int group, input int number, input int index);
     return 8'(index * 7 + number * 13 + group * 61);
@@ -233,6 +231,7 @@ module top_merge_tb;
     held_beat <= {tlast, tdata};
     if (started && report_overflow) begin
       report_pulses <= report_pulses + 1;
+      pulse_cycles.push_back(cycle);
       if (verbose)
         $display("%0t: drop pulse", $realtime);
     end
@@ -277,6 +276,7 @@ module top_merge_tb;
             head[39:32] == 8'(r.number) && head[40] == r.replay)
           break;
         reports_skipped++;
+        skipped_stamps.push_back(r.stamp);
         if (verbose)
           $display("%0t: report %0d skipped", $realtime, report_cursor - 1);
         r.stamp = -1;
@@ -338,8 +338,9 @@ module top_merge_tb;
 
   int packets_base;
   int order_base;
-  int dropped_base;
   int pulse_base;
+  bit pulses_ok;
+  int pulses_adjacent;
   int expected_order [$];
   bit order_ok;
 
@@ -350,7 +351,7 @@ module top_merge_tb;
     rst_port_n = 1'b1;
     repeat (5) @(posedge clk);
     started = 1'b1;
-    check(time_count == cycle, "timestamp counter starts at 0 with the release of reset");
+    check(dut.time_count == cycle, "timestamp counter starts at 0 with the release of reset");
 
     // single report packets, one from each partition
     for (int p = 0; p < 4; p++)
@@ -364,15 +365,15 @@ module top_merge_tb;
       send_report(n / 10, n % 10, n, n - 20, n, n[0]);
     wait_idle(40);
     check(report_packets == 44, $sformatf("forty reports delivered (%0d)", report_packets));
-    check(report_dropped == 0, "no report dropped with room in the FIFO");
+    check(report_pulses == 0, "no report dropped with room in the FIFO");
 
     // a whole frame reporting in forty consecutive cycles outruns the FIFO by a few reports
     packets_base = report_packets;
-    dropped_base = report_dropped;
+    pulse_base = report_pulses;
     send_frame_reports();
     wait_idle(40);
-    $display("frame of forty reports: %0d delivered, %0d dropped", report_packets - packets_base, report_dropped - dropped_base);
-    check(report_packets - packets_base + report_dropped - dropped_base == 40, "every report of the frame delivered or counted");
+    $display("frame of forty reports: %0d delivered, %0d dropped", report_packets - packets_base, report_pulses - pulse_base);
+    check(report_packets - packets_base + report_pulses - pulse_base == 40, "every report of the frame delivered or counted");
 
     // one replay
     ready_percent = 100;
@@ -419,7 +420,6 @@ module top_merge_tb;
         $display("packet %0d from %0d", n - order_base, packet_order[n]);
 
     // a long stall fills the report FIFO: 16 wait in it and one packet in the output registers
-    dropped_base = report_dropped;
     pulse_base = report_pulses;
     packets_base = report_packets;
     ready_percent = 0;
@@ -432,8 +432,19 @@ module top_merge_tb;
     ready_percent = 100;
     wait_idle(40);
     check(report_packets - packets_base == 17, $sformatf("%0d reports delivered after the stall, expected 17", report_packets - packets_base));
-    check(report_dropped - dropped_base == 8, $sformatf("REPORT_DROPPED counted %0d, expected 8", report_dropped - dropped_base));
-    check(report_pulses - pulse_base == 8, "an overflow pulse for each dropped report");
+    check(report_pulses - pulse_base == 8, $sformatf("%0d overflow pulses after the stall, expected 8", report_pulses - pulse_base));
+
+    // reports in consecutive cycles against a stalled sink are dropped in consecutive cycles
+    pulse_base = report_pulses;
+    packets_base = report_packets;
+    ready_percent = 0;
+    repeat (10) @(posedge clk);
+    send_frame_reports();
+    repeat (20) @(posedge clk);
+    ready_percent = 100;
+    wait_idle(40);
+    check(report_packets - packets_base == 17, $sformatf("%0d reports of the frame delivered after the stall, expected 17", report_packets - packets_base));
+    check(report_pulses - pulse_base == 23, $sformatf("%0d overflow pulses for the frame, expected 23", report_pulses - pulse_base));
 
     // random mix against a randomly stalling sink
     for (int round = 0; round < 6; round++) begin
@@ -473,12 +484,25 @@ module top_merge_tb;
     repeat (3) @(posedge clk);
     send_report(3, 8, 1, 2, 3, 1'b0);
     wait_idle(20);
-    check(report_dropped == 0, "REPORT_DROPPED cleared by reset");
 
     for (int p = 0; p < 4; p++)
       check(replays_expected[p].size() == 0, $sformatf("every replay of partition %0d delivered", p));
     check(report_cursor == reports_sent.size(), "every report delivered or accounted");
     check(reports_skipped == report_pulses, $sformatf("only the dropped reports missing (%0d of %0d)", reports_skipped, report_pulses));
+
+    // each drop pulses two cycles after its report, so the register file counts it at timestamp + 4
+    pulses_ok = (pulse_cycles.size() == skipped_stamps.size());
+    for (int n = 0; n < pulse_cycles.size() && pulses_ok; n++)
+      pulses_ok = (pulse_cycles[n] == skipped_stamps[n] + 2);
+    check(pulses_ok, "each overflow pulse two cycles after the report_valid of its dropped report");
+    pulses_adjacent = 0;
+    for (int n = 1; n < pulse_cycles.size(); n++)
+      if (pulse_cycles[n] == pulse_cycles[n - 1] + 1)
+        pulses_adjacent++;
+    check(pulses_adjacent > 0, $sformatf("drops in consecutive cycles (%0d)", pulses_adjacent));
+    if (!pulses_ok)
+      for (int n = 0; n < pulse_cycles.size() && n < skipped_stamps.size(); n++)
+        $display("pulse %0d in cycle %0d, dropped report valid in cycle %0d", n, pulse_cycles[n], skipped_stamps[n]);
     check(format_errors == 0, "packet formats, timestamps and replay contents");
     check(stream_errors == 0, "AXI4-Stream valid and data held until ready");
     $display("reports %0d, replays %0d", report_packets, replay_packets);
