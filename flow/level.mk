@@ -37,7 +37,7 @@ export RESULTS_DIR
 export SYNTH_THREADS
 
 FLOW_LIB = $(wildcard flow/lib/*.tcl)
-LEVEL_SETUP = flow/$(LEVEL)/config.mk flow/$(LEVEL)/setup.tcl $(FLOW_LIB) $(SDC_FILE)
+LEVEL_SETUP = flow/$(LEVEL)/config.mk flow/$(LEVEL)/setup.tcl $(LEVEL_SOURCES) $(FLOW_LIB) $(SDC_FILE)
 
 run = $(1) > $(RESULTS_DIR)/logs/$(2).log 2>&1 || { tail -n 40 $(RESULTS_DIR)/logs/$(2).log; exit 1; }
 
@@ -90,14 +90,16 @@ equiv: $(RESULTS_DIR)/place.odb
 	$(call run,$(EQUIVALENCE) $(RESULTS_DIR)/placed.v,equiv)
 	tail -n 3 $(RESULTS_DIR)/logs/equiv.log
 
+# an SRAM output drives at most 64 fF, so its capture flop stands within 300 um of the pin
+READ_FLOP_REACH = 300
 CHECK_DEF ?= $(RESULTS_DIR)/placed.def
 check-floorplan: $(RESULTS_DIR)/place.odb
-	$(call run,CHECK_DEF=$(CHECK_DEF) CHECK_STAGE=placed $(ROUTER) scripts/check_floorplan.tcl,check_floorplan)
+	$(call run,CHECK_DEF=$(CHECK_DEF) CHECK_STAGE=placed READ_FLOP_REACH=$(READ_FLOP_REACH) $(ROUTER) scripts/check_floorplan.tcl,check_floorplan)
 	grep -E "^(utilization|scan chains|check_floorplan)" $(RESULTS_DIR)/logs/check_floorplan.log
 
 .PHONY: check-final
 check-final: $(RESULTS_DIR)/final.def
-	$(call run,CHECK_DEF=$(RESULTS_DIR)/final.def CHECK_STAGE=final $(ROUTER) scripts/check_floorplan.tcl,check_final)
+	$(call run,CHECK_DEF=$(RESULTS_DIR)/final.def CHECK_STAGE=final READ_FLOP_REACH=$(READ_FLOP_REACH) $(ROUTER) scripts/check_floorplan.tcl,check_final)
 	grep -E "^(utilization|scan chains|check_floorplan)" $(RESULTS_DIR)/logs/check_final.log
 
 # clock trunk wire by layer and width, on the final layout unless TRUNK_DEF names another

@@ -138,6 +138,70 @@ foreach entry $::env(MACRO_PLACEMENT) {
   }
 }
 
+# every supply bar of every SRAM takes at least one via from the grid above it
+set bars 0
+set bare 0
+set via_counts {}
+foreach inst $macros {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set transform [$inst getTransform]
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    set net [[$inst getITerm $mterm] getNet]
+    set vias {}
+    if {$net ne "NULL"} {
+      foreach swire [$net getSWires] {
+        foreach shape [$swire getWires] {
+          if {![$shape isVia]} {
+            continue
+          }
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getBlockVia]
+          }
+          lappend vias [[$via getBottomLayer] getName] [$shape getBox]
+        }
+      }
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        set layer [$geometry getTechLayer]
+        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+          continue
+        }
+        set bar [odb::Rect]
+        $bar init [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]
+        $transform apply $bar
+        set count 0
+        foreach {bottom box} $vias {
+          if {$bottom eq [$layer getName] && [overlap $box $bar]} {
+            incr count
+          }
+        }
+        incr bars
+        lappend via_counts $count
+        if {$count == 0} {
+          incr bare
+          if {$bare <= 10} {
+            puts "  [$inst getName] [$mterm getName] bar at [format %.2f,%.2f [um [$bar xMin]] [um [$bar yMin]]] on [$layer getName] has no via"
+          }
+        }
+      }
+    }
+  }
+}
+if {$bars > 0} {
+  set sorted [lsort -integer $via_counts]
+  puts "sram supply bars: $bars, [expr {$bars - $bare}] with a via, vias per bar [lindex $sorted 0] to [lindex $sorted end]"
+  if {$bare > 0} {
+    fail "$bare SRAM supply bars without a via"
+  }
+}
+
 # partition column
 if {[info exists ::env(PARTITION_COLUMN)]} {
   set previous ""
@@ -427,6 +491,79 @@ if {$enabled != $scan_flops} {
 }
 if {[llength $lengths] > 0 && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
   fail "chain lengths differ by more than one"
+}
+
+# each SRAM read port is captured by a flop within reach of its pin, through buffers if repair
+# put any in
+set read_ports 0
+set farthest 0.0
+foreach inst $macros {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    foreach sink [sinks $net] {
+      set load [lindex $sink 0]
+      if {[string match *dbITerm* $load] && [[$load getMTerm] getName] eq "D"} {
+        set flop [[$load getInst] getBBox]
+        set distance [um [expr {abs(([$flop xMin] + [$flop xMax]) / 2 - ([$pin xMin] + [$pin xMax]) / 2) + abs(([$flop yMin] + [$flop yMax]) / 2 - ([$pin yMin] + [$pin yMax]) / 2)}]]
+        set farthest [expr {max($farthest, $distance)}]
+        incr read_ports
+        if {$distance > $::env(READ_FLOP_REACH)} {
+          fail "[[$load getInst] getName] captures [$inst getName]/[[$iterm getMTerm] getName] [format %.0f $distance] um from the pin"
+        }
+      }
+    }
+  }
+}
+puts [format "sram read flops: %d, farthest %.0f um from its pin, limit %s um" $read_ports $farthest $::env(READ_FLOP_REACH)]
+
+# on the routed layout, every SRAM signal net runs within twice its span: a longer wire goes
+# round a macro between the SRAM and its logic. spans under 50 um count as 50 um.
+if {$stage eq "final"} {
+  set sram_nets 0
+  set worst_ratio 0.0
+  set worst_net ""
+  foreach inst $macros {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire eq "NULL"} {
+        fail "SRAM net [$net getName] has no routed wire"
+        continue
+      }
+      set xs {}
+      set ys {}
+      foreach pin [$net getITerms] {
+        set box [$pin getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+      }
+      set span [um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+      set length [um [$wire getLength]]
+      set ratio [expr {$length / max($span, 50.0)}]
+      incr sram_nets
+      if {$ratio > $worst_ratio} {
+        set worst_ratio $ratio
+        set worst_net [format "%s (%.0f um of wire for a span of %.0f um)" [$net getName] $length $span]
+      }
+      if {$ratio > 2.0} {
+        fail [format "SRAM net %s has %.0f um of wire for a span of %.0f um" [$net getName] $length $span]
+      }
+    }
+  }
+  puts [format "sram nets: %d routed, worst %.2f times the span at %s" $sram_nets $worst_ratio $worst_net]
 }
 
 if {[llength $failures] > 0} {

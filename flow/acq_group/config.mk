@@ -34,6 +34,7 @@ export PLACE_GROWTH = 0.04
 
 # scan
 export SCAN_CHAINS = 8
+export SCAN_STRIP = 30
 export SCAN_ENABLE = scan_en
 export SCAN_IN = scan_in
 export SCAN_OUT = scan_out

@@ -19,7 +19,7 @@ if {[dict keys $domains] ne $::env(CLOCK_PORT)} {
 set block [ord::get_db_block]
 set chains {}
 set chain 0
-foreach band [scan_bands [dict get $domains $::env(CLOCK_PORT)] $::env(SCAN_CHAINS)] {
+foreach band [gate_order [dict get $domains $::env(CLOCK_PORT)] $::env(SCAN_CHAINS)] {
   set start [[$block findBTerm "$::env(SCAN_IN)\[$chain\]"] getNet]
   lassign [link_scan_chain $start $band $::env(SYNC_FIRST_STAGE)] end first last
   connect_scan_output [$block findBTerm "$::env(SCAN_OUT)\[$chain\]"] $end

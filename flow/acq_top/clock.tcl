@@ -7,9 +7,70 @@ read_db $results/place.odb
 load_constraints
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_TRUNK_LAYERS)
 
+# the placement fences go before the tree, so that its buffers can stand among the read flops
+# and the register file, which stay where placement put them. with the read flops fenced, the
+# tree had to reach them from outside with 426 ps of slew. the corridor stays closed to all but
+# its repeaters.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  if {[$group getName] eq "corridor"} {
+    continue
+  }
+  set region [$group getRegion]
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
+
 # port buffers
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
 detailed_placement
+
+# the east strip's clock is a branch of its own through the north corridor, with repeaters on
+# the corridor's rows, because a clock wire through a channel has no room for a buffer over
+# 1.75 mm. the branch starts at the corridor's west entrance and drives every clock pin in the
+# east strip, and the tree builder then builds the trees below both ends.
+# the clock enters through a buffer in the row below its pin, fixed there, so that the trunk
+# starts with a straight drop from the pin. with the tree's first buffer placed freely, the
+# router ran 62 um of narrow wire along the die edge to reach it.
+set clock_pin [[$block findBTerm $::env(CLOCK_PORT)] getBBox]
+set root_x [ord::dbu_to_microns [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2}]]
+set root_y [ord::dbu_to_microns [expr {[[$block getCoreArea] yMax] - [[[lindex [$block getRows] 0] getSite] getHeight]}]]
+set root [insert_buffer -buffer_cell $::env(CLOCK_ROOT_BUFFER) -net [get_nets -of_objects [get_ports $::env(CLOCK_PORT)]] \
+  -location [list $root_x $root_y] -buffer_name clock_root -net_name clock_root]
+detailed_placement
+set input_pin [[$block findInst [get_name $root]] findITerm A]
+set offset [expr {[ord::microns_to_dbu $root_x] - ([[$input_pin getBBox] xMin] + [[$input_pin getBBox] xMax]) / 2}]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+lassign [[$block findInst [get_name $root]] getLocation] x y
+[$block findInst [get_name $root]] setLocation [expr {$x + round(double($offset) / $site_width) * $site_width}] $y
+fix_corridor clock_root*
+detailed_placement
+set clock_net [[[$block findBTerm $::env(CLOCK_PORT)] getNet] getITerms]
+foreach iterm $clock_net {
+  if {[$iterm isInputSignal]} {
+    set clock_net [[[$iterm getInst] findITerm X] getNet]
+    break
+  }
+}
+set column_east [[[$block findInst u_group0] getBBox] xMax]
+set east_sinks {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal] && [[[$iterm getInst] getBBox] xMin] > $column_east} {
+    lappend east_sinks $iterm
+  }
+}
+set east_clock [corridor_chain $clock_net west $east_sinks $::env(CLOCK_REPEATER) $::env(CLOCK_REPEATER_SEGMENT) $::env(CLOCK_CORRIDOR_LANE) clock_east]
+foreach inst [$block getInsts] {
+  if {[string match clock_east_* [$inst getName]]} {
+    [$block findGroup corridor] addInst $inst
+  }
+}
+detailed_placement
+fix_corridor clock_east_*
+puts "east strip clock: [llength $east_sinks] pins behind [$east_clock getName]"
 
 # clock tree
 # the partitions' clock pins carry their internal latency in the timing views, and the tree

@@ -4,6 +4,8 @@ export BLOCK_NAME = acq_group
 export BLOCK_DIR = build/acq_group
 export BLOCK_LEFS = $(BLOCK_DIR)/acq_group.lef
 export BLOCK_LIBS = $(BLOCK_DIR)/acq_group_slow_1p08V_125C_aged.lib
+# procedures that setup.tcl reads for every stage
+LEVEL_SOURCES = flow/acq_top/partition_diodes.tcl flow/acq_top/corridor.tcl
 
 # synthesis
 export SYNTH_BLACKBOXES = acq_group
@@ -21,17 +23,25 @@ export PARTITION_HALO = 4
 export MAX_ASPECT = 1.25
 export TARGET_ASPECT = 1.24
 export MACRO_PLACE_HALO = 20
-export SRAM_BAND = 120
+export SRAM_STACK = u_hist0 u_coef u_hist1
+export SRAM_ORIENTATION = R90
+export SRAM_READ_BAND = 140
+export SRAM_GRID_HALO = 4
+export SRAM_STRAP_WIDTH = 3.00
+export SRAM_STRAP_PITCH = 20.00
+export SRAM_STRAP_OFFSET = 2.00
 export IO_NORTH_PINS = core_clk core_rst_n ahb_*
 export IO_WEST_PINS = adc_*
 export IO_EAST_PINS = m_axis_*
 export IO_SOUTH_PINS = scan_en test_mode scan_in* scan_out*
+export IO_SOUTH_EAST_PINS = scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
 export CLOCK_PORT = core_clk
 export CLOCK_PIN_LAYER = Metal4
 export CLOCK_PIN_EDGE = north
-export CLOCK_PIN_OFFSET = 434.64
+export CLOCK_PIN_OFFSET = 435.84
+export CLOCK_PIN_SIZE = 0.40 1.00
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export SUPPLY_PIN_LAYER = TopMetal2
@@ -45,6 +55,7 @@ export SCAN_IN = scan_in
 export SCAN_OUT = scan_out
 export SCAN_FLOP_MAP = sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2
 export SCAN_CORE_CHAINS = 8
+export SCAN_STRIP = 30
 export SCAN_DOMAIN_CHAINS = adc_clk:8 ahb_clk:9
 export SYNC_FIRST_STAGE = (^|\.)(u_rst[a-z_]*|u_[a-z_]*_sync)\.stage1(\\?\[|\$$)
 
@@ -53,12 +64,23 @@ export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp
 export PLACE_DENSITY = 0.50
 export REGISTER_FILE_CELLS = ^u_regs\.
 export REGISTER_FILE_BOX = 240 480
-export TIMESTAMP_CELLS = ^u_merge\.time_count
-export TIMESTAMP_BOX = 240 120
+export EAST_STRIP_CELLS = ^u_merge\.
+export WEST_STRIP_CELLS = ^(u_chan|u_adc|u_ahb|u_regs|u_rst[a-z_]*)\.
+export IO_EAST_STRIP_PINS = ^(m_axis_.*|scan_out\[[0-7]\])$$
+export STRIP_FANOUT_LIMIT = 24
 export READ_REGISTER_DEPTH = 37.80
+export READ_BAND_PIECES = 6
+export READ_BAND_OVERLAP = 30
+export CORRIDOR_REPEATER = sg13g2_buf_8
+export CORRIDOR_SEGMENT = 450
+export CORRIDOR_SKIP = core_clk adc_clk ahb_clk
 
 # clock tree
 export CTS_CLUSTER_SIZE = 8
+export CLOCK_REPEATER = sg13g2_buf_16
+export CLOCK_ROOT_BUFFER = sg13g2_buf_16
+export CLOCK_REPEATER_SEGMENT = 300
+export CLOCK_CORRIDOR_LANE = 7
 export CTS_MAX_SKEW = 0.15
 export CLOCK_TREE_PINS = sg13g2_buf_*:A sg13g2_inv_*:A sg13g2_slgcp_1:CLK sg13g2_antennanp:A
 export CLOCK_TRUNK_LOADS = sg13g2_buf_*:A sg13g2_inv_*:A sg13g2_antennanp:A
@@ -80,7 +102,6 @@ export INVERTER_CELLS = sg13g2_inv_*
 export TIE_HIGH = sg13g2_tiehi
 export TIE_LOW = sg13g2_tielo
 export ECO_SLEW_MARGIN = 10
-export CLOCK_ISLAND_BUFFER = sg13g2_buf_8
 
 # finish
 export FINISH_SOURCE = eco
@@ -97,6 +118,6 @@ export EQUIV_RESET = core_rst_n: 0, adc_rst_n: 0, ahb_rst_n: 0
 export EQUIV_BUDGET = 1800
 
 # floorplan rules
-export MACRO_PLACEMENT = u_chan.u_coef:west:MX:north u_chan.u_hist0:west:R0:south u_chan.u_hist1:west:MX:north
+export MACRO_PLACEMENT = u_chan.u_hist0:west:R90:east u_chan.u_coef:west:R90:east u_chan.u_hist1:west:R90:east
 export PARTITION_COLUMN = u_group0 u_group1 u_group2 u_group3
 export PARTITION_CHANNEL_MAX = 30.00

@@ -87,49 +87,6 @@ set before [cell_places]
 remove_fillers
 global_route -start_incremental
 
-# the read flops' rows are closed to other cells since placement, which kept the clock buffers
-# out and left 426 ps of clock slew at the read flops. the regions go, and every leaf net into
-# them gets a buffer in the middle of its sinks there.
-foreach group [$block getGroups] {
-  set region [$group getRegion]
-  if {![string match read_* [$group getName]]} {
-    continue
-  }
-  set group_name [$group getName]
-  set leaves {}
-  foreach inst [$group getInsts] {
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin ne "NULL"} {
-      dict lappend leaves [[$clock_pin getNet] getName] $clock_pin
-    }
-  }
-  odb::dbGroup_destroy $group
-  odb::dbRegion_destroy $region
-  dict for {net_name pins} $leaves {
-    set x 0
-    set y 0
-    foreach pin $pins {
-      set box [[$pin getInst] getBBox]
-      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
-      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    set location [list [ord::dbu_to_microns [expr {$x / [llength $pins]}]] [ord::dbu_to_microns [expr {$y / [llength $pins]}]]]
-    set pin_names [lmap pin $pins {string map {[ \\[ ] \\]} "[[$pin getInst] getName]/CLK"}]
-    insert_buffer -buffer_cell $::env(CLOCK_ISLAND_BUFFER) -load_pins [get_pins $pin_names] -location $location \
-      -buffer_name read_clock -net_name read_clock
-  }
-  puts "eco: [dict size $leaves] clock leaves into $group_name"
-}
-detailed_placement
-
-# the leaf nets above the new buffers now feed buffers only, so they join the trunk and take its
-# rule and layers
-set trunk [clock_trunk_nets $::env(CLOCK_PORT) $::env(CLOCK_TREE_PINS) $::env(CLOCK_TRUNK_LOADS)]
-foreach net $trunk {
-  if {[$net getNonDefaultRule] eq "NULL"} {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-  }
-}
 if {[info exists ::env(PRE_GLOBAL_ROUTE_HOOK)]} {
   source $::env(PRE_GLOBAL_ROUTE_HOOK)
 }

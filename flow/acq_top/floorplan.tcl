@@ -50,28 +50,26 @@ for {set index 0} {$index < 4} {incr index} {
   place_macro -macro_name u_group$index -location [list $column_x $y] -orientation R0 -exact
 }
 
-# the SRAMs span nearly the whole west strip, so they fill its south-west corner, where no
-# route of the strip has to cross them. u_coef on the core's south edge and u_hist0 above it
-# face each other across a band of rows for their read and write registers, and u_hist1 stands
-# back to back on u_hist0 with its pins towards the channelizer above.
+# the three SRAMs stand end to end along the west edge from the south corner, turned R90 so that
+# their pin edge faces east, towards the filter that reads and writes them, with no macro between.
+# u_coef stands in the middle, since every filter product takes a coefficient and a history
+# sample. the north part of the west edge stays free for the converter pins.
 set halo $::env(MACRO_PLACE_HALO)
-set sram_height [ord::dbu_to_microns [[$db findMaster RM_IHPSG13_1P_64x64_c2_bm_bist] getHeight]]
 set row_height 3.78
 proc on_row {y} {
   return [expr {$::margin_y + ceil(($y - $::margin_y) / $::row_height - 1e-6) * $::row_height}]
 }
-set coef_y $margin_y
-set hist0_y [on_row [expr {$coef_y + $sram_height + $::env(SRAM_BAND)}]]
-set hist1_y [on_row [expr {$hist0_y + $sram_height + 2 * $halo}]]
-set stack_east 0
-foreach {name orientation y} [list u_coef MX $coef_y u_hist0 R0 $hist0_y u_hist1 MX $hist1_y] {
+set stack_north $margin_y
+foreach name $::env(SRAM_STACK) {
   set inst [$block findInst u_chan.$name.u_macro]
-  place_macro -macro_name [$inst getName] -location [list $margin_x $y] -orientation $orientation -exact
+  set y [on_row $stack_north]
+  place_macro -macro_name [$inst getName] -location [list $margin_x $y] -orientation $::env(SRAM_ORIENTATION) -exact
   set box [$inst getBBox]
-  set stack_east [expr {max($stack_east, [ord::dbu_to_microns [$box xMax]])}]
+  set stack_north [expr {[ord::dbu_to_microns [$box yMax]] + 2 * $halo}]
   create_blockage -region [list $margin_x [expr {max($margin_y, [ord::dbu_to_microns [$box yMin]] - $halo)}] \
     [expr {[ord::dbu_to_microns [$box xMax]] + $halo}] [expr {[ord::dbu_to_microns [$box yMax]] + $halo}]]
 }
+set stack_north [expr {$stack_north - $halo}]
 
 # rows stop just short of the partitions.
 # the SRAMs keep their wider halo as placement blockages.
@@ -88,20 +86,28 @@ for {set index 0} {$index < 4} {incr index} {
     [expr {$column_x + $partition_width + $::env(PARTITION_HALO)}] [expr {$bottom + $channel}]]
 }
 
-set corridor_bottom [expr {$margin_y + 4 * ($partition_height + $channel)}]
-create_blockage -soft -region [list $column_x $corridor_bottom [expr {$column_x + $partition_width}] [expr {$margin_y + $core_height}]]
-
 # pins
 # core_clk enters over the middle of the west strip, where its trunk runs down on Metal4.
-place_pin -pin_name $::env(CLOCK_PORT) -layer $::env(CLOCK_PIN_LAYER) \
+# the pin is as wide as the trunk, so that the router reaches it without a narrow taper
+place_pin -pin_name $::env(CLOCK_PORT) -layer $::env(CLOCK_PIN_LAYER) -pin_size $::env(CLOCK_PIN_SIZE) \
   -location [list $::env(CLOCK_PIN_OFFSET) $die_height] -force_to_die_boundary
 # north and south pins stay over the west strip, since the partition column leaves no room
-# to leave its edges. on the south edge that is the corridor between the SRAMs and u_group3.
+# to leave its edges. on the south edge they keep clear of the SRAMs' read band.
 set strip_end [expr {$margin_x + $::env(WEST_STRIP_WIDTH) - $halo - 2}]
 set_io_pin_constraint -region top:0-$strip_end -pin_names $::env(IO_NORTH_PINS)
-set_io_pin_constraint -region left:* -pin_names $::env(IO_WEST_PINS)
+set_io_pin_constraint -region left:[expr {$stack_north + 2}]-[expr {$die_height - $margin_y}] -pin_names $::env(IO_WEST_PINS)
 set_io_pin_constraint -region right:* -pin_names $::env(IO_EAST_PINS)
-set_io_pin_constraint -region bottom:[expr {$stack_east + $halo + 2}]-[expr {$column_x - $halo - 2}] -pin_names $::env(IO_SOUTH_PINS)
+# the core chains end in the partitions' east edges, so their outputs leave under the east strip
+set south_east [lmap port [get_ports $::env(IO_SOUTH_EAST_PINS)] {get_name $port}]
+set south_west {}
+foreach port [get_ports $::env(IO_SOUTH_PINS)] {
+  if {[get_name $port] ni $south_east} {
+    lappend south_west [get_name $port]
+  }
+}
+set east_strip_x [expr {$column_x + $partition_width + $halo + 2}]
+set_io_pin_constraint -region bottom:[expr {$margin_x + $::env(SRAM_READ_BAND)}]-[expr {$column_x - $halo - 2}] -pin_names $south_west
+set_io_pin_constraint -region bottom:$east_strip_x-[expr {$die_width - $margin_x}] -pin_names $south_east
 place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V)
 
 # scan flops are swapped in ahead of the power grid, whose global connections then give the

@@ -55,10 +55,14 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 define_pdn_grid -name partition -macro -cells [list $::env(BLOCK_NAME)] -voltage_domains CORE -halo $::env(PARTITION_HALO)
 add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 
-# channelizer SRAMs, as in the partition
-define_pdn_grid -name sram -macro -cells {RM_IHPSG13_.*} -voltage_domains CORE -halo 0
-add_pdn_stripe -grid sram -layer Metal5 -width 1.60 -pitch 16.00 -offset 4.00
-add_pdn_connect -grid sram -layers {Metal4 Metal5}
-add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+# channelizer SRAMs. turned R90, their Metal4 supply bars run east-west, parallel to the Metal5
+# straps, so the macro grid takes TopMetal1 straps upright over both supply bands instead: VDD
+# over the array band along the west side and over the periphery band along the pin edge, VSS
+# between them, each dropping a stacked via onto every bar that it crosses. TopMetal2 then
+# takes the straps up to the top's grid.
+define_pdn_grid -name sram -macro -cells {RM_IHPSG13_.*} -orient {R90} -voltage_domains CORE -halo $::env(SRAM_GRID_HALO)
+add_pdn_stripe -grid sram -layer TopMetal1 -width $::env(SRAM_STRAP_WIDTH) -pitch $::env(SRAM_STRAP_PITCH) -offset $::env(SRAM_STRAP_OFFSET)
+add_pdn_connect -grid sram -layers {Metal4 TopMetal1}
+add_pdn_connect -grid sram -layers {TopMetal1 TopMetal2}
 
 pdngen

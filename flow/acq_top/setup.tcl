@@ -7,6 +7,7 @@ source $lib_dir/trunk.tcl
 source $lib_dir/parasitics.tcl
 source $lib_dir/diodes.tcl
 source [file join [file dirname [info script]] partition_diodes.tcl]
+source [file join [file dirname [info script]] corridor.tcl]
 
 # the stages from the clock tree on repair at the slow and both fast corners, each with the
 # partition's own view of that corner

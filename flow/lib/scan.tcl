@@ -29,24 +29,45 @@ proc replace_scan_flops {flop_map scan_enable} {
   return $count
 }
 
-# cuts placed flops into bands of equal count from south to north, each ordered from west
-# to east, and returns the bands.
-proc scan_bands {flops count} {
-  set placed {}
+# flops in chain order: one clock gate's flops after another, so that a chain leaves a gate's
+# branch of the tree only once. a link between flops under different gates shares only the top
+# of the tree, and in the first layouts such links carried 2,658 of the top's 4,461 hold cells
+# and 746 of the partition's 1,349. the gates follow each other, and each gate's flops follow
+# each other, in strips of strip um from south to north, west to east and back in turn.
+proc snake_key {x y strip} {
+  set band [expr {int($y / $strip)}]
+  return [list $band [expr {$band % 2 == 0 ? $x : -$x}]]
+}
+
+proc gate_order {flops count} {
+  set strip [ord::microns_to_dbu $::env(SCAN_STRIP)]
+  set domains {}
   foreach flop $flops {
     set box [$flop getBBox]
-    lappend placed [list $flop [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    dict lappend domains [[[$flop findITerm CLK] getNet] getName] [list $flop {*}[snake_key [$box xMin] [$box yMin] $strip]]
   }
-  set placed [lsort -integer -index 2 $placed]
-  set total [llength $placed]
-  if {$total < $count} {
-    error "$total scan flops for $count chains"
+  set gates {}
+  dict for {domain members} $domains {
+    set x 0
+    set y 0
+    foreach entry $members {
+      set box [[lindex $entry 0] getBBox]
+      incr x [$box xMin]
+      incr y [$box yMin]
+    }
+    lappend gates [list $domain {*}[snake_key [expr {$x / [llength $members]}] [expr {$y / [llength $members]}] [expr {4 * $strip}]]]
   }
+  set ordered {}
+  foreach gate [lsort -integer -index 1 [lsort -integer -index 2 $gates]] {
+    set members [dict get $domains [lindex $gate 0]]
+    foreach entry [lsort -integer -index 1 [lsort -integer -index 2 $members]] {
+      lappend ordered [lindex $entry 0]
+    }
+  }
+  set total [llength $ordered]
   set bands {}
   for {set band 0} {$band < $count} {incr band} {
-    set first [expr {$band * $total / $count}]
-    set last [expr {($band + 1) * $total / $count - 1}]
-    lappend bands [lmap entry [lsort -integer -index 1 [lrange $placed $first $last]] {lindex $entry 0}]
+    lappend bands [lrange $ordered [expr {$band * $total / $count}] [expr {($band + 1) * $total / $count - 1}]]
   }
   return $bands
 }
