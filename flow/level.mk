@@ -109,8 +109,8 @@ trunk: $(TRUNK_DEF)
 	sed -n '/^clock trunk/,$$p' $(RESULTS_DIR)/logs/trunk.log
 
 PICTURE = doc/images/$(DESIGN_NAME).png
-picture: $(RESULTS_DIR)/final.def scripts/layout_picture.tcl
+PICTURE_WIDTH = 480
+picture: $(RESULTS_DIR)/final.def scripts/layout_picture.py
 	mkdir -p $(dir $(PICTURE))
-	$(call run,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS_DIR)/final.def PICTURE=$(RESULTS_DIR)/layout.png openroad -no_splash -exit scripts/layout_picture.tcl,picture)
-	convert $(RESULTS_DIR)/layout.png -colors 48 $(PICTURE)
+	$(call run,$(PYTHON_EXE) scripts/layout_picture.py $(RESULTS_DIR)/final.def $(PICTURE) $(PICTURE_WIDTH) $(SC_LEF) $(ADDITIONAL_LEFS),picture)
 	ls -l $(PICTURE)
