@@ -1,7 +1,7 @@
 LEVEL_MAKE = $(MAKE) --no-print-directory -f flow/level.mk
 
 .PHONY: grade-test synth-group floorplan-group place-group cts-group route-group finish-group trunk-group \
-        picture-group check-final-group synth-top floorplan-top place-top cts-top route-top finish-top \
+        picture-group check-final-group check-final-top synth-top floorplan-top place-top cts-top route-top finish-top \
         trunk-top picture-top \
         grade model test ci-flow ci-equiv equiv-group check-floorplan abstract-group \
         check-floorplan-top early-group early-top
@@ -34,6 +34,9 @@ picture-group:
 
 check-final-group:
 	$(LEVEL_MAKE) LEVEL=acq_group check-final
+
+check-final-top:
+	$(LEVEL_MAKE) LEVEL=acq_top check-final
 
 equiv-group:
 	$(LEVEL_MAKE) LEVEL=acq_group equiv
@@ -138,9 +141,9 @@ signoff-group signoff-top: signoff-%:
 
 # both levels to GDS, the sign-off command on each, then the project's own checks on the final netlists
 # and layouts. every step runs even after a failure, and the summary names the failed and missing ones.
-SIGNOFF_BUILD = finish-group synth-top floorplan-top place-top cts-top route-top finish-top
+SIGNOFF_BUILD = finish-group synth-top floorplan-top place-top cts-top route-top finish-top views
 SIGNOFF_CHECKS = signoff-group signoff-top xcheck xcheck-netlist scan-sim trunk-group trunk-top \
-  clock-slew-group clock-slew-top flat-timing check-outline-group check-outline-top
+  clock-slew-group clock-slew-top flat-timing check-outline-group check-outline-top check-final-group check-final-top
 FINAL_NETLISTS = NETLIST_acq_group=build/acq_group/final.v NETLIST_acq_top=build/acq_top/final.v
 .PHONY: signoff
 signoff:
@@ -157,3 +160,6 @@ signoff:
 	test -z "$$failed" || echo "make signoff: failed$$failed"; \
 	if [ -n "$$missing$$failed" ]; then echo "make signoff: FAIL"; exit 1; fi; \
 	echo "make signoff: PASS"
+
+# hand-off views of both levels
+include flow/views.mk
