@@ -7,6 +7,12 @@ concrete cases through it and reported the faults that they could show.
 A second review of the plan and the requirements added the cases R1 to
 R6. Every fix is in the design plan and the interface specification.
 
+The first full pass of the top left its sign-off open on slew and on the
+clock trunk. A review of what had landed (T1 to T6) and a review of the
+revised top floorplan (V1 to V4) followed, and the floorplan as built was
+then reviewed once more by a reviewer with no part in it, who worked
+concrete cases through the scripts and a trial layout (F1 to F3).
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 32 20
@@ -158,3 +164,110 @@ R6. Every fix is in the design plan and the interface specification.
      - The address is held in ``LIST_STAGE``, and the mask write stores
        address, mask and valid flag together in one slot.
      - partition bench, live list updates
+   * - T1
+     - ``u_coef`` and ``u_hist0`` faced each other across a band of read
+       flops and ``u_hist1`` stood back to back on ``u_hist0``, with the
+       filter north of the 784 um stack. 37 read nets ran 1,050 to
+       2,170 um for a span of 250 to 400 um, with slew to 2.39 ns.
+     - serious
+     - The three SRAMs stand end to end on the west edge, turned R90 so
+       that their pins face the filter, with no macro between. The
+       capture flops are fenced at placement only.
+     - floorplan check on the final layout: every SRAM net within twice
+       its span (it fails on the first-pass layout with 61 nets over)
+   * - T2
+     - About 110 nets between the strips (the time and drop counts and
+       register file wires) and one clock leaf crossed the column through
+       channel ends full of the configuration bus, with up to 4.3 mm of
+       wire and slew to 2.06 ns.
+     - serious
+     - The register file keeps its own timestamp copy and counts drops
+       from one registered pulse. Every cell is fenced to its unit's
+       strip for the first placement, and the nets that still cross get
+       repeater chains in the north corridor, a fenced strip of rows.
+     - sign-off electrical (no slew or capacitance miss); the unit
+       benches and the top bench check the register timing
+   * - T3
+     - A clock leaf net crossed the column unbuffered, and the ECO's
+       read-flop clock buffers put 372 um of trunk at 0.20 um.
+     - serious
+     - The east strip has a branch of its own, a chain of buf_16 through
+       the corridor built at the clock tree stage, and a root buffer
+       under the clock pin. The fences go before the tree, so the ECO
+       adds no clock buffer.
+     - trunk report of the top
+   * - T4
+     - The top's clock slew check stopped on 56 unloaded open outputs
+       without parasitics.
+     - minor
+     - Such a driver is listed and counted apart, as flat timing does;
+       any other unannotated driver fails.
+     - clock slew check at every corner and mode of both levels, seen to
+       fail on a SPEF without one loaded clock net and on an overloaded
+       clock net
+   * - T5
+     - The top's mutants sat at the bar (26 of 30, 24 of 30 with seed 2).
+     - minor
+     - Directed tests for each survivor; the design and the draw stay.
+     - sign-off mutants at the default draw and two other seeds
+   * - T6
+     - Cell counts stood on two bases, the top grew from 37,279 to
+       54,344 cells, and the cause of its 4,461 hold cells was unknown.
+     - minor
+     - One basis (every standard cell but fill). The hold cells sat on
+       scan links between clock gates and on the merger's late branch:
+       chains now follow one gate after another, and the east branch is
+       balanced with the rest.
+     - cell counts in the design plan's sizing and the run table
+   * - V1
+     - Turned R90, an SRAM's Metal4 supply bars run parallel to the
+       Metal5 straps, and only 10 to 12 of 68 bars per net got a via.
+     - serious
+     - A macro grid of upright TopMetal1 straps over both supply bands,
+       with a stacked via onto every bar, joined to TopMetal2.
+     - floorplan check (a via on every supply bar, seen to fail on a grid
+       with one bar's vias removed), sign-off grid and IR
+   * - V2
+     - The register file at the north end missed the bus to
+       ``u_group3`` by 1.1 ns at placement.
+     - serious
+     - The register file is centred between the channels of
+       ``u_group3`` and ``u_group0``.
+     - sign-off setup on the configuration ports
+   * - V3
+     - With the band rule of R0 and MX macros, a turned macro's
+       ``A_DOUT[63]`` would have had about 794 um (145 fF) to its flop.
+     - serious
+     - The capture band follows the pin edge in every orientation and is
+       cut into six pieces along it, so each flop stands within 300 um
+       of its pin.
+     - floorplan check (capture flop within 300 um of its pin), sign-off
+       capacitance and SRAM read paths at the slow corner
+   * - V4
+     - A clock net through a channel has no buffer over 1.75 mm and was
+       over 0.8 ns.
+     - serious
+     - The east branch runs through the north corridor with repeaters on
+       its rows (T3).
+     - clock slew check and trunk report of the top
+   * - F1
+     - The corridor repeaters were created 40 um outside the corridor's
+       fence, so legalization pulled the end repeaters 370 um inward and
+       left gaps of up to 574 um against the planned 450 um.
+     - minor
+     - The stops lie inside the fence, on its rows, and the repeaters are
+       fixed once legal.
+     - positions of the repeaters in the placed layout (438 um apart)
+   * - F2
+     - The top's chain shares are balanced among themselves, but the
+       partitions' chains hold 701 or 702 flops, so the whole chains
+       differ by up to 5 of 3,817 flops.
+     - minor
+     - None: the longest chain sets the shift time 0.05% above the
+       shortest possible.
+     - scan chain report of the top
+   * - F3
+     - The integration notes gave the first pass's pin positions.
+     - minor
+     - The tables are printed again from the final layout.
+     - integration figures of the release run
