@@ -84,6 +84,7 @@
       "+test=cases",
       "+test=overflow",
       "+test=lanes",
+      "+test=ring",
       "+test=reset_core",
       "+test=reset_adc",
       "+test=reset_ahb",

@@ -582,28 +582,28 @@ def closing(cycle):
 
 
 class TopCase:
-    def __init__(self, name, words, accesses, ready=(), adc_period_ps=15625, stall_all=False,
-                 unknown_from_word=None):
+    def __init__(self, name, words, accesses, ready=(), adc_period_ps=15625, unknown_from_word=None,
+                 free_replays=False):
         self.name = name
+        self.free_replays = free_replays
         self.words = words
         self.accesses = accesses
         self.ready = list(ready)
         self.adc_period_ps = adc_period_ps
-        self.stall_all = stall_all
         self.unknown_from_word = unknown_from_word
 
     def model(self, accesses):
-        return t.TopModel(self.words, accesses, self.adc_period_ps, self.stall_all,
-                          self.unknown_from_word).run()
+        return t.TopModel(self.words, accesses, self.adc_period_ps, self.ready, self.unknown_from_word,
+                          self.free_replays).run()
 
-    def run(self, replay_cycles=300):
+    def run(self):
         first = self.model(list(self.accesses))
         stall_end = max([start + length for start, length in self.ready] + [0])
-        if self.ready:
-            # the stall must cover every report however far the latency estimate is off
-            assert all(r['cycle'] + 1500 < stall_end for r in first.reports), self.name
         replays = sum(r['replay'] is not None for r in first.reports)
-        end_core = max(first.last_estimate, stall_end) + replays * replay_cycles + 3000
+        if self.free_replays:
+            # at most one replay of each channel waits at the end
+            replays = min(replays, m.RF_CHANNELS)
+        end_core = max(first.last_estimate, stall_end) + replays * t.REPLAY_CYCLES + 3000
         self.accesses = self.accesses + closing(t.core_to_ahb(end_core))
         self.result = self.model(self.accesses)
         return self.result
@@ -622,9 +622,11 @@ class TopCase:
                          | int(access.write) << 40 | ((value or 0) & FULL))
         write_hex(folder, 'ahb.hex', 96, lines)
         write_hex(folder, 'ready.hex', 64, [start << 32 | length for start, length in self.ready])
-        packets = [p['frame'] << 80 | p['ignore'] << 72 | int(p['stamp']) << 66 | int(p['first']) << 65
+        packets = [p['frame'] << 80 | p['ignore'] << 72 | int(p['optional']) << 67 | int(p['stamp']) << 66
+                   | int(p['first']) << 65
                    | int(p['last']) << 64 | p['data'] for p in result.packets]
         write_hex(folder, 'packets.hex', 96, packets)
+        write_hex(folder, 'drops.hex', 32, [r['frame'] << 16 | r['rf'] for r in result.reports if not r['kept']])
         kept = [r for r in result.reports if r['kept']]
         return dict(name=self.name, frames=result.frames, cycles=int(result.last_estimate),
                     reports=len(kept), replays=sum(r['replay'] is not None for r in result.reports),
@@ -760,7 +762,7 @@ def case_top_report_overflow(rng, addresses, coef):
     words = continuous_words(real, imag)
     accesses = configuration(coef, entries, {c: LOW_THRESHOLD for c in range(m.CHANNELS)})
     report_core = int(t.dispatch_cycles(words)[92]) + m.RF_CHANNELS + m.LATENCY
-    case = TopCase('report_overflow', words, accesses, ready=[(0, report_core + 2000)], stall_all=True)
+    case = TopCase('report_overflow', words, accesses, ready=[(0, report_core + 2000)])
     result = case.run()
     assert reported(result) == [(k, 92) for k in channels], reported(result)
     assert result.report_dropped == len(channels) - m.REPORT_FIFO - 1
@@ -847,10 +849,162 @@ def case_top_lanes(rng, addresses, coef):
     return case
 
 
+def case_top_ring(rng, addresses, coef):
+    # Every RF channel carries one address, held only in entry 63, and entries 0 to 3 hold other
+    # addresses. A sweep that starts past entry 0 therefore meets the lower entries after the best.
+    address = s.random_addresses(rng, 1)[0]
+    entries = {e: (a, FULL) for e, a in enumerate(addresses[:4])}
+    entries[63] = (address, FULL)
+
+    # All 40 channels peak in one frame while m_axis_tready is low, so that 23 reports are dropped in
+    # consecutive cycles. After the 17 report packets and about one and a half replays have left,
+    # m_axis_tready falls again in the middle of a replay and stays low until a whole ring has been
+    # written behind every waiting replay, the one half sent included. Each channel then reports
+    # once more, four at a time, a ring of writes after the last replay of the first frame, and its
+    # replay must no longer carry replay_lost.
+    first_peak = 75
+    held = m.RING + 4
+    second_peaks = [765 + 8 * slot for slot in range(m.CHANNELS)]
+    plan = [(k, first_peak) for k in range(m.RF_CHANNELS)]
+    plan += [(10 * p + (slot + 3 * p) % m.CHANNELS, peak)
+             for slot, peak in enumerate(second_peaks) for p in range(m.PARTITIONS)]
+    packets = [s.Packet(k, peak - s.PEAK_OFFSET, address, [k, peak & 0xFF], 2.5, 0.37 * n)
+               for n, (k, peak) in enumerate(plan)]
+    frames = second_peaks[-1] + 8
+    real, imag = s.converter_samples(frames * m.BRANCHES, packets, 1.0, rng)
+    words = continuous_words(real, imag)
+
+    dispatch = t.dispatch_cycles(words)
+    report_core = int(dispatch[first_peak]) + m.RF_CHANNELS + m.LATENCY
+    release = report_core + 2 * t.STALL_MARGIN
+    hold = release + 450
+    ready = [(0, release), (hold, int(dispatch[first_peak + held]) - hold)]
+
+    # thresholds at the lowest peak of each lane, one apart where two lanes meet
+    probe = TopCase('ring', words, configuration(coef, entries, {}), ready=ready)
+    groups = probe.model(probe.accesses).groups
+    thresh = {}
+    for c in range(m.CHANNELS):
+        value = min(groups[k // 10].best[c][peak] for k, peak in plan if k % 10 == c)
+        while value in thresh.values():
+            value -= 1
+        thresh[c] = value
+
+    case = TopCase('ring', words, configuration(coef, entries, thresh), ready=ready)
+    result = case.run()
+    assert reported(result) == sorted(plan), reported(result)
+    assert all(r['entry'] == 63 for r in result.reports)
+    assert result.report_dropped == m.RF_CHANNELS - m.REPORT_FIFO - 1
+    return case
+
+
+def noise_configuration(coef, entries, thresh):
+    # thresh[p][c] goes to partition p alone
+    accesses = configuration(coef, entries, {})
+    for p, values in enumerate(thresh):
+        for c, value in sorted(values.items()):
+            accesses.append(t.Access(0, m.TOP_PARTITION + 0x400 * p + 4 * (m.REG_THRESH + c), True, value & 0xFF,
+                                     before_stream=True))
+    return accesses
+
+
+def reports_at(group, channel, threshold):
+    # the qualifier's rule on a stream without restarts or late frames after the first
+    best = group.best[channel]
+    count = 0
+    candidate = None
+    for frame in range(len(best)):
+        if candidate is not None:
+            if best[frame] is None or best[frame] <= best[candidate]:
+                count += 1
+            candidate = None
+        if (frame > 0 and group.qualified[frame] and group.qualified[frame - 1] and best[frame] is not None
+                and best[frame] >= threshold and (best[frame - 1] is None or best[frame] > best[frame - 1])):
+            candidate = frame
+    return count
+
+
+def case_top_noise(rng, addresses, coef):
+    # 16 addresses, each in entries j and 63 - j with the same 8 of 32 mask bits clear, and every bit
+    # clear in four masks, as in the partition's noise case. Noise alone then gives many reports.
+    # Each lane of partition 1 reports up to 16 times, so that its report numbers pass 128, and each
+    # lane elsewhere up to 5 times. Replays queue at the merger, so whether a report gets one, and
+    # its bytes, are not predicted.
+    distinct = s.random_addresses(rng, 16, 8)
+    entries = {}
+    for j, address in enumerate(distinct):
+        mask = FULL
+        for bit in range(32):
+            if (bit - j) % 16 in (0, 3, 7, 12):
+                mask &= ~(1 << bit)
+        entries[j] = (address, mask)
+        entries[63 - j] = (address, mask)
+    frames = 240
+    real, imag = s.converter_samples(frames * m.BRANCHES, [], 1.0, rng)
+    words = continuous_words(real, imag)
+
+    # each threshold is the lowest that gives at most the lane's number of reports
+    probe = TopCase('noise', words, noise_configuration(coef, entries, [{}] * m.PARTITIONS), free_replays=True)
+    groups = probe.model(probe.accesses).groups
+    thresh = []
+    for p, group in enumerate(groups):
+        wanted = 16 if p == 1 else 5
+        thresh.append({c: next(v for v in range(-m.TOP_SCORE, m.TOP_SCORE + 1) if reports_at(group, c, v) <= wanted)
+                       for c in range(m.CHANNELS)})
+
+    case = TopCase('noise', words, noise_configuration(coef, entries, thresh), free_replays=True)
+    result = case.run()
+    counts = [[sum(r['rf'] == 10 * p + c for r in result.reports) for c in range(m.CHANNELS)] for p in range(m.PARTITIONS)]
+    assert sum(counts[1]) > 128 and min(min(row) for row in counts) > 0, counts
+    return case
+
+
+def case_top_full_scale(rng, addresses, coef):
+    # The coefficients are three times the prototype's, saturated to 16 bits. Full-scale square
+    # tones at six frequencies, six frames each, then drive both twiddle multipliers and the later
+    # butterflies into saturation. Every RF channel reports later, through the same filter, so that
+    # its replay holds the frames of the tones.
+    strong = m.saturate(3 * coef, 16)
+    tones = [5, 1, 6, 24, 4, 20]
+    tone_start = 8
+    tone_frames = 6
+    slots = [125 + 8 * slot for slot in range(m.CHANNELS)]
+    plan = [(10 * p + (slot + 3 * p) % m.CHANNELS, peak) for slot, peak in enumerate(slots) for p in range(m.PARTITIONS)]
+    entries = {c: (a, FULL) for c, a in enumerate(addresses[:m.CHANNELS])}
+    packets = [s.Packet(k, peak - s.PEAK_OFFSET, addresses[k % m.CHANNELS], [k, peak & 0xFF], 2.5, 0.37 * n)
+               for n, (k, peak) in enumerate(plan)]
+    assert min(p.start_frame for p in packets) > tone_start + tone_frames * len(tones)
+    frames = slots[-1] + 8
+    real, imag = s.converter_samples(frames * m.BRANCHES, packets, 1.0, rng)
+    sample = np.arange(tone_frames * m.BRANCHES)
+    for index, tone in enumerate(tones):
+        wave = 200 * np.exp(2j * np.pi * tone * sample / m.BRANCHES)
+        first = (tone_start + tone_frames * index) * m.BRANCHES
+        at = slice(first, first + tone_frames * m.BRANCHES)
+        real[at] = np.clip(np.round(wave.real), -128, 127)
+        imag[at] = np.clip(np.round(wave.imag), -128, 127)
+    words = continuous_words(real, imag)
+
+    # thresholds at the lowest peak of each lane, one apart where two lanes meet
+    probe = TopCase('full_scale', words, configuration(strong, entries, {}))
+    groups = probe.model(probe.accesses).groups
+    thresh = {}
+    for c in range(m.CHANNELS):
+        value = min(groups[k // 10].best[c][peak] for k, peak in plan if k % 10 == c)
+        while value in thresh.values():
+            value -= 1
+        thresh[c] = value
+
+    case = TopCase('full_scale', words, configuration(strong, entries, thresh))
+    result = case.run()
+    assert reported(result) == sorted(plan), reported(result)
+    return case
+
+
 GROUP_CASES = [case_reports, case_stall, case_skip, case_gap, case_late, case_disabled, case_mask_bit0,
                case_live_list, case_refill, case_noise]
 TOP_CASES = [case_top_workload, case_top_stall, case_top_gap, case_top_ahb_idle, case_top_adc_overflow,
-             case_top_report_overflow, case_top_lanes]
+             case_top_report_overflow, case_top_lanes, case_top_ring, case_top_noise, case_top_full_scale]
 
 
 def main():

@@ -22,6 +22,19 @@ DISPATCH_DELAY = 9
 MARGIN = 3
 NOMINAL_SPACING = 500000.0 / CORE_PERIOD_PS
 
+# merger bounds: a report in a stall is this far from either end, a report packet and a replay
+# packet take at most these many cycles, and a repeated channel keeps this many writes in hand
+STALL_MARGIN = 1500
+REPORT_CYCLES = 4
+REPLAY_CYCLES = 300
+REPEAT_MARGIN = 2
+
+# A report waits at most for the packet in progress and the reports ahead of it, so no 17 reports may
+# arrive within this many cycles. The noise case holds to the bound itself, a replay packet and 17
+# report packets; the other cases keep a wide margin.
+FIFO_SPAN = 2000
+FREE_FIFO_SPAN = REPLAY_CYCLES + REPORT_CYCLES * (m.REPORT_FIFO + 1)
+
 
 class Access:
     def __init__(self, earliest, addr, write=False, data=0, dont_care=False, before_stream=False,
@@ -73,11 +86,12 @@ class TopModel:
     """Frame-level model of acq_top. The converter crossing is asynchronous, so frames get an
     estimated dispatch cycle, and only what does not depend on it is written as expected."""
 
-    def __init__(self, words, accesses, adc_period_ps=15625, stall_all=False, unknown_from_word=None):
+    def __init__(self, words, accesses, adc_period_ps=15625, ready=(), unknown_from_word=None, free_replays=False):
         self.words = list(words)
+        self.free_replays = free_replays
         self.accesses = list(accesses)
         self.adc_period_ps = adc_period_ps
-        self.stall_all = stall_all
+        self.ready = sorted(ready)
         self.unknown_from_word = unknown_from_word
 
     def _registers(self):
@@ -224,20 +238,11 @@ class TopModel:
                                     partition=partition, entry=entry, score=score, number=number,
                                     queued=queued, replay=replays.get(number) if queued else None))
         reports.sort(key=lambda r: r['cycle'])
-        rf_seen = [r['rf'] for r in reports]
-        assert len(rf_seen) == len(set(rf_seen)), 'a channel reports twice in one top case'
-        assert all(r['replay'] is None or not r['replay'].lost for r in reports)
-
-        if self.stall_all:
-            kept = reports[:m.REPORT_FIFO + 1]
-        else:
-            kept = reports
-            arrivals = [r['cycle'] for r in reports]
-            for index in range(len(arrivals) - m.REPORT_FIFO):
-                assert arrivals[index + m.REPORT_FIFO] - arrivals[index] > 2000, 'report FIFO may overflow'
-        dropped = len(reports) - len(kept)
-        for report in reports:
-            report['kept'] = report in kept
+        self._keep(reports)
+        if not self.free_replays:
+            assert all(r['replay'] is None or not r['replay'].lost for r in reports)
+            self._repeats(reports, dispatch)
+        dropped = sum(not r['kept'] for r in reports)
         result.reports = reports
         result.report_dropped = dropped
         result.packets = self._packets(reports)
@@ -274,11 +279,89 @@ class TopModel:
             else:
                 partition, index = where
                 value = groups[partition].reads[index]
-                if requests[partition][index].addr == m.REG_SAMPLES_LOST:
+                unknown = [m.REG_SAMPLES_LOST]
+                if self.free_replays:
+                    unknown += [m.REG_REPLAY_SKIPPED, m.REG_REPLAYS]
+                if requests[partition][index].addr in unknown:
                     value = None
                 access.expected = value
         result.accesses = self.accesses
         return result
+
+    def _window(self, cycle):
+        for start, length in self.ready:
+            if start <= cycle < start + length:
+                return start, length
+        return None
+
+    def _keep(self, reports):
+        # With m_axis_tready low from an idle merger, the first REPORT_FIFO + 1 reports of the window
+        # are kept. Elsewhere the reports must be too far apart to fill the FIFO.
+        free = []
+        held = {}
+        for report in reports:
+            window = self._window(report['cycle'])
+            if window is None:
+                report['kept'] = True
+                free.append(report['cycle'])
+                continue
+            start, length = window
+            assert report['cycle'] - start > STALL_MARGIN and start + length - report['cycle'] > STALL_MARGIN, \
+                'a report comes near the edge of a stall'
+            held[window] = held.get(window, 0) + 1
+            report['kept'] = held[window] <= m.REPORT_FIFO + 1
+        span = FREE_FIFO_SPAN if self.free_replays else FIFO_SPAN
+        for index in range(len(free) - m.REPORT_FIFO):
+            assert free[index + m.REPORT_FIFO] - free[index] > span, 'report FIFO may overflow'
+        for start, _ in held:
+            assert self._drained([r for r in reports if r['cycle'] < start]) <= start, \
+                'a stall starts before the merger is idle'
+
+    def _drained(self, reports):
+        # every packet of these reports has been sent by this cycle, the stalls after them included
+        cycle = 0
+        for report in reports:
+            window = self._window(report['cycle'])
+            cycle = max(cycle, report['cycle'] if window is None else window[0] + window[1])
+        replays = sum(r['replay'] is not None for r in reports)
+        work = REPLAY_CYCLES * replays + REPORT_CYCLES * sum(r['kept'] for r in reports)
+        for start, length in self.ready:
+            if work == 0:
+                break
+            if start + length <= cycle:
+                continue
+            if start > cycle:
+                step = min(work, start - cycle)
+                cycle += step
+                work -= step
+                if work == 0:
+                    break
+            cycle = start + length
+        return cycle + work
+
+    def _repeats(self, reports, dispatch):
+        # A replay that waits at the merger masks writes that the model, with replay_ready always 1,
+        # does not. A channel may therefore report again only when every write of the ring that the
+        # new replay reads comes after the earlier replay is sent. That is bounded by the packets of
+        # all reports that can be served before it, those that arrive while it waits included.
+        last = {}
+        for index, report in enumerate(reports):
+            if report['rf'] in last:
+                previous = last[report['rf']]
+                served = [r for r in reports[:index] if r['cycle'] <= previous['cycle']]
+                while True:
+                    drained = self._drained(served)
+                    more = [r for r in reports[:index] if r['cycle'] < drained]
+                    if len(more) == len(served):
+                        break
+                    served = more
+                write_offset = 10 * report['partition'] + m.HISTORY_DELAY
+                last_masked = max(f for f, d in enumerate(dispatch) if d + write_offset <= drained)
+                newest = report['frame'] + 1
+                assert last_masked + REPEAT_MARGIN <= newest - m.RING, \
+                    'RF channel %d reports again %d writes after its last possible masked write' % (
+                        report['rf'], newest - last_masked)
+            last[report['rf']] = report
 
     def _packets(self, reports):
         lines = []
@@ -286,15 +369,24 @@ class TopModel:
             replay = report['replay']
             if report['kept']:
                 header = (1 | report['rf'] << 8 | report['entry'] << 16 | (report['score'] & 0xFF) << 24
-                          | report['number'] << 32 | int(report['queued']) << 40)
-                lines.append(dict(frame=report['frame'], ignore=0, stamp=False, first=True, last=False,
+                          | report['number'] << 32 | int(report['queued'] and not self.free_replays) << 40)
+                lines.append(dict(frame=report['frame'], ignore=0x20 if self.free_replays else 0, optional=False,
+                                  stamp=False, first=True, last=False, data=header))
+                lines.append(dict(frame=report['frame'], ignore=0, optional=False, stamp=True, first=False,
+                                  last=True, data=0))
+            if self.free_replays:
+                # bit 41 and every byte are left open, and the packet may not come at all
+                header = 2 | report['rf'] << 8 | report['number'] << 32
+                lines.append(dict(frame=0, ignore=0x20, optional=True, stamp=False, first=True, last=False,
                                   data=header))
-                lines.append(dict(frame=report['frame'], ignore=0, stamp=True, first=False, last=True,
-                                  data=0))
+                for beat in range(32):
+                    lines.append(dict(frame=0, ignore=0xFF, optional=True, stamp=False, first=False,
+                                      last=beat == 31, data=0))
+                continue
             if replay is None:
                 continue
             header = 2 | report['rf'] << 8 | replay.number << 32 | int(replay.lost) << 41
-            lines.append(dict(frame=0, ignore=0, stamp=False, first=True, last=False, data=header))
+            lines.append(dict(frame=0, ignore=0, optional=False, stamp=False, first=True, last=False, data=header))
             for beat in range(32):
                 data = 0
                 ignore = 0
@@ -304,6 +396,6 @@ class TopModel:
                         ignore |= 1 << lane
                     else:
                         data |= (value & 0xFF) << (8 * lane)
-                lines.append(dict(frame=0, ignore=ignore, stamp=False, first=False, last=beat == 31,
-                                  data=data))
+                lines.append(dict(frame=0, ignore=ignore, optional=False, stamp=False, first=False,
+                                  last=beat == 31, data=data))
         return lines

@@ -15,6 +15,10 @@ module acq_top_tb;
   localparam real DRIVE_NS = 1.0;
   localparam int QUIET = 1500;
   localparam int DRAIN_LIMIT = 40000;
+  localparam int MAX_POLLS = 2048;
+  localparam int POLL_LIMIT = 40;
+  localparam int IDLE_CYCLES = 40;
+  localparam int TIME_SPACING = 1500;
   localparam logic [31:0] ID_VALUE = 32'h4D41_0100;
   localparam logic [31:0] BIN_BASE_RESET = 32'd45;
 
@@ -188,12 +192,19 @@ module acq_top_tb;
   localparam int REQUIRED = 0;
   localparam int OPTIONAL = 1;
   localparam int FORBIDDEN = 2;
+  localparam int UNQUEUED = 3;
 
   // report timestamps as received
   int stamp_count = 0;
   int stamp_frame [MAX_PACKETS];
   int stamp_channel [MAX_PACKETS];
   logic [63:0] stamp_value [MAX_PACKETS];
+
+  // reports that a full FIFO drops
+  logic [31:0] drop_lines [MAX_PACKETS];
+  int drop_count = 0;
+  int drop_frame [MAX_PACKETS];
+  int drop_channel [MAX_PACKETS];
 
   // relative mode: counters and report numbers continue from a baseline
   bit relative = 1'b0;
@@ -292,6 +303,29 @@ module acq_top_tb;
     if (window_count > 0)
       last_window_end = longint'(windows[window_count - 1][63:32]) + longint'(windows[window_count - 1][31:0]);
 
+    // reports that a full FIFO drops
+    for (int i = 0; i < MAX_PACKETS; i++)
+      drop_lines[i] = '0;
+    path = {folder, "/drops.hex"};
+    if (!file_exists(path))
+      fail({"case file ", path, " is missing"});
+    else
+      $readmemh(path, drop_lines);
+    drop_count = -1;
+    for (int i = 0; i < MAX_PACKETS; i++)
+      if (drop_lines[i] == '1) begin
+        drop_count = i;
+        break;
+      end
+    if (drop_count < 0)
+      fail({path, " has no terminator"});
+    for (int i = 0; i < drop_count; i++) begin
+      drop_frame[i] = int'(drop_lines[i][31:16]);
+      drop_channel[i] = int'(drop_lines[i][5:0]);
+      if (i > 0 && drop_frame[i] < drop_frame[i - 1])
+        fail($sformatf("%s: line %0d is not in frame order", path, i));
+    end
+
     // expected packets
     for (int i = 0; i < MAX_BEATS; i++)
       beats[i] = '0;
@@ -309,7 +343,7 @@ module acq_top_tb;
     if (beat_count < 0)
       fail({path, " has no terminator"});
 
-    if (word_count < 0 || access_count < 0 || window_count < 0 || beat_count < 0)
+    if (word_count < 0 || access_count < 0 || window_count < 0 || drop_count < 0 || beat_count < 0)
       finish_run();
 
     packet_count = 0;
@@ -328,15 +362,15 @@ module acq_top_tb;
         packet_key[packet_count] = key_of(beats[start][63:0]);
         packet_frame[packet_count] = int'(beats[start][95:80]);
         packet_matched[packet_count] = 1'b0;
-        packet_class[packet_count] = REQUIRED;
+        packet_class[packet_count] = beats[start][67] ? OPTIONAL : REQUIRED;
         packet_count = packet_count + 1;
         start = -1;
       end
     end
     stamp_count = 0;
 
-    $display("case %s: %0d words, %0d accesses, %0d packets, adc_clk period %0.3f ns",
-             name, word_count, access_count, packet_count, adc_period_ns);
+    $display("case %s: %0d words, %0d accesses, %0d packets, %0d dropped reports, adc_clk period %0.3f ns",
+             name, word_count, access_count, packet_count, drop_count, adc_period_ns);
   endtask
 
   // domain state, each updated only by its own clock's process
@@ -438,7 +472,41 @@ module acq_top_tb;
     end
   end
 
+  // the timestamp counter minus core_edge is constant between core resets. TIME_LO reads and the
+  // timestamps of reports from an idle merger each bound it, and all bounds must meet.
+  longint offset_low = 0;
+  longint offset_high = 0;
+  bit offset_failed = 1'b0;
+  int offset_reads = 0;
+  int offset_reports = 0;
+
+  task automatic bound_offset(input longint low, input longint high, input string what);
+    if (low > offset_low)
+      offset_low = low;
+    if (high < offset_high)
+      offset_high = high;
+    if (offset_low > offset_high && !offset_failed) begin
+      offset_failed = 1'b1;
+      fail($sformatf("%s leaves no counter offset that TIME_LO reads and timestamps agree on (%0d to %0d)", what,
+                     low, high));
+    end
+  endtask
+
+  // the counter is 0 at the release of core reset, which its synchronizer delays by a few cycles
+  task automatic start_offset();
+    offset_low = -core_release_edge - 4;
+    offset_high = -core_release_edge + 1;
+    offset_failed = 1'b0;
+    offset_reads = 0;
+    offset_reports = 0;
+  endtask
+
   // AXI4-Stream sink and packet scoreboard
+  bit ready_bursts = 1'b0;
+  int burst_left = 0;
+  int ready_run = 0;
+  longint packet_edge = 0;
+  bit packet_after_idle = 1'b0;
   bit beat_held = 1'b0;
   logic [64:0] beat_held_value = '0;
   logic [63:0] packet_beats [33];
@@ -505,6 +573,8 @@ module acq_top_tb;
     packet_matched[found] = 1'b1;
     if (packet_class[found] == FORBIDDEN)
       fail($sformatf("%s of frame %0d arrived although its frame was cut", describe_key(key), packet_frame[found]));
+    if (packet_class[found] == UNQUEUED)
+      fail($sformatf("%s arrived although its report had bit 40 at 0", describe_key(key)));
 
     // contents
     if (length != packet_length[found]) begin
@@ -533,13 +603,20 @@ module acq_top_tb;
           fail($sformatf("%s arrived before its report", describe_key(key)));
     end else if (key[17:14] == 4'd1) begin
       for (int b = 0; b < length; b++)
-        if (beats[packet_start[found] + b][66])
+        if (beats[packet_start[found] + b][66]) begin
           record_stamp(packet_frame[found], int'(key[13:8]), packet_beats[b]);
-      // a report that arrived makes its replay required
-      if (packet_beats[0][40])
-        for (int i = 0; i < packet_count; i++)
-          if (key_of(expected_beat(i, 0)) == {4'd2, key[13:0]} && packet_class[i] == OPTIONAL)
-            packet_class[i] = REQUIRED;
+          // an idle merger presents a report 1 to 8 cycles after its report_valid cycle, in the cycle
+          // before the edge that takes it; one cycle of slack on each side
+          if (packet_after_idle) begin
+            bound_offset(longint'(packet_beats[b]) + 1 - packet_edge, longint'(packet_beats[b]) + 10 - packet_edge,
+                         $sformatf("timestamp %0d of RF channel %0d", packet_beats[b], key[13:8]));
+            offset_reports = offset_reports + 1;
+          end
+        end
+      // a report that arrived makes its replay required, or rules it out
+      for (int i = 0; i < packet_count; i++)
+        if (key_of(expected_beat(i, 0)) == {4'd2, key[13:0]} && packet_class[i] == OPTIONAL)
+          packet_class[i] = packet_beats[0][40] ? REQUIRED : UNQUEUED;
     end
   endtask
 
@@ -585,6 +662,7 @@ module acq_top_tb;
       if (core_was_in_reset) begin
         core_was_in_reset = 1'b0;
         core_release_edge = core_edge;
+        start_offset();
       end
 
       // a waiting beat stays unchanged
@@ -597,7 +675,13 @@ module acq_top_tb;
       beat_held = m_axis_tvalid && !m_axis_tready;
       beat_held_value = {m_axis_tlast, m_axis_tdata};
 
+      // a packet that starts after a quiet, ready stream comes from an idle merger
+      ready_run = m_axis_tready ? ready_run + 1 : 0;
       if (m_axis_tvalid && m_axis_tready) begin
+        if (packet_fill == 0) begin
+          packet_edge = core_edge;
+          packet_after_idle = core_edge - last_beat_edge > IDLE_CYCLES && ready_run > IDLE_CYCLES;
+        end
         last_beat_edge = core_edge;
         take_beat(m_axis_tdata, m_axis_tlast);
       end
@@ -617,6 +701,13 @@ module acq_top_tb;
              next_cycle >= longint'(windows[window_index][63:32]) + longint'(windows[window_index][31:0]))
         window_index = window_index + 1;
       low = window_index < window_count && next_cycle >= longint'(windows[window_index][63:32]);
+      if (ready_bursts) begin
+        if (burst_left > 0)
+          burst_left = burst_left - 1;
+        else if ($urandom_range(0, 15) == 0)
+          burst_left = $urandom_range(1, 32);
+        low = low || burst_left > 0;
+      end
       m_axis_tready <= !low;
     end else if (random_inputs) begin
       m_axis_tready <= 1'($urandom);
@@ -640,6 +731,8 @@ module acq_top_tb;
     logic        error;
     logic        cut;
     int          edges;
+    int          core_start;
+    int          core_end;
   } ahb_result_t;
 
   ahb_request_t own_pending [$];
@@ -706,6 +799,7 @@ module acq_top_tb;
         break;
       end
     end while (!ahb_hready);
+    result.core_start = int'(core_edge);
     core_reset_at_start = !core_rst_n;
     #(DRIVE_NS);
     ahb_idle();
@@ -744,6 +838,7 @@ module acq_top_tb;
       end
     end
     result.edges = transfer_edges;
+    result.core_end = int'(core_edge);
     transfer_active = 1'b0;
 
     // the whole map is core-domain state, so an access that meets the core reset from start to end is refused
@@ -918,6 +1013,198 @@ module acq_top_tb;
                      result.rdata, expected));
   endtask
 
+  // TIME_LO gives the count of a cycle between the end of its address phase and the end of the access.
+  // A run cannot take the counter past 2^32, so TIME_HI, latched by that read, must be 0.
+  task automatic read_time(output logic [63:0] count, input bit with_high, input string what);
+    ahb_result_t result;
+    logic [31:0] high;
+    bit error;
+    count = '0;
+    ahb_own(A_TIME_LO, 1'b0, 32'd0, 3'd2, 2'b10, 1'b0, result);
+    if (result.error || result.cut) begin
+      fail($sformatf("%s: read of TIME_LO ended with ERROR", what));
+      return;
+    end
+    count[31:0] = result.rdata;
+    bound_offset(longint'(count) - result.core_end - 1, longint'(count) - result.core_start + 1,
+                 $sformatf("%s: TIME_LO %0d", what, count));
+    offset_reads = offset_reads + 1;
+    if (with_high) begin
+      ahb_read(A_TIME_HI, high, error);
+      if (error)
+        fail($sformatf("%s: read of TIME_HI ended with ERROR", what));
+      else if (high !== 32'd0)
+        fail($sformatf("%s: TIME_HI reads %08h with TIME_LO %08h, %0d cycles from core reset", what, high,
+                       count[31:0], core_edge - core_release_edge));
+      count[63:32] = high;
+    end
+  endtask
+
+  bit time_polling = 1'b0;
+
+  task automatic poll_time();
+    logic [63:0] count;
+    wait (adc_active);
+    wait (word_index > 0 || !adc_active);
+    while (adc_active && word_index < word_count && !finished) begin
+      read_time(count, 1'b1, "time poll");
+      wait_core(TIME_SPACING);
+    end
+  endtask
+
+  // polls of REPORT_DROPPED (kind 0) and STATUS.REPORT_OVERFLOW (kind 1), each between two TIME_LO reads,
+  // and the first read of REPORT_DROPPED for the drops of a frame (kind 2)
+  int poll_count = 0;
+  int poll_kind [MAX_POLLS];
+  int poll_frame [MAX_POLLS];
+  longint poll_from [MAX_POLLS];
+  longint poll_to [MAX_POLLS];
+  int poll_value [MAX_POLLS];
+  bit polling = 1'b0;
+  bit polls_stop = 1'b0;
+
+  task automatic add_poll(input int kind, input int frame, input logic [63:0] from, input logic [63:0] to,
+                          input int value);
+    if (poll_count >= MAX_POLLS)
+      return;
+    poll_kind[poll_count] = kind;
+    poll_frame[poll_count] = frame;
+    poll_from[poll_count] = longint'(from);
+    poll_to[poll_count] = longint'(to);
+    poll_value[poll_count] = value;
+    poll_count = poll_count + 1;
+  endtask
+
+  task automatic poll_drops();
+    int first;
+    int size;
+    int frame;
+    int rise;
+    int settled;
+    logic [31:0] value;
+    logic [31:0] base;
+    logic [63:0] from;
+    logic [63:0] to;
+
+    wait (adc_active);
+    wait (word_index > 0 || !adc_active);
+    first = 0;
+    while (first < drop_count && !polls_stop && !finished) begin
+      frame = drop_frame[first];
+      size = 0;
+      while (first + size < drop_count && drop_frame[first + size] == frame)
+        size = size + 1;
+
+      // the drops come some 150 cycles after the frame is dispatched, so close in from two frames ahead
+      read_value(A_FRAMES, value, "drop poll");
+      while (int'(value) + 1 < frame && !polls_stop && !finished) begin
+        wait_core(int'(value) + 4 < frame ? 200 : 10);
+        read_value(A_FRAMES, value, "drop poll");
+      end
+
+      // clear the flag and take the count ahead of the first drop
+      expect_write(A_STATUS, 32'h2, "drop poll");
+      read_value(A_REPORT_DROPPED, base, "drop poll");
+      read_time(from, 1'b1, "drop poll");
+      add_poll(2, frame, from, from, 0);
+
+      rise = 0;
+      settled = 0;
+      for (int poll = 0; poll < POLL_LIMIT && settled < 2 && !polls_stop; poll++) begin
+        read_value(A_REPORT_DROPPED, value, "drop poll");
+        rise = int'(16'(value[15:0] - base[15:0]));
+        read_time(to, 1'b0, "drop poll");
+        add_poll(0, frame, from, to, rise);
+        from = to;
+        read_value(A_STATUS, value, "drop poll");
+        read_time(to, 1'b0, "drop poll");
+        add_poll(1, frame, from, to, int'(value[1]));
+        from = to;
+        if (rise >= size)
+          settled = settled + 1;
+      end
+      read_time(to, 1'b1, "drop poll");
+      if (rise != size)
+        fail($sformatf("frame %0d: REPORT_DROPPED rose by %0d, expected %0d drops", frame, rise, size));
+      first = first + size;
+    end
+    polling = 1'b0;
+  endtask
+
+  // a read taken in the cycle in which the counter reads c returns every drop with c >= t + 4, where t is
+  // the timestamp that the report would have carried. Reports of one frame are stamped k2 - k1 apart.
+  task automatic check_drops();
+    int first;
+    int size;
+    int frame;
+    int reference;
+    int low;
+    int high;
+    longint earliest;
+    longint latest;
+    longint due;
+    int polls;
+
+    first = 0;
+    while (first < drop_count) begin
+      frame = drop_frame[first];
+      size = 0;
+      while (first + size < drop_count && drop_frame[first + size] == frame)
+        size = size + 1;
+      reference = -1;
+      for (int i = 0; i < stamp_count; i++)
+        if (stamp_frame[i] == frame)
+          reference = i;
+      if (reference < 0) begin
+        fail($sformatf("frame %0d: no report packet arrived to time its %0d drops", frame, size));
+        first = first + size;
+        continue;
+      end
+      earliest = 0;
+      latest = 0;
+      for (int j = first; j < first + size; j++) begin
+        due = longint'(stamp_value[reference]) + drop_channel[j] - stamp_channel[reference] + 4;
+        if (j == first || due < earliest)
+          earliest = due;
+        if (j == first || due > latest)
+          latest = due;
+      end
+
+      polls = 0;
+      for (int p = 0; p < poll_count; p++) begin
+        if (poll_frame[p] != frame)
+          continue;
+        polls = polls + 1;
+        if (poll_kind[p] == 2) begin
+          if (poll_to[p] - 1 >= earliest)
+            fail($sformatf("frame %0d: REPORT_DROPPED was first read as late as count %0d, and the first drop shows at %0d",
+                           frame, poll_to[p] - 1, earliest));
+          continue;
+        end
+        low = 0;
+        high = 0;
+        for (int j = first; j < first + size; j++) begin
+          due = longint'(stamp_value[reference]) + drop_channel[j] - stamp_channel[reference] + 4;
+          if (due <= poll_from[p] + 1)
+            low = low + 1;
+          if (due <= poll_to[p] - 1)
+            high = high + 1;
+        end
+        if (poll_kind[p] == 0 && (poll_value[p] < low || poll_value[p] > high))
+          fail($sformatf("frame %0d: REPORT_DROPPED read between counts %0d and %0d shows %0d drops, expected %0d to %0d (drops show from %0d to %0d)",
+                         frame, poll_from[p], poll_to[p], poll_value[p], low, high, earliest, latest));
+        if (poll_kind[p] == 1 && ((low > 0 && poll_value[p] == 0) || (high == 0 && poll_value[p] == 1)))
+          fail($sformatf("frame %0d: STATUS.REPORT_OVERFLOW read between counts %0d and %0d is %0d, and the first drop shows at %0d",
+                         frame, poll_from[p], poll_to[p], poll_value[p], earliest));
+      end
+      if (polls == 0)
+        fail($sformatf("frame %0d: its drops were not polled", frame));
+      $display("drops of frame %0d: %0d, showing from count %0d to %0d, against %0d reads", frame, size, earliest,
+               latest, polls);
+      first = first + size;
+    end
+  endtask
+
   // resets
   task automatic assert_resets(input bit [2:0] domains);
     if (domains[0])
@@ -984,6 +1271,17 @@ module acq_top_tb;
     core_pending = 1'b1;
     adc_pending = 1'b1;
     ahb_pending = 1'b1;
+    poll_count = 0;
+    polls_stop = 1'b0;
+    polling = drop_count > 0;
+    if (drop_count > 0)
+      fork
+        poll_drops();
+      join_none
+    if (time_polling)
+      fork
+        poll_time();
+      join_none
   endtask
 
   function automatic int matched_count();
@@ -1036,7 +1334,16 @@ module acq_top_tb;
         break;
       end
     end
+    polls_stop = 1'b1;
+    wait (!polling || finished);
     check_stamps();
+    check_drops();
+    if (offset_reads > 0 || offset_reports > 0)
+      $display("time: %0d TIME_LO reads and %0d reports from an idle merger give a counter offset of %0d to %0d",
+               offset_reads, offset_reports, offset_low, offset_high);
+    if (time_polling && (offset_reads == 0 || offset_reports == 0))
+      fail($sformatf("%0d TIME_LO reads and %0d reports from an idle merger, too few to compare", offset_reads,
+                     offset_reports));
     $display("case %s ended at %0.1f ns: %0d of %0d packets, %0d accesses, %0d words",
              case_name, $realtime, matched_count(), packet_count, access_index, word_index);
     adc_active = 1'b0;
@@ -1546,6 +1853,7 @@ module acq_top_tb;
 
     case (test_name)
       "workload": begin
+        time_polling = 1'b1;
         power_up("workload");
         finish_case();
         measure_rate();
@@ -1555,6 +1863,7 @@ module acq_top_tb;
         finish_case();
         run_case("gap");
         run_case("ahb_idle");
+        run_case("noise");
       end
       "overflow": begin
         power_up("adc_overflow");
@@ -1562,7 +1871,13 @@ module acq_top_tb;
         run_case("report_overflow");
       end
       "lanes": begin
+        ready_bursts = 1'b1;
         power_up("lanes");
+        finish_case();
+        run_case("full_scale");
+      end
+      "ring": begin
+        power_up("ring");
         finish_case();
       end
       "reset_core": test_reset_core("stall", "gap");
