@@ -339,20 +339,46 @@ Top
 The top is near square (aspect ratio at most 1.25). The four partitions
 stand in one column in the middle, unrotated, with plain channels of
 29.82 um between them that hold no cells. The channelizer fills a west
-strip of 899.52 um beside the converter pins. Its three SRAMs fill the
-strip's south-west corner (``u_coef`` on the core's south edge,
-``u_hist0`` facing it across a band of 120 um and ``u_hist1`` back to
-back on ``u_hist0``), because stacked in the middle of the strip they cut
-it in two and the wires between its halves could not be routed. The
-register file sits on the east side of the west strip at mid height,
-where the configuration bus reaches all four partitions in time, and the
-timestamp counter at the strip's north end. The merger is in an east
-strip beside the AXI4-Stream pins, and a corridor of 60 um above the
-column carries the wires between the two strips. Samples leave the west
+strip of 899.52 um, and the merger an east strip of 351.36 um beside the
+AXI4-Stream pins. The die is 3024.48 x 3749.76 um.
+
+The three channelizer SRAMs stand end to end along the west edge of the
+core from its south corner (``u_hist0``, ``u_coef``, ``u_hist1``), each
+turned R90 so that its pin edge faces east, towards the filter that reads
+and writes it. No macro stands between an SRAM and its logic, and
+``u_coef`` is in the middle because every filter product takes a
+coefficient and a history sample. The stack takes 2,433 um of the west
+edge, and the converter pins use the 1,272 um above it. Each read port is
+captured by a flop in a band of rows 20 to 58 um east of the pin edge.
+The band is cut into six pieces along the edge, each holding the flops of
+the pins beside it, so that no capture flop stands more than 300 um from
+its pin (an SRAM output drives at most 64 fF). The bands are fenced at
+placement only, and the clock tree's buffers may stand in them.
+
+The register file sits on the east side of the west strip, centred
+between the channels of ``u_group3`` and ``u_group0``, so that its
+configuration bus reaches every channel within 1.4 mm. It keeps its own
+copy of the timestamp counter and counts dropped reports from a single
+registered pulse of the merger, so that one data wire crosses from the
+east strip to the west strip.
+
+Wires between the strips take a corridor of 62 um above the column,
+which is a strip of rows fenced for the repeaters of those wires. After
+the first placement every net with pins in both strips gets a chain of
+``sg13g2_buf_8`` from the corridor's end on its driver's side to the end
+on the far side, at most 450 um apart and fixed once legal, and its loads
+in the far strip move to the end of the chain. These are the drop pulse, the core
+reset and scan enable trees, and the 24 scan links from a partition's
+east edge to the next partition's west edge. Samples leave the west
 strip straight into each partition's west edge, reports leave each east
 edge into the merger, and the configuration bus runs along each channel
-to the partitions' north edges. Signals use Metal1 to TopMetal1. The die
-is 3024.48 x 3749.76 um.
+to the partitions' north edges. Signals use Metal1 to TopMetal1.
+
+During the first global placement every cell of the top is fenced to the
+strip of its nearest unit, found through nets of at most 24 pins from
+the units' registers, the partitions' pins and the ports. The fences go
+after that placement together with the buffers that timing-driven
+placement added, so that repair buffers each strip's part of a net anew.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -366,9 +392,20 @@ run inside the rows, clear of the rails, because a strap over a rail
 blocks that rail's via stack. VDD and VSS straps alternate every 37.8
 um, and the clock trunk enters between a VDD and a VSS strap. The top's
 grid is TopMetal2, strapped down to the partitions' TopMetal1 pins and,
-in the strips, to Metal5 and TopMetal1 straps like the partition's. The static drops of the two levels
-add, so the 3% of the specification is shared as 1.5% per rail at each
-level.
+in the strips, to Metal5 and TopMetal1 straps like the partition's.
+
+The channelizer SRAMs are turned R90, so their Metal4 supply bars (68 of
+VDD, 64 of VDDARRAY and 68 of VSS per macro, 2.81 um wide) run east-west,
+parallel to the Metal5 straps. Each SRAM therefore has a grid of its own:
+TopMetal1 straps 3.00 um wide, upright, every 10 um and alternating VDD
+and VSS, cover both the array band along the macro's west side and the
+periphery band along its pin edge. Each strap drops a stacked via onto
+every bar of its net that it crosses, and the TopMetal2 straps take the
+TopMetal1 straps up to the top's grid. The floorplan check counts the vias
+on every supply bar of every SRAM and fails on a bar without one.
+
+The static drops of the two levels add, so the 3% of the specification
+is shared as 1.5% per rail at each level.
 
 Clock trees
 ~~~~~~~~~~~
@@ -377,8 +414,15 @@ Clock nets above the last buffer level run on Metal4 (vertical) and
 Metal5 (horizontal) at 0.40 um, twice the minimum width of 0.20 um. At
 the top, the ``core_clk`` trunk runs down the west strip on Metal4 and
 branches on Metal5 to each partition's clock pin, which is on Metal5 at
-the middle of the partition's west edge, and through one channel to the
-merger. In the partition the trunk continues from that pin between the
+the middle of the partition's west edge. The east strip's clock is a
+branch of its own: a chain of eight ``sg13g2_buf_16``, at most 300 um
+apart on the corridor's rows, starts at the corridor's west end and
+drives every clock pin of the east strip, and the tree builder builds
+the trees below both ends in the clock tree stage. No clock net crosses
+a channel, since a channel has no rows for a buffer over its 1.75 mm.
+The clock enters through a root buffer in the row under the clock pin,
+with its input under the pin's track, so that the trunk leaves the pin
+in a straight drop. In the partition the trunk continues from that pin between the
 Metal5 power straps. A project script reports the trunk wire of each
 level by layer and width and fails where any trunk wire lies on another
 layer or is narrower. A trunk net is a clock net whose loads are all
@@ -394,9 +438,14 @@ Scan
 
 Scan flops replace every flop after the floorplan and are stitched by
 location after a first placement. The partition has 8 chains. At the
-top, chains 0 to 7 (``core_clk``) run through the top's own core flops
-and then through chain i of each of the four partitions in turn, chain 8
-holds the ``adc_clk`` flops and chain 9 the ``ahb_clk`` flops. No chain
+top, chain i of chains 0 to 7 (``core_clk``) runs through a share of the
+west strip's core flops, then through chain i of each of the four
+partitions in turn, and ends in a share of the east strip's flops, so
+that its output leaves on the south edge under the east strip. Chain 8
+holds the ``adc_clk`` flops and chain 9 the ``ahb_clk`` flops. Within a
+chain the flops follow one clock gate after another, each gate's flops
+in rows from south to north, because a link between flops under
+different gates shares only the top of the tree and needs hold cells. No chain
 ends on a synchronizer's first stage. Clock gates are
 ``sg13g2_slgcp_1`` behind a wrapper, with the test enable tied to
 ``scan_en``.
@@ -404,21 +453,512 @@ ends on a synchronizer's first stage. Clock gates are
 Sizing
 ------
 
-The plan estimated 16,000 placed cells per partition and 17,000 for the
-top's own logic. ``CORR_SYMBOLS`` (32 to 40, planned 40) moves the
-partition by about 60 flops and 300 cells per symbol. It is set from the
-partition's first placement so that the placed partition comes nearest
-16,000 cells, and the top's first count replaces its estimate. The counts
-of each run are in the run table.
+A cell count is the number of standard-cell instances in a level's
+netlist. Fill cells are left out (the design has no tap or decap cells),
+tie cells and antenna diodes are counted, and SRAMs and partition
+instances are not cells. A routed count is taken on the final layout and
+is the figure that the sign-off command reports as placed cells and that
+the flow writes at each stage. A synthesized count is taken on the
+synthesized netlist, before scan, tie cells, the clock tree and repair.
+The count of the whole design adds the top's own cells to those of four
+partitions. The all-levels figure of the sign-off command is another
+quantity (the synthesized cells of every level without buffers and tie
+cells, 121,458 for this design) and is not used here.
+
+The requirements estimated 16,000 cells per partition and 17,000 for the
+top's own logic, about 81,000 in all. The design with the full function
+of the specification and ``CORR_SYMBOLS`` = 32 has the counts below,
+taken on the synthesized netlists and the final layouts of commit
+``9089e0c``, and these are the planned sizes. Nothing was removed from
+the function and nothing was added to reach a figure. The counts of each
+run are in the run table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimated
+     - Synthesized
+     - Flops
+     - Routed
+   * - ``acq_group``
+     - 16,000
+     - 22,040
+     - 5,612
+     - 27,585
+   * - ``acq_top``, own logic
+     - 17,000
+     - 37,454
+     - 8,804
+     - 48,042
+   * - design, top and four partitions
+     - 81,000
+     - 125,614
+     - 31,252
+     - 158,382
+
+Estimate from the function
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each unit is estimated from its registers and its arithmetic. The kit's
+library has no enable flop, no full adder and no multiplexing flop other
+than the scan flop, so the estimate uses the following costs in cells.
+
+- A register bit is one flop. A bit that holds its value or selects
+  between two sources adds a 2:1 multiplexer of 2 cells.
+- An adder or subtractor costs 4 cells per bit, an add-or-subtract 5, a
+  counter or a negation 3, a comparison 2 and a comparison with a
+  constant 1.
+- A sum of many terms is a carry-save tree with one full adder (4 cells)
+  for each input bit beyond the result width, closed by an adder of the
+  result width.
+- A signed n x 8 multiplier uses radix-4 Booth recoding, five rows of
+  n + 1 bits at 2 cells per bit, compressed and closed as above (510
+  cells for 16 x 8).
+- An N-way read multiplexer costs 0.65 N cells per bit.
+
+The synthesized count of each unit comes from a synthesis of the same RTL
+that keeps every module as a level of hierarchy, the partition's at
+commit ``e59f9eb`` (its RTL has not changed since) and the top's at
+commit ``9089e0c``. Its totals, 22,185 and 37,681 cells, are 0.7% and
+0.6% above the flat netlists from which the layouts were built. S stands
+for ``CORR_SYMBOLS``.
+
+.. list-table:: ``acq_group``
+   :header-rows: 1
+
+   * - Unit
+     - Function
+     - Flops
+     - Estimate
+     - Synthesized
+   * - windows
+     - 10 x (2S - 1) x 3 bits, clock-gated, fill counters
+     - 1,960
+     - 2,300
+     - 2,247
+   * - correlators
+     - 10 x (64-bit word copy, S masked terms, four trees of up to 10
+       terms into 6 bits, one of 4 terms into 8 bits)
+     - 1,260
+     - 7,340
+     - 8,180
+   * - peak qualifiers
+     - 10 x (best, previous and candidate score and entry, eight 8-bit
+       comparisons, release counter)
+     - 820
+     - 4,020
+     - 3,936
+   * - sweep counters
+     - 10 x 7-bit counter
+     - 70
+     - 530
+     - 415
+   * - demodulator
+     - CORDIC of 8 vectoring steps on 14-bit x and y and a 12-bit angle,
+       4 registered stages, 10 previous phases
+     - 315
+     - 2,550
+     - 2,272
+   * - list read and broadcast
+     - 64-bit capture and broadcast registers, 64 valid flags, rotation
+     - 235
+     - 590
+     - 589
+   * - configuration
+     - five 16-bit counters, 10 thresholds, list staging, read
+       multiplexer
+     - 276
+     - 1,210
+     - 1,186
+   * - history
+     - 80-bit frame word, 10 lost addresses with their comparisons
+     - 210
+     - 870
+     - 952
+   * - replay
+     - queue of 9 x 21 bits, 9-byte buffer, 80-bit read capture,
+       address and byte counters
+     - 421
+     - 1,950
+     - 1,754
+   * - report port
+     - OR of 10 lanes, report register and number
+     - 43
+     - 250
+     - 253
+   * - reset, SRAM wrappers, fanout buffers
+     - 
+     - 2
+     - 2
+     - 401
+   * - total
+     - 
+     - 5,612
+     - 21,610
+     - 22,185
+
+.. list-table:: ``acq_top``, own logic
+   :header-rows: 1
+
+   * - Unit
+     - Function
+     - Flops
+     - Estimate
+     - Synthesized
+   * - converter FIFO
+     - 16 x 33-bit store with write enables, 16-way read, Gray
+       pointers, drop count, synchronizers
+     - 693
+     - 2,270
+     - 2,231
+   * - sample input
+     - word split, branch counter, break marking
+     - 41
+     - 210
+     - 323
+   * - polyphase filter
+     - 8 products of 16 x 8 bits, two four-term sums into 26 bits,
+       160 bits of SRAM read capture
+     - 620
+     - 5,810
+     - 5,597
+   * - FFT delay lines
+     - 63 words of 32 bits, clocked by samples
+     - 2,016
+     - 2,016
+     - 2,016
+   * - FFT butterflies and control
+     - 6 butterflies of four 18-bit adders with 32-bit output
+       registers, rotation in three, position counters, twiddle
+       tables, output rounding
+     - 265
+     - 3,920
+     - 3,442
+   * - twiddle multipliers
+     - 2 x (two 17 x 8 and four 16 x 8 products, four 26-bit digit sums,
+       two 34-bit sums)
+     - 758
+     - 8,940
+     - 8,669
+   * - bin map and dispatch
+     - 40 slots of 24 bits, 4 lane registers of 240 bits with load
+       multiplexers, 44 clock gates
+     - 1,952
+     - 4,140
+     - 4,335
+   * - merger
+     - report FIFO of 16 x 93 bits with 16-way read, 64-bit time
+       counter, replay assembly, beat, output and skid registers
+     - 2,020
+     - 7,410
+     - 8,712
+   * - register file
+     - local registers, copy of the 64-bit time counter, 16-bit and
+       32-bit event counters with the drop count, request registers,
+       read multiplexer
+     - 292
+     - 1,360
+     - 1,373
+   * - AHB-Lite slave
+     - held address, data and answer, handshake
+     - 179
+     - 560
+     - 604
+   * - resets, SRAM wrappers, fanout buffers
+     - 
+     - 6
+     - 6
+     - 379
+   * - total
+     - 
+     - 8,842
+     - 36,640
+     - 37,681
+
+The estimate of every unit of more than 1,000 cells lies within 15% of
+its synthesized count. The merger is the furthest above its estimate,
+because each write enable and read select of the report FIFO drives 93
+bits, and synthesis buffers them (885 buffers in the unit). The register
+file's copy of the time counter and the drop count, which moved there
+from the merger (80 flops in all), add 236 cells to it. The Flops column
+gives the registers of the estimate, which count 38 more in the twiddle
+multipliers and the butterflies than synthesis keeps. The synthesized
+counts also hold buffers and inverters that synthesis adds for fanout at
+each level's own glue (the last rows), and layout replaces most of them.
+
+The counts follow from storage held in flops and from arithmetic that
+runs at one sample a cycle. In the partition the ten windows hold 1,960
+bits and the correlators form 320 masked terms every cycle, which
+together with the qualifiers take 14,363 of the 22,185 cells. At the top
+the FFT delay lines (2,016 bits), the dispatch buffers (1,920 bits, half
+of them behind load multiplexers), the report FIFO (1,488 bits) and the
+converter FIFO (528 bits) are registers, and the twiddle multipliers and
+the filter take 14,266 cells. Each symbol of ``CORR_SYMBOLS``
+adds 6 window bits and one term to each lane, 60 flops and about 220
+cells by the estimate. Synthesis at 40 and 32 symbols measured 60 flops
+and 278 cells a symbol (24,267 and 22,040 cells), and the first
+placements 303 cells (27,691 and 25,266). ``CORR_SYMBOLS`` is 32, the
+lowest accepted value, which brings the partition nearest its estimate.
+
+Growth from synthesis to the routed layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The added cells are counted in the final layouts of commit ``9089e0c``
+against their synthesized netlists, by the names that each step gives
+its cells and by their masters. A buffer of repair is charged to the
+scan enable or to a constant net when the port or tie cell at the head
+of its chain is one. Scan replacement swaps each flop for its scan twin
+in place and adds no cell. A cell keeps the cause of the step that added
+it when a later step resizes it, so 119 cells at the top (86 of them
+port buffers) and 13 in the partition are delay cells outside the hold
+row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - ``acq_group``
+     - ``acq_top``
+   * - synthesized
+     - 22,040
+     - 37,454
+   * - synthesized buffers and inverters removed
+     - -643
+     - -1,982
+   * - synthesized gates rebuilt by repair (removed, added)
+     - -108, +103
+     - -148, +240
+   * - synthesized tie cells replaced
+     - -2
+     - -2
+   * - clock tree buffers
+     - +883
+     - +1,495
+   * - hold buffers and delay cells
+     - +1,092
+     - +1,137
+   * - setup, slew and fanout repair on logic nets
+     - +1,622
+     - +5,182
+   * - scan enable distribution
+     - +1,136
+     - +1,647
+   * - corridor repeaters
+     - 
+     - +135
+   * - tie cells
+     - +1,103
+     - +1,759
+   * - buffers on constant nets
+     - 0
+     - 0
+   * - port buffers
+     - +179
+     - +199
+   * - antenna diodes
+     - +180
+     - +926
+   * - routed
+     - 27,585
+     - 48,042
+   * - growth
+     - 25.2%
+     - 28.3%
+
+The clock tree of the top serves 8,094 ``core_clk`` sinks (registers,
+SRAM clock pins and partition clock pins, some behind the 45 clock
+gates) with 1,383 buffers. Up to 12 buffers stand between the port and a
+register of the west strip, and 15 before a register of the merger at
+the end of the east strip's branch. The converter and AHB clocks take 94
+and 18 buffers. The partition's tree serves 5,615 sinks with 883 buffers,
+at most 6 deep. The scan enable reaches every flop and clock gate of a
+level (5,622 pins in the partition, and 8,849 at the top besides the
+partitions' pins) through trees of 1,136 and 1,647 buffers and, at the
+top, 5 corridor repeaters. The other corridor repeaters carry the 24
+scan links between the partitions (120), the core reset and the drop
+pulse (5 each).
+
+Every flop without a reset has its reset pin held high, and no buffer
+stands on a constant net at either level. The partition's ECO holds its
+4,318 such pins with 711 tie cells of at most 8 loads. At the top,
+placement gives every constant pin a tie cell beside it, which repair
+then shares between pins close together, so that 1,179 tie cells of at
+most 8 loads hold the 8,136 reset pins and a few data pins. Every tied
+SRAM pin has a tie cell of its own (392 in the partition, 580 at the
+top).
+
+The top's 5,182 repair buffers stand behind 1,903 drivers, and 1,436 of
+them are in trees of ten or more buffers behind one driver. The largest
+are the core reset behind the test bypass (198 buffers to 559 reset pins
+and the four partitions) and the dispatch load select and its complement
+(146 and 140 buffers, each to 861 multiplexer inputs).
+
+Hold buffers
+~~~~~~~~~~~~
+
+Hold repair runs at the slow and both fast corners with a margin of
+0.10 ns beside the 0.05 ns hold uncertainty. In the final layouts of
+commit ``9089e0c`` it added 1,137 cells at the top (1,049 buffers and 88
+delay cells) and 1,092 in the partition (745 buffers and 347 delay
+cells), 11% and 20% of each level's growth. The layouts before them,
+the top at commit ``e9f7ffd`` and the partition at commit ``e59f9eb``,
+had 4,461 and 1,349. Each hold cell is charged in equal shares to the
+endpoints that its chain of buffers reaches. A scan link is classed by
+the clock gate and the leaf buffer that drive the clock pins of its two
+flops.
+
+.. list-table:: Hold cells by endpoint, final layouts of commit ``9089e0c``
+   :header-rows: 1
+
+   * - Endpoint
+     - ``acq_group``
+     - ``acq_top``
+   * - scan links between leaves of one clock gate
+     - 374
+     - 262
+   * - scan links across clock gates
+     - 1
+     - 13
+   * - scan inputs and scan enable from ports
+     - 3
+     - 2
+   * - functional paths into registers
+     - 108
+     - 635
+   * - SRAM inputs
+     - 504
+     - 186
+   * - output ports
+     - 40
+     - 24
+   * - gates
+     - 62
+     - 15
+   * - total
+     - 1,092
+     - 1,137
+
+.. list-table:: Hold cells of the top by capturing unit, final layout of commit ``9089e0c``
+   :header-rows: 1
+
+   * - Capturing unit
+     - Scan shift paths
+     - Functional paths
+     - SRAM inputs
+   * - dispatch
+     - 16
+     - 494
+     - 
+   * - FFT
+     - 100
+     - 99
+     - 
+   * - merger
+     - 106
+     - 1
+     - 
+   * - filter
+     - 30
+     - 29
+     - 
+   * - SRAM macros
+     - 
+     - 
+     - 186
+   * - other units
+     - 25
+     - 12
+     - 
+   * - output ports and gates
+     - 
+     - 39
+     - 
+   * - total
+     - 277
+     - 674
+     - 186
+
+In the partition the SRAM inputs take 504 hold cells (324 on the history
+writes, 157 on the list writes from the configuration registers and 23
+from the list read), and the lanes' flops 323, most of them on scan
+links.
+
+Two changes of the layouts removed most of the earlier hold cells. The
+chains now follow one clock gate after another (Scan). At the top 45 of
+the 8,804 links join flops under different gates, against 2,065 before,
+and they carry 13 hold cells instead of 2,658. In the partition 10 links
+cross a gate (1,604 before), with one hold cell (746 before). The links
+within one leaf went from 1,338 to 5,037 at the top and carry none. The
+links between leaves of one gate still carry 262 hold cells at the top
+(334 before), most of them in the merger and the FFT, and 374 in the
+partition.
+
+The east strip's clock is now a branch of its own (Clock trees), which
+the tree builder balances with the rest. In the layout of commit
+``e9f7ffd`` the median early clock arrival at the merger's registers was
+0.47 ns after that of the west strip's registers at the aged slow corner
+and 0.40 ns after it at the aged fast corner. In the layout of commit
+``9089e0c`` the medians differ by 0.054 and 0.002 ns (table below), and
+the late arrivals by 0.043 and 0.012 ns. The hold cells into the merger
+fell from 417 to 107, all but one of them on scan links inside it, and
+none is left on the report paths from the partitions (113 before).
+
+Of the functional hold cells that remain, 479 stand on the dispatch's
+loads from the slot registers into the lane registers, each a path from
+the subtree of one clock gate into that of another. At the aged fast
+corner the two clocks of such a path arrive within 0.04 ns of each other
+when both are taken early (median 0.02 ns), but the capture clock taken
+late comes 0.21 ns (median) after the launch clock taken early, and hold
+is checked between those two.
+
+The partitions' clock latency is not a cause. At the slew of their clock
+pins (about 0.10 ns at the aged slow corner and 0.07 ns at the aged fast
+corner), their timing views give an internal latency of 1.05 ns early
+and 1.25 ns late at the aged slow corner, and 0.47 and 0.59 ns at the
+aged fast corner. The tree balances the top's registers against it.
+
+.. list-table:: Early clock arrival at the registers (ns), final top of commit ``9089e0c``
+   :header-rows: 1
+
+   * - Corner
+     - Partition clock pins
+     - Earliest partition register, by the views
+     - West strip registers, 10th percentile, median, 90th percentile
+     - East strip registers, 10th percentile, median, 90th percentile
+     - East minus west, median
+   * - ``slow_1p08V_125C_aged``
+     - 0.99 to 1.00
+     - 2.04 to 2.05
+     - 2.02, 2.05, 2.11
+     - 2.09, 2.11, 2.12
+     - +0.054
+   * - ``fast_1p32V_m40C_aged``
+     - 0.50 to 0.51
+     - 0.97 to 0.98
+     - 0.96, 0.97, 0.99
+     - 0.96, 0.97, 0.98
+     - -0.002
+
+No hold cell stands on a path into a partition, whose worst hold slack is
+0.27 ns at the aged fast corner, and the report paths from the
+partitions into the merger have 0.23 ns. The timing figures of this
+section were taken on the final top with its parasitics, the partitions'
+timing views and the layout's constraints, which leave ``scan_en`` free
+so that shift and functional paths are timed together.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``e59f9eb``, after the first pass of both
-levels through routing and sign-off. No run of that pass called for an
-RTL change: the open items of the top are in its layout. A later RTL
-change needs a reason from a sign-off report, a review or a failing test,
-and its commit names that reason.
+The RTL was frozen at commit ``e59f9eb``, after the first pass of both
+levels through routing and sign-off. A later RTL change needs a reason
+from a sign-off report, a review or a failing test, and its commit names
+that reason. One change followed: sign-off's electrical report on the
+first top layout found slew up to 2.06 ns on the time and drop counts
+that the register file read from the merger across the partition column,
+so the register file now keeps its own timestamp copy and counts drops
+from one registered pulse (commit ``0605458``). The partition's RTL is
+unchanged since the freeze.
 
 The outlines that the final layouts give are the following, for the
 limits:
