@@ -29,6 +29,298 @@ exist. The top's netlist holds the partitions as black boxes, so the
 partition's netlist is linked into each ``u_groupN`` and the top is
 simulated flat.
 
+Top testbench
+-------------
+
+The top bench ``tb/acq_top_tb.sv`` checks every packet on the stream and
+every register read against the cases that the reference model writes
+(``tests/cases/README.rst``). The sign-off command runs it in Verilator
+with the runs that ``designs/acq_top.json`` lists, and each run also
+passes in the simulator. Run one after another in Verilator they take
+about 29 s, and the three sign-off runs below measured 36.6 to 38.9 s
+(``rtl_simulation_s``), each with another sign-off run beside it.
+
+.. list-table:: Runs of the top bench
+   :header-rows: 1
+
+   * - Run
+     - Cases
+     - Checks beyond the cases' packets and reads
+   * - ``workload``
+     - ``workload``
+     - the converter rate (``FIGURE adc_msps``); ``TIME_LO`` and
+       ``TIME_HI`` read every 1,500 cycles against the report timestamps
+   * - ``cases``
+     - ``stall``, ``gap``, ``ahb_idle``, ``noise``
+     - in ``noise``, a replay must come when its report has bit 40 at 1
+       and must not when it has 0
+   * - ``overflow``
+     - ``adc_overflow``, ``report_overflow``
+     - the cycle in which each drop shows in ``REPORT_DROPPED`` and
+       ``STATUS.REPORT_OVERFLOW``
+   * - ``lanes``
+     - ``lanes``, ``full_scale``
+     - ``m_axis_tready`` also falls in random bursts; every waiting beat
+       must stay unchanged
+   * - ``ring``
+     - ``ring``
+     - 23 drops in consecutive cycles, each counted and timed as in
+       ``overflow``
+   * - ``reset_core``, ``reset_adc``, ``reset_ahb``
+     - ``stall`` then ``gap``; ``workload`` then ``gap``; ``gap``
+     - each reset alone in mid-traffic, at the minimum length, with an
+       access in the first cycle after it ends
+   * - ``ahb``
+     - none
+     - reset values, access sizes, IDLE and BUSY, unmapped addresses,
+       coefficients, list accesses with the converter stopped, in reset
+       and streaming, ``STATUS`` clearing, ``TIME_LO`` and ``TIME_HI``
+       reads, and ERROR during core reset
+   * - ``cross_ahb``, ``cross_adc``
+     - none
+     - an AHB or core reset in each cycle of an AHB access, and a
+       converter or core reset at each position of a word in the FIFO
+       crossing, with exact frame and drop counts
+
+Timestamps and report drops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification does not give the cycle in which the core domain takes
+an AHB access, so the bench bounds it. A ``TIME_LO`` read gives the count
+of a cycle between the end of its address phase and the end of its data
+phase. The count minus the bench's own count of ``core_clk`` edges is
+the same for every read and every report between two core resets. Each
+``TIME_LO`` read bounds it by the span of its access, and each report
+packet that starts after 40 cycles without a beat and with
+``m_axis_tready`` high bounds it by the 1 to 8 cycles that an idle
+merger takes from ``report_valid`` to the first beat. The release of core
+reset bounds it too, with 4 cycles for the synchronizer, and all bounds
+must meet. ``TIME_HI`` must read 0 after each ``TIME_LO`` read, since no
+run takes the counter past 2^32.
+
+For each frame in ``drops.hex`` the bench waits until the frame before
+is about to be dispatched, clears ``STATUS.REPORT_OVERFLOW``, reads
+``REPORT_DROPPED``, and then reads it and ``STATUS`` in turn with a
+``TIME_LO`` read between every two, until the count has risen by the
+frame's drops in two reads. After the case, the timestamp that each
+dropped report would have carried follows from a kept report of the
+same frame (k2 - k1 apart). A read between the counts c1 and c2 of the
+``TIME_LO`` reads around it must show every drop with t + 4 <= c1 + 1
+and none with t + 4 > c2 - 1, and ``STATUS.REPORT_OVERFLOW`` likewise.
+An access takes about 14 core cycles, so each read is placed within 14
+to 28 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Drops
+     - Shown from count
+     - Reads
+   * - ``report_overflow``
+     - 3 (RF channels 34, 36, 38)
+     - 12,331 to 12,335
+     - 15
+   * - ``ring``
+     - 23 (RF channels 17 to 39)
+     - 11,147 to 11,169
+     - 15
+
+The checks were run on copies of ``rtl/top/acq_regs.v`` made to break
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Result
+   * - counter copy reset to 16
+     - ``workload`` and ``ring`` fail: ``TIME_LO 5675 leaves no counter
+       offset that TIME_LO reads and timestamps agree on``
+   * - drops in consecutive cycles counted once
+     - ``ring`` fails: ``REPORT_DROPPED rose by 1, expected 23 drops``
+   * - each drop counted 40 cycles late
+     - ``ring`` fails: ``REPORT_DROPPED read between counts 11149 and
+       11179 shows 0 drops, expected 4 to 23``; ``report_overflow``
+       passes, because no read was placed inside those 40 cycles
+   * - each drop counted 6 cycles late
+     - passes, being below the resolution of one access
+   * - ``STATUS.REPORT_OVERFLOW`` never set
+     - ``overflow`` and ``ring`` fail at the closing read of ``STATUS``
+
+Mutants
+~~~~~~~
+
+The sign-off command's mutant check was run on the top with the default
+draw and with seeds 2 and 3 (``signoff run signoff/acq_top.toml --only
+lock,design,bench,mutants --out build/h_mut/finalN [--seed N]``), on the
+RTL of commit ``0605458``. The bars are 85% of 30 mutants over all
+modules and 70% of 20 in control logic.
+
+.. list-table:: Mutants caught by the top bench
+   :header-rows: 1
+
+   * - Draw
+     - Run folder
+     - All modules
+     - Control logic
+   * - default
+     - ``build/h_mut/final1``
+     - 27 of 30 (90%), 1 more proved equivalent
+     - 17 of 20 (85%), 1 more proved equivalent
+   * - seed 2
+     - ``build/h_mut/final2``
+     - 27 of 30 (90%)
+     - 18 of 20 (90%)
+   * - seed 3
+     - ``build/h_mut/final3``
+     - 26 of 30 (86.7%), 1 more proved equivalent, 1 set aside
+     - 16 of 20 (80%), 1 more proved equivalent
+
+Before the cases ``ring``, ``noise`` and ``full_scale``, the bursts of
+``m_axis_tready`` and the drop and timestamp checks, the default draw
+caught 26 and 16 (on the RTL before ``0605458``), seed 2 caught 24 and 17
+and seed 3, with ``ring`` and the bursts already in, 23 and 16
+(``build/h_mut/seed1`` to ``seed3``). The survivors of those runs and
+what now catches them:
+
+.. list-table:: Earlier survivors and the test that catches them
+   :header-rows: 1
+
+   * - Draw, number
+     - Change
+     - Caught by
+   * - default 13
+     - ``u_group3.u_history``: every write, masked or not, updates
+       ``lost_address`` (``group_history.v:131``)
+     - ``ring``: the second replay of RF channel 31 carries
+       ``replay_lost``
+   * - default 105 (control)
+     - ``u_group3.u_lane4.u_qualifier``: the tie rule takes a lower entry
+       with a different score (``group_qualifier.v:70``)
+     - ``ring`` and ``noise``: a sweep that wraps past entry 63 reports a
+       lower entry
+   * - seed 2, 10
+     - ``u_group1.u_replay``: bit 3 of the history pointer stuck at 1 in
+       the write index (``group_replay.v:242``)
+     - ``ring``: during the hold, a write a ring behind the half-sent
+       replay of RF channel 10 is not masked, and its last beat differs
+   * - seed 2, 13
+     - stage-16 multiplier: no positive saturation of the real part
+       (``chan_multiplier.v:77``)
+     - ``full_scale``: the replay of RF channel 39 differs in the frames
+       of the tones
+   * - seed 2, 14
+     - ``u_group1.u_report``: bit 3 of lane 7's entry stuck at 0
+       (``group_report.v:31``)
+     - ``ring``: RF channel 17 reports entry 55 for 63
+   * - seed 2, 103 (control)
+     - merger: ``replay_beat_last`` reloaded in every cycle
+       (``acq_merge.v:249``)
+     - ``lanes``: the last beat of a replay that waits behind a full
+       skid register loses ``m_axis_tlast``
+   * - seed 3, 0
+     - ``u_group2.u_lane9.u_qualifier``: bit 1 of the candidate's score
+       stuck at 1 (``group_qualifier.v:147``)
+     - ``noise``: the score of a report of RF channel 29
+   * - seed 3, 3
+     - ``u_group1.u_lane6.u_correlator``: symbol 9 always compared
+       (``group_correlator.v:51``)
+     - ``noise``: an unexpected report of RF channel 16
+   * - seed 3, 4
+     - ``u_group1.u_report``: bit 6 of the report number stuck at 0
+       (``group_report.v:55``)
+     - ``noise``: report numbers of partition 1 past 63
+
+The survivors that remain, and those of the earlier runs that no test
+can catch at the top, are listed below. A mutant marked equivalent
+changes no output under any input; one marked not observable changes
+outputs only in ways that the specification leaves open at the top's
+ports.
+
+.. list-table:: Survivors
+   :header-rows: 1
+
+   * - Draw, number
+     - Change
+     - Why no test catches it
+   * - default 8
+     - ``list_entry_valid`` set in the slot cycle
+       (``group_list.v:110``)
+     - equivalent: the valid flag reaches the qualifier only together
+       with ``score_valid``, which the slot cycle never sets
+   * - default 17; seed 3, 22 and 28
+     - read enable of a history or list SRAM held at 1 (``sram_*.v:16``)
+     - equivalent: the macro then also drives a written word on its
+       output, in the cycle after a write, and no read register that a
+       lane, the replay or ``config_rdata`` uses takes that cycle
+   * - default 26 and 90 (control)
+     - window fill count not reset (``group_window.v:45``)
+     - not observable at the top: every core reset is followed by five
+       restart frames, and the first one clears the count before any
+       sweep reads it
+   * - seed 2, 8
+     - previous phase of the demodulator not reset
+       (``group_demod.v:205``)
+     - not observable at the top, for the same reason: a restart frame
+       records the phase before any difference is taken
+   * - default 100 (control)
+     - ``running_next`` ignores the last byte (``group_replay.v:216``)
+     - equivalent: when the last byte is taken the buffer is empty, so
+       ``replay_valid`` falls all the same
+   * - default 107 (control)
+     - a candidate is dropped four cycles early, on the restart flag
+       alone (``group_qualifier.v:126``)
+     - not observable: the drop and its count stay, and the
+       specification leaves the cycle of the count open ("no later than
+       the cycle in which the report would have left")
+   * - seed 2, 5 and 106 (control)
+     - ``TIME_HI`` latch: bit 63 stuck at 0, and a latch in every cycle
+       (``acq_regs.v:109``)
+     - not reachable: the first needs 2^63 cycles, the second a change of
+       bits 63:32 between a ``TIME_LO`` and a ``TIME_HI`` read, after
+       2^32 cycles (31 s of ``core_clk``)
+   * - seed 2, 11
+     - the dispatch's frame parity cleared in every cycle
+       (``chan_dispatch.v:79``)
+     - not caught: an odd frame then takes the restart flag of the next,
+       which changes an output only for a break whose frame before is not
+       late, that is a break from a word that the FIFO drops; which word
+       it drops depends on the crossing, so no case predicts those frames
+   * - seed 2, 90 (control)
+     - the filter's pause count not reset (``chan_input.v:77``)
+     - equivalent in effect: the count runs out within two cycles of the
+       release, before any word can cross the FIFO
+   * - seed 3, 6 and 101 (control)
+     - history write 39 or 56 cycles after ``sample_first`` instead of
+       40 (``group_history.v:55`` and ``52``)
+     - not observable at the top: only the cycle of the write against
+       the replay handshakes moves, and the merger's ``replay_ready``
+       timing is not specified, so the top cannot tell which writes a
+       waiting replay masks
+   * - seed 3, 107 (control)
+     - the byte mask taken one cycle before the history write
+       (``group_history.v:69``)
+     - not observable at the top, as above
+   * - seed 3, 30
+     - channel c's masked write address stored for channel c xor 4
+       (``group_history.v``, ``lost_address``)
+     - not caught: it clears ``replay_lost`` early, which shows only in a
+       report that must carry ``replay_lost`` at 1. At the top that
+       needs a replay held until every write it could mask is known,
+       and a report within a ring after it; no case does this
+   * - seed 3, 92 (control)
+     - a confirmed report can be discarded (``group_qualifier.v:128``)
+     - equivalent: a report leaves 150 cycles after its sample, before
+       the sweep of the frame after next ends, which is the only one
+       that could discard it
+   * - seed 3, 93 (control)
+     - ``sweep_done`` not reset (``group_qualifier.v:73``)
+     - equivalent: in the cycle after reset no flag that it would load
+       is set
+
+Equivalence here is argued from the RTL, not proved.
+
 Scan shift simulation
 ---------------------
 
@@ -299,7 +591,8 @@ and ``build/LEVEL/reports``.
      - Fails when
    * - ``make clock-slew-group``, ``make clock-slew-top``
      - ``scripts/clock_slew.tcl``
-     - a pin of a clock network has a slew above 0.4 ns
+     - a pin of a clock network has a slew above 0.4 ns at any mode and
+       corner
    * - ``make flat-timing``
      - ``scripts/flat_timing.tcl``
      - setup or hold slack of the flat top is negative
@@ -310,20 +603,35 @@ and ``build/LEVEL/reports``.
 
 Every script also fails when an input file is missing, when the
 parasitics leave a driver unannotated (a SPEF of another layout), and when
-nothing was measured.
+nothing was measured. Clock slew and flat timing count apart the drivers
+that the layout leaves open, as described below.
 
 Clock slew
 ~~~~~~~~~~
 
-The constraints limit clock-path slew to 0.4 ns, and the sign-off command
-reads clock slew only at register pins. ``clock_slew.tcl`` reads
-``final.odb`` with ``final.spef``, propagates the clocks and takes every
-pin that the timer places on a clock network: the clock port, buffers,
-inverters, clock gates, antenna diodes, SRAM clock pins and register clock
-pins. At the top the partition is read through its timing view of the
-corner, so its clock pin is measured there and its own tree in the
-partition's run. The report ``clock_slew_MODE.CORNER.rpt`` counts the
-pins by kind and lists the 40 worst.
+The constraints limit clock-path slew to 0.4 ns
+(``set_max_transition -clock_path``), and the sign-off command reads clock
+slew only at register pins. ``clock_slew.tcl`` reads ``final.odb`` with
+``final.spef``, propagates the clocks and takes every pin that the timer
+places on a clock network: the clock ports, buffers, inverters, clock
+gates, antenna diodes, SRAM clock pins and register clock pins. The limit
+is ``CLOCK_SLEW_LIMIT`` in ``flow/checks.mk``. At the top the partition is
+read through its timing view of the corner, so the clock pin of each
+``u_groupN`` is measured there (kind ``partition``) and its own tree in the
+partition's run. A run also fails when no clock reaches a register or when
+a partition instance has no measured clock pin. The report
+``clock_slew_MODE.CORNER.rpt`` counts the pins by kind, lists the 40 worst
+and names the open drivers.
+
+A net without parasitics would read as a fast edge, so every driver must
+be annotated. The top's ECO disconnects the macro outputs that nothing
+reads, and extraction writes nothing for such a pin. The script therefore
+lists the unannotated drivers and counts a driver apart when it has no net
+or its net has no load pin and no output port. Any other unannotated
+driver, and any partially annotated one, fails the run. The top has 56
+open drivers: ``A_DOUT[48]`` to ``A_DOUT[63]`` of ``u_chan.u_hist0`` and
+``u_chan.u_hist1``, and ``replay_first`` and ``report_data[27]`` to
+``report_data[31]`` of each partition.
 
 The partition passes at every mode and corner. Both modes give the same
 figures on the same 7,393 pins (5,612 registers, 3 SRAMs, 1,751 tree
@@ -358,11 +666,86 @@ The worst pins are inputs of leaf buffers that ``clkbuf_4_10__f_core_clk``
 ``final.spef`` is the flow's single extraction, so every corner is read
 with the same wire RC and not with the maximum RC that sign-off applies at
 the slow corner. The slow-corner figure is therefore an estimate with
-about 9% of margin left. The top has no routed layout yet and was not
-checked.
+about 9% of margin left.
 
-The check failed on a copy of the final database in which the root buffer
-``clkbuf_0_core_clk`` was changed from ``sg13g2_buf_16`` to
+The top's final layout fails at every mode and corner. Both modes give the
+same figures on the same 11,825 pins (8,740 registers, 3 SRAMs, 4
+partitions, 3,075 tree cells and 3 ports), and the same seven pins are over
+the limit at every corner.
+
+.. list-table:: ``make clock-slew-top`` on the final top
+   :header-rows: 1
+
+   * - Corner
+     - Worst slew (ns)
+     - Pin
+     - Over 0.4 ns
+   * - ``slow_1p08V_125C_aged``
+     - 1.040
+     - ``clkbuf_3_1_0_core_clk/A``
+     - 7
+   * - ``typ_1p20V_25C``
+     - 0.989
+     - ``clkbuf_3_1_0_core_clk/A``
+     - 7
+   * - ``fast_1p32V_m40C_aged``
+     - 0.966
+     - ``clkbuf_3_1_0_core_clk/A``
+     - 7
+   * - ``fast_1p32V_m40C``
+     - 0.964
+     - ``clkbuf_3_1_0_core_clk/A``
+     - 7
+
+The slews change little with the corner because the wire dominates them.
+``clknet_leaf_4_core_clk`` runs from ``clkbuf_leaf_4_core_clk`` in the
+west strip to ``clkbuf_3_1_0_core_clk`` in the east strip and to
+``clkbuf_3_2__f_core_clk`` (0.500 ns), with 4.8 mm of wire at minimum
+width. The other five are ECO clock buffers of the read flops beside the
+SRAMs (``read_clock19832/A``, 0.629 ns), whose leaf nets take 1.5 to
+1.8 mm of wire round the SRAM stack. The partitions' clock pins read
+0.072 to 0.106 ns.
+
+The check was run on three inputs made to break it, each a copy of a
+final SPEF edited as below (``NET`` is the clock net, ``COPY`` the new
+file):
+
+.. code-block:: sh
+
+   # take the net out
+   id=$(awk -v net=NET '$2 == net {print $1; exit}' final.spef)
+   awk -v id=$id '$1 == "*D_NET" && $2 == id {skip = 1} !skip {print} $1 == "*END" {skip = 0}' final.spef > COPY
+   # add CAP pF at its first inner node
+   awk -v id=$id -v cap=CAP '$1 == "*D_NET" {net = $2; if (net == id) $3 += cap}
+     net == id && $2 == id ":1" && NF == 3 && !done {$3 += cap; done = 1} {print}' final.spef > COPY
+   make -k -f flow/level.mk -f flow/checks.mk LEVEL=LEVEL RESULTS_DIR=FOLDER \
+     SLEW_LAYOUT=build/LEVEL/final.odb SLEW_SPEF=COPY clock-slew
+
+``RESULTS_DIR`` keeps the logs and reports away from the level's own
+folder, and ``SLEW_LAYOUT`` must then be given, since otherwise make looks
+for the layout in that folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Result
+   * - top, ``clknet_leaf_3_core_clk`` (``u_group0/core_clk``) taken out
+     - fails before any slew is read: ``57 unannotated drivers, 56 of
+       them open, 0 partially annotated``, ``unannotated
+       clkbuf_leaf_3_core_clk/X``
+   * - top, 1 pF added to ``clknet_leaf_3_core_clk``
+     - ten pins over at the slow corner in both modes: the seven above,
+       ``u_group0/core_clk`` (kind ``partition``) at 0.464 ns, its antenna
+       diode and the driver's output
+   * - partition, 0.3 pF added to ``clknet_leaf_5_core_clk``
+       (``sg13g2_buf_4`` driving eight flops)
+     - fails at the slow corner in both modes, 0.556 ns at
+       ``u_lane2.u_correlator.word_mask[29]$_DFF_P_/CLK`` and nine pins
+       over, and passes at the other corners (worst 0.358 ns, typical)
+
+An earlier run failed on a copy of the partition's database in which the
+root buffer ``clkbuf_0_core_clk`` was changed from ``sg13g2_buf_16`` to
 ``sg13g2_buf_2``: 0.706 ns at ``clkbuf_1_1_0_core_clk/A`` and six pins
 over the limit at the slow corner, 0.467 ns at the typical corner, while
 both fast corners passed (0.321 and 0.317 ns).
