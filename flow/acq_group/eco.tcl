@@ -134,6 +134,12 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# trunk nets that the router left with a narrow step away from a pin are routed again too
+set narrow [narrow_trunk_nets [clock_trunk_nets $::env(CLOCK_PORT) $::env(CLOCK_TREE_PINS) $::env(CLOCK_TRUNK_LOADS)] $::env(TRUNK_WIDTH)]
+foreach net $narrow {
+  dict set touched [$net getName] 1
+}
+puts "eco: [llength $narrow] trunk nets with narrow wire away from their pins"
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {

@@ -48,3 +48,66 @@ proc clock_trunk_nets {port tree_pins trunk_loads} {
   }
   return $trunk
 }
+
+# trunk nets with wire narrower than width um away from their pins, which the router
+# leaves now and then where it turns the wide wire through a short step on the wrong way
+proc narrow_trunk_nets {trunk width} {
+  set block [ord::get_db_block]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set min_width [ord::microns_to_dbu $width]
+  set narrow {}
+  foreach net $trunk {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set boxes {}
+    foreach object [concat [lmap iterm [$net getITerms] {$iterm getInst}] [$net getBTerms]] {
+      set box [$object getBBox]
+      lappend boxes [list [expr {[$box xMin] - $site_width}] [expr {[$box yMin] - $site_width}] [expr {[$box xMax] + $site_width}] [expr {[$box yMax] + $site_width}]]
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set layer ""
+    set rule ""
+    set last ""
+    set found 0
+    while {!$found && [set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION || $opcode == $odb::dbWireDecoder_SHORT} {
+        set layer [$decoder getLayer]
+        set rule ""
+        set last ""
+      } elseif {$opcode == $odb::dbWireDecoder_RULE} {
+        set rule [$decoder getRule]
+      } elseif {$opcode == $odb::dbWireDecoder_VIA || $opcode == $odb::dbWireDecoder_TECH_VIA} {
+        set layer [$decoder getLayer]
+      } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+        set point [lrange [$decoder getPoint] 0 1]
+        if {$last ne ""} {
+          set length [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+          set segment_width [expr {$rule eq "" ? [$layer getWidth] : [$rule getWidth]}]
+          if {$length >= [$layer getWidth] && $segment_width < $min_width} {
+            set at_pin 0
+            foreach end [list $point $last] {
+              foreach box $boxes {
+                lassign $box x0 y0 x1 y1
+                if {[lindex $end 0] >= $x0 && [lindex $end 0] <= $x1 && [lindex $end 1] >= $y0 && [lindex $end 1] <= $y1} {
+                  set at_pin 1
+                }
+              }
+            }
+            if {!$at_pin || $length > $row_height} {
+              set found 1
+            }
+          }
+        }
+        set last $point
+      }
+    }
+    if {$found} {
+      lappend narrow $net
+    }
+  }
+  return $narrow
+}
