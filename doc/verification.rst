@@ -850,6 +850,41 @@ partition with every fifth standard cell removed (5,561 of 27,806) gave
 40.96%, and a copy of the top's ``placed.def`` with a die 4,100 um high
 gave an aspect ratio of 1.278.
 
+Floorplan rules
+~~~~~~~~~~~~~~~
+
+``check_floorplan.tcl`` holds each level's placed layout (in CI) and its
+final layout (``check-final-group``, ``check-final-top``) to the
+floorplan and scan settings of ``flow/LEVEL/config.mk``: utilization,
+macro edges, orientations and pin sides, keep-outs, the partition column,
+pin edges and layers, routing layers, and the scan chains. It also holds
+the SRAMs to three rules of the plan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Layout
+   * - every Metal4 supply bar of every SRAM takes at least one via from
+       the grid above it
+     - placed and final
+   * - every SRAM output is captured by a flop within 300 um of its pin,
+       followed through buffers
+     - placed and final
+   * - every SRAM signal net has at most twice its span in routed wire,
+       with spans under 50 um taken as 50 um
+     - final
+
+The rules were seen to fail on bad inputs. A copy of the top's floorplan
+DEF with the three vias of one bar row of ``u_hist1`` removed failed with
+two bars without a via (``u_chan.u_hist1.u_macro VDD! bar at 35.13,2440.61
+on Metal4 has no via``). The first-pass top layout (commit ``e9f7ffd``,
+SRAMs stacked in the south-west corner) failed the span rule on 61 nets,
+the worst ``net19587`` with 1,257 um of wire for a span of 360 um. A
+first placement of the turned SRAMs with one capture band along the whole
+edge failed the reach rule on 18 flops, up to 390 um from their pins,
+which led to the band's six pieces.
+
 Full sign-off run
 -----------------
 
