@@ -8,12 +8,15 @@ The chip places ``acq_top`` from its views and reads the views of
 levels run from the supplies ``VDD`` and ``VSS`` alone and have no
 pads, analog pins or level shifters.
 
-The figures below come from two runs. The partition's are from its
-final layout at commit ``e59f9eb``, the run that gave ``SIGNOFF PASS``.
-The top's are from its final layout at commit ``e9f7ffd``, which is not
-signed off. The top's layout will be redone, so every figure of the top
-is marked *to be refreshed*, and ``make integration-figures`` prints
-them again from the final run (see Views).
+The figures below come from the layouts of commit ``9089e0c``
+(``build/acq_group/final.*`` and ``build/acq_top/final.*``).
+``make integration-figures`` prints the outlines, pins, supply pins,
+macros and clock insertion again from the final databases (see Views).
+The partition's layout gave ``SIGNOFF PASS`` in the sign-off
+run ``build/signoff_rec/acq_group``. The top has had no whole sign-off
+run on this layout and is not signed off. Its static IR drop, antenna,
+routing and electrical figures come from sign-off runs of single checks,
+each named where its figures are given.
 
 Outlines
 --------
@@ -33,17 +36,23 @@ and east edges and 7.56 um at the south and north edges.
    * - ``acq_top``
      - 3024.48 x 3749.76
      - (9.60, 7.56) to (3014.88, 3742.20)
-     - ``e9f7ffd``, to be refreshed
+     - ``9089e0c``
    * - ``acq_group``
      - 1754.40 x 888.30
      - (9.60, 7.56) to (1744.80, 880.74)
-     - ``e59f9eb``
+     - ``9089e0c``
 
 Inside the top, the four partitions stand unrotated (R0) in one column
 with their west edges at x = 909.12 um, ``u_group3`` at the south end
 (y = 7.56 um) and ``u_group0`` at the north end (y = 2761.92 um), with
-channels of 29.82 um between them. The channelizer's three SRAMs stand in
-the south-west corner of the west strip.
+channels of 29.82 um between them. The channelizer's three SRAMs stand
+end to end along the west edge from its south end, each turned R90 and
+64.36 um wide, with ``u_chan.u_hist0`` at y = 7.56 um, ``u_chan.u_coef``
+at y = 835.38 um and ``u_chan.u_hist1`` at y = 1663.20 um. The stack ends
+at y = 2447.68 um, and the converter pins lie above it. A corridor of rows
+above ``u_group0``, from (905.12, 3680.04) to (2667.52, 3734.64), holds
+only the repeaters of the nets between the west and east strips and of
+the east strip's clock.
 
 Pins
 ----
@@ -56,7 +65,7 @@ each pin's exact shape.
 acq_top
 ~~~~~~~
 
-Figures of run ``e9f7ffd``, to be refreshed.
+Figures of the layouts of commit ``9089e0c``.
 
 .. list-table::
    :header-rows: 1
@@ -70,12 +79,12 @@ Figures of run ``e9f7ffd``, to be refreshed.
      - ``adc_clk``, ``adc_valid``, ``adc_data[31:0]``
      - west
      - Metal3
-     - 868.98 to 1097.46
+     - 2470.02 to 2643.06
    * - converter reset
      - ``adc_rst_n``
      - west
      - Metal3
-     - 1455.30
+     - 2533.02
    * - AHB-Lite slave
      - ``ahb_clk``, ``ahb_rst_n``, ``ahb_hsel``, ``ahb_haddr[15:0]``,
        ``ahb_htrans[1]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``,
@@ -83,7 +92,7 @@ Figures of run ``e9f7ffd``, to be refreshed.
        ``ahb_hresp``, ``ahb_hrdata[31:0]``
      - north
      - Metal2
-     - 770.40 to 886.56
+     - 798.24 to 886.56
    * - AHB-Lite, unread bit
      - ``ahb_htrans[0]``
      - north
@@ -93,34 +102,52 @@ Figures of run ``e9f7ffd``, to be refreshed.
      - ``core_clk``
      - north
      - Metal4
-     - 434.88
+     - 435.84
    * - core reset
      - ``core_rst_n``
      - north
      - Metal2
-     - 699.36
+     - 874.08
    * - AXI4-Stream master
      - ``m_axis_tvalid``, ``m_axis_tready``, ``m_axis_tdata[63:0]``,
        ``m_axis_tlast``
      - east
      - Metal3
-     - 1928.22 to 2138.22
-   * - test
-     - ``scan_en``, ``test_mode``, ``scan_in[9:0]``, ``scan_out[9:0]``
+     - 1349.46 to 1492.26
+   * - scan inputs, chains 0 to 7
+     - ``scan_in[7:0]``
      - south
      - Metal2
-     - 816.48 to 886.56
+     - 879.84 to 886.56
+   * - scan outputs, chains 0 to 7
+     - ``scan_out[7:0]``
+     - south
+     - Metal2
+     - 2685.60 to 2692.32
+   * - scan, chains 8 and 9
+     - ``scan_in[8]``, ``scan_in[9]``, ``scan_out[8]``, ``scan_out[9]``
+     - south
+     - Metal2
+     - 150.24, 151.20, 877.92, 878.88
+   * - test controls
+     - ``scan_en``, ``test_mode``
+     - south
+     - Metal2
+     - 749.28, 858.72
 
-On the west edge the converter clock is at 1021.02 um and
-``adc_valid`` at 1042.02 um, among the data bits. On the north edge
-``ahb_clk`` is at 821.28 um and ``ahb_rst_n`` at 849.12 um. The slave
-does not read ``ahb_htrans[0]`` (it treats SEQ like NONSEQ and BUSY like
-IDLE), and the pin placer put that pin at the north-west corner.
+On the west edge ``adc_valid`` is at 2470.02 um, below the data bits, and
+``adc_rst_n`` and ``adc_clk`` are at 2533.02 and 2537.22 um, among them.
+On the north edge ``ahb_clk`` is at 852.96 um, ``ahb_rst_n`` at
+853.92 um and ``core_rst_n`` at 874.08 um, among the AHB-Lite pins. The
+inputs of chains 0 to 7 are under the east side of the west strip, and
+their outputs under the east strip, east of the partition column. The
+slave does not read ``ahb_htrans[0]`` (it treats SEQ like NONSEQ and BUSY
+like IDLE), and the pin placer put that pin at the north-west corner.
 
 acq_group
 ~~~~~~~~~
 
-Figures of run ``e59f9eb``.
+Figures of the layouts of commit ``9089e0c``.
 
 .. list-table::
    :header-rows: 1
@@ -172,9 +199,9 @@ Figures of run ``e59f9eb``.
 
 The clock pin is on Metal5 at the middle of the west edge (0.72 um
 deep, 0.20 um wide), where the top's clock branch reaches it between two
-Metal5 straps. In the top of run ``e9f7ffd`` the four clock pins lie at
-x = 909.12 um and y = 451.92, 1370.04, 2288.16 and 3206.28 um (to be
-refreshed).
+Metal5 straps. In the top the four clock pins lie at x = 909.12 um and
+y = 451.92 (``u_group3``), 1370.04, 2288.16 and 3206.28 um
+(``u_group0``).
 
 Power
 -----
@@ -190,14 +217,17 @@ Supply pins and grid
      - Grid
      - Run
    * - ``acq_top``
-     - TopMetal2, east-west, 5.00 um wide: 49 ``VDD`` and 49 ``VSS``
-       stripes at a pitch of 76.51 um from x = 9.60 to 3014.88 um, and
-       three shorter ``VSS`` stripes over the partition column
+     - TopMetal2, east-west, 5.00 um wide: 49 ``VDD`` stripes (centres
+       y = 63.31 to 3735.80 um) and 49 ``VSS`` stripes (25.06 to
+       3697.54 um), each at a pitch of 76.51 um, from x = 9.60 to
+       3014.88 um, and five shorter stripes inside the die (see below)
      - Metal1 rails (0.44 um), Metal5 straps (1.20 um) and TopMetal1
        straps (2.20 um, 37.80 um pitch) in the strips, as in the
-       partition; TopMetal2 over the whole die, strapped down to the
-       partitions' TopMetal1 pins
-     - ``e9f7ffd``, to be refreshed
+       partition, and TopMetal1 straps (3.00 um) every 10 um over each
+       SRAM, VDD and VSS alternating. TopMetal2 over the whole die,
+       strapped down to the partitions' TopMetal1 pins and the strips'
+       TopMetal1 straps
+     - ``9089e0c``
    * - ``acq_group``
      - TopMetal1, north-south, 2.20 um wide: 46 ``VDD`` stripes
        (centres 42.10 to 1743.10 um) and 46 ``VSS`` stripes (23.20 to
@@ -206,7 +236,7 @@ Supply pins and grid
      - Metal1 rails (0.44 um), Metal5 straps (1.20 um) between the
        rails, VDD and VSS alternating every 37.80 um, Metal5 straps
        (1.60 um, 16 um pitch) over the SRAMs, TopMetal1 straps as pins
-     - ``e59f9eb``
+     - ``9089e0c``
 
 The chip's grid connects to the top's TopMetal2 stripes. They end
 9.60 um inside the west and east edges, and the abstract closes
@@ -215,16 +245,55 @@ on TopMetal2 from the west and east sides. Inside the top, the
 TopMetal2 straps repeat with each partition (twelve pairs per partition
 and channel), so that no strap ends half on a partition's TopMetal1 pins.
 
+The top has five more supply pins, which are part of its own grid and
+which the chip does not reach, since the abstract closes TopMetal2 around
+them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Centre y (um)
+     - Width (um)
+     - From x to x (um)
+     - Place
+   * - ``VSS``
+     - 810.00
+     - 5.00
+     - 9.60 to 99.90
+     - between ``u_chan.u_hist0`` and ``u_chan.u_coef``
+   * - ``VDD``
+     - 1642.00
+     - 5.00
+     - 9.60 to 118.80
+     - between ``u_chan.u_coef`` and ``u_chan.u_hist1``
+   * - ``VSS``
+     - 914.00
+     - 5.00
+     - 891.50 to 2670.30
+     - channel between ``u_group3`` and ``u_group2``
+   * - ``VSS``
+     - 1834.00
+     - 5.00
+     - 891.50 to 2670.30
+     - channel between ``u_group2`` and ``u_group1``
+   * - ``VSS``
+     - 2750.00
+     - 2.50
+     - 891.50 to 2670.30
+     - channel between ``u_group1`` and ``u_group0``
+
 Static IR drop
 ~~~~~~~~~~~~~~
 
 The drops of the two levels add, so the 3% per rail of the
 specification is shared as 1.5% per rail at each level. The figures are
 the sign-off command's static analysis at ``typ_1p20V_25C`` (1.20 V),
-with the power of each level's own workload and ideal supplies on the
-level's supply pins. The top's power counts each partition with the
-38.2 mW of its own run. The figures stop at the top's supply pins, and
-the chip's grid adds its own drop.
+with the power of each level's own workload and ideal supplies on every
+supply pin shape of the level (at the top 50 of ``VDD`` and 53 of
+``VSS``, the shorter stripes above included). The top's power, 208 mW,
+counts each partition with the 38.2 mW of its own run. The figures stop
+at the top's supply pins, and the chip's grid adds its own drop.
 
 .. list-table::
    :header-rows: 1
@@ -236,27 +305,31 @@ the chip's grid adds its own drop.
      - Run
    * - ``acq_group``
      - ``VDD``
-     - 0.053% (0.64 mV)
+     - 0.051% (0.61 mV)
      - 1.5%
-     - ``e59f9eb``
+     - ``9089e0c``, whole sign-off run ``build/signoff_rec/acq_group``
    * - ``acq_group``
      - ``VSS``
-     - 0.044% (0.53 mV)
+     - 0.055% (0.66 mV)
      - 1.5%
-     - ``e59f9eb``
+     - ``9089e0c``, whole sign-off run ``build/signoff_rec/acq_group``
    * - ``acq_top``
      - ``VDD``
-     - 0.129% (1.54 mV)
+     - 0.070% (0.84 mV)
      - 1.5%
-     - ``e9f7ffd``, to be refreshed
+     - ``9089e0c``, ``signoff run signoff/acq_top.toml --only ir --out
+       build/h_integ/ir``
    * - ``acq_top``
      - ``VSS``
-     - 0.094% (1.13 mV)
+     - 0.054% (0.65 mV)
      - 1.5%
-     - ``e9f7ffd``, to be refreshed
+     - ``9089e0c``, ``signoff run signoff/acq_top.toml --only ir --out
+       build/h_integ/ir``
 
-Together the two levels drop 0.18% on ``VDD`` and 0.14% on ``VSS``,
-against the 3% of the specification.
+Together the two levels drop 0.12% on ``VDD`` and 0.11% on ``VSS``,
+against the 3% of the specification. The top's figures come from a run
+of the IR check alone (with the power and the workload behind it), not
+from a whole sign-off run of the top.
 
 Routing over the block
 ----------------------
@@ -266,10 +339,14 @@ die, and leaves the pins open. The partition routes signals on Metal2 to
 Metal5 and has its grid on Metal1, Metal5 and TopMetal1, so its abstract
 closes Metal1 to TopMetal1 and leaves TopMetal2 free; the top's grid
 uses that layer over the partitions. The top routes signals on Metal2 to
-TopMetal1 (40.5 mm of signal wire on TopMetal1) and has its grid on
-TopMetal2, so its abstract closes Metal1 to TopMetal2, the kit's top
-layer. The chip can route nothing over the top, and reaches every pin
-from outside the outline on the pin's own layer.
+TopMetal1 and has its grid on TopMetal2, so its abstract closes Metal1 to
+TopMetal2, the kit's top layer. The chip can route nothing over the top,
+and reaches every pin from outside the outline on the pin's own layer.
+
+On the layouts of commit ``9089e0c`` the top holds 16.9 mm of signal
+wire on TopMetal1 and none above it, and the sign-off command's routing
+and antenna checks pass on it (``signoff run signoff/acq_top.toml --only
+routing,antenna,electrical --out build/h_integ/layout``).
 
 Clocks
 ------
@@ -310,8 +387,8 @@ The timing views carry the same tree at each clock pin as
 ``min_clock_tree_path`` and ``max_clock_tree_path``, against the input
 slew and with the derates applied.
 
-Partition, run ``e59f9eb`` (5612 registers; the three SRAM clock pins
-lie within the registers' range):
+Partition, layouts of commit ``9089e0c`` (5612 registers; the three SRAM
+clock pins lie within the registers' range):
 
 .. list-table::
    :header-rows: 1
@@ -323,34 +400,35 @@ lie within the registers' range):
      - Spread (ns)
      - SRAMs (ns)
    * - ``slow_1p08V_125C_aged``
-     - 1.149
-     - 1.245
-     - 1.356
-     - 0.207
-     - 1.209 to 1.280
+     - 1.179
+     - 1.276
+     - 1.390
+     - 0.210
+     - 1.225 to 1.286
    * - ``fast_1p32V_m40C``
-     - 0.427
-     - 0.492
-     - 0.563
-     - 0.136
-     - 0.463 to 0.502
+     - 0.441
+     - 0.509
+     - 0.585
+     - 0.145
+     - 0.468 to 0.517
    * - ``fast_1p32V_m40C_aged``
-     - 0.447
-     - 0.515
-     - 0.588
-     - 0.141
-     - 0.485 to 0.525
+     - 0.461
+     - 0.532
+     - 0.612
+     - 0.150
+     - 0.490 to 0.540
    * - ``typ_1p20V_25C``
-     - 0.675
-     - 0.747
-     - 0.828
-     - 0.153
-     - 0.714 to 0.754
+     - 0.695
+     - 0.768
+     - 0.857
+     - 0.163
+     - 0.724 to 0.765
 
-Top, run ``e9f7ffd``, to be refreshed. The ``core_clk`` rows count the
-top's own 8023 registers. The partitions' registers follow their clock
-pins by the partition's own insertion above, so at the slow corner they
-lie about 2.30 to 2.62 ns after the top's clock port.
+Top, layouts of commit ``9089e0c``. The ``core_clk`` rows count the top's
+own 8087 registers. The partitions' registers follow their clock pins by
+the partition's own insertion above, so at the slow corner they lie
+about 2.29 to 2.55 ns after the top's clock port, and every ``core_clk``
+register of the design lies within 2.24 to 2.55 ns.
 
 .. list-table::
    :header-rows: 1
@@ -362,95 +440,114 @@ lie about 2.30 to 2.62 ns after the top's clock port.
      - Latest (ns)
      - Spread (ns)
      - Partition clock pins (ns)
+     - SRAMs (ns)
    * - ``core_clk``
      - ``slow_1p08V_125C_aged``
-     - 2.411
-     - 2.666
-     - 3.646
-     - 1.235
-     - 1.154 to 1.262
+     - 2.238
+     - 2.348
+     - 2.459
+     - 0.221
+     - 1.106 to 1.157
+     - 2.236 to 2.363
    * - ``core_clk``
      - ``fast_1p32V_m40C``
-     - 1.057
-     - 1.226
-     - 1.792
-     - 0.734
-     - 0.539 to 0.625
+     - 0.923
+     - 1.010
+     - 1.067
+     - 0.144
+     - 0.507 to 0.543
+     - 0.912 to 0.998
    * - ``core_clk``
      - ``fast_1p32V_m40C_aged``
-     - 1.099
-     - 1.271
-     - 1.850
-     - 0.751
-     - 0.559 to 0.646
+     - 0.963
+     - 1.053
+     - 1.111
+     - 0.148
+     - 0.526 to 0.564
+     - 0.951 to 1.041
    * - ``core_clk``
      - ``typ_1p20V_25C``
-     - 1.509
-     - 1.714
-     - 2.430
-     - 0.922
-     - 0.747 to 0.844
+     - 1.376
+     - 1.463
+     - 1.538
+     - 0.162
+     - 0.710 to 0.754
+     - 1.363 to 1.465
    * - ``adc_clk``
      - ``slow_1p08V_125C_aged``
-     - 1.022
-     - 1.057
-     - 1.091
-     - 0.070
+     - 0.650
+     - 0.671
+     - 0.691
+     - 0.041
+     - 
      - 
    * - ``adc_clk``
      - ``fast_1p32V_m40C``
-     - 0.385
-     - 0.410
-     - 0.432
-     - 0.047
-     - 
-   * - ``adc_clk``
-     - ``fast_1p32V_m40C_aged``
-     - 0.402
-     - 0.428
-     - 0.450
-     - 0.048
-     - 
-   * - ``adc_clk``
-     - ``typ_1p20V_25C``
-     - 0.599
-     - 0.627
-     - 0.652
-     - 0.052
-     - 
-   * - ``ahb_clk``
-     - ``slow_1p08V_125C_aged``
-     - 0.720
-     - 0.734
-     - 0.746
+     - 0.263
+     - 0.277
+     - 0.289
      - 0.026
      - 
+     - 
+   * - ``adc_clk``
+     - ``fast_1p32V_m40C_aged``
+     - 0.275
+     - 0.290
+     - 0.302
+     - 0.027
+     - 
+     - 
+   * - ``adc_clk``
+     - ``typ_1p20V_25C``
+     - 0.391
+     - 0.407
+     - 0.422
+     - 0.030
+     - 
+     - 
+   * - ``ahb_clk``
+     - ``slow_1p08V_125C_aged``
+     - 0.613
+     - 0.625
+     - 0.637
+     - 0.024
+     - 
+     - 
    * - ``ahb_clk``
      - ``fast_1p32V_m40C``
-     - 0.284
-     - 0.295
-     - 0.303
-     - 0.019
+     - 0.242
+     - 0.249
+     - 0.257
+     - 0.015
+     - 
      - 
    * - ``ahb_clk``
      - ``fast_1p32V_m40C_aged``
-     - 0.297
-     - 0.308
-     - 0.317
-     - 0.019
+     - 0.253
+     - 0.261
+     - 0.268
+     - 0.015
+     - 
      - 
    * - ``ahb_clk``
      - ``typ_1p20V_25C``
-     - 0.430
-     - 0.441
-     - 0.451
-     - 0.021
+     - 0.365
+     - 0.374
+     - 0.383
+     - 0.018
+     - 
      - 
 
-The latest ``core_clk`` registers of this run are the read capture flops
-of the filter history SRAM ``u_chan.u_hist0`` in the south-west corner
-(3.65 ns at the slow corner), and the three SRAM clock pins take 2.73 to
-2.95 ns there.
+``core_clk`` enters the top through a ``sg13g2_buf_16`` in the row under
+its pin, at (424.80, 3738.42). The east strip's clock is a branch of its
+own from that buffer. It runs through seven ``sg13g2_buf_16`` on the
+corridor's rows at y = 3708.18 um, from x = 920.64 to 2640.00 um, and
+the tree below the last of them drives every clock pin of the east
+strip. At the slow corner the last output switches 1.10 ns after the
+clock port. The latest ``core_clk`` registers are the line registers of
+the dispatcher's lane 3 (``u_chan.u_dispatch``) in the south of the west
+strip, at 2.46 ns at the slow corner. The three SRAM clock pins take
+2.24 (``u_chan.u_hist0``) to 2.36 ns (``u_chan.u_coef``) there.
 
 Clock trunk
 ~~~~~~~~~~~
@@ -470,18 +567,22 @@ to ``build/views/LEVEL/LEVEL_trunk.rpt``.
      - Narrower or on other layers
      - Run
    * - ``acq_group``
-     - 156
-     - 21.3 mm
-     - 24.3 mm
-     - none (pass)
-     - ``e59f9eb``
+     - 160
+     - 22.4 mm
+     - 24.2 mm
+     - 0.39 um on Metal5 at 0.20 um (fail)
+     - ``9089e0c``
    * - ``acq_top``
-     - 307
-     - 47.3 mm
-     - 42.4 mm
-     - 132 um on Metal4 and 240 um on Metal5 at 0.20 um, 1.7 um on
-       Metal3 and TopMetal1 (fail)
-     - ``e9f7ffd``, to be refreshed
+     - 339
+     - 44.2 mm
+     - 34.9 mm
+     - none (pass)
+     - ``9089e0c``
+
+The partition's narrow piece is a tapered segment that the router left
+in ``clknet_4_12_0_core_clk`` at (1064.16, 367.08), where the trunk turns
+between Metal5 pieces at 0.40 um. The report does not count it as a way
+into a buffer pin, so the partition's trunk fails on this layout.
 
 Resets
 ------
@@ -538,46 +639,66 @@ first stage of a synchronizer.
 
 The partition has 8 chains on ``core_clk``, ``scan_in[i]`` to
 ``scan_out[i]``, of 701 flops (chains 0, 2, 4 and 6) and 702 flops
-(chains 1, 3, 5 and 7), 5612 in all (run ``e59f9eb``).
+(chains 1, 3, 5 and 7), 5612 in all (layouts of commit ``9089e0c``).
 
 The top has 10 chains. Chain i of 0 to 7 runs from ``scan_in[i]``
-through a band of the top's own ``core_clk`` flops and then through
+through a share of the west strip's ``core_clk`` flops, then through
 chain i of ``u_group0``, ``u_group1``, ``u_group2`` and ``u_group3`` in
-turn to ``scan_out[i]``. Lengths are from
-``build/acq_top/reports/scan_chains.tsv`` of run ``e9f7ffd``, to be
-refreshed.
+turn, and ends in a share of the east strip's flops at ``scan_out[i]``.
+Chains 8 and 9 lie in the west strip. The top's own flops per chain are
+from ``build/acq_top/reports/scan_chains.tsv``, and their split between
+the strips is counted along each chain's scan links in
+``build/acq_top/final.odb``, both of the layouts of commit ``9089e0c``.
 
 .. list-table::
    :header-rows: 1
 
    * - Chain
      - Clock
-     - Top's own flops
+     - West strip flops
      - Partition flops
+     - East strip flops
      - Length
-   * - 0
+   * - 0, 2
      - ``core_clk``
-     - 1002
+     - 758
      - 4 x 701
-     - 3806
-   * - 1, 3, 5, 7
+     - 253
+     - 3815
+   * - 1, 3
      - ``core_clk``
-     - 1003
+     - 758
      - 4 x 702
-     - 3811
-   * - 2, 4, 6
+     - 253
+     - 3819
+   * - 4
      - ``core_clk``
-     - 1003
+     - 758
      - 4 x 701
-     - 3807
+     - 252
+     - 3814
+   * - 5, 7
+     - ``core_clk``
+     - 759
+     - 4 x 702
+     - 252
+     - 3819
+   * - 6
+     - ``core_clk``
+     - 759
+     - 4 x 701
+     - 252
+     - 3815
    * - 8
      - ``adc_clk``
      - 620
+     - 
      - 
      - 620
    * - 9
      - ``ahb_clk``
      - 97
+     - 
      - 
      - 97
 
@@ -641,12 +762,56 @@ port. The minimum delay of every port is 0 ns. Inputs are driven by
      - 10 ns
 
 In ``shift`` every port has a quarter of the 40 ns shift period each
-way. The partition's 2.9 ns follows from the top's floorplan, as its
-functional constraints derive it: its longest input, the configuration bus, runs about 4 mm from the register
-file and arrives after about 2.3 ns at the aged slow corner, and
-reports and replay reach the merger within about 2 mm (1.1 ns). The
-sign-off configurations of both levels hold the constraints to these
-budgets.
+way. The partition's 2.9 ns (40% of the period) was set from an
+estimate of the wires between the top's strips and the partitions, made
+before the top was laid out. The sign-off configurations of both levels
+hold the constraints to these budgets.
+
+On the layouts of commit ``9089e0c`` the top takes more than 2.9 ns on
+the configuration bus and on the partitions' east outputs, and less on
+the other pins. The table gives the time that the top takes outside the
+worst partition, counted from that partition's mean register clock (the
+arrival at its clock pin plus its mean insertion of 1.276 ns), and the
+worst slack of the paths through those pins of any partition. Both are
+from the top's own timing at ``slow_1p08V_125C_aged`` with the derates of
+``func``, the sign-off command's parasitics and the partition's timing
+view. Every path across the boundary closes, because the partition's
+own paths behind these pins take much less than their share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition pins
+     - Budget (ns)
+     - Taken by the top (ns)
+     - Worst partition
+     - Worst slack (ns)
+   * - ``sample_*`` (inputs)
+     - 2.9
+     - 1.70
+     - ``u_group0``
+     - +3.60
+   * - ``config_valid``, ``config_write``, ``config_addr``,
+       ``config_wdata`` (inputs)
+     - 2.9
+     - 3.84
+     - ``u_group3``
+     - +1.06
+   * - ``replay_ready`` (input)
+     - 2.9
+     - 1.86
+     - ``u_group0``
+     - +1.57
+   * - ``config_ready``, ``config_rdata`` (outputs)
+     - 2.9
+     - 4.73
+     - ``u_group0``
+     - +1.33
+   * - ``report_*``, ``replay_*`` (outputs)
+     - 2.9
+     - 5.18
+     - ``u_group3``
+     - +1.15
 
 Crossings between the top's clocks are bounded to one ``core_clk``
 period (7.2727 ns in ``func``, 40 ns in ``shift``) with clock latency
@@ -705,8 +870,10 @@ Antenna rules
 -------------
 
 The sign-off command's antenna check found no net that breaks the
-technology LEF's antenna rules at either level (runs ``e59f9eb`` and
-``e9f7ffd``). Every signal port of each level carries an antenna diode
+technology LEF's antenna rules at either level, on the layouts of commit
+``9089e0c`` (partition: whole sign-off run
+``build/signoff_rec/acq_group``; top: ``build/h_integ/layout``, see
+Routing over the block). Every signal port of each level carries an antenna diode
 (``sg13g2_antennanp``) on its own net, beside the pin for an input and
 beside the driver for an output, so a long wire that the next level
 brings to a pin is discharged inside the block. The abstracts carry the
@@ -755,7 +922,7 @@ from ``make finish-group`` and ``make finish-top``. Logs are in
 ``build/views/LEVEL/logs``. ``make integration-figures`` prints the
 layout figures of this document (``scripts/integration_figures.tcl``),
 the clock insertion and the static IR drop of the last whole sign-off
-run.
+run in ``build/signoff/LEVEL``, which need not be of the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -821,34 +988,44 @@ The constraints views are flat, with every sourced file resolved, in
 the units of the Liberty files (ns, pF). They are written per corner as
 well as per mode, because the early cell derate (0.95 at the kit's
 corners, 0.95 / 1.05 at the aged ones) and the reference register of
-the port budgets differ between corners. The ``func`` views at
-``slow_1p08V_125C_aged`` and ``fast_1p32V_m40C`` and the ``shift`` views
-at ``fast_1p32V_m40C`` were read back on their levels and gave the same
-worst setup and hold slack as the source constraints (partition +0.743 ns setup at the slow corner, top
-+0.128 ns). The router can pick another reference register than the
-sign-off command does when several lie equally near the mean; at the
-partition the two picks differ by less than 1 ps in arrival.
+the port budgets differ between corners. On the layouts of commit
+``9089e0c`` the ``func`` views of every corner and the ``shift`` views at
+``fast_1p32V_m40C`` were read back on their levels with the router's
+timer and gave the same worst setup and hold slack as the source
+constraints (at the slow corner in ``func``, setup +0.784 ns and hold
++0.410 ns at the partition, setup +0.283 ns and hold +0.352 ns at the
+top). The router can pick another reference register than the sign-off
+command does when several lie equally near the mean. At the partition
+the two picks differ by less than 1 ps in arrival.
 
 Open items
 ----------
 
-* The top's layout will be redone on the revised floorplan, and every
-  figure marked *to be refreshed* changes with it. ``make views`` and
-  ``make integration-figures`` on the final run give the new figures.
-* The top is not signed off. At run ``e9f7ffd`` its clock trunk holds
-  372 um at 0.20 um, and 126 data pins exceed the 0.8 ns slew limit.
-* The top was built and signed off with the partition's flow views,
-  which take the nominal extraction at every corner. The views handed
-  over here take the sign-off command's corner parasitics, and the
-  partition's clock tree path differs from the flow's by about 1% (at
-  the slow corner 1.418 ns against 1.432 ns at the largest input slew).
-* The top's ``core_clk`` spreads 1.235 ns over its own registers at the
-  slow corner in run ``e9f7ffd``.
+* The top is not signed off, and has had no whole sign-off run on the
+  layouts of commit ``9089e0c``. Its electrical check
+  (``build/h_integ/layout``) finds no pin over the slew, capacitance or
+  fanout limits in either mode at any corner (worst slew 0.711 ns at
+  the slow corner against 0.8 ns), and its clock trunk passes.
+* The partition's clock trunk fails on the layouts of commit ``9089e0c``
+  by one tapered Metal5 segment of 0.39 um at 0.20 um (see Clock trunk).
+* On the top's layout the configuration bus and the partitions' east
+  outputs take more than the partition's 2.9 ns budget, although every
+  path across the boundary closes (see Port timing budgets).
+* The static IR drop of the top counts its five shorter supply stripes,
+  which the chip does not reach, as ideal supplies like the 98 stripes
+  that the chip connects.
+* The top was built with the partition's flow views, which take the
+  nominal extraction at every corner, and its sign-off configuration
+  reads them too. The views handed over here take the sign-off command's
+  corner parasitics, and the partition's clock tree path differs from
+  the flow's by less than 1% (at the slow corner 1.448 ns against
+  1.456 ns at the largest input slew).
 * In both levels' GDS the subcells that the SRAM layouts share are read
   from each SRAM's GDS, and at the top once more from the partition's,
-  and their shapes are added again each time. The shapes are identical
-  and DRC and LVS are clean, but the files are larger than they need
-  to be.
+  and their shapes are added again each time. The shapes are identical,
+  and DRC and LVS of the partition are clean, but the files are larger
+  than they need to be. DRC and LVS of the top have not been run on the
+  layouts of commit ``9089e0c``.
 * The top's timing views leave out the path exceptions that name a
   ``-to`` or ``-through`` (the bounds of the crossings), so their arcs
   can be tighter than the constraints.
