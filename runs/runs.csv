@@ -43,3 +43,11 @@ top_signoff_final,acq_top,sign-off,0.128,,0.126,,0,988900,54344,top_route_closur
 top_eco_channel_repeaters,acq_top,sign-off,0.079,,0.107,,,991056,54401,top_slew_study
 top_signoff,acq_top,sign-off,0.128,,0.126,0,0,988900,54344,top_signoff
 top_regions_before_tree,acq_top,sign-off,-0.427,,0.134,,,973830,52742,top_slew_study
+top_fp_first_route,acq_top,global route,0.137,0.000,0.100,0,0,983998,54612,top_floorplan_redesign
+top_fp_first_signoff,acq_top,sign-off,0.371,,0.135,,,,,top_floorplan_redesign
+top_fp_shared_ties,acq_top,global route,0.292,0.000,0.101,,,933993,47691,top_floorplan_redesign
+group_scan_rows,acq_group,eco,0.567,0.000,0.129,,0,,29314,top_floorplan_redesign
+group_scan_gate_order,acq_group,eco,0.742,0.000,0.131,,0,,27585,top_floorplan_redesign
+group_signoff_rescan,acq_group,sign-off,0.786,,0.134,,0,558980,27585,top_floorplan_redesign
+top_eco_redesign,acq_top,eco,0.321,0.000,0.111,,0,,48042,top_floorplan_redesign
+top_signoff_redesign,acq_top,sign-off,0.283,,0.115,,0,927720,48042,top_floorplan_redesign

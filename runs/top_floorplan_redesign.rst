@@ -81,6 +81,28 @@ legalization pulled the end repeaters 370 um inward (a finding of the
 floorplan review, F1). They now start inside the fence and are fixed
 once legal, 438 um apart.
 
+Scan order in the partition
+---------------------------
+
+The same scan order was tried in the partition on a copy of its build.
+With each gate's flops in plain rows from west to east, every row ended
+with a link back across the partition, and repair added buffers on those
+links: 29,314 cells against 27,806, though the hold cells fell from 1,355
+to 826. With each gate's flops in strips of 30 um, west to east and back
+in turn, and the gates in the same order by their centres, the partition
+has 27,585 cells, 1,105 hold cells by name (1,092 by path), setup +0.742
+ns and hold +0.131 ns after the ECO. The partition's whole sign-off run
+gave ``SIGNOFF PASS`` on it with setup +0.786 ns and hold +0.134 ns, once
+its figures were recorded again (its first run failed ``record`` on the
+wire length alone, 1.231 against 1.272 mm2 recorded).
+
+The trunk report then failed on the partition: 0.39 um of 0.20 um Metal5
+on ``clknet_4_12_0_core_clk``, where the router turned the wide wire
+through a short wrong-way step. The ECO of both levels now routes every
+trunk net with such a step again in its own pass, and both trunk reports
+pass. The top's wire length moved by 2.2% with the partition, so that
+figure was recorded again from sign-off's routing check.
+
 Results
 -------
 
