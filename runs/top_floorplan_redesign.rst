@@ -94,7 +94,7 @@ has 27,585 cells, 1,105 hold cells by name (1,092 by path), setup +0.742
 ns and hold +0.131 ns after the ECO. The partition's whole sign-off run
 gave ``SIGNOFF PASS`` on it with setup +0.786 ns and hold +0.134 ns, once
 its figures were recorded again (its first run failed ``record`` on the
-wire length alone, 1.231 against 1.272 mm2 recorded).
+wire length alone, 1.231 m against 1.272 m recorded).
 
 The trunk report then failed on the partition: 0.39 um of 0.20 um Metal5
 on ``clknet_4_12_0_core_clk``, where the router turned the wide wire
