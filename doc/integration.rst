@@ -8,15 +8,16 @@ The chip places ``acq_top`` from its views and reads the views of
 levels run from the supplies ``VDD`` and ``VSS`` alone and have no
 pads, analog pins or level shifters.
 
-The figures below come from the layouts of commit ``9089e0c``
-(``build/acq_group/final.*`` and ``build/acq_top/final.*``).
+The figures below come from the release run, a clean ``make signoff``
+at commit ``2fcbd72``, which gave ``SIGNOFF PASS`` at both levels
+(``build/signoff/acq_group`` and ``build/signoff/acq_top`` of that run).
+Its views, clock reports and trunk reports are in ``build/views/LEVEL``.
+Figures that the run does not print, such as pin and grid positions,
+the top's scan chain shares and port budgets, were measured on its final
+databases (``build/acq_group/final.*`` and ``build/acq_top/final.*``)
+and are given as from the layouts of the release run.
 ``make integration-figures`` prints the outlines, pins, supply pins,
 macros and clock insertion again from the final databases (see Views).
-The partition's layout gave ``SIGNOFF PASS`` in the sign-off
-run ``build/signoff_rec/acq_group``. The top has had no whole sign-off
-run on this layout and is not signed off. Its static IR drop, antenna,
-routing and electrical figures come from sign-off runs of single checks,
-each named where its figures are given.
 
 Outlines
 --------
@@ -36,11 +37,11 @@ and east edges and 7.56 um at the south and north edges.
    * - ``acq_top``
      - 3024.48 x 3749.76
      - (9.60, 7.56) to (3014.88, 3742.20)
-     - ``9089e0c``
+     - layouts of the release run at ``2fcbd72``
    * - ``acq_group``
      - 1754.40 x 888.30
      - (9.60, 7.56) to (1744.80, 880.74)
-     - ``9089e0c``
+     - layouts of the release run at ``2fcbd72``
 
 Inside the top, the four partitions stand unrotated (R0) in one column
 with their west edges at x = 909.12 um, ``u_group3`` at the south end
@@ -65,7 +66,7 @@ each pin's exact shape.
 acq_top
 ~~~~~~~
 
-Figures of the layouts of commit ``9089e0c``.
+Figures of the layouts of the release run at commit ``2fcbd72``.
 
 .. list-table::
    :header-rows: 1
@@ -147,7 +148,7 @@ like IDLE), and the pin placer put that pin at the north-west corner.
 acq_group
 ~~~~~~~~~
 
-Figures of the layouts of commit ``9089e0c``.
+Figures of the layouts of the release run at commit ``2fcbd72``.
 
 .. list-table::
    :header-rows: 1
@@ -227,7 +228,7 @@ Supply pins and grid
        SRAM, VDD and VSS alternating. TopMetal2 over the whole die,
        strapped down to the partitions' TopMetal1 pins and the strips'
        TopMetal1 straps
-     - ``9089e0c``
+     - layouts of the release run at ``2fcbd72``
    * - ``acq_group``
      - TopMetal1, north-south, 2.20 um wide: 46 ``VDD`` stripes
        (centres 42.10 to 1743.10 um) and 46 ``VSS`` stripes (23.20 to
@@ -236,7 +237,7 @@ Supply pins and grid
      - Metal1 rails (0.44 um), Metal5 straps (1.20 um) between the
        rails, VDD and VSS alternating every 37.80 um, Metal5 straps
        (1.60 um, 16 um pitch) over the SRAMs, TopMetal1 straps as pins
-     - ``9089e0c``
+     - layouts of the release run at ``2fcbd72``
 
 The chip's grid connects to the top's TopMetal2 stripes. They end
 9.60 um inside the west and east edges, and the abstract closes
@@ -307,29 +308,25 @@ at the top's supply pins, and the chip's grid adds its own drop.
      - ``VDD``
      - 0.051% (0.61 mV)
      - 1.5%
-     - ``9089e0c``, whole sign-off run ``build/signoff_rec/acq_group``
+     - release run at ``2fcbd72``
    * - ``acq_group``
      - ``VSS``
      - 0.055% (0.66 mV)
      - 1.5%
-     - ``9089e0c``, whole sign-off run ``build/signoff_rec/acq_group``
+     - release run at ``2fcbd72``
    * - ``acq_top``
      - ``VDD``
-     - 0.070% (0.84 mV)
+     - 0.059% (0.71 mV)
      - 1.5%
-     - ``9089e0c``, ``signoff run signoff/acq_top.toml --only ir --out
-       build/h_integ/ir``
+     - release run at ``2fcbd72``
    * - ``acq_top``
      - ``VSS``
-     - 0.054% (0.65 mV)
+     - 0.048% (0.58 mV)
      - 1.5%
-     - ``9089e0c``, ``signoff run signoff/acq_top.toml --only ir --out
-       build/h_integ/ir``
+     - release run at ``2fcbd72``
 
-Together the two levels drop 0.12% on ``VDD`` and 0.11% on ``VSS``,
-against the 3% of the specification. The top's figures come from a run
-of the IR check alone (with the power and the workload behind it), not
-from a whole sign-off run of the top.
+Together the two levels drop 0.11% on ``VDD`` and 0.10% on ``VSS``,
+against the 3% of the specification.
 
 Routing over the block
 ----------------------
@@ -343,10 +340,11 @@ TopMetal1 and has its grid on TopMetal2, so its abstract closes Metal1 to
 TopMetal2, the kit's top layer. The chip can route nothing over the top,
 and reaches every pin from outside the outline on the pin's own layer.
 
-On the layouts of commit ``9089e0c`` the top holds 16.9 mm of signal
-wire on TopMetal1 and none above it, and the sign-off command's routing
-and antenna checks pass on it (``signoff run signoff/acq_top.toml --only
-routing,antenna,electrical --out build/h_integ/layout``).
+In the release run at commit ``2fcbd72`` the top holds 18.7 mm of
+signal wire on TopMetal1 and none above it, and the sign-off command's
+routing, antenna and electrical checks pass on it. The electrical check
+finds no pin over the slew, capacitance or fanout limits in either mode
+at any corner (worst slew 0.752 ns at the slow corner against 0.8 ns).
 
 Clocks
 ------
@@ -387,8 +385,8 @@ The timing views carry the same tree at each clock pin as
 ``min_clock_tree_path`` and ``max_clock_tree_path``, against the input
 slew and with the derates applied.
 
-Partition, layouts of commit ``9089e0c`` (5612 registers; the three SRAM
-clock pins lie within the registers' range):
+Partition, release run at commit ``2fcbd72`` (5612 registers; the three
+SRAM clock pins lie within the registers' range):
 
 .. list-table::
    :header-rows: 1
@@ -424,11 +422,11 @@ clock pins lie within the registers' range):
      - 0.163
      - 0.724 to 0.765
 
-Top, layouts of commit ``9089e0c``. The ``core_clk`` rows count the top's
-own 8087 registers. The partitions' registers follow their clock pins by
-the partition's own insertion above, so at the slow corner they lie
-about 2.29 to 2.55 ns after the top's clock port, and every ``core_clk``
-register of the design lies within 2.24 to 2.55 ns.
+Top, release run at commit ``2fcbd72``. The ``core_clk`` rows count the
+top's own 8087 registers. The partitions' registers follow their clock
+pins by the partition's own insertion above, so at the slow corner they
+lie about 2.06 to 2.42 ns after the top's clock port, and every
+``core_clk`` register of the design lies within 2.06 to 2.42 ns.
 
 .. list-table::
    :header-rows: 1
@@ -443,111 +441,112 @@ register of the design lies within 2.24 to 2.55 ns.
      - SRAMs (ns)
    * - ``core_clk``
      - ``slow_1p08V_125C_aged``
-     - 2.238
-     - 2.348
-     - 2.459
-     - 0.221
-     - 1.106 to 1.157
-     - 2.236 to 2.363
+     - 2.103
+     - 2.207
+     - 2.316
+     - 0.212
+     - 0.884 to 1.032
+     - 2.104 to 2.211
    * - ``core_clk``
      - ``fast_1p32V_m40C``
-     - 0.923
-     - 1.010
-     - 1.067
-     - 0.144
-     - 0.507 to 0.543
-     - 0.912 to 0.998
+     - 0.931
+     - 1.007
+     - 1.097
+     - 0.166
+     - 0.401 to 0.559
+     - 0.941 to 1.018
    * - ``core_clk``
      - ``fast_1p32V_m40C_aged``
-     - 0.963
-     - 1.053
-     - 1.111
-     - 0.148
-     - 0.526 to 0.564
-     - 0.951 to 1.041
+     - 0.968
+     - 1.046
+     - 1.138
+     - 0.171
+     - 0.416 to 0.575
+     - 0.978 to 1.056
    * - ``core_clk``
      - ``typ_1p20V_25C``
-     - 1.376
-     - 1.463
-     - 1.538
-     - 0.162
-     - 0.710 to 0.754
-     - 1.363 to 1.465
+     - 1.336
+     - 1.414
+     - 1.508
+     - 0.172
+     - 0.569 to 0.726
+     - 1.340 to 1.422
    * - ``adc_clk``
      - ``slow_1p08V_125C_aged``
-     - 0.650
-     - 0.671
-     - 0.691
-     - 0.041
+     - 0.732
+     - 0.751
+     - 0.771
+     - 0.039
      - 
      - 
    * - ``adc_clk``
      - ``fast_1p32V_m40C``
-     - 0.263
-     - 0.277
-     - 0.289
-     - 0.026
+     - 0.291
+     - 0.304
+     - 0.320
+     - 0.029
      - 
      - 
    * - ``adc_clk``
      - ``fast_1p32V_m40C_aged``
-     - 0.275
-     - 0.290
-     - 0.302
-     - 0.027
-     - 
-     - 
-   * - ``adc_clk``
-     - ``typ_1p20V_25C``
-     - 0.391
-     - 0.407
-     - 0.422
+     - 0.304
+     - 0.318
+     - 0.334
      - 0.030
      - 
      - 
+   * - ``adc_clk``
+     - ``typ_1p20V_25C``
+     - 0.438
+     - 0.453
+     - 0.470
+     - 0.032
+     - 
+     - 
    * - ``ahb_clk``
      - ``slow_1p08V_125C_aged``
-     - 0.613
-     - 0.625
-     - 0.637
-     - 0.024
+     - 0.630
+     - 0.641
+     - 0.652
+     - 0.022
      - 
      - 
    * - ``ahb_clk``
      - ``fast_1p32V_m40C``
-     - 0.242
      - 0.249
-     - 0.257
-     - 0.015
+     - 0.255
+     - 0.263
+     - 0.014
      - 
      - 
    * - ``ahb_clk``
      - ``fast_1p32V_m40C_aged``
-     - 0.253
-     - 0.261
-     - 0.268
+     - 0.260
+     - 0.266
+     - 0.274
      - 0.015
      - 
      - 
    * - ``ahb_clk``
      - ``typ_1p20V_25C``
-     - 0.365
-     - 0.374
-     - 0.383
-     - 0.018
+     - 0.376
+     - 0.384
+     - 0.393
+     - 0.016
      - 
      - 
 
-``core_clk`` enters the top through a ``sg13g2_buf_16`` in the row under
-its pin, at (424.80, 3738.42). The east strip's clock is a branch of its
-own from that buffer. It runs through seven ``sg13g2_buf_16`` on the
-corridor's rows at y = 3708.18 um, from x = 920.64 to 2640.00 um, and
-the tree below the last of them drives every clock pin of the east
-strip. At the slow corner the last output switches 1.10 ns after the
-clock port. The latest ``core_clk`` registers are the line registers of
-the dispatcher's lane 3 (``u_chan.u_dispatch``) in the south of the west
-strip, at 2.46 ns at the slow corner. The three SRAM clock pins take
-2.24 (``u_chan.u_hist0``) to 2.36 ns (``u_chan.u_coef``) there.
+On the layouts of the release run at commit ``2fcbd72``, ``core_clk``
+enters the top through a ``sg13g2_buf_16`` in the row under its pin, at
+(424.80, 3738.42). The east strip's clock is a branch of its own from
+that buffer. It runs through seven ``sg13g2_buf_16`` on the corridor's
+rows at y = 3708.18 um, from x = 920.64 to 2640.00 um, and the tree
+below the last of them drives every clock pin of the east strip. At the
+slow corner the last output switches 1.18 ns after the clock port. The
+latest ``core_clk`` registers are the counters of the register file
+(``u_regs``) at the east side of the west strip, near y = 2040 um, at
+2.32 ns at the slow corner. The three SRAM clock pins take 2.10
+(``u_chan.u_hist0``) to 2.21 ns (``u_chan.u_hist1``) there.
 
 Clock trunk
 ~~~~~~~~~~~
@@ -570,19 +569,22 @@ to ``build/views/LEVEL/LEVEL_trunk.rpt``.
      - 160
      - 22.4 mm
      - 24.2 mm
-     - 0.39 um on Metal5 at 0.20 um (fail)
-     - ``9089e0c``
-   * - ``acq_top``
-     - 339
-     - 44.2 mm
-     - 34.9 mm
      - none (pass)
-     - ``9089e0c``
+     - release run at ``2fcbd72``
+   * - ``acq_top``
+     - 334
+     - 41.4 mm
+     - 33.1 mm
+     - none (pass)
+     - release run at ``2fcbd72``
 
-The partition's narrow piece is a tapered segment that the router left
-in ``clknet_4_12_0_core_clk`` at (1064.16, 367.08), where the trunk turns
-between Metal5 pieces at 0.40 um. The report does not count it as a way
-into a buffer pin, so the partition's trunk fails on this layout.
+The report lists apart, and does not judge, the 0.20 um wire of at most
+one row that enters a pin of the net, steps shorter than the layer's own
+width, and the router's patches. In the release run these come to
+344 um and 0.15 um at the partition and to 335 um and 0.09 um at the
+top. Because the router now and then turns a wide trunk wire through a
+longer step at 0.20 um, the ECO of each level routes every trunk net
+with such a step again.
 
 Resets
 ------
@@ -639,16 +641,17 @@ first stage of a synchronizer.
 
 The partition has 8 chains on ``core_clk``, ``scan_in[i]`` to
 ``scan_out[i]``, of 701 flops (chains 0, 2, 4 and 6) and 702 flops
-(chains 1, 3, 5 and 7), 5612 in all (layouts of commit ``9089e0c``).
+(chains 1, 3, 5 and 7), 5612 in all (release run at commit ``2fcbd72``).
 
 The top has 10 chains. Chain i of 0 to 7 runs from ``scan_in[i]``
 through a share of the west strip's ``core_clk`` flops, then through
 chain i of ``u_group0``, ``u_group1``, ``u_group2`` and ``u_group3`` in
 turn, and ends in a share of the east strip's flops at ``scan_out[i]``.
 Chains 8 and 9 lie in the west strip. The top's own flops per chain are
-from ``build/acq_top/reports/scan_chains.tsv``, and their split between
-the strips is counted along each chain's scan links in
-``build/acq_top/final.odb``, both of the layouts of commit ``9089e0c``.
+from ``build/acq_top/reports/scan_chains.tsv`` of the release run at
+commit ``2fcbd72``, and their split between the strips is counted along
+each chain's scan links in ``build/acq_top/final.odb`` of the same
+layouts.
 
 .. list-table::
    :header-rows: 1
@@ -767,15 +770,16 @@ estimate of the wires between the top's strips and the partitions, made
 before the top was laid out. The sign-off configurations of both levels
 hold the constraints to these budgets.
 
-On the layouts of commit ``9089e0c`` the top takes more than 2.9 ns on
-the configuration bus and on the partitions' east outputs, and less on
-the other pins. The table gives the time that the top takes outside the
-worst partition, counted from that partition's mean register clock (the
-arrival at its clock pin plus its mean insertion of 1.276 ns), and the
-worst slack of the paths through those pins of any partition. Both are
-from the top's own timing at ``slow_1p08V_125C_aged`` with the derates of
-``func``, the sign-off command's parasitics and the partition's timing
-view. Every path across the boundary closes, because the partition's
+On the layouts of the release run at commit ``2fcbd72`` the top takes
+more than 2.9 ns on the configuration bus and on the partitions' east
+outputs, and less on the other pins. The table gives the time that the
+top takes outside the worst partition, counted from that partition's
+mean register clock (the arrival at its clock pin plus its mean
+insertion of 1.276 ns), and the worst slack of the paths through those
+pins of any partition. Both are from the top's own timing at
+``slow_1p08V_125C_aged`` with the derates of ``func``, and with the
+sign-off command's parasitics and the partition's timing view from that
+run. Every path across the boundary closes, because the partition's
 own paths behind these pins take much less than their share.
 
 .. list-table::
@@ -788,30 +792,30 @@ own paths behind these pins take much less than their share.
      - Worst slack (ns)
    * - ``sample_*`` (inputs)
      - 2.9
-     - 1.70
+     - 1.98
      - ``u_group0``
-     - +3.60
+     - +3.21
    * - ``config_valid``, ``config_write``, ``config_addr``,
        ``config_wdata`` (inputs)
      - 2.9
-     - 3.84
-     - ``u_group3``
-     - +1.06
+     - 3.49
+     - ``u_group0``
+     - +0.66
    * - ``replay_ready`` (input)
      - 2.9
-     - 1.86
+     - 1.85
      - ``u_group0``
-     - +1.57
+     - +1.64
    * - ``config_ready``, ``config_rdata`` (outputs)
      - 2.9
-     - 4.73
+     - 5.12
      - ``u_group0``
-     - +1.33
+     - +0.81
    * - ``report_*``, ``replay_*`` (outputs)
      - 2.9
-     - 5.18
-     - ``u_group3``
-     - +1.15
+     - 5.17
+     - ``u_group0``
+     - +1.10
 
 Crossings between the top's clocks are bounded to one ``core_clk``
 period (7.2727 ns in ``func``, 40 ns in ``shift``) with clock latency
@@ -870,12 +874,10 @@ Antenna rules
 -------------
 
 The sign-off command's antenna check found no net that breaks the
-technology LEF's antenna rules at either level, on the layouts of commit
-``9089e0c`` (partition: whole sign-off run
-``build/signoff_rec/acq_group``; top: ``build/h_integ/layout``, see
-Routing over the block). Every signal port of each level carries an antenna diode
-(``sg13g2_antennanp``) on its own net, beside the pin for an input and
-beside the driver for an output, so a long wire that the next level
+technology LEF's antenna rules at either level in the release run at
+commit ``2fcbd72``. Every signal port of each level carries an antenna
+diode (``sg13g2_antennanp``) on its own net, beside the pin for an input
+and beside the driver for an output, so a long wire that the next level
 brings to a pin is discharged inside the block. The abstracts carry the
 pins' antenna areas (``ANTENNAGATEAREA``, ``ANTENNADIFFAREA`` and the
 partial metal and cut areas) for the chip's own check.
@@ -988,26 +990,20 @@ The constraints views are flat, with every sourced file resolved, in
 the units of the Liberty files (ns, pF). They are written per corner as
 well as per mode, because the early cell derate (0.95 at the kit's
 corners, 0.95 / 1.05 at the aged ones) and the reference register of
-the port budgets differ between corners. On the layouts of commit
-``9089e0c`` the ``func`` views of every corner and the ``shift`` views at
-``fast_1p32V_m40C`` were read back on their levels with the router's
-timer and gave the same worst setup and hold slack as the source
-constraints (at the slow corner in ``func``, setup +0.784 ns and hold
-+0.410 ns at the partition, setup +0.283 ns and hold +0.352 ns at the
-top). The router can pick another reference register than the sign-off
-command does when several lie equally near the mean. At the partition
-the two picks differ by less than 1 ps in arrival.
+the port budgets differ between corners. The ``func`` views of every
+corner and the ``shift`` views at ``fast_1p32V_m40C`` of the release run
+at commit ``2fcbd72`` were read back on the layouts of that run with the
+router's timer, and gave the same worst setup and hold slack as the
+source constraints (at the slow corner in ``func``, setup +0.786 ns and
+hold +0.409 ns at the partition, setup +0.176 ns and hold +0.370 ns at
+the top). The router can pick another reference register than the
+sign-off command does when several lie equally near the mean. At the
+partition the two picks of that run differ by less than 1 ps in arrival
+at every corner.
 
 Open items
 ----------
 
-* The top is not signed off, and has had no whole sign-off run on the
-  layouts of commit ``9089e0c``. Its electrical check
-  (``build/h_integ/layout``) finds no pin over the slew, capacitance or
-  fanout limits in either mode at any corner (worst slew 0.711 ns at
-  the slow corner against 0.8 ns), and its clock trunk passes.
-* The partition's clock trunk fails on the layouts of commit ``9089e0c``
-  by one tapered Metal5 segment of 0.39 um at 0.20 um (see Clock trunk).
 * On the top's layout the configuration bus and the partitions' east
   outputs take more than the partition's 2.9 ns budget, although every
   path across the boundary closes (see Port timing budgets).
@@ -1023,9 +1019,10 @@ Open items
 * In both levels' GDS the subcells that the SRAM layouts share are read
   from each SRAM's GDS, and at the top once more from the partition's,
   and their shapes are added again each time. The shapes are identical,
-  and DRC and LVS of the partition are clean, but the files are larger
-  than they need to be. DRC and LVS of the top have not been run on the
-  layouts of commit ``9089e0c``.
+  and DRC and LVS of both levels are clean in the release run, but the
+  files are larger than they need to be. DRC and LVS take the kit's
+  SRAMs as black boxes at both levels, and the top's also the partition,
+  which its own run checks. Neither level's DRC checked density.
 * The top's timing views leave out the path exceptions that name a
   ``-to`` or ``-through`` (the bounds of the crossings), so their arcs
   can be tighter than the constraints.
