@@ -27,4 +27,4 @@ acq_top,power_mw,207.798
 acq_top,setup_slack_ns,0.283055
 acq_top,synth_cells,37454
 acq_top,timed_endpoints,37997
-acq_top,wire_length_um,3.41753e+06
+acq_top,wire_length_um,3.26584e+06

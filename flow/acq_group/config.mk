@@ -66,6 +66,7 @@ export BUFFER_CELLS = sg13g2_buf_*
 export INVERTER_CELLS = sg13g2_inv_*
 export TIE_HIGH = sg13g2_tiehi
 export TIE_LOW = sg13g2_tielo
+export CLOCK_SLEW_TARGET = 0.36
 export ECO_SLEW_MARGIN = 10
 
 # finish and views

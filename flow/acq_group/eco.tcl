@@ -25,6 +25,31 @@ foreach inst [$block getInsts] {
     dict set touched [[[$inst findITerm A] getNet] getName] 1
   }
 }
+# clock tree buffers whose loads see a slew near the clock limit on the extracted wires take the
+# next size up. the tree builder sized branch buffers on estimated wires, and one sg13g2_buf_1
+# left 0.409 ns at the inputs of its seven leaf buffers at the slow corner.
+set clock_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set resized 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set size [lsearch -exact $clock_sizes $master]
+  if {![string match clkbuf_* [$inst getName]] || $size < 0 || $size == [llength $clock_sizes] - 1} {
+    continue
+  }
+  set worst 0.0
+  foreach load [[[$inst findITerm X] getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      set pin [get_pins [string map {[ \\[ ] \\]} "[[$load getInst] getName]/[[$load getMTerm] getName]"]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  if {$worst > $::env(CLOCK_SLEW_TARGET)} {
+    $inst swapMaster [[ord::get_db] findMaster [lindex $clock_sizes [expr {$size + 1}]]]
+    incr resized
+  }
+}
+puts "eco: $resized clock buffers sized up"
+
 remove_fillers
 global_route -start_incremental
 
