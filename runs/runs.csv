@@ -51,3 +51,6 @@ group_scan_gate_order,acq_group,eco,0.742,0.000,0.131,,0,,27585,top_floorplan_re
 group_signoff_rescan,acq_group,sign-off,0.786,,0.134,,0,558980,27585,top_floorplan_redesign
 top_eco_redesign,acq_top,eco,0.321,0.000,0.111,,0,,48042,top_floorplan_redesign
 top_signoff_redesign,acq_top,sign-off,0.283,,0.115,,0,927720,48042,top_floorplan_redesign
+release_group,acq_group,sign-off,0.789,,0.134,,0,558984,27585,release
+release_top,acq_top,sign-off,0.174,,0.114,,0,,47966,release
+group_clock_buffer_sizing,acq_group,eco,0.742,0.000,0.131,,0,,27560,release

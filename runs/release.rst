@@ -1,0 +1,89 @@
+Release run
+===========
+
+One ``make signoff`` ran from a clean checkout of commit ``2fcbd72`` with
+an empty ``build`` folder, in 64 minutes at 8 threads a stage. It built
+both levels to GDS and their views, ran the sign-off command on each
+level, whole and one at a time, and the project's checks on the final
+netlists and layouts. Both levels gave ``SIGNOFF PASS``, and every step
+passed but ``clock-slew-group``, so the run ended ``make signoff: FAIL``.
+
+.. code-block:: text
+
+   make signoff: finish-group
+   make signoff: synth-top
+   make signoff: floorplan-top
+   make signoff: place-top
+   make signoff: cts-top
+   make signoff: route-top
+   make signoff: finish-top
+   make signoff: views
+   trunk_report: pass, every trunk segment on Metal4 Metal5 at 0.40 um or wider
+   trunk_report: pass, every trunk segment on Metal4 Metal5 at 0.40 um or wider
+   make signoff: signoff-group
+   SIGNOFF PASS acq_group: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   make signoff: signoff-top
+   SIGNOFF PASS acq_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   make signoff: xcheck
+   make signoff: xcheck-netlist
+   make signoff: scan-sim
+   make signoff: trunk-group
+   trunk_report: pass, every trunk segment on Metal4 Metal5 at 0.40 um or wider
+   make signoff: trunk-top
+   trunk_report: pass, every trunk segment on Metal4 Metal5 at 0.40 um or wider
+   make signoff: clock-slew-group
+   clock slew FAIL func   slow_1p08V_125C_aged  worst 0.409 ns at clkbuf_leaf_22_core_clk/A, 7403 clock pins, 8 over 0.4 ns
+   make signoff: clock-slew-top
+   clock slew pass func   slow_1p08V_125C_aged  worst 0.343 ns at clkbuf_leaf_3_clock_root25671/A, 11947 clock pins, 0 over 0.4 ns
+   clock slew pass func   fast_1p32V_m40C       worst 0.298 ns at clkbuf_leaf_3_clock_root25671/A, 11947 clock pins, 0 over 0.4 ns
+   clock slew pass func   fast_1p32V_m40C_aged  worst 0.300 ns at clkbuf_leaf_3_clock_root25671/A, 11947 clock pins, 0 over 0.4 ns
+   clock slew pass func   typ_1p20V_25C         worst 0.312 ns at clkbuf_leaf_3_clock_root25671/A, 11947 clock pins, 0 over 0.4 ns
+   clock slew pass shift  slow_1p08V_125C_aged  worst 0.343 ns at clkbuf_leaf_3_clock_root25671/A, 11947 clock pins, 0 over 0.4 ns
+   clock slew pass shift  fast_1p32V_m40C       worst 0.298 ns at clkbuf_leaf_3_clock_root25671/A, 11947 clock pins, 0 over 0.4 ns
+   clock slew pass shift  fast_1p32V_m40C_aged  worst 0.300 ns at clkbuf_leaf_3_clock_root25671/A, 11947 clock pins, 0 over 0.4 ns
+   clock slew pass shift  typ_1p20V_25C         worst 0.312 ns at clkbuf_leaf_3_clock_root25671/A, 11947 clock pins, 0 over 0.4 ns
+   make signoff: flat-timing
+   flat timing pass func   slow_1p08V_125C_aged  setup 0.263 ns, hold 0.368 ns, 4 partitions
+   flat timing pass func   fast_1p32V_m40C       setup 2.683 ns, hold 0.132 ns, 4 partitions
+   flat timing pass func   fast_1p32V_m40C_aged  setup 2.586 ns, hold 0.098 ns, 4 partitions
+   flat timing pass func   typ_1p20V_25C         setup 2.013 ns, hold 0.223 ns, 4 partitions
+   flat timing pass shift  slow_1p08V_125C_aged  setup 26.219 ns, hold 0.368 ns, 4 partitions
+   flat timing pass shift  fast_1p32V_m40C       setup 28.310 ns, hold 0.132 ns, 4 partitions
+   flat timing pass shift  fast_1p32V_m40C_aged  setup 28.214 ns, hold 0.098 ns, 4 partitions
+   flat timing pass shift  typ_1p20V_25C         setup 27.641 ns, hold 0.223 ns, 4 partitions
+   make signoff: check-outline-group
+   utilization 48.23% (cells 558984 um2, macros 171797 um2, core 1515142 um2), target 48% +- 2
+   check_outline: pass
+   make signoff: check-outline-top
+   aspect 1.240 (die 3024.48 x 3749.76 um), at most 1.25
+   check_outline: pass
+   make signoff: check-final-group
+   utilization 48.2% now, 48.2% expected on the final layout, target 48% +- 2
+   scan chains 701 702 701 702 701 702 701 702, 5612 of 5612 scan flops, 5612 test enables on scan_en
+   check_floorplan: pass
+   make signoff: check-final-top
+   utilization 65.2%, no target at this level
+   scan chains 1011 1011 1011 1011 1010 1011 1011 1011, 8804 of 8804 scan flops, 8804 test enables on scan_en
+   check_floorplan: pass
+   make signoff: failed clock-slew-group
+   make signoff: FAIL
+
+The sign-off command did not compare the locked limits in this clone
+(``N/A lock``), since no lock lies beside it; the limits in ``signoff/``
+are the locked ones, and the lock check passed in the working checkout.
+
+The one miss is the partition's clock-path slew: 0.409 ns at the inputs
+of the seven leaf buffers behind ``clkbuf_4_8__f_core_clk``, a
+``sg13g2_buf_1`` that the tree builder sized on estimated wires, and at
+its own output. The partition's ECO now gives such a buffer the next
+size (commit ``e5df238``). On the rebuilt partition three buffers were
+sized up and the check passes at 0.354 ns in every mode and corner, with
+sign-off's slack check at setup +0.792 ns and hold +0.131 ns and its
+record check passing. The top built on it moved its wire length by 4.4%,
+which was recorded again from sign-off's routing check. A whole run on
+that layout was started after this record was written and is not part of
+it.
+
+The layouts of this run are byte-identical (DEF, database, netlist and
+parasitics) to those built in the working checkout at the same commit,
+from which the integration notes' figures were measured.
