@@ -87,3 +87,86 @@ it.
 The layouts of this run are byte-identical (DEF, database, netlist and
 parasitics) to those built in the working checkout at the same commit,
 from which the integration notes' figures were measured.
+
+Second run
+----------
+
+A second ``make signoff`` ran from a clean checkout of commit ``e5df238``
+in 60 minutes. The partition gave ``SIGNOFF PASS`` (setup +0.792 ns,
+hold +0.131 ns) and its clock-path slew now passes at 0.354 ns. The top
+gave ``SIGNOFF FAIL`` on one check, electrical: two pins over the 0.8 ns
+data slew limit at the slow corner, both on the net of one repair
+buffer. Every project check passed, flat timing at setup +0.299 ns and
+hold +0.134 ns, the top's clock slew at 0.245 ns.
+
+.. code-block:: text
+
+   fail slew/func/slow_1p08V_125C_aged: 2 pins over; worst load_slew21045/A 0.9331 ns (at most 0.8), load_slew21046/X 0.9252 ns (at most 0.8)
+
+   make signoff: finish-group
+   make signoff: synth-top
+   make signoff: floorplan-top
+   make signoff: place-top
+   make signoff: cts-top
+   make signoff: route-top
+   make signoff: finish-top
+   make signoff: views
+   trunk_report: pass, every trunk segment on Metal4 Metal5 at 0.40 um or wider
+   trunk_report: pass, every trunk segment on Metal4 Metal5 at 0.40 um or wider
+   make signoff: signoff-group
+   SIGNOFF PASS acq_group: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   make signoff: signoff-top
+   SIGNOFF FAIL acq_top (not signed off): 29 passed; failed: electrical; not applicable: lock, frozen, rebuilt, faults
+   make signoff: xcheck
+   make signoff: xcheck-netlist
+   make signoff: scan-sim
+   make signoff: trunk-group
+   trunk_report: pass, every trunk segment on Metal4 Metal5 at 0.40 um or wider
+   make signoff: trunk-top
+   trunk_report: pass, every trunk segment on Metal4 Metal5 at 0.40 um or wider
+   make signoff: clock-slew-group
+   clock slew pass func   slow_1p08V_125C_aged  worst 0.354 ns at clkbuf_leaf_14_core_clk/A, 7403 clock pins, 0 over 0.4 ns
+   clock slew pass func   fast_1p32V_m40C       worst 0.151 ns at clkbuf_leaf_14_core_clk/A, 7403 clock pins, 0 over 0.4 ns
+   clock slew pass func   fast_1p32V_m40C_aged  worst 0.153 ns at clkbuf_leaf_14_core_clk/A, 7403 clock pins, 0 over 0.4 ns
+   clock slew pass func   typ_1p20V_25C         worst 0.230 ns at clkbuf_leaf_14_core_clk/A, 7403 clock pins, 0 over 0.4 ns
+   clock slew pass shift  slow_1p08V_125C_aged  worst 0.354 ns at clkbuf_leaf_14_core_clk/A, 7403 clock pins, 0 over 0.4 ns
+   clock slew pass shift  fast_1p32V_m40C       worst 0.151 ns at clkbuf_leaf_14_core_clk/A, 7403 clock pins, 0 over 0.4 ns
+   clock slew pass shift  fast_1p32V_m40C_aged  worst 0.153 ns at clkbuf_leaf_14_core_clk/A, 7403 clock pins, 0 over 0.4 ns
+   clock slew pass shift  typ_1p20V_25C         worst 0.230 ns at clkbuf_leaf_14_core_clk/A, 7403 clock pins, 0 over 0.4 ns
+   make signoff: clock-slew-top
+   clock slew pass func   slow_1p08V_125C_aged  worst 0.245 ns at clkbuf_2_0__f_clock_root25397/A, 11869 clock pins, 0 over 0.4 ns
+   clock slew pass func   fast_1p32V_m40C       worst 0.206 ns at clkbuf_2_0__f_clock_root25397/A, 11869 clock pins, 0 over 0.4 ns
+   clock slew pass func   fast_1p32V_m40C_aged  worst 0.208 ns at clkbuf_2_0__f_clock_root25397/A, 11869 clock pins, 0 over 0.4 ns
+   clock slew pass func   typ_1p20V_25C         worst 0.218 ns at clkbuf_2_0__f_clock_root25397/A, 11869 clock pins, 0 over 0.4 ns
+   clock slew pass shift  slow_1p08V_125C_aged  worst 0.245 ns at clkbuf_2_0__f_clock_root25397/A, 11869 clock pins, 0 over 0.4 ns
+   clock slew pass shift  fast_1p32V_m40C       worst 0.206 ns at clkbuf_2_0__f_clock_root25397/A, 11869 clock pins, 0 over 0.4 ns
+   clock slew pass shift  fast_1p32V_m40C_aged  worst 0.208 ns at clkbuf_2_0__f_clock_root25397/A, 11869 clock pins, 0 over 0.4 ns
+   clock slew pass shift  typ_1p20V_25C         worst 0.218 ns at clkbuf_2_0__f_clock_root25397/A, 11869 clock pins, 0 over 0.4 ns
+   make signoff: flat-timing
+   flat timing pass func   slow_1p08V_125C_aged  setup 0.299 ns, hold 0.403 ns, 4 partitions
+   flat timing pass func   fast_1p32V_m40C       setup 2.759 ns, hold 0.139 ns, 4 partitions
+   flat timing pass func   fast_1p32V_m40C_aged  setup 2.658 ns, hold 0.134 ns, 4 partitions
+   flat timing pass func   typ_1p20V_25C         setup 2.076 ns, hold 0.244 ns, 4 partitions
+   flat timing pass shift  slow_1p08V_125C_aged  setup 26.323 ns, hold 0.403 ns, 4 partitions
+   flat timing pass shift  fast_1p32V_m40C       setup 28.386 ns, hold 0.139 ns, 4 partitions
+   flat timing pass shift  fast_1p32V_m40C_aged  setup 28.286 ns, hold 0.134 ns, 4 partitions
+   flat timing pass shift  typ_1p20V_25C         setup 27.704 ns, hold 0.244 ns, 4 partitions
+   make signoff: check-outline-group
+   check_outline: pass
+   make signoff: check-outline-top
+   aspect 1.240 (die 3024.48 x 3749.76 um), at most 1.25
+   check_outline: pass
+   make signoff: check-final-group
+   scan chains 701 702 701 702 701 702 701 702, 5612 of 5612 scan flops, 5612 test enables on scan_en
+   check_floorplan: pass
+   make signoff: check-final-top
+   scan chains 1011 1011 1011 1011 1010 1011 1011 1011, 8804 of 8804 scan flops, 8804 test enables on scan_en
+   check_floorplan: pass
+   make signoff: failed signoff-top
+   make signoff: FAIL
+
+The top's layout changed with the rebuilt partition, and the net of
+``load_slew21045`` was not studied before the session's end. The miss is
+in ``signoff/pending``. Neither run is clean: the first has both levels
+``SIGNOFF PASS`` with the partition's clock slew over, the second the
+partition clean with two slew pins over at the top.

@@ -54,3 +54,5 @@ top_signoff_redesign,acq_top,sign-off,0.283,,0.115,,0,927720,48042,top_floorplan
 release_group,acq_group,sign-off,0.789,,0.134,,0,558984,27585,release
 release_top,acq_top,sign-off,0.174,,0.114,,0,,47966,release
 group_clock_buffer_sizing,acq_group,eco,0.742,0.000,0.131,,0,,27560,release
+release2_group,acq_group,sign-off,0.792,,0.131,,0,,27560,release
+release2_top,acq_top,sign-off,0.347,,0.134,,0,,47830,release
