@@ -51,6 +51,8 @@ utilization in ``group_signoff``) and the top's 3024.48 x 3749.76 um
      - first whole sign-off of the top, its failures and fixes
    * - ``top_slew_study.rst``
      - causes of the top's slew and trunk misses, three trials
+   * - ``top_eco_hold_slew.rst``
+     - the top's ECO keeps drivers of long wires through hold repair
    * - ``release.rst``
      - the release run, one ``make signoff`` from a clean checkout
    * - ``top_floorplan_redesign.rst``

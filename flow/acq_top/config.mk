@@ -102,6 +102,8 @@ export INVERTER_CELLS = sg13g2_inv_*
 export TIE_HIGH = sg13g2_tiehi
 export TIE_LOW = sg13g2_tielo
 export ECO_SLEW_MARGIN = 10
+# drivers of routed wires longer than this keep their cell through the ECO's hold repair
+export ECO_HOLD_KEEP_LENGTH = 200
 
 # finish
 export FINISH_SOURCE = eco

@@ -88,6 +88,39 @@ proc route_changed {before reports} {
   }
 }
 
+# hold repair sizes cells as well as adding them. in the clean run at e5df238 it turned a repair
+# buffer that drove 809 um of wire to an SRAM data pin into a delay cell, whose slew then broke the
+# 0.8 ns limit at sign-off (0.933 ns). the drivers of long routed wires keep their cell through hold
+# repair, which then delays their loads with cells of its own.
+proc keep_long_wire_drivers {min_length} {
+  set kept {}
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [odb::dbWire_getLength $wire] < $min_length * $dbu} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && ![[$inst getMaster] isBlock] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend kept $inst
+      }
+    }
+  }
+  puts "eco: [llength $kept] drivers of routed wires over $min_length um keep their cell through hold repair"
+  return $kept
+}
+
+proc release_drivers {kept} {
+  foreach inst $kept {
+    $inst setDoNotTouch 0
+  }
+}
+
 set block [ord::get_db_block]
 set before [cell_places]
 remove_fillers
@@ -99,7 +132,9 @@ if {[info exists ::env(PRE_GLOBAL_ROUTE_HOOK)]} {
 
 # slew and hold on extracted wires
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+set kept [keep_long_wire_drivers $::env(ECO_HOLD_KEEP_LENGTH)]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+release_drivers $kept
 
 # the diodes stay where the routing stage put them. placing them again rerouted 6,368 nets,
 # and detailed routing in the channels then did not converge.
@@ -115,7 +150,9 @@ extract_routed $results/eco_round.spef
 set before [cell_places]
 remove_fillers
 global_route -start_incremental
+set kept [keep_long_wire_drivers $::env(ECO_HOLD_KEEP_LENGTH)]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+release_drivers $kept
 detailed_placement
 global_connect
 route_changed $before $reports
