@@ -1,16 +1,17 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in
-it and were given only the requirements and the plan. They worked
-concrete cases through it and reported the faults that they could show.
+The plan was reviewed before design work in review passes that had no
+part in it and were given only the requirements and the plan. Each
+worked concrete cases through it and reported the faults that it could
+show.
 A second review of the plan and the requirements added the cases R1 to
 R6. Every fix is in the design plan and the interface specification.
 
 The first full pass of the top left its sign-off open on slew and on the
 clock trunk. A review of what had landed (T1 to T6) and a review of the
 revised top floorplan (V1 to V4) followed, and the floorplan as built was
-then reviewed once more by a reviewer with no part in it, who worked
+then reviewed once more in a pass with no part in it, which worked
 concrete cases through the scripts and a trial layout (F1 to F3).
 
 .. list-table::

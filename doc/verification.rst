@@ -23,9 +23,9 @@ models, and write their files to ``build/sims/LEVEL/``.
      - the same benches on the netlists of both levels
 
 The netlists are ``NETLIST_acq_group`` and ``NETLIST_acq_top`` in
-``tests/sims.mk``, at present the placed netlists
-``build/LEVEL/placed.v``, and they move to the routed netlists when those
-exist. The top's netlist holds the partitions as black boxes, so the
+``tests/sims.mk``. Run alone, the targets take the placed netlists
+``build/LEVEL/placed.v``. ``make signoff`` gives them the final netlists
+``build/LEVEL/final.v``. The top's netlist holds the partitions as black boxes, so the
 partition's netlist is linked into each ``u_groupN`` and the top is
 simulated flat.
 
@@ -368,10 +368,11 @@ each chain the bench finds the smallest delay at which the output repeats
 the input, with known values, for the rest of the run (at least L + 1
 bits). A chain passes when that delay equals its flop count.
 
-Both levels pass on the placed netlists (partition 25,154 instances,
-top 45,456 instances with the partition linked in four times).
+Both levels pass on the final netlists of the release run at commit
+``2be08b7`` (partition 93,678 instances, top 322,245 instances with the
+partition linked in four times, fill and tap cells included).
 
-.. list-table:: ``make scan-sim``
+.. list-table:: ``make scan-sim``, release run at ``2be08b7``
    :header-rows: 1
 
    * - Level
@@ -393,39 +394,41 @@ top 45,456 instances with the partition linked in four times).
      - 702
      - none a synchronizer stage
    * - ``acq_top``
-     - 0
+     - 0, 2, 6
      - ``core_clk``
-     - 3806
-     - 3806
-     - ``u_group3.u_replay.buffer[0][5]``
+     - 3815
+     - 3815
+     - in ``u_merge``, none a synchronizer stage
    * - ``acq_top``
      - 1, 3, 5, 7
      - ``core_clk``
-     - 3811
-     - 3811
-     - in ``u_group3``, none a synchronizer stage
+     - 3819
+     - 3819
+     - in ``u_merge``, none a synchronizer stage
    * - ``acq_top``
-     - 2, 4, 6
+     - 4
      - ``core_clk``
-     - 3807
-     - 3807
-     - in ``u_group3``, none a synchronizer stage
+     - 3814
+     - 3814
+     - ``u_merge.reports[9][80]``
    * - ``acq_top``
      - 8
      - ``adc_clk``
      - 620
      - 620
-     - ``u_adc.dropped_bin[1]``
+     - ``u_adc.store[13][18]``
    * - ``acq_top``
      - 9
      - ``ahb_clk``
-     - 96
-     - 96
-     - ``u_ahb.hrdata[25]``
+     - 97
+     - 97
+     - ``u_ahb.hold_addr[15]``
 
-All 5,612 scan flops of the partition and 31,187 of the flat top are on
-the chains. The top has 16 synchronizers with 40 first-stage registers,
-and the partition has one (``u_rst``).
+All 5,612 scan flops of the partition and 31,252 of the flat top are on
+the chains. The top has 16 synchronizers with 41 first-stage registers,
+and the partition has one (``u_rst``). The top's core chains run through
+its west share, the four partitions and then the east strip, so each
+ends in ``u_merge``.
 
 The check was run once on each of two partition netlists made to break
 it, copies of an earlier placed netlist in the build folder.
@@ -494,8 +497,8 @@ is 1 in three cycles of four at random. An AHB access that does not end
 within 300 cycles, or ends with ERROR, also fails.
 
 Each level runs with seeds 1, 2 and 3. All runs pass, on the RTL and on
-the placed netlists, and the netlist runs give the same counts as the RTL
-runs.
+the final netlists of the release run at commit ``2be08b7``, and the
+netlist runs give the same counts as the RTL runs.
 
 .. list-table:: ``make xcheck`` and ``make xcheck-netlist``
    :header-rows: 1
@@ -633,81 +636,55 @@ open drivers: ``A_DOUT[48]`` to ``A_DOUT[63]`` of ``u_chan.u_hist0`` and
 ``u_chan.u_hist1``, and ``replay_first`` and ``report_data[27]`` to
 ``report_data[31]`` of each partition.
 
-The partition passes at every mode and corner. Both modes give the same
-figures on the same 7,393 pins (5,612 registers, 3 SRAMs, 1,751 tree
-cells and the port), because ``scan_en`` only opens the clock gates.
+Both levels pass at every mode and corner in the release run at commit
+``2be08b7``. Both modes give the same figures on the same pins, because
+``scan_en`` only opens the clock gates. The partition has 7,403 pins
+(5,612 registers, 3 SRAMs, 1,787 tree cells and the port), the top
+11,869 (8,804 registers, 3 SRAMs, 4 partitions, 3,055 tree cells and 3
+ports).
 
-.. list-table:: ``make clock-slew-group`` on the final partition
+.. list-table:: ``make clock-slew-group`` and ``make clock-slew-top``, release run at ``2be08b7``
    :header-rows: 1
 
    * - Corner
-     - Worst slew (ns)
-     - Pin
+     - Partition worst (ns)
+     - Top worst (ns)
      - Over 0.4 ns
    * - ``slow_1p08V_125C_aged``
-     - 0.366
-     - ``clkbuf_leaf_27_core_clk/A``
+     - 0.354
+     - 0.245
      - 0
    * - ``typ_1p20V_25C``
-     - 0.239
-     - ``clkbuf_leaf_27_core_clk/A``
+     - 0.230
+     - 0.218
      - 0
    * - ``fast_1p32V_m40C_aged``
-     - 0.160
-     - ``clkbuf_leaf_27_core_clk/A``
+     - 0.153
+     - 0.208
      - 0
    * - ``fast_1p32V_m40C``
-     - 0.158
-     - ``clkbuf_leaf_27_core_clk/A``
+     - 0.151
+     - 0.206
      - 0
 
-The worst pins are inputs of leaf buffers that ``clkbuf_4_10__f_core_clk``
-(``sg13g2_buf_1``) drives, which no register-pin check sees. Note that
+The partition's worst pins are the inputs of leaf buffers
+(``clkbuf_leaf_14_core_clk/A``) behind the branch buffers that the ECO
+sizes up when their loads come near the limit. The top's worst pin is the
+input of a branch buffer (``clkbuf_2_0__f_clock_root25397/A``). Note that
 ``final.spef`` is the flow's single extraction, so every corner is read
-with the same wire RC and not with the maximum RC that sign-off applies at
-the slow corner. The slow-corner figure is therefore an estimate with
-about 9% of margin left.
+with the same wire RC and not with the maximum RC that sign-off applies
+at the slow corner. The slow-corner figure is therefore an estimate, with
+about 9% of margin left at the partition.
 
-The top's final layout fails at every mode and corner. Both modes give the
-same figures on the same 11,825 pins (8,740 registers, 3 SRAMs, 4
-partitions, 3,075 tree cells and 3 ports), and the same seven pins are over
-the limit at every corner.
-
-.. list-table:: ``make clock-slew-top`` on the final top
-   :header-rows: 1
-
-   * - Corner
-     - Worst slew (ns)
-     - Pin
-     - Over 0.4 ns
-   * - ``slow_1p08V_125C_aged``
-     - 1.040
-     - ``clkbuf_3_1_0_core_clk/A``
-     - 7
-   * - ``typ_1p20V_25C``
-     - 0.989
-     - ``clkbuf_3_1_0_core_clk/A``
-     - 7
-   * - ``fast_1p32V_m40C_aged``
-     - 0.966
-     - ``clkbuf_3_1_0_core_clk/A``
-     - 7
-   * - ``fast_1p32V_m40C``
-     - 0.964
-     - ``clkbuf_3_1_0_core_clk/A``
-     - 7
-
-The slews change little with the corner because the wire dominates them.
-``clknet_leaf_4_core_clk`` runs from ``clkbuf_leaf_4_core_clk`` in the
-west strip to ``clkbuf_3_1_0_core_clk`` in the east strip and to
-``clkbuf_3_2__f_core_clk`` (0.500 ns), with 4.8 mm of wire at minimum
-width. The other five are ECO clock buffers of the read flops beside the
-SRAMs (``read_clock19832/A``, 0.629 ns), whose leaf nets take 1.5 to
-1.8 mm of wire round the SRAM stack. The partitions' clock pins read
-0.072 to 0.106 ns.
+The first pass of the top failed this check at seven pins, the worst at
+1.040 ns on a clock leaf net that crossed the partition column with
+4.8 mm of wire at minimum width, and the partition of the first release
+run failed it at eight pins (0.409 ns) behind one ``sg13g2_buf_1``
+branch buffer. Both causes are fixed in the floorplan and the ECO
+(see the run records).
 
 The check was run on three inputs made to break it, each a copy of a
-final SPEF edited as below (``NET`` is the clock net, ``COPY`` the new
+final SPEF of the first-pass layouts edited as below (``NET`` is the clock net, ``COPY`` the new
 file):
 
 .. code-block:: sh
@@ -735,7 +712,8 @@ for the layout in that folder.
        them open, 0 partially annotated``, ``unannotated
        clkbuf_leaf_3_core_clk/X``
    * - top, 1 pF added to ``clknet_leaf_3_core_clk``
-     - ten pins over at the slow corner in both modes: the seven above,
+     - ten pins over at the slow corner in both modes: the seven that
+       this layout had over,
        ``u_group0/core_clk`` (kind ``partition``) at 0.464 ns, its antenna
        diode and the driver's output
    * - partition, 0.3 pF added to ``clknet_leaf_5_core_clk``
@@ -765,11 +743,11 @@ judged at every mode and corner, recovery and removal included, and
 ``flat_timing_MODE.CORNER.rpt`` holds the ten worst paths of each path
 group.
 
-The routed top does not exist yet. The script was run on the partition
-alone (``make -f flow/level.mk -f flow/checks.mk LEVEL=acq_group
-flat-timing``), where it passes.
+``make signoff`` runs it on the top with the four partitions linked. In
+the release run at commit ``2be08b7`` it passes at every mode and corner
+.
 
-.. list-table:: Flat timing of the final partition
+.. list-table:: ``make flat-timing``, release run at ``2be08b7``
    :header-rows: 1
 
    * - Corner
@@ -777,31 +755,28 @@ flat-timing``), where it passes.
      - Setup ``shift`` (ns)
      - Hold, both modes (ns)
    * - ``slow_1p08V_125C_aged``
-     - 0.746
-     - 26.373
-     - 0.304
+     - 0.299
+     - 26.323
+     - 0.403
    * - ``typ_1p20V_25C``
-     - 2.116
-     - 27.743
-     - 0.204
+     - 2.073
+     - 27.700
+     - 0.244
    * - ``fast_1p32V_m40C_aged``
-     - 2.707
-     - 28.335
-     - 0.100
+     - 2.649
+     - 28.276
+     - 0.134
    * - ``fast_1p32V_m40C``
-     - 2.789
-     - 28.416
-     - 0.124
+     - 2.759
+     - 28.386
+     - 0.139
 
-It was also run on the top's placed netlist, with parasitics that the
-router estimated from ``placed.def`` and the final partition in each
-``u_groupN``. The estimate gives no wire to 3,822 drivers (``net13087`` of
-``fanout13087`` among them), so the script stops there, as it should. A
-copy of the script without that check linked the four partitions and
-timed paths across their pins, with a setup slack of -48.5 ns and a hold
-slack of -49.7 ns. These figures come from the top's clock, which has no
-tree before the top's clock tree stage (``core_clk`` drives 3,207 pins
-with 12 ns of delay), and say nothing about the design.
+Sign-off's own slack check of the top, which reads the partition through
+its timing views, gave setup +0.345 ns and hold +0.134 ns in the same
+run, so the views and the flat netlist agree within 0.05 ns on setup and
+exactly on hold. Before the top was routed, the script stopped on the
+top's placed netlist, where the estimated parasitics give no wire to
+3,822 drivers, as it should.
 
 The check failed on a copy of the partition's netlist in which
 ``input6262`` (``sg13g2_buf_4``) and ``rebuffer1865`` (``sg13g2_buf_2``)
@@ -917,8 +892,9 @@ the Makefile is reported as missing, and a sign-off run passes only with
 ``SIGNOFF PASS``, because ``SIGNOFF OPEN`` still has misses on the pending
 list. The run ends with ``make signoff: PASS`` only when every step
 passed, and otherwise lists the failed and missing steps and exits 1.
-The whole run has not been made. At present ``cts-top``, ``route-top``,
-``finish-top`` and ``trunk-top`` are missing, so it fails.
+The release run, one ``make signoff`` from a clean checkout of commit
+``2be08b7``, ended with ``make signoff: PASS`` in 60 minutes at 8 threads
+a stage (the run records list its summary).
 
 Not covered
 -----------
@@ -927,4 +903,8 @@ None of these checks is run by CI. ``make signoff`` runs them all. The benches d
 reset a domain in mid-traffic, and the top's four-state run never leaves
 the coefficients unwritten while frames are dispatched, since that use is
 outside the specification. Scan capture and scan patterns are not
-simulated, only the shift.
+simulated, only the shift. The sign-off command's comparison of each level's
+netlist with its RTL is not a full proof. In the release run 89 of
+17,588 compare points of the partition (bits of the correlators'
+partial sums) and 413 of 27,674 of the top (bits of the FFT's twiddle
+multipliers) rest on 20,000 random cycles, as its own notes say.

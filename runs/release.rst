@@ -1,5 +1,139 @@
-Release run
-===========
+Release runs
+============
+
+Release 1.0
+-----------
+
+Release 1.0 is commit ``2be08b7``. One ``make signoff`` ran from a clean
+checkout of it, with an empty ``build`` folder, in 60 minutes at 8
+threads a stage. It built both levels to GDS and their views, ran the
+sign-off command on each level, whole and one at a time, and the
+project's checks on the final netlists and layouts. Both levels gave
+``SIGNOFF PASS``, the lock check compared the locked limits this time,
+every project check passed, and the run ended ``make signoff: PASS``.
+``signoff/pending`` is empty.
+
+.. code-block:: text
+
+   make signoff: finish-group
+   make signoff: synth-top
+   make signoff: floorplan-top
+   make signoff: place-top
+   make signoff: cts-top
+   make signoff: route-top
+   make signoff: finish-top
+   make signoff: views
+   trunk_report: pass, every trunk segment on Metal4 Metal5 at 0.40 um or wider
+   trunk_report: pass, every trunk segment on Metal4 Metal5 at 0.40 um or wider
+   make signoff: signoff-group
+   SIGNOFF PASS acq_group: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   make signoff: signoff-top
+   SIGNOFF PASS acq_top: 31 passed; not applicable: frozen, rebuilt, faults
+   make signoff: xcheck
+   make signoff: xcheck-netlist
+   make signoff: scan-sim
+   trace_chains: pass
+   trace_chains: pass
+   make signoff: trunk-group
+   trunk_report: pass, every trunk segment on Metal4 Metal5 at 0.40 um or wider
+   make signoff: trunk-top
+   trunk_report: pass, every trunk segment on Metal4 Metal5 at 0.40 um or wider
+   make signoff: clock-slew-group
+   clock slew pass func   slow_1p08V_125C_aged  worst 0.354 ns at clkbuf_leaf_14_core_clk/A, 7403 clock pins, 0 over 0.4 ns
+   clock slew pass func   fast_1p32V_m40C       worst 0.151 ns at clkbuf_leaf_14_core_clk/A, 7403 clock pins, 0 over 0.4 ns
+   clock slew pass func   fast_1p32V_m40C_aged  worst 0.153 ns at clkbuf_leaf_14_core_clk/A, 7403 clock pins, 0 over 0.4 ns
+   clock slew pass func   typ_1p20V_25C         worst 0.230 ns at clkbuf_leaf_14_core_clk/A, 7403 clock pins, 0 over 0.4 ns
+   clock slew pass shift  slow_1p08V_125C_aged  worst 0.354 ns at clkbuf_leaf_14_core_clk/A, 7403 clock pins, 0 over 0.4 ns
+   clock slew pass shift  fast_1p32V_m40C       worst 0.151 ns at clkbuf_leaf_14_core_clk/A, 7403 clock pins, 0 over 0.4 ns
+   clock slew pass shift  fast_1p32V_m40C_aged  worst 0.153 ns at clkbuf_leaf_14_core_clk/A, 7403 clock pins, 0 over 0.4 ns
+   clock slew pass shift  typ_1p20V_25C         worst 0.230 ns at clkbuf_leaf_14_core_clk/A, 7403 clock pins, 0 over 0.4 ns
+   make signoff: clock-slew-top
+   clock slew pass func   slow_1p08V_125C_aged  worst 0.245 ns at clkbuf_2_0__f_clock_root25397/A, 11869 clock pins, 0 over 0.4 ns
+   clock slew pass func   fast_1p32V_m40C       worst 0.206 ns at clkbuf_2_0__f_clock_root25397/A, 11869 clock pins, 0 over 0.4 ns
+   clock slew pass func   fast_1p32V_m40C_aged  worst 0.208 ns at clkbuf_2_0__f_clock_root25397/A, 11869 clock pins, 0 over 0.4 ns
+   clock slew pass func   typ_1p20V_25C         worst 0.218 ns at clkbuf_2_0__f_clock_root25397/A, 11869 clock pins, 0 over 0.4 ns
+   clock slew pass shift  slow_1p08V_125C_aged  worst 0.245 ns at clkbuf_2_0__f_clock_root25397/A, 11869 clock pins, 0 over 0.4 ns
+   clock slew pass shift  fast_1p32V_m40C       worst 0.206 ns at clkbuf_2_0__f_clock_root25397/A, 11869 clock pins, 0 over 0.4 ns
+   clock slew pass shift  fast_1p32V_m40C_aged  worst 0.208 ns at clkbuf_2_0__f_clock_root25397/A, 11869 clock pins, 0 over 0.4 ns
+   clock slew pass shift  typ_1p20V_25C         worst 0.218 ns at clkbuf_2_0__f_clock_root25397/A, 11869 clock pins, 0 over 0.4 ns
+   make signoff: flat-timing
+   flat timing pass func   slow_1p08V_125C_aged  setup 0.299 ns, hold 0.403 ns, 4 partitions
+   flat timing pass func   fast_1p32V_m40C       setup 2.759 ns, hold 0.139 ns, 4 partitions
+   flat timing pass func   fast_1p32V_m40C_aged  setup 2.649 ns, hold 0.134 ns, 4 partitions
+   flat timing pass func   typ_1p20V_25C         setup 2.073 ns, hold 0.244 ns, 4 partitions
+   flat timing pass shift  slow_1p08V_125C_aged  setup 26.323 ns, hold 0.403 ns, 4 partitions
+   flat timing pass shift  fast_1p32V_m40C       setup 28.386 ns, hold 0.139 ns, 4 partitions
+   flat timing pass shift  fast_1p32V_m40C_aged  setup 28.276 ns, hold 0.134 ns, 4 partitions
+   flat timing pass shift  typ_1p20V_25C         setup 27.700 ns, hold 0.244 ns, 4 partitions
+   make signoff: check-outline-group
+   utilization 48.23% (cells 558977 um2, macros 171797 um2, core 1515142 um2), target 48% +- 2
+   check_outline: pass
+   make signoff: check-outline-top
+   aspect 1.240 (die 3024.48 x 3749.76 um), at most 1.25
+   check_outline: pass
+   make signoff: check-final-group
+   utilization 48.2% now, 48.2% expected on the final layout, target 48% +- 2
+   scan chains 701 702 701 702 701 702 701 702, 5612 of 5612 scan flops, 5612 test enables on scan_en
+   check_floorplan: pass
+   make signoff: check-final-top
+   utilization 65.1%, no target at this level
+   scan chains 1011 1011 1011 1011 1010 1011 1011 1011, 8804 of 8804 scan flops, 8804 test enables on scan_en
+   check_floorplan: pass
+   make signoff: PASS
+
+Sign-off figures of the run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``acq_group``
+     - ``acq_top``
+   * - setup slack, slow corner (ns)
+     - +0.792
+     - +0.345
+   * - hold slack, worst corner (ns)
+     - +0.131
+     - +0.134
+   * - placed cells, every standard cell but fill
+     - 27,560
+     - 47,942
+   * - cells after synthesis
+     - 22,040
+     - 37,499
+   * - cell area (um2)
+     - 558,977
+     - 925,344
+   * - wire length (m)
+     - 1.231
+     - 3.266
+   * - static IR drop, worst rail
+     - 0.053%
+     - 0.059%
+   * - power on the workload (mW)
+     - 38.16
+     - 208.24, partitions included
+   * - mutants caught, all and control
+     - 100%, 85%
+     - 90%, 85%
+   * - line and branch coverage
+     - 100%, 100%
+     - 100%, 98.9%
+   * - DRC violations
+     - 0
+     - 0
+
+The top's six surviving mutants (three in the whole draw, three among
+the control mutants) are named in its sign-off report. The layouts of
+this run are byte-identical at the routed stage to those of the run at
+``e5df238`` that it follows: only the ECO changed
+(``top_eco_hold_slew.rst``).
+
+Earlier runs
+------------
+
+First run
+~~~~~~~~~
 
 One ``make signoff`` ran from a clean checkout of commit ``2fcbd72`` with
 an empty ``build`` folder, in 64 minutes at 8 threads a stage. It built
@@ -89,7 +223,7 @@ parasitics) to those built in the working checkout at the same commit,
 from which the integration notes' figures were measured.
 
 Second run
-----------
+~~~~~~~~~~
 
 A second ``make signoff`` ran from a clean checkout of commit ``e5df238``
 in 60 minutes. The partition gave ``SIGNOFF PASS`` (setup +0.792 ns,

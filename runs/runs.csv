@@ -57,3 +57,5 @@ group_clock_buffer_sizing,acq_group,eco,0.742,0.000,0.131,,0,,27560,release
 release2_group,acq_group,sign-off,0.792,,0.131,,0,,27560,release
 release2_top,acq_top,sign-off,0.347,,0.134,,0,,47830,release
 top_eco_keep_long_drivers,acq_top,eco,0.345,,0.134,,0,,,top_eco_hold_slew
+release3_group,acq_group,sign-off,0.792,,0.131,,0,,27560,release
+release3_top,acq_top,sign-off,0.345,,0.134,,0,,47942,release
