@@ -262,7 +262,7 @@ concrete cases through the scripts and a trial layout (F1 to F3).
    * - F2
      - The top's chain shares are balanced among themselves, but the
        partitions' chains hold 701 or 702 flops, so the whole chains
-       differ by up to 5 of 3,817 flops.
+       differ by up to 5 of 3,819 flops (3,814 to 3,819 in the release run).
      - minor
      - None: the longest chain sets the shift time 0.05% above the
        shortest possible.

@@ -9,7 +9,7 @@ levels run from the supplies ``VDD`` and ``VSS`` alone and have no
 pads, analog pins or level shifters.
 
 The figures below come from the release run, a clean ``make signoff``
-at commit ``2fcbd72``, which gave ``SIGNOFF PASS`` at both levels
+at commit ``2be08b7``, which gave ``SIGNOFF PASS`` at both levels
 (``build/signoff/acq_group`` and ``build/signoff/acq_top`` of that run).
 Its views, clock reports and trunk reports are in ``build/views/LEVEL``.
 Figures that the run does not print, such as pin and grid positions,
@@ -37,11 +37,11 @@ and east edges and 7.56 um at the south and north edges.
    * - ``acq_top``
      - 3024.48 x 3749.76
      - (9.60, 7.56) to (3014.88, 3742.20)
-     - layouts of the release run at ``2fcbd72``
+     - layouts of the release run at ``2be08b7``
    * - ``acq_group``
      - 1754.40 x 888.30
      - (9.60, 7.56) to (1744.80, 880.74)
-     - layouts of the release run at ``2fcbd72``
+     - layouts of the release run at ``2be08b7``
 
 Inside the top, the four partitions stand unrotated (R0) in one column
 with their west edges at x = 909.12 um, ``u_group3`` at the south end
@@ -66,7 +66,7 @@ each pin's exact shape.
 acq_top
 ~~~~~~~
 
-Figures of the layouts of the release run at commit ``2fcbd72``.
+Figures of the layouts of the release run at commit ``2be08b7``.
 
 .. list-table::
    :header-rows: 1
@@ -80,12 +80,12 @@ Figures of the layouts of the release run at commit ``2fcbd72``.
      - ``adc_clk``, ``adc_valid``, ``adc_data[31:0]``
      - west
      - Metal3
-     - 2470.02 to 2643.06
+     - 2470.02 to 2669.10
    * - converter reset
      - ``adc_rst_n``
      - west
      - Metal3
-     - 2533.02
+     - 2470.86
    * - AHB-Lite slave
      - ``ahb_clk``, ``ahb_rst_n``, ``ahb_hsel``, ``ahb_haddr[15:0]``,
        ``ahb_htrans[1]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``,
@@ -93,7 +93,7 @@ Figures of the layouts of the release run at commit ``2fcbd72``.
        ``ahb_hresp``, ``ahb_hrdata[31:0]``
      - north
      - Metal2
-     - 798.24 to 886.56
+     - 661.92 to 766.56
    * - AHB-Lite, unread bit
      - ``ahb_htrans[0]``
      - north
@@ -108,13 +108,13 @@ Figures of the layouts of the release run at commit ``2fcbd72``.
      - ``core_rst_n``
      - north
      - Metal2
-     - 874.08
+     - 642.72
    * - AXI4-Stream master
      - ``m_axis_tvalid``, ``m_axis_tready``, ``m_axis_tdata[63:0]``,
        ``m_axis_tlast``
      - east
      - Metal3
-     - 1349.46 to 1492.26
+     - 1436.82 to 1809.78
    * - scan inputs, chains 0 to 7
      - ``scan_in[7:0]``
      - south
@@ -134,21 +134,22 @@ Figures of the layouts of the release run at commit ``2fcbd72``.
      - ``scan_en``, ``test_mode``
      - south
      - Metal2
-     - 749.28, 858.72
+     - 718.56, 782.88
 
-On the west edge ``adc_valid`` is at 2470.02 um, below the data bits, and
-``adc_rst_n`` and ``adc_clk`` are at 2533.02 and 2537.22 um, among them.
-On the north edge ``ahb_clk`` is at 852.96 um, ``ahb_rst_n`` at
-853.92 um and ``core_rst_n`` at 874.08 um, among the AHB-Lite pins. The
-inputs of chains 0 to 7 are under the east side of the west strip, and
-their outputs under the east strip, east of the partition column. The
-slave does not read ``ahb_htrans[0]`` (it treats SEQ like NONSEQ and BUSY
-like IDLE), and the pin placer put that pin at the north-west corner.
+On the west edge ``adc_valid`` and ``adc_rst_n`` are at 2470.02 and
+2470.86 um, below the data bits, and ``adc_clk`` is at 2530.50 um, among
+them. On the north edge ``ahb_clk`` is at 707.04 um and ``ahb_rst_n`` at
+692.64 um, among the AHB-Lite pins, and ``core_rst_n`` is at 642.72 um,
+west of them. The inputs of chains 0 to 7 are under the east side of the
+west strip, and their outputs under the east strip, east of the
+partition column. The slave does not read ``ahb_htrans[0]`` (it treats
+SEQ like NONSEQ and BUSY like IDLE), and the pin placer put that pin at
+the north-west corner.
 
 acq_group
 ~~~~~~~~~
 
-Figures of the layouts of the release run at commit ``2fcbd72``.
+Figures of the layouts of the release run at commit ``2be08b7``.
 
 .. list-table::
    :header-rows: 1
@@ -228,16 +229,16 @@ Supply pins and grid
        SRAM, VDD and VSS alternating. TopMetal2 over the whole die,
        strapped down to the partitions' TopMetal1 pins and the strips'
        TopMetal1 straps
-     - layouts of the release run at ``2fcbd72``
+     - layouts of the release run at ``2be08b7``
    * - ``acq_group``
      - TopMetal1, north-south, 2.20 um wide: 46 ``VDD`` stripes
        (centres 42.10 to 1743.10 um) and 46 ``VSS`` stripes (23.20 to
-       1724.20 um), each at a pitch of 37.80 um, from y = 7.34 to about
-       881 um
+       1724.20 um), each at a pitch of 37.80 um, from y = 7.34 um (6.93 um
+       for 18 of the ``VSS`` stripes) to about 881 um
      - Metal1 rails (0.44 um), Metal5 straps (1.20 um) between the
        rails, VDD and VSS alternating every 37.80 um, Metal5 straps
        (1.60 um, 16 um pitch) over the SRAMs, TopMetal1 straps as pins
-     - layouts of the release run at ``2fcbd72``
+     - layouts of the release run at ``2be08b7``
 
 The chip's grid connects to the top's TopMetal2 stripes. They end
 9.60 um inside the west and east edges, and the abstract closes
@@ -306,26 +307,26 @@ at the top's supply pins, and the chip's grid adds its own drop.
      - Run
    * - ``acq_group``
      - ``VDD``
-     - 0.051% (0.61 mV)
+     - 0.043% (0.51 mV)
      - 1.5%
-     - release run at ``2fcbd72``
+     - release run at ``2be08b7``
    * - ``acq_group``
      - ``VSS``
-     - 0.055% (0.66 mV)
+     - 0.053% (0.63 mV)
      - 1.5%
-     - release run at ``2fcbd72``
+     - release run at ``2be08b7``
    * - ``acq_top``
      - ``VDD``
      - 0.059% (0.71 mV)
      - 1.5%
-     - release run at ``2fcbd72``
+     - release run at ``2be08b7``
    * - ``acq_top``
      - ``VSS``
-     - 0.048% (0.58 mV)
+     - 0.044% (0.53 mV)
      - 1.5%
-     - release run at ``2fcbd72``
+     - release run at ``2be08b7``
 
-Together the two levels drop 0.11% on ``VDD`` and 0.10% on ``VSS``,
+Together the two levels drop 0.10% on ``VDD`` and 0.10% on ``VSS``,
 against the 3% of the specification.
 
 Routing over the block
@@ -340,11 +341,11 @@ TopMetal1 and has its grid on TopMetal2, so its abstract closes Metal1 to
 TopMetal2, the kit's top layer. The chip can route nothing over the top,
 and reaches every pin from outside the outline on the pin's own layer.
 
-In the release run at commit ``2fcbd72`` the top holds 18.7 mm of
+In the release run at commit ``2be08b7`` the top holds 11.8 mm of
 signal wire on TopMetal1 and none above it, and the sign-off command's
 routing, antenna and electrical checks pass on it. The electrical check
 finds no pin over the slew, capacitance or fanout limits in either mode
-at any corner (worst slew 0.752 ns at the slow corner against 0.8 ns).
+at any corner (worst slew 0.766 ns at the slow corner against 0.8 ns).
 
 Clocks
 ------
@@ -385,7 +386,7 @@ The timing views carry the same tree at each clock pin as
 ``min_clock_tree_path`` and ``max_clock_tree_path``, against the input
 slew and with the derates applied.
 
-Partition, release run at commit ``2fcbd72`` (5612 registers; the three
+Partition, release run at commit ``2be08b7`` (5612 registers; the three
 SRAM clock pins lie within the registers' range):
 
 .. list-table::
@@ -398,35 +399,35 @@ SRAM clock pins lie within the registers' range):
      - Spread (ns)
      - SRAMs (ns)
    * - ``slow_1p08V_125C_aged``
-     - 1.179
-     - 1.276
-     - 1.390
-     - 0.210
-     - 1.225 to 1.286
+     - 1.074
+     - 1.272
+     - 1.389
+     - 0.316
+     - 1.075 to 1.257
    * - ``fast_1p32V_m40C``
-     - 0.441
-     - 0.509
-     - 0.585
-     - 0.145
-     - 0.468 to 0.517
+     - 0.415
+     - 0.508
+     - 0.584
+     - 0.169
+     - 0.416 to 0.517
    * - ``fast_1p32V_m40C_aged``
-     - 0.461
-     - 0.532
-     - 0.612
-     - 0.150
-     - 0.490 to 0.540
+     - 0.434
+     - 0.531
+     - 0.611
+     - 0.176
+     - 0.436 to 0.540
    * - ``typ_1p20V_25C``
-     - 0.695
-     - 0.768
+     - 0.640
+     - 0.766
      - 0.857
-     - 0.163
-     - 0.724 to 0.765
+     - 0.217
+     - 0.640 to 0.766
 
-Top, release run at commit ``2fcbd72``. The ``core_clk`` rows count the
+Top, release run at commit ``2be08b7``. The ``core_clk`` rows count the
 top's own 8087 registers. The partitions' registers follow their clock
 pins by the partition's own insertion above, so at the slow corner they
-lie about 2.06 to 2.42 ns after the top's clock port, and every
-``core_clk`` register of the design lies within 2.06 to 2.42 ns.
+lie about 2.06 to 2.47 ns after the top's clock port, and every
+``core_clk`` register of the design lies within 2.06 to 2.47 ns.
 
 .. list-table::
    :header-rows: 1
@@ -441,112 +442,112 @@ lie about 2.06 to 2.42 ns after the top's clock port, and every
      - SRAMs (ns)
    * - ``core_clk``
      - ``slow_1p08V_125C_aged``
-     - 2.103
-     - 2.207
-     - 2.316
-     - 0.212
-     - 0.884 to 1.032
-     - 2.104 to 2.211
+     - 2.102
+     - 2.197
+     - 2.336
+     - 0.234
+     - 0.987 to 1.079
+     - 2.134 to 2.228
    * - ``core_clk``
      - ``fast_1p32V_m40C``
-     - 0.931
-     - 1.007
-     - 1.097
-     - 0.166
-     - 0.401 to 0.559
-     - 0.941 to 1.018
+     - 0.875
+     - 0.948
+     - 1.022
+     - 0.147
+     - 0.422 to 0.557
+     - 0.886 to 0.973
    * - ``core_clk``
      - ``fast_1p32V_m40C_aged``
-     - 0.968
-     - 1.046
-     - 1.138
-     - 0.171
-     - 0.416 to 0.575
-     - 0.978 to 1.056
+     - 0.912
+     - 0.988
+     - 1.064
+     - 0.152
+     - 0.439 to 0.575
+     - 0.924 to 1.012
    * - ``core_clk``
      - ``typ_1p20V_25C``
-     - 1.336
-     - 1.414
-     - 1.508
-     - 0.172
-     - 0.569 to 0.726
-     - 1.340 to 1.422
+     - 1.288
+     - 1.368
+     - 1.463
+     - 0.175
+     - 0.612 to 0.740
+     - 1.309 to 1.398
    * - ``adc_clk``
      - ``slow_1p08V_125C_aged``
-     - 0.732
-     - 0.751
-     - 0.771
-     - 0.039
+     - 0.770
+     - 0.796
+     - 0.820
+     - 0.051
      - 
      - 
    * - ``adc_clk``
      - ``fast_1p32V_m40C``
-     - 0.291
-     - 0.304
-     - 0.320
-     - 0.029
+     - 0.299
+     - 0.312
+     - 0.326
+     - 0.027
      - 
      - 
    * - ``adc_clk``
      - ``fast_1p32V_m40C_aged``
-     - 0.304
-     - 0.318
-     - 0.334
-     - 0.030
+     - 0.313
+     - 0.327
+     - 0.341
+     - 0.028
      - 
      - 
    * - ``adc_clk``
      - ``typ_1p20V_25C``
-     - 0.438
-     - 0.453
-     - 0.470
-     - 0.032
+     - 0.457
+     - 0.474
+     - 0.491
+     - 0.034
      - 
      - 
    * - ``ahb_clk``
      - ``slow_1p08V_125C_aged``
-     - 0.630
-     - 0.641
-     - 0.652
-     - 0.022
+     - 0.713
+     - 0.730
+     - 0.748
+     - 0.036
      - 
      - 
    * - ``ahb_clk``
      - ``fast_1p32V_m40C``
-     - 0.249
-     - 0.255
-     - 0.263
-     - 0.014
+     - 0.284
+     - 0.299
+     - 0.308
+     - 0.024
      - 
      - 
    * - ``ahb_clk``
      - ``fast_1p32V_m40C_aged``
-     - 0.260
-     - 0.266
-     - 0.274
-     - 0.015
+     - 0.297
+     - 0.313
+     - 0.322
+     - 0.025
      - 
      - 
    * - ``ahb_clk``
      - ``typ_1p20V_25C``
-     - 0.376
-     - 0.384
-     - 0.393
-     - 0.016
+     - 0.426
+     - 0.442
+     - 0.454
+     - 0.028
      - 
      - 
 
-On the layouts of the release run at commit ``2fcbd72``, ``core_clk``
+On the layouts of the release run at commit ``2be08b7``, ``core_clk``
 enters the top through a ``sg13g2_buf_16`` in the row under its pin, at
 (424.80, 3738.42). The east strip's clock is a branch of its own from
 that buffer. It runs through seven ``sg13g2_buf_16`` on the corridor's
 rows at y = 3708.18 um, from x = 920.64 to 2640.00 um, and the tree
 below the last of them drives every clock pin of the east strip. At the
-slow corner the last output switches 1.18 ns after the clock port. The
-latest ``core_clk`` registers are the counters of the register file
-(``u_regs``) at the east side of the west strip, near y = 2040 um, at
-2.32 ns at the slow corner. The three SRAM clock pins take 2.10
-(``u_chan.u_hist0``) to 2.21 ns (``u_chan.u_hist1``) there.
+slow corner the last output switches 1.15 ns after the clock port. The
+latest ``core_clk`` registers are the slot registers of the channelizer's
+dispatch (``u_chan.u_dispatch``) at the east side of the west strip,
+near y = 1150 um, at 2.34 ns at the slow corner. The three SRAM clock
+pins take 2.13 (``u_chan.u_coef``) to 2.23 ns (``u_chan.u_hist0``) there.
 
 Clock trunk
 ~~~~~~~~~~~
@@ -570,18 +571,18 @@ to ``build/views/LEVEL/LEVEL_trunk.rpt``.
      - 22.4 mm
      - 24.2 mm
      - none (pass)
-     - release run at ``2fcbd72``
+     - release run at ``2be08b7``
    * - ``acq_top``
-     - 334
-     - 41.4 mm
-     - 33.1 mm
+     - 314
+     - 47.7 mm
+     - 35.7 mm
      - none (pass)
-     - release run at ``2fcbd72``
+     - release run at ``2be08b7``
 
 The report lists apart, and does not judge, the 0.20 um wire of at most
 one row that enters a pin of the net, steps shorter than the layer's own
 width, and the router's patches. In the release run these come to
-344 um and 0.15 um at the partition and to 335 um and 0.09 um at the
+346 um and 0.15 um at the partition and to 483 um and none at the
 top. Because the router now and then turns a wide trunk wire through a
 longer step at 0.20 um, the ECO of each level routes every trunk net
 with such a step again.
@@ -641,7 +642,7 @@ first stage of a synchronizer.
 
 The partition has 8 chains on ``core_clk``, ``scan_in[i]`` to
 ``scan_out[i]``, of 701 flops (chains 0, 2, 4 and 6) and 702 flops
-(chains 1, 3, 5 and 7), 5612 in all (release run at commit ``2fcbd72``).
+(chains 1, 3, 5 and 7), 5612 in all (release run at commit ``2be08b7``).
 
 The top has 10 chains. Chain i of 0 to 7 runs from ``scan_in[i]``
 through a share of the west strip's ``core_clk`` flops, then through
@@ -649,7 +650,7 @@ chain i of ``u_group0``, ``u_group1``, ``u_group2`` and ``u_group3`` in
 turn, and ends in a share of the east strip's flops at ``scan_out[i]``.
 Chains 8 and 9 lie in the west strip. The top's own flops per chain are
 from ``build/acq_top/reports/scan_chains.tsv`` of the release run at
-commit ``2fcbd72``, and their split between the strips is counted along
+commit ``2be08b7``, and their split between the strips is counted along
 each chain's scan links in ``build/acq_top/final.odb`` of the same
 layouts.
 
@@ -770,12 +771,12 @@ estimate of the wires between the top's strips and the partitions, made
 before the top was laid out. The sign-off configurations of both levels
 hold the constraints to these budgets.
 
-On the layouts of the release run at commit ``2fcbd72`` the top takes
+On the layouts of the release run at commit ``2be08b7`` the top takes
 more than 2.9 ns on the configuration bus and on the partitions' east
 outputs, and less on the other pins. The table gives the time that the
 top takes outside the worst partition, counted from that partition's
 mean register clock (the arrival at its clock pin plus its mean
-insertion of 1.276 ns), and the worst slack of the paths through those
+insertion of 1.272 ns), and the worst slack of the paths through those
 pins of any partition. Both are from the top's own timing at
 ``slow_1p08V_125C_aged`` with the derates of ``func``, and with the
 sign-off command's parasitics and the partition's timing view from that
@@ -792,30 +793,30 @@ own paths behind these pins take much less than their share.
      - Worst slack (ns)
    * - ``sample_*`` (inputs)
      - 2.9
-     - 1.98
+     - 2.14
      - ``u_group0``
-     - +3.21
+     - +2.80
    * - ``config_valid``, ``config_write``, ``config_addr``,
        ``config_wdata`` (inputs)
      - 2.9
-     - 3.49
-     - ``u_group0``
-     - +0.66
+     - 3.33
+     - ``u_group3``
+     - +1.16
    * - ``replay_ready`` (input)
      - 2.9
-     - 1.85
-     - ``u_group0``
-     - +1.64
+     - 1.98
+     - ``u_group3``
+     - +1.47
    * - ``config_ready``, ``config_rdata`` (outputs)
      - 2.9
-     - 5.12
-     - ``u_group0``
-     - +0.81
+     - 4.80
+     - ``u_group3``
+     - +1.20
    * - ``report_*``, ``replay_*`` (outputs)
      - 2.9
-     - 5.17
-     - ``u_group0``
-     - +1.10
+     - 5.11
+     - ``u_group3``
+     - +1.25
 
 Crossings between the top's clocks are bounded to one ``core_clk``
 period (7.2727 ns in ``func``, 40 ns in ``shift``) with clock latency
@@ -875,7 +876,7 @@ Antenna rules
 
 The sign-off command's antenna check found no net that breaks the
 technology LEF's antenna rules at either level in the release run at
-commit ``2fcbd72``. Every signal port of each level carries an antenna
+commit ``2be08b7``. Every signal port of each level carries an antenna
 diode (``sg13g2_antennanp``) on its own net, beside the pin for an input
 and beside the driver for an output, so a long wire that the next level
 brings to a pin is discharged inside the block. The abstracts carry the
@@ -992,14 +993,14 @@ well as per mode, because the early cell derate (0.95 at the kit's
 corners, 0.95 / 1.05 at the aged ones) and the reference register of
 the port budgets differ between corners. The ``func`` views of every
 corner and the ``shift`` views at ``fast_1p32V_m40C`` of the release run
-at commit ``2fcbd72`` were read back on the layouts of that run with the
+at commit ``2be08b7`` were read back on the layouts of that run with the
 router's timer, and gave the same worst setup and hold slack as the
-source constraints (at the slow corner in ``func``, setup +0.786 ns and
-hold +0.409 ns at the partition, setup +0.176 ns and hold +0.370 ns at
+source constraints (at the slow corner in ``func``, setup +0.793 ns and
+hold +0.410 ns at the partition, setup +0.312 ns and hold +0.404 ns at
 the top). The router can pick another reference register than the
-sign-off command does when several lie equally near the mean. At the
-partition the two picks of that run differ by less than 1 ps in arrival
-at every corner.
+sign-off command does when several lie equally near the mean. In that
+run the two picks differ in arrival by at most 3.6 ps at the partition
+and 7.4 ps at the top (``core_clk``), both at the slow corner.
 
 Open items
 ----------
@@ -1014,7 +1015,7 @@ Open items
   nominal extraction at every corner, and its sign-off configuration
   reads them too. The views handed over here take the sign-off command's
   corner parasitics, and the partition's clock tree path differs from
-  the flow's by less than 1% (at the slow corner 1.448 ns against
+  the flow's by less than 1% (at the slow corner 1.447 ns against
   1.456 ns at the largest input slew).
 * In both levels' GDS the subcells that the SRAM layouts share are read
   from each SRAM's GDS, and at the top once more from the partition's,
