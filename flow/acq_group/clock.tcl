@@ -30,7 +30,7 @@ check_placement -verbose -report_file_name $reports/cts_check_placement.rpt
 # clock trunk rule
 set trunk_layers [string map {- :} $::env(CLOCK_TRUNK_LAYERS)]
 create_ndr -name clock_trunk -width [list $trunk_layers *2] -spacing [list $trunk_layers *2]
-set trunk [clock_trunk_nets $::env(CLOCK_PORT) $::env(CLOCK_TREE_PINS) $::env(CLOCK_TRUNK_LOADS)]
+set trunk [level_trunk_nets]
 foreach net $trunk {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }

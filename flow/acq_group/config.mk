@@ -19,6 +19,7 @@ export IO_EAST_PINS = report_* replay_* scan_out*
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
 export CLOCK_PORT = core_clk
+export CLOCK_PORTS = core_clk
 export CLOCK_PIN_LAYER = Metal5
 export CLOCK_PIN_EDGE = west
 export CLOCK_PIN_OFFSET = middle

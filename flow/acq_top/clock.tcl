@@ -48,6 +48,40 @@ lassign [[$block findInst [get_name $root]] getLocation] x y
 [$block findInst [get_name $root]] setLocation [expr {$x + round(double($offset) / $site_width) * $site_width}] $y
 fix_corridor clock_root*
 detailed_placement
+
+# the other clocks enter the same way, through a buffer in the row below a pin on the north
+# edge or at the start of the row of a pin on the west edge. with the first buffer of the tree
+# placed freely, the router reached it from the pin through narrow jogs on Metal5.
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach port $::env(CLOCK_PORTS) {
+  if {$port eq $::env(CLOCK_PORT)} {
+    continue
+  }
+  set pin [[$block findBTerm $port] getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set west [expr {[$pin xMin] <= [[$block getDieArea] xMin]}]
+  if {$west} {
+    set location [list [ord::dbu_to_microns [$core xMin]] [ord::dbu_to_microns [expr {[$core yMin] + ($pin_y - [$core yMin]) / $row_height * $row_height}]]]
+  } else {
+    set location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns [expr {[$core yMax] - $row_height}]]]
+  }
+  set buffer [insert_buffer -buffer_cell $::env(CLOCK_ROOT_BUFFER) -net [get_nets -of_objects [get_ports $port]] \
+    -location $location -buffer_name ${port}_root -net_name ${port}_root]
+  detailed_placement
+  set inst [$block findInst [get_name $buffer]]
+  if {!$west} {
+    set input_pin [[$inst findITerm A] getBBox]
+    set offset [expr {$pin_x - ([$input_pin xMin] + [$input_pin xMax]) / 2}]
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + round(double($offset) / $site_width) * $site_width}] $y
+  }
+  $inst setPlacementStatus FIRM
+  detailed_placement
+  lassign [$inst getLocation] x y
+  puts [format "%s enters through %s at (%.2f, %.2f)" $port [$inst getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
 set clock_net [[[$block findBTerm $::env(CLOCK_PORT)] getNet] getITerms]
 foreach iterm $clock_net {
   if {[$iterm isInputSignal]} {
@@ -96,7 +130,7 @@ check_placement -verbose -report_file_name $reports/cts_check_placement.rpt
 # clock trunk rule
 set trunk_layers [string map {- :} $::env(CLOCK_TRUNK_LAYERS)]
 create_ndr -name clock_trunk -width [list $trunk_layers *2] -spacing [list $trunk_layers *2]
-set trunk [clock_trunk_nets $::env(CLOCK_PORT) $::env(CLOCK_TREE_PINS) $::env(CLOCK_TRUNK_LOADS)]
+set trunk [level_trunk_nets]
 foreach net $trunk {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }

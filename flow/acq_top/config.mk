@@ -38,10 +38,14 @@ export IO_SOUTH_EAST_PINS = scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
 export CLOCK_PORT = core_clk
+# every clock whose tree takes the trunk rule
+export CLOCK_PORTS = core_clk adc_clk ahb_clk
 export CLOCK_PIN_LAYER = Metal4
 export CLOCK_PIN_EDGE = north
 export CLOCK_PIN_OFFSET = 435.84
 export CLOCK_PIN_SIZE = 0.40 1.00
+# clock pins on the west and east edges
+export CLOCK_PIN_LAYER_ACROSS = Metal5
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export SUPPLY_PIN_LAYER = TopMetal2
@@ -83,7 +87,7 @@ export CLOCK_REPEATER_SEGMENT = 300
 export CLOCK_CORRIDOR_LANE = 7
 export CTS_MAX_SKEW = 0.15
 export CLOCK_TREE_PINS = sg13g2_buf_*:A sg13g2_inv_*:A sg13g2_slgcp_1:CLK sg13g2_antennanp:A
-export CLOCK_TRUNK_LOADS = sg13g2_buf_*:A sg13g2_inv_*:A sg13g2_antennanp:A
+export CLOCK_TRUNK_LOADS = sg13g2_buf_*:A sg13g2_inv_*:A sg13g2_antennanp:A $(BLOCK_NAME):$(CLOCK_PORT)
 export CLOCK_TRUNK_LAYERS = Metal4-Metal5
 export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN = 0.10

@@ -62,7 +62,7 @@ proc route_changed {before reports} {
     }
   }
   # trunk nets that the router left with a narrow step away from a pin are routed again too
-  set narrow [narrow_trunk_nets [clock_trunk_nets $::env(CLOCK_PORT) $::env(CLOCK_TREE_PINS) $::env(CLOCK_TRUNK_LOADS)] $::env(TRUNK_WIDTH)]
+  set narrow [narrow_trunk_nets [level_trunk_nets] $::env(TRUNK_WIDTH)]
   foreach net $narrow {
     dict set touched [$net getName] 1
   }

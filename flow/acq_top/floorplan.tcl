@@ -110,6 +110,24 @@ set_io_pin_constraint -region bottom:[expr {$margin_x + $::env(SRAM_READ_BAND)}]
 set_io_pin_constraint -region bottom:$east_strip_x-[expr {$die_width - $margin_x}] -pin_names $south_east
 place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V)
 
+# the other clock pins stay where the pin placer put them, and move up to the trunk layer that
+# runs along their edge at the trunk's width. from a pin on Metal2 or Metal3 the router reached
+# the wide trunk through narrow jogs on Metal5.
+lassign $::env(CLOCK_PIN_SIZE) pin_width pin_length
+foreach port $::env(CLOCK_PORTS) {
+  if {$port eq $::env(CLOCK_PORT)} {
+    continue
+  }
+  set box [[$block findBTerm $port] getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {[$box xMin] <= [[$block getDieArea] xMin] || [$box xMax] >= [[$block getDieArea] xMax]} {
+    place_pin -pin_name $port -layer $::env(CLOCK_PIN_LAYER_ACROSS) -pin_size [list $pin_length $pin_width] -location [list $x $y] -force_to_die_boundary
+  } else {
+    place_pin -pin_name $port -layer $::env(CLOCK_PIN_LAYER) -pin_size [list $pin_width $pin_length] -location [list $x $y] -force_to_die_boundary
+  }
+}
+
 # scan flops are swapped in ahead of the power grid, whose global connections then give the
 # new instances their supplies.
 set replaced [replace_scan_flops $::env(SCAN_FLOP_MAP) $::env(SCAN_ENABLE)]

@@ -49,6 +49,31 @@ proc clock_trunk_nets {port tree_pins trunk_loads} {
   return $trunk
 }
 
+# the trunk nets of every clock of the level, CLOCK_PORTS, as one list
+proc level_trunk_nets {} {
+  set trunk {}
+  foreach port $::env(CLOCK_PORTS) {
+    lappend trunk {*}[clock_trunk_nets $port $::env(CLOCK_TREE_PINS) $::env(CLOCK_TRUNK_LOADS)]
+  }
+  return $trunk
+}
+
+# the places where a net's wire enters its pins, each grown by margin: the outline of a cell,
+# and the pin itself on a hardened block or at a port
+proc net_pin_boxes {net margin} {
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set box [expr {[[$inst getMaster] isBlock] ? [$iterm getBBox] : [$inst getBBox]}]
+    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+  return $boxes
+}
+
 # trunk nets with wire narrower than width um away from their pins, which the router
 # leaves now and then where it turns the wide wire through a short step on the wrong way
 proc narrow_trunk_nets {trunk width} {
@@ -62,11 +87,7 @@ proc narrow_trunk_nets {trunk width} {
     if {$wire eq "NULL"} {
       continue
     }
-    set boxes {}
-    foreach object [concat [lmap iterm [$net getITerms] {$iterm getInst}] [$net getBTerms]] {
-      set box [$object getBBox]
-      lappend boxes [list [expr {[$box xMin] - $site_width}] [expr {[$box yMin] - $site_width}] [expr {[$box xMax] + $site_width}] [expr {[$box yMax] + $site_width}]]
-    }
+    set boxes [net_pin_boxes $net $site_width]
     set decoder [odb::dbWireDecoder]
     $decoder begin $wire
     set layer ""
