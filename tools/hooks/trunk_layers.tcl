@@ -1,5 +1,5 @@
 # the router's clock layer range leaves out the nets behind the clock gates and gives way at
 # crowded spots, so every trunk net is held to the trunk layers by name
-set trunk_names [lmap net [clock_trunk_nets $::env(CLOCK_PORT) $::env(CLOCK_TREE_PINS) $::env(CLOCK_TRUNK_LOADS)] {$net getName}]
+set trunk_names [lmap net [level_trunk_nets] {$net getName}]
 set_net_routing -layers $::env(CLOCK_TRUNK_LAYERS) [get_nets $trunk_names]
 puts "trunk held to $::env(CLOCK_TRUNK_LAYERS): [llength $trunk_names] nets"
