@@ -3,7 +3,7 @@ LEVEL_MAKE = $(MAKE) --no-print-directory -f flow/level.mk
 .PHONY: grade-test synth-group floorplan-group place-group cts-group route-group finish-group trunk-group \
         picture-group check-final-group check-final-top synth-top floorplan-top place-top cts-top route-top finish-top \
         trunk-top picture-top \
-        grade model test ci-flow ci-equiv equiv-group check-floorplan abstract-group \
+        grade model test ci-flow ci-equiv equiv-group check-floorplan partition-views \
         check-floorplan-top early-group early-top
 
 # partition
@@ -22,7 +22,7 @@ cts-group:
 route-group:
 	$(LEVEL_MAKE) LEVEL=acq_group route
 
-# final layout, GDS, abstract and the timing views of the four corners
+# final layout and GDS
 finish-group:
 	$(LEVEL_MAKE) LEVEL=acq_group finish
 
@@ -44,31 +44,39 @@ equiv-group:
 check-floorplan:
 	$(LEVEL_MAKE) LEVEL=acq_group check-floorplan
 
-abstract-group:
-	$(LEVEL_MAKE) LEVEL=acq_group abstract
+# the partition's views that the top is built, timed and signed off with: the hand-off views of
+# its final layout. the landing checks synthesize the top against views of the placed partition
+# instead (EARLY_VIEWS=1).
+ifeq ($(EARLY_VIEWS),1)
+export BLOCK_DIR = build/acq_group
+partition-views:
+	$(LEVEL_MAKE) LEVEL=acq_group ABSTRACT_SOURCE=place abstract
+else
+partition-views:
+	$(MAKE) --no-print-directory -f flow/level.mk -f flow/views.mk LEVEL=acq_group block-views
+endif
 
 early-group: place-group
 	signoff run signoff/acq_group.toml --early build/acq_group/placed.def
 
 # top
-synth-top: abstract-group
+synth-top: partition-views
 	$(LEVEL_MAKE) LEVEL=acq_top synth
 
-floorplan-top: abstract-group
+floorplan-top: partition-views
 	$(LEVEL_MAKE) LEVEL=acq_top floorplan
 
-place-top: abstract-group
+place-top: partition-views
 	$(LEVEL_MAKE) LEVEL=acq_top place
 
-cts-top: abstract-group
+cts-top: partition-views
 	$(LEVEL_MAKE) LEVEL=acq_top cts
 
-route-top: abstract-group
+route-top: partition-views
 	$(LEVEL_MAKE) LEVEL=acq_top route
 
-# final layout, netlist and parasitics, and the GDS with the partition's layout merged in. the
-# top writes no abstract of its own.
-finish-top: abstract-group
+# final layout, netlist and parasitics, and the GDS with the partition's layout merged in
+finish-top: partition-views
 	$(LEVEL_MAKE) LEVEL=acq_top build/acq_top/final.gds
 
 trunk-top:
@@ -77,7 +85,7 @@ trunk-top:
 picture-top:
 	$(LEVEL_MAKE) LEVEL=acq_top picture
 
-check-floorplan-top: abstract-group
+check-floorplan-top: partition-views
 	$(LEVEL_MAKE) LEVEL=acq_top check-floorplan
 
 early-top: synth-top

@@ -17,18 +17,19 @@ $(addprefix clock-slew.,$(CHECK_RUNS)): clock-slew.%: $(SLEW_LAYOUT) $(SLEW_SPEF
 	  CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) SLEW_REPORT=$(RESULTS_DIR)/reports/clock_slew_$*.rpt $(ROUTER) scripts/clock_slew.tcl,clock_slew_$*)
 	grep '^clock slew' $(RESULTS_DIR)/logs/clock_slew_$*.log
 
-# flat timing of a top, with the partition's final netlist and parasitics in each of its instances
+# flat timing of a top, with the partition's netlist and parasitics from its hand-off views in
+# each of its instances, and the sign-off command's parasitics of each corner at both levels
 BLOCK_SRAM_MACROS = $(if $(BLOCK_NAME),$(shell sed -n 's/^export SRAM_MACROS = //p' flow/$(BLOCK_NAME)/config.mk))
 FLAT_NETLIST ?= $(RESULTS_DIR)/final.v
-FLAT_SPEF ?= $(RESULTS_DIR)/final.spef
-FLAT_BLOCK_NETLIST ?= $(if $(BLOCK_DIR),$(BLOCK_DIR)/final.v)
-FLAT_BLOCK_SPEF ?= $(if $(BLOCK_DIR),$(BLOCK_DIR)/final.spef)
+flat_spef = build/views/$(LEVEL)/spef/$(DESIGN_NAME)_$(call run_corner,$(1)).spef
+FLAT_BLOCK_NETLIST ?= $(if $(BLOCK_DIR),$(BLOCK_DIR)/$(BLOCK_NAME).v)
+flat_block_spef = $(if $(BLOCK_DIR),$(BLOCK_DIR)/spef/$(BLOCK_NAME)_$(call run_corner,$(1)).spef)
 .PHONY: flat-timing
 flat-timing: $(addprefix flat-timing.,$(CHECK_RUNS))
 $(addprefix flat-timing.,$(CHECK_RUNS)): SRAM_MACROS := $(sort $(SRAM_MACROS) $(BLOCK_SRAM_MACROS))
-$(addprefix flat-timing.,$(CHECK_RUNS)): flat-timing.%: $(FLAT_NETLIST) $(FLAT_SPEF) $(FLAT_BLOCK_NETLIST) $(FLAT_BLOCK_SPEF) scripts/flat_timing.tcl
+$(addprefix flat-timing.,$(CHECK_RUNS)): flat-timing.%: $(FLAT_NETLIST) $(FLAT_BLOCK_NETLIST) scripts/flat_timing.tcl
 	mkdir -p $(RESULTS_DIR)/logs $(RESULTS_DIR)/reports
-	$(call run,FLAT_NETLIST=$(FLAT_NETLIST) FLAT_SPEF=$(FLAT_SPEF) FLAT_BLOCK_NETLIST="$(FLAT_BLOCK_NETLIST)" FLAT_BLOCK_SPEF="$(FLAT_BLOCK_SPEF)" \
+	$(call run,FLAT_NETLIST=$(FLAT_NETLIST) FLAT_SPEF=$(call flat_spef,$*) FLAT_BLOCK_NETLIST="$(FLAT_BLOCK_NETLIST)" FLAT_BLOCK_SPEF="$(call flat_block_spef,$*)" \
 	  FLAT_MODE=$(call run_mode,$*) FLAT_SDC=constraints/$(LEVEL)/$(call run_mode,$*).sdc SIGNOFF_CORNER=$(call run_corner,$*) \
 	  LIB_FILES="$(CORNER_LIBS_$(call run_corner,$*))" FLAT_REPORT=$(RESULTS_DIR)/reports/flat_timing_$*.rpt $(ROUTER) scripts/flat_timing.tcl,flat_timing_$*)
 	grep '^flat timing' $(RESULTS_DIR)/logs/flat_timing_$*.log

@@ -37,7 +37,9 @@ export RESULTS_DIR
 export SYNTH_THREADS
 
 FLOW_LIB = $(wildcard flow/lib/*.tcl)
-LEVEL_SETUP = flow/$(LEVEL)/config.mk flow/$(LEVEL)/setup.tcl $(LEVEL_SOURCES) $(FLOW_LIB) $(SDC_FILE)
+# the flow's SDC sources the level's other constraint files
+LEVEL_CONSTRAINTS = $(SDC_FILE) $(wildcard constraints/$(LEVEL)/*) constraints/common/derate.tcl
+LEVEL_SETUP = flow/$(LEVEL)/config.mk flow/$(LEVEL)/setup.tcl $(LEVEL_SOURCES) $(FLOW_LIB) $(LEVEL_CONSTRAINTS)
 
 run = $(1) > $(RESULTS_DIR)/logs/$(2).log 2>&1 || { tail -n 40 $(RESULTS_DIR)/logs/$(2).log; exit 1; }
 
@@ -47,13 +49,13 @@ floorplan: $(RESULTS_DIR)/floorplan.odb
 place: $(RESULTS_DIR)/place.odb
 cts: $(RESULTS_DIR)/cts.odb
 route: $(RESULTS_DIR)/route.odb
-finish: $(RESULTS_DIR)/final.gds abstract
+finish: $(RESULTS_DIR)/final.gds
 abstract: $(RESULTS_DIR)/$(DESIGN_NAME).lef $(foreach corner,$(VIEW_CORNERS),$(RESULTS_DIR)/$(DESIGN_NAME)_$(corner).lib)
 
 $(GRADED_LIBS) &:
 	python3 grade/make_grade.py --out $(GRADE_DIR)
 
-$(RESULTS_DIR)/synth.v: $(RTL_FILES) $(SDC_FILE) $(LIB_FILES) $(wildcard $(DESIGN_JSON)) flow/$(LEVEL)/config.mk tools/synth.tcl
+$(RESULTS_DIR)/synth.v: $(RTL_FILES) $(LEVEL_CONSTRAINTS) $(LIB_FILES) $(wildcard $(DESIGN_JSON)) flow/$(LEVEL)/config.mk tools/synth.tcl
 	mkdir -p $(RESULTS_DIR)/reports $(RESULTS_DIR)/logs
 	rm -rf $(RESULTS_DIR)/synth_stages
 	$(call run,$(SYNTHESIS),synth)

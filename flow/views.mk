@@ -41,12 +41,16 @@ VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEW)_$(corner).lib)
 VIEW_SDCS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/sdc/$(DESIGN_NAME)_$(mode)_$(corner).sdc))
 CLOCK_PARTS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/logs/clocks_$(corner).txt)
 BLOCK_VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(call block_view_lib,$(corner)))
-VIEW_CONSTRAINTS = $(wildcard constraints/$(LEVEL)/*.sdc) constraints/common/derate.tcl
+VIEW_CONSTRAINTS = $(wildcard constraints/$(LEVEL)/*) constraints/common/derate.tcl
 
 .PHONY: level-views
 level-views: $(VIEW).gds $(VIEW).lef $(VIEW).v $(VIEW)_logic.v $(VIEW_SPEFS) $(VIEW_LIBS) $(VIEW_SDCS) \
   $(VIEW)_trunk.rpt $(VIEW)_clocks.rpt
 	@echo "views of $(DESIGN_NAME) in $(VIEWS_DIR)"
+
+# the views that the top reads
+.PHONY: block-views
+block-views: $(VIEW).gds $(VIEW).lef $(VIEW_LIBS)
 
 # layout, which at the top already holds the partition's
 $(VIEW).gds: $(FINAL)/final.gds

@@ -1,6 +1,11 @@
 include = "signoff/acq_top.limits.toml"
 design = "designs/acq_top.json"
 
+# the partition's hand-off views. the landing checks' early run takes those of the placed
+# partition (-D partition_views=build/acq_group).
+[vars]
+partition_views = "build/views/acq_group"
+
 [files]
 synth = "build/acq_top/synth.v"
 def = "build/acq_top/final.def"
@@ -39,9 +44,9 @@ lib = { slow_1p08V_125C_aged = "build/grade/RM_IHPSG13_1P_256x16_c2_bm_bist_slow
 # the hardened partition, with a timing view written for each corner in a session of its own
 [[macro]]
 name = "acq_group"
-lef = "build/acq_group/acq_group.lef"
-gds = "build/acq_group/final.gds"
-lib = { slow_1p08V_125C_aged = "build/acq_group/acq_group_slow_1p08V_125C_aged.lib", fast_1p32V_m40C = "build/acq_group/acq_group_fast_1p32V_m40C.lib", fast_1p32V_m40C_aged = "build/acq_group/acq_group_fast_1p32V_m40C_aged.lib", typ_1p20V_25C = "build/acq_group/acq_group_typ_1p20V_25C.lib" }
+lef = "$partition_views/acq_group.lef"
+gds = "$partition_views/acq_group.gds"
+lib = { slow_1p08V_125C_aged = "$partition_views/acq_group_slow_1p08V_125C_aged.lib", fast_1p32V_m40C = "$partition_views/acq_group_fast_1p32V_m40C.lib", fast_1p32V_m40C_aged = "$partition_views/acq_group_fast_1p32V_m40C_aged.lib", typ_1p20V_25C = "$partition_views/acq_group_typ_1p20V_25C.lib" }
 
 # scan ports in functional operation, a quarter of the period of each chain's clock as in shift
 [[timing.port]]

@@ -84,5 +84,5 @@ export EQUIV_CLOCKS = core_clk
 export EQUIV_RESET = core_rst_n: 0
 export EQUIV_BUDGET = 1200
 
-# views for the top
-export ABSTRACT_SOURCE = final
+# views of the placed partition, for the landing checks' synthesis of the top
+export ABSTRACT_SOURCE = place

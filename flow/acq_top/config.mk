@@ -1,7 +1,8 @@
 export DESIGN_NAME = acq_top
 export SRAM_MACROS = RM_IHPSG13_1P_64x64_c2_bm_bist
 export BLOCK_NAME = acq_group
-export BLOCK_DIR = build/acq_group
+# the partition's hand-off views
+export BLOCK_DIR ?= build/views/acq_group
 export BLOCK_LEFS = $(BLOCK_DIR)/acq_group.lef
 export BLOCK_LIBS = $(BLOCK_DIR)/acq_group_slow_1p08V_125C_aged.lib
 # procedures that setup.tcl reads for every stage
@@ -116,7 +117,7 @@ export IR_CORNER = slow_1p08V_125C_aged
 export IR_SUPPLY_VOLTS = 1.08
 export TRUNK_LAYERS = Metal4 Metal5
 export TRUNK_WIDTH = 0.40
-export BLOCK_GDS = $(BLOCK_DIR)/final.gds
+export BLOCK_GDS = $(BLOCK_DIR)/acq_group.gds
 
 # equivalence
 export EQUIV_CLOCKS = core_clk, adc_clk, ahb_clk
