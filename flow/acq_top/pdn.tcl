@@ -66,3 +66,29 @@ add_pdn_connect -grid sram -layers {Metal4 TopMetal1}
 add_pdn_connect -grid sram -layers {TopMetal1 TopMetal2}
 
 pdngen
+
+# supply pins
+# pdngen makes a pin of every TopMetal2 stripe, the pieces between the SRAMs and in the
+# partition channels too. the chip's grid meets only the stripes that cross the whole die, from
+# the west and east edges, so the pieces stay part of the grid and lose their pin shapes.
+set block [ord::get_db_block]
+set full_span [expr {[[$block getDieArea] dx] - 2 * [ord::microns_to_dbu $::env(CORE_MARGIN_X)] - [ord::microns_to_dbu 1]}]
+foreach net {VDD VSS} {
+  set bterm [$block findBTerm $net]
+  foreach bpin [$bterm getBPins] {
+    set stripes {}
+    foreach box [$bpin getBoxes] {
+      if {[$box dx] >= $full_span} {
+        lappend stripes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+    set pin [odb::dbBPin_create $bterm]
+    foreach stripe $stripes {
+      odb::dbBox_create $pin {*}$stripe
+    }
+    $pin setPlacementStatus $status
+    puts "$net: [llength $stripes] supply pin stripes"
+  }
+}
