@@ -2,7 +2,7 @@ LEVEL_MAKE = $(MAKE) --no-print-directory -f flow/level.mk
 
 .PHONY: grade-test synth-group floorplan-group place-group cts-group route-group finish-group trunk-group \
         picture-group check-final-group check-final-top synth-top floorplan-top place-top cts-top route-top finish-top \
-        trunk-top picture-top \
+        trunk-top picture-top gds-cells-group gds-cells-top \
         grade model test ci-flow ci-equiv equiv-group check-floorplan partition-views \
         check-floorplan-top early-group early-top
 
@@ -82,6 +82,12 @@ finish-top: partition-views
 trunk-top:
 	$(LEVEL_MAKE) LEVEL=acq_top trunk
 
+gds-cells-group:
+	$(LEVEL_MAKE) LEVEL=acq_group gds-cells
+
+gds-cells-top:
+	$(LEVEL_MAKE) LEVEL=acq_top gds-cells
+
 picture-top:
 	$(LEVEL_MAKE) LEVEL=acq_top picture
 
@@ -150,7 +156,7 @@ signoff-group signoff-top: signoff-%:
 # both levels to GDS, the sign-off command on each, then the project's own checks on the final netlists
 # and layouts. every step runs even after a failure, and the summary names the failed and missing ones.
 SIGNOFF_BUILD = finish-group synth-top floorplan-top place-top cts-top route-top finish-top views
-SIGNOFF_CHECKS = signoff-group signoff-top xcheck xcheck-netlist scan-sim trunk-group trunk-top \
+SIGNOFF_CHECKS = signoff-group signoff-top xcheck xcheck-netlist scan-sim trunk-group trunk-top gds-cells-group gds-cells-top \
   clock-slew-group clock-slew-top flat-timing check-outline-group check-outline-top check-final-group check-final-top
 FINAL_NETLISTS = NETLIST_acq_group=build/acq_group/final.v NETLIST_acq_top=build/acq_top/final.v
 .PHONY: signoff

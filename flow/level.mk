@@ -87,6 +87,12 @@ $(RESULTS_DIR)/$(DESIGN_NAME).lef: $(RESULTS_DIR)/$(ABSTRACT_SOURCE).odb $(LEVEL
 $(RESULTS_DIR)/$(DESIGN_NAME)_%.lib: $(RESULTS_DIR)/$(ABSTRACT_SOURCE).odb $(LEVEL_SETUP) flow/$(LEVEL)/abstract.tcl
 	$(call run,ABSTRACT_VIEW=liberty SIGNOFF_CORNER=$* LIB_FILES="$(CORNER_LIBS_$*)" SDC_FILE=$(VIEWS_SDC) $(ROUTER) flow/$(LEVEL)/abstract.tcl,abstract_$*)
 
+# every cell of the GDS defined once, with its source's shapes
+.PHONY: gds-cells
+gds-cells: $(RESULTS_DIR)/final.gds scripts/gds_cells.py
+	$(call run,$(PYTHON_EXE) scripts/gds_cells.py $< $(CELL_GDS),gds_cells)
+	tail -n 1 $(RESULTS_DIR)/logs/gds_cells.log
+
 .PHONY: equiv check-floorplan trunk picture
 equiv: $(RESULTS_DIR)/place.odb
 	$(call run,$(EQUIVALENCE) $(RESULTS_DIR)/placed.v,equiv)
