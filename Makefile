@@ -128,9 +128,10 @@ xcheck:
 xcheck-netlist:
 	$(MAKE) --no-print-directory -f tests/sims.mk xcheck-netlist
 
-# own checks on the final layouts: clock slew at every pin of the tree, flat timing of the top, outline
+# own checks on the final layouts: clock slew at every pin of the tree, flat timing of the top, the
+# partition budgets that the top keeps, outline
 CHECK_MAKE = $(LEVEL_MAKE) -f flow/checks.mk
-.PHONY: clock-slew-group clock-slew-top flat-timing check-outline-group check-outline-top
+.PHONY: clock-slew-group clock-slew-top flat-timing boundary-budgets check-outline-group check-outline-top
 clock-slew-group:
 	$(CHECK_MAKE) LEVEL=acq_group clock-slew
 
@@ -139,6 +140,9 @@ clock-slew-top:
 
 flat-timing:
 	$(CHECK_MAKE) LEVEL=acq_top flat-timing
+
+boundary-budgets:
+	$(CHECK_MAKE) LEVEL=acq_top boundary-budgets
 
 check-outline-group:
 	$(CHECK_MAKE) LEVEL=acq_group check-outline
@@ -157,7 +161,7 @@ signoff-group signoff-top: signoff-%:
 # and layouts. every step runs even after a failure, and the summary names the failed and missing ones.
 SIGNOFF_BUILD = finish-group synth-top floorplan-top place-top cts-top route-top finish-top views
 SIGNOFF_CHECKS = signoff-group signoff-top xcheck xcheck-netlist scan-sim trunk-group trunk-top gds-cells-group gds-cells-top \
-  clock-slew-group clock-slew-top flat-timing check-outline-group check-outline-top check-final-group check-final-top
+  clock-slew-group clock-slew-top flat-timing boundary-budgets check-outline-group check-outline-top check-final-group check-final-top
 FINAL_NETLISTS = NETLIST_acq_group=build/acq_group/final.v NETLIST_acq_top=build/acq_top/final.v
 .PHONY: signoff
 signoff:

@@ -41,3 +41,17 @@ check-outline: $(OUTLINE_LAYOUT) scripts/check_outline.tcl
 	mkdir -p $(RESULTS_DIR)/logs
 	$(call run,OUTLINE_LAYOUT=$(OUTLINE_LAYOUT) $(ROUTER) scripts/check_outline.tcl,check_outline)
 	grep -E '^(utilization|aspect|channel|check_outline)' $(RESULTS_DIR)/logs/check_outline.log
+
+# the time that the top takes outside each partition pin group, against the partition's budgets
+BOUNDARY_CORNER = slow_1p08V_125C_aged
+BOUNDARY_MARGIN = 0.30
+BOUNDARY_BUDGETS ?= constraints/$(BLOCK_NAME)/budgets.tcl
+.PHONY: boundary-budgets
+boundary-budgets: SRAM_MACROS := $(sort $(SRAM_MACROS) $(BLOCK_SRAM_MACROS))
+boundary-budgets: $(FLAT_NETLIST) $(FLAT_BLOCK_NETLIST) scripts/boundary_budgets.tcl $(BOUNDARY_BUDGETS)
+	mkdir -p $(RESULTS_DIR)/logs
+	$(call run,BOUNDARY_NETLIST=$(FLAT_NETLIST) BOUNDARY_SPEF=$(call flat_spef,func.$(BOUNDARY_CORNER)) \
+	  BOUNDARY_BLOCK_NETLIST=$(FLAT_BLOCK_NETLIST) BOUNDARY_BLOCK_SPEF=$(call flat_block_spef,func.$(BOUNDARY_CORNER)) \
+	  BOUNDARY_SDC=constraints/$(LEVEL)/func.sdc BOUNDARY_BUDGETS=$(BOUNDARY_BUDGETS) BOUNDARY_MARGIN=$(BOUNDARY_MARGIN) \
+	  LIB_FILES="$(CORNER_LIBS_$(BOUNDARY_CORNER))" $(ROUTER) scripts/boundary_budgets.tcl,boundary_budgets)
+	sed -n '/^group /,$$p' $(RESULTS_DIR)/logs/boundary_budgets.log

@@ -36,12 +36,37 @@ lib = { slow_1p08V_125C_aged = "build/grade/RM_IHPSG13_1P_256x64_c2_bm_bist_slow
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 lib = { slow_1p08V_125C_aged = "build/grade/RM_IHPSG13_1P_256x16_c2_bm_bist_slow_1p08V_125C_aged.lib", fast_1p32V_m40C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_fast_1p32V_m55C.lib", fast_1p32V_m40C_aged = "build/grade/RM_IHPSG13_1P_256x16_c2_bm_bist_fast_1p32V_m40C_aged.lib", typ_1p20V_25C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_typ_1p20V_25C.lib" }
 
-# port budgets from the top's floorplan, derived beside the functional constraints
+# port budgets of the pin groups, as the partition's constraints give them
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
 input_ns = [0.0, 2.9]
 output_ns = [0.0, 2.9]
+
+[[timing.port]]
+name = ["sample_*"]
+modes = ["func"]
+input_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = ["config_valid", "config_write", "config_addr*"]
+modes = ["func"]
+input_ns = [0.0, 3.9]
+
+[[timing.port]]
+name = ["config_wdata*"]
+modes = ["func"]
+input_ns = [0.0, 4.7]
+
+[[timing.port]]
+name = ["config_ready", "config_rdata*"]
+modes = ["func"]
+output_ns = [0.0, 5.3]
+
+[[timing.port]]
+name = ["report_*", "replay_valid", "replay_first", "replay_last", "replay_channel*", "replay_number*", "replay_lost", "replay_data*"]
+modes = ["func"]
+output_ns = [0.0, 5.2]
 
 [[timing.port]]
 name = ["*"]

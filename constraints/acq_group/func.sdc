@@ -15,25 +15,22 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # port budgets
-# inputs come from registers in the top's west strip. the longest is the configuration bus, which runs from
-# the register file at the strip's north end down the strip and along a channel, about 4 mm. buffered with
-# sg13g2_buf_8 every millimetre it takes 0.45 ns/mm at the aged slow corner with late OCV, so with 0.5 ns
-# clock to output it arrives after 2.3 ns. reports and replay reach the merger in the east strip within
-# about 2 mm, 1.1 ns with its setup. 2.9 ns each way (40% of the period) leaves the top room for skew and repair.
+# each pin group has a budget of its own, set from the time that the top's final layout takes
+# outside the partition (see budgets.tcl). the configuration bus, the readback and the reports
+# cross the top between its strips and the partition column, and take most of the period there.
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival core_clk]
+source [file join [file dirname [info script]] budgets.tcl]
+set outside [at_mean_arrival $budget_clock]
+foreach {group way ports budget} $port_budgets {
+  set_${way}_delay {*}$outside -max $budget [get_ports $ports]
+  set_${way}_delay {*}$outside -min 0.0 [get_ports $ports]
+}
 
-set west_inputs [get_ports {sample_* config_valid config_write config_addr* config_wdata* scan_in* scan_en test_mode}]
-set_input_delay {*}$outside -max 2.9 $west_inputs
-set_input_delay {*}$outside -min 0.0 $west_inputs
-set_output_delay {*}$outside -max 2.9 [get_ports {config_ready config_rdata*}]
-set_output_delay {*}$outside -min 0.0 [get_ports {config_ready config_rdata*}]
-
-set east_outputs [get_ports {report_* replay_valid replay_first replay_last replay_channel* replay_number* replay_lost replay_data* scan_out*}]
-set_output_delay {*}$outside -max 2.9 $east_outputs
-set_output_delay {*}$outside -min 0.0 $east_outputs
-set_input_delay {*}$outside -max 2.9 [get_ports replay_ready]
-set_input_delay {*}$outside -min 0.0 [get_ports replay_ready]
+# scan ports are held by case analysis in func, and the shift mode times them
+set_input_delay {*}$outside -max 2.9 [get_ports {scan_in* scan_en test_mode}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in* scan_en test_mode}]
+set_output_delay {*}$outside -max 2.9 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 
 # asynchronous reset
 # core_rst_n is asserted at once and released through u_rst, so its delay is only bounded to one period
