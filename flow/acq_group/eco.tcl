@@ -140,8 +140,35 @@ foreach inst [$block getInsts] {
 puts "eco: $ties buffers and inverters on constant nets made tie cells, $unused unloaded tie cells removed"
 
 # slew and hold
+# the port nets and their buffers keep their cells through hold repair. it had put a
+# sg13g2_buf_1 between a port buffer and its output pin, which then drove 480 um of the top's
+# wire at 0.85 ns, so hold is now repaired inside, ahead of the port buffers.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+set port_nets {}
+set port_cells {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  $net setDoNotTouch 1
+  lappend port_nets $net
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend port_cells $inst
+    }
+  }
+}
+puts "eco: [llength $port_nets] port nets and [llength $port_cells] cells on them keep their cells through hold repair"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+foreach net $port_nets {
+  $net setDoNotTouch 0
+}
+foreach inst $port_cells {
+  $inst setDoNotTouch 0
+}
 detailed_placement
 global_connect
 
