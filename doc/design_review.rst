@@ -14,6 +14,10 @@ revised top floorplan (V1 to V4) followed, and the floorplan as built was
 then reviewed once more in a pass with no part in it, which worked
 concrete cases through the scripts and a trial layout (F1 to F3).
 
+Release 1.0 was then read as an integrator reads a hand-off, with one
+clean ``make signoff`` of it run for comparison, which matched the
+README's figures. That reading gave H1 to H6, fixed in release 1.0.1.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 32 20
@@ -272,3 +276,64 @@ concrete cases through the scripts and a trial layout (F1 to F3).
      - minor
      - The tables are printed again from the final layout.
      - integration figures of the release run
+   * - H1
+     - On the top of release 1.0 the trunks of ``adc_clk`` (23 nets,
+       2725 um of Metal4 and 3155 um of Metal5) and ``ahb_clk`` (7 nets,
+       1649 um and 565 um) were at 0.20 um, because the rule and the
+       trunk report covered ``core_clk`` alone.
+     - serious
+     - The clock tree stage gives the trunk of every clock of the level
+       the rule, and the trunk report judges each clock on a line of its
+       own. The other clocks' pins stand on the trunk layers at trunk
+       width with a buffer beside each pin, since from Metal2 and Metal3
+       pins the router left short narrow jogs on Metal5.
+     - trunk report of both levels (fails on the release 1.0 layout for
+       all three clocks)
+   * - H2
+     - The nets from the top's leaf buffers into the partitions' clock
+       pins (about 20 um on Metal2 to Metal5 at 0.20 um) counted as
+       leaves, although the partition's root buffer stands behind the pin.
+     - minor
+     - A partition's clock pin is a trunk load at the top, so those four
+       nets take the rule and are judged. The way into the pin is listed
+       apart.
+     - trunk report of the top
+   * - H3
+     - The partition was signed off with 2.9 ns each way, while the top of
+       release 1.0 took 3.33 ns on the configuration inputs and 4.80 and
+       5.11 ns on the readback and report outputs, so the partition's
+       sign-off said nothing about the top.
+     - serious
+     - Each pin group has a budget of its own in the partition's
+       constraints and sign-off configuration (samples 3.4 ns,
+       configuration 3.9, configuration data 4.7, replay_ready 2.9,
+       readback 5.3, reports 5.2), and the partition is signed off against
+       them.
+     - boundary budget check of the top (at least 0.3 ns of each budget
+       left; fails with the budgets of release 1.0), partition sign-off
+   * - H4
+     - The top was built and signed off with the partition's flow views
+       (nominal extraction at every corner), while the views handed over
+       took the sign-off command's corner parasitics.
+     - minor
+     - The top's flow, its sign-off configuration and flat timing read the
+       hand-off views alone. The views of the placed partition serve only
+       the landing checks.
+     - top sign-off and flat timing, both from ``build/views/acq_group``
+   * - H5
+     - The top's static IR drop fed the grid at its five shorter TopMetal2
+       stripes, which the chip does not reach, as at the 98 that it does.
+     - minor
+     - Only the stripes that cross the die are pins. The shorter stripes
+       stay part of the grid.
+     - sign-off grid and IR of the top (98 supply pin shapes)
+   * - H6
+     - In both levels' GDS the SRAMs' shared subcells were read again from
+       each SRAM library, and at the top once more from the partition
+       (``RM_IHPSG13_1P_CTRL``: 948 shapes at the top, 237 in its source).
+     - minor
+     - The merge reads each library apart, stops on a cell name that two
+       sources define differently, and writes each cell once from its
+       first source.
+     - GDS cell check of both levels (fails on the release 1.0 GDS), DRC
+       and LVS of both levels

@@ -575,7 +575,7 @@ The checks were run once on inputs made to break them.
 Checks on the final layout
 --------------------------
 
-Three scripts of the project read each level's final layout for what the
+Four scripts of the project read each level's final layout for what the
 sign-off command does not measure. They run in the router's timer with
 OpenROAD commands, one session for each mode (``func``, ``shift``) and
 corner (``slow_1p08V_125C_aged``, ``fast_1p32V_m40C``,
@@ -599,6 +599,10 @@ and ``build/LEVEL/reports``.
    * - ``make flat-timing``
      - ``scripts/flat_timing.tcl``
      - setup or hold slack of the flat top is negative
+   * - ``make boundary-budgets``
+     - ``scripts/boundary_budgets.tcl``
+     - the top leaves less than 0.3 ns of a partition pin group's budget
+       (``func``, slow corner only)
    * - ``make check-outline-group``, ``make check-outline-top``
      - ``scripts/check_outline.tcl``
      - the partition's utilization, the top's aspect ratio or a channel
@@ -732,10 +736,11 @@ Flat timing
 ~~~~~~~~~~~
 
 ``flat_timing.tcl`` reads the top's ``final.v`` and the partition's
-``final.v``, links ``acq_top`` so that every instance of ``acq_group``
-holds the partition's netlist, and reads the top's ``final.spef`` and the
-partition's ``final.spef`` once for each such instance with ``read_spef
--path``. The SDC is read with ``::clock_tree_built`` set, so port budgets
+netlist from its hand-off views, links ``acq_top`` so that every
+instance of ``acq_group`` holds the partition's netlist, and reads the
+sign-off command's parasitics of the corner for the top and, once for
+each such instance with ``read_spef -path``, for the partition (both
+from ``build/views``). The SDC is read with ``::clock_tree_built`` set, so port budgets
 count from the mean clock arrival as in sign-off, and the parasitics are
 read again after it because a load that the SDC sets is timed wrongly
 until then. The SRAM views are those of both levels. Setup and hold are
@@ -783,6 +788,48 @@ The check failed on a copy of the partition's netlist in which
 on the worst ``core_clk`` path from ``replay_ready`` became
 ``sg13g2_dlygate4sd3_1``: a setup slack of -0.463 ns in ``func`` at the
 slow corner, while the other seven runs passed.
+
+Boundary budgets
+~~~~~~~~~~~~~~~~
+
+``boundary_budgets.tcl`` reads the top flat as flat timing does, at
+``slow_1p08V_125C_aged`` in ``func``, and takes the partition's pin
+groups and budgets from ``constraints/acq_group/budgets.tcl``, which the
+partition's constraints read too. For each partition it finds the mean
+clock arrival at its registers, midway between early and late. An input
+pin takes the arrival of the worst ``core_clk`` path at the cell pins
+that it drives inside the partition, less that mean. An output pin takes
+that mean plus the period, less the setup uncertainty and the required
+time at the cell pin inside that drives it. Both are read inside the
+partition because the flat netlist has no timing point at the pin
+itself, so the partition's own wire from its pin is counted on the top's
+side, and the driving cell that the partition's constraints add to an
+input is not, and the figure errs high. Partition pins that the top
+leaves open are counted and not judged. The check fails where the top
+takes more than its budget less 0.3 ns, and where a connected pin has no
+timed path. Hold across the boundary is left to flat timing.
+
+On the budgets of release 1.0, 2.9 ns for every group, the check failed
+on the layouts of release 1.0.1 in four groups, with the top taking
+3.09 ns on the configuration inputs, 4.17 ns on the configuration data,
+4.91 ns on the readback and 4.85 ns on the reports. With the release's
+budgets it passes (integration notes, Port timing budgets).
+
+GDS cells
+~~~~~~~~~
+
+``make gds-cells-group`` and ``make gds-cells-top`` run
+``scripts/gds_cells.py`` on each level's final GDS with the libraries
+that it was merged from, and fail where a cell's own shape count differs
+from that of a source, or where a cell is defined twice. On the top's GDS
+of release 1.0 it failed on 201 of 240 cells, for example
+``RM_IHPSG13_1P_CTRL`` with 948 shapes against 237 in its source, because
+the merge had added the shapes of the SRAMs' shared subcells once for
+each library that held them. The merge now reads each library into its
+own layout, stops on a cell that two sources define differently, and
+copies each cell once. It also failed on a copy of an SRAM library with
+one shape added to ``RM_IHPSG13_1P_CTRL``, where the merge itself stopped
+naming the cell.
 
 Outline
 ~~~~~~~
@@ -864,8 +911,7 @@ Full sign-off run
 -----------------
 
 ``make signoff`` runs these steps in order. The build steps are the
-flow's own targets, and the top's stages from the clock tree on do not
-exist yet.
+flow's own targets.
 
 .. list-table::
    :header-rows: 1
@@ -873,18 +919,25 @@ exist yet.
    * - Steps
      - Runs
    * - ``finish-group``
-     - the partition to GDS, its abstract and its four timing views
+     - the partition to GDS
    * - ``synth-top``, ``floorplan-top``, ``place-top``, ``cts-top``,
        ``route-top``, ``finish-top``
-     - the top to GDS
+     - the partition's hand-off views (abstract, GDS, sign-off parasitics
+       and the timing view of each corner), which the top reads, and the
+       top to GDS
+   * - ``views``
+     - the hand-off views of both levels
    * - ``signoff-group``, ``signoff-top``
      - ``signoff run`` on each level, whole and one at a time
    * - ``xcheck``, ``xcheck-netlist``, ``scan-sim``
      - the simulations above, on ``build/LEVEL/final.v``
    * - ``trunk-group``, ``trunk-top``
-     - the clock trunk report of each level
+     - the clock trunk report of each level, one line for each clock
+   * - ``gds-cells-group``, ``gds-cells-top``
+     - every cell of each level's GDS against its source libraries
    * - ``clock-slew-group``, ``clock-slew-top``, ``flat-timing``,
-       ``check-outline-group``, ``check-outline-top``
+       ``boundary-budgets``, ``check-outline-group``,
+       ``check-outline-top``
      - the checks on the final layout
 
 Every step runs even after another has failed. A step with no target in

@@ -1,30 +1,30 @@
 name,figure,value
 acq_group,bench_report_latency,150
-acq_group,cell_area_um2,558984
+acq_group,cell_area_um2,559684
 acq_group,core_area_um2,1.51514e+06
 acq_group,die_area_um2,1.55843e+06
 acq_group,excepted_endpoints,2598
 acq_group,exceptions,8
-acq_group,hold_slack_ns,0.133888
+acq_group,hold_slack_ns,0.112305
 acq_group,max_delays_ns,47.2727
 acq_group,period_ns,7.2727
-acq_group,power_mw,38.1537
+acq_group,power_mw,38.2322
 acq_group,report_latency_spread,0
-acq_group,setup_slack_ns,0.785566
-acq_group,synth_cells,22040
+acq_group,setup_slack_ns,0.368839
+acq_group,synth_cells,22059
 acq_group,timed_endpoints,25757
-acq_group,wire_length_um,1.23124e+06
+acq_group,wire_length_um,1.24572e+06
 acq_top,bench_adc_msps,128
-acq_top,cell_area_um2,927721
+acq_top,cell_area_um2,926841
 acq_top,core_area_um2,1.12236e+07
 acq_top,die_area_um2,1.13411e+07
 acq_top,excepted_endpoints,1982
 acq_top,exceptions,24
-acq_top,hold_slack_ns,0.114766
+acq_top,hold_slack_ns,0.133804
 acq_top,max_delays_ns,47.2727
 acq_top,period_ns,7.2727
-acq_top,power_mw,207.798
-acq_top,setup_slack_ns,0.283055
-acq_top,synth_cells,37454
+acq_top,power_mw,208.285
+acq_top,setup_slack_ns,0.271093
+acq_top,synth_cells,37468
 acq_top,timed_endpoints,37997
-acq_top,wire_length_um,3.26584e+06
+acq_top,wire_length_um,3.29008e+06
