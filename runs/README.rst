@@ -53,6 +53,9 @@ utilization in ``group_signoff``) and the top's 3024.48 x 3749.76 um
      - causes of the top's slew and trunk misses, three trials
    * - ``top_eco_hold_slew.rst``
      - the top's ECO keeps drivers of long wires through hold repair
+   * - ``hand_off_fixes.rst``
+     - release 1.0.1: the trunk rule on every clock, partition budgets,
+       one set of partition views, supply pins and the GDS merge
    * - ``release.rst``
      - the release run, one ``make signoff`` from a clean checkout
    * - ``top_floorplan_redesign.rst``

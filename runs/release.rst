@@ -1,6 +1,185 @@
 Release runs
 ============
 
+Release 1.0.1
+-------------
+
+Release 1.0.1 is commit ``f5b636c`` (tag ``v1.0.1``). One ``make
+signoff`` ran from a clean checkout of it, with an empty ``build``
+folder, in 59 minutes at 8 threads a stage. It built both levels to GDS
+and their views, ran the sign-off command on each level, whole and one
+at a time, and the project's checks on the final netlists and layouts.
+Both levels gave ``SIGNOFF PASS``, with the lock compared and the
+sign-off record matched, every project check passed, and the run ended
+``make signoff: PASS``. ``signoff/pending`` is empty. The fixes of this
+release are in ``hand_off_fixes.rst``, and every figure of this run
+equals that of the whole runs recorded there.
+
+.. code-block:: text
+
+   make signoff: finish-group
+   make signoff: synth-top
+   make signoff: floorplan-top
+   make signoff: place-top
+   make signoff: cts-top
+   make signoff: route-top
+   make signoff: finish-top
+   make signoff: views
+   trunk_report: pass, the trunk of every clock (core_clk) on Metal4 Metal5 at 0.40 um or wider
+   trunk_report: pass, the trunk of every clock (core_clk adc_clk ahb_clk) on Metal4 Metal5 at 0.40 um or wider
+   make signoff: signoff-group
+   SIGNOFF PASS acq_group: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   make signoff: signoff-top
+   SIGNOFF PASS acq_top: 31 passed; not applicable: frozen, rebuilt, faults
+   make signoff: xcheck
+   xcheck acq_group seed 1: 9192 cycles checked, 86 reports, 13 replays, 2442 of 3328 replay bytes unknown
+   xcheck acq_group seed 2: 9192 cycles checked, 80 reports, 13 replays, 2508 of 3399 replay bytes unknown
+   xcheck acq_group seed 3: 9192 cycles checked, 85 reports, 13 replays, 2515 of 3394 replay bytes unknown
+   xcheck acq_top seed 1: 13652 core and 9937 AHB cycles checked, 180 packets, 1008 beats
+   xcheck acq_top seed 2: 13652 core and 9937 AHB cycles checked, 190 packets, 1025 beats
+   xcheck acq_top seed 3: 13652 core and 9937 AHB cycles checked, 179 packets, 1008 beats
+   make signoff: xcheck-netlist
+   xcheck_netlist acq_group seed 1: 9192 cycles checked, 86 reports, 13 replays, 2442 of 3328 replay bytes unknown
+   xcheck_netlist acq_group seed 2: 9192 cycles checked, 80 reports, 13 replays, 2508 of 3399 replay bytes unknown
+   xcheck_netlist acq_group seed 3: 9192 cycles checked, 85 reports, 13 replays, 2515 of 3394 replay bytes unknown
+   xcheck_netlist acq_top seed 1: 13652 core and 9937 AHB cycles checked, 180 packets, 1008 beats
+   xcheck_netlist acq_top seed 2: 13652 core and 9937 AHB cycles checked, 190 packets, 1025 beats
+   xcheck_netlist acq_top seed 3: 13652 core and 9937 AHB cycles checked, 179 packets, 1008 beats
+   make signoff: scan-sim
+   trace_chains: pass
+   SCAN PASS: 8 chains, 1660 shifts
+   trace_chains: pass
+   SCAN PASS: 10 chains, 7894 shifts
+   make signoff: trunk-group
+   clock trunk of core_clk: 160 nets, Metal4 0.40 um 21860.7 um, Metal5 0.40 um 23299.8 um: pass
+   trunk_report: pass, the trunk of every clock (core_clk) on Metal4 Metal5 at 0.40 um or wider
+   make signoff: trunk-top
+   clock trunk of core_clk: 335 nets, Metal4 0.40 um 51573.3 um, Metal5 0.40 um 36119.2 um: pass
+   clock trunk of adc_clk: 20 nets, Metal4 0.40 um 2259.9 um, Metal5 0.40 um 2579.9 um: pass
+   clock trunk of ahb_clk: 6 nets, Metal4 0.40 um 1792.9 um, Metal5 0.40 um 240.0 um: pass
+   trunk_report: pass, the trunk of every clock (core_clk adc_clk ahb_clk) on Metal4 Metal5 at 0.40 um or wider
+   make signoff: gds-cells-group
+   223 cells compared, 0 differ
+   make signoff: gds-cells-top
+   241 cells compared, 0 differ
+   make signoff: clock-slew-group
+   SLEW_LAYOUT=build/acq_group/final.odb SLEW_SPEF=build/acq_group/final.spef SLEW_MODE=func SLEW_SDC=constraints/acq_group/func.sdc SIGNOFF_CORNER=slow_1p08V_125C_aged LIB_FILES="build/grade/sg13g2_stdcell_slow_1p08V_125C_aged.lib build/grade/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C_aged.lib build/grade/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C_aged.lib build/grade/RM_IHPSG13_1P_256x16_c2_bm_bist_slow_1p08V_125C_aged.lib " CLOCK_SLEW_LIMIT=0.4 SLEW_REPORT=build/acq_group/reports/clock_slew_func.slow_1p08V_125C_aged.rpt laypnr -threads 8 -no_splash -exit scripts/clock_slew.tcl > build/acq_group/logs/clock_slew_func.slow_1p08V_125C_aged.log 2>&1 || { tail -n 40 build/acq_group/logs/clock_slew_func.slow_1p08V_125C_aged.log; exit 1; }
+   clock slew pass func   slow_1p08V_125C_aged  worst 0.232 ns at clkbuf_6_8__f_core_clk/A, 7375 clock pins, 0 over 0.4 ns
+   SLEW_LAYOUT=build/acq_group/final.odb SLEW_SPEF=build/acq_group/final.spef SLEW_MODE=func SLEW_SDC=constraints/acq_group/func.sdc SIGNOFF_CORNER=fast_1p32V_m40C LIB_FILES="/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_fast_1p32V_m55C.lib " CLOCK_SLEW_LIMIT=0.4 SLEW_REPORT=build/acq_group/reports/clock_slew_func.fast_1p32V_m40C.rpt laypnr -threads 8 -no_splash -exit scripts/clock_slew.tcl > build/acq_group/logs/clock_slew_func.fast_1p32V_m40C.log 2>&1 || { tail -n 40 build/acq_group/logs/clock_slew_func.fast_1p32V_m40C.log; exit 1; }
+   clock slew pass func   fast_1p32V_m40C       worst 0.104 ns at clkbuf_1_0_0_core_clk/A, 7375 clock pins, 0 over 0.4 ns
+   SLEW_LAYOUT=build/acq_group/final.odb SLEW_SPEF=build/acq_group/final.spef SLEW_MODE=func SLEW_SDC=constraints/acq_group/func.sdc SIGNOFF_CORNER=fast_1p32V_m40C_aged LIB_FILES="build/grade/sg13g2_stdcell_fast_1p32V_m40C_aged.lib build/grade/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m40C_aged.lib build/grade/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m40C_aged.lib build/grade/RM_IHPSG13_1P_256x16_c2_bm_bist_fast_1p32V_m40C_aged.lib " CLOCK_SLEW_LIMIT=0.4 SLEW_REPORT=build/acq_group/reports/clock_slew_func.fast_1p32V_m40C_aged.rpt laypnr -threads 8 -no_splash -exit scripts/clock_slew.tcl > build/acq_group/logs/clock_slew_func.fast_1p32V_m40C_aged.log 2>&1 || { tail -n 40 build/acq_group/logs/clock_slew_func.fast_1p32V_m40C_aged.log; exit 1; }
+   clock slew pass func   fast_1p32V_m40C_aged  worst 0.105 ns at clkbuf_1_0_0_core_clk/A, 7375 clock pins, 0 over 0.4 ns
+   SLEW_LAYOUT=build/acq_group/final.odb SLEW_SPEF=build/acq_group/final.spef SLEW_MODE=func SLEW_SDC=constraints/acq_group/func.sdc SIGNOFF_CORNER=typ_1p20V_25C LIB_FILES="/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_typ_1p20V_25C.lib " CLOCK_SLEW_LIMIT=0.4 SLEW_REPORT=build/acq_group/reports/clock_slew_func.typ_1p20V_25C.rpt laypnr -threads 8 -no_splash -exit scripts/clock_slew.tcl > build/acq_group/logs/clock_slew_func.typ_1p20V_25C.log 2>&1 || { tail -n 40 build/acq_group/logs/clock_slew_func.typ_1p20V_25C.log; exit 1; }
+   clock slew pass func   typ_1p20V_25C         worst 0.150 ns at clkbuf_6_8__f_core_clk/A, 7375 clock pins, 0 over 0.4 ns
+   SLEW_LAYOUT=build/acq_group/final.odb SLEW_SPEF=build/acq_group/final.spef SLEW_MODE=shift SLEW_SDC=constraints/acq_group/shift.sdc SIGNOFF_CORNER=slow_1p08V_125C_aged LIB_FILES="build/grade/sg13g2_stdcell_slow_1p08V_125C_aged.lib build/grade/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C_aged.lib build/grade/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C_aged.lib build/grade/RM_IHPSG13_1P_256x16_c2_bm_bist_slow_1p08V_125C_aged.lib " CLOCK_SLEW_LIMIT=0.4 SLEW_REPORT=build/acq_group/reports/clock_slew_shift.slow_1p08V_125C_aged.rpt laypnr -threads 8 -no_splash -exit scripts/clock_slew.tcl > build/acq_group/logs/clock_slew_shift.slow_1p08V_125C_aged.log 2>&1 || { tail -n 40 build/acq_group/logs/clock_slew_shift.slow_1p08V_125C_aged.log; exit 1; }
+   clock slew pass shift  slow_1p08V_125C_aged  worst 0.232 ns at clkbuf_6_8__f_core_clk/A, 7375 clock pins, 0 over 0.4 ns
+   SLEW_LAYOUT=build/acq_group/final.odb SLEW_SPEF=build/acq_group/final.spef SLEW_MODE=shift SLEW_SDC=constraints/acq_group/shift.sdc SIGNOFF_CORNER=fast_1p32V_m40C LIB_FILES="/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_fast_1p32V_m55C.lib " CLOCK_SLEW_LIMIT=0.4 SLEW_REPORT=build/acq_group/reports/clock_slew_shift.fast_1p32V_m40C.rpt laypnr -threads 8 -no_splash -exit scripts/clock_slew.tcl > build/acq_group/logs/clock_slew_shift.fast_1p32V_m40C.log 2>&1 || { tail -n 40 build/acq_group/logs/clock_slew_shift.fast_1p32V_m40C.log; exit 1; }
+   clock slew pass shift  fast_1p32V_m40C       worst 0.104 ns at clkbuf_1_0_0_core_clk/A, 7375 clock pins, 0 over 0.4 ns
+   SLEW_LAYOUT=build/acq_group/final.odb SLEW_SPEF=build/acq_group/final.spef SLEW_MODE=shift SLEW_SDC=constraints/acq_group/shift.sdc SIGNOFF_CORNER=fast_1p32V_m40C_aged LIB_FILES="build/grade/sg13g2_stdcell_fast_1p32V_m40C_aged.lib build/grade/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m40C_aged.lib build/grade/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m40C_aged.lib build/grade/RM_IHPSG13_1P_256x16_c2_bm_bist_fast_1p32V_m40C_aged.lib " CLOCK_SLEW_LIMIT=0.4 SLEW_REPORT=build/acq_group/reports/clock_slew_shift.fast_1p32V_m40C_aged.rpt laypnr -threads 8 -no_splash -exit scripts/clock_slew.tcl > build/acq_group/logs/clock_slew_shift.fast_1p32V_m40C_aged.log 2>&1 || { tail -n 40 build/acq_group/logs/clock_slew_shift.fast_1p32V_m40C_aged.log; exit 1; }
+   clock slew pass shift  fast_1p32V_m40C_aged  worst 0.105 ns at clkbuf_1_0_0_core_clk/A, 7375 clock pins, 0 over 0.4 ns
+   SLEW_LAYOUT=build/acq_group/final.odb SLEW_SPEF=build/acq_group/final.spef SLEW_MODE=shift SLEW_SDC=constraints/acq_group/shift.sdc SIGNOFF_CORNER=typ_1p20V_25C LIB_FILES="/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_typ_1p20V_25C.lib " CLOCK_SLEW_LIMIT=0.4 SLEW_REPORT=build/acq_group/reports/clock_slew_shift.typ_1p20V_25C.rpt laypnr -threads 8 -no_splash -exit scripts/clock_slew.tcl > build/acq_group/logs/clock_slew_shift.typ_1p20V_25C.log 2>&1 || { tail -n 40 build/acq_group/logs/clock_slew_shift.typ_1p20V_25C.log; exit 1; }
+   clock slew pass shift  typ_1p20V_25C         worst 0.150 ns at clkbuf_6_8__f_core_clk/A, 7375 clock pins, 0 over 0.4 ns
+   make signoff: clock-slew-top
+   SLEW_LAYOUT=build/acq_top/final.odb SLEW_SPEF=build/acq_top/final.spef SLEW_MODE=func SLEW_SDC=constraints/acq_top/func.sdc SIGNOFF_CORNER=slow_1p08V_125C_aged LIB_FILES="build/grade/sg13g2_stdcell_slow_1p08V_125C_aged.lib build/grade/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C_aged.lib build/views/acq_group/acq_group_slow_1p08V_125C_aged.lib" CLOCK_SLEW_LIMIT=0.4 SLEW_REPORT=build/acq_top/reports/clock_slew_func.slow_1p08V_125C_aged.rpt laypnr -threads 8 -no_splash -exit scripts/clock_slew.tcl > build/acq_top/logs/clock_slew_func.slow_1p08V_125C_aged.log 2>&1 || { tail -n 40 build/acq_top/logs/clock_slew_func.slow_1p08V_125C_aged.log; exit 1; }
+   clock slew pass func   slow_1p08V_125C_aged  worst 0.258 ns at clkbuf_leaf_207_clock_root25658/A, 12039 clock pins, 0 over 0.4 ns
+   SLEW_LAYOUT=build/acq_top/final.odb SLEW_SPEF=build/acq_top/final.spef SLEW_MODE=func SLEW_SDC=constraints/acq_top/func.sdc SIGNOFF_CORNER=fast_1p32V_m40C LIB_FILES="/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib build/views/acq_group/acq_group_fast_1p32V_m40C.lib" CLOCK_SLEW_LIMIT=0.4 SLEW_REPORT=build/acq_top/reports/clock_slew_func.fast_1p32V_m40C.rpt laypnr -threads 8 -no_splash -exit scripts/clock_slew.tcl > build/acq_top/logs/clock_slew_func.fast_1p32V_m40C.log 2>&1 || { tail -n 40 build/acq_top/logs/clock_slew_func.fast_1p32V_m40C.log; exit 1; }
+   clock slew pass func   fast_1p32V_m40C       worst 0.131 ns at clkbuf_2_2_0_clock_root25658/A, 12039 clock pins, 0 over 0.4 ns
+   SLEW_LAYOUT=build/acq_top/final.odb SLEW_SPEF=build/acq_top/final.spef SLEW_MODE=func SLEW_SDC=constraints/acq_top/func.sdc SIGNOFF_CORNER=fast_1p32V_m40C_aged LIB_FILES="build/grade/sg13g2_stdcell_fast_1p32V_m40C_aged.lib build/grade/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m40C_aged.lib build/views/acq_group/acq_group_fast_1p32V_m40C_aged.lib" CLOCK_SLEW_LIMIT=0.4 SLEW_REPORT=build/acq_top/reports/clock_slew_func.fast_1p32V_m40C_aged.rpt laypnr -threads 8 -no_splash -exit scripts/clock_slew.tcl > build/acq_top/logs/clock_slew_func.fast_1p32V_m40C_aged.log 2>&1 || { tail -n 40 build/acq_top/logs/clock_slew_func.fast_1p32V_m40C_aged.log; exit 1; }
+   clock slew pass func   fast_1p32V_m40C_aged  worst 0.133 ns at clkbuf_2_2_0_clock_root25658/A, 12039 clock pins, 0 over 0.4 ns
+   SLEW_LAYOUT=build/acq_top/final.odb SLEW_SPEF=build/acq_top/final.spef SLEW_MODE=func SLEW_SDC=constraints/acq_top/func.sdc SIGNOFF_CORNER=typ_1p20V_25C LIB_FILES="/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib build/views/acq_group/acq_group_typ_1p20V_25C.lib" CLOCK_SLEW_LIMIT=0.4 SLEW_REPORT=build/acq_top/reports/clock_slew_func.typ_1p20V_25C.rpt laypnr -threads 8 -no_splash -exit scripts/clock_slew.tcl > build/acq_top/logs/clock_slew_func.typ_1p20V_25C.log 2>&1 || { tail -n 40 build/acq_top/logs/clock_slew_func.typ_1p20V_25C.log; exit 1; }
+   clock slew pass func   typ_1p20V_25C         worst 0.168 ns at clkbuf_leaf_207_clock_root25658/A, 12039 clock pins, 0 over 0.4 ns
+   SLEW_LAYOUT=build/acq_top/final.odb SLEW_SPEF=build/acq_top/final.spef SLEW_MODE=shift SLEW_SDC=constraints/acq_top/shift.sdc SIGNOFF_CORNER=slow_1p08V_125C_aged LIB_FILES="build/grade/sg13g2_stdcell_slow_1p08V_125C_aged.lib build/grade/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C_aged.lib build/views/acq_group/acq_group_slow_1p08V_125C_aged.lib" CLOCK_SLEW_LIMIT=0.4 SLEW_REPORT=build/acq_top/reports/clock_slew_shift.slow_1p08V_125C_aged.rpt laypnr -threads 8 -no_splash -exit scripts/clock_slew.tcl > build/acq_top/logs/clock_slew_shift.slow_1p08V_125C_aged.log 2>&1 || { tail -n 40 build/acq_top/logs/clock_slew_shift.slow_1p08V_125C_aged.log; exit 1; }
+   clock slew pass shift  slow_1p08V_125C_aged  worst 0.258 ns at clkbuf_leaf_207_clock_root25658/A, 12039 clock pins, 0 over 0.4 ns
+   SLEW_LAYOUT=build/acq_top/final.odb SLEW_SPEF=build/acq_top/final.spef SLEW_MODE=shift SLEW_SDC=constraints/acq_top/shift.sdc SIGNOFF_CORNER=fast_1p32V_m40C LIB_FILES="/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib build/views/acq_group/acq_group_fast_1p32V_m40C.lib" CLOCK_SLEW_LIMIT=0.4 SLEW_REPORT=build/acq_top/reports/clock_slew_shift.fast_1p32V_m40C.rpt laypnr -threads 8 -no_splash -exit scripts/clock_slew.tcl > build/acq_top/logs/clock_slew_shift.fast_1p32V_m40C.log 2>&1 || { tail -n 40 build/acq_top/logs/clock_slew_shift.fast_1p32V_m40C.log; exit 1; }
+   clock slew pass shift  fast_1p32V_m40C       worst 0.131 ns at clkbuf_2_2_0_clock_root25658/A, 12039 clock pins, 0 over 0.4 ns
+   SLEW_LAYOUT=build/acq_top/final.odb SLEW_SPEF=build/acq_top/final.spef SLEW_MODE=shift SLEW_SDC=constraints/acq_top/shift.sdc SIGNOFF_CORNER=fast_1p32V_m40C_aged LIB_FILES="build/grade/sg13g2_stdcell_fast_1p32V_m40C_aged.lib build/grade/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m40C_aged.lib build/views/acq_group/acq_group_fast_1p32V_m40C_aged.lib" CLOCK_SLEW_LIMIT=0.4 SLEW_REPORT=build/acq_top/reports/clock_slew_shift.fast_1p32V_m40C_aged.rpt laypnr -threads 8 -no_splash -exit scripts/clock_slew.tcl > build/acq_top/logs/clock_slew_shift.fast_1p32V_m40C_aged.log 2>&1 || { tail -n 40 build/acq_top/logs/clock_slew_shift.fast_1p32V_m40C_aged.log; exit 1; }
+   clock slew pass shift  fast_1p32V_m40C_aged  worst 0.133 ns at clkbuf_2_2_0_clock_root25658/A, 12039 clock pins, 0 over 0.4 ns
+   SLEW_LAYOUT=build/acq_top/final.odb SLEW_SPEF=build/acq_top/final.spef SLEW_MODE=shift SLEW_SDC=constraints/acq_top/shift.sdc SIGNOFF_CORNER=typ_1p20V_25C LIB_FILES="/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib build/views/acq_group/acq_group_typ_1p20V_25C.lib" CLOCK_SLEW_LIMIT=0.4 SLEW_REPORT=build/acq_top/reports/clock_slew_shift.typ_1p20V_25C.rpt laypnr -threads 8 -no_splash -exit scripts/clock_slew.tcl > build/acq_top/logs/clock_slew_shift.typ_1p20V_25C.log 2>&1 || { tail -n 40 build/acq_top/logs/clock_slew_shift.typ_1p20V_25C.log; exit 1; }
+   clock slew pass shift  typ_1p20V_25C         worst 0.168 ns at clkbuf_leaf_207_clock_root25658/A, 12039 clock pins, 0 over 0.4 ns
+   make signoff: flat-timing
+   FLAT_NETLIST=build/acq_top/final.v FLAT_SPEF=build/views/acq_top/spef/acq_top_slow_1p08V_125C_aged.spef FLAT_BLOCK_NETLIST="build/views/acq_group/acq_group.v" FLAT_BLOCK_SPEF="build/views/acq_group/spef/acq_group_slow_1p08V_125C_aged.spef" FLAT_MODE=func FLAT_SDC=constraints/acq_top/func.sdc SIGNOFF_CORNER=slow_1p08V_125C_aged LIB_FILES="build/grade/sg13g2_stdcell_slow_1p08V_125C_aged.lib build/grade/RM_IHPSG13_1P_256x16_c2_bm_bist_slow_1p08V_125C_aged.lib build/grade/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C_aged.lib build/grade/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C_aged.lib" FLAT_REPORT=build/acq_top/reports/flat_timing_func.slow_1p08V_125C_aged.rpt laypnr -threads 8 -no_splash -exit scripts/flat_timing.tcl > build/acq_top/logs/flat_timing_func.slow_1p08V_125C_aged.log 2>&1 || { tail -n 40 build/acq_top/logs/flat_timing_func.slow_1p08V_125C_aged.log; exit 1; }
+   flat timing pass func   slow_1p08V_125C_aged  setup 0.317 ns, hold 0.398 ns, 4 partitions
+   FLAT_NETLIST=build/acq_top/final.v FLAT_SPEF=build/views/acq_top/spef/acq_top_fast_1p32V_m40C.spef FLAT_BLOCK_NETLIST="build/views/acq_group/acq_group.v" FLAT_BLOCK_SPEF="build/views/acq_group/spef/acq_group_fast_1p32V_m40C.spef" FLAT_MODE=func FLAT_SDC=constraints/acq_top/func.sdc SIGNOFF_CORNER=fast_1p32V_m40C LIB_FILES="/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_fast_1p32V_m55C.lib /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib" FLAT_REPORT=build/acq_top/reports/flat_timing_func.fast_1p32V_m40C.rpt laypnr -threads 8 -no_splash -exit scripts/flat_timing.tcl > build/acq_top/logs/flat_timing_func.fast_1p32V_m40C.log 2>&1 || { tail -n 40 build/acq_top/logs/flat_timing_func.fast_1p32V_m40C.log; exit 1; }
+   flat timing pass func   fast_1p32V_m40C       setup 2.722 ns, hold 0.139 ns, 4 partitions
+   FLAT_NETLIST=build/acq_top/final.v FLAT_SPEF=build/views/acq_top/spef/acq_top_fast_1p32V_m40C_aged.spef FLAT_BLOCK_NETLIST="build/views/acq_group/acq_group.v" FLAT_BLOCK_SPEF="build/views/acq_group/spef/acq_group_fast_1p32V_m40C_aged.spef" FLAT_MODE=func FLAT_SDC=constraints/acq_top/func.sdc SIGNOFF_CORNER=fast_1p32V_m40C_aged LIB_FILES="build/grade/sg13g2_stdcell_fast_1p32V_m40C_aged.lib build/grade/RM_IHPSG13_1P_256x16_c2_bm_bist_fast_1p32V_m40C_aged.lib build/grade/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m40C_aged.lib build/grade/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m40C_aged.lib" FLAT_REPORT=build/acq_top/reports/flat_timing_func.fast_1p32V_m40C_aged.rpt laypnr -threads 8 -no_splash -exit scripts/flat_timing.tcl > build/acq_top/logs/flat_timing_func.fast_1p32V_m40C_aged.log 2>&1 || { tail -n 40 build/acq_top/logs/flat_timing_func.fast_1p32V_m40C_aged.log; exit 1; }
+   flat timing pass func   fast_1p32V_m40C_aged  setup 2.618 ns, hold 0.126 ns, 4 partitions
+   FLAT_NETLIST=build/acq_top/final.v FLAT_SPEF=build/views/acq_top/spef/acq_top_typ_1p20V_25C.spef FLAT_BLOCK_NETLIST="build/views/acq_group/acq_group.v" FLAT_BLOCK_SPEF="build/views/acq_group/spef/acq_group_typ_1p20V_25C.spef" FLAT_MODE=func FLAT_SDC=constraints/acq_top/func.sdc SIGNOFF_CORNER=typ_1p20V_25C LIB_FILES="/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_typ_1p20V_25C.lib /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib" FLAT_REPORT=build/acq_top/reports/flat_timing_func.typ_1p20V_25C.rpt laypnr -threads 8 -no_splash -exit scripts/flat_timing.tcl > build/acq_top/logs/flat_timing_func.typ_1p20V_25C.log 2>&1 || { tail -n 40 build/acq_top/logs/flat_timing_func.typ_1p20V_25C.log; exit 1; }
+   flat timing pass func   typ_1p20V_25C         setup 1.943 ns, hold 0.243 ns, 4 partitions
+   FLAT_NETLIST=build/acq_top/final.v FLAT_SPEF=build/views/acq_top/spef/acq_top_slow_1p08V_125C_aged.spef FLAT_BLOCK_NETLIST="build/views/acq_group/acq_group.v" FLAT_BLOCK_SPEF="build/views/acq_group/spef/acq_group_slow_1p08V_125C_aged.spef" FLAT_MODE=shift FLAT_SDC=constraints/acq_top/shift.sdc SIGNOFF_CORNER=slow_1p08V_125C_aged LIB_FILES="build/grade/sg13g2_stdcell_slow_1p08V_125C_aged.lib build/grade/RM_IHPSG13_1P_256x16_c2_bm_bist_slow_1p08V_125C_aged.lib build/grade/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C_aged.lib build/grade/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C_aged.lib" FLAT_REPORT=build/acq_top/reports/flat_timing_shift.slow_1p08V_125C_aged.rpt laypnr -threads 8 -no_splash -exit scripts/flat_timing.tcl > build/acq_top/logs/flat_timing_shift.slow_1p08V_125C_aged.log 2>&1 || { tail -n 40 build/acq_top/logs/flat_timing_shift.slow_1p08V_125C_aged.log; exit 1; }
+   flat timing pass shift  slow_1p08V_125C_aged  setup 25.958 ns, hold 0.398 ns, 4 partitions
+   FLAT_NETLIST=build/acq_top/final.v FLAT_SPEF=build/views/acq_top/spef/acq_top_fast_1p32V_m40C.spef FLAT_BLOCK_NETLIST="build/views/acq_group/acq_group.v" FLAT_BLOCK_SPEF="build/views/acq_group/spef/acq_group_fast_1p32V_m40C.spef" FLAT_MODE=shift FLAT_SDC=constraints/acq_top/shift.sdc SIGNOFF_CORNER=fast_1p32V_m40C LIB_FILES="/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_fast_1p32V_m55C.lib /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib" FLAT_REPORT=build/acq_top/reports/flat_timing_shift.fast_1p32V_m40C.rpt laypnr -threads 8 -no_splash -exit scripts/flat_timing.tcl > build/acq_top/logs/flat_timing_shift.fast_1p32V_m40C.log 2>&1 || { tail -n 40 build/acq_top/logs/flat_timing_shift.fast_1p32V_m40C.log; exit 1; }
+   flat timing pass shift  fast_1p32V_m40C       setup 28.349 ns, hold 0.139 ns, 4 partitions
+   FLAT_NETLIST=build/acq_top/final.v FLAT_SPEF=build/views/acq_top/spef/acq_top_fast_1p32V_m40C_aged.spef FLAT_BLOCK_NETLIST="build/views/acq_group/acq_group.v" FLAT_BLOCK_SPEF="build/views/acq_group/spef/acq_group_fast_1p32V_m40C_aged.spef" FLAT_MODE=shift FLAT_SDC=constraints/acq_top/shift.sdc SIGNOFF_CORNER=fast_1p32V_m40C_aged LIB_FILES="build/grade/sg13g2_stdcell_fast_1p32V_m40C_aged.lib build/grade/RM_IHPSG13_1P_256x16_c2_bm_bist_fast_1p32V_m40C_aged.lib build/grade/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m40C_aged.lib build/grade/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m40C_aged.lib" FLAT_REPORT=build/acq_top/reports/flat_timing_shift.fast_1p32V_m40C_aged.rpt laypnr -threads 8 -no_splash -exit scripts/flat_timing.tcl > build/acq_top/logs/flat_timing_shift.fast_1p32V_m40C_aged.log 2>&1 || { tail -n 40 build/acq_top/logs/flat_timing_shift.fast_1p32V_m40C_aged.log; exit 1; }
+   flat timing pass shift  fast_1p32V_m40C_aged  setup 28.245 ns, hold 0.126 ns, 4 partitions
+   FLAT_NETLIST=build/acq_top/final.v FLAT_SPEF=build/views/acq_top/spef/acq_top_typ_1p20V_25C.spef FLAT_BLOCK_NETLIST="build/views/acq_group/acq_group.v" FLAT_BLOCK_SPEF="build/views/acq_group/spef/acq_group_typ_1p20V_25C.spef" FLAT_MODE=shift FLAT_SDC=constraints/acq_top/shift.sdc SIGNOFF_CORNER=typ_1p20V_25C LIB_FILES="/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_typ_1p20V_25C.lib /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib" FLAT_REPORT=build/acq_top/reports/flat_timing_shift.typ_1p20V_25C.rpt laypnr -threads 8 -no_splash -exit scripts/flat_timing.tcl > build/acq_top/logs/flat_timing_shift.typ_1p20V_25C.log 2>&1 || { tail -n 40 build/acq_top/logs/flat_timing_shift.typ_1p20V_25C.log; exit 1; }
+   flat timing pass shift  typ_1p20V_25C         setup 27.571 ns, hold 0.243 ns, 4 partitions
+   make signoff: boundary-budgets
+   group          way       budget     taken      room     slack  worst_pin
+   sample         input       3.40      1.93      1.47      3.70  u_group0/sample_q[5]
+   configuration  input       3.90      3.56      0.34      1.08  u_group0/config_addr[3]
+   config_data    input       4.70      3.51      1.19      2.10  u_group0/config_wdata[31]
+   replay_ready   input       2.90      2.13      0.77      1.14  u_group3/replay_ready
+   readback       output      5.30      4.96      0.34      0.98  u_group0/config_ready
+   reports        output      5.20      4.68      0.52      1.13  u_group0/replay_valid  (24 pins open at the top)
+   boundary budgets: pass, the top leaves at least 0.30 ns of every partition budget
+   make signoff: check-outline-group
+   utilization 48.28% (cells 559684 um2, macros 171797 um2, core 1515142 um2), target 48% +- 2
+   check_outline: pass
+   make signoff: check-outline-top
+   aspect 1.240 (die 3024.48 x 3749.76 um), at most 1.25
+   check_outline: pass
+   make signoff: check-final-group
+   utilization 48.3% now, 48.3% expected on the final layout, target 48% +- 2
+   scan chains 701 702 701 702 701 702 701 702, 5612 of 5612 scan flops, 5612 test enables on scan_en
+   check_floorplan: pass
+   make signoff: check-final-top
+   utilization 65.1%, no target at this level
+   scan chains 1011 1011 1011 1011 1010 1011 1011 1011, 8804 of 8804 scan flops, 8804 test enables on scan_en
+   check_floorplan: pass
+   make signoff: PASS
+
+Sign-off figures of the run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``acq_group``
+     - ``acq_top``
+   * - setup slack, slow corner (ns)
+     - +0.369
+     - +0.271
+   * - hold slack, worst corner (ns)
+     - +0.112
+     - +0.134
+   * - placed cells, every standard cell but fill
+     - 27,627
+     - 47,990
+   * - cells after synthesis
+     - 22,059
+     - 37,468
+   * - cell area (um2)
+     - 559,684
+     - 926,841
+   * - wire length (m)
+     - 1.246
+     - 3.290
+   * - static IR drop, VDD and VSS
+     - 0.058%, 0.071%
+     - 0.051%, 0.047%
+   * - power on the workload (mW)
+     - 38.23
+     - 208.29, partitions included
+   * - mutants caught, all and control
+     - 100%, 85%
+     - 90%, 85%
+   * - line and branch coverage
+     - 100%, 100%
+     - 100%, 98.9%
+   * - DRC violations
+     - 0
+     - 0
+
 Release 1.0
 -----------
 

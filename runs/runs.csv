@@ -59,3 +59,7 @@ release2_top,acq_top,sign-off,0.347,,0.134,,0,,47830,release
 top_eco_keep_long_drivers,acq_top,eco,0.345,,0.134,,0,,,top_eco_hold_slew
 release3_group,acq_group,sign-off,0.792,,0.131,,0,,27560,release
 release3_top,acq_top,sign-off,0.345,,0.134,,0,,47942,release
+hand_off_group,acq_group,sign-off,0.369,,0.112,,0,559684,27627,hand_off_fixes
+hand_off_top,acq_top,sign-off,0.271,,0.134,,0,926841,47990,hand_off_fixes
+release101_group,acq_group,sign-off,0.369,,0.112,,0,559684,27627,release
+release101_top,acq_top,sign-off,0.271,,0.134,,0,926841,47990,release
