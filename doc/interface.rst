@@ -324,6 +324,12 @@ in which it rises.
      - RW
      - 45
      - [5:0] bin of RF channel 0
+   * - 0x000C
+     - ``CONTROL``
+     - RW
+     - 0
+     - [0] ``REPLAY_OFF`` (release 1.1; in release 1.0.1 the address is
+       unmapped), see Replays off; the other bits read 0 and ignore writes
    * - 0x0010
      - ``TIME_LO``
      - RO
@@ -443,7 +449,7 @@ when the merger is idle. With ``m_axis_tready`` held low from an idle
 merger, 17 reports are therefore kept: one presented and 16 in the FIFO.
 A report that meets a full FIFO is dropped, counted in
 ``REPORT_DROPPED`` and sets ``STATUS.REPORT_OVERFLOW``; its replay, if
-any, is still sent. A report packet precedes the replay packet with the
+any, is still sent (unless it is discarded, see Replays off). A report packet precedes the replay packet with the
 same RF channel and report number unless the report was dropped.
 
 While ``m_axis_tready`` stays high, a waiting packet's first beat
@@ -465,6 +471,45 @@ shows in ``REPORT_DROPPED`` and ``STATUS.REPORT_OVERFLOW`` from the
 cycle in which the counter reads t + 4, where t is the timestamp that
 the report would have carried (four cycles after its ``report_valid``
 cycle). Drops in consecutive cycles are each counted.
+
+Replays off
+~~~~~~~~~~~
+
+Release 1.1 adds ``CONTROL.REPLAY_OFF``, for a host that needs only the
+reports. With the bit at 1 the merger sends no replay packets. It still
+takes every replay from its partition and discards it, so the partitions
+and their replay timing are unchanged. With ``CONTROL`` at 0 the stream
+is that of release 1.0.1, beat for beat.
+
+Each report is decided once, in the cycle in which it is valid at its
+partition's ``report_valid`` (the cycle that its timestamp counts), by
+the merger's copy of ``REPLAY_OFF``, which follows the register one cycle
+later. A report that queued a replay (bit 26 of ``report_data`` at 1)
+keeps it if the copy was 0 in that cycle, and its replay is discarded if
+the copy was 1. Bit [40] of the report
+packet's first beat is 1 exactly when the report's replay is kept. A
+report dropped by a full report FIFO is decided in the same way, and a
+kept replay of a dropped report is still sent.
+
+A write of ``CONTROL`` that the core domain takes in cycle w decides
+every report whose ``report_valid`` cycle is w + 2 or later, and reports
+valid in cycle w + 1 or earlier keep the value before the write. A read
+returns the register as the last write left it. A change of the bit
+never acts on a replay whose report was decided before it: a replay that
+is being sent or discarded goes on to its last byte, and a waiting
+replay is sent or discarded as its report was decided.
+
+A discarded replay does not pass through the packet engine. The merger
+takes its first byte in the cycle after the byte is offered and every
+later byte in the cycle in which it is offered, so that it takes 257
+cycles from the first offer, beside whatever packet is being sent. It
+therefore delays no report and no replay of another partition, and its
+partition then starts its next replay as after a replay taken without a
+pause. Kept replays are served in round robin over the partitions whose
+waiting replay is kept, and a discarded replay does not move the round
+robin. ``ID`` keeps its value in release 1.1, so a host tells the
+releases apart by writing ``CONTROL`` and reading it back. A partition has at most ten replays queued or in
+progress, so the merger holds at most ten decisions for each partition.
 
 acq_group ports
 ---------------
