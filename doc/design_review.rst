@@ -18,6 +18,12 @@ Release 1.0 was then read as an integrator reads a hand-off, with one
 clean ``make signoff`` of it run for comparison, which matched the
 README's figures. That reading gave H1 to H6, fixed in release 1.0.1.
 
+Before the functional ECO of release 1.1 was built, its specification
+and ECO plan were reviewed in a pass with no part in them, which worked
+concrete cases through them, the RTL patch and the routed top of
+release 1.0.1 (E1 to E5). The specification fix of E4 is made. E1, E2,
+E3 and E5 are open until the ECO is built and signed off.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 32 20
@@ -337,3 +343,50 @@ README's figures. That reading gave H1 to H6, fixed in release 1.0.1.
        first source.
      - GDS cell check of both levels (fails on the release 1.0 GDS), DRC
        and LVS of both levels
+
+   * - E1
+     - The plan placed the decision queues beside each partition's replay
+       pins and hung them on the nearest east-strip clock leaf with room,
+       but those leaves stand at y = 1,236 to 2,514 um: ``u_group3``'s
+       pins are 1,141 um away, which with a ``sg13g2_buf_2`` gives about
+       0.69 ns of clock slew against 0.4 ns, and clocks the flops about
+       0.5 ns late.
+     - serious
+     - (open) The new flops stand in the merger's own rows, with only the
+       OR gates beside the pins, and ``replay_off_local`` at the north end
+       of those rows, with the corridor chain carried down the east strip.
+     - clock slew check and flat timing of the ECO's layout (not yet run)
+   * - E2
+     - Each OR in front of a partition's ``replay_ready`` pin cannot have
+       both its flops beside it, because ``engine_ready`` keeps the place
+       of the old ``replay_ready`` flop (1,565 um from ``u_group3``'s pin).
+     - minor
+     - (open) ``discard_ready[p]`` stands beside ``engine_ready[p]``, and
+       both are routed to the OR at the pin (2.13 ns of the 2.9 ns budget
+       taken today, about 0.2 ns more).
+     - boundary budget check of the ECO's layout (not yet run)
+   * - E3
+     - ``ID`` keeps its value, so a host can tell release 1.1 only by
+       writing ``CONTROL`` at 1 and back, which discards the replays of
+       every report decided in between.
+     - minor
+     - (open) Raise the version field of ``ID`` in release 1.1.
+     - top bench ``ahb`` run (to be changed with the RTL patch)
+   * - E4
+     - "With ``CONTROL`` at 0 the stream is that of release 1.0.1" is
+       false after a write from 1 to 0: a report valid in cycle w + 1 is
+       still decided at 1.
+     - minor
+     - The specification now says so while every report since reset was
+       decided with the merger's copy at 0.
+     - top bench ``replay_off`` run (decisions around each write)
+   * - E5
+     - The plan removes gates that become dead and fill under new cells,
+       but keeps ``placement`` in the ``[frozen]`` table, which counts
+       every removed start cell, and gives no keep list.
+     - minor
+     - (open) The ``[frozen]`` table keeps ports, pins, pin order and
+       outline, and placement with the removed cells listed under
+       ``except`` with their reason, and the goals bound the cells
+       removed.
+     - frozen check of the ECO's sign-off configuration (not yet run)

@@ -478,8 +478,9 @@ Replays off
 Release 1.1 adds ``CONTROL.REPLAY_OFF``, for a host that needs only the
 reports. With the bit at 1 the merger sends no replay packets. It still
 takes every replay from its partition and discards it, so the partitions
-and their replay timing are unchanged. With ``CONTROL`` at 0 the stream
-is that of release 1.0.1, beat for beat.
+and their replay timing are unchanged. While every report since reset
+has been decided with the merger's copy at 0, the stream is that of
+release 1.0.1, beat for beat.
 
 Each report is decided once, in the cycle in which it is valid at its
 partition's ``report_valid`` (the cycle that its timestamp counts), by
