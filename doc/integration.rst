@@ -8,16 +8,20 @@ The chip places ``acq_top`` from its views and reads the views of
 levels run from the supplies ``VDD`` and ``VSS`` alone and have no
 pads, analog pins or level shifters.
 
-The figures below come from the release run, a clean ``make signoff``
-at commit ``2be08b7``, which gave ``SIGNOFF PASS`` at both levels
-(``build/signoff/acq_group`` and ``build/signoff/acq_top`` of that run).
-Its views, clock reports and trunk reports are in ``build/views/LEVEL``.
-Figures that the run does not print, such as pin and grid positions,
-the top's scan chain shares and port budgets, were measured on its final
-databases (``build/acq_group/final.*`` and ``build/acq_top/final.*``)
-and are given as from the layouts of the release run.
-``make integration-figures`` prints the outlines, pins, supply pins,
-macros and clock insertion again from the final databases (see Views).
+The figures below come from the release run of release 1.0.1, a clean
+``make signoff`` at commit ``f5b636c``, which gave ``SIGNOFF PASS`` at
+both levels (``build/signoff/acq_group`` and ``build/signoff/acq_top``
+of that run). The top is built and signed off with the partition's
+hand-off views in ``build/views/acq_group``, the only set of partition
+views in the release (the views of the placed partition serve only the
+landing checks). The views, clock reports and trunk reports of both
+levels are in ``build/views/LEVEL``. Figures that the run does not
+print, such as pin and grid positions, the top's scan chain shares and
+the read-back of the views, were measured on its final databases
+(``build/acq_group/final.*`` and ``build/acq_top/final.*``) and are
+given as from the layouts of the release run. ``make
+integration-figures`` prints the outlines, pins, supply pins, macros and
+clock insertion again from the final databases (see Views).
 
 Outlines
 --------
@@ -37,11 +41,11 @@ and east edges and 7.56 um at the south and north edges.
    * - ``acq_top``
      - 3024.48 x 3749.76
      - (9.60, 7.56) to (3014.88, 3742.20)
-     - layouts of the release run at ``2be08b7``
+     - layouts of the release run at ``f5b636c``
    * - ``acq_group``
      - 1754.40 x 888.30
      - (9.60, 7.56) to (1744.80, 880.74)
-     - layouts of the release run at ``2be08b7``
+     - layouts of the release run at ``f5b636c``
 
 Inside the top, the four partitions stand unrotated (R0) in one column
 with their west edges at x = 909.12 um, ``u_group3`` at the south end
@@ -66,7 +70,7 @@ each pin's exact shape.
 acq_top
 ~~~~~~~
 
-Figures of the layouts of the release run at commit ``2be08b7``.
+Figures of the layouts of the release run at commit ``f5b636c``.
 
 .. list-table::
    :header-rows: 1
@@ -77,23 +81,33 @@ Figures of the layouts of the release run at commit ``2be08b7``.
      - Layer
      - Position (um)
    * - converter stream
-     - ``adc_clk``, ``adc_valid``, ``adc_data[31:0]``
+     - ``adc_valid``, ``adc_data[31:0]``
      - west
      - Metal3
-     - 2470.02 to 2669.10
+     - 2470.02 to 2705.22
+   * - converter clock
+     - ``adc_clk``
+     - west
+     - Metal5
+     - 2546.46
    * - converter reset
      - ``adc_rst_n``
      - west
      - Metal3
      - 2470.86
    * - AHB-Lite slave
-     - ``ahb_clk``, ``ahb_rst_n``, ``ahb_hsel``, ``ahb_haddr[15:0]``,
+     - ``ahb_rst_n``, ``ahb_hsel``, ``ahb_haddr[15:0]``,
        ``ahb_htrans[1]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``,
        ``ahb_hwdata[31:0]``, ``ahb_hready``, ``ahb_hreadyout``,
        ``ahb_hresp``, ``ahb_hrdata[31:0]``
      - north
      - Metal2
-     - 661.92 to 766.56
+     - 559.20 to 669.60
+   * - AHB-Lite clock
+     - ``ahb_clk``
+     - north
+     - Metal4
+     - 614.88
    * - AHB-Lite, unread bit
      - ``ahb_htrans[0]``
      - north
@@ -108,13 +122,13 @@ Figures of the layouts of the release run at commit ``2be08b7``.
      - ``core_rst_n``
      - north
      - Metal2
-     - 642.72
+     - 558.24
    * - AXI4-Stream master
      - ``m_axis_tvalid``, ``m_axis_tready``, ``m_axis_tdata[63:0]``,
        ``m_axis_tlast``
      - east
      - Metal3
-     - 1436.82 to 1809.78
+     - 1405.74 to 2020.62
    * - scan inputs, chains 0 to 7
      - ``scan_in[7:0]``
      - south
@@ -134,14 +148,20 @@ Figures of the layouts of the release run at commit ``2be08b7``.
      - ``scan_en``, ``test_mode``
      - south
      - Metal2
-     - 718.56, 782.88
+     - 673.44, 723.36
 
-On the west edge ``adc_valid`` and ``adc_rst_n`` are at 2470.02 and
-2470.86 um, below the data bits, and ``adc_clk`` is at 2530.50 um, among
-them. On the north edge ``ahb_clk`` is at 707.04 um and ``ahb_rst_n`` at
-692.64 um, among the AHB-Lite pins, and ``core_rst_n`` is at 642.72 um,
-west of them. The inputs of chains 0 to 7 are under the east side of the
-west strip, and their outputs under the east strip, east of the
+The three clock pins stand on the trunk layers at trunk width, each
+0.40 um wide and 1.00 um long, and each clock enters through a
+``sg13g2_buf_16`` beside its pin. The buffers of ``core_clk`` and
+``ahb_clk`` are placed in the row under the north edge, at
+(424.80, 3738.42) and (603.84, 3738.42), and that of ``adc_clk`` at the
+start of its pin's row on the west edge, at (9.60, 2543.94). On the
+west edge ``adc_valid`` and ``adc_rst_n`` are at 2470.02 and 2470.86 um,
+below the data bits, and ``adc_clk`` is at 2546.46 um, among them. On
+the north edge ``ahb_rst_n`` is at 608.16 um and ``ahb_clk`` at
+614.88 um, among the AHB-Lite pins, and ``core_rst_n`` is at 558.24 um,
+just west of them. The inputs of chains 0 to 7 are under the east side
+of the west strip, and their outputs under the east strip, east of the
 partition column. The slave does not read ``ahb_htrans[0]`` (it treats
 SEQ like NONSEQ and BUSY like IDLE), and the pin placer put that pin at
 the north-west corner.
@@ -149,7 +169,7 @@ the north-west corner.
 acq_group
 ~~~~~~~~~
 
-Figures of the layouts of the release run at commit ``2be08b7``.
+Figures of the layouts of the release run at commit ``f5b636c``.
 
 .. list-table::
    :header-rows: 1
@@ -165,16 +185,16 @@ Figures of the layouts of the release run at commit ``2be08b7``.
    * - ``core_rst_n``
      - west
      - Metal3
-     - 449.82
+     - 459.06
    * - ``sample_valid``, ``sample_first``, ``sample_restart``,
        ``sample_i[11:0]``, ``sample_q[11:0]``
      - west
      - Metal3
-     - 184.38 to 259.98
+     - 160.02 to 219.66
    * - ``scan_en``, ``test_mode``
      - west
      - Metal3
-     - 283.50, 450.66
+     - 289.38, 459.90
    * - ``scan_in[7:0]``
      - west
      - Metal3
@@ -187,17 +207,17 @@ Figures of the layouts of the release run at commit ``2be08b7``.
    * - ``report_valid``, ``report_data[31:0]``
      - east
      - Metal3
-     - 357.42 to 548.94
+     - 338.94 to 572.46
    * - ``replay_valid``, ``replay_ready``, ``replay_first``,
        ``replay_last``, ``replay_channel[3:0]``, ``replay_number[7:0]``,
        ``replay_lost``, ``replay_data[7:0]``
      - east
      - Metal3
-     - 161.70 to 277.62
+     - 158.34 to 288.54
    * - ``scan_out[7:0]``
      - east
      - Metal3
-     - 415.38 to 479.22
+     - 417.06 to 471.66
 
 The clock pin is on Metal5 at the middle of the west edge (0.72 um
 deep, 0.20 um wide), where the top's clock branch reaches it between two
@@ -222,14 +242,14 @@ Supply pins and grid
      - TopMetal2, east-west, 5.00 um wide: 49 ``VDD`` stripes (centres
        y = 63.31 to 3735.80 um) and 49 ``VSS`` stripes (25.06 to
        3697.54 um), each at a pitch of 76.51 um, from x = 9.60 to
-       3014.88 um, and five shorter stripes inside the die (see below)
+       3014.88 um
      - Metal1 rails (0.44 um), Metal5 straps (1.20 um) and TopMetal1
        straps (2.20 um, 37.80 um pitch) in the strips, as in the
        partition, and TopMetal1 straps (3.00 um) every 10 um over each
        SRAM, VDD and VSS alternating. TopMetal2 over the whole die,
        strapped down to the partitions' TopMetal1 pins and the strips'
        TopMetal1 straps
-     - layouts of the release run at ``2be08b7``
+     - layouts of the release run at ``f5b636c``
    * - ``acq_group``
      - TopMetal1, north-south, 2.20 um wide: 46 ``VDD`` stripes
        (centres 42.10 to 1743.10 um) and 46 ``VSS`` stripes (23.20 to
@@ -238,7 +258,7 @@ Supply pins and grid
      - Metal1 rails (0.44 um), Metal5 straps (1.20 um) between the
        rails, VDD and VSS alternating every 37.80 um, Metal5 straps
        (1.60 um, 16 um pitch) over the SRAMs, TopMetal1 straps as pins
-     - layouts of the release run at ``2be08b7``
+     - layouts of the release run at ``f5b636c``
 
 The chip's grid connects to the top's TopMetal2 stripes. They end
 9.60 um inside the west and east edges, and the abstract closes
@@ -247,43 +267,12 @@ on TopMetal2 from the west and east sides. Inside the top, the
 TopMetal2 straps repeat with each partition (twelve pairs per partition
 and channel), so that no strap ends half on a partition's TopMetal1 pins.
 
-The top has five more supply pins, which are part of its own grid and
-which the chip does not reach, since the abstract closes TopMetal2 around
-them:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Net
-     - Centre y (um)
-     - Width (um)
-     - From x to x (um)
-     - Place
-   * - ``VSS``
-     - 810.00
-     - 5.00
-     - 9.60 to 99.90
-     - between ``u_chan.u_hist0`` and ``u_chan.u_coef``
-   * - ``VDD``
-     - 1642.00
-     - 5.00
-     - 9.60 to 118.80
-     - between ``u_chan.u_coef`` and ``u_chan.u_hist1``
-   * - ``VSS``
-     - 914.00
-     - 5.00
-     - 891.50 to 2670.30
-     - channel between ``u_group3`` and ``u_group2``
-   * - ``VSS``
-     - 1834.00
-     - 5.00
-     - 891.50 to 2670.30
-     - channel between ``u_group2`` and ``u_group1``
-   * - ``VSS``
-     - 2750.00
-     - 2.50
-     - 891.50 to 2670.30
-     - channel between ``u_group1`` and ``u_group0``
+The top's grid also holds five shorter TopMetal2 stripes: ``VSS`` at
+y = 810.00 um and ``VDD`` at y = 1642.00 um between the SRAMs of the west
+strip, and ``VSS`` at y = 914.00, 1834.00 and 2750.00 um (the last
+2.50 um wide) in the channels between the partitions. They are part of
+the grid only and carry no pin shapes, so the chip neither reaches them
+nor counts them as supplies.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -292,10 +281,12 @@ The drops of the two levels add, so the 3% per rail of the
 specification is shared as 1.5% per rail at each level. The figures are
 the sign-off command's static analysis at ``typ_1p20V_25C`` (1.20 V),
 with the power of each level's own workload and ideal supplies on every
-supply pin shape of the level (at the top 50 of ``VDD`` and 53 of
-``VSS``, the shorter stripes above included). The top's power, 208 mW,
-counts each partition with the 38.2 mW of its own run. The figures stop
-at the top's supply pins, and the chip's grid adds its own drop.
+supply pin shape of the level: 46 of each rail on TopMetal1 at the
+partition, and at the top 49 of each rail on TopMetal2, the stripes that
+cross the die. The top is fed at those 98 pin shapes alone. Its power,
+208 mW, counts each partition with the 38.2 mW of its own run. The
+figures stop at the top's supply pins, and the chip's grid adds its own
+drop.
 
 .. list-table::
    :header-rows: 1
@@ -307,26 +298,26 @@ at the top's supply pins, and the chip's grid adds its own drop.
      - Run
    * - ``acq_group``
      - ``VDD``
-     - 0.043% (0.51 mV)
+     - 0.058% (0.69 mV)
      - 1.5%
-     - release run at ``2be08b7``
+     - release run at ``f5b636c``
    * - ``acq_group``
      - ``VSS``
-     - 0.053% (0.63 mV)
+     - 0.071% (0.85 mV)
      - 1.5%
-     - release run at ``2be08b7``
+     - release run at ``f5b636c``
    * - ``acq_top``
      - ``VDD``
-     - 0.059% (0.71 mV)
+     - 0.051% (0.61 mV)
      - 1.5%
-     - release run at ``2be08b7``
+     - release run at ``f5b636c``
    * - ``acq_top``
      - ``VSS``
-     - 0.044% (0.53 mV)
+     - 0.047% (0.56 mV)
      - 1.5%
-     - release run at ``2be08b7``
+     - release run at ``f5b636c``
 
-Together the two levels drop 0.10% on ``VDD`` and 0.10% on ``VSS``,
+Together the two levels drop 0.109% on ``VDD`` and 0.118% on ``VSS``,
 against the 3% of the specification.
 
 Routing over the block
@@ -341,11 +332,11 @@ TopMetal1 and has its grid on TopMetal2, so its abstract closes Metal1 to
 TopMetal2, the kit's top layer. The chip can route nothing over the top,
 and reaches every pin from outside the outline on the pin's own layer.
 
-In the release run at commit ``2be08b7`` the top holds 11.8 mm of
+In the release run at commit ``f5b636c`` the top holds 14.0 mm of
 signal wire on TopMetal1 and none above it, and the sign-off command's
 routing, antenna and electrical checks pass on it. The electrical check
 finds no pin over the slew, capacitance or fanout limits in either mode
-at any corner (worst slew 0.766 ns at the slow corner against 0.8 ns).
+at any corner (worst slew 0.627 ns at the slow corner against 0.8 ns).
 
 Clocks
 ------
@@ -386,7 +377,7 @@ The timing views carry the same tree at each clock pin as
 ``min_clock_tree_path`` and ``max_clock_tree_path``, against the input
 slew and with the derates applied.
 
-Partition, release run at commit ``2be08b7`` (5612 registers; the three
+Partition, release run at commit ``f5b636c`` (5612 registers; the three
 SRAM clock pins lie within the registers' range):
 
 .. list-table::
@@ -399,35 +390,35 @@ SRAM clock pins lie within the registers' range):
      - Spread (ns)
      - SRAMs (ns)
    * - ``slow_1p08V_125C_aged``
-     - 1.074
-     - 1.272
-     - 1.389
-     - 0.316
-     - 1.075 to 1.257
+     - 1.189
+     - 1.280
+     - 1.373
+     - 0.184
+     - 1.213 to 1.308
    * - ``fast_1p32V_m40C``
-     - 0.415
-     - 0.508
-     - 0.584
-     - 0.169
-     - 0.416 to 0.517
+     - 0.450
+     - 0.504
+     - 0.548
+     - 0.098
+     - 0.471 to 0.510
    * - ``fast_1p32V_m40C_aged``
-     - 0.434
-     - 0.531
-     - 0.611
-     - 0.176
-     - 0.436 to 0.540
+     - 0.471
+     - 0.527
+     - 0.573
+     - 0.102
+     - 0.493 to 0.534
    * - ``typ_1p20V_25C``
-     - 0.640
+     - 0.702
      - 0.766
-     - 0.857
-     - 0.217
-     - 0.640 to 0.766
+     - 0.825
+     - 0.124
+     - 0.727 to 0.780
 
-Top, release run at commit ``2be08b7``. The ``core_clk`` rows count the
+Top, release run at commit ``f5b636c``. The ``core_clk`` rows count the
 top's own 8087 registers. The partitions' registers follow their clock
 pins by the partition's own insertion above, so at the slow corner they
-lie about 2.06 to 2.47 ns after the top's clock port, and every
-``core_clk`` register of the design lies within 2.06 to 2.47 ns.
+lie about 2.51 to 2.74 ns after the top's clock port, and every
+``core_clk`` register of the design lies within 2.41 to 2.74 ns.
 
 .. list-table::
    :header-rows: 1
@@ -442,150 +433,169 @@ lie about 2.06 to 2.47 ns after the top's clock port, and every
      - SRAMs (ns)
    * - ``core_clk``
      - ``slow_1p08V_125C_aged``
-     - 2.102
-     - 2.197
-     - 2.336
-     - 0.234
-     - 0.987 to 1.079
-     - 2.134 to 2.228
+     - 2.407
+     - 2.533
+     - 2.679
+     - 0.272
+     - 1.318 to 1.363
+     - 2.439 to 2.545
    * - ``core_clk``
      - ``fast_1p32V_m40C``
-     - 0.875
-     - 0.948
-     - 1.022
-     - 0.147
-     - 0.422 to 0.557
-     - 0.886 to 0.973
+     - 1.004
+     - 1.076
+     - 1.147
+     - 0.144
+     - 0.547 to 0.610
+     - 1.010 to 1.054
    * - ``core_clk``
      - ``fast_1p32V_m40C_aged``
-     - 0.912
-     - 0.988
-     - 1.064
-     - 0.152
-     - 0.439 to 0.575
-     - 0.924 to 1.012
+     - 1.047
+     - 1.123
+     - 1.196
+     - 0.148
+     - 0.570 to 0.635
+     - 1.053 to 1.100
    * - ``core_clk``
      - ``typ_1p20V_25C``
-     - 1.288
-     - 1.368
-     - 1.463
-     - 0.175
-     - 0.612 to 0.740
-     - 1.309 to 1.398
+     - 1.476
+     - 1.564
+     - 1.642
+     - 0.166
+     - 0.806 to 0.865
+     - 1.490 to 1.554
    * - ``adc_clk``
      - ``slow_1p08V_125C_aged``
-     - 0.770
-     - 0.796
-     - 0.820
-     - 0.051
+     - 0.609
+     - 0.630
+     - 0.654
+     - 0.045
      - 
      - 
    * - ``adc_clk``
      - ``fast_1p32V_m40C``
-     - 0.299
-     - 0.312
-     - 0.326
-     - 0.027
+     - 0.256
+     - 0.272
+     - 0.298
+     - 0.042
      - 
      - 
    * - ``adc_clk``
      - ``fast_1p32V_m40C_aged``
-     - 0.313
-     - 0.327
-     - 0.341
-     - 0.028
-     - 
-     - 
-   * - ``adc_clk``
-     - ``typ_1p20V_25C``
-     - 0.457
-     - 0.474
-     - 0.491
-     - 0.034
-     - 
-     - 
-   * - ``ahb_clk``
-     - ``slow_1p08V_125C_aged``
-     - 0.713
-     - 0.730
-     - 0.748
-     - 0.036
-     - 
-     - 
-   * - ``ahb_clk``
-     - ``fast_1p32V_m40C``
+     - 0.268
      - 0.284
-     - 0.299
-     - 0.308
+     - 0.310
+     - 0.043
+     - 
+     - 
+   * - ``adc_clk``
+     - ``typ_1p20V_25C``
+     - 0.371
+     - 0.389
+     - 0.416
+     - 0.044
+     - 
+     - 
+   * - ``ahb_clk``
+     - ``slow_1p08V_125C_aged``
+     - 0.619
+     - 0.635
+     - 0.651
+     - 0.031
+     - 
+     - 
+   * - ``ahb_clk``
+     - ``fast_1p32V_m40C``
+     - 0.266
+     - 0.278
+     - 0.289
+     - 0.023
+     - 
+     - 
+   * - ``ahb_clk``
+     - ``fast_1p32V_m40C_aged``
+     - 0.278
+     - 0.290
+     - 0.302
      - 0.024
      - 
      - 
    * - ``ahb_clk``
-     - ``fast_1p32V_m40C_aged``
-     - 0.297
-     - 0.313
-     - 0.322
+     - ``typ_1p20V_25C``
+     - 0.383
+     - 0.396
+     - 0.409
      - 0.025
      - 
      - 
-   * - ``ahb_clk``
-     - ``typ_1p20V_25C``
-     - 0.426
-     - 0.442
-     - 0.454
-     - 0.028
-     - 
-     - 
 
-On the layouts of the release run at commit ``2be08b7``, ``core_clk``
-enters the top through a ``sg13g2_buf_16`` in the row under its pin, at
-(424.80, 3738.42). The east strip's clock is a branch of its own from
-that buffer. It runs through seven ``sg13g2_buf_16`` on the corridor's
-rows at y = 3708.18 um, from x = 920.64 to 2640.00 um, and the tree
-below the last of them drives every clock pin of the east strip. At the
-slow corner the last output switches 1.15 ns after the clock port. The
-latest ``core_clk`` registers are the slot registers of the channelizer's
-dispatch (``u_chan.u_dispatch``) at the east side of the west strip,
-near y = 1150 um, at 2.34 ns at the slow corner. The three SRAM clock
-pins take 2.13 (``u_chan.u_coef``) to 2.23 ns (``u_chan.u_hist0``) there.
+On the layouts of the release run at commit ``f5b636c``, ``core_clk``
+enters the top through its ``sg13g2_buf_16`` at (424.80, 3738.42). The
+east strip's clock is a branch of its own from that buffer. It runs
+through seven ``sg13g2_buf_16`` on the corridor's rows at
+y = 3708.18 um, from x = 920.64 to 2640.00 um, and the tree below the
+last of them drives every clock pin of the east strip. At the slow
+corner the last output switches 1.44 ns after the clock port. The
+latest ``core_clk`` registers are the registers of the first slot of
+the channelizer's dispatch (``u_chan.u_dispatch.g_slot[0]``) at the
+east side of the west strip, near y = 2000 um, at 2.68 ns at the slow
+corner. The three SRAM clock pins take 2.44 (``u_chan.u_hist0``) to
+2.55 ns (``u_chan.u_hist1``) there.
 
 Clock trunk
 ~~~~~~~~~~~
 
-``core_clk`` runs above its last buffer level on Metal4 and Metal5 at
-0.40 um, twice the minimum width. ``scripts/trunk_report.tcl`` reports
-the trunk wire by layer and width, and ``make views`` writes its report
-to ``build/views/LEVEL/LEVEL_trunk.rpt``.
+The trunk of every clock runs above its last buffer level on Metal4 and
+Metal5 at 0.40 um, twice the minimum width. At the top a partition's
+clock pin is a trunk load, so the nets from the leaf buffers into the
+partitions' clock pins belong to the trunk of ``core_clk``.
+``scripts/trunk_report.tcl`` reports the trunk wire of each clock by
+layer and width, on a line for each clock, and ``make views`` writes its
+report to ``build/views/LEVEL/LEVEL_trunk.rpt``. The table gives the
+release run at commit ``f5b636c``.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
+     - Clock
      - Trunk nets
      - Metal4 at 0.40 um
      - Metal5 at 0.40 um
      - Narrower or on other layers
-     - Run
    * - ``acq_group``
+     - ``core_clk``
      - 160
-     - 22.4 mm
-     - 24.2 mm
+     - 21.9 mm
+     - 23.3 mm
      - none (pass)
-     - release run at ``2be08b7``
    * - ``acq_top``
-     - 314
-     - 47.7 mm
-     - 35.7 mm
+     - ``core_clk``
+     - 335
+     - 51.6 mm
+     - 36.1 mm
      - none (pass)
-     - release run at ``2be08b7``
+   * - ``acq_top``
+     - ``adc_clk``
+     - 20
+     - 2.26 mm
+     - 2.58 mm
+     - none (pass)
+   * - ``acq_top``
+     - ``ahb_clk``
+     - 6
+     - 1.79 mm
+     - 0.24 mm
+     - none (pass)
 
 The report lists apart, and does not judge, the 0.20 um wire of at most
 one row that enters a pin of the net, steps shorter than the layer's own
-width, and the router's patches. In the release run these come to
-346 um and 0.15 um at the partition and to 483 um and none at the
-top. Because the router now and then turns a wide trunk wire through a
-longer step at 0.20 um, the ECO of each level routes every trunk net
-with such a step again.
+width, and the router's patches. In the release run the wire into pins
+comes to 401 um at the partition, and at the top to 574 um for
+``core_clk``, 14 um for ``adc_clk`` and 3.5 um for ``ahb_clk``. The short
+steps come to 0.32 um (``core_clk``) and 0.09 um (``adc_clk``) at the
+top and to none at the partition. Because the router now and then turns
+a wide trunk wire through a longer step at 0.20 um, the ECO of each
+level routes every trunk net with such a step again.
 
 Resets
 ------
@@ -642,7 +652,7 @@ first stage of a synchronizer.
 
 The partition has 8 chains on ``core_clk``, ``scan_in[i]`` to
 ``scan_out[i]``, of 701 flops (chains 0, 2, 4 and 6) and 702 flops
-(chains 1, 3, 5 and 7), 5612 in all (release run at commit ``2be08b7``).
+(chains 1, 3, 5 and 7), 5612 in all (release run at commit ``f5b636c``).
 
 The top has 10 chains. Chain i of 0 to 7 runs from ``scan_in[i]``
 through a share of the west strip's ``core_clk`` flops, then through
@@ -650,7 +660,7 @@ chain i of ``u_group0``, ``u_group1``, ``u_group2`` and ``u_group3`` in
 turn, and ends in a share of the east strip's flops at ``scan_out[i]``.
 Chains 8 and 9 lie in the west strip. The top's own flops per chain are
 from ``build/acq_top/reports/scan_chains.tsv`` of the release run at
-commit ``2be08b7``, and their split between the strips is counted along
+commit ``f5b636c``, and their split between the strips is counted along
 each chain's scan links in ``build/acq_top/final.odb`` of the same
 layouts.
 
@@ -760,63 +770,92 @@ port. The minimum delay of every port is 0 ns. Inputs are driven by
      - 2.5 ns (a quarter period)
      - 10 ns
    * - ``acq_group``
-     - every port but ``core_clk`` and ``core_rst_n``
+     - the pin groups below
+     - ``core_clk``
+     - one budget per group
+     - 10 ns
+   * - ``acq_group``
+     - ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``, ``test_mode``
      - ``core_clk``
      - 2.9 ns each way
      - 10 ns
 
 In ``shift`` every port has a quarter of the 40 ns shift period each
-way. The partition's 2.9 ns (40% of the period) was set from an
-estimate of the wires between the top's strips and the partitions, made
-before the top was laid out. The sign-off configurations of both levels
-hold the constraints to these budgets.
+way. The sign-off configurations of both levels hold the constraints to
+these budgets.
 
-On the layouts of the release run at commit ``2be08b7`` the top takes
-more than 2.9 ns on the configuration bus and on the partitions' east
-outputs, and less on the other pins. The table gives the time that the
-top takes outside the worst partition, counted from that partition's
-mean register clock (the arrival at its clock pin plus its mean
-insertion of 1.272 ns), and the worst slack of the paths through those
-pins of any partition. Both are from the top's own timing at
-``slow_1p08V_125C_aged`` with the derates of ``func``, and with the
-sign-off command's parasitics and the partition's timing view from that
-run. Every path across the boundary closes, because the partition's
-own paths behind these pins take much less than their share.
+Each pin group of the partition has a budget of its own, which the
+partition's constraints and its sign-off configuration share
+(``constraints/acq_group/budgets.tcl``). The budgets were set from the
+time that the top's final layout takes outside the partition, with
+room left for the top. ``make boundary-budgets`` reads the top flat at
+``slow_1p08V_125C_aged`` in ``func``, with both levels' sign-off
+parasitics, and gives the time that the top takes outside the worst
+partition for each group, counted from that partition's mean register
+clock. The check fails where the top leaves less than 0.3 ns of a budget
+(verification notes, Boundary budgets). The table is its report in the
+release run at commit ``f5b636c`` (``build/acq_top/logs/boundary_budgets.log``).
+Worst slack is that of the paths through the group's pins of any
+partition, from the same flat timing.
 
 .. list-table::
    :header-rows: 1
 
-   * - Partition pins
+   * - Pin group
+     - Partition pins
      - Budget (ns)
      - Taken by the top (ns)
-     - Worst partition
+     - Room (ns)
+     - Worst pin
      - Worst slack (ns)
-   * - ``sample_*`` (inputs)
+   * - samples
+     - ``sample_*`` (inputs)
+     - 3.4
+     - 1.93
+     - 1.47
+     - ``u_group0/sample_q[5]``
+     - +3.70
+   * - configuration
+     - ``config_valid``, ``config_write``, ``config_addr`` (inputs)
+     - 3.9
+     - 3.56
+     - 0.34
+     - ``u_group0/config_addr[3]``
+     - +1.08
+   * - configuration data
+     - ``config_wdata`` (inputs)
+     - 4.7
+     - 3.51
+     - 1.19
+     - ``u_group0/config_wdata[31]``
+     - +2.10
+   * - replay handshake
+     - ``replay_ready`` (input)
      - 2.9
-     - 2.14
-     - ``u_group0``
-     - +2.80
-   * - ``config_valid``, ``config_write``, ``config_addr``,
-       ``config_wdata`` (inputs)
-     - 2.9
-     - 3.33
-     - ``u_group3``
-     - +1.16
-   * - ``replay_ready`` (input)
-     - 2.9
-     - 1.98
-     - ``u_group3``
-     - +1.47
-   * - ``config_ready``, ``config_rdata`` (outputs)
-     - 2.9
-     - 4.80
-     - ``u_group3``
-     - +1.20
-   * - ``report_*``, ``replay_*`` (outputs)
-     - 2.9
-     - 5.11
-     - ``u_group3``
-     - +1.25
+     - 2.13
+     - 0.77
+     - ``u_group3/replay_ready``
+     - +1.14
+   * - readback
+     - ``config_ready``, ``config_rdata`` (outputs)
+     - 5.3
+     - 4.96
+     - 0.34
+     - ``u_group0/config_ready``
+     - +0.98
+   * - reports
+     - ``report_*``, ``replay_*`` (outputs)
+     - 5.2
+     - 4.68
+     - 0.52
+     - ``u_group0/replay_valid``
+     - +1.13
+
+The 24 partition outputs that the top leaves open (``replay_first`` and
+``report_data[31:27]`` of each partition) are counted apart and not
+judged. The configuration and readback groups keep the least room,
+0.34 ns, so a later change to either level can use it up, and the check
+then fails.
 
 Crossings between the top's clocks are bounded to one ``core_clk``
 period (7.2727 ns in ``func``, 40 ns in ``shift``) with clock latency
@@ -876,7 +915,7 @@ Antenna rules
 
 The sign-off command's antenna check found no net that breaks the
 technology LEF's antenna rules at either level in the release run at
-commit ``2be08b7``. Every signal port of each level carries an antenna
+commit ``f5b636c``. Every signal port of each level carries an antenna
 diode (``sg13g2_antennanp``) on its own net, beside the pin for an input
 and beside the driver for an output, so a long wire that the next level
 brings to a pin is discharged inside the block. The abstracts carry the
@@ -917,6 +956,15 @@ corners with these same files and derates.
 
 Views
 -----
+
+The partition has one set of views, the hand-off views in
+``build/views/acq_group``. The top's flow, its sign-off configuration
+and flat timing all read them: the abstract, the GDS, the netlist, and
+the timing view and sign-off parasitics of each corner. Before the top's
+synthesis, ``make`` writes the partition's abstract, GDS and timing
+views from its final database. Views of the placed partition, with
+ideal clocks and estimated wires, serve only the landing checks'
+synthesis of the top.
 
 ``make views`` (rules in ``flow/views.mk``) writes every view of a level
 into ``build/views/LEVEL`` from that level's final database as it
@@ -979,6 +1027,8 @@ by 1.12 at ``slow_1p08V_125C_aged`` (maximum RC), 1.00 at
 ``typ_1p20V_25C`` and 0.88 at both fast corners (minimum RC). The
 resistance is not scaled. The top's SPEF holds the top's own nets, and
 a flat analysis reads each partition's SPEF under its instance name.
+Flat timing and the boundary budget check read these per-corner
+parasitics of both levels.
 
 The timing views model ``func``. Each is written in a session with its
 own corner loaded alone, because with several corners loaded every view
@@ -993,39 +1043,32 @@ well as per mode, because the early cell derate (0.95 at the kit's
 corners, 0.95 / 1.05 at the aged ones) and the reference register of
 the port budgets differ between corners. The ``func`` views of every
 corner and the ``shift`` views at ``fast_1p32V_m40C`` of the release run
-at commit ``2be08b7`` were read back on the layouts of that run with the
+at commit ``f5b636c`` were read back on the layouts of that run with the
 router's timer, and gave the same worst setup and hold slack as the
-source constraints (at the slow corner in ``func``, setup +0.793 ns and
-hold +0.410 ns at the partition, setup +0.312 ns and hold +0.404 ns at
+source constraints (at the slow corner in ``func``, setup +0.297 ns and
+hold +0.358 ns at the partition, setup +0.270 ns and hold +0.398 ns at
 the top). The router can pick another reference register than the
 sign-off command does when several lie equally near the mean. In that
 run the two picks differ in arrival by at most 3.6 ps at the partition
-and 7.4 ps at the top (``core_clk``), both at the slow corner.
+(at ``typ_1p20V_25C``) and 4.3 ps at the top (``core_clk`` at
+``fast_1p32V_m40C``).
 
 Open items
 ----------
 
-* On the top's layout the configuration bus and the partitions' east
-  outputs take more than the partition's 2.9 ns budget, although every
-  path across the boundary closes (see Port timing budgets).
-* The static IR drop of the top counts its five shorter supply stripes,
-  which the chip does not reach, as ideal supplies like the 98 stripes
-  that the chip connects.
-* The top was built with the partition's flow views, which take the
-  nominal extraction at every corner, and its sign-off configuration
-  reads them too. The views handed over here take the sign-off command's
-  corner parasitics, and the partition's clock tree path differs from
-  the flow's by less than 1% (at the slow corner 1.447 ns against
-  1.456 ns at the largest input slew).
-* In both levels' GDS the subcells that the SRAM layouts share are read
-  from each SRAM's GDS, and at the top once more from the partition's,
-  and their shapes are added again each time. The shapes are identical,
-  and DRC and LVS of both levels are clean in the release run, but the
-  files are larger than they need to be. DRC and LVS take the kit's
-  SRAMs as black boxes at both levels, and the top's also the partition,
-  which its own run checks. Neither level's DRC checked density.
+* The configuration and readback pin groups keep 0.34 ns of their
+  budgets on the top's final layout, 0.04 ns more than the boundary
+  budget check requires (see Port timing budgets).
+* The router's timer gives the partition's output paths about 0.16 ns
+  less setup slack than the sign-off command (``report_data[3]`` at the
+  slow corner: +0.297 ns against +0.458 ns). The router's timer takes
+  the capture edge of an output budget from the early arrival at the
+  reference register, with clock reconvergence pessimism removed, and the
+  sign-off command's figure matches the late arrival there. Flat timing
+  and the boundary budget check use the router's timer.
+* DRC and LVS take the kit's SRAMs as black boxes at both levels, and the
+  top's also the partition, which its own run checks. Neither level's
+  DRC checked density.
 * The top's timing views leave out the path exceptions that name a
   ``-to`` or ``-through`` (the bounds of the crossings), so their arcs
   can be tighter than the constraints.
-* The trunk report covers ``core_clk``. The trees of ``adc_clk`` and
-  ``ahb_clk`` have no trunk rule.

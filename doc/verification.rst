@@ -369,10 +369,10 @@ the input, with known values, for the rest of the run (at least L + 1
 bits). A chain passes when that delay equals its flop count.
 
 Both levels pass on the final netlists of the release run at commit
-``2be08b7`` (partition 93,678 instances, top 322,245 instances with the
+``f5b636c`` (partition 93,887 instances, top 321,953 instances with the
 partition linked in four times, fill and tap cells included).
 
-.. list-table:: ``make scan-sim``, release run at ``2be08b7``
+.. list-table:: ``make scan-sim``, release run at ``f5b636c``
    :header-rows: 1
 
    * - Level
@@ -410,22 +410,22 @@ partition linked in four times, fill and tap cells included).
      - ``core_clk``
      - 3814
      - 3814
-     - ``u_merge.reports[9][80]``
+     - ``u_merge.reports[3][50]``
    * - ``acq_top``
      - 8
      - ``adc_clk``
      - 620
      - 620
-     - ``u_adc.store[13][18]``
+     - ``u_adc.store[12][20]``
    * - ``acq_top``
      - 9
      - ``ahb_clk``
      - 97
      - 97
-     - ``u_ahb.hold_addr[15]``
+     - ``u_rst_ahb.stage2``, the second stage of a synchronizer
 
 All 5,612 scan flops of the partition and 31,252 of the flat top are on
-the chains. The top has 16 synchronizers with 41 first-stage registers,
+the chains. The top has 16 synchronizers with 40 first-stage registers,
 and the partition has one (``u_rst``). The top's core chains run through
 its west share, the four partitions and then the east strip, so each
 ends in ``u_merge``.
@@ -497,7 +497,7 @@ is 1 in three cycles of four at random. An AHB access that does not end
 within 300 cycles, or ends with ERROR, also fails.
 
 Each level runs with seeds 1, 2 and 3. All runs pass, on the RTL and on
-the final netlists of the release run at commit ``2be08b7``, and the
+the final netlists of the release run at commit ``f5b636c``, and the
 netlist runs give the same counts as the RTL runs.
 
 .. list-table:: ``make xcheck`` and ``make xcheck-netlist``
@@ -641,13 +641,13 @@ open drivers: ``A_DOUT[48]`` to ``A_DOUT[63]`` of ``u_chan.u_hist0`` and
 ``report_data[31]`` of each partition.
 
 Both levels pass at every mode and corner in the release run at commit
-``2be08b7``. Both modes give the same figures on the same pins, because
-``scan_en`` only opens the clock gates. The partition has 7,403 pins
-(5,612 registers, 3 SRAMs, 1,787 tree cells and the port), the top
-11,869 (8,804 registers, 3 SRAMs, 4 partitions, 3,055 tree cells and 3
-ports).
+``f5b636c``. Both modes give the same figures on the same pins, because
+``scan_en`` only opens the clock gates. The partition has 7,375 pins
+(5,612 registers, 3 SRAMs, 1,759 tree cells and the port), the top
+12,039 (8,804 registers, 3 SRAMs, 4 partitions, 3,225 tree cells and 3
+ports). The tree cells include the antenna diodes on the clock nets.
 
-.. list-table:: ``make clock-slew-group`` and ``make clock-slew-top``, release run at ``2be08b7``
+.. list-table:: ``make clock-slew-group`` and ``make clock-slew-top``, release run at ``f5b636c``
    :header-rows: 1
 
    * - Corner
@@ -655,30 +655,34 @@ ports).
      - Top worst (ns)
      - Over 0.4 ns
    * - ``slow_1p08V_125C_aged``
-     - 0.354
-     - 0.245
+     - 0.232
+     - 0.258
      - 0
    * - ``typ_1p20V_25C``
-     - 0.230
-     - 0.218
+     - 0.150
+     - 0.168
      - 0
    * - ``fast_1p32V_m40C_aged``
-     - 0.153
-     - 0.208
+     - 0.105
+     - 0.133
      - 0
    * - ``fast_1p32V_m40C``
-     - 0.151
-     - 0.206
+     - 0.104
+     - 0.131
      - 0
 
-The partition's worst pins are the inputs of leaf buffers
-(``clkbuf_leaf_14_core_clk/A``) behind the branch buffers that the ECO
-sizes up when their loads come near the limit. The top's worst pin is the
-input of a branch buffer (``clkbuf_2_0__f_clock_root25397/A``). Note that
+At the slow corner the partition's worst pins are the inputs of two
+branch buffers (``clkbuf_6_7__f_core_clk/A`` and
+``clkbuf_6_8__f_core_clk/A``) and the output of the ``sg13g2_buf_1``
+that drives them (``clkbuf_4_3_0_core_clk/X``). The top's worst pins are
+the inputs of five leaf buffers (``clkbuf_leaf_204_clock_root25658`` to
+``clkbuf_leaf_208_clock_root25658``) and the output of the
+``sg13g2_buf_2`` that drives them (``clkbuf_7_28__f_clock_root25658/X``),
+all at 0.258 ns. Note that
 ``final.spef`` is the flow's single extraction, so every corner is read
 with the same wire RC and not with the maximum RC that sign-off applies
 at the slow corner. The slow-corner figure is therefore an estimate, with
-about 9% of margin left at the partition.
+0.168 ns of margin left at the partition and 0.142 ns at the top.
 
 The first pass of the top failed this check at seven pins, the worst at
 1.040 ns on a clock leaf net that crossed the partition column with
@@ -749,10 +753,10 @@ judged at every mode and corner, recovery and removal included, and
 group.
 
 ``make signoff`` runs it on the top with the four partitions linked. In
-the release run at commit ``2be08b7`` it passes at every mode and corner
-.
+the release run at commit ``f5b636c`` it passes at every mode and
+corner.
 
-.. list-table:: ``make flat-timing``, release run at ``2be08b7``
+.. list-table:: ``make flat-timing``, release run at ``f5b636c``
    :header-rows: 1
 
    * - Corner
@@ -760,27 +764,27 @@ the release run at commit ``2be08b7`` it passes at every mode and corner
      - Setup ``shift`` (ns)
      - Hold, both modes (ns)
    * - ``slow_1p08V_125C_aged``
-     - 0.299
-     - 26.323
-     - 0.403
+     - 0.317
+     - 25.958
+     - 0.398
    * - ``typ_1p20V_25C``
-     - 2.073
-     - 27.700
-     - 0.244
+     - 1.943
+     - 27.571
+     - 0.243
    * - ``fast_1p32V_m40C_aged``
-     - 2.649
-     - 28.276
-     - 0.134
+     - 2.618
+     - 28.245
+     - 0.126
    * - ``fast_1p32V_m40C``
-     - 2.759
-     - 28.386
+     - 2.722
+     - 28.349
      - 0.139
 
 Sign-off's own slack check of the top, which reads the partition through
-its timing views, gave setup +0.345 ns and hold +0.134 ns in the same
+its timing views, gave setup +0.271 ns and hold +0.134 ns in the same
 run, so the views and the flat netlist agree within 0.05 ns on setup and
-exactly on hold. Before the top was routed, the script stopped on the
-top's placed netlist, where the estimated parasitics give no wire to
+within 0.01 ns on hold. Before the top was routed, the script stopped on
+the top's placed netlist, where the estimated parasitics give no wire to
 3,822 drivers, as it should.
 
 The check failed on a copy of the partition's netlist in which
@@ -811,8 +815,9 @@ timed path. Hold across the boundary is left to flat timing.
 
 On the budgets of release 1.0, 2.9 ns for every group, the check failed
 on the layouts of release 1.0.1 in four groups, with the top taking
-3.09 ns on the configuration inputs, 4.17 ns on the configuration data,
-4.91 ns on the readback and 4.85 ns on the reports. With the release's
+3.56 ns on the configuration inputs, 3.51 ns on the configuration data,
+4.96 ns on the readback and 4.68 ns on the reports (run on layouts that
+equal the release run's, with the budgets of release 1.0). With the release's
 budgets it passes (integration notes, Port timing budgets).
 
 GDS cells
@@ -858,14 +863,11 @@ floorplan settings in ``flow/LEVEL/config.mk``.
 A level that sets none of these fails, and so does a level with
 partitions that lacks either of the top's settings.
 
-The final partition passes at 48.36% (561,002 um2 of cells and
-171,797 um2 of SRAM in a core of 1,515,142 um2). The top has no final
-layout, so ``placed.def`` was checked in its place. Its aspect ratio of
-1.240 (3207.36 x 3976.56 um) passes, but its three channels measure
-101.64 um. The top was placed around the earlier partition (core
-1892.16 x 945.00 um) with channels of 29.82 um, and the partition is now
-1754.4 x 888.3 um, so the top's floorplan must be made again from the
-current abstract.
+Both final layouts of the release run at commit ``f5b636c`` pass. The
+partition's utilization is 48.28% (559,684 um2 of cells and 171,797 um2
+of SRAM in a core of 1,515,142 um2). The top's die of
+3024.48 x 3749.76 um has an aspect ratio of 1.240, and its three
+channels between the partitions measure 29.82 um each.
 
 The check failed on two inputs made to break it: a copy of the final
 partition with every fifth standard cell removed (5,561 of 27,806) gave
@@ -939,25 +941,29 @@ flow's own targets.
        ``boundary-budgets``, ``check-outline-group``,
        ``check-outline-top``
      - the checks on the final layout
+   * - ``check-final-group``, ``check-final-top``
+     - the floorplan rules on the final layout
 
 Every step runs even after another has failed. A step with no target in
 the Makefile is reported as missing, and a sign-off run passes only with
 ``SIGNOFF PASS``, because ``SIGNOFF OPEN`` still has misses on the pending
 list. The run ends with ``make signoff: PASS`` only when every step
 passed, and otherwise lists the failed and missing steps and exits 1.
-The release run, one ``make signoff`` from a clean checkout of commit
-``2be08b7``, ended with ``make signoff: PASS`` in 60 minutes at 8 threads
-a stage (the run records list its summary).
+The release run of release 1.0.1, one ``make signoff`` from a clean
+checkout of commit ``f5b636c``, gave ``SIGNOFF PASS`` at both levels and
+ended with ``make signoff: PASS`` in 59 minutes at 8 threads a stage (the
+run records list its summary).
 
 Not covered
 -----------
 
-None of these checks is run by CI. ``make signoff`` runs them all. The benches do not
-reset a domain in mid-traffic, and the top's four-state run never leaves
-the coefficients unwritten while frames are dispatched, since that use is
-outside the specification. Scan capture and scan patterns are not
-simulated, only the shift. The sign-off command's comparison of each level's
-netlist with its RTL is not a full proof. In the release run 89 of
-17,588 compare points of the partition (bits of the correlators'
-partial sums) and 413 of 27,674 of the top (bits of the FFT's twiddle
-multipliers) rest on 20,000 random cycles, as its own notes say.
+None of these checks is run by CI. ``make signoff`` runs them all. The
+four-state benches do not reset a domain in mid-traffic, and the top's
+four-state run never leaves the coefficients unwritten while frames are
+dispatched, since that use is outside the specification. Scan capture
+and scan patterns are not simulated, only the shift. The sign-off
+command's comparison of each level's netlist with its RTL is not a full
+proof. In the release run at commit ``f5b636c`` 89 of 17,588 compare
+points of the partition (bits of the correlators' partial sums) and 409
+of 27,674 of the top (bits of the FFT's twiddle multipliers) rest on
+20,000 random cycles, as its own notes say.
