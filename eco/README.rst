@@ -7,8 +7,14 @@ of release 1.0.1 is kept as it is, and the RTL and unit testbench change is
 held in ``rtl.patch``. The reference model, the test cases and the top
 testbench's directed cases for the new register are held in
 ``bench.patch``. Both apply with ``patch -p1`` to a copy of the tree, in
-either order. The ECO on the routed top and its sign-off are not built
-yet.
+either order. ``functional_eco.tcl``, ``flow/eco.mk`` (not yet included
+by the Makefile), ``scripts/eco_cones.py`` and ``scripts/eco_design.py``
+build the ECO on the routed top of release 1.0.1, and
+``signoff/acq_top_eco.toml`` signs it off. They are in development: on a
+first trial layout the sign-off command's frozen, equivalence,
+electrical, slack and routing checks passed, while the clock slew of the
+new flops (review E1), scan, the project's other checks and a whole
+sign-off have not been run, and release 1.1 is not signed off.
 
 The register file holds the bit, and the merger captures it in a flop of
 its own at the east end of the north corridor. The merger keeps one
