@@ -63,55 +63,31 @@ equals that of the whole runs recorded there.
    make signoff: gds-cells-top
    241 cells compared, 0 differ
    make signoff: clock-slew-group
-   SLEW_LAYOUT=build/acq_group/final.odb SLEW_SPEF=build/acq_group/final.spef SLEW_MODE=func SLEW_SDC=constraints/acq_group/func.sdc SIGNOFF_CORNER=slow_1p08V_125C_aged LIB_FILES="build/grade/sg13g2_stdcell_slow_1p08V_125C_aged.lib build/grade/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C_aged.lib build/grade/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C_aged.lib build/grade/RM_IHPSG13_1P_256x16_c2_bm_bist_slow_1p08V_125C_aged.lib " CLOCK_SLEW_LIMIT=0.4 SLEW_REPORT=build/acq_group/reports/clock_slew_func.slow_1p08V_125C_aged.rpt laypnr -threads 8 -no_splash -exit scripts/clock_slew.tcl > build/acq_group/logs/clock_slew_func.slow_1p08V_125C_aged.log 2>&1 || { tail -n 40 build/acq_group/logs/clock_slew_func.slow_1p08V_125C_aged.log; exit 1; }
    clock slew pass func   slow_1p08V_125C_aged  worst 0.232 ns at clkbuf_6_8__f_core_clk/A, 7375 clock pins, 0 over 0.4 ns
-   SLEW_LAYOUT=build/acq_group/final.odb SLEW_SPEF=build/acq_group/final.spef SLEW_MODE=func SLEW_SDC=constraints/acq_group/func.sdc SIGNOFF_CORNER=fast_1p32V_m40C LIB_FILES="/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_fast_1p32V_m55C.lib " CLOCK_SLEW_LIMIT=0.4 SLEW_REPORT=build/acq_group/reports/clock_slew_func.fast_1p32V_m40C.rpt laypnr -threads 8 -no_splash -exit scripts/clock_slew.tcl > build/acq_group/logs/clock_slew_func.fast_1p32V_m40C.log 2>&1 || { tail -n 40 build/acq_group/logs/clock_slew_func.fast_1p32V_m40C.log; exit 1; }
    clock slew pass func   fast_1p32V_m40C       worst 0.104 ns at clkbuf_1_0_0_core_clk/A, 7375 clock pins, 0 over 0.4 ns
-   SLEW_LAYOUT=build/acq_group/final.odb SLEW_SPEF=build/acq_group/final.spef SLEW_MODE=func SLEW_SDC=constraints/acq_group/func.sdc SIGNOFF_CORNER=fast_1p32V_m40C_aged LIB_FILES="build/grade/sg13g2_stdcell_fast_1p32V_m40C_aged.lib build/grade/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m40C_aged.lib build/grade/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m40C_aged.lib build/grade/RM_IHPSG13_1P_256x16_c2_bm_bist_fast_1p32V_m40C_aged.lib " CLOCK_SLEW_LIMIT=0.4 SLEW_REPORT=build/acq_group/reports/clock_slew_func.fast_1p32V_m40C_aged.rpt laypnr -threads 8 -no_splash -exit scripts/clock_slew.tcl > build/acq_group/logs/clock_slew_func.fast_1p32V_m40C_aged.log 2>&1 || { tail -n 40 build/acq_group/logs/clock_slew_func.fast_1p32V_m40C_aged.log; exit 1; }
    clock slew pass func   fast_1p32V_m40C_aged  worst 0.105 ns at clkbuf_1_0_0_core_clk/A, 7375 clock pins, 0 over 0.4 ns
-   SLEW_LAYOUT=build/acq_group/final.odb SLEW_SPEF=build/acq_group/final.spef SLEW_MODE=func SLEW_SDC=constraints/acq_group/func.sdc SIGNOFF_CORNER=typ_1p20V_25C LIB_FILES="/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_typ_1p20V_25C.lib " CLOCK_SLEW_LIMIT=0.4 SLEW_REPORT=build/acq_group/reports/clock_slew_func.typ_1p20V_25C.rpt laypnr -threads 8 -no_splash -exit scripts/clock_slew.tcl > build/acq_group/logs/clock_slew_func.typ_1p20V_25C.log 2>&1 || { tail -n 40 build/acq_group/logs/clock_slew_func.typ_1p20V_25C.log; exit 1; }
    clock slew pass func   typ_1p20V_25C         worst 0.150 ns at clkbuf_6_8__f_core_clk/A, 7375 clock pins, 0 over 0.4 ns
-   SLEW_LAYOUT=build/acq_group/final.odb SLEW_SPEF=build/acq_group/final.spef SLEW_MODE=shift SLEW_SDC=constraints/acq_group/shift.sdc SIGNOFF_CORNER=slow_1p08V_125C_aged LIB_FILES="build/grade/sg13g2_stdcell_slow_1p08V_125C_aged.lib build/grade/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C_aged.lib build/grade/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C_aged.lib build/grade/RM_IHPSG13_1P_256x16_c2_bm_bist_slow_1p08V_125C_aged.lib " CLOCK_SLEW_LIMIT=0.4 SLEW_REPORT=build/acq_group/reports/clock_slew_shift.slow_1p08V_125C_aged.rpt laypnr -threads 8 -no_splash -exit scripts/clock_slew.tcl > build/acq_group/logs/clock_slew_shift.slow_1p08V_125C_aged.log 2>&1 || { tail -n 40 build/acq_group/logs/clock_slew_shift.slow_1p08V_125C_aged.log; exit 1; }
    clock slew pass shift  slow_1p08V_125C_aged  worst 0.232 ns at clkbuf_6_8__f_core_clk/A, 7375 clock pins, 0 over 0.4 ns
-   SLEW_LAYOUT=build/acq_group/final.odb SLEW_SPEF=build/acq_group/final.spef SLEW_MODE=shift SLEW_SDC=constraints/acq_group/shift.sdc SIGNOFF_CORNER=fast_1p32V_m40C LIB_FILES="/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_fast_1p32V_m55C.lib " CLOCK_SLEW_LIMIT=0.4 SLEW_REPORT=build/acq_group/reports/clock_slew_shift.fast_1p32V_m40C.rpt laypnr -threads 8 -no_splash -exit scripts/clock_slew.tcl > build/acq_group/logs/clock_slew_shift.fast_1p32V_m40C.log 2>&1 || { tail -n 40 build/acq_group/logs/clock_slew_shift.fast_1p32V_m40C.log; exit 1; }
    clock slew pass shift  fast_1p32V_m40C       worst 0.104 ns at clkbuf_1_0_0_core_clk/A, 7375 clock pins, 0 over 0.4 ns
-   SLEW_LAYOUT=build/acq_group/final.odb SLEW_SPEF=build/acq_group/final.spef SLEW_MODE=shift SLEW_SDC=constraints/acq_group/shift.sdc SIGNOFF_CORNER=fast_1p32V_m40C_aged LIB_FILES="build/grade/sg13g2_stdcell_fast_1p32V_m40C_aged.lib build/grade/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m40C_aged.lib build/grade/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m40C_aged.lib build/grade/RM_IHPSG13_1P_256x16_c2_bm_bist_fast_1p32V_m40C_aged.lib " CLOCK_SLEW_LIMIT=0.4 SLEW_REPORT=build/acq_group/reports/clock_slew_shift.fast_1p32V_m40C_aged.rpt laypnr -threads 8 -no_splash -exit scripts/clock_slew.tcl > build/acq_group/logs/clock_slew_shift.fast_1p32V_m40C_aged.log 2>&1 || { tail -n 40 build/acq_group/logs/clock_slew_shift.fast_1p32V_m40C_aged.log; exit 1; }
    clock slew pass shift  fast_1p32V_m40C_aged  worst 0.105 ns at clkbuf_1_0_0_core_clk/A, 7375 clock pins, 0 over 0.4 ns
-   SLEW_LAYOUT=build/acq_group/final.odb SLEW_SPEF=build/acq_group/final.spef SLEW_MODE=shift SLEW_SDC=constraints/acq_group/shift.sdc SIGNOFF_CORNER=typ_1p20V_25C LIB_FILES="/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_typ_1p20V_25C.lib " CLOCK_SLEW_LIMIT=0.4 SLEW_REPORT=build/acq_group/reports/clock_slew_shift.typ_1p20V_25C.rpt laypnr -threads 8 -no_splash -exit scripts/clock_slew.tcl > build/acq_group/logs/clock_slew_shift.typ_1p20V_25C.log 2>&1 || { tail -n 40 build/acq_group/logs/clock_slew_shift.typ_1p20V_25C.log; exit 1; }
    clock slew pass shift  typ_1p20V_25C         worst 0.150 ns at clkbuf_6_8__f_core_clk/A, 7375 clock pins, 0 over 0.4 ns
    make signoff: clock-slew-top
-   SLEW_LAYOUT=build/acq_top/final.odb SLEW_SPEF=build/acq_top/final.spef SLEW_MODE=func SLEW_SDC=constraints/acq_top/func.sdc SIGNOFF_CORNER=slow_1p08V_125C_aged LIB_FILES="build/grade/sg13g2_stdcell_slow_1p08V_125C_aged.lib build/grade/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C_aged.lib build/views/acq_group/acq_group_slow_1p08V_125C_aged.lib" CLOCK_SLEW_LIMIT=0.4 SLEW_REPORT=build/acq_top/reports/clock_slew_func.slow_1p08V_125C_aged.rpt laypnr -threads 8 -no_splash -exit scripts/clock_slew.tcl > build/acq_top/logs/clock_slew_func.slow_1p08V_125C_aged.log 2>&1 || { tail -n 40 build/acq_top/logs/clock_slew_func.slow_1p08V_125C_aged.log; exit 1; }
    clock slew pass func   slow_1p08V_125C_aged  worst 0.258 ns at clkbuf_leaf_207_clock_root25658/A, 12039 clock pins, 0 over 0.4 ns
-   SLEW_LAYOUT=build/acq_top/final.odb SLEW_SPEF=build/acq_top/final.spef SLEW_MODE=func SLEW_SDC=constraints/acq_top/func.sdc SIGNOFF_CORNER=fast_1p32V_m40C LIB_FILES="/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib build/views/acq_group/acq_group_fast_1p32V_m40C.lib" CLOCK_SLEW_LIMIT=0.4 SLEW_REPORT=build/acq_top/reports/clock_slew_func.fast_1p32V_m40C.rpt laypnr -threads 8 -no_splash -exit scripts/clock_slew.tcl > build/acq_top/logs/clock_slew_func.fast_1p32V_m40C.log 2>&1 || { tail -n 40 build/acq_top/logs/clock_slew_func.fast_1p32V_m40C.log; exit 1; }
    clock slew pass func   fast_1p32V_m40C       worst 0.131 ns at clkbuf_2_2_0_clock_root25658/A, 12039 clock pins, 0 over 0.4 ns
-   SLEW_LAYOUT=build/acq_top/final.odb SLEW_SPEF=build/acq_top/final.spef SLEW_MODE=func SLEW_SDC=constraints/acq_top/func.sdc SIGNOFF_CORNER=fast_1p32V_m40C_aged LIB_FILES="build/grade/sg13g2_stdcell_fast_1p32V_m40C_aged.lib build/grade/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m40C_aged.lib build/views/acq_group/acq_group_fast_1p32V_m40C_aged.lib" CLOCK_SLEW_LIMIT=0.4 SLEW_REPORT=build/acq_top/reports/clock_slew_func.fast_1p32V_m40C_aged.rpt laypnr -threads 8 -no_splash -exit scripts/clock_slew.tcl > build/acq_top/logs/clock_slew_func.fast_1p32V_m40C_aged.log 2>&1 || { tail -n 40 build/acq_top/logs/clock_slew_func.fast_1p32V_m40C_aged.log; exit 1; }
    clock slew pass func   fast_1p32V_m40C_aged  worst 0.133 ns at clkbuf_2_2_0_clock_root25658/A, 12039 clock pins, 0 over 0.4 ns
-   SLEW_LAYOUT=build/acq_top/final.odb SLEW_SPEF=build/acq_top/final.spef SLEW_MODE=func SLEW_SDC=constraints/acq_top/func.sdc SIGNOFF_CORNER=typ_1p20V_25C LIB_FILES="/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib build/views/acq_group/acq_group_typ_1p20V_25C.lib" CLOCK_SLEW_LIMIT=0.4 SLEW_REPORT=build/acq_top/reports/clock_slew_func.typ_1p20V_25C.rpt laypnr -threads 8 -no_splash -exit scripts/clock_slew.tcl > build/acq_top/logs/clock_slew_func.typ_1p20V_25C.log 2>&1 || { tail -n 40 build/acq_top/logs/clock_slew_func.typ_1p20V_25C.log; exit 1; }
    clock slew pass func   typ_1p20V_25C         worst 0.168 ns at clkbuf_leaf_207_clock_root25658/A, 12039 clock pins, 0 over 0.4 ns
-   SLEW_LAYOUT=build/acq_top/final.odb SLEW_SPEF=build/acq_top/final.spef SLEW_MODE=shift SLEW_SDC=constraints/acq_top/shift.sdc SIGNOFF_CORNER=slow_1p08V_125C_aged LIB_FILES="build/grade/sg13g2_stdcell_slow_1p08V_125C_aged.lib build/grade/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C_aged.lib build/views/acq_group/acq_group_slow_1p08V_125C_aged.lib" CLOCK_SLEW_LIMIT=0.4 SLEW_REPORT=build/acq_top/reports/clock_slew_shift.slow_1p08V_125C_aged.rpt laypnr -threads 8 -no_splash -exit scripts/clock_slew.tcl > build/acq_top/logs/clock_slew_shift.slow_1p08V_125C_aged.log 2>&1 || { tail -n 40 build/acq_top/logs/clock_slew_shift.slow_1p08V_125C_aged.log; exit 1; }
    clock slew pass shift  slow_1p08V_125C_aged  worst 0.258 ns at clkbuf_leaf_207_clock_root25658/A, 12039 clock pins, 0 over 0.4 ns
-   SLEW_LAYOUT=build/acq_top/final.odb SLEW_SPEF=build/acq_top/final.spef SLEW_MODE=shift SLEW_SDC=constraints/acq_top/shift.sdc SIGNOFF_CORNER=fast_1p32V_m40C LIB_FILES="/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib build/views/acq_group/acq_group_fast_1p32V_m40C.lib" CLOCK_SLEW_LIMIT=0.4 SLEW_REPORT=build/acq_top/reports/clock_slew_shift.fast_1p32V_m40C.rpt laypnr -threads 8 -no_splash -exit scripts/clock_slew.tcl > build/acq_top/logs/clock_slew_shift.fast_1p32V_m40C.log 2>&1 || { tail -n 40 build/acq_top/logs/clock_slew_shift.fast_1p32V_m40C.log; exit 1; }
    clock slew pass shift  fast_1p32V_m40C       worst 0.131 ns at clkbuf_2_2_0_clock_root25658/A, 12039 clock pins, 0 over 0.4 ns
-   SLEW_LAYOUT=build/acq_top/final.odb SLEW_SPEF=build/acq_top/final.spef SLEW_MODE=shift SLEW_SDC=constraints/acq_top/shift.sdc SIGNOFF_CORNER=fast_1p32V_m40C_aged LIB_FILES="build/grade/sg13g2_stdcell_fast_1p32V_m40C_aged.lib build/grade/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m40C_aged.lib build/views/acq_group/acq_group_fast_1p32V_m40C_aged.lib" CLOCK_SLEW_LIMIT=0.4 SLEW_REPORT=build/acq_top/reports/clock_slew_shift.fast_1p32V_m40C_aged.rpt laypnr -threads 8 -no_splash -exit scripts/clock_slew.tcl > build/acq_top/logs/clock_slew_shift.fast_1p32V_m40C_aged.log 2>&1 || { tail -n 40 build/acq_top/logs/clock_slew_shift.fast_1p32V_m40C_aged.log; exit 1; }
    clock slew pass shift  fast_1p32V_m40C_aged  worst 0.133 ns at clkbuf_2_2_0_clock_root25658/A, 12039 clock pins, 0 over 0.4 ns
-   SLEW_LAYOUT=build/acq_top/final.odb SLEW_SPEF=build/acq_top/final.spef SLEW_MODE=shift SLEW_SDC=constraints/acq_top/shift.sdc SIGNOFF_CORNER=typ_1p20V_25C LIB_FILES="/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib build/views/acq_group/acq_group_typ_1p20V_25C.lib" CLOCK_SLEW_LIMIT=0.4 SLEW_REPORT=build/acq_top/reports/clock_slew_shift.typ_1p20V_25C.rpt laypnr -threads 8 -no_splash -exit scripts/clock_slew.tcl > build/acq_top/logs/clock_slew_shift.typ_1p20V_25C.log 2>&1 || { tail -n 40 build/acq_top/logs/clock_slew_shift.typ_1p20V_25C.log; exit 1; }
    clock slew pass shift  typ_1p20V_25C         worst 0.168 ns at clkbuf_leaf_207_clock_root25658/A, 12039 clock pins, 0 over 0.4 ns
    make signoff: flat-timing
-   FLAT_NETLIST=build/acq_top/final.v FLAT_SPEF=build/views/acq_top/spef/acq_top_slow_1p08V_125C_aged.spef FLAT_BLOCK_NETLIST="build/views/acq_group/acq_group.v" FLAT_BLOCK_SPEF="build/views/acq_group/spef/acq_group_slow_1p08V_125C_aged.spef" FLAT_MODE=func FLAT_SDC=constraints/acq_top/func.sdc SIGNOFF_CORNER=slow_1p08V_125C_aged LIB_FILES="build/grade/sg13g2_stdcell_slow_1p08V_125C_aged.lib build/grade/RM_IHPSG13_1P_256x16_c2_bm_bist_slow_1p08V_125C_aged.lib build/grade/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C_aged.lib build/grade/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C_aged.lib" FLAT_REPORT=build/acq_top/reports/flat_timing_func.slow_1p08V_125C_aged.rpt laypnr -threads 8 -no_splash -exit scripts/flat_timing.tcl > build/acq_top/logs/flat_timing_func.slow_1p08V_125C_aged.log 2>&1 || { tail -n 40 build/acq_top/logs/flat_timing_func.slow_1p08V_125C_aged.log; exit 1; }
    flat timing pass func   slow_1p08V_125C_aged  setup 0.317 ns, hold 0.398 ns, 4 partitions
-   FLAT_NETLIST=build/acq_top/final.v FLAT_SPEF=build/views/acq_top/spef/acq_top_fast_1p32V_m40C.spef FLAT_BLOCK_NETLIST="build/views/acq_group/acq_group.v" FLAT_BLOCK_SPEF="build/views/acq_group/spef/acq_group_fast_1p32V_m40C.spef" FLAT_MODE=func FLAT_SDC=constraints/acq_top/func.sdc SIGNOFF_CORNER=fast_1p32V_m40C LIB_FILES="/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_fast_1p32V_m55C.lib /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib" FLAT_REPORT=build/acq_top/reports/flat_timing_func.fast_1p32V_m40C.rpt laypnr -threads 8 -no_splash -exit scripts/flat_timing.tcl > build/acq_top/logs/flat_timing_func.fast_1p32V_m40C.log 2>&1 || { tail -n 40 build/acq_top/logs/flat_timing_func.fast_1p32V_m40C.log; exit 1; }
    flat timing pass func   fast_1p32V_m40C       setup 2.722 ns, hold 0.139 ns, 4 partitions
-   FLAT_NETLIST=build/acq_top/final.v FLAT_SPEF=build/views/acq_top/spef/acq_top_fast_1p32V_m40C_aged.spef FLAT_BLOCK_NETLIST="build/views/acq_group/acq_group.v" FLAT_BLOCK_SPEF="build/views/acq_group/spef/acq_group_fast_1p32V_m40C_aged.spef" FLAT_MODE=func FLAT_SDC=constraints/acq_top/func.sdc SIGNOFF_CORNER=fast_1p32V_m40C_aged LIB_FILES="build/grade/sg13g2_stdcell_fast_1p32V_m40C_aged.lib build/grade/RM_IHPSG13_1P_256x16_c2_bm_bist_fast_1p32V_m40C_aged.lib build/grade/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m40C_aged.lib build/grade/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m40C_aged.lib" FLAT_REPORT=build/acq_top/reports/flat_timing_func.fast_1p32V_m40C_aged.rpt laypnr -threads 8 -no_splash -exit scripts/flat_timing.tcl > build/acq_top/logs/flat_timing_func.fast_1p32V_m40C_aged.log 2>&1 || { tail -n 40 build/acq_top/logs/flat_timing_func.fast_1p32V_m40C_aged.log; exit 1; }
    flat timing pass func   fast_1p32V_m40C_aged  setup 2.618 ns, hold 0.126 ns, 4 partitions
-   FLAT_NETLIST=build/acq_top/final.v FLAT_SPEF=build/views/acq_top/spef/acq_top_typ_1p20V_25C.spef FLAT_BLOCK_NETLIST="build/views/acq_group/acq_group.v" FLAT_BLOCK_SPEF="build/views/acq_group/spef/acq_group_typ_1p20V_25C.spef" FLAT_MODE=func FLAT_SDC=constraints/acq_top/func.sdc SIGNOFF_CORNER=typ_1p20V_25C LIB_FILES="/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_typ_1p20V_25C.lib /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib" FLAT_REPORT=build/acq_top/reports/flat_timing_func.typ_1p20V_25C.rpt laypnr -threads 8 -no_splash -exit scripts/flat_timing.tcl > build/acq_top/logs/flat_timing_func.typ_1p20V_25C.log 2>&1 || { tail -n 40 build/acq_top/logs/flat_timing_func.typ_1p20V_25C.log; exit 1; }
    flat timing pass func   typ_1p20V_25C         setup 1.943 ns, hold 0.243 ns, 4 partitions
-   FLAT_NETLIST=build/acq_top/final.v FLAT_SPEF=build/views/acq_top/spef/acq_top_slow_1p08V_125C_aged.spef FLAT_BLOCK_NETLIST="build/views/acq_group/acq_group.v" FLAT_BLOCK_SPEF="build/views/acq_group/spef/acq_group_slow_1p08V_125C_aged.spef" FLAT_MODE=shift FLAT_SDC=constraints/acq_top/shift.sdc SIGNOFF_CORNER=slow_1p08V_125C_aged LIB_FILES="build/grade/sg13g2_stdcell_slow_1p08V_125C_aged.lib build/grade/RM_IHPSG13_1P_256x16_c2_bm_bist_slow_1p08V_125C_aged.lib build/grade/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C_aged.lib build/grade/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C_aged.lib" FLAT_REPORT=build/acq_top/reports/flat_timing_shift.slow_1p08V_125C_aged.rpt laypnr -threads 8 -no_splash -exit scripts/flat_timing.tcl > build/acq_top/logs/flat_timing_shift.slow_1p08V_125C_aged.log 2>&1 || { tail -n 40 build/acq_top/logs/flat_timing_shift.slow_1p08V_125C_aged.log; exit 1; }
    flat timing pass shift  slow_1p08V_125C_aged  setup 25.958 ns, hold 0.398 ns, 4 partitions
-   FLAT_NETLIST=build/acq_top/final.v FLAT_SPEF=build/views/acq_top/spef/acq_top_fast_1p32V_m40C.spef FLAT_BLOCK_NETLIST="build/views/acq_group/acq_group.v" FLAT_BLOCK_SPEF="build/views/acq_group/spef/acq_group_fast_1p32V_m40C.spef" FLAT_MODE=shift FLAT_SDC=constraints/acq_top/shift.sdc SIGNOFF_CORNER=fast_1p32V_m40C LIB_FILES="/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_fast_1p32V_m55C.lib /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib" FLAT_REPORT=build/acq_top/reports/flat_timing_shift.fast_1p32V_m40C.rpt laypnr -threads 8 -no_splash -exit scripts/flat_timing.tcl > build/acq_top/logs/flat_timing_shift.fast_1p32V_m40C.log 2>&1 || { tail -n 40 build/acq_top/logs/flat_timing_shift.fast_1p32V_m40C.log; exit 1; }
    flat timing pass shift  fast_1p32V_m40C       setup 28.349 ns, hold 0.139 ns, 4 partitions
-   FLAT_NETLIST=build/acq_top/final.v FLAT_SPEF=build/views/acq_top/spef/acq_top_fast_1p32V_m40C_aged.spef FLAT_BLOCK_NETLIST="build/views/acq_group/acq_group.v" FLAT_BLOCK_SPEF="build/views/acq_group/spef/acq_group_fast_1p32V_m40C_aged.spef" FLAT_MODE=shift FLAT_SDC=constraints/acq_top/shift.sdc SIGNOFF_CORNER=fast_1p32V_m40C_aged LIB_FILES="build/grade/sg13g2_stdcell_fast_1p32V_m40C_aged.lib build/grade/RM_IHPSG13_1P_256x16_c2_bm_bist_fast_1p32V_m40C_aged.lib build/grade/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m40C_aged.lib build/grade/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m40C_aged.lib" FLAT_REPORT=build/acq_top/reports/flat_timing_shift.fast_1p32V_m40C_aged.rpt laypnr -threads 8 -no_splash -exit scripts/flat_timing.tcl > build/acq_top/logs/flat_timing_shift.fast_1p32V_m40C_aged.log 2>&1 || { tail -n 40 build/acq_top/logs/flat_timing_shift.fast_1p32V_m40C_aged.log; exit 1; }
    flat timing pass shift  fast_1p32V_m40C_aged  setup 28.245 ns, hold 0.126 ns, 4 partitions
-   FLAT_NETLIST=build/acq_top/final.v FLAT_SPEF=build/views/acq_top/spef/acq_top_typ_1p20V_25C.spef FLAT_BLOCK_NETLIST="build/views/acq_group/acq_group.v" FLAT_BLOCK_SPEF="build/views/acq_group/spef/acq_group_typ_1p20V_25C.spef" FLAT_MODE=shift FLAT_SDC=constraints/acq_top/shift.sdc SIGNOFF_CORNER=typ_1p20V_25C LIB_FILES="/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_typ_1p20V_25C.lib /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib" FLAT_REPORT=build/acq_top/reports/flat_timing_shift.typ_1p20V_25C.rpt laypnr -threads 8 -no_splash -exit scripts/flat_timing.tcl > build/acq_top/logs/flat_timing_shift.typ_1p20V_25C.log 2>&1 || { tail -n 40 build/acq_top/logs/flat_timing_shift.typ_1p20V_25C.log; exit 1; }
    flat timing pass shift  typ_1p20V_25C         setup 27.571 ns, hold 0.243 ns, 4 partitions
    make signoff: boundary-budgets
    group          way       budget     taken      room     slack  worst_pin
