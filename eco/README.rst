@@ -10,11 +10,14 @@ testbench's directed cases for the new register are held in
 either order. ``functional_eco.tcl``, ``flow/eco.mk`` (not yet included
 by the Makefile), ``scripts/eco_cones.py`` and ``scripts/eco_design.py``
 build the ECO on the routed top of release 1.0.1, and
-``signoff/acq_top_eco.toml`` signs it off. They are in development: on a
-first trial layout the sign-off command's frozen, equivalence,
-electrical, slack and routing checks passed, while the clock slew of the
-new flops (review E1), scan, the project's other checks and a whole
-sign-off have not been run, and release 1.1 is not signed off.
+``signoff/acq_top_eco.toml`` signs it off. On the ECO's layout the sign-off
+command's frozen, equivalence, slack, electrical, routing, bench and
+gate-level checks passed, and so did the project's flat timing, clock
+slew, trunk, floorplan, GDS cell, scan and four-state checks. The
+boundary budget check fails on the partition's report pins, where the top
+now takes 5.59 ns of the 5.2 ns budget through the replay arbitration
+(``plan.rst``). No whole sign-off has run, and release 1.1 is not signed
+off.
 
 The register file holds the bit, and the merger captures it in a flop of
 its own at the east end of the north corridor. The merger keeps one

@@ -133,8 +133,8 @@ if {$stage eq "edit"} {
   set output_pins {X Y Q Q_N L_HI L_LO}
 
   # new registers and gates, each output on a net of its own. register and net names keep
-  # their brackets escaped, as the netlist reader left the start names, so that the DEF and
-  # the netlist written later name each bit as one object and not as a bus member.
+  # their brackets escaped, as the start names have them. with bare brackets the DEF read back
+  # by sign-off no longer matched 202 touched nets to their extracted parasitics.
   proc escaped {name} {
     return [string map {[ \\[ ] \\]} $name]
   }
@@ -260,7 +260,7 @@ if {$stage eq "edit"} {
   }
   foreach {iterm net} $rewired {
     if {[dict exists $driver_of $net]} {
-      foreach weight {1 2 3 4} {
+      foreach pull {1 2 3 4} {
         dict lappend fixed [dict get $driver_of $net] [center $iterm]
       }
     }
@@ -361,7 +361,7 @@ if {$stage eq "edit"} {
       if {[[$inst getMaster] getName] ne $master} {
         continue
       }
-      set output [[lindex [$inst getITerms] 0] getNet]
+      set output "NULL"
       foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} {
           set output [$iterm getNet]
@@ -476,7 +476,6 @@ if {$stage eq "edit"} {
       incr lane
     }
   }
-  set chains 0
   set checked {}
   foreach inst [dict keys $strip] {
     foreach iterm [$inst getITerms] {
@@ -510,7 +509,6 @@ if {$stage eq "edit"} {
       }
       puts "eco: [$net getName] crosses from the $side strip to [llength $far] pins on corridor lane $lane, ends on [$end getName]"
       incr lane
-      incr chains
     }
   }
 

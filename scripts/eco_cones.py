@@ -1,25 +1,8 @@
-"""Functional patch of a routed netlist from two syntheses of its RTL.
-
-The three netlists are simulated together on the same random words at their register outputs,
-ports, macro outputs and constants, which gives each net a signature. Each net also has a
-structural key in which buffers, delay cells, drive strengths, inverter pairs and the order of
-like pins do not count. Two nets are one function where their keys are equal, or where their
-signatures are equal and ABC's fraig then proves them equal. Synthesis rebuilds arithmetic
-differently from run to run, so keys alone would call most of the design changed, and
-signatures alone miss a change behind a wide decode, such as a new register address.
-
-An endpoint (register data and reset pins, macro and partition inputs, output ports) has
-changed where the old and the new synthesis differ on it. The new cone of each changed
-endpoint is walked back to the first nets that the routed netlist holds, and the gates in
-between are written out as a Tcl patch, with the routed nets that they meet.
-"""
-
 import argparse
 import os
 import random
 import re
 import subprocess
-import sys
 import tempfile
 from collections import defaultdict
 
@@ -164,6 +147,11 @@ class Netlist:
         return entry[0]
 
 
+# synthesis rebuilds arithmetic differently from run to run, so nets are matched by function. a
+# net's key is its structure without buffers, delay cells, drive strengths, inverter pairs and the
+# order of like pins, and its word is its value on random words at the register outputs, ports
+# and macro outputs. equal keys are one function, and equal words only once fraig proves them,
+# because random words miss a change behind a wide decode such as a new register address.
 class Functions:
     """structural keys and signatures of nets, shared by every netlist read"""
 

@@ -14,7 +14,7 @@ gds = "$eco/final.gds"
 
 [frozen]
 start = "build/acq_top/final.def"
-keep = ["placement", "pins", "pin_order", "outline"]
+keep = ["ports", "placement", "pins", "pin_order", "outline"]
 reason = "release 1.1 adds CONTROL.REPLAY_OFF as a functional ECO on the routed top of release 1.0.1; the cells under except are start gates and repair buffers of the changed cones (round robin, RF channel, replay_ready drive, report FIFO bit 92, CONTROL read-back), which drive nothing once their loads take the new logic and are removed"
 except = [
   "_29293_", "_29295_", "_29296_", "_29297_", "_29298_", "_29299_", "_29300_", "_29301_", "_29302_", "_29303_",
@@ -155,6 +155,10 @@ max = 0
 [[goal]]
 figure = "cells_added"
 max = 1000
+
+[[goal]]
+figure = "cells_removed"
+max = 250
 
 [[goal]]
 figure = "nets_rerouted"
