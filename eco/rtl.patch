@@ -1,5 +1,5 @@
 diff --git a/rtl/top/acq_merge.v b/rtl/top/acq_merge.v
-index 375549e..f5d355b 100644
+index 375549e..e45299c 100644
 --- a/rtl/top/acq_merge.v
 +++ b/rtl/top/acq_merge.v
 @@ -4,7 +4,7 @@ module acq_merge (
@@ -69,17 +69,27 @@ index 375549e..f5d355b 100644
    end
  
    always @(posedge clk or negedge rst_n) begin
-@@ -98,12 +113,57 @@ module acq_merge (
+@@ -98,16 +113,73 @@ module acq_merge (
  
    wire [92:0] report_head = reports[report_read_ptr];
  
 +  // replay decisions of each partition in report order, 1 to discard, at most ten as in the partition.
 +  // the head is read without a count check: a decision is in place from two cycles after its report,
-+  // and the replay is first offered ten cycles after it at the earliest.
++  // and the replay is first offered ten cycles after it at the earliest. a decision leaves in the cycle
++  // after its replay's last byte was taken, from a register, so that no partition pin reaches the queue:
++  // the partition offers its next replay ten cycles after that byte at the earliest, and holds at most
++  // ten replays in the cycle before, so the queue never holds more than ten.
 +  wire [3:0] decision_push;
-+  wire [3:0] decision_pop = replay_valid & replay_ready & replay_last;
++  reg  [3:0] decision_pop;
 +  wire [3:0] discard_head;
 +  genvar     partition;
++
++  always @(posedge clk or negedge rst_n) begin
++    if (!rst_n)
++      decision_pop <= 4'd0;
++    else
++      decision_pop <= replay_valid & replay_ready & replay_last;
++  end
 +
 +  generate
 +    for (partition = 0; partition < 4; partition = partition + 1) begin : decision_queue
@@ -87,17 +97,22 @@ index 375549e..f5d355b 100644
 +      reg  [3:0] count;
 +      wire       pop     = decision_pop[partition];
 +      wire       push    = decision_push[partition];
-+      wire [9:0] shifted = pop ? {1'b0, decisions[9:1]} : decisions;
-+      wire [3:0] index   = pop ? count - 4'd1 : count;
-+      wire [9:0] entry   = {9'd0, push & report_off} << index;
++      // both outcomes of a pop are formed from registers alone, so that the pop, which comes from
++      // replay_valid, only selects between them
++      wire [9:0] entry_kept   = {9'd0, push & report_off} << count;
++      wire [9:0] entry_popped = {9'd0, push & report_off} << (count - 4'd1);
++      wire [9:0] kept         = decisions | entry_kept;
++      wire [9:0] popped       = {1'b0, decisions[9:1]} | entry_popped;
++      wire [3:0] count_kept   = count + {3'd0, push};
++      wire [3:0] count_popped = count_kept - 4'd1;
 +
 +      always @(posedge clk or negedge rst_n) begin
 +        if (!rst_n) begin
 +          decisions <= 10'd0;
 +          count     <= 4'd0;
 +        end else begin
-+          decisions <= shifted | entry;
-+          count     <= count + {3'd0, push} - {3'd0, pop};
++          decisions <= pop ? popped : kept;
++          count     <= pop ? count_popped : count_kept;
 +        end
 +      end
 +
@@ -125,9 +140,42 @@ index 375549e..f5d355b 100644
    reg  [3:0]  replay_select;
 +  reg  [3:0]  engine_ready;
    reg         collecting;
-   reg  [5:0]  replay_k;
-   reg  [7:0]  replay_report;
-@@ -155,7 +215,7 @@ module acq_merge (
+-  reg  [5:0]  replay_k;
+-  reg  [7:0]  replay_report;
+-  reg         replay_window_lost;
+   reg  [63:0] assembly;
+   reg  [3:0]  assembly_count;
+   reg         assembly_last;
+@@ -122,7 +194,27 @@ module acq_merge (
+ 
+   wire [63:0] report_beat = {23'd0, report_head[92:84], report_head[83:76], 2'd0, report_head[75:70],
+                              2'd0, report_head[69:64], 4'd0, 4'd1};
+-  wire [63:0] header_beat = {22'd0, replay_window_lost, 1'b0, replay_report, 18'd0, replay_k, 4'd0, 4'd2};
++  // the replay header's fields come from the pins of the partition being served, which holds them over
++  // the whole replay (acq_group ports), so that the header has no register of its own and replay_valid
++  // reaches no field. the header is sent before the replay's seventeenth byte is taken.
++  wire [23:0] replay_rf;
++  reg  [5:0]  header_rf;
++  reg  [7:0]  header_number;
++  reg         header_lost;
++  integer     served;
++
++  always @(*) begin
++    header_rf     = 6'd0;
++    header_number = 8'd0;
++    header_lost   = 1'b0;
++    for (served = 0; served < 4; served = served + 1) begin
++      header_rf     = header_rf | ({6{replay_select[served]}} & replay_rf[6 * served +: 6]);
++      header_number = header_number | ({8{replay_select[served]}} & replay_number[8 * served +: 8]);
++      header_lost   = header_lost | (replay_select[served] & replay_lost[served]);
++    end
++  end
++
++  wire [63:0] header_beat = {22'd0, header_lost, 1'b0, header_number, 18'd0, header_rf, 4'd0, 4'd2};
+ 
+   always @(*) begin
+     case (mode)
+@@ -155,7 +247,7 @@ module acq_merge (
    wire replay_accept  = beat_accept & (mode == REPLAY) & ~header_pending;
    wire more_reports   = report_count != 5'd0;
    wire start_report   = boundary & more_reports;
@@ -136,44 +184,68 @@ index 375549e..f5d355b 100644
  
    // a report leaves the fifo with the first beat of its packet, and its timestamp waits for the second
    assign report_pop = beat_accept & (mode == REPORT_HEAD);
-@@ -174,13 +234,23 @@ module acq_merge (
-     pick = last_group;
-     for (offset = 3; offset >= 0; offset = offset - 1) begin
-       candidate = last_group + 2'd1 + offset[1:0];
--      if (replay_valid[candidate])
-+      if (replay_waiting[candidate])
-         pick = candidate;
-     end
+@@ -165,21 +257,33 @@ module acq_merge (
+       report_stamp <= report_head[63:0];
    end
  
-   wire [3:0] pick_select = 4'b0001 << pick;
- 
-+  // rf channel of each partition's replay, formed ahead of the pick. this keeps the adder off the path
-+  // from replay_valid, which the mask of discarded replays has made longer.
-+  wire [23:0] replay_rf;
+-  // round robin from the partition after the last one served
+-  reg  [1:0] pick;
+-  reg  [1:0] candidate;
+-  integer    offset;
+-
+-  always @(*) begin
+-    pick = last_group;
+-    for (offset = 3; offset >= 0; offset = offset - 1) begin
+-      candidate = last_group + 2'd1 + offset[1:0];
+-      if (replay_valid[candidate])
+-        pick = candidate;
++  // round robin from the partition after the last one served, as a one-hot pick. partition p is
++  // picked when it waits and no partition from the first in turn up to p waits. the first in turn
++  // comes from last_group alone, so replay_valid passes only the mask, one product and one sum.
++  wire [3:0] first_turn = 4'b0001 << (last_group + 2'd1);
++  wire [3:0] pick_select;
++  wire [1:0] pick = {pick_select[3] | pick_select[2], pick_select[3] | pick_select[1]};
 +
++  generate
++    for (partition = 0; partition < 4; partition = partition + 1) begin : round_robin
++      localparam [1:0] P1 = partition + 3;
++      localparam [1:0] P2 = partition + 2;
++      localparam [1:0] P3 = partition + 1;
++
++      assign pick_select[partition] = replay_waiting[partition] &
++        (first_turn[partition] |
++         (first_turn[P1] & ~replay_waiting[P1]) |
++         (first_turn[P2] & ~replay_waiting[P2] & ~replay_waiting[P1]) |
++         (first_turn[P3] & ~replay_waiting[P3] & ~replay_waiting[P2] & ~replay_waiting[P1]));
+     end
+-  end
++  endgenerate
+ 
+-  wire [3:0] pick_select = 4'b0001 << pick;
++  // rf channel of each partition's replay
 +  generate
 +    for (partition = 0; partition < 4; partition = partition + 1) begin : replay_rf_channel
 +      assign replay_rf[6 * partition +: 6] = 6'd10 * partition + {2'b00, replay_channel[4 * partition +: 4]};
 +    end
 +  endgenerate
-+
+ 
    always @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-       mode           <= IDLE;
-@@ -205,15 +275,17 @@ module acq_merge (
- 
-   always @(posedge clk) begin
-     if (start_replay) begin
--      replay_k           <= {pick, 3'b000} + {3'b000, pick, 1'b0} + {2'b00, replay_channel[4 * pick +: 4]};
-+      replay_k           <= replay_rf[6 * pick +: 6];
-       replay_report      <= replay_number[8 * pick +: 8];
-       replay_window_lost <= replay_lost[pick];
+@@ -203,17 +307,13 @@ module acq_merge (
      end
    end
  
-+  assign replay_ready = engine_ready | discard_ready;
+-  always @(posedge clk) begin
+-    if (start_replay) begin
+-      replay_k           <= {pick, 3'b000} + {3'b000, pick, 1'b0} + {2'b00, replay_channel[4 * pick +: 4]};
+-      replay_report      <= replay_number[8 * pick +: 8];
+-      replay_window_lost <= replay_lost[pick];
+-    end
+-  end
++  wire replay_turn = boundary & ~more_reports;
 +
++  assign replay_ready = engine_ready | discard_ready;
+ 
    // replay bytes, eight to a beat, with one beat held behind the assembly
 -  wire       byte_taken = |(replay_valid & replay_ready);
 -  wire       byte_last  = |(replay_last & replay_ready);
@@ -182,7 +254,7 @@ index 375549e..f5d355b 100644
    reg  [7:0] byte_data;
    integer    g;
    integer    lane;
-@@ -221,7 +293,7 @@ module acq_merge (
+@@ -221,7 +321,7 @@ module acq_merge (
    always @(*) begin
      byte_data = 8'd0;
      for (g = 0; g < 4; g = g + 1)
@@ -191,7 +263,25 @@ index 375549e..f5d355b 100644
          byte_data = byte_data | replay_data[8 * g +: 8];
    end
  
-@@ -239,7 +311,7 @@ module acq_merge (
+@@ -230,7 +330,16 @@ module acq_merge (
+   wire [3:0] assembly_count_next = assembly_base + {3'd0, byte_taken};
+   wire       replay_beat_valid_next = assembly_move | (replay_beat_valid & ~replay_accept);
+   wire       collecting_next = start_replay | (collecting & ~(byte_taken & byte_last));
+-  wire       room_next = (assembly_count_next != 4'd8) | ~replay_beat_valid_next;
++  // room for one more byte after this cycle, with the byte taken in this cycle, which comes from
++  // replay_valid, as the last select
++  wire       room_taken = (assembly_base != 4'd7) | ~replay_beat_valid_next;
++  wire       room_idle  = (assembly_base != 4'd8) | ~replay_beat_valid_next;
++  wire       room_next  = byte_taken ? room_taken : room_idle;
++  // engine_ready as below: the pick at a replay's start, else the replay's partition while it is
++  // collected and there is room. a pick is one-hot and empty where no replay waits, so the start
++  // term needs only the turn, and the other term is written out so that start_replay passes one gate.
++  wire       keep_collecting = ~start_replay & collecting & ~(byte_taken & byte_last) & room_next;
++  wire [3:0] engine_ready_next = ({4{replay_turn}} & pick_select) | ({4{keep_collecting}} & replay_select);
+ 
+   always @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+@@ -239,7 +348,7 @@ module acq_merge (
        assembly_last     <= 1'b0;
        replay_beat_valid <= 1'b0;
        replay_beat_last  <= 1'b0;
@@ -200,23 +290,22 @@ index 375549e..f5d355b 100644
      end else begin
        collecting        <= collecting_next;
        assembly_count    <= assembly_count_next;
-@@ -248,11 +320,11 @@ module acq_merge (
+@@ -247,12 +356,7 @@ module acq_merge (
+       replay_beat_valid <= replay_beat_valid_next;
        if (assembly_move)
          replay_beat_last <= assembly_last;
-       if (start_replay)
+-      if (start_replay)
 -        replay_ready <= pick_select;
-+        engine_ready <= pick_select;
-       else if (collecting_next && room_next)
+-      else if (collecting_next && room_next)
 -        replay_ready <= replay_select;
-+        engine_ready <= replay_select;
-       else
+-      else
 -        replay_ready <= 4'd0;
-+        engine_ready <= 4'd0;
++      engine_ready      <= engine_ready_next;
      end
    end
  
 diff --git a/rtl/top/acq_regs.v b/rtl/top/acq_regs.v
-index 39eb171..3112309 100644
+index 39eb171..ce48d34 100644
 --- a/rtl/top/acq_regs.v
 +++ b/rtl/top/acq_regs.v
 @@ -8,6 +8,7 @@ module acq_regs (
@@ -227,6 +316,15 @@ index 39eb171..3112309 100644
    output reg          coef_valid,
    output reg          coef_write,
    output reg  [6:0]   coef_addr,
+@@ -27,7 +28,7 @@ module acq_regs (
+   input  wire         break_marked
+ );
+ 
+-  localparam [31:0] BLOCK_ID = 32'h4D410100;
++  localparam [31:0] BLOCK_ID = 32'h4D410101;
+ 
+   // address decode
+   wire local_space     = access_addr[15:6] == 10'd0;
 @@ -52,6 +53,7 @@ module acq_regs (
    wire local_read  = start & local_space & ~access_write;
    wire status_write    = local_write & (access_addr[5:2] == 4'h1);
@@ -289,7 +387,7 @@ index eb9ebf2..29d8a1b 100644
    );
  
 diff --git a/tests/unit/top_ahb_tb.sv b/tests/unit/top_ahb_tb.sv
-index a6f9bd8..706f248 100644
+index a6f9bd8..ee8c35c 100644
 --- a/tests/unit/top_ahb_tb.sv
 +++ b/tests/unit/top_ahb_tb.sv
 @@ -54,6 +54,7 @@ module top_ahb_tb;
@@ -308,8 +406,21 @@ index a6f9bd8..706f248 100644
      .coef_valid      (coef_valid),
      .coef_write      (coef_write),
      .coef_addr       (coef_addr),
-@@ -608,6 +610,7 @@ module top_ahb_tb;
-     expect_read(16'h0000, 32'h4D410100, "ID");
+@@ -531,7 +533,7 @@ module top_ahb_tb;
+         if (t.write)
+           bin_model = value[5:0];
+       end else if (t.addr == 16'h0000) begin
+-        expected.push_back(32'h4D410100);
++        expected.push_back(32'h4D410101);
+       end else begin
+         expected.push_back(32'd0);
+       end
+@@ -605,9 +607,10 @@ module top_ahb_tb;
+ 
+     // identification and reset values
+     if (verbose) $display("%0t: identification and reset values", $realtime);
+-    expect_read(16'h0000, 32'h4D410100, "ID");
++    expect_read(16'h0000, 32'h4D410101, "ID");
      expect_read(16'h0004, 32'd0, "STATUS after reset");
      expect_read(16'h0008, 32'd45, "BIN_BASE after reset");
 +    expect_read(16'h000C, 32'd0, "CONTROL after reset");
@@ -325,7 +436,7 @@ index a6f9bd8..706f248 100644
      expect_read(16'h0028, 32'd0, "unmapped 0x0028");
      expect_read(16'h03FC, 32'd0, "unmapped 0x03FC");
      expect_read(16'h0600, 32'd0, "unmapped 0x0600");
-@@ -625,7 +628,7 @@ module top_ahb_tb;
+@@ -625,11 +628,11 @@ module top_ahb_tb;
      coef_before = coef_requests;
      for (int p = 0; p < 4; p++)
        requests_before[p] = group_requests[p];
@@ -334,6 +445,11 @@ index a6f9bd8..706f248 100644
      write_word(16'h0000, 32'hFFFFFFFF);
      write_word(16'h0600, 32'hFFFFFFFF);
      write_word(16'h2400, 32'hFFFFFFFF);
+-    expect_read(16'h0000, 32'h4D410100, "ID after a write");
++    expect_read(16'h0000, 32'h4D410101, "ID after a write");
+     expect_read(16'h0008, 32'd45, "BIN_BASE after unmapped writes");
+     check(coef_requests == coef_before, "unmapped writes reach no coefficient");
+     for (int p = 0; p < 4; p++)
 @@ -641,6 +644,14 @@ module top_ahb_tb;
      check(bin_base == 6'd7, "bin_base output");
      write_word(16'h0008, 32'd45);
