@@ -664,6 +664,79 @@ if {$stage eq "edit"} {
     [$flop findITerm SCE] connect $best
   }
 
+  # registers that the change no longer has leave their scan chains, which close over them, and
+  # their clock leaves. their D cones go with the sweep below, like any cone that lost its endpoint.
+  proc leads_to_scan {net scan_masters} {
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[$master getName] in $scan_masters && [[$iterm getMTerm] getName] eq "SCD"} {
+        return 1
+      }
+      if {[regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]]} {
+        foreach out [[$iterm getInst] getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [leads_to_scan [$out getNet] $scan_masters]} {
+            return 1
+          }
+        }
+      }
+    }
+    return 0
+  }
+  set gone_removed {}
+  set gone_outputs {}
+  foreach name $eco_gone_registers {
+    set flop [$block findInst $name]
+    if {$flop eq "NULL" || [[$flop getMaster] getName] ni $scan_masters} {
+      error "register $name that the change drops is not a scan flop of the start layout"
+    }
+    set scan_source [[$flop findITerm SCD] getNet]
+    set output [[$flop findITerm Q] getNet]
+    set moved 0
+    foreach load [$output getITerms] {
+      if {[$load isOutputSignal]} {
+        continue
+      }
+      set inst [$load getInst]
+      set master [[$inst getMaster] getName]
+      set scan_load [expr {$master in $scan_masters && [[$load getMTerm] getName] eq "SCD"}]
+      if {!$scan_load && [regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [leads_to_scan [$out getNet] $scan_masters]} {
+            set scan_load 1
+          }
+        }
+      }
+      if {$scan_load} {
+        $load disconnect
+        $load connect $scan_source
+        touch $scan_source
+        incr moved
+      }
+    }
+    if {$moved != 1} {
+      error "register $name leads its scan chain on to $moved loads, not one"
+    }
+    foreach iterm [$flop getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        touch $net
+        if {[[$iterm getMTerm] getName] eq "D"} {
+          lappend lost [$net getName]
+        }
+      }
+    }
+    lappend gone_outputs [$output getName]
+    lappend gone_removed [$flop getName] [[$flop getMaster] getName]
+    odb::dbInst_destroy $flop
+  }
+  puts "eco: [expr {[llength $gone_removed] / 2}] registers that the change drops removed from their chains"
+
   # scan chains: the east band of chain i runs from u_group3's scan output to scan_out[i], and
   # its west band from scan_in[i] to u_group0. each band is read back from its end.
   proc band {net scan_masters} {
@@ -830,6 +903,14 @@ if {$stage eq "edit"} {
     odb::dbInst_destroy $gate
     odb::dbNet_destroy $net
   }
+  # outputs of the dropped registers whose last readers went with the sweep
+  foreach name $gone_outputs {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+  set removed [concat $gone_removed $removed]
   set channel [open $reports/eco_removed.tsv w]
   foreach {name master} $removed {
     puts $channel "$name\t$master"
@@ -970,6 +1051,45 @@ if {$stage eq "route"} {
     }
   }
   puts "eco: [llength $held] start nets and cells held through repair"
+
+  # the partitions' output budgets. a partition may drive each budgeted output as late as its
+  # budget allows, so at the budget's corner repair sees every such pin that late, plus the margin
+  # that the boundary budget check keeps: a touched path from it then meets the check where it
+  # meets timing. a budget counts from the mean clock arrival at the partition's registers, which
+  # is its clock pin's arrival plus the partition's own mean insertion from its clock report.
+  source $::env(BOUNDARY_BUDGETS)
+  set insertion ""
+  set clocks [open $::env(BLOCK_CLOCKS)]
+  foreach line [split [read $clocks] "\n"] {
+    if {[lindex $line 0] eq $budget_clock && [lindex $line 1] eq $::env(BOUNDARY_CORNER) && [lindex $line 2] eq "registers"} {
+      set insertion [lindex $line 5]
+    }
+  }
+  close $clocks
+  if {$insertion eq ""} {
+    error "no mean register insertion of $budget_clock at $::env(BOUNDARY_CORNER) in $::env(BLOCK_CLOCKS)"
+  }
+  set period [get_property [get_clocks $budget_clock] period]
+  set budget_pins 0
+  foreach partition [get_cells -filter "ref_name == $::env(BLOCK_NAME)"] {
+    set clock_pin [get_pins [get_full_name $partition]/$budget_clock]
+    foreach {group way ports budget} $port_budgets {
+      if {$way ne "output"} {
+        continue
+      }
+      set arc [expr {$insertion + $period - $::env(BUDGET_UNCERTAINTY) - $budget + $::env(BOUNDARY_MARGIN)}]
+      foreach port $ports {
+        foreach pin [get_pins -quiet [get_full_name $partition]/$port] {
+          set_assigned_delay -cell -max -corner $::env(BOUNDARY_CORNER) -from $clock_pin -to $pin $arc
+          incr budget_pins
+        }
+      }
+    }
+  }
+  if {$budget_pins == 0} {
+    error "no partition output pin of a budget group"
+  }
+  puts [format "eco: %d partition outputs at their budgets, mean insertion %.3f ns" $budget_pins $insertion]
 
   estimate_parasitics -placement
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN)

@@ -112,13 +112,18 @@ $(RESULTS_DIR)/eco_patch.tcl: $(RESULTS_DIR)/synth.v $(ECO_START)/synth.v $(ECO_
 	  --lef $(SC_LEF) $(ADDITIONAL_LEFS) --liberty $(firstword $(GRADED_LIBS)) --rename '$(ECO_RENAMES)' --out $@,cones)
 	head -n 3 $(RESULTS_DIR)/logs/cones.log
 
-ECO_RUN = REPAIR_CORNERS="$(REPAIR_CORNERS)" ECO_START=$(ECO_START)/final.odb ECO_PATCH=$(RESULTS_DIR)/eco_patch.tcl $(ROUTER) eco/functional_eco.tcl
+# repair sees the partitions' outputs at their budgets (BUDGET_UNCERTAINTY is the setup uncertainty
+# of the top's func constraints, from which the boundary budget check counts)
+ECO_BLOCK_CLOCKS = build/views/$(BLOCK_NAME)/$(BLOCK_NAME)_clocks.rpt
+ECO_RUN = REPAIR_CORNERS="$(REPAIR_CORNERS)" ECO_START=$(ECO_START)/final.odb ECO_PATCH=$(RESULTS_DIR)/eco_patch.tcl \
+  BOUNDARY_BUDGETS=$(BOUNDARY_BUDGETS) BOUNDARY_MARGIN=$(BOUNDARY_MARGIN) BOUNDARY_CORNER=$(BOUNDARY_CORNER) \
+  BLOCK_CLOCKS=$(ECO_BLOCK_CLOCKS) BUDGET_UNCERTAINTY=0.22 $(ROUTER) eco/functional_eco.tcl
 
 $(RESULTS_DIR)/eco_edit.odb: $(ECO_START)/final.odb $(RESULTS_DIR)/eco_patch.tcl $(LEVEL_SETUP) eco/functional_eco.tcl flow/eco.mk
 	$(call run,ECO_STAGE=edit $(ECO_RUN),eco_edit)
 	grep '^eco:' $(RESULTS_DIR)/logs/eco_edit.log | grep -v ' on chain \| sinks, ' | tail -n 30
 
-$(RESULTS_DIR)/eco_route.odb: $(RESULTS_DIR)/eco_edit.odb $(LEVEL_SETUP) eco/functional_eco.tcl flow/eco.mk
+$(RESULTS_DIR)/eco_route.odb: $(RESULTS_DIR)/eco_edit.odb $(LEVEL_SETUP) eco/functional_eco.tcl flow/eco.mk $(BOUNDARY_BUDGETS) $(ECO_BLOCK_CLOCKS)
 	$(call run,ECO_STAGE=route $(ECO_RUN),eco_route)
 	grep '^eco:' $(RESULTS_DIR)/logs/eco_route.log | tail -n 30
 

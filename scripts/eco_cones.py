@@ -503,6 +503,10 @@ def main():
             out.write(f"  {{{instance}}} {pin} {{{new_ends[(owner, pin)]}}}\n")
         out.write("}\n")
         out.write("set eco_removed {" + " ".join("{" + " ".join(end) + "}" for end in removed) + "}\n")
+        # registers that the new synthesis no longer has at all, by their routed names
+        live = {owner for owner, _ in new_ends}
+        gone = sorted({routed_flops[owner] for owner, _ in removed if owner in routed_flops and owner not in live})
+        out.write("set eco_gone_registers {" + " ".join("{" + name + "}" for name in gone) + "}\n")
 
     print(f"eco_cones: {len(changed)} changed endpoints, {len(copied)} gates to copy, "
           f"{len(new_registers)} new registers, {len(removed)} endpoints gone")
