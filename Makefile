@@ -177,7 +177,7 @@ eco-except-write: eco
 # both levels of release 1.0.1 to GDS and the ECO of release 1.1 on its routed top, the sign-off
 # command on all three, then the project's own checks on the final netlists and layouts of each.
 # every step runs even after a failure, and the summary names the failed and missing ones.
-SIGNOFF_BUILD = finish-group synth-top floorplan-top place-top cts-top route-top finish-top views eco
+SIGNOFF_BUILD = finish-group synth-top floorplan-top place-top cts-top route-top finish-top views eco eco-views
 SIGNOFF_CHECKS = signoff-group signoff-top xcheck xcheck-netlist scan-sim trunk-group trunk-top gds-cells-group gds-cells-top \
   clock-slew-group clock-slew-top flat-timing boundary-budgets check-outline-group check-outline-top check-final-group check-final-top \
   eco-except signoff-eco eco-checks

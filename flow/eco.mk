@@ -66,6 +66,13 @@ eco-xcheck: eco-tree
 eco-xcheck-netlist: eco-finish
 	$(ECO_MAKE) eco-sims-xcheck-netlist
 
+# hand-off views of release 1.1's top, in $(ECO_DIR)/views, as release 1.0.1's are made
+.PHONY: eco-views
+eco-views: eco-finish
+	$(MAKE) --no-print-directory -f flow/level.mk -f flow/views.mk LEVEL=acq_top RESULTS_DIR=$(ECO_DIR) \
+	  DESIGN_JSON=$(ECO_DIR)/acq_top_eco.json FINISH_SOURCE=eco_route VIEWS_DIR=$(ECO_DIR)/views \
+	  VIEW_SIGNOFF=signoff/acq_top_eco.toml VIEW_SIGNOFF_FLAGS="-D eco=$(ECO_DIR)" level-views
+
 ECO_CHECKS = eco-flat-timing eco-boundary-budgets eco-clock-slew eco-trunk eco-check-outline eco-check-final eco-gds-cells \
   eco-scan-sim eco-xcheck eco-xcheck-netlist
 eco-checks:

@@ -23,6 +23,9 @@ integration-figures: views
 else
 
 VIEWS_DIR = build/views/$(LEVEL)
+# the sign-off configuration whose extraction gives the views' parasitics (the ECO names its own)
+VIEW_SIGNOFF = signoff/$(LEVEL).toml
+VIEW_SIGNOFF_FLAGS =
 VIEW = $(VIEWS_DIR)/$(DESIGN_NAME)
 VIEW_MODES = func shift
 
@@ -67,8 +70,8 @@ $(VIEW).lef $(VIEW)_logic.v &: $(FINAL)/final.odb scripts/views.tcl
 	$(call view_run,VIEW=abstract VIEWS_DIR=$(VIEWS_DIR) VIEW_LAYOUT=$< $(ROUTER) scripts/views.tcl,abstract)
 
 # parasitics of every corner, as sign-off extracts them into its own output folder
-$(VIEW_SPEFS) &: $(FINAL)/final.def signoff/$(LEVEL).toml
-	$(call view_run,signoff run signoff/$(LEVEL).toml --only parasitics -j $(PNR_THREADS) --out $(VIEWS_DIR)/signoff,parasitics)
+$(VIEW_SPEFS) &: $(FINAL)/final.def $(VIEW_SIGNOFF)
+	$(call view_run,signoff run $(VIEW_SIGNOFF) $(VIEW_SIGNOFF_FLAGS) --only parasitics -j $(PNR_THREADS) --out $(VIEWS_DIR)/signoff,parasitics)
 	mkdir -p $(VIEWS_DIR)/spef
 	for corner in $(VIEW_CORNERS); do cp $(VIEWS_DIR)/signoff/parasitics/$$corner.spef $(VIEWS_DIR)/spef/$(DESIGN_NAME)_$$corner.spef || exit 1; done
 
