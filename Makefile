@@ -107,6 +107,8 @@ model:
 test:
 	signoff run signoff/acq_group.toml --only lock,design,bench,coverage,mutants --out build/test/acq_group
 	signoff run signoff/acq_top.toml --only lock,design,bench,coverage,mutants --out build/test/acq_top
+	$(MAKE) --no-print-directory eco-tree ECO_DIR=build/test/eco
+	signoff run signoff/acq_top_eco.toml -D eco=build/test/eco --only lock,design,bench,coverage,mutants --out build/test/acq_top_eco
 
 grade-test: grade
 	python3 grade/test_grade.py

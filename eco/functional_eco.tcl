@@ -613,7 +613,13 @@ if {$stage eq "edit"} {
         break
       }
     }
-    set buffer [create_cell [[$leaf_driver getMaster] getName] eco_clock_leaf_$leaf_buffers]
+    # that leaf's buffer, but no weaker than the tree's usual leaf buffer: a buf_1 leaf with eight
+    # new flops broke the register clock slew limit at the typical corner (155 ps)
+    set master [[$leaf_driver getMaster] getName]
+    if {[lsearch -exact $::env(ECO_CLOCK_LEAF_WEAK) $master] >= 0} {
+      set master $::env(ECO_CLOCK_LEAF_MASTER)
+    }
+    set buffer [create_cell $master eco_clock_leaf_$leaf_buffers]
     set leaf [odb::dbNet_create $block eco_clock_leaf_${leaf_buffers}_out]
     $leaf setSigType CLOCK
     [$buffer findITerm A] connect $parent

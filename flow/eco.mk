@@ -93,6 +93,10 @@ ECO_START = build/acq_top
 ECO_RENAMES = u_merge.replay_ready[=u_merge.engine_ready[
 # a new flop joins a clock leaf whose sinks centre within this many um, else a new leaf buffer
 export ECO_CLOCK_REACH = 60
+# a new leaf buffer takes the master of the nearest leaf's buffer, except a weaker one than the
+# tree's usual leaf buffer (sg13g2_buf_2, 830 of its 1,255 leaves)
+export ECO_CLOCK_LEAF_WEAK = sg13g2_buf_1
+export ECO_CLOCK_LEAF_MASTER = sg13g2_buf_2
 # the paths from the partitions' replay ports through the new round robin read about 0.4 ns
 # worse in flat timing on sign-off's extraction than on the flow's, so their repair keeps margin
 export ECO_SETUP_MARGIN = 0.5
