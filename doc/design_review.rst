@@ -21,8 +21,8 @@ README's figures. That reading gave H1 to H6, fixed in release 1.0.1.
 Before the functional ECO of release 1.1 was built, its specification
 and ECO plan were reviewed in a pass with no part in them, which worked
 concrete cases through them, the RTL patch and the routed top of
-release 1.0.1 (E1 to E5). The specification fix of E4 is made. E1, E2,
-E3 and E5 are open until the ECO is built and signed off.
+release 1.0.1 (E1 to E5), and the ECO's own checks added E6. Each is fixed in the ECO as built; the
+figures are those of the ECO build that the release run repeats.
 
 .. list-table::
    :header-rows: 1
@@ -352,26 +352,33 @@ E3 and E5 are open until the ECO is built and signed off.
        0.69 ns of clock slew against 0.4 ns, and clocks the flops about
        0.5 ns late.
      - serious
-     - (open) The new flops stand in the merger's own rows, with only the
-       OR gates beside the pins, and ``replay_off_local`` at the north end
-       of those rows, with the corridor chain carried down the east strip.
-     - clock slew check and flat timing of the ECO's layout (not yet run)
+     - The new flops stand in the merger's own rows, with only the OR
+       gates beside the pins. A new flop joins an existing leaf with room
+       within 60 um, else a new leaf buffer beside a cluster of at most
+       eight, on the parent net of the nearest leaf, no weaker than
+       ``sg13g2_buf_2``. Worst clock slew 0.258 ns at the aged slow corner;
+       the sign-off clock items pass (a ``buf_1`` leaf had given 155 ps
+       against 150 ps at the typical corner, and was fixed).
+     - clock slew check, flat timing and sign-off clocks of the ECO's
+       layout
    * - E2
      - Each OR in front of a partition's ``replay_ready`` pin cannot have
        both its flops beside it, because ``engine_ready`` keeps the place
        of the old ``replay_ready`` flop (1,565 um from ``u_group3``'s pin).
      - minor
-     - (open) ``discard_ready[p]`` stands beside ``engine_ready[p]``, and
-       both are routed to the OR at the pin (2.13 ns of the 2.9 ns budget
-       taken today, about 0.2 ns more).
-     - boundary budget check of the ECO's layout (not yet run)
+     - ``discard_ready[p]`` stands in the merger's rows, and both flops
+       are routed to the OR at the pin: the top takes 2.27 ns of the
+       2.9 ns ``replay_ready`` budget (2.13 ns in release 1.0.1).
+     - boundary budget check of the ECO's layout
    * - E3
      - ``ID`` keeps its value, so a host can tell release 1.1 only by
        writing ``CONTROL`` at 1 and back, which discards the replays of
        every report decided in between.
      - minor
-     - (open) Raise the version field of ``ID`` in release 1.1.
-     - top bench ``ahb`` run (to be changed with the RTL patch)
+     - ``ID`` reads 0x4D410101 in release 1.1 (interface specification,
+       register map); the model, the cases and both benches expect it.
+     - top bench ``ahb``, ``reset_ahb`` and ``cross_ahb`` runs and the
+       unit bench ``ahb`` (they fail on release 1.1 with the old value)
    * - E4
      - "With ``CONTROL`` at 0 the stream is that of release 1.0.1" is
        false after a write from 1 to 0: a report valid in cycle w + 1 is
@@ -385,8 +392,25 @@ E3 and E5 are open until the ECO is built and signed off.
        but keeps ``placement`` in the ``[frozen]`` table, which counts
        every removed start cell, and gives no keep list.
      - minor
-     - (open) The ``[frozen]`` table keeps ports, pins, pin order and
-       outline, and placement with the removed cells listed under
-       ``except`` with their reason, and the goals bound the cells
-       removed.
-     - frozen check of the ECO's sign-off configuration (not yet run)
+     - The ``[frozen]`` table keeps ports, pins, pin order, outline and
+       placement, with the 514 removed cells (diodes aside) listed under
+       ``except`` with their reason, written from the build by
+       ``scripts/eco_except.py`` and checked by ``make eco-except``; the
+       goals bound the cells removed at 600.
+     - frozen check of the ECO's sign-off configuration (0 changes
+       outside the list), make eco-except
+   * - E6
+     - Found by the boundary budget check on the first ECO build, not by
+       the review: the mask of discarded replays, the rotating pick and
+       the selection of the header fields put 17 gate levels behind
+       ``replay_valid``, and the top took 5.59 ns of the 5.2 ns report
+       budget; later, the ``CONTROL`` read's copied cone took 5.17 ns of
+       the 5.3 ns readback budget.
+     - serious
+     - One-hot pick, header read from the served partition's pins, the
+       decision queue popped from a register, and repair that sees the
+       partitions' outputs at their budgets (ECO plan, Timing). The top
+       takes 4.15 ns of the report budget and 4.96 ns of the readback
+       budget; the readback group keeps only 0.34 ns of room, as in
+       release 1.0.1.
+     - boundary budget check of the ECO's layout

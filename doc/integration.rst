@@ -1053,6 +1053,49 @@ run the two picks differ in arrival by at most 3.6 ps at the partition
 (at ``typ_1p20V_25C``) and 4.3 ps at the top (``core_clk`` at
 ``fast_1p32V_m40C``).
 
+Release 1.1
+-----------
+
+Release 1.1 is the routed top of release 1.0.1 with the functional ECO
+of ``CONTROL.REPLAY_OFF`` (``eco/plan.rst``). The partition is untouched
+and keeps its views in ``build/views/acq_group``. The figures here are
+from the ECO build of commit ``99a4328``, which the release run repeats.
+
+What the chip sees differently:
+
+- Register map: ``CONTROL`` at 0x000C (RW, reset 0, bit 0 ``REPLAY_OFF``;
+  interface specification, Replays off), where release 1.0.1 answers an
+  unmapped address, and ``ID`` reads 0x4D410101 in place of 0x4D410100.
+  With ``CONTROL`` left at 0 the stream is that of release 1.0.1, beat
+  for beat.
+- Views: ``make eco-views`` writes release 1.1's views of the top into
+  ``build/eco/views`` as ``make views`` does for release 1.0.1. The
+  abstract ``acq_top.lef`` is the same file as release 1.0.1's (no line
+  differs): outline, pins, pin order, supply pins and blockages are
+  unchanged, which the ECO's frozen check also shows. The GDS, the
+  netlists, the parasitics, the timing views and the constraints are new.
+  A chip that places release 1.0.1 takes release 1.1 by swapping these
+  files, with no change to its floorplan or routing.
+- Clock: ten new leaf buffers on ``core_clk`` (``eco_clock_leaf_0`` to
+  ``_9``, ``sg13g2_buf_2``) on the parent nets of existing leaves, which
+  stay on the trunk rule (335 ``core_clk`` trunk nets, all on Metal4 and
+  Metal5 at 0.40 um). The clock pin's insertion to the registers is
+  2.407 to 2.766 ns at the aged slow corner (mean 2.544 ns, 8,139
+  registers), against 2.407 to 2.679 ns (mean 2.533 ns, 8,087) in release
+  1.0.1; the latest registers are the ECO's new flops. The partition
+  clock pins are reached at 1.319 to 1.363 ns, as before.
+- Scan: the top's flops on chains 0 to 7 are 1,018 (chains 0 to 2) and
+  1,017 (chains 3 to 7), so the chains are 3,822 (0, 2), 3,826 (1),
+  3,825 (3, 5, 7) and 3,821 (4, 6) flops long with the partitions'
+  shares; chains 8 and 9 keep 620 and 97. The test ports and modes are
+  those of release 1.0.1.
+- Timing: flat timing with the partitions linked gives setup +0.298 ns
+  at the aged slow corner and hold +0.105 ns at the aged fast corner.
+  The top takes 4.15 ns of the partition's 5.2 ns report budget (4.68 ns
+  in release 1.0.1), 2.27 ns of the 2.9 ns ``replay_ready`` budget
+  (2.13 ns) and 4.96 ns of the 5.3 ns readback budget (unchanged); the
+  other groups are unchanged.
+
 Open items
 ----------
 

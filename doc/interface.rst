@@ -311,8 +311,8 @@ in which it rises.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x4D410100
-     - block identifier and version
+     - 0x4D410100 (release 1.0 and 1.0.1), 0x4D410101 (release 1.1)
+     - block identifier [31:16] and release [15:0]
    * - 0x0004
      - ``STATUS``
      - RW1C
@@ -508,9 +508,12 @@ therefore delays no report and no replay of another partition, and its
 partition then starts its next replay as after a replay taken without a
 pause. Kept replays are served in round robin over the partitions whose
 waiting replay is kept, and a discarded replay does not move the round
-robin. ``ID`` keeps its value in release 1.1, so a host tells the
-releases apart by writing ``CONTROL`` and reading it back. A partition has at most ten replays queued or in
-progress, so the merger holds at most ten decisions for each partition.
+robin. ``ID`` reads 0x4D410101 in release 1.1, so a host tells the
+releases apart without writing ``CONTROL``. A partition has at most ten
+replays queued or in progress, so the merger holds at most ten decisions
+for each partition. A decision leaves the merger in the cycle after its
+replay's last byte was taken, before the partition can offer its next
+replay (ten cycles after that byte at the earliest).
 
 acq_group ports
 ---------------

@@ -909,11 +909,67 @@ first placement of the turned SRAMs with one capture band along the whole
 edge failed the reach rule on 18 flops, up to 390 um from their pins,
 which led to the band's six pieces.
 
+Release 1.1
+-----------
+
+Release 1.1 (``CONTROL.REPLAY_OFF``, as an ECO on the routed top of
+release 1.0.1) is verified from the patched tree that ``make eco``
+writes to ``build/eco/tree`` (``eco/rtl.patch`` and ``eco/bench.patch``).
+Its sign-off configuration ``signoff/acq_top_eco.toml`` runs the top bench
+on that tree with the runs above and one more:
+
+.. list-table:: Runs added in release 1.1
+   :header-rows: 1
+
+   * - Run
+     - Cases
+     - Checks beyond the cases' packets and reads
+   * - ``replay_off``
+     - ``replay_off`` (``tests/cases/README.rst``)
+     - replays off across frames in which twelve channels report; each
+       of two partitions discards ten replays one after another, and its
+       ``REPLAYS`` and ``SAMPLES_LOST`` counts are exact; ``CONTROL``
+       written within two bursts of reports in consecutive cycles, where
+       the decisions must show the old value and then the new one, and
+       the first report with the new value must put the write's core
+       cycle w two cycles before its timestamp; replays turned off while
+       one is sent and others wait, and on again; kept replays round
+       robin over the partitions that keep one
+
+The ``workload`` case writes ``CONTROL`` with 1 and then 0 before the
+stream and still gives the packets of release 1.0.1. The ``ahb`` run
+adds ``CONTROL``'s reset value, its one bit, its read-back, that an AHB
+reset leaves it and that refused or idle transfers leave it, and every
+run expects ``ID`` at 0x4D410101. The unit bench of the merger
+(``tests/unit/top_merge_tb.sv`` in the patch) checks that a write taken
+in cycle w decides a report valid in cycle w + 2 and not one valid in
+w + 1, for a write of 0 and of 1, that a replay being sent when the bit
+rises is sent whole, that a discard runs beside a stalled packet, and
+that the round robin passes over a partition whose replay is discarded.
+On release 1.0.1's RTL the ``replay_off``, ``ahb``, ``reset_ahb`` and
+``cross_ahb`` runs fail. ``make test`` runs the bench, coverage and
+mutants of release 1.1 besides those of both levels.
+
+The ECO's layout gets the same project checks as the top's, from
+``make eco-checks``: flat timing with the partitions linked, the boundary
+budgets, clock slew at every corner and mode, the trunk report, the
+outline and floorplan rules, the GDS cell check, the scan shift
+simulation of its ten chains and the four-state runs of its RTL and
+netlist. Two properties that the merger's timing rests on are argued
+from the interface specification and exercised by the benches with the
+real partitions, but no assertion checks them: that a partition holds
+``replay_channel``, ``replay_number`` and ``replay_lost`` over a replay
+(the header is read from these pins before the replay's seventeenth byte
+is taken), and that a partition offers its next replay no sooner than ten
+cycles after the previous replay's last byte (the decision queue pops a
+cycle after that byte).
+
 Full sign-off run
 -----------------
 
 ``make signoff`` runs these steps in order. The build steps are the
-flow's own targets.
+flow's own targets. It signs off release 1.0.1 (both levels) and release
+1.1 (the ECO) in one run.
 
 .. list-table::
    :header-rows: 1
@@ -943,6 +999,13 @@ flow's own targets.
      - the checks on the final layout
    * - ``check-final-group``, ``check-final-top``
      - the floorplan rules on the final layout
+   * - ``eco``, ``eco-views``
+     - release 1.1: the ECO on the routed top of release 1.0.1, and its
+       hand-off views
+   * - ``eco-except``, ``signoff-eco``, ``eco-checks``
+     - the ECO's removed cells against its sign-off configuration's
+       except list, ``signoff run`` on the ECO, whole, and the checks of
+       the final layout, simulations included, on the ECO's layout
 
 Every step runs even after another has failed. A step with no target in
 the Makefile is reported as missing, and a sign-off run passes only with

@@ -7,7 +7,7 @@ Replays off) and changes nothing else. The partition, the die, the pins,
 the power grid and every start cell that keeps a function stay where they
 are. The start is ``build/acq_top/final.odb``, which ``make`` rebuilds from
 the frozen RTL, and the stages are in ``flow/eco.mk``. The figures below
-are from the ECO build of commit ``3a57a52`` (``make eco``), which the
+are from the ECO build of commit ``99a4328`` (``make eco``), which the
 release run repeats.
 
 Logic
@@ -152,7 +152,11 @@ sinks takes no more. A new flop joins an existing leaf net with fewer than
 under 10 new leaf buffers (``eco_clock_leaf_0`` to ``_9``). Each is the
 master of the nearest leaf buffer (``sg13g2_buf_2``), stands beside its
 flops and hangs on that leaf's parent net where it has room, so that it
-stands at the level of its neighbours. The parent nets stay trunk nets on
+stands at the level of its neighbours, but no weaker than the tree's usual
+``sg13g2_buf_2``: three leaves of the first build took the ``sg13g2_buf_1``
+of their neighbour, and one of them, with eight flops, gave 155 ps of
+register clock slew at the typical corner against sign-off's 150 ps. The
+parent nets stay trunk nets on
 the trunk rule and are routed again on Metal4 and Metal5. The clock slew
 at every pin of the tree stays at 0.258 ns or less at the aged slow
 corner (make eco-checks).
@@ -223,48 +227,48 @@ partitions' netlists and parasitics (flat, func):
      - Setup slack (ns)
      - Hold slack (ns)
    * - into ``u_merge.replay_off_local`` (from ``u_regs.replay_off``)
-     - 4.080
-     - 1.691
+     - 4.124
+     - 1.654
    * - into ``u_merge.report_off``
-     - 5.064
-     - 1.271
+     - 5.141
+     - 1.250
    * - into the decision queues
-     - 1.499
-     - 0.569
+     - 1.650
+     - 0.578
    * - into ``u_merge.decision_pop``
-     - 2.260
-     - 1.158
+     - 2.261
+     - 0.993
    * - into ``u_merge.discard_ready``
-     - 3.243
-     - 0.996
+     - 3.280
+     - 0.951
    * - into ``reports[*][92]``
-     - 3.308
+     - 3.461
      - 0.697
    * - into ``out_data`` and ``skid_data``
-     - 0.475
+     - 0.466
      - 0.646
    * - into the packet engine's registers
-     - 1.523
-     - 0.769
+     - 1.570
+     - 0.768
    * - to the partitions' ``replay_ready`` pins
-     - 1.016
-     - 1.285
+     - 1.012
+     - 1.286
    * - from the partitions' ``replay_valid`` pins
-     - 1.592
-     - 1.293
+     - 1.605
+     - 1.383
    * - from the partitions' ``replay_last`` pins
-     - 2.121
-     - 1.006
+     - 2.177
+     - 0.968
    * - into ``u_regs.access_rdata[0]``
-     - 1.411
-     - 0.926
+     - 1.426
+     - 0.942
 
 Flat timing with the partitions' netlists gives the worst setup slack
-across the design as 0.294 ns at the aged slow corner (0.317 ns in
-release 1.0.1) and the worst hold slack as 0.104 ns at the aged fast
-corner (0.126 ns). The boundary budget check leaves at least 0.33 ns of
-every budget: the top takes 4.16 ns of the 5.2 ns report budget (4.68 ns
-in release 1.0.1), 4.97 ns of the 5.3 ns readback budget (4.96 ns) and
+across the design as 0.298 ns at the aged slow corner (0.317 ns in
+release 1.0.1) and the worst hold slack as 0.105 ns at the aged fast
+corner (0.126 ns). The boundary budget check leaves at least 0.34 ns of
+every budget: the top takes 4.15 ns of the 5.2 ns report budget (4.68 ns
+in release 1.0.1), 4.96 ns of the 5.3 ns readback budget (4.96 ns) and
 2.27 ns of the 2.9 ns ``replay_ready`` budget (2.13 ns).
 
 Own targets
