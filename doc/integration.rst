@@ -1082,7 +1082,9 @@ What the chip sees differently:
   Metal5 at 0.40 um). The clock pin's insertion to the registers is
   2.407 to 2.766 ns at the aged slow corner (mean 2.544 ns, 8,139
   registers), against 2.407 to 2.679 ns (mean 2.533 ns, 8,087) in release
-  1.0.1; the latest registers are the ECO's new flops. The partition
+  1.0.1: the new leaf buffers load the parent nets of the merger's
+  leaves, so the latest registers are now the merger's, new and old,
+  0.087 ns later than the latest of release 1.0.1. The partition
   clock pins are reached at 1.319 to 1.363 ns, as before.
 - Scan: the top's flops on chains 0 to 7 are 1,018 (chains 0 to 2) and
   1,017 (chains 3 to 7), so the chains are 3,822 (0, 2), 3,826 (1),
@@ -1101,7 +1103,21 @@ Open items
 
 * The configuration and readback pin groups keep 0.34 ns of their
   budgets on the top's final layout, 0.04 ns more than the boundary
-  budget check requires (see Port timing budgets).
+  budget check requires (see Port timing budgets), in release 1.0.1 and
+  in release 1.1. A later ECO that touches the read-back can use it up;
+  release 1.1's ECO repair sees the partition outputs at their budgets
+  for that reason.
+* Release 1.1's merger reads the replay header from the served
+  partition's pins and pops a replay decision a cycle after the replay's
+  last byte. Both rest on the partition's behaviour that the interface
+  specification gives (fields constant over a replay; the next replay
+  offered ten cycles after the last byte at the earliest), which a
+  rebuild of the partition must keep; no assertion checks them.
+* In release 1.1 the merger's registers, new and old, are clocked up to
+  2.766 ns after the clock pin at the aged slow corner, 0.087 ns later
+  than any register of release 1.0.1, which widens the ``core_clk``
+  register spread from 0.272 to 0.359 ns there. Timing and the sign-off
+  clock items pass with it.
 * The router's timer gives the partition's output paths about 0.16 ns
   less setup slack than the sign-off command (``report_data[3]`` at the
   slow corner: +0.297 ns against +0.458 ns). The router's timer takes

@@ -61,4 +61,6 @@ utilization in ``group_signoff``) and the top's 3024.48 x 3749.76 um
    * - ``top_floorplan_redesign.rst``
      - the top's floorplan rebuilt from its data flow, scan order by clock
        gate at both levels, the whole sign-off runs that passed
-
+   * - ``release_1_1_eco.rst``
+     - release 1.1: the functional ECO's builds, its whole sign-off,
+       frozen figures and timing before and after

@@ -63,3 +63,5 @@ hand_off_group,acq_group,sign-off,0.369,,0.112,,0,559684,27627,hand_off_fixes
 hand_off_top,acq_top,sign-off,0.271,,0.134,,0,926841,47990,hand_off_fixes
 release101_group,acq_group,sign-off,0.369,,0.112,,0,559684,27627,release
 release101_top,acq_top,sign-off,0.271,,0.134,,0,926841,47990,release
+eco_first,acq_top_eco,sign-off,0.155,,0.113,,,,,release_1_1_eco
+eco_final,acq_top_eco,sign-off,0.298,,0.105,,0,938159,48976,release_1_1_eco

@@ -32,8 +32,10 @@ def read_def(path):
     return die, cells
 
 
-# colour of a cell: its unit where the name gives one, else its strip
+# colour of a cell: its unit where the name gives one, else its strip. cells that an ECO copies in
+# (eco_*) stand out in magenta
 UNIT_COLOURS = [
+    (r"^eco_", (255, 0, 255)),
     (r"^(corridor_|clock_east_|clock_root)", (230, 60, 60)),
     (r"^u_merge\.", (90, 200, 90)),
     (r"^u_regs\.", (240, 220, 70)),
