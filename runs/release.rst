@@ -1,6 +1,193 @@
 Release runs
 ============
 
+Release 1.1
+-----------
+
+Release 1.1 is commit ``2f48ad4`` (tag ``v1.1``). One ``make signoff``
+ran from a clean checkout of it, with an empty ``build`` folder, in 96
+minutes at 8 threads a stage. It built both levels of release 1.0.1 to
+GDS and their views, then release 1.1's ECO on the routed top of release
+1.0.1 and its views, ran the sign-off command on all three, whole and
+one at a time, and the project's checks on the final netlists and
+layouts of each. All three gave ``SIGNOFF PASS``, with the lock compared
+and the sign-off record matched (``acq_top_eco``: 32 passed, the record
+among them), every project check passed, and the run ended ``make
+signoff: PASS``. ``signoff/pending`` is empty. The ECO's final DEF is the
+same file as that of the build recorded in ``release_1_1_eco.rst``, and
+release 1.0.1's figures equal those of its own release run below. The
+summary, result lines only:
+
+.. code-block:: text
+
+   make signoff: finish-group
+   make signoff: synth-top
+   make signoff: floorplan-top
+   make signoff: place-top
+   make signoff: cts-top
+   make signoff: route-top
+   make signoff: finish-top
+   make signoff: views
+   trunk_report: pass, the trunk of every clock (core_clk) on Metal4 Metal5 at 0.40 um or wider
+   views of acq_group in build/views/acq_group
+   trunk_report: pass, the trunk of every clock (core_clk adc_clk ahb_clk) on Metal4 Metal5 at 0.40 um or wider
+   views of acq_top in build/views/acq_top
+   make signoff: eco
+   eco_cones: 4096 endpoints rebuilt by synthesis, 4095 of them proved unchanged
+   eco_cones: 136 routed nets alike by simulation, 133 proved equal
+   eco_cones: 199 changed endpoints, 1057 gates to copy, 67 new registers, 30 endpoints gone
+   eco: 1124 new nets, 67 registers, 1057 gates
+   eco: 65 start pins moved to new logic
+   eco: 51 partition diodes beside new gates
+   eco: 15 registers that the change drops removed from their chains
+   eco: chain lengths before 1011 1011 1007 1011 1010 1011 1005 1006
+   eco: chain lengths after 1018 1018 1018 1017 1017 1017 1017 1017
+   eco: 517 start cells removed as dead
+   eco: 93769 start nets and cells held through repair
+   eco: 360 partition outputs at their budgets, mean insertion 1.280 ns
+   eco: 0 trunk nets with narrow wire away from their pins
+   eco: corner slow_1p08V_125C_aged, touched paths setup 0.191 ns, hold 0.436 ns, design setup -0.006 ns, hold 0.264 ns
+   eco: corner fast_1p32V_m40C, touched paths setup 2.674 ns, hold 0.142 ns, design setup 2.674 ns, hold 0.088 ns
+   eco: corner fast_1p32V_m40C_aged, touched paths setup 2.606 ns, hold 0.148 ns, design setup 2.606 ns, hold 0.090 ns
+   make signoff: eco-views
+   trunk_report: pass, the trunk of every clock (core_clk adc_clk ahb_clk) on Metal4 Metal5 at 0.40 um or wider
+   views of acq_top in build/eco/views
+   make signoff: signoff-group
+   SIGNOFF PASS acq_group: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   make signoff: signoff-top
+   SIGNOFF PASS acq_top: 31 passed; not applicable: frozen, rebuilt, faults
+   make signoff: xcheck
+   xcheck acq_group seed 1: 9192 cycles checked, 86 reports, 13 replays, 2442 of 3328 replay bytes unknown
+   xcheck acq_group seed 2: 9192 cycles checked, 80 reports, 13 replays, 2508 of 3399 replay bytes unknown
+   xcheck acq_group seed 3: 9192 cycles checked, 85 reports, 13 replays, 2515 of 3394 replay bytes unknown
+   xcheck acq_top seed 1: 13652 core and 9937 AHB cycles checked, 180 packets, 1008 beats
+   xcheck acq_top seed 2: 13652 core and 9937 AHB cycles checked, 190 packets, 1025 beats
+   xcheck acq_top seed 3: 13652 core and 9937 AHB cycles checked, 179 packets, 1008 beats
+   make signoff: xcheck-netlist
+   xcheck_netlist acq_group seed 1: 9192 cycles checked, 86 reports, 13 replays, 2442 of 3328 replay bytes unknown
+   xcheck_netlist acq_group seed 2: 9192 cycles checked, 80 reports, 13 replays, 2508 of 3399 replay bytes unknown
+   xcheck_netlist acq_group seed 3: 9192 cycles checked, 85 reports, 13 replays, 2515 of 3394 replay bytes unknown
+   xcheck_netlist acq_top seed 1: 13652 core and 9937 AHB cycles checked, 180 packets, 1008 beats
+   xcheck_netlist acq_top seed 2: 13652 core and 9937 AHB cycles checked, 190 packets, 1025 beats
+   xcheck_netlist acq_top seed 3: 13652 core and 9937 AHB cycles checked, 179 packets, 1008 beats
+   make signoff: scan-sim
+   trace_chains: pass
+   SCAN PASS: 8 chains, 1660 shifts
+   trace_chains: pass
+   SCAN PASS: 10 chains, 7894 shifts
+   make signoff: trunk-group
+   clock trunk of core_clk: 160 nets, Metal4 0.40 um 21860.7 um, Metal5 0.40 um 23299.8 um: pass
+   trunk_report: pass, the trunk of every clock (core_clk) on Metal4 Metal5 at 0.40 um or wider
+   make signoff: trunk-top
+   clock trunk of core_clk: 335 nets, Metal4 0.40 um 51573.3 um, Metal5 0.40 um 36119.2 um: pass
+   clock trunk of adc_clk: 20 nets, Metal4 0.40 um 2259.9 um, Metal5 0.40 um 2579.9 um: pass
+   clock trunk of ahb_clk: 6 nets, Metal4 0.40 um 1792.9 um, Metal5 0.40 um 240.0 um: pass
+   trunk_report: pass, the trunk of every clock (core_clk adc_clk ahb_clk) on Metal4 Metal5 at 0.40 um or wider
+   make signoff: gds-cells-group
+   223 cells compared, 0 differ
+   make signoff: gds-cells-top
+   241 cells compared, 0 differ
+   make signoff: clock-slew-group
+   clock slew pass func   slow_1p08V_125C_aged  worst 0.232 ns at clkbuf_6_8__f_core_clk/A, 7375 clock pins, 0 over 0.4 ns
+   clock slew pass func   fast_1p32V_m40C       worst 0.104 ns at clkbuf_1_0_0_core_clk/A, 7375 clock pins, 0 over 0.4 ns
+   clock slew pass func   fast_1p32V_m40C_aged  worst 0.105 ns at clkbuf_1_0_0_core_clk/A, 7375 clock pins, 0 over 0.4 ns
+   clock slew pass func   typ_1p20V_25C         worst 0.150 ns at clkbuf_6_8__f_core_clk/A, 7375 clock pins, 0 over 0.4 ns
+   clock slew pass shift  slow_1p08V_125C_aged  worst 0.232 ns at clkbuf_6_8__f_core_clk/A, 7375 clock pins, 0 over 0.4 ns
+   clock slew pass shift  fast_1p32V_m40C       worst 0.104 ns at clkbuf_1_0_0_core_clk/A, 7375 clock pins, 0 over 0.4 ns
+   clock slew pass shift  fast_1p32V_m40C_aged  worst 0.105 ns at clkbuf_1_0_0_core_clk/A, 7375 clock pins, 0 over 0.4 ns
+   clock slew pass shift  typ_1p20V_25C         worst 0.150 ns at clkbuf_6_8__f_core_clk/A, 7375 clock pins, 0 over 0.4 ns
+   make signoff: clock-slew-top
+   clock slew pass func   slow_1p08V_125C_aged  worst 0.258 ns at clkbuf_leaf_207_clock_root25658/A, 12039 clock pins, 0 over 0.4 ns
+   clock slew pass func   fast_1p32V_m40C       worst 0.131 ns at clkbuf_2_2_0_clock_root25658/A, 12039 clock pins, 0 over 0.4 ns
+   clock slew pass func   fast_1p32V_m40C_aged  worst 0.133 ns at clkbuf_2_2_0_clock_root25658/A, 12039 clock pins, 0 over 0.4 ns
+   clock slew pass func   typ_1p20V_25C         worst 0.168 ns at clkbuf_leaf_207_clock_root25658/A, 12039 clock pins, 0 over 0.4 ns
+   clock slew pass shift  slow_1p08V_125C_aged  worst 0.258 ns at clkbuf_leaf_207_clock_root25658/A, 12039 clock pins, 0 over 0.4 ns
+   clock slew pass shift  fast_1p32V_m40C       worst 0.131 ns at clkbuf_2_2_0_clock_root25658/A, 12039 clock pins, 0 over 0.4 ns
+   clock slew pass shift  fast_1p32V_m40C_aged  worst 0.133 ns at clkbuf_2_2_0_clock_root25658/A, 12039 clock pins, 0 over 0.4 ns
+   clock slew pass shift  typ_1p20V_25C         worst 0.168 ns at clkbuf_leaf_207_clock_root25658/A, 12039 clock pins, 0 over 0.4 ns
+   make signoff: flat-timing
+   flat timing pass func   slow_1p08V_125C_aged  setup 0.317 ns, hold 0.398 ns, 4 partitions
+   flat timing pass func   fast_1p32V_m40C       setup 2.722 ns, hold 0.139 ns, 4 partitions
+   flat timing pass func   fast_1p32V_m40C_aged  setup 2.618 ns, hold 0.126 ns, 4 partitions
+   flat timing pass func   typ_1p20V_25C         setup 1.943 ns, hold 0.243 ns, 4 partitions
+   flat timing pass shift  slow_1p08V_125C_aged  setup 25.958 ns, hold 0.398 ns, 4 partitions
+   flat timing pass shift  fast_1p32V_m40C       setup 28.349 ns, hold 0.139 ns, 4 partitions
+   flat timing pass shift  fast_1p32V_m40C_aged  setup 28.245 ns, hold 0.126 ns, 4 partitions
+   flat timing pass shift  typ_1p20V_25C         setup 27.571 ns, hold 0.243 ns, 4 partitions
+   make signoff: boundary-budgets
+   group          way       budget     taken      room     slack  worst_pin
+   sample         input       3.40      1.93      1.47      3.70  u_group0/sample_q[5]
+   configuration  input       3.90      3.56      0.34      1.08  u_group0/config_addr[3]
+   config_data    input       4.70      3.51      1.19      2.10  u_group0/config_wdata[31]
+   replay_ready   input       2.90      2.13      0.77      1.14  u_group3/replay_ready
+   readback       output      5.30      4.96      0.34      0.98  u_group0/config_ready
+   reports        output      5.20      4.68      0.52      1.13  u_group0/replay_valid  (24 pins open at the top)
+   boundary budgets: pass, the top leaves at least 0.30 ns of every partition budget
+   make signoff: check-outline-group
+   check_outline: pass
+   make signoff: check-outline-top
+   check_outline: pass
+   make signoff: check-final-group
+   check_floorplan: pass
+   make signoff: check-final-top
+   check_floorplan: pass
+   make signoff: eco-except
+   eco_except: signoff/acq_top_eco.toml lists the 514 removed cells of build/eco/reports/eco_removed.tsv
+   make signoff: signoff-eco
+   SIGNOFF PASS acq_top_eco: 32 passed; not applicable: rebuilt, faults
+   make signoff: eco-checks
+   eco-checks: eco-flat-timing
+   flat timing pass func   slow_1p08V_125C_aged  setup 0.298 ns, hold 0.282 ns, 4 partitions
+   flat timing pass func   fast_1p32V_m40C       setup 2.785 ns, hold 0.118 ns, 4 partitions
+   flat timing pass func   fast_1p32V_m40C_aged  setup 2.677 ns, hold 0.105 ns, 4 partitions
+   flat timing pass func   typ_1p20V_25C         setup 2.016 ns, hold 0.197 ns, 4 partitions
+   flat timing pass shift  slow_1p08V_125C_aged  setup 26.094 ns, hold 0.282 ns, 4 partitions
+   flat timing pass shift  fast_1p32V_m40C       setup 28.412 ns, hold 0.118 ns, 4 partitions
+   flat timing pass shift  fast_1p32V_m40C_aged  setup 28.305 ns, hold 0.105 ns, 4 partitions
+   flat timing pass shift  typ_1p20V_25C         setup 27.644 ns, hold 0.197 ns, 4 partitions
+   eco-checks: eco-boundary-budgets
+   group          way       budget     taken      room     slack  worst_pin
+   sample         input       3.40      1.93      1.47      3.70  u_group0/sample_q[5]
+   configuration  input       3.90      3.56      0.34      1.08  u_group0/config_addr[3]
+   config_data    input       4.70      3.51      1.19      2.10  u_group0/config_wdata[31]
+   replay_ready   input       2.90      2.27      0.63      1.01  u_group3/replay_ready
+   readback       output      5.30      4.96      0.34      1.04  u_group0/config_ready
+   reports        output      5.20      4.15      1.05      1.61  u_group0/replay_valid  (24 pins open at the top)
+   boundary budgets: pass, the top leaves at least 0.30 ns of every partition budget
+   eco-checks: eco-clock-slew
+   clock slew pass func   slow_1p08V_125C_aged  worst 0.258 ns at clkbuf_leaf_207_clock_root25658/A, 12111 clock pins, 0 over 0.4 ns
+   clock slew pass func   fast_1p32V_m40C       worst 0.152 ns at eco_clock_leaf_9/A, 12111 clock pins, 0 over 0.4 ns
+   clock slew pass func   fast_1p32V_m40C_aged  worst 0.154 ns at eco_clock_leaf_9/A, 12111 clock pins, 0 over 0.4 ns
+   clock slew pass func   typ_1p20V_25C         worst 0.179 ns at eco_clock_leaf_9/A, 12111 clock pins, 0 over 0.4 ns
+   clock slew pass shift  slow_1p08V_125C_aged  worst 0.258 ns at clkbuf_leaf_207_clock_root25658/A, 12111 clock pins, 0 over 0.4 ns
+   clock slew pass shift  fast_1p32V_m40C       worst 0.152 ns at eco_clock_leaf_9/A, 12111 clock pins, 0 over 0.4 ns
+   clock slew pass shift  fast_1p32V_m40C_aged  worst 0.154 ns at eco_clock_leaf_9/A, 12111 clock pins, 0 over 0.4 ns
+   clock slew pass shift  typ_1p20V_25C         worst 0.179 ns at eco_clock_leaf_9/A, 12111 clock pins, 0 over 0.4 ns
+   eco-checks: eco-trunk
+   clock trunk of core_clk: 335 nets, Metal4 0.40 um 55328.0 um, Metal5 0.40 um 36453.6 um: pass
+   clock trunk of adc_clk: 20 nets, Metal4 0.40 um 2259.9 um, Metal5 0.40 um 2579.9 um: pass
+   clock trunk of ahb_clk: 6 nets, Metal4 0.40 um 1792.9 um, Metal5 0.40 um 240.0 um: pass
+   trunk_report: pass, the trunk of every clock (core_clk adc_clk ahb_clk) on Metal4 Metal5 at 0.40 um or wider
+   eco-checks: eco-check-outline
+   check_outline: pass
+   eco-checks: eco-check-final
+   check_floorplan: pass
+   eco-checks: eco-gds-cells
+   241 cells compared, 0 differ
+   eco-checks: eco-scan-sim
+   trace_chains: pass
+   SCAN PASS: 10 chains, 7908 shifts
+   eco-checks: eco-xcheck
+   xcheck acq_top seed 1: 13652 core and 9937 AHB cycles checked, 180 packets, 1008 beats
+   xcheck acq_top seed 2: 13652 core and 9937 AHB cycles checked, 190 packets, 1025 beats
+   xcheck acq_top seed 3: 13652 core and 9937 AHB cycles checked, 179 packets, 1008 beats
+   eco-checks: eco-xcheck-netlist
+   xcheck_netlist acq_top seed 1: 13652 core and 9937 AHB cycles checked, 180 packets, 1008 beats
+   xcheck_netlist acq_top seed 2: 13652 core and 9937 AHB cycles checked, 190 packets, 1025 beats
+   xcheck_netlist acq_top seed 3: 13652 core and 9937 AHB cycles checked, 179 packets, 1008 beats
+   eco-checks: PASS
+   make signoff: PASS
+
 Release 1.0.1
 -------------
 
