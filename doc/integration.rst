@@ -1059,7 +1059,9 @@ Release 1.1
 Release 1.1 is the routed top of release 1.0.1 with the functional ECO
 of ``CONTROL.REPLAY_OFF`` (``eco/plan.rst``). The partition is untouched
 and keeps its views in ``build/views/acq_group``. The figures here are
-from the ECO build of commit ``99a4328``, which the release run repeats.
+from the ECO build of commit ``99a4328``; the release run of release
+1.1 at commit ``2f48ad4`` built the same final DEF and gave the same
+figures.
 
 What the chip sees differently:
 

@@ -1015,7 +1015,10 @@ passed, and otherwise lists the failed and missing steps and exits 1.
 The release run of release 1.0.1, one ``make signoff`` from a clean
 checkout of commit ``f5b636c``, gave ``SIGNOFF PASS`` at both levels and
 ended with ``make signoff: PASS`` in 59 minutes at 8 threads a stage (the
-run records list its summary).
+run records list its summary). The release run of release 1.1, one ``make signoff`` from a
+clean checkout of commit ``2f48ad4``, gave ``SIGNOFF PASS`` on both
+levels and on the ECO, every step passed, and it ended with ``make
+signoff: PASS`` in 96 minutes.
 
 Not covered
 -----------

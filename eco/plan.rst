@@ -7,8 +7,8 @@ Replays off) and changes nothing else. The partition, the die, the pins,
 the power grid and every start cell that keeps a function stay where they
 are. The start is ``build/acq_top/final.odb``, which ``make`` rebuilds from
 the frozen RTL, and the stages are in ``flow/eco.mk``. The figures below
-are from the ECO build of commit ``99a4328`` (``make eco``), which the
-release run repeats.
+are from the ECO build of commit ``99a4328`` (``make eco``); the release
+run at commit ``2f48ad4`` built the same final DEF.
 
 Logic
 -----
