@@ -85,6 +85,7 @@
       "+test=overflow",
       "+test=lanes",
       "+test=ring",
+      "+test=replay_off",
       "+test=reset_core",
       "+test=reset_adc",
       "+test=reset_ahb",

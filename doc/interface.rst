@@ -311,7 +311,8 @@ in which it rises.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x4D410100 (release 1.0 and 1.0.1), 0x4D410101 (release 1.1)
+     - 0x4D410100 (release 1.0 and 1.0.1), 0x4D410101 (release 1.1),
+       0x4D410102 (release 1.2)
      - block identifier [31:16] and release [15:0]
    * - 0x0004
      - ``STATUS``
@@ -328,7 +329,7 @@ in which it rises.
      - ``CONTROL``
      - RW
      - 0
-     - [0] ``REPLAY_OFF`` (release 1.1; in release 1.0.1 the address is
+     - [0] ``REPLAY_OFF`` (from release 1.1; in release 1.0.1 the address is
        unmapped), see Replays off; the other bits read 0 and ignore writes
    * - 0x0010
      - ``TIME_LO``
@@ -475,7 +476,7 @@ cycle). Drops in consecutive cycles are each counted.
 Replays off
 ~~~~~~~~~~~
 
-Release 1.1 adds ``CONTROL.REPLAY_OFF``, for a host that needs only the
+Release 1.1 added ``CONTROL.REPLAY_OFF``, and release 1.2 keeps it, for a host that needs only the
 reports. With the bit at 1 the merger sends no replay packets. It still
 takes every replay from its partition and discards it, so the partitions
 and their replay timing are unchanged. While every report since reset
@@ -508,8 +509,8 @@ therefore delays no report and no replay of another partition, and its
 partition then starts its next replay as after a replay taken without a
 pause. Kept replays are served in round robin over the partitions whose
 waiting replay is kept, and a discarded replay does not move the round
-robin. ``ID`` reads 0x4D410101 in release 1.1, so a host tells the
-releases apart without writing ``CONTROL``. A partition has at most ten
+robin. ``ID`` reads 0x4D410101 in release 1.1 and 0x4D410102 in release 1.2,
+so a host tells the releases apart without writing ``CONTROL``. A partition has at most ten
 replays queued or in progress, so the merger holds at most ten decisions
 for each partition. A decision leaves the merger in the cycle after its
 replay's last byte was taken, before the partition can offer its next

@@ -46,6 +46,7 @@ COUNTERS = (REG_REPORTS, REG_CAND_DROPPED, REG_REPLAY_SKIPPED, REG_SAMPLES_LOST,
 TOP_ID = 0x0000
 TOP_STATUS = 0x0004
 TOP_BIN_BASE = 0x0008
+TOP_CONTROL = 0x000C
 TOP_TIME_LO = 0x0010
 TOP_TIME_HI = 0x0014
 TOP_ADC_DROPPED = 0x0018
@@ -55,7 +56,7 @@ TOP_FRAMES = 0x0024
 TOP_COEF = 0x0400
 TOP_PARTITION = 0x1000
 TOP_BROADCAST = 0x2000
-ID_VALUE = 0x4D410100
+ID_VALUE = 0x4D410102
 STATUS_ADC_OVERFLOW = 1
 STATUS_REPORT_OVERFLOW = 2
 STATUS_STREAM_BREAK = 4
@@ -279,7 +280,7 @@ class Request:
 
 
 class Replay:
-    def __init__(self, channel, number, report_cycle, latched, lost, data, takes):
+    def __init__(self, channel, number, report_cycle, latched, lost, data, takes, kept=True):
         self.channel = channel
         self.number = number
         self.report_cycle = report_cycle
@@ -287,6 +288,7 @@ class Replay:
         self.lost = lost
         self.data = data
         self.takes = takes
+        self.kept = kept
 
 
 def ready_function(windows):
@@ -310,9 +312,13 @@ class GroupResult:
 
 
 class GroupModel:
-    """Cycle-exact model of one partition, given its frame cycles and the replay_ready windows."""
+    """Cycle-exact model of one partition, given its frame cycles and the replay_ready windows.
+    keep(cycle) is the top's decision on the replay of a report valid in that cycle (None if
+    open). A discarded replay is taken from discard_wait cycles after its offer, and an open one
+    is timed as kept."""
 
-    def __init__(self, frame_cycles, restart, i, q, requests, ready_windows=(), timing='late'):
+    def __init__(self, frame_cycles, restart, i, q, requests, ready_windows=(), timing='late', keep=None,
+                 discard_wait=1, history_delay=HISTORY_DELAY):
         self.frame_cycles = [int(c) for c in frame_cycles]
         self.restart = np.asarray(restart, dtype=bool)
         self.i = np.asarray(i, dtype=np.int64)
@@ -320,6 +326,9 @@ class GroupModel:
         self.requests = list(requests)
         self.ready_windows = sorted(ready_windows)
         self.timing = timing
+        self.keep = keep or (lambda cycle: True)
+        self.discard_wait = discard_wait
+        self.history_delay = history_delay
 
     # configuration
 
@@ -466,9 +475,11 @@ class GroupModel:
 
     # history and replay
 
-    def _takes(self, head, next_ready):
-        takes = np.zeros(RING, dtype=np.int64)
+    def _takes(self, head, next_ready, kept):
         offer = head + REPLAY_START
+        if kept is False:
+            return offer + self.discard_wait + np.arange(RING, dtype=np.int64)
+        takes = np.zeros(RING, dtype=np.int64)
         for index in range(RING):
             taken = next_ready(offer)
             takes[index] = taken
@@ -477,7 +488,7 @@ class GroupModel:
 
     def _history(self, freq, reports):
         next_ready = ready_function(self.ready_windows)
-        events = [(cycle + HISTORY_DELAY, 0, frame) for frame, cycle in enumerate(self.frame_cycles)]
+        events = [(cycle + self.history_delay, 0, frame) for frame, cycle in enumerate(self.frame_cycles)]
         events += [(report[0], 1, report) for report in reports]
         events.sort(key=lambda event: (event[0], event[1]))
         write_cycles = {event[0] for event in events if event[1] == 0}
@@ -492,6 +503,8 @@ class GroupModel:
         lost_samples = 0
         skipped = 0
         number = 0
+        self.lost_cycles = []
+        self.skip_cycles = []
         for cycle, kind, payload in events:
             if kind == 0:
                 address = writes % RING
@@ -505,6 +518,7 @@ class GroupModel:
                             masked = True
                     if masked:
                         lost_samples += 1
+                        self.lost_cycles.append(cycle)
                         last_masked[channel] = writes
                         masked_writes[channel].append(writes)
                     else:
@@ -517,6 +531,7 @@ class GroupModel:
             queued = not busy
             if busy:
                 skipped += 1
+                self.skip_cycles.append(cycle)
             else:
                 latched = (writes - 1) % RING
                 data = [int(ring[(latched + 1 + k) % RING, channel]) for k in range(RING)]
@@ -525,8 +540,9 @@ class GroupModel:
                     head = int(replays[-1].takes[-1]) + 1
                 else:
                     head = cycle
+                kept = self.keep(cycle)
                 replays.append(Replay(channel, number, cycle, latched, lost, data,
-                                      self._takes(head, next_ready)))
+                                      self._takes(head, next_ready, kept), kept))
                 replays[-1].newest = writes - 1
             data = channel | entry << 4 | (score & 0xFF) << 10 | number << 18 | int(queued) << 26
             lines.append((cycle, data, frame, channel, entry, score, number, queued))
@@ -560,12 +576,21 @@ class GroupModel:
         }
         ends = [line[0] for line in lines] + [drop[0] for drop in drops]
         ends += [int(r.takes[-1]) for r in replays]
-        ends += [c + HISTORY_DELAY for c in self.frame_cycles]
+        ends += [c + self.history_delay for c in self.frame_cycles]
         result.last_event = max(ends) if ends else 0
+
+        # cycles in which each counter counts, for reads in mid-stream
+        result.events = {
+            REG_REPORTS: [line[0] for line in lines],
+            REG_CAND_DROPPED: [drop[0] for drop in drops],
+            REG_REPLAY_SKIPPED: list(self.skip_cycles),
+            REG_SAMPLES_LOST: list(self.lost_cycles),
+            REG_REPLAYS: [int(r.takes[-1]) for r in replays],
+        }
         result.reads = []
         for request, value in zip(self.requests, reads):
-            if isinstance(value, tuple):
-                assert value[2] > result.last_event, 'counter read before the last event'
+            # a read in mid-stream is left to the caller, which knows how far its timing can be trusted
+            if isinstance(value, tuple) and value[2] > result.last_event:
                 value = result.counters[value[1]]
             result.reads.append(value)
         return result
@@ -581,12 +606,12 @@ class GroupModel:
         return lines
 
 
-def run_group(frame_cycles, restart, i, q, requests, ready_windows=(), timings=('early', 'late')):
+def run_group(frame_cycles, restart, i, q, requests, ready_windows=(), timings=('early', 'late'), **options):
     """Run the partition model with the earliest and the latest timing of every configuration
     write, and require the same outcome, so that no case depends on the list rotation phase."""
     results = []
     for timing in timings:
-        model = GroupModel(frame_cycles, restart, i, q, requests, ready_windows, timing)
+        model = GroupModel(frame_cycles, restart, i, q, requests, ready_windows, timing, **options)
         result = model.run()
         result.bytes = model.replay_bytes(result)
         results.append(result)

@@ -129,8 +129,10 @@ def check_correlator():
               'at the peak frames' if found == wanted else 'elsewhere'))
 
 
-def stepped_history(cycles, restart, freq, reports, ready_windows):
-    """The history and replay rules run cycle by cycle, to compare with the event model."""
+def stepped_history(cycles, restart, freq, reports, ready_windows, keep=None):
+    """The history and replay rules run cycle by cycle, to compare with the event model. keep(cycle)
+    False discards the replay of a report valid in that cycle: the top takes its first byte in the
+    cycle after the offer and every later byte when offered, whatever replay_ready windows say."""
     low = set()
     for start, length in ready_windows:
         low.update(range(start, start + length))
@@ -149,7 +151,10 @@ def stepped_history(cycles, restart, freq, reports, ready_windows):
     while cycle < end or queue or head is not None:
         # a byte is taken at the clock edge that ends the cycle
         done_byte = None
-        if head is not None and cycle >= head['offer'] and cycle not in low:
+        if head is not None and head['discard']:
+            if cycle >= head['offer'] + (head['index'] == 0):
+                done_byte = head['index']
+        elif head is not None and cycle >= head['offer'] and cycle not in low:
             done_byte = head['index']
 
         if cycle in write_at:
@@ -178,7 +183,7 @@ def stepped_history(cycles, restart, freq, reports, ready_windows):
                 replay = dict(channel=channel, number=line[6], latched=latched,
                               lost=any(w > writes - 1 - m.RING for w in masked_at[channel]),
                               data=[int(ring[(latched + 1 + k) % m.RING, channel]) for k in range(m.RING)],
-                              index=0)
+                              index=0, discard=keep is not None and keep(cycle) is False)
                 if head is None:
                     replay['offer'] = cycle + m.REPLAY_START
                     head = replay
@@ -228,12 +233,49 @@ def check_replay_timing():
            % (len(taken), lost, 'equal' if same else 'different'))
 
 
+def check_discard():
+    # replays of the same reports as the replay check, every second one discarded, with the same stalls
+    rng = np.random.default_rng(16)
+    addresses = s.random_addresses(rng, 8)
+    frames = 240
+    packets = [s.Packet(c, 100 - s.PEAK_OFFSET + c % 3, addresses[c % 8], [c], 1000, 0.3 * c)
+               for c in range(m.CHANNELS)]
+    packets += [s.Packet(c, 150 - s.PEAK_OFFSET + c, addresses[(c + 3) % 8], [c, 1], 1000, 0.2 * c)
+                for c in (0, 2, 5, 7)]
+    i, q = s.partition_samples(frames, packets, 2.0, rng)
+    restart = np.zeros(frames, dtype=bool)
+    restart[0] = True
+    cycles = [100]
+    for _ in range(frames - 1):
+        cycles.append(cycles[-1] + int(rng.integers(66, 71)))
+    requests = []
+    for index, address in enumerate(addresses):
+        requests += [m.Request(0, m.REG_LIST_STAGE, True, address), m.Request(0, m.REG_LIST_MASK + index, True,
+                                                                              0xFFFFFFFF)]
+    requests += [m.Request(0, m.REG_THRESH + c, True, m.TOP_SCORE * 5 // 6) for c in range(m.CHANNELS)]
+    ready = [(cycles[101] + 30, 900), (cycles[130] + 3, 1), (cycles[152] + 9, 2000)]
+    reports = m.run_group(cycles, restart, i, q, requests, ready).reports
+    discarded = {line[0] for n, line in enumerate(reports) if n % 2}
+
+    def keep(cycle):
+        return cycle not in discarded
+
+    result = m.run_group(cycles, restart, i, q, requests, ready, keep=keep)
+    taken, lost = stepped_history(cycles, restart, result.freq, result.reports, ready, keep)
+    same = taken == result.bytes and lost == result.counters[m.REG_SAMPLES_LOST]
+    kinds = {r.kept for r in result.replays}
+    report('discard', same and kinds == {True, False} and lost > 0,
+           '%d replays, %d discarded, %d lost samples against a cycle-by-cycle run, %s'
+           % (len(result.replays), sum(not r.kept for r in result.replays), lost, 'equal' if same else 'different'))
+
+
 def run_all():
     check_fft()
     check_channelizer()
     check_cordic()
     check_correlator()
     check_replay_timing()
+    check_discard()
 
 
 if __name__ == '__main__':

@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import copy
 import os
 import shutil
 import sys
@@ -583,7 +584,7 @@ def closing(cycle):
 
 class TopCase:
     def __init__(self, name, words, accesses, ready=(), adc_period_ps=15625, unknown_from_word=None,
-                 free_replays=False):
+                 free_replays=False, rotations=(), fifo_span=None):
         self.name = name
         self.free_replays = free_replays
         self.words = words
@@ -591,22 +592,39 @@ class TopCase:
         self.ready = list(ready)
         self.adc_period_ps = adc_period_ps
         self.unknown_from_word = unknown_from_word
+        self.rotations = rotations
+        self.fifo_span = fifo_span
 
-    def model(self, accesses):
+    def model(self, accesses, **options):
+        # each run fills in its own copies of the accesses
+        accesses = [copy.copy(access) for access in accesses]
         return t.TopModel(self.words, accesses, self.adc_period_ps, self.ready, self.unknown_from_word,
-                          self.free_replays).run()
+                          self.free_replays, self.rotations, self.fifo_span, **options).run()
 
-    def run(self):
+    def run(self, check=True):
         first = self.model(list(self.accesses))
         stall_end = max([start + length for start, length in self.ready] + [0])
-        replays = sum(r['replay'] is not None for r in first.reports)
+        replays = sum(r['replay'] is not None and r['decision'] is not False for r in first.reports)
         if self.free_replays:
             # at most one replay of each channel waits at the end
             replays = min(replays, m.RF_CHANNELS)
         end_core = max(first.last_estimate, stall_end) + replays * t.REPLAY_CYCLES + 3000
         self.accesses = self.accesses + closing(t.core_to_ahb(end_core))
         self.result = self.model(self.accesses)
+        assert not check or self.steady(), '%s: history writes %d cycles earlier or later change the case' % (
+            self.name, t.LOST_MARGIN)
         return self.result
+
+    def steady(self):
+        # discarded replays are timed from estimated frames, so nothing written may move with them
+        if not any(r['decision'] is False for r in self.result.reports):
+            return True
+        expected = self.expected(self.result)
+        return all(self.expected(self.model(self.accesses, history_shift=shift)) == expected
+                   for shift in (-t.LOST_MARGIN, t.LOST_MARGIN))
+
+    def expected(self, result):
+        return [sorted(p.items()) for p in result.packets], [a.expected for a in result.accesses]
 
     def write(self):
         result = self.result
@@ -617,13 +635,14 @@ class TopCase:
         for access in result.accesses:
             value = access.data if access.write else access.expected
             unknown = not access.write and (access.dont_care or value is None)
-            lines.append(access.earliest << 64 | access.addr << 48 | int(access.before_stream) << 44
+            lines.append(access.earliest << 64 | access.addr << 48 | int(access.decides) << 46
+                         | int(access.during_replay) << 45 | int(access.before_stream) << 44
                          | int(unknown) << 43 | int(access.error) << 42 | int(access.check) << 41
                          | int(access.write) << 40 | ((value or 0) & FULL))
         write_hex(folder, 'ahb.hex', 96, lines)
         write_hex(folder, 'ready.hex', 64, [start << 32 | length for start, length in self.ready])
-        packets = [p['frame'] << 80 | p['ignore'] << 72 | int(p['optional']) << 67 | int(p['stamp']) << 66
-                   | int(p['first']) << 65
+        packets = [p['frame'] << 80 | p['ignore'] << 72 | p.get('rotation', 0) << 69 | int(p.get('open', False)) << 68
+                   | int(p['optional']) << 67 | int(p['stamp']) << 66 | int(p['first']) << 65
                    | int(p['last']) << 64 | p['data'] for p in result.packets]
         write_hex(folder, 'packets.hex', 96, packets)
         write_hex(folder, 'drops.hex', 32, [r['frame'] << 16 | r['rf'] for r in result.reports if not r['kept']])
@@ -652,6 +671,11 @@ def case_top_workload(rng, addresses, coef):
     real, imag = s.converter_samples(frames * m.BRANCHES, packets, 1.0, rng)
     words = continuous_words(real, imag)
     accesses = configuration(coef, top_entries(addresses), {c: HIGH_THRESHOLD for c in range(m.CHANNELS)})
+
+    # replays off and on again before the stream, which must then be that of release 1.0.1
+    accesses += [t.Access(0, m.TOP_CONTROL, True, 1, before_stream=True),
+                 t.Access(0, m.TOP_CONTROL, True, 0, before_stream=True),
+                 t.Access(0, m.TOP_CONTROL, before_stream=True)]
     case = TopCase('workload', words, accesses)
     result = case.run()
     assert reported(result) == sorted((k, peak) for k, peak, _ in plan), reported(result)
@@ -1001,10 +1025,120 @@ def case_top_full_scale(rng, addresses, coef):
     return case
 
 
+def control_write(cycle, value, **flags):
+    # the write whose estimated core cycle w comes nearest to the given cycle
+    earliest = min(range(t.core_to_ahb(cycle) - 8, t.core_to_ahb(cycle) + 2),
+                   key=lambda a: abs(t.ahb_to_core(a) + t.TAKE_DELAY - cycle))
+    return t.Access(earliest, m.TOP_CONTROL, True, value, **flags)
+
+
+def partition_reads(cycle, partitions, registers):
+    earliest = t.core_to_ahb(cycle - t.TAKE_DELAY)
+    return [t.Access(earliest, m.TOP_PARTITION + 0x400 * p + 4 * register) for p in partitions for register in registers]
+
+
+def case_top_replay_off(rng, addresses, coef):
+    # Replays are off from the configuration on. RF channels 0 to 5 and 30 to 35 report in frame 80
+    # and the other channels of partitions 0 and 3 in frames chosen below, so that each of the two
+    # partitions discards ten replays one after another. m_axis_tready is low from after the last of
+    # these reports until the partitions' counters have been read. Replays are turned on within the
+    # reports of RF channels 10 to 25 in frame 130 and off again while the replays kept there are sent.
+    # RF channels 26 and 27 then report with replays off behind them. Replays are turned on once
+    # more, RF channels 0 to 2 report in frame 216 and RF channels 28 to 39 in frame 218, and replays
+    # are turned off within those twelve reports.
+    entries = {c: (a, FULL) for c, a in enumerate(addresses[:m.CHANNELS])}
+    crowded = 80
+    first_burst = list(range(10, 26))
+    first_frame = 130
+    behind = [26, 27]
+    behind_frame = 148
+    rotation_frame = 216
+    rotation = [0, 1, 2]
+    second_burst = list(range(28, 40))
+    second_frame = 218
+    frames = second_frame + 8
+    chained = [0, 30]
+
+    # The ten discards of partitions 0 and 3 must give a sample count that an estimate of a cycle or
+    # two leaves alone, and that one cycle more or less for each discarded replay changes.
+    for attempt in range(200):
+        spread = {k: int(rng.integers(crowded + 1, 101)) for base in chained for k in range(base + 6, base + 10)}
+        plan = [(k, crowded) for base in chained for k in range(base, base + 6)]
+        plan += sorted(spread.items())
+        plan += [(k, first_frame) for k in first_burst] + [(k, behind_frame) for k in behind]
+        plan += [(k, rotation_frame) for k in rotation] + [(k, second_frame) for k in second_burst]
+        packets = [s.Packet(k, peak - s.PEAK_OFFSET, addresses[k % m.CHANNELS], [k, peak & 0xFF], 2.5, 0.37 * n)
+                   for n, (k, peak) in enumerate(plan)]
+        real, imag = s.converter_samples(frames * m.BRANCHES, packets, 1.0, rng)
+        words = continuous_words(real, imag)
+
+        # thresholds at the lowest peak of each lane, one apart where two lanes meet
+        setup = configuration(coef, entries, {}) + [t.Access(0, m.TOP_CONTROL, True, 1, before_stream=True)]
+        probe = TopCase('replay_off', words, setup, fifo_span=t.FREE_FIFO_SPAN)
+        groups = probe.model(probe.accesses).groups
+        thresh = {}
+        for c in range(m.CHANNELS):
+            value = min(groups[k // 10].best[c][peak] for k, peak in plan if k % 10 == c)
+            while value in thresh.values():
+                value -= 1
+            thresh[c] = value
+        setup = configuration(coef, entries, thresh)
+        setup += [t.Access(0, m.TOP_CONTROL, True, 0xFFFFFFFF, before_stream=True),
+                  t.Access(0, m.TOP_CONTROL, before_stream=True)]
+        probe = TopCase('replay_off', words, setup, fifo_span=t.FREE_FIFO_SPAN)
+        first = probe.model(probe.accesses)
+        if reported(first) != sorted(plan):
+            continue
+        cycle_of = {(r['rf'], r['frame']): r['cycle'] for r in first.reports}
+
+        # stall and reads while the last discards run and after they end
+        last_report = max(cycle_of[k, peak] for k, peak in plan if peak <= 100)
+        chains_end = max(int(r.takes[-1]) for p in (0, 3) for r in first.groups[p].replays
+                         if r.report_cycle <= last_report)
+        read_at = chains_end + 150
+        ready = [(last_report + 200, read_at + 300 - last_report - 200)]
+        accesses = list(setup)
+        accesses += partition_reads(read_at, (0, 3), (m.REG_REPORTS, m.REG_REPLAYS, m.REG_SAMPLES_LOST,
+                                                      m.REG_REPLAY_SKIPPED))
+
+        # On within the first burst, between RF channels 17 and 18, and off while the kept replays are sent.
+        # Whether RF channels 20 and 21 keep theirs or not, a replay of partition 2 is then half sent.
+        switch = cycle_of[18, first_frame] - 2
+        accesses += [control_write(switch, 0, decides=True), t.Access(t.core_to_ahb(switch + 60), m.TOP_CONTROL)]
+        sending = cycle_of[20, first_frame] + 950
+        accesses += [control_write(sending, 0xFFFFFFFE | 1, during_replay=True),
+                     t.Access(t.core_to_ahb(sending + 60), m.TOP_CONTROL)]
+        again = cycle_of[behind[-1], behind_frame] + 1000
+        accesses += [control_write(again, 2), t.Access(t.core_to_ahb(again + 60), m.TOP_CONTROL)]
+        switch = cycle_of[34, second_frame] - 2
+        accesses += [control_write(switch, 1, decides=True), t.Access(t.core_to_ahb(switch + 60), m.TOP_CONTROL)]
+
+        rotations = [[(k, rotation_frame) for k in rotation] + [(k, second_frame) for k in second_burst]]
+        case = TopCase('replay_off', words, accesses, ready=ready, rotations=rotations, fifo_span=t.FREE_FIFO_SPAN)
+        result = case.run(check=False)
+        if not case.steady():
+            continue
+        expected = case.expected(result)
+        if all(case.expected(case.model(case.accesses, discard_wait=wait)) != expected for wait in (0, 2)):
+            break
+    else:
+        raise AssertionError('no plan gives a sample count that tells the discard timing')
+
+    decisions = {(r['rf'], r['frame']): r['decision'] for r in result.reports}
+    assert all(decisions[k, peak] is False for k, peak in plan if peak <= 100)
+    assert all(decisions[k, first_frame] is None for k in first_burst)
+    assert all(decisions[k, second_frame] is None for k in second_burst)
+    assert all(decisions[k, behind_frame] is False for k in behind)
+    assert all(decisions[k, rotation_frame] for k in rotation)
+    assert result.report_dropped == 0
+    return case
+
+
 GROUP_CASES = [case_reports, case_stall, case_skip, case_gap, case_late, case_disabled, case_mask_bit0,
                case_live_list, case_refill, case_noise]
 TOP_CASES = [case_top_workload, case_top_stall, case_top_gap, case_top_ahb_idle, case_top_adc_overflow,
-             case_top_report_overflow, case_top_lanes, case_top_ring, case_top_noise, case_top_full_scale]
+             case_top_report_overflow, case_top_lanes, case_top_ring, case_top_noise, case_top_full_scale,
+             case_top_replay_off]
 
 
 def main():

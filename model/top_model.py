@@ -35,10 +35,25 @@ REPEAT_MARGIN = 2
 FIFO_SPAN = 2000
 FREE_FIFO_SPAN = REPLAY_CYCLES + REPORT_CYCLES * (m.REPORT_FIFO + 1)
 
+# An access is taken in the core domain about this many cycles after its address phase ends. A
+# CONTROL write decides a report for certain only this far from its w + 2 cycle, and a counter
+# read in mid-stream must be this far from every event that it counts.
+TAKE_DELAY = 5
+DECISION_MARGIN = 20
+READ_MARGIN = 60
+
+# a CONTROL write in mid-stream must find the bus idle, counting this many ahb_clk cycles for
+# each access ahead of it
+ACCESS_CYCLES = 15
+
+# a discarded replay's timing may move masked writes by the estimate's error, so the model
+# requires the same outcome with every history write this many cycles earlier and later
+LOST_MARGIN = 3
+
 
 class Access:
     def __init__(self, earliest, addr, write=False, data=0, dont_care=False, before_stream=False,
-                 error=False):
+                 error=False, during_replay=False, decides=False):
         self.earliest = earliest
         self.addr = addr
         self.write = write
@@ -47,6 +62,8 @@ class Access:
         self.dont_care = dont_care
         self.before_stream = before_stream
         self.error = error
+        self.during_replay = during_replay
+        self.decides = decides
         self.expected = None
 
 
@@ -86,21 +103,31 @@ class TopModel:
     """Frame-level model of acq_top. The converter crossing is asynchronous, so frames get an
     estimated dispatch cycle, and only what does not depend on it is written as expected."""
 
-    def __init__(self, words, accesses, adc_period_ps=15625, ready=(), unknown_from_word=None, free_replays=False):
+    def __init__(self, words, accesses, adc_period_ps=15625, ready=(), unknown_from_word=None, free_replays=False,
+                 rotations=(), fifo_span=None, discard_wait=1, history_shift=0):
         self.words = list(words)
         self.free_replays = free_replays
         self.accesses = list(accesses)
         self.adc_period_ps = adc_period_ps
         self.ready = sorted(ready)
         self.unknown_from_word = unknown_from_word
+        self.rotations = [set(group) for group in rotations]
+        self.fifo_span = fifo_span
+        self.discard_wait = discard_wait
+        self.history_shift = history_shift
 
     def _registers(self):
         coef = np.zeros((m.BRANCHES, m.TAPS), dtype=np.int64)
         written = np.zeros((m.BRANCHES, 2), dtype=bool)
         bin_base = m.BIN_BASE_RESET
+        control = 0
+        self.control_writes = []
         requests = [[] for _ in range(m.PARTITIONS)]
         routes = []
+        idle_from = 0
         for access in self.accesses:
+            start = max(idle_from, access.earliest)
+            idle_from = start + ACCESS_CYCLES
             addr = access.addr
             core_cycle = ahb_to_core(access.earliest)
             if m.TOP_COEF <= addr < m.TOP_COEF + 8 * m.BRANCHES:
@@ -129,6 +156,17 @@ class TopModel:
                     route.append((partition, len(requests[partition])))
                     requests[partition].append(m.Request(core_cycle, register, access.write, access.data))
                 routes.append(None if access.write else ('partition', route[0]))
+                continue
+            if addr == m.TOP_CONTROL:
+                if access.write:
+                    assert access.before_stream or start == access.earliest, \
+                        'CONTROL write at %d waits for the bus until %d' % (access.earliest, start)
+                    control = access.data & 1
+                    take = -1 if access.before_stream else ahb_to_core(access.earliest) + TAKE_DELAY
+                    self.control_writes.append((take, control, access))
+                    routes.append(None)
+                else:
+                    routes.append(('value', control))
                 continue
             if access.write:
                 if addr == m.TOP_BIN_BASE:
@@ -221,8 +259,11 @@ class TopModel:
             channels = [m.bin_of(10 * partition + c, bin_base) for c in range(m.CHANNELS)]
             cycles = [d + 10 * partition for d in dispatch]
             groups.append(m.run_group(cycles, restart, bins_i[:, channels], bins_q[:, channels],
-                                      requests[partition], timings=('late',)))
+                                      requests[partition], timings=('late',), keep=self._keep_replay,
+                                      discard_wait=self.discard_wait,
+                                      history_delay=m.HISTORY_DELAY + self.history_shift))
         result.groups = groups
+        exact, uncertain_from = self._exact(groups)
 
         if self.unknown_from_word is not None:
             assert dispatched - known < m.WINDOW, 'windows could fill again after the dropped word'
@@ -234,13 +275,17 @@ class TopModel:
         for partition, group in enumerate(groups):
             replays = {r.number: r for r in group.replays}
             for cycle, data, frame, channel, entry, score, number, queued in group.reports:
+                replay = replays.get(number) if queued else None
                 reports.append(dict(cycle=cycle, frame=frame, rf=10 * partition + channel,
                                     partition=partition, entry=entry, score=score, number=number,
-                                    queued=queued, replay=replays.get(number) if queued else None))
+                                    queued=queued, replay=replay,
+                                    decision=None if replay is None else replay.kept,
+                                    exact=replay is not None and id(replay) in exact))
         reports.sort(key=lambda r: r['cycle'])
         self._keep(reports)
         if not self.free_replays:
-            assert all(r['replay'] is None or not r['replay'].lost for r in reports)
+            # a replay that follows exactly timed discards may carry replay_lost
+            assert all(r['replay'] is None or not r['replay'].lost or self._after_exact(r, reports) for r in reports)
             self._repeats(reports, dispatch)
         dropped = sum(not r['kept'] for r in reports)
         result.reports = reports
@@ -279,14 +324,59 @@ class TopModel:
             else:
                 partition, index = where
                 value = groups[partition].reads[index]
-                unknown = [m.REG_SAMPLES_LOST]
-                if self.free_replays:
-                    unknown += [m.REG_REPLAY_SKIPPED, m.REG_REPLAYS]
-                if requests[partition][index].addr in unknown:
-                    value = None
+                register = requests[partition][index].addr
+                timed = [m.REG_SAMPLES_LOST, m.REG_REPLAYS, m.REG_REPLAY_SKIPPED]
+                if isinstance(value, tuple):
+                    cycle = value[2] + TAKE_DELAY
+                    events = groups[partition].events[register]
+                    assert not any(abs(e - cycle) < READ_MARGIN for e in events), \
+                        'counter read within %d cycles of an event that it counts' % READ_MARGIN
+                    value = sum(e < cycle for e in events) & 0xFFFF
+                    if register in timed and cycle + READ_MARGIN > uncertain_from[partition]:
+                        value = None
+                else:
+                    # the sample count is known when every replay of the partition was timed exactly
+                    unknown = register == m.REG_SAMPLES_LOST and (uncertain_from[partition] is not None
+                                                                   or not groups[partition].replays)
+                    if unknown or (self.free_replays and register in timed):
+                        value = None
                 access.expected = value
         result.accesses = self.accesses
         return result
+
+    def _keep_replay(self, cycle):
+        # the decision of a report valid in this cycle: True keeps its replay, False discards it, None is open
+        value = 0
+        decided = True
+        for take, written, access in self.control_writes:
+            if cycle - take >= 2 + DECISION_MARGIN:
+                value = written
+            elif cycle - take > 2 - DECISION_MARGIN:
+                assert access.decides, 'report %d cycles from a CONTROL write' % (cycle - take)
+                decided = False
+        return not value if decided else None
+
+    def _exact(self, groups):
+        # A discarded replay is timed exactly when every replay ahead of it in its partition's queue is.
+        # Kept and open replays depend on the merger, and so does everything after one in that partition.
+        exact = set()
+        uncertain_from = []
+        for group in groups:
+            previous = None
+            first = None
+            for replay in group.replays:
+                idle = previous is None or previous.takes[-1] < replay.report_cycle
+                if replay.kept is False and (idle or id(previous) in exact):
+                    exact.add(id(replay))
+                elif first is None:
+                    first = replay.report_cycle
+                previous = replay
+            uncertain_from.append(first)
+        return exact, uncertain_from
+
+    def _after_exact(self, report, reports):
+        earlier = [r for r in reports if r['rf'] == report['rf'] and r['cycle'] < report['cycle'] and r['replay']]
+        return bool(earlier) and earlier[-1]['exact']
 
     def _window(self, cycle):
         for start, length in self.ready:
@@ -310,7 +400,7 @@ class TopModel:
                 'a report comes near the edge of a stall'
             held[window] = held.get(window, 0) + 1
             report['kept'] = held[window] <= m.REPORT_FIFO + 1
-        span = FREE_FIFO_SPAN if self.free_replays else FIFO_SPAN
+        span = self.fifo_span or (FREE_FIFO_SPAN if self.free_replays else FIFO_SPAN)
         for index in range(len(free) - m.REPORT_FIFO):
             assert free[index + m.REPORT_FIFO] - free[index] > span, 'report FIFO may overflow'
         for start, _ in held:
@@ -323,7 +413,7 @@ class TopModel:
         for report in reports:
             window = self._window(report['cycle'])
             cycle = max(cycle, report['cycle'] if window is None else window[0] + window[1])
-        replays = sum(r['replay'] is not None for r in reports)
+        replays = sum(r['replay'] is not None and r['decision'] is not False for r in reports)
         work = REPLAY_CYCLES * replays + REPORT_CYCLES * sum(r['kept'] for r in reports)
         for start, length in self.ready:
             if work == 0:
@@ -346,7 +436,7 @@ class TopModel:
         # all reports that can be served before it, those that arrive while it waits included.
         last = {}
         for index, report in enumerate(reports):
-            if report['rf'] in last:
+            if report['rf'] in last and not last[report['rf']]['exact']:
                 previous = last[report['rf']]
                 served = [r for r in reports[:index] if r['cycle'] <= previous['cycle']]
                 while True:
@@ -361,16 +451,23 @@ class TopModel:
                 assert last_masked + REPEAT_MARGIN <= newest - m.RING, \
                     'RF channel %d reports again %d writes after its last possible masked write' % (
                         report['rf'], newest - last_masked)
-            last[report['rf']] = report
+            if report['replay'] is not None:
+                last[report['rf']] = report
 
     def _packets(self, reports):
         lines = []
         for report in reports:
             replay = report['replay']
+            decision = report['decision']
+            open_decision = replay is not None and decision is None
+            rotation = next((n + 1 for n, group in enumerate(self.rotations)
+                             if (report['rf'], report['frame']) in group), 0)
             if report['kept']:
+                kept = report['queued'] and decision is not False and not self.free_replays
                 header = (1 | report['rf'] << 8 | report['entry'] << 16 | (report['score'] & 0xFF) << 24
-                          | report['number'] << 32 | int(report['queued'] and not self.free_replays) << 40)
-                lines.append(dict(frame=report['frame'], ignore=0x20 if self.free_replays else 0, optional=False,
+                          | report['number'] << 32 | int(kept) << 40)
+                ignore = 0x20 if self.free_replays or open_decision else 0
+                lines.append(dict(frame=report['frame'], ignore=ignore, optional=False, open=open_decision,
                                   stamp=False, first=True, last=False, data=header))
                 lines.append(dict(frame=report['frame'], ignore=0, optional=False, stamp=True, first=False,
                                   last=True, data=0))
@@ -383,10 +480,12 @@ class TopModel:
                     lines.append(dict(frame=0, ignore=0xFF, optional=True, stamp=False, first=False,
                                       last=beat == 31, data=0))
                 continue
-            if replay is None:
+            if replay is None or decision is False:
                 continue
             header = 2 | report['rf'] << 8 | replay.number << 32 | int(replay.lost) << 41
-            lines.append(dict(frame=0, ignore=0, optional=False, stamp=False, first=True, last=False, data=header))
+            lines.append(dict(frame=report['frame'] if open_decision else 0, ignore=0, optional=open_decision,
+                              open=open_decision, rotation=rotation, stamp=False, first=True, last=False,
+                              data=header))
             for beat in range(32):
                 data = 0
                 ignore = 0

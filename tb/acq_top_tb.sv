@@ -19,7 +19,7 @@ module acq_top_tb;
   localparam int POLL_LIMIT = 40;
   localparam int IDLE_CYCLES = 40;
   localparam int TIME_SPACING = 1500;
-  localparam logic [31:0] ID_VALUE = 32'h4D41_0100;
+  localparam logic [31:0] ID_VALUE = 32'h4D41_0102;
   localparam logic [31:0] BIN_BASE_RESET = 32'd45;
 
   localparam bit [2:0] CORE = 3'b001;
@@ -30,6 +30,7 @@ module acq_top_tb;
   localparam logic [15:0] A_ID = 16'h0000;
   localparam logic [15:0] A_STATUS = 16'h0004;
   localparam logic [15:0] A_BIN_BASE = 16'h0008;
+  localparam logic [15:0] A_CONTROL = 16'h000C;
   localparam logic [15:0] A_TIME_LO = 16'h0010;
   localparam logic [15:0] A_TIME_HI = 16'h0014;
   localparam logic [15:0] A_ADC_DROPPED = 16'h0018;
@@ -37,7 +38,7 @@ module acq_top_tb;
   localparam logic [15:0] A_BREAKS = 16'h0020;
   localparam logic [15:0] A_FRAMES = 16'h0024;
   localparam logic [15:0] A_BROADCAST = 16'h2000;
-  localparam logic [15:0] A_UNMAPPED = 16'h000C;
+  localparam logic [15:0] A_UNMAPPED = 16'h002C;
   localparam logic [15:0] UNMAPPED [6] = '{A_UNMAPPED, 16'h0028, 16'h0600, 16'h2400, 16'h3000, 16'hFFFC};
 
   logic        core_clk = 1'b0;
@@ -189,6 +190,9 @@ module acq_top_tb;
   int packet_frame [MAX_PACKETS];
   bit packet_matched [MAX_PACKETS];
   int packet_class [MAX_PACKETS];
+  bit packet_open [MAX_PACKETS];
+  int packet_rotation [MAX_PACKETS];
+  logic [63:0] packet_header [MAX_PACKETS];
   localparam int REQUIRED = 0;
   localparam int OPTIONAL = 1;
   localparam int FORBIDDEN = 2;
@@ -199,6 +203,17 @@ module acq_top_tb;
   int stamp_frame [MAX_PACKETS];
   int stamp_channel [MAX_PACKETS];
   logic [63:0] stamp_value [MAX_PACKETS];
+
+  // replay packets of rotation groups in arrival order, and the CONTROL writes that decide open reports
+  int rotation_count = 0;
+  int rotation_tag [MAX_PACKETS];
+  int rotation_partition [MAX_PACKETS];
+  int decide_count = 0;
+  int decide_start [16];
+  int decide_end [16];
+  logic decide_old [16];
+  logic decide_new [16];
+  logic control_value = 1'b0;
 
   // reports that a full FIFO drops
   logic [31:0] drop_lines [MAX_PACKETS];
@@ -363,6 +378,8 @@ module acq_top_tb;
         packet_frame[packet_count] = int'(beats[start][95:80]);
         packet_matched[packet_count] = 1'b0;
         packet_class[packet_count] = beats[start][67] ? OPTIONAL : REQUIRED;
+        packet_open[packet_count] = beats[start][68];
+        packet_rotation[packet_count] = int'(beats[start][71:69]);
         packet_count = packet_count + 1;
         start = -1;
       end
@@ -571,6 +588,12 @@ module acq_top_tb;
       return;
     end
     packet_matched[found] = 1'b1;
+    packet_header[found] = packet_beats[0];
+    if (packet_rotation[found] != 0 && rotation_count < MAX_PACKETS) begin
+      rotation_tag[rotation_count] = packet_rotation[found];
+      rotation_partition[rotation_count] = int'(key[13:8]) / 10;
+      rotation_count = rotation_count + 1;
+    end
     if (packet_class[found] == FORBIDDEN)
       fail($sformatf("%s of frame %0d arrived although its frame was cut", describe_key(key), packet_frame[found]));
     if (packet_class[found] == UNQUEUED)
@@ -892,6 +915,19 @@ module acq_top_tb;
     request.trans = 2'b10;
     request.at_release = 1'b0;
     ahb_perform(request, result);
+    if (entry[45] && !(packet_fill > 0 && packet_beats[0][3:0] == 4'd2))
+      fail($sformatf("case access %0d to %04h ended while no replay packet was being sent", access_index,
+                     request.addr));
+    if (request.write && request.addr == A_CONTROL && !result.cut && !result.error) begin
+      if (entry[46] && decide_count < 16) begin
+        decide_start[decide_count] = result.core_start;
+        decide_end[decide_count] = result.core_end;
+        decide_old[decide_count] = control_value;
+        decide_new[decide_count] = request.wdata[0];
+        decide_count = decide_count + 1;
+      end
+      control_value = request.wdata[0];
+    end
     if (access_unchecked) begin
       access_unchecked = 1'b0;
     end else if (result.cut) begin
@@ -940,7 +976,7 @@ module acq_top_tb;
     end
   end
 
-  // own accesses, one at a time from the test sequence
+  // own accesses, one at a time from the test pattern
   task automatic ahb_own(input logic [15:0] addr, input bit write, input logic [31:0] wdata, input logic [2:0] size,
                          input logic [1:0] trans, input bit at_release, output ahb_result_t result);
     ahb_request_t request;
@@ -1273,6 +1309,9 @@ module acq_top_tb;
     ahb_pending = 1'b1;
     poll_count = 0;
     polls_stop = 1'b0;
+    rotation_count = 0;
+    decide_count = 0;
+    control_value = 1'b0;
     polling = drop_count > 0;
     if (drop_count > 0)
       fork
@@ -1312,6 +1351,150 @@ module acq_top_tb;
                          longint'(stamp_value[j] - stamp_value[i])));
   endtask
 
+  function automatic int stamp_of(input int frame, input int channel);
+    for (int i = 0; i < stamp_count; i++)
+      if (stamp_frame[i] == frame)
+        return int'(stamp_value[i]) + channel - stamp_channel[i];
+    return -1;
+  endfunction
+
+  // The reports of one frame that a CONTROL write decides, in report_valid order, must take the old value
+  // and then the new one. The first with the new value puts the cycle w in which the write was taken two
+  // cycles before its timestamp, and that cycle must lie within the write's access.
+  task automatic check_decisions();
+    int frames [$];
+    int frame;
+    int first;
+    int first_new;
+    int stamp;
+    int w_low;
+    int w_high;
+    int taken_low;
+    int taken_high;
+    logic value [40];
+    bit present [40];
+    bit kept;
+    bit report_seen;
+    bit replay_seen;
+    bit broken;
+    bit seen;
+    string pattern;
+
+    for (int i = 0; i < packet_count; i++)
+      if (packet_open[i]) begin
+        seen = 1'b0;
+        foreach (frames[j])
+          if (frames[j] == packet_frame[i])
+            seen = 1'b1;
+        if (!seen)
+          frames.push_back(packet_frame[i]);
+      end
+    frames.sort();
+    if (frames.size() != decide_count) begin
+      fail($sformatf("%0d frames of open reports and %0d CONTROL writes that decide them", frames.size(),
+                     decide_count));
+      return;
+    end
+
+    for (int d = 0; d < decide_count; d++) begin
+      frame = frames[d];
+      for (int k = 0; k < 40; k++) begin
+        present[k] = 1'b0;
+        report_seen = 1'b0;
+        replay_seen = 1'b0;
+        kept = 1'b0;
+        for (int i = 0; i < packet_count; i++)
+          if (packet_open[i] && packet_frame[i] == frame && packet_key[i][13:8] == 6'(k)) begin
+            present[k] = 1'b1;
+            if (packet_key[i][17:14] == 4'd1 && packet_matched[i]) begin
+              report_seen = 1'b1;
+              kept = packet_header[i][40];
+            end
+            if (packet_key[i][17:14] == 4'd2 && packet_matched[i])
+              replay_seen = 1'b1;
+          end
+        // a report that the FIFO dropped shows its decision only by its replay
+        value[k] = !(report_seen ? kept : replay_seen);
+      end
+
+      pattern = "";
+      first = -1;
+      first_new = -1;
+      broken = 1'b0;
+      for (int k = 0; k < 40; k++)
+        if (present[k]) begin
+          pattern = {pattern, value[k] ? "1" : "0"};
+          if (first < 0)
+            first = k;
+          if (first_new < 0 && value[k] == decide_new[d])
+            first_new = k;
+          if (first_new >= 0 && value[k] != decide_new[d])
+            broken = 1'b1;
+        end
+      if (broken || first_new <= first) begin
+        fail($sformatf("frame %0d: REPLAY_OFF by RF channel is %s, not %0d then %0d with both seen", frame, pattern,
+                       decide_old[d], decide_new[d]));
+        continue;
+      end
+
+      stamp = stamp_of(frame, first_new);
+      if (stamp < 0) begin
+        fail($sformatf("frame %0d: no report packet arrived to time its decisions", frame));
+        continue;
+      end
+      w_high = stamp - 2;
+      w_low = stamp - 2;
+      for (int k = first_new - 1; k >= 0; k--)
+        if (present[k]) begin
+          w_low = stamp_of(frame, k) - 1;
+          break;
+        end
+      taken_low = decide_start[d] + int'(offset_low) - 1;
+      taken_high = decide_end[d] + int'(offset_high) + 1;
+      $display("decisions of frame %0d: %s by RF channel, REPLAY_OFF %0d from RF channel %0d, w at count %0d to %0d, the write taken at count %0d to %0d",
+               frame, pattern, decide_new[d], first_new, w_low, w_high, taken_low, taken_high);
+      if (w_high < taken_low || w_low > taken_high)
+        fail($sformatf("frame %0d: REPLAY_OFF %0d from RF channel %0d puts w at count %0d to %0d, outside the write's access (%0d to %0d)",
+                       frame, decide_new[d], first_new, w_low, w_high, taken_low, taken_high));
+    end
+  endtask
+
+  // Replay packets of one rotation group come round robin: after partition p the next is the first of
+  // p + 1, p + 2, ... that still has a packet of the group to come.
+  task automatic check_rotations();
+    int expected;
+    int candidate;
+    bit later;
+    string order;
+    for (int tag = 1; tag < 8; tag++) begin
+      order = "";
+      for (int i = 0; i < rotation_count; i++) begin
+        if (rotation_tag[i] != tag)
+          continue;
+        order = {order, $sformatf("%0d", rotation_partition[i])};
+        expected = -1;
+        for (int step = 1; step <= 4 && expected < 0; step++) begin
+          candidate = (rotation_partition[i] + step) % 4;
+          later = 1'b0;
+          for (int j = i + 1; j < rotation_count; j++)
+            if (rotation_tag[j] == tag && rotation_partition[j] == candidate)
+              later = 1'b1;
+          if (later)
+            expected = candidate;
+        end
+        for (int j = i + 1; j < rotation_count; j++)
+          if (rotation_tag[j] == tag) begin
+            if (rotation_partition[j] != expected)
+              fail($sformatf("rotation %0d: a replay of partition %0d follows partition %0d, expected partition %0d",
+                             tag, rotation_partition[j], rotation_partition[i], expected));
+            break;
+          end
+      end
+      if (order.len() > 0)
+        $display("rotation %0d: replays by partition %s", tag, order);
+    end
+  endtask
+
   // waits for every input of the case and every required packet, then for a quiet stream
   task automatic finish_case();
     longint drain_start;
@@ -1338,6 +1521,8 @@ module acq_top_tb;
     wait (!polling || finished);
     check_stamps();
     check_drops();
+    check_decisions();
+    check_rotations();
     if (offset_reads > 0 || offset_reports > 0)
       $display("time: %0d TIME_LO reads and %0d reports from an idle merger give a counter offset of %0d to %0d",
                offset_reads, offset_reports, offset_low, offset_high);
@@ -1525,6 +1710,12 @@ module acq_top_tb;
     expect_read(A_ID, ID_VALUE, "after AHB reset");
     expect_read(A_UNMAPPED, 32'd0, "after AHB reset");
     finish_case();
+
+    // CONTROL is core-domain state, which an AHB reset leaves
+    expect_write(A_CONTROL, 32'd1, "before AHB reset");
+    assert_resets(AHB);
+    release_with_access(AHB, RESET_MIN_NS, 1'b0);
+    expect_read(A_CONTROL, 32'd1, "CONTROL after AHB reset");
   endtask
 
   // a reset in each cycle of an AHB access; the access in flight may or may not take effect
@@ -1708,6 +1899,7 @@ module acq_top_tb;
     expect_read(A_ID, ID_VALUE, "reset value");
     expect_read(A_STATUS, 32'd0, "reset value");
     expect_read(A_BIN_BASE, BIN_BASE_RESET, "reset value");
+    expect_read(A_CONTROL, 32'd0, "reset value");
     expect_read(A_ADC_DROPPED, 32'd0, "reset value");
     expect_read(A_REPORT_DROPPED, 32'd0, "reset value");
     expect_read(A_BREAKS, 32'd0, "reset value");
@@ -1752,6 +1944,24 @@ module acq_top_tb;
         fail($sformatf("htrans %0d: response after %0d edges, error %0d", trans, result.edges, result.error));
     end
     expect_read(A_BIN_BASE, BIN_BASE_RESET, "BIN_BASE after IDLE and BUSY");
+
+    // CONTROL keeps bit 0 alone, and refused or idle transfers leave it
+    expect_write(A_CONTROL, 32'hFFFF_FFFF, "CONTROL");
+    expect_read(A_CONTROL, 32'd1, "CONTROL after all ones");
+    expect_write(A_CONTROL, 32'hFFFF_FFFE, "CONTROL");
+    expect_read(A_CONTROL, 32'd0, "CONTROL after all ones but bit 0");
+    expect_write(A_CONTROL, 32'h0000_0001, "CONTROL");
+    for (int size = 0; size < 2; size++) begin
+      ahb_own(A_CONTROL, 1'b1, 32'd0, 3'(size), 2'b10, 1'b0, result);
+      if (!result.error)
+        fail($sformatf("CONTROL write with ahb_hsize %0d ended OKAY", size));
+    end
+    ahb_own(A_CONTROL + 16'd2, 1'b1, 32'd0, 3'd2, 2'b10, 1'b0, result);
+    if (!result.error)
+      fail("misaligned CONTROL write ended OKAY");
+    for (int trans = 0; trans < 2; trans++)
+      ahb_own(A_CONTROL, 1'b1, 32'd0, 3'd2, 2'(trans), 1'b0, result);
+    expect_read(A_CONTROL, 32'd1, "CONTROL after refused, IDLE and BUSY writes");
 
     // unmapped addresses
     foreach (UNMAPPED[i]) begin
@@ -1830,6 +2040,7 @@ module acq_top_tb;
       fail("read of an unmapped address during core reset ended OKAY");
     release_with_access(CORE, RESET_MIN_NS, 1'b0);
     expect_read(partition_address(1, 8'h80), 32'd0, "LIST_STAGE after core reset");
+    expect_read(A_CONTROL, 32'd0, "CONTROL after core reset");
   endtask
 
   // watchdog
@@ -1878,6 +2089,10 @@ module acq_top_tb;
       end
       "ring": begin
         power_up("ring");
+        finish_case();
+      end
+      "replay_off": begin
+        power_up("replay_off");
         finish_case();
       end
       "reset_core": test_reset_core("stall", "gap");

@@ -8,6 +8,7 @@ module acq_regs (
   output reg          access_ready,
   output reg  [31:0]  access_rdata,
   output reg  [5:0]   bin_base,
+  output reg          replay_off,
   output reg          coef_valid,
   output reg          coef_write,
   output reg  [6:0]   coef_addr,
@@ -27,7 +28,7 @@ module acq_regs (
   input  wire         break_marked
 );
 
-  localparam [31:0] BLOCK_ID = 32'h4D410100;
+  localparam [31:0] BLOCK_ID = 32'h4D410102;
 
   // address decode
   wire local_space     = access_addr[15:6] == 10'd0;
@@ -52,6 +53,7 @@ module acq_regs (
   wire local_read  = start & local_space & ~access_write;
   wire status_write    = local_write & (access_addr[5:2] == 4'h1);
   wire bin_base_write  = local_write & (access_addr[5:2] == 4'h2);
+  wire control_write   = local_write & (access_addr[5:2] == 4'h3);
   wire time_low_read   = local_read & (access_addr[5:2] == 4'h4);
 
   always @(*) begin
@@ -59,6 +61,7 @@ module acq_regs (
       4'h0:    local_rdata = BLOCK_ID;
       4'h1:    local_rdata = {29'd0, status};
       4'h2:    local_rdata = {26'd0, bin_base};
+      4'h3:    local_rdata = {31'd0, replay_off};
       4'h4:    local_rdata = time_count[31:0];
       4'h5:    local_rdata = time_high;
       4'h6:    local_rdata = {16'd0, adc_dropped};
@@ -97,6 +100,7 @@ module acq_regs (
     if (!rst_n) begin
       status         <= 3'd0;
       bin_base       <= 6'd45;
+      replay_off     <= 1'b0;
       time_high      <= 32'd0;
       report_dropped <= 16'd0;
       breaks         <= 16'd0;
@@ -105,6 +109,8 @@ module acq_regs (
       status <= (status & ~status_clear) | status_set;
       if (bin_base_write)
         bin_base <= access_wdata[5:0];
+      if (control_write)
+        replay_off <= access_wdata[0];
       if (time_low_read)
         time_high <= time_count[63:32];
       if (events[1])

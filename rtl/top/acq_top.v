@@ -133,6 +133,7 @@ module acq_top (
   wire [3:0]   config_ready;
   wire [127:0] config_rdata;
   wire         report_overflow;
+  wire         replay_off;
 
   acq_ahb u_ahb (
     .ahb_clk       (ahb_clk),
@@ -167,6 +168,7 @@ module acq_top (
     .access_ready    (access_ready),
     .access_rdata    (access_rdata),
     .bin_base        (bin_base),
+    .replay_off      (replay_off),
     .coef_valid      (coef_valid),
     .coef_write      (coef_write),
     .coef_addr       (coef_addr),
@@ -337,6 +339,7 @@ module acq_top (
     .m_axis_tdata    (m_axis_tdata),
     .m_axis_tlast    (m_axis_tlast),
     .m_axis_tready   (m_axis_tready),
+    .replay_off      (replay_off),
     .report_overflow (report_overflow)
   );
 

@@ -54,6 +54,7 @@ module top_ahb_tb;
   wire         access_ready;
   wire [31:0]  access_rdata;
   wire [5:0]   bin_base;
+  wire         replay_off;
   wire         coef_valid;
   wire         coef_write;
   wire [6:0]   coef_addr;
@@ -111,6 +112,7 @@ module top_ahb_tb;
     .access_ready    (access_ready),
     .access_rdata    (access_rdata),
     .bin_base        (bin_base),
+    .replay_off      (replay_off),
     .coef_valid      (coef_valid),
     .coef_write      (coef_write),
     .coef_addr       (coef_addr),
@@ -531,7 +533,7 @@ module top_ahb_tb;
         if (t.write)
           bin_model = value[5:0];
       end else if (t.addr == 16'h0000) begin
-        expected.push_back(32'h4D410100);
+        expected.push_back(32'h4D410102);
       end else begin
         expected.push_back(32'd0);
       end
@@ -605,9 +607,10 @@ module top_ahb_tb;
 
     // identification and reset values
     if (verbose) $display("%0t: identification and reset values", $realtime);
-    expect_read(16'h0000, 32'h4D410100, "ID");
+    expect_read(16'h0000, 32'h4D410102, "ID");
     expect_read(16'h0004, 32'd0, "STATUS after reset");
     expect_read(16'h0008, 32'd45, "BIN_BASE after reset");
+    expect_read(16'h000C, 32'd0, "CONTROL after reset");
     expect_read(16'h0014, 32'd0, "TIME_HI after reset");
     expect_read(16'h0018, 32'h00001234, "ADC_DROPPED");
     expect_read(16'h001C, 32'd0, "REPORT_DROPPED after reset");
@@ -615,7 +618,7 @@ module top_ahb_tb;
     expect_read(16'h0024, 32'd0, "FRAMES after reset");
 
     // unmapped addresses read 0 and ignore writes
-    expect_read(16'h000C, 32'd0, "unmapped 0x000C");
+    expect_read(16'h002C, 32'd0, "unmapped 0x002C");
     expect_read(16'h0028, 32'd0, "unmapped 0x0028");
     expect_read(16'h03FC, 32'd0, "unmapped 0x03FC");
     expect_read(16'h0600, 32'd0, "unmapped 0x0600");
@@ -625,11 +628,11 @@ module top_ahb_tb;
     coef_before = coef_requests;
     for (int p = 0; p < 4; p++)
       requests_before[p] = group_requests[p];
-    write_word(16'h000C, 32'hFFFFFFFF);
+    write_word(16'h002C, 32'hFFFFFFFF);
     write_word(16'h0000, 32'hFFFFFFFF);
     write_word(16'h0600, 32'hFFFFFFFF);
     write_word(16'h2400, 32'hFFFFFFFF);
-    expect_read(16'h0000, 32'h4D410100, "ID after a write");
+    expect_read(16'h0000, 32'h4D410102, "ID after a write");
     expect_read(16'h0008, 32'd45, "BIN_BASE after unmapped writes");
     check(coef_requests == coef_before, "unmapped writes reach no coefficient");
     for (int p = 0; p < 4; p++)
@@ -640,6 +643,14 @@ module top_ahb_tb;
     expect_read(16'h0008, 32'h00000007, "BIN_BASE keeps [5:0]");
     check(bin_base == 6'd7, "bin_base output");
     write_word(16'h0008, 32'd45);
+
+    // replay switch
+    write_word(16'h000C, 32'hFFFFFFFF);
+    expect_read(16'h000C, 32'd1, "CONTROL keeps [0]");
+    check(replay_off, "replay_off output set");
+    write_word(16'h000C, 32'hFFFFFFFE);
+    expect_read(16'h000C, 32'd0, "CONTROL cleared");
+    check(!replay_off, "replay_off output cleared");
 
     // counters
     pulse(FRAME, 37);

@@ -32,6 +32,7 @@ module top_merge_tb;
   wire         tlast;
   reg          tready = 1'b0;
   wire         report_overflow;
+  wire         replay_off;
 
   acq_merge dut (
     .clk             (clk),
@@ -49,7 +50,46 @@ module top_merge_tb;
     .m_axis_tdata    (tdata),
     .m_axis_tlast    (tlast),
     .m_axis_tready   (tready),
+    .replay_off      (replay_off),
     .report_overflow (report_overflow)
+  );
+
+  // register file for the CONTROL writes, with only its local registers in use
+  reg         access_valid = 1'b0;
+  reg         access_write = 1'b0;
+  reg  [15:2] access_addr = 14'd0;
+  reg  [31:0] access_wdata = 32'd0;
+  wire        access_ready;
+  wire [31:0] access_rdata;
+
+  acq_regs regs (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .access_valid    (access_valid),
+    .access_write    (access_write),
+    .access_addr     (access_addr),
+    .access_wdata    (access_wdata),
+    .access_ready    (access_ready),
+    .access_rdata    (access_rdata),
+    .bin_base        (),
+    .replay_off      (replay_off),
+    .coef_valid      (),
+    .coef_write      (),
+    .coef_addr       (),
+    .coef_wdata      (),
+    .coef_ready      (1'b0),
+    .coef_rdata      (32'd0),
+    .config_valid    (),
+    .config_write    (),
+    .config_addr     (),
+    .config_wdata    (),
+    .config_ready    (4'd0),
+    .config_rdata    (128'd0),
+    .adc_dropped     (16'd0),
+    .adc_overflow    (1'b0),
+    .report_overflow (report_overflow),
+    .frame_sent      (1'b0),
+    .break_marked    (1'b0)
   );
 
   int passed = 0;
@@ -92,6 +132,7 @@ module top_merge_tb;
     int       channel;
     int       number;
     bit       lost;
+    bit       kept;
   } replay_t;
 
   report_t reports_sent [$];
@@ -105,19 +146,25 @@ module top_merge_tb;
     return 8'(index * 7 + number * 13 + group * 61);
   endfunction
 
-  // report injection, at most one partition per cycle
-  task automatic send_report(input int group, input int channel, input int entry, input int score, input int number, input bit replay);
+  // report injection, at most one partition per cycle. kept is the expected decision of a queued replay.
+  task automatic present_report(input int group, input int channel, input int entry, input int score, input int number, input bit replay,
+                                input bit kept);
     report_t r;
-    @(negedge clk);
     r.group = group;
     r.channel = channel;
     r.entry = entry;
     r.score = score;
     r.number = number;
-    r.replay = replay;
-    report_valid[group] = 1'b1;
+    r.replay = replay & kept;
+    report_valid = 4'd1 << group;
     report_data[32 * group +: 32] = {5'd0, replay, 8'(number), 8'(score), 6'(entry), 4'(channel)};
     reports_sent.push_back(r);
+  endtask
+
+  task automatic send_report(input int group, input int channel, input int entry, input int score, input int number, input bit replay,
+                             input bit kept = 1'b1);
+    @(negedge clk);
+    present_report(group, channel, entry, score, number, replay, kept);
     @(negedge clk);
     report_valid = 4'd0;
   endtask
@@ -145,6 +192,10 @@ module top_merge_tb;
   int replay_wait [4];
   bit replay_busy [4];
   int replay_sent_count [4];
+  longint offer_cycle [4];
+  longint first_take [4];
+  int discards_done = 0;
+  int discard_errors = 0;
 
   initial begin
     for (int p = 0; p < 4; p++) begin
@@ -162,6 +213,16 @@ module top_merge_tb;
         replay_busy[p] <= 1'b0;
       end else if (replay_busy[p]) begin
         if (replay_valid[p] && replay_ready[p]) begin
+          if (replay_index[p] == 0)
+            first_take[p] = cycle;
+          if (replay_index[p] == 255 && !replays_queued[p][0].kept) begin
+            discards_done++;
+            if (first_take[p] != offer_cycle[p] + 1 || cycle != offer_cycle[p] + 256) begin
+              discard_errors++;
+              $display("FAIL %0t: discard of partition %0d offered in cycle %0d, first byte taken in %0d, last in %0d", $realtime, p,
+                       offer_cycle[p], first_take[p], cycle);
+            end
+          end
           if (replay_index[p] == 255) begin
             replay_valid[p] <= 1'b0;
             replay_last[p] <= 1'b0;
@@ -175,6 +236,7 @@ module top_merge_tb;
           end
         end else if (!replay_valid[p]) begin
           if (replay_wait[p] == 0) begin
+            offer_cycle[p] = cycle + 1;
             replay_valid[p] <= 1'b1;
             replay_data[8 * p +: 8] <= sample_byte(p, replays_queued[p][0].number, 0);
             replay_last[p] <= 1'b0;
@@ -193,14 +255,41 @@ module top_merge_tb;
     end
   end
 
-  task automatic queue_replay(input int group, input int channel, input int number, input bit lost);
+  task automatic queue_replay(input int group, input int channel, input int number, input bit lost, input bit kept = 1'b1);
     replay_t r;
     r.group = group;
     r.channel = channel;
     r.number = number;
     r.lost = lost;
+    r.kept = kept;
     replays_queued[group].push_back(r);
-    replays_expected[group].push_back(r);
+    if (kept)
+      replays_expected[group].push_back(r);
+  endtask
+
+  // CONTROL write through the register file, which takes it in the cycle returned
+  task automatic write_control(input bit value, output longint taken);
+    @(negedge clk);
+    access_valid = 1'b1;
+    access_write = 1'b1;
+    access_addr = 14'h0003;
+    access_wdata = {31'h7FFFFFFF, value};
+    #1;
+    check(regs.start, "register file takes the CONTROL write at once");
+    taken = cycle;
+    @(negedge clk);
+    check(access_ready, "CONTROL write ends in the next cycle");
+    access_valid = 1'b0;
+  endtask
+
+  task automatic read_control(input bit value);
+    @(negedge clk);
+    access_valid = 1'b1;
+    access_write = 1'b0;
+    access_addr = 14'h0003;
+    @(negedge clk);
+    check(access_ready && access_rdata == {31'd0, value}, $sformatf("CONTROL reads 0x%08x", access_rdata));
+    access_valid = 1'b0;
   endtask
 
   // stream sink with a programmable ready pattern
@@ -343,6 +432,8 @@ module top_merge_tb;
   int pulses_adjacent;
   int expected_order [$];
   bit order_ok;
+  longint written;
+  int discards_base;
 
 
   initial begin
@@ -484,6 +575,85 @@ module top_merge_tb;
     repeat (3) @(posedge clk);
     send_report(3, 8, 1, 2, 3, 1'b0);
     wait_idle(20);
+
+    // replays off: from here on every replay comes with its report, as from the partitions
+    read_control(1'b0);
+    write_control(1'b1, written);
+    read_control(1'b1);
+    order_base = packet_order.size();
+    packets_base = replay_packets;
+    discards_base = discards_done;
+    ready_percent = 100;
+    send_report(1, 4, 9, 30, 60, 1'b1, 1'b0);
+    queue_replay(1, 4, 60, 1'b0, 1'b0);
+    wait_idle(20);
+    check(replay_packets == packets_base && discards_done == discards_base + 1, "a replay decided off is taken without a packet");
+    check(packet_order.size() == order_base + 1, "its report packet alone is sent, with bit 40 at 0");
+
+    // a replay that is being sent when the bit rises goes to its end, and a waiting one as decided
+    write_control(1'b0, written);
+    send_report(2, 7, 10, 31, 61, 1'b1);
+    queue_replay(2, 7, 61, 1'b1);
+    send_report(2, 3, 11, 32, 62, 1'b1);
+    queue_replay(2, 3, 62, 1'b0);
+    repeat (100) @(posedge clk);
+    check(dut.mode == 2'd3, "partition 2 replay packet in progress");
+    write_control(1'b1, written);
+    send_report(2, 5, 12, 33, 63, 1'b1, 1'b0);
+    queue_replay(2, 5, 63, 1'b0, 1'b0);
+    wait_idle(20);
+    check(replay_packets == packets_base + 2 && discards_done == discards_base + 2, "replays decided before the write are sent whole");
+
+    // the write taken in cycle w decides reports from cycle w + 2 on
+    write_control(1'b0, written);
+    order_base = packet_order.size();
+    present_report(0, 1, 13, 34, 64, 1'b1, 1'b0);
+    check(cycle == written + 1, "report in cycle w + 1");
+    @(negedge clk);
+    present_report(1, 2, 14, 35, 65, 1'b1, 1'b1);
+    check(cycle == written + 2, "report in cycle w + 2");
+    @(negedge clk);
+    report_valid = 4'd0;
+    queue_replay(0, 1, 64, 1'b0, 1'b0);
+    queue_replay(1, 2, 65, 1'b0, 1'b1);
+    wait_idle(20);
+    check(replay_packets == packets_base + 3 && discards_done == discards_base + 3, "old value in cycle w + 1, new in w + 2");
+    write_control(1'b1, written);
+    present_report(2, 4, 15, 36, 66, 1'b1, 1'b1);
+    @(negedge clk);
+    present_report(3, 6, 16, 37, 67, 1'b1, 1'b0);
+    @(negedge clk);
+    report_valid = 4'd0;
+    queue_replay(2, 4, 66, 1'b0, 1'b1);
+    queue_replay(3, 6, 67, 1'b0, 1'b0);
+    wait_idle(20);
+    check(replay_packets == packets_base + 4 && discards_done == discards_base + 4, "the same for a write of 1");
+
+    // a discard runs beside a stalled packet, and round robin passes over its partition
+    write_control(1'b0, written);
+    order_base = packet_order.size();
+    ready_percent = 0;
+    send_report(1, 0, 17, 38, 68, 1'b1);
+    send_report(2, 1, 18, 39, 69, 1'b1);
+    queue_replay(1, 0, 68, 1'b0);
+    queue_replay(2, 1, 69, 1'b1);
+    write_control(1'b1, written);
+    send_report(3, 2, 19, 40, 70, 1'b1, 1'b0);
+    queue_replay(3, 2, 70, 1'b0, 1'b0);
+    repeat (60) @(posedge clk);
+    ready_percent = 100;
+    wait_idle(20);
+    expected_order = '{-1, -1, -1, 1, 2};
+    order_ok = (packet_order.size() == order_base + 5);
+    for (int n = 0; n < 5 && order_ok; n++)
+      order_ok = (packet_order[order_base + n] == expected_order[n]);
+    check(order_ok, "kept replays in round robin past the partition whose replay is discarded");
+    if (!order_ok)
+      for (int n = order_base; n < packet_order.size(); n++)
+        $display("packet %0d from %0d", n - order_base, packet_order[n]);
+    check(replay_packets == packets_base + 6 && discards_done == discards_base + 5, "discard beside a stalled packet");
+    check(discard_errors == 0, "every discard takes 257 cycles from its first offer");
+    write_control(1'b0, written);
 
     for (int p = 0; p < 4; p++)
       check(replays_expected[p].size() == 0, $sformatf("every replay of partition %0d delivered", p));

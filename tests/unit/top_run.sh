@@ -21,7 +21,7 @@ build fifo_random top_fifo_tb tests/sim/random_sync/sync_2ff.v rtl/common/reset_
 
 build ahb top_ahb_tb rtl/common/sync_2ff.v rtl/common/reset_sync.v rtl/top/acq_ahb.v rtl/top/acq_regs.v tests/unit/top_ahb_tb.sv
 build ahb_random top_ahb_tb tests/sim/random_sync/sync_2ff.v rtl/common/reset_sync.v rtl/top/acq_ahb.v rtl/top/acq_regs.v tests/unit/top_ahb_tb.sv
-build merge top_merge_tb rtl/common/reset_sync.v rtl/top/acq_merge.v tests/unit/top_merge_tb.sv
+build merge top_merge_tb rtl/common/reset_sync.v rtl/top/acq_regs.v rtl/top/acq_merge.v tests/unit/top_merge_tb.sv
 
 passed=0
 failed=0
