@@ -107,8 +107,6 @@ model:
 test:
 	signoff run signoff/acq_group.toml --only lock,design,bench,coverage,mutants --out build/test/acq_group
 	signoff run signoff/acq_top.toml --only lock,design,bench,coverage,mutants --out build/test/acq_top
-	$(MAKE) --no-print-directory eco-tree ECO_DIR=build/test/eco
-	signoff run signoff/acq_top_eco.toml -D eco=build/test/eco --only lock,design,bench,coverage,mutants --out build/test/acq_top_eco
 
 grade-test: grade
 	python3 grade/test_grade.py
@@ -153,36 +151,18 @@ check-outline-top:
 	$(CHECK_MAKE) LEVEL=acq_top check-outline
 
 # whole sign-off runs, one at a time. only SIGNOFF PASS passes, because OPEN still has misses
-.PHONY: signoff-group signoff-top signoff-eco
+.PHONY: signoff-group signoff-top
 signoff-group signoff-top: signoff-%:
 	mkdir -p build/acq_$*/logs
 	signoff run signoff/acq_$*.toml > build/acq_$*/logs/signoff.log 2>&1; status=$$?; tail -n 1 build/acq_$*/logs/signoff.log; \
 	  test $$status -eq 0 && tail -n 1 build/acq_$*/logs/signoff.log | grep -q '^SIGNOFF PASS'
 
-# release 1.1, the ECO on the routed top of release 1.0.1, in build/eco
-signoff-eco:
-	mkdir -p $(ECO_DIR)/logs
-	signoff run signoff/acq_top_eco.toml -D eco=$(ECO_DIR) > $(ECO_DIR)/logs/signoff.log 2>&1; status=$$?; tail -n 1 $(ECO_DIR)/logs/signoff.log; \
-	  test $$status -eq 0 && tail -n 1 $(ECO_DIR)/logs/signoff.log | grep -q '^SIGNOFF PASS'
-
-# the except list of the ECO's sign-off configuration names the cells that the ECO removed, but
-# no antenna diode, which the frozen check does not count as placed logic
-ECO_EXCEPT = python3 scripts/eco_except.py $(ECO_DIR)/reports/eco_removed.tsv signoff/acq_top_eco.toml --skip sg13g2_antennanp
-.PHONY: eco-except eco-except-write
-eco-except: eco
-	$(ECO_EXCEPT) --check
-
-# rewrites the list from the ECO build (its generator)
-eco-except-write: eco
-	$(ECO_EXCEPT)
-
-# both levels of release 1.0.1 to GDS and the ECO of release 1.1 on its routed top, the sign-off
-# command on all three, then the project's own checks on the final netlists and layouts of each.
+# both levels to GDS, the sign-off command on each, then the project's own checks on the final
+# netlists and layouts.
 # every step runs even after a failure, and the summary names the failed and missing ones.
-SIGNOFF_BUILD = finish-group synth-top floorplan-top place-top cts-top route-top finish-top views eco eco-views
+SIGNOFF_BUILD = finish-group synth-top floorplan-top place-top cts-top route-top finish-top views
 SIGNOFF_CHECKS = signoff-group signoff-top xcheck xcheck-netlist scan-sim trunk-group trunk-top gds-cells-group gds-cells-top \
-  clock-slew-group clock-slew-top flat-timing boundary-budgets check-outline-group check-outline-top check-final-group check-final-top \
-  eco-except signoff-eco eco-checks
+  clock-slew-group clock-slew-top flat-timing boundary-budgets check-outline-group check-outline-top check-final-group check-final-top
 FINAL_NETLISTS = NETLIST_acq_group=build/acq_group/final.v NETLIST_acq_top=build/acq_top/final.v
 .PHONY: signoff
 signoff:
@@ -202,6 +182,3 @@ signoff:
 
 # hand-off views of both levels
 include flow/views.mk
-
-# release 1.1 as an ECO on the routed top of release 1.0.1
-include flow/eco.mk

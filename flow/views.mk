@@ -23,7 +23,7 @@ integration-figures: views
 else
 
 VIEWS_DIR = build/views/$(LEVEL)
-# the sign-off configuration whose extraction gives the views' parasitics (the ECO names its own)
+# the sign-off configuration whose extraction gives the views' parasitics
 VIEW_SIGNOFF = signoff/$(LEVEL).toml
 VIEW_SIGNOFF_FLAGS =
 VIEW = $(VIEWS_DIR)/$(DESIGN_NAME)
