@@ -20,6 +20,12 @@ integration-figures: views
 	$(MAKE) $(VIEWS_MAKE) LEVEL=acq_group level-figures
 	$(MAKE) $(VIEWS_MAKE) LEVEL=acq_top level-figures
 
+# both abstracts against release 1.0.1's, which chip integration holds. the top is compared even
+# when the partition fails.
+.PHONY: abstracts-compare
+abstracts-compare: views
+	status=0; for level in acq_group acq_top; do $(MAKE) $(VIEWS_MAKE) LEVEL=$$level abstract-compare || status=1; done; exit $$status
+
 else
 
 VIEWS_DIR = build/views/$(LEVEL)
@@ -112,5 +118,14 @@ level-figures:
 	FIGURES_LAYOUT=$(FINAL)/final.odb $(ROUTER) scripts/integration_figures.tcl | grep -v '^read \|^generated-by'
 	cat $(VIEW)_clocks.rpt
 	python3 -c 'import json, sys; [print("static IR drop", item["name"], item["text"]) for item in json.load(open(sys.argv[1]))["checks"]["ir"]["items"]]' build/signoff/$(LEVEL)/report.json
+
+# the abstract as it stands against release 1.0.1's. die, pins, supply pins and obstructions must
+# match, and the antenna figures are listed only.
+ABSTRACT_REFERENCE = flow/abstracts/release_1_0_1/$(DESIGN_NAME).lef
+.PHONY: abstract-compare
+abstract-compare:
+	mkdir -p $(VIEWS_DIR)/logs
+	python3 scripts/compare_abstracts.py $(ABSTRACT_REFERENCE) $(VIEW).lef > $(VIEWS_DIR)/logs/abstract_compare.log 2>&1; \
+	  status=$$?; tail -n 1 $(VIEWS_DIR)/logs/abstract_compare.log; exit $$status
 
 endif
