@@ -152,3 +152,20 @@ Flat timing with the partitions linked (``make eco-checks``): setup
 the aged fast corner (+0.126 ns before). Static IR drop: 0.051% on
 ``VDD`` (unchanged) and 0.045% on ``VSS`` (0.047%). Power on the
 workload: 208.8 mW (208.3 mW).
+
+The ECO's route stage printed ``design setup -0.006 ns`` at the aged
+slow corner in the release run, against +0.298 ns at sign-off. That
+figure is the worst slack over the whole design in the stage's own
+session, and its path runs from ``u_group0/config_ready`` to
+``u_regs.access_rdata[10]``. For repair the stage holds every partition
+output at its budget plus the 0.30 ns margin of the boundary budget
+check, as an assigned cell arc (3.333 ns for the readback group), and the
+late cell derate of 1.05 scales that arc once more (+0.167 ns). It is
+therefore the budget with its margin, not a path of the layout. With the
+partition's own clock-to-output arc, the same path has +1.331 ns on the
+flow's extraction and +1.029 ns at sign-off (``func``), and the boundary
+budget check passed with 0.34 ns of room. It was reproduced on the
+stage's database (``eco_route.odb``) with its constraints, corners and
+extraction, and with derate 1.0 on ``u_group0`` it reads +0.161 ns.
+Release 1.2 drops the ECO, and the top's repair now divides such budget
+arcs by the late derate.
