@@ -44,7 +44,7 @@ check-outline: $(OUTLINE_LAYOUT) scripts/check_outline.tcl
 
 # the time that the top takes outside each partition pin group, against the partition's budgets
 BOUNDARY_CORNER = slow_1p08V_125C_aged
-BOUNDARY_MARGIN = 0.30
+BOUNDARY_MARGIN = 0.50
 BOUNDARY_BUDGETS ?= constraints/$(BLOCK_NAME)/budgets.tcl
 .PHONY: boundary-budgets
 boundary-budgets: SRAM_MACROS := $(sort $(SRAM_MACROS) $(BLOCK_SRAM_MACROS))

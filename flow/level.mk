@@ -42,6 +42,9 @@ FLOW_LIB = $(wildcard flow/lib/*.tcl)
 LEVEL_CONSTRAINTS = $(SDC_FILE) $(wildcard constraints/$(LEVEL)/*) constraints/common/derate.tcl
 LEVEL_SETUP = flow/$(LEVEL)/config.mk flow/$(LEVEL)/setup.tcl $(LEVEL_SOURCES) $(FLOW_LIB) $(LEVEL_CONSTRAINTS)
 
+# the repair stages of a level with partitions see their pin budgets
+REPAIR_BUDGETS = $(if $(BLOCK_NAME),PARTITION_BUDGETS=1)
+
 run = $(1) > $(RESULTS_DIR)/logs/$(2).log 2>&1 || { tail -n 40 $(RESULTS_DIR)/logs/$(2).log; exit 1; }
 
 .PHONY: synth floorplan place cts route finish abstract
@@ -65,16 +68,16 @@ $(RESULTS_DIR)/floorplan.odb: $(RESULTS_DIR)/synth.v $(LEVEL_SETUP) flow/$(LEVEL
 	$(call run,$(ROUTER) flow/$(LEVEL)/floorplan.tcl,floorplan)
 
 $(RESULTS_DIR)/place.odb: $(RESULTS_DIR)/floorplan.odb $(LEVEL_SETUP) flow/$(LEVEL)/place.tcl
-	$(call run,$(ROUTER) flow/$(LEVEL)/place.tcl,place)
+	$(call run,$(REPAIR_BUDGETS) $(ROUTER) flow/$(LEVEL)/place.tcl,place)
 
 $(RESULTS_DIR)/cts.odb: $(RESULTS_DIR)/place.odb $(LEVEL_SETUP) flow/$(LEVEL)/clock.tcl
-	$(call run,REPAIR_CORNERS="$(REPAIR_CORNERS)" $(ROUTER) flow/$(LEVEL)/clock.tcl,cts)
+	$(call run,REPAIR_CORNERS="$(REPAIR_CORNERS)" $(REPAIR_BUDGETS) $(ROUTER) flow/$(LEVEL)/clock.tcl,cts)
 
 $(RESULTS_DIR)/route.odb: $(RESULTS_DIR)/cts.odb $(LEVEL_SETUP) flow/$(LEVEL)/route.tcl
-	$(call run,REPAIR_CORNERS="$(REPAIR_CORNERS)" $(ROUTER) flow/$(LEVEL)/route.tcl,route)
+	$(call run,REPAIR_CORNERS="$(REPAIR_CORNERS)" $(REPAIR_BUDGETS) $(ROUTER) flow/$(LEVEL)/route.tcl,route)
 
 $(RESULTS_DIR)/eco.odb: $(RESULTS_DIR)/route.odb $(LEVEL_SETUP) flow/$(LEVEL)/eco.tcl
-	$(call run,REPAIR_CORNERS="$(REPAIR_CORNERS)" $(ROUTER) flow/$(LEVEL)/eco.tcl,eco)
+	$(call run,REPAIR_CORNERS="$(REPAIR_CORNERS)" $(REPAIR_BUDGETS) $(ROUTER) flow/$(LEVEL)/eco.tcl,eco)
 
 $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.def $(RESULTS_DIR)/final.spef &: $(RESULTS_DIR)/$(FINISH_SOURCE).odb $(LEVEL_SETUP) flow/$(LEVEL)/finish.tcl
 	$(call run,REPAIR_CORNERS="$(REPAIR_CORNERS)" FINISH_SOURCE=$(FINISH_SOURCE) $(ROUTER) flow/$(LEVEL)/finish.tcl,finish)

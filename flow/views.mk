@@ -57,9 +57,9 @@ level-views: $(VIEW).gds $(VIEW).lef $(VIEW).v $(VIEW)_logic.v $(VIEW_SPEFS) $(V
   $(VIEW)_trunk.rpt $(VIEW)_clocks.rpt
 	@echo "views of $(DESIGN_NAME) in $(VIEWS_DIR)"
 
-# the views that the top reads
+# the views that the top reads, and the clock insertion that its repair counts budgets from
 .PHONY: block-views
-block-views: $(VIEW).gds $(VIEW).lef $(VIEW_LIBS)
+block-views: $(VIEW).gds $(VIEW).lef $(VIEW_LIBS) $(VIEW)_clocks.rpt
 
 # layout, which at the top already holds the partition's
 $(VIEW).gds: $(FINAL)/final.gds

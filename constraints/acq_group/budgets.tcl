@@ -1,6 +1,6 @@
 # port budgets of the pin groups in func, in ns after the mean clock arrival at the registers:
 # an input is stable that long after the edge, and an output is captured that long before the
-# next. the minimum of each is 0 ns. on the top's final layout each leaves at least 0.3 ns
+# next. the minimum of each is 0 ns. on the top's final layout each leaves at least 0.5 ns
 # beyond what the top takes (make boundary-budgets), and the partition's own paths meet the rest.
 set budget_clock core_clk
 set port_budgets {

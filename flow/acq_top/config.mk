@@ -6,7 +6,16 @@ export BLOCK_DIR ?= build/views/acq_group
 export BLOCK_LEFS = $(BLOCK_DIR)/acq_group.lef
 export BLOCK_LIBS = $(BLOCK_DIR)/acq_group_slow_1p08V_125C_aged.lib
 # procedures that setup.tcl reads for every stage
-LEVEL_SOURCES = flow/acq_top/partition_diodes.tcl flow/acq_top/corridor.tcl
+LEVEL_SOURCES = flow/acq_top/partition_diodes.tcl flow/acq_top/corridor.tcl flow/acq_top/budgets.tcl $(BOUNDARY_BUDGETS) $(BLOCK_CLOCKS)
+
+# partition pin budgets in repair, with the room that the boundary budget check keeps and 0.1 ns
+# for the difference between the flow's extraction and sign-off's
+export BOUNDARY_BUDGETS = constraints/acq_group/budgets.tcl
+export BLOCK_CLOCKS = $(BLOCK_DIR)/acq_group_clocks.rpt
+export BUDGET_CORNER = slow_1p08V_125C_aged
+export BUDGET_MARGIN = 0.60
+export BUDGET_UNCERTAINTY = 0.22
+export BUDGET_LATE_DERATE = 1.05
 
 # synthesis
 export SYNTH_BLACKBOXES = acq_group

@@ -8,6 +8,7 @@ source $lib_dir/parasitics.tcl
 source $lib_dir/diodes.tcl
 source [file join [file dirname [info script]] partition_diodes.tcl]
 source [file join [file dirname [info script]] corridor.tcl]
+source [file join [file dirname [info script]] budgets.tcl]
 
 # the stages from the clock tree on repair at the slow and both fast corners, each with the
 # partition's own view of that corner
@@ -29,4 +30,7 @@ proc load_constraints {} {
   read_constraints $::env(SDC_FILE)
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_dont_use $::env(DONT_USE_CELLS)
+  if {[info exists ::env(PARTITION_BUDGETS)]} {
+    partition_budgets
+  }
 }
