@@ -117,6 +117,12 @@ ci-flow: place-group check-floorplan
 
 ci-equiv: equiv-group
 
+# the partition's replay rules at each of the top's four partitions, in every run of the top
+# testbench on the RTL, and each rule seen failing on a faulted copy of the replay engine
+.PHONY: replay-rules
+replay-rules:
+	bash tests/replay_rules/run.sh build/replay_rules
+
 # scan shift through the chains of each level's netlist, and four-state runs of the RTL and netlists
 .PHONY: scan-sim xcheck xcheck-netlist
 scan-sim:
@@ -162,7 +168,8 @@ signoff-group signoff-top: signoff-%:
 # every step runs even after a failure, and the summary names the failed and missing ones.
 SIGNOFF_BUILD = finish-group synth-top floorplan-top place-top cts-top route-top finish-top views
 SIGNOFF_CHECKS = signoff-group signoff-top xcheck xcheck-netlist scan-sim trunk-group trunk-top gds-cells-group gds-cells-top \
-  clock-slew-group clock-slew-top flat-timing boundary-budgets check-outline-group check-outline-top check-final-group check-final-top
+  clock-slew-group clock-slew-top flat-timing boundary-budgets check-outline-group check-outline-top check-final-group check-final-top \
+  abstracts-compare replay-rules
 FINAL_NETLISTS = NETLIST_acq_group=build/acq_group/final.v NETLIST_acq_top=build/acq_top/final.v
 .PHONY: signoff
 signoff:

@@ -34,6 +34,7 @@
   "bench": {
     "top": "acq_group_tb",
     "files": [
+      "tb/replay_rules.sv",
       "tb/acq_group_tb.sv"
     ],
     "inc": [],

@@ -514,7 +514,8 @@ so a host tells the releases apart without writing ``CONTROL``. A partition has 
 replays queued or in progress, so the merger holds at most ten decisions
 for each partition. A decision leaves the merger in the cycle after its
 replay's last byte was taken, before the partition can offer its next
-replay (ten cycles after that byte at the earliest).
+replay, which comes 11 cycles after the cycle in which that byte was taken
+at the earliest (History and replay).
 
 acq_group ports
 ---------------

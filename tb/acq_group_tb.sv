@@ -76,6 +76,25 @@ module acq_group_tb;
     .scan_out       (scan_out)
   );
 
+  // replay header and spacing
+  int checked_replays;
+  int shortest_distance;
+  int rule_violations;
+
+  replay_rules u_replay_rules (
+    .core_clk          (core_clk),
+    .core_rst_n        (core_rst_n),
+    .replay_valid      (replay_valid),
+    .replay_ready      (replay_ready),
+    .replay_last       (replay_last),
+    .replay_channel    (replay_channel),
+    .replay_number     (replay_number),
+    .replay_lost       (replay_lost),
+    .replays           (checked_replays),
+    .shortest_distance (shortest_distance),
+    .violations        (rule_violations)
+  );
+
   // run control
   string test_name = "";
   string case_root = "tests/cases";
@@ -771,6 +790,10 @@ module acq_group_tb;
 
     if (reports_seen > 0)
       $display("FIGURE report_latency %0d", latency_max);
+    $display("replay rules: %0d replays checked, shortest distance from a last byte to the next offer %0d cycles",
+             checked_replays, shortest_distance);
+    if (rule_violations > 0)
+      fail($sformatf("%0d replay rule violations", rule_violations));
     finish_run();
   end
 
