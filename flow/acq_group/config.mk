@@ -18,6 +18,9 @@ export IO_NORTH_PINS = config_*
 export IO_EAST_PINS = report_* replay_* scan_out*
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
+# the abstract whose pins the floorplan keeps
+export PIN_ABSTRACT = flow/abstracts/release_1_0_1/acq_group.lef
+LEVEL_SOURCES = $(PIN_ABSTRACT)
 export CLOCK_PORT = core_clk
 export CLOCK_PORTS = core_clk
 export CLOCK_PIN_LAYER = Metal5

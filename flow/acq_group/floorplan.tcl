@@ -67,6 +67,10 @@ set list_west [ord::dbu_to_microns [[$macro(u_list) getBBox] xMin]]
 set_io_pin_constraint -region top:0-[expr {$list_west - $halo - 2}] -pin_names $::env(IO_NORTH_PINS)
 place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V)
 
+# release 1.2 keeps every pin of release 1.0.1, which chip integration holds in its abstract
+source [file join [file dirname [info script]] .. lib pins.tcl]
+place_pins_from_abstract $::env(PIN_ABSTRACT)
+
 # scan flops are swapped in ahead of the power grid, whose global connections then give the
 # new instances their supplies.
 set replaced [replace_scan_flops $::env(SCAN_FLOP_MAP) $::env(SCAN_ENABLE)]

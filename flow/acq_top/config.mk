@@ -6,7 +6,7 @@ export BLOCK_DIR ?= build/views/acq_group
 export BLOCK_LEFS = $(BLOCK_DIR)/acq_group.lef
 export BLOCK_LIBS = $(BLOCK_DIR)/acq_group_slow_1p08V_125C_aged.lib
 # procedures that setup.tcl reads for every stage
-LEVEL_SOURCES = flow/acq_top/partition_diodes.tcl flow/acq_top/corridor.tcl flow/acq_top/budgets.tcl $(BOUNDARY_BUDGETS) $(BLOCK_CLOCKS)
+LEVEL_SOURCES = flow/acq_top/partition_diodes.tcl flow/acq_top/corridor.tcl flow/acq_top/budgets.tcl $(BOUNDARY_BUDGETS) $(BLOCK_CLOCKS) $(PIN_ABSTRACT)
 
 # partition pin budgets in repair, with the room that the boundary budget check keeps and 0.1 ns
 # for the difference between the flow's extraction and sign-off's
@@ -47,6 +47,8 @@ export IO_SOUTH_PINS = scan_en test_mode scan_in* scan_out*
 export IO_SOUTH_EAST_PINS = scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
+# the abstract whose pins the floorplan keeps
+export PIN_ABSTRACT = flow/abstracts/release_1_0_1/acq_top.lef
 export CLOCK_PORT = core_clk
 # every clock whose tree takes the trunk rule
 export CLOCK_PORTS = core_clk adc_clk ahb_clk

@@ -128,6 +128,10 @@ foreach port $::env(CLOCK_PORTS) {
   }
 }
 
+# release 1.2 keeps every pin of release 1.0.1, whose placement above came from its own netlist
+source [file join [file dirname [info script]] .. lib pins.tcl]
+place_pins_from_abstract $::env(PIN_ABSTRACT)
+
 # scan flops are swapped in ahead of the power grid, whose global connections then give the
 # new instances their supplies.
 set replaced [replace_scan_flops $::env(SCAN_FLOP_MAP) $::env(SCAN_ENABLE)]
