@@ -4,7 +4,8 @@ LEVEL_MAKE = $(MAKE) --no-print-directory -f flow/level.mk
         picture-group check-final-group check-final-top synth-top floorplan-top place-top cts-top route-top finish-top \
         trunk-top picture-top gds-cells-group gds-cells-top \
         grade model test ci-flow ci-equiv equiv-group check-floorplan partition-views \
-        check-floorplan-top early-group early-top
+        check-floorplan-top early-group early-top check-spares-group check-spares-top check-spares-final-group \
+        check-spares-final-top
 
 # partition
 synth-group:
@@ -40,6 +41,19 @@ check-final-top:
 
 equiv-group:
 	$(LEVEL_MAKE) LEVEL=acq_group equiv
+
+# spare cells of each level, on the placed and on the final layout
+check-spares-group:
+	$(LEVEL_MAKE) LEVEL=acq_group check-spares
+
+check-spares-final-group:
+	$(LEVEL_MAKE) LEVEL=acq_group check-spares-final
+
+check-spares-top: partition-views
+	$(LEVEL_MAKE) LEVEL=acq_top check-spares
+
+check-spares-final-top:
+	$(LEVEL_MAKE) LEVEL=acq_top check-spares-final
 
 check-floorplan:
 	$(LEVEL_MAKE) LEVEL=acq_group check-floorplan
@@ -113,7 +127,7 @@ grade-test: grade
 
 # the landing checks take the partition through placement, whose stages stop on an untimed
 # endpoint, a constraint that matches nothing, a misplaced macro or an open supply pin.
-ci-flow: place-group check-floorplan
+ci-flow: place-group check-floorplan check-spares-group
 
 ci-equiv: equiv-group
 
@@ -169,7 +183,7 @@ signoff-group signoff-top: signoff-%:
 SIGNOFF_BUILD = finish-group synth-top floorplan-top place-top cts-top route-top finish-top views
 SIGNOFF_CHECKS = signoff-group signoff-top xcheck xcheck-netlist scan-sim trunk-group trunk-top gds-cells-group gds-cells-top \
   clock-slew-group clock-slew-top flat-timing boundary-budgets check-outline-group check-outline-top check-final-group check-final-top \
-  abstracts-compare replay-rules
+  check-spares-final-group check-spares-final-top abstracts-compare replay-rules
 FINAL_NETLISTS = NETLIST_acq_group=build/acq_group/final.v NETLIST_acq_top=build/acq_top/final.v
 .PHONY: signoff
 signoff:

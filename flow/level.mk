@@ -106,13 +106,28 @@ equiv: $(RESULTS_DIR)/place.odb
 READ_FLOP_REACH = 300
 CHECK_DEF ?= $(RESULTS_DIR)/placed.def
 check-floorplan: $(RESULTS_DIR)/place.odb
-	$(call run,CHECK_DEF=$(CHECK_DEF) CHECK_STAGE=placed READ_FLOP_REACH=$(READ_FLOP_REACH) $(ROUTER) scripts/check_floorplan.tcl,check_floorplan)
+	$(call run,CHECK_DEF=$(CHECK_DEF) CHECK_STAGE=placed READ_FLOP_REACH=$(READ_FLOP_REACH) SPARE_PREFIX=$(SPARE_PREFIX) $(ROUTER) scripts/check_floorplan.tcl,check_floorplan)
 	grep -E "^(utilization|scan chains|check_floorplan)" $(RESULTS_DIR)/logs/check_floorplan.log
 
 .PHONY: check-final
 check-final: $(RESULTS_DIR)/final.def
-	$(call run,CHECK_DEF=$(RESULTS_DIR)/final.def CHECK_STAGE=final READ_FLOP_REACH=$(READ_FLOP_REACH) $(ROUTER) scripts/check_floorplan.tcl,check_final)
+	$(call run,CHECK_DEF=$(RESULTS_DIR)/final.def CHECK_STAGE=final READ_FLOP_REACH=$(READ_FLOP_REACH) SPARE_PREFIX=$(SPARE_PREFIX) $(ROUTER) scripts/check_floorplan.tcl,check_final)
 	grep -E "^(utilization|scan chains|check_floorplan)" $(RESULTS_DIR)/logs/check_final.log
+
+# spare cells on the placed and the final layout, or on the DEF that SPARES_DEF names
+SPARES_DEF ?= $(RESULTS_DIR)/placed.def
+SPARES_FINAL_DEF ?= $(RESULTS_DIR)/final.def
+check_spares = $(call run,CHECK_DEF=$(1) CHECK_STAGE=$(2) SPARE_PREFIX=$(SPARE_PREFIX) SPARE_DISTANCE=$(SPARE_DISTANCE) $(ROUTER) scripts/check_spares.tcl,$(3))
+.PHONY: check-spares check-spares-final
+check-spares: $(RESULTS_DIR)/place.odb
+	mkdir -p $(RESULTS_DIR)/logs
+	$(call check_spares,$(SPARES_DEF),placed,check_spares)
+	grep -E '^(spares|check_spares)' $(RESULTS_DIR)/logs/check_spares.log
+
+check-spares-final: $(RESULTS_DIR)/final.def
+	mkdir -p $(RESULTS_DIR)/logs
+	$(call check_spares,$(SPARES_FINAL_DEF),final,check_spares_final)
+	grep -E '^(spares|check_spares)' $(RESULTS_DIR)/logs/check_spares_final.log
 
 # clock trunk wire by layer and width, on the final layout unless TRUNK_DEF names another
 TRUNK_DEF ?= $(RESULTS_DIR)/final.def

@@ -352,12 +352,19 @@ if {![regexp {\ntop_layer = "([^"]+)"} $limits -> top_layer] || ![regexp {\ntop_
 set scan_masters [dict values $::env(SCAN_FLOP_MAP)]
 set plain_masters [dict keys $::env(SCAN_FLOP_MAP)]
 set scan_flops 0
+set spare_flops {}
+set spare_prefix [expr {[info exists ::env(SPARE_PREFIX)] ? $::env(SPARE_PREFIX) : ""}]
+proc is_spare {inst} {
+  return [expr {$::spare_prefix ne "" && [string match "$::spare_prefix*" [$inst getName]]}]
+}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master in $plain_masters} {
     fail "flop [$inst getName] was not replaced by a scan flop"
   }
-  if {$master in $scan_masters} {
+  if {$master in $scan_masters && [is_spare $inst]} {
+    lappend spare_flops $inst
+  } elseif {$master in $scan_masters} {
     incr scan_flops
   }
 }
@@ -403,7 +410,11 @@ set enabled 0
 foreach sink [sinks $enable_net] {
   lassign $sink iterm inversions
   if {[string match *dbITerm* $iterm] && $inversions % 2 == 0 && [[$iterm getMTerm] getName] eq "SCE" && [[[$iterm getInst] getMaster] getName] in $scan_masters} {
-    incr enabled
+    if {[is_spare [$iterm getInst]]} {
+      fail "spare flop [[$iterm getInst] getName] has its test enable on $::env(SCAN_ENABLE)"
+    } else {
+      incr enabled
+    }
   }
 }
 
@@ -461,6 +472,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     set flop [$sink getInst]
     set last [$flop getName]
+    if {[is_spare $flop]} {
+      fail "chain $chain passes the spare flop $last"
+    }
     incr length
     set net [[$flop findITerm Q] getNet]
     if {$net eq "NULL" || $length > $scan_flops} {
@@ -482,7 +496,25 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   incr chained $length
 }
-puts "scan chains [join $lengths { }], $chained of $scan_flops scan flops, $enabled test enables on $::env(SCAN_ENABLE)"
+# spare flops: scan enable on a tie-low cell and scan data on a tie cell
+foreach flop $spare_flops {
+  foreach {pin ties} [list SCE [list $::env(TIE_LOW)] SCD [list $::env(TIE_LOW) $::env(TIE_HIGH)]] {
+    set net [[$flop findITerm $pin] getNet]
+    set tie ""
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set tie [[[$iterm getInst] getMaster] getName]
+        }
+      }
+    }
+    if {$net eq "NULL" || $tie ni $ties || [llength [$net getBTerms]] > 0} {
+      fail "spare flop [$flop getName] has $pin on [expr {$net eq "NULL" ? "no net" : [$net getName]}], not on a tie cell ([join $ties {, }])"
+    }
+  }
+}
+
+puts "scan chains [join $lengths { }], $chained of $scan_flops scan flops, $enabled test enables on $::env(SCAN_ENABLE), [llength $spare_flops] spare flops off the chains"
 if {$chained != $scan_flops} {
   fail "$chained flops on the chains, $scan_flops scan flops in the design"
 }

@@ -32,10 +32,10 @@ def read_def(path):
     return die, cells
 
 
-# colour of a cell: its unit where the name gives one, else its strip. cells that an ECO copies in
-# (eco_*) stand out in magenta
+# colour of a cell: its unit where the name gives one, else its strip
+SPARE = re.compile(r"^(spare_group_|spare_top_)([cn]\d+)_")
+SPARE_COLOUR = (255, 0, 255)
 UNIT_COLOURS = [
-    (r"^eco_", (255, 0, 255)),
     (r"^(corridor_|clock_east_|clock_root)", (230, 60, 60)),
     (r"^u_merge\.", (90, 200, 90)),
     (r"^u_regs\.", (240, 220, 70)),
@@ -92,7 +92,7 @@ def main():
         if block:
             blocks.append((name, master, x, y, w, h))
             continue
-        if "fill" in master or "antenna" in master:
+        if "fill" in master or "antenna" in master or "decap" in master:
             continue
         strips.append((name, x, y, w, h))
 
@@ -127,10 +127,22 @@ def main():
     strength = numpy.clip(density * 2.5, 0, 1)
     image = image * (1 - strength) + cells_layer * strength
 
+    # spare clusters as magenta squares over the density, at the mean of their cells
+    clusters = {}
+    for name, x, y, w, h in strips:
+        match = SPARE.match(name.lstrip("\\"))
+        if match:
+            clusters.setdefault(match.group(1) + match.group(2), []).append((x + w / 2, y + h / 2))
+    for points in clusters.values():
+        column = int(sum(p[0] for p in points) / len(points) * scale)
+        row = height - 1 - int(sum(p[1] for p in points) / len(points) * scale)
+        image[max(0, row - 2):row + 3, max(0, column - 2):column + 3] = SPARE_COLOUR
+
     # die outline
     image[0, :] = image[-1, :] = image[:, 0] = image[:, -1] = (230, 230, 230)
     write_png(png_path, numpy.clip(image, 0, 255))
-    print(f"{png_path}: {width} x {height} pixels, {len(strips)} cells, {len(blocks)} macros and partitions")
+    print(f"{png_path}: {width} x {height} pixels, {len(strips)} cells, {len(blocks)} macros and partitions, "
+          f"{len(clusters)} spare clusters")
 
 
 if __name__ == "__main__":

@@ -34,6 +34,10 @@ SCAN_LEVELS = $(or $(LEVEL),acq_group acq_top)
 SCAN_CHAINS_acq_group = 0:core_clk 1:core_clk 2:core_clk 3:core_clk 4:core_clk 5:core_clk 6:core_clk 7:core_clk
 SCAN_CHAINS_acq_top = $(SCAN_CHAINS_acq_group) 8:adc_clk 9:ahb_clk
 
+# spare flops, off the chains, by their module's instance prefix in the level's config.mk
+spare_prefix = $(shell sed -n -E 's/^(export +)?SPARE_PREFIX *[:?]?= *//p' flow/$(1)/config.mk)
+spare_options = $(foreach module,$(1) $(foreach block,$(BLOCKS_$(1)),$(firstword $(subst =, ,$(block)))),$(if $(call spare_prefix,$(module)),-spare $(module)=$(call spare_prefix,$(module))))
+
 scan-sim: $(addprefix scan-sim-,$(SCAN_LEVELS))
 
 scan-sim-%:
@@ -41,7 +45,7 @@ scan-sim-%:
 	mkdir -p $(SIM_DIR)/$*/scan
 	yosys -q -p "read_liberty -lib $(KIT_LIBERTY); read_slang $(call design_files,$*) --top $* --keep-hierarchy; tee -q -o $(SIM_DIR)/$*/scan/hierarchy.txt ls" \
 	  > $(SIM_DIR)/$*/scan/hierarchy.log 2>&1 || { tail -n 20 $(SIM_DIR)/$*/scan/hierarchy.log; exit 1; }
-	tclsh tests/scan/trace_chains.tcl -netlist $(NETLIST_$*) $(foreach block,$(BLOCKS_$*),-block $(block)) \
+	tclsh tests/scan/trace_chains.tcl -netlist $(NETLIST_$*) $(foreach block,$(BLOCKS_$*),-block $(block)) $(call spare_options,$*) \
 	  -hierarchy $(SIM_DIR)/$*/scan/hierarchy.txt -chains "$(SCAN_CHAINS_$*)" -out $(SIM_DIR)/$*/scan \
 	  > $(SIM_DIR)/$*/scan/trace.log 2>&1; status=$$?; cat $(SIM_DIR)/$*/scan/trace.log; exit $$status
 	$(call write_list,$(SIM_DIR)/$*/scan/files.f,$(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) $(LINKED_$*) \

@@ -49,6 +49,20 @@ export SYNC_FIRST_STAGE = (^|\.)(u_rst[a-z_]*|u_[a-z_]*_sync)\.stage1(\\?\[|\$$)
 export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn*
 export PLACE_DENSITY = 0.55
 
+# spare cells
+export SPARE_PREFIX = spare_group_
+# greatest distance in um from a cell to a logic cluster, from the reach of a nand2_1 between a
+# flop and its load, and the part of it that the insertion leaves for cells added later
+export SPARE_DISTANCE = 400
+export SPARE_MARGIN = 100
+export SPARE_WIRE_FANOUT = 8
+# diamonds closer than the distance needs, which keeps the spares above 1% of the cells
+export SPARE_PITCH = 225
+export SPARE_TILE_CELLS = 10
+export SPARE_REGIONS = logic ^u_(demod|lane[0-9]+|report|replay|history)\.
+export SPARE_LOGIC_MIX = flop:sg13g2_sdfrbpq_1:2 nand:sg13g2_nand2_1:2 nor:sg13g2_nor2_1:2 a21oi:sg13g2_a21oi_1:1 o21ai:sg13g2_o21ai_1:1 mux:sg13g2_mux2_1:1 xor:sg13g2_xor2_1:1 inv:sg13g2_inv_1:2 buf:sg13g2_buf_8:1 tie_lo:sg13g2_tielo:4 tie_hi:sg13g2_tiehi:1
+export SPARE_TIE_FANOUT = 8
+
 # clock tree
 export CTS_CLUSTER_SIZE = 8
 export CTS_MAX_SKEW = 0.15

@@ -28,6 +28,10 @@ foreach band [gate_order [dict get $domains $::env(CLOCK_PORT)] $::env(SCAN_CHAI
 }
 write_scan_report $reports/scan_chains.tsv $chains
 
+# spare cells
+source $lib_dir/spares.tcl
+place_spare_cells
+
 # repair and legalize
 estimate_parasitics -placement
 repair_design
@@ -43,6 +47,7 @@ check_placement -verbose -report_file_name $reports/check_placement.rpt
 check_macros
 check_supplies {VDD VSS}
 check_constraints $reports/check_setup.rpt
+check_spare_distance
 
 # timing
 estimate_parasitics -placement

@@ -91,6 +91,23 @@ export CORRIDOR_REPEATER = sg13g2_buf_8
 export CORRIDOR_SEGMENT = 450
 export CORRIDOR_SKIP = core_clk adc_clk ahb_clk
 
+# spare cells
+export SPARE_PREFIX = spare_top_
+# greatest distance in um from a cell to a logic cluster, from the reach of a nand2_1 between a
+# flop and its load, and the part of it that the insertion leaves for cells added later
+export SPARE_DISTANCE = 400
+export SPARE_MARGIN = 100
+export SPARE_WIRE_FANOUT = 8
+# diamonds that reach exactly SPARE_DISTANCE less SPARE_MARGIN
+export SPARE_PITCH = 300
+export SPARE_TILE_CELLS = 10
+export SPARE_REGIONS = west ^(u_chan|u_regs|u_adc|u_ahb)\. east ^u_merge\.
+export SPARE_FENCES = register_file
+export SPARE_LOGIC_MIX = flop:sg13g2_sdfrbpq_1:2 nand:sg13g2_nand2_1:2 nor:sg13g2_nor2_1:2 a21oi:sg13g2_a21oi_1:1 o21ai:sg13g2_o21ai_1:1 mux:sg13g2_mux2_1:1 xor:sg13g2_xor2_1:1 inv:sg13g2_inv_1:2 buf:sg13g2_buf_8:1 tie_lo:sg13g2_tielo:4 tie_hi:sg13g2_tiehi:1
+export SPARE_CORRIDOR_MIX = buf:sg13g2_buf_8:2 inv:sg13g2_inv_2:2 nand:sg13g2_nand2_1:1 nor:sg13g2_nor2_1:1 tie_lo:sg13g2_tielo:1
+export SPARE_CORRIDOR_LANE = 3
+export SPARE_TIE_FANOUT = 8
+
 # clock tree
 export CTS_CLUSTER_SIZE = 8
 export CLOCK_REPEATER = sg13g2_buf_16

@@ -230,6 +230,10 @@ set_dont_touch [get_cells corridor_*]
 # about 170 nets of the SRAMs' BIST pins out of the SRAM corner.
 repair_tie_fanout
 
+# spare cells
+source $lib_dir/spares.tcl
+place_spare_cells
+
 # repair and legalize
 estimate_parasitics -placement
 repair_design
@@ -282,6 +286,7 @@ check_placement -verbose -report_file_name $reports/check_placement.rpt
 check_macros
 check_supplies {VDD VSS}
 check_constraints $reports/check_setup.rpt
+check_spare_distance
 
 # timing
 estimate_parasitics -placement

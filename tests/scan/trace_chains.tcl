@@ -1,16 +1,16 @@
 proc usage {} {
-  puts stderr "usage: tclsh trace_chains.tcl -netlist FILE ?-block NAME=FILE? -hierarchy FILE -chains SPEC -out DIR"
+  puts stderr "usage: tclsh trace_chains.tcl -netlist FILE ?-block NAME=FILE? ?-spare MODULE=PREFIX? -hierarchy FILE -chains SPEC -out DIR"
   puts stderr "  SPEC lists each chain as INDEX:CLOCK, for example {0:core_clk 1:core_clk 8:adc_clk}"
   exit 2
 }
 
-array set option {-netlist {} -block {} -hierarchy {} -chains {} -out {}}
+array set option {-netlist {} -block {} -spare {} -hierarchy {} -chains {} -out {}}
 foreach {name value} $argv {
   if {![info exists option($name)]} {
     usage
   }
-  if {$name eq "-block"} {
-    lappend option(-block) $value
+  if {$name in {-block -spare}} {
+    lappend option($name) $value
   } else {
     set option($name) $value
   }
@@ -162,6 +162,20 @@ foreach instance [dict get $top instances] {
   incr index
 }
 puts "read [dict get $top name] with [llength [dict get $top instances]] instances, [dict size $block_instances] linked blocks"
+
+# spare flops by the instance prefix of their module
+set spare_prefixes {}
+foreach entry $option(-spare) {
+  lassign [split $entry =] module prefix
+  if {$prefix eq ""} {
+    usage
+  }
+  dict set spare_prefixes $module $prefix
+}
+proc is_spare {scope index} {
+  set module [expr {$scope eq "top" ? [dict get $::top name] : [lindex [dict get $::block_instances $scope] 1]}]
+  return [expr {[dict exists $::spare_prefixes $module] && [string match "[dict get $::spare_prefixes $module]*" $::name_of($scope,$index)]}]
+}
 
 # scope of a net: the top module, or a block instance by its name
 proc scope_name {scope name} {
@@ -315,6 +329,9 @@ foreach entry $option(-chains) {
       fail "chain $chain joins chain $chain_of($scope,$index) at $name"
       break
     }
+    if {[is_spare $scope $index]} {
+      fail "chain $chain passes the spare flop $name"
+    }
     set chain_of($scope,$index) $chain
     if {$last eq ""} {
       set last $name
@@ -344,8 +361,30 @@ foreach entry $option(-chains) {
 }
 close $report
 
-# every flop of the design a scan flop, and on a chain
-set scan_flops [llength [array names pin_net *,SCD,]]
+# every flop of the design a scan flop, on a chain with its test enable on scan_en, and the
+# spare flops off the chains with scan enable and scan data on tie cells
+set scan_flops 0
+set spare_flops 0
+foreach key [array names pin_net *,SCD,] {
+  lassign [split $key ,] scope index
+  set name [scope_name $scope $name_of($scope,$index)]
+  set enable [driving_cell $scope $pin_net($scope,$index,SCE,)]
+  if {![is_spare $scope $index]} {
+    incr scan_flops
+    if {[lrange $enable 0 1] ne {port scan_en} || [lindex $enable 3] % 2 != 0} {
+      fail "$name has its test enable on [lrange $enable 0 2], not on scan_en"
+    }
+    continue
+  }
+  incr spare_flops
+  set data [driving_cell $scope $pin_net($scope,$index,SCD,)]
+  if {[lindex $enable 0] ne "cell" || $master_of([lindex $enable 1],[lindex $enable 2]) ne "sg13g2_tielo" || [lindex $enable 4] != 0} {
+    fail "spare flop $name has its test enable on [lrange $enable 0 2], not on a tie-low cell"
+  }
+  if {[lindex $data 0] ne "cell" || ![string match sg13g2_tie* $master_of([lindex $data 1],[lindex $data 2])]} {
+    fail "spare flop $name has its scan data on [lrange $data 0 2], not on a tie cell"
+  }
+}
 if {$chained != $scan_flops} {
   fail "$chained flops on the chains, $scan_flops scan flops in the netlist"
 }
@@ -354,7 +393,7 @@ foreach key [array names master_of] {
     fail "$master_of($key) [scope_name [lindex [split $key ,] 0] $name_of($key)] has no scan input"
   }
 }
-puts "$chained of $scan_flops scan flops on [llength $option(-chains)] chains"
+puts "$chained of $scan_flops scan flops on [llength $option(-chains)] chains, $spare_flops spare flops off the chains"
 
 set channel [open $option(-out)/scan.args w]
 puts $channel [join $plusargs "\n"]

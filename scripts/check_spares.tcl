@@ -1,0 +1,428 @@
+# CHECK_DEF names the layout and CHECK_STAGE is placed or final. SPARE_PREFIX and SPARE_DISTANCE
+# come from the level's config.mk, the rest of the flow settings from the environment.
+set def_file $::env(CHECK_DEF)
+set stage $::env(CHECK_STAGE)
+if {$stage ni {placed final}} {
+  puts "FAIL stage $stage is neither placed nor final"
+  exit 1
+}
+foreach variable {SPARE_PREFIX SPARE_DISTANCE} {
+  if {![info exists ::env($variable)] || $::env($variable) eq ""} {
+    puts "FAIL flow/$::env(DESIGN_NAME)/config.mk sets no $variable"
+    exit 1
+  }
+}
+set prefix $::env(SPARE_PREFIX)
+set limit $::env(SPARE_DISTANCE)
+if {![string is double -strict $limit] || $limit <= 0} {
+  puts "FAIL SPARE_DISTANCE is $limit, not a distance in um"
+  exit 1
+}
+if {![file exists $def_file]} {
+  puts "FAIL missing $def_file"
+  exit 1
+}
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_def $def_file
+
+set block [ord::get_db_block]
+set failures 0
+proc fail {text} {
+  incr ::failures
+  puts "FAIL $text"
+}
+proc um {dbu} {
+  return [expr {double($dbu) / [$::block getDbUnitsPerMicron]}]
+}
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+# cluster mixes, as masters and counts
+set logic_mix {
+  sg13g2_sdfrbpq_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_mux2_1 1
+  sg13g2_xor2_1 1 sg13g2_inv_1 2 sg13g2_buf_8 1 sg13g2_tielo 4 sg13g2_tiehi 1
+}
+set corridor_mix {sg13g2_buf_8 2 sg13g2_inv_2 2 sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_tielo 1}
+set tie_masters [list $::env(TIE_LOW) $::env(TIE_HIGH)]
+set tie_loads_max 8
+set spare_cell_share {1.0 2.0}
+set corridor_level [info exists ::env(NORTH_CORRIDOR)]
+
+proc is_register {master} {
+  return [expr {[string match sg13g2_*df* $master] || [string match sg13g2_dlh* $master] || [string match sg13g2_dll* $master]}]
+}
+proc is_tie {inst} {
+  return [expr {[[$inst getMaster] getName] in $::tie_masters}]
+}
+proc signal_iterms {inst} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+proc drivers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend found $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] in {INPUT INOUT}} {
+      lappend found $bterm
+    }
+  }
+  return $found
+}
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# spare cells by cluster
+set spares {}
+set masters {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match "${prefix}*" $name]} {
+    continue
+  }
+  if {![regexp "^[string map {. \\.} $prefix](\[cn\]\\d+)_\[a-z\]\[a-z0-9_\]*\[0-9\]\$" $name -> cluster]} {
+    fail "spare $name does not name its cluster"
+    continue
+  }
+  if {[string index $cluster 0] eq "n" && !$corridor_level} {
+    fail "spare $name is in a corridor cluster, which this level has no corridor for"
+  }
+  if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+    fail "spare $name is not placed"
+  }
+  dict lappend spares $cluster $inst
+  dict incr masters [[$inst getMaster] getName]
+}
+if {[dict size $spares] == 0} {
+  puts "FAIL no spare cells named ${prefix}* in $def_file"
+  puts "check_spares: 1 failures"
+  exit 1
+}
+
+# mix of each cluster and the cluster centres
+set logic_clusters 0
+set corridor_clusters 0
+set centres {}
+set corridor_centres {}
+dict for {cluster members} $spares {
+  set mix [expr {[string index $cluster 0] eq "c" ? $logic_mix : $corridor_mix}]
+  set counts {}
+  foreach inst $members {
+    dict incr counts [[$inst getMaster] getName]
+  }
+  foreach master [lsort -unique [concat [dict keys $mix] [dict keys $counts]]] {
+    set want [expr {[dict exists $mix $master] ? [dict get $mix $master] : 0}]
+    set have [expr {[dict exists $counts $master] ? [dict get $counts $master] : 0}]
+    if {$have != $want} {
+      fail "cluster $prefix$cluster has $have $master, expected $want"
+    }
+  }
+  set x 0.0
+  set y 0.0
+  foreach inst $members {
+    lassign [centre $inst] cx cy
+    set x [expr {$x + $cx}]
+    set y [expr {$y + $cy}]
+  }
+  set point [list $cluster [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+  if {[string index $cluster 0] eq "c"} {
+    incr logic_clusters
+    lappend centres {*}$point
+  } else {
+    incr corridor_clusters
+    lappend corridor_centres {*}$point
+  }
+}
+if {$logic_clusters == 0} {
+  fail "no logic cluster"
+}
+if {$corridor_level && $corridor_clusters == 0} {
+  fail "no corridor cluster"
+}
+
+# count against the level's cells, as the sizing counts them
+set level_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && [$master getType] ne "CORE_SPACER" && ![string match "${prefix}*" [$inst getName]]} {
+    incr level_cells
+  }
+}
+set spare_cells [tcl::mathop::+ {*}[dict values $masters]]
+set share [expr {100.0 * $spare_cells / max($level_cells, 1)}]
+# the share holds for the final layout, since the clock tree, port buffers and repair add 10 to
+# 15% more cells after placement
+lassign $spare_cell_share low high
+if {$stage eq "final" && ($share < $low || $share > $high)} {
+  fail [format "%d spare cells are %.2f%% of the level's %d cells, outside %s%% to %s%%" $spare_cells $share $level_cells $low $high]
+}
+
+# pins: inputs on the cluster's own tie nets, outputs open, clocks on the tree
+set clock_ports $::env(CLOCK_PORTS)
+proc clock_source {net} {
+  set gated 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set from [drivers $net]
+    if {[llength $from] != 1} {
+      return [list none "[llength $from] drivers on [$net getName]" $gated]
+    }
+    set pin [lindex $from 0]
+    if {[string match *dbBTerm* $pin]} {
+      return [list port [$pin getName] $gated]
+    }
+    set inst [$pin getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match sg13g2_slgcp_* $master] || [string match sg13g2_lgcp_* $master]} {
+      set gated 1
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      return [list cell "$master [$inst getName]" $gated]
+    }
+    if {$net eq "NULL"} {
+      return [list none "open input of [$inst getName]" $gated]
+    }
+  }
+  return [list none "no clock port within 64 cells" $gated]
+}
+
+dict for {cluster members} $spares {
+  foreach inst $members {
+    set master [[$inst getMaster] getName]
+    if {[is_tie $inst]} {
+      foreach iterm [signal_iterms $inst] {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+          fail "spare tie [$inst getName] drives no net"
+        } elseif {![string match "$prefix${cluster}_*" [$net getName]]} {
+          fail "spare tie [$inst getName] drives [$net getName], which is not its cluster's net"
+        }
+      }
+      continue
+    }
+    foreach iterm [signal_iterms $inst] {
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal]} {
+        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+          fail "spare output [pin_name $iterm] drives [$net getName]"
+        }
+        continue
+      }
+      if {$net eq "NULL"} {
+        fail "spare input [pin_name $iterm] is open"
+        continue
+      }
+      if {$pin eq "CLK" && [is_register $master]} {
+        lassign [clock_source $net] kind source gated
+        if {$kind ne "port" || $source ni $clock_ports} {
+          fail "spare clock [pin_name $iterm] on [$net getName] comes from $source, not from a clock port"
+        } elseif {$gated} {
+          fail "spare clock [pin_name $iterm] on [$net getName] is behind a clock gate"
+        } elseif {$stage eq "final" && [string match *dbBTerm* [lindex [drivers $net] 0]]} {
+          fail "spare clock [pin_name $iterm] is on the port net [$net getName], not on a leaf of the tree"
+        }
+        continue
+      }
+      set from [drivers $net]
+      set tie_master [expr {$pin eq "RESET_B" ? $::env(TIE_HIGH) : $::env(TIE_LOW)}]
+      if {[llength $from] != 1 || [string match *dbBTerm* [lindex $from 0]]} {
+        fail "spare input [pin_name $iterm] is on [$net getName], which no tie cell drives"
+        continue
+      }
+      set driver [[lindex $from 0] getInst]
+      if {![is_tie $driver]} {
+        fail "spare input [pin_name $iterm] is on [$net getName], driven by [[$driver getMaster] getName] [$driver getName]"
+      } elseif {![string match "$prefix${cluster}_tie_*" [$driver getName]]} {
+        fail "spare input [pin_name $iterm] is tied by [$driver getName] of another cluster"
+      } elseif {[[$driver getMaster] getName] ne $tie_master} {
+        fail "spare input [pin_name $iterm] is tied by [[$driver getMaster] getName], expected $tie_master"
+      }
+    }
+  }
+}
+
+# every tie net of the level within the fanout limit, and spare ties loading spare pins alone
+set worst_tie_loads 0
+foreach inst [$block getInsts] {
+  if {![is_tie $inst]} {
+    continue
+  }
+  foreach iterm [signal_iterms $inst] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads 0
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} {
+        continue
+      }
+      incr loads
+      if {[string match "${prefix}*" [$inst getName]] && ![string match "${prefix}*" [[$load getInst] getName]]} {
+        fail "spare tie [$inst getName] drives [pin_name $load], which is no spare"
+      }
+    }
+    incr loads [llength [$net getBTerms]]
+    set worst_tie_loads [expr {max($worst_tie_loads, $loads)}]
+    if {$loads > $tie_loads_max} {
+      fail "tie net [$net getName] of [$inst getName] has $loads loads, more than $tie_loads_max"
+    }
+  }
+}
+
+# registers that nothing shows, traced back from the output ports other than the scan outputs
+# and from the inputs of macros and partitions, with the scan data pins left out as the
+# equivalence check's held scan enable leaves them
+set scan_out $::env(SCAN_OUT)
+set pending {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] in {OUTPUT INOUT} && ![string match "${scan_out}*" [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+    lappend pending [$bterm getNet]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach iterm [signal_iterms $inst] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend pending [$iterm getNet]
+      }
+    }
+  }
+}
+set seen_nets {}
+set shown {}
+for {set next 0} {$next < [llength $pending]} {incr next} {
+  set net [lindex $pending $next]
+  if {[dict exists $seen_nets $net]} {
+    continue
+  }
+  dict set seen_nets $net 1
+  foreach pin [drivers $net] {
+    if {[string match *dbBTerm* $pin]} {
+      continue
+    }
+    set inst [$pin getInst]
+    if {[dict exists $shown $inst] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    dict set shown $inst 1
+    foreach iterm [signal_iterms $inst] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SCD" && [$iterm getNet] ne "NULL"} {
+        lappend pending [$iterm getNet]
+      }
+    }
+  }
+}
+set unread 0
+set unread_spares 0
+foreach inst [$block getInsts] {
+  if {![is_register [[$inst getMaster] getName]] || [dict exists $shown $inst]} {
+    continue
+  }
+  incr unread
+  if {[string match "${prefix}*" [$inst getName]]} {
+    incr unread_spares
+  } else {
+    fail "register [$inst getName] reaches no output or macro, and is no spare"
+  }
+}
+
+# distance of every cell of the level to the nearest logic cluster. a cell of the corridor may
+# instead be that near a corridor cluster, and the corridor is the fence with the free rows above
+# it, from the fence's south edge to the core's north edge.
+set corridor_box {}
+if {$corridor_level} {
+  set corridor_group [$block findGroup corridor]
+  if {$corridor_group eq "NULL" || [$corridor_group getRegion] eq "NULL"} {
+    fail "$def_file has no corridor fence"
+  } else {
+    set box [lindex [[$corridor_group getRegion] getBoundaries] 0]
+    set corridor_box [list [$box xMin] [$box yMin] [$box xMax]]
+  }
+}
+proc nearest {points x y} {
+  set distance Inf
+  foreach {cluster cx cy} $points {
+    set distance [expr {min($distance, abs($x - $cx) + abs($y - $cy))}]
+  }
+  return [um $distance]
+}
+set worst 0.0
+set worst_cell ""
+set corridor_worst 0.0
+set corridor_worst_cell ""
+set corridor_cells 0
+set far {}
+set corridor_far {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$inst getName]
+  if {[$master isBlock] || [$master getType] ne "CORE" || [is_tie $inst] || [string match "${prefix}*" $name]} {
+    continue
+  }
+  lassign [centre $inst] x y
+  set distance [nearest $centres $x $y]
+  if {$corridor_box ne "" && $x >= [lindex $corridor_box 0] && $x <= [lindex $corridor_box 2] && $y >= [lindex $corridor_box 1]} {
+    incr corridor_cells
+    set distance [expr {min($distance, [nearest $corridor_centres $x $y])}]
+    if {$distance > $corridor_worst} {
+      set corridor_worst $distance
+      set corridor_worst_cell $name
+    }
+    if {$distance > $limit} {
+      lappend corridor_far [list $name $distance [um $x] [um $y]]
+    }
+    continue
+  }
+  if {$distance > $worst} {
+    set worst $distance
+    set worst_cell $name
+  }
+  if {$distance > $limit} {
+    lappend far [list $name $distance [um $x] [um $y]]
+  }
+}
+foreach entry [lrange [lsort -real -decreasing -index 1 $far] 0 9] {
+  puts [format "  %s lies %.0f um from the nearest logic cluster, at (%.0f, %.0f)" {*}$entry]
+}
+if {[llength $far] > 0} {
+  fail [format "%d cells lie farther than %s um from a logic cluster" [llength $far] $limit]
+}
+foreach entry [lrange [lsort -real -decreasing -index 1 $corridor_far] 0 9] {
+  puts [format "  %s of the corridor lies %.0f um from the nearest cluster, at (%.0f, %.0f)" {*}$entry]
+}
+if {[llength $corridor_far] > 0} {
+  fail [format "%d corridor cells lie farther than %s um from a logic or corridor cluster" [llength $corridor_far] $limit]
+}
+set corridor_summary [expr {$corridor_level ? [format ", %d corridor cells within %.0f um (%s)" $corridor_cells $corridor_worst $corridor_worst_cell] : ""}]
+
+set by_master {}
+foreach master [lsort [dict keys $masters]] {
+  lappend by_master "[dict get $masters $master] $master"
+}
+puts [format "spares %s %s: %d logic and %d corridor clusters, %d cells (%.2f%% of %d: %s), worst distance %.0f um at %s%s (limit %s um), tie nets up to %d loads, %d unread registers (%d spares): %s" \
+  $::env(DESIGN_NAME) $stage $logic_clusters $corridor_clusters $spare_cells $share $level_cells [join $by_master {, }] \
+  $worst $worst_cell $corridor_summary $limit $worst_tie_loads $unread $unread_spares [expr {$failures > 0 ? "FAIL" : "pass"}]]
+if {$failures > 0} {
+  puts "check_spares: $failures failures"
+  exit 1
+}
+puts "check_spares: pass"
