@@ -41,6 +41,8 @@ fi
 # kit's only flop with a set pin is a scan flop that synthesis does not use. the control rule
 # cannot pair them and stops (control-hazard), so it is off, and glitches on clocks and resets
 # are left to sign-off's equivalence and crossing checks.
+# spare flops, which nothing reads and the rtl lacks, pass as free registers. so would any other
+# register that nothing reads, which the spare check rules out.
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
