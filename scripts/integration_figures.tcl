@@ -135,6 +135,21 @@ foreach net [$block getNets] {
   }
 }
 
+# decap cells by master, with the kit's capacitance of each
+source [file join [file dirname [info script]] .. flow lib decap.tcl]
+puts "decap cells"
+set decap_cells 0
+set decap_area 0.0
+set decap_capacitance 0.0
+dict for {name entry} [decap_summary] {
+  lassign $entry count area capacitance
+  puts [format "  %s: %d cells, %.0f um2, %.1f pF" $name $count $area [expr {$capacitance / 1000.0}]]
+  incr decap_cells $count
+  set decap_area [expr {$decap_area + $area}]
+  set decap_capacitance [expr {$decap_capacitance + $capacitance}]
+}
+puts [format "  total: %d cells, %.0f um2, %.1f pF" $decap_cells $decap_area [expr {$decap_capacitance / 1000.0}]]
+
 # macros and their placement
 puts "macros"
 foreach inst [$block getInsts] {

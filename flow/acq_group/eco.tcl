@@ -3,6 +3,7 @@ set results $::env(RESULTS_DIR)
 set reports $results/reports
 
 source $script_dir/setup.tcl
+source $lib_dir/decap.tcl
 read_db $results/route.odb
 set ::clock_tree_built 1
 load_constraints
@@ -50,6 +51,8 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $resized clock buffers sized up"
 
+# the decap cells are locked, so remove_fillers leaves them in place
+set decap_cells [decap_count]
 remove_fillers
 global_route -start_incremental
 
@@ -214,6 +217,7 @@ if {$violations > 0} {
   detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
   check_antennas -report_file $reports/eco_antenna.rpt
 }
+check_decap $decap_cells
 check_supplies {VDD VSS}
 check_placement -verbose -report_file_name $reports/eco_check_placement.rpt
 write_db $results/eco.odb

@@ -3,6 +3,7 @@ set results $::env(RESULTS_DIR)
 set reports $results/reports
 
 source $script_dir/setup.tcl
+source $lib_dir/decap.tcl
 read_db $results/route.odb
 set ::clock_tree_built 1
 load_constraints
@@ -123,6 +124,8 @@ proc release_drivers {kept} {
 
 set block [ord::get_db_block]
 set before [cell_places]
+# the decap cells are locked, so remove_fillers leaves them in place
+set decap_cells [decap_count]
 remove_fillers
 global_route -start_incremental
 
@@ -157,6 +160,7 @@ detailed_placement
 global_connect
 route_changed $before $reports
 
+check_decap $decap_cells
 check_supplies {VDD VSS}
 check_placement -verbose -report_file_name $reports/eco_check_placement.rpt
 write_db $results/eco.odb

@@ -3,6 +3,7 @@ set results $::env(RESULTS_DIR)
 set reports $results/reports
 
 source $script_dir/setup.tcl
+source $lib_dir/decap.tcl
 read_db $results/[expr {[info exists ::env(FINISH_SOURCE)] ? $::env(FINISH_SOURCE) : "route"}].odb
 set ::clock_tree_built 1
 load_constraints
@@ -12,6 +13,7 @@ set_propagated_clock [all_clocks]
 write_db $results/final.odb
 write_def $results/final.def
 write_verilog $results/final.v
+write_decap_report $reports/final_decap.tsv
 
 # extraction
 extract_routed $results/final.spef

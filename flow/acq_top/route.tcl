@@ -3,6 +3,7 @@ set results $::env(RESULTS_DIR)
 set reports $results/reports
 
 source $script_dir/setup.tcl
+source $lib_dir/decap.tcl
 read_db $results/cts.odb
 set ::clock_tree_built 1
 load_constraints
@@ -57,8 +58,9 @@ write_metrics $reports/grt_metrics.tsv
 write_worst_paths $reports/grt_worst_paths.tsv 30
 write_db $results/grt.odb
 
-# antennas on the global routes, then fill ahead of detailed routing
+# antennas on the global routes, then decap and fill ahead of detailed routing
 repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+set decap_cells [insert_decap_cells]
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose -report_file_name $reports/route_check_placement.rpt
@@ -74,6 +76,7 @@ if {$violations > 0} {
   detailed_route -output_drc $reports/route_drc.rpt -verbose 1
   check_antennas -report_file $reports/route_antenna.rpt
 }
+check_decap $decap_cells
 check_supplies {VDD VSS}
 
 write_db $results/route.odb
