@@ -454,12 +454,14 @@ Sizing
 ------
 
 A cell count is the number of standard-cell instances in a level's
-netlist. Fill cells are left out (the design has no tap or decap cells),
-tie cells and antenna diodes are counted, and SRAMs and partition
+netlist. Fill and decap cells are left out (the design has no tap
+cells), tie cells and antenna diodes are counted, and SRAMs and partition
 instances are not cells. A routed count is taken on the final layout and
 is the figure that the sign-off command reports as placed cells and that
-the flow writes at each stage. A synthesized count is taken on the
-synthesized netlist, before scan, tie cells, the clock tree and repair.
+the flow writes at each stage. From release 1.2 it includes the spare
+cells, which every record also gives apart. A synthesized count is taken
+on the synthesized netlist, before scan, tie cells, spare cells, the
+clock tree and repair.
 The count of the whole design adds the top's own cells to those of four
 partitions. The all-levels figure of the sign-off command is another
 quantity (the synthesized cells of every level without buffers and tie
@@ -978,3 +980,513 @@ limits:
      - 3024.48 x 3749.76
      - 11.341 mm2
      - aspect 1.240 with channels of 29.82 um
+
+Release 1.2
+-----------
+
+Release 1.2 is an all-layer revision of both levels. It carries the
+function of release 1.1 in the RTL, readies both levels for later
+changes in the metal layers alone with spare cells and decap, and keeps
+the dies, cores, pins, supply pins and grids of release 1.0.1, so that
+the abstracts that chip integration holds stay valid. Both levels are
+synthesized, laid out and signed off from the RTL, as in release 1.0.1.
+
+Function
+~~~~~~~~
+
+The RTL holds ``CONTROL.REPLAY_OFF`` as the interface specification
+gives it (Replays off), with the merger as release 1.1 built it. Release
+1.1 made that change as an ECO on the routed top, and its report budget
+forced the merger's structure, which the RTL keeps:
+
+- The round robin is a one-hot pick. The partition first in turn comes
+  from ``last_group`` alone, so no partition output reaches the
+  rotation.
+- The replay header's fields are read from the served partition's pins
+  under ``replay_select``, in place of the 15 header registers of
+  release 1.0.1. A partition holds ``replay_channel``, ``replay_number``
+  and ``replay_lost`` constant from the first to the last byte of a
+  replay, and the header leaves before the replay's seventeenth byte is
+  taken.
+- A decision leaves its queue from a register in the cycle after its
+  replay's last byte was taken. A partition offers its next replay 11
+  cycles after the cycle in which that byte was taken at the earliest.
+- ``replay_ready`` is formed from a start term and a collecting term.
+
+The two partition behaviours that the merger relies on are checked on
+the partition's ports by one checker: in the partition testbench, which
+sign-off runs on the RTL and the netlists, and at the top by a project
+script that binds it into all four partition instances for every run of
+the top testbench on the RTL (the sign-off command refuses a top
+testbench that reaches inside the design). ``ID`` reads 0x4D410102. The
+partition's RTL is unchanged.
+
+Partition budgets at the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each partition pin group has a budget (Port timing budgets in the
+integration notes), and the top must leave at least 0.5 ns of each on
+its final layout. In release 1.0.1 the top's repair timed the
+partition pins with the partitions' own timing views, which have more
+than a nanosecond of slack on these paths. Repair then left the
+configuration bus on chains of ``sg13g2_buf_2`` inserted for slew, and
+the configuration and readback groups kept only 0.34 ns of room each
+in the release run of 1.0.1. In release 1.2 the top's placement, tree, routing and ECO stages
+time every budgeted pin at its budget at the slow corner: an output is
+seen driven as late as its budget allows (a cell arc from the
+partition's clock pin, divided by the late derate that scales it), and
+an input must arrive by its budget (a setup arc to the clock pin). Both
+count from the partition's mean register insertion in its clock report
+and keep 0.6 ns, which is the 0.5 ns of the boundary budget check and
+0.1 ns for the difference between the flow's extraction and sign-off's.
+The partition's budgets are unchanged.
+
+Outlines, pins and grids
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both levels keep the die, core, rows, power grids and supply pins of
+release 1.0.1, whose scripts are unchanged. The pin placer chooses
+positions from the netlist, and for the top's new merger it moved most of
+the top's pins. Both floorplans therefore place every signal pin on the
+layer and rectangle that release 1.0.1's abstract gives it. That abstract
+is kept in the repository for each level, and ``make abstracts-compare``
+compares the abstract of each final layout with it: class, size, every
+pin with its direction, use and shapes, the supply pins and the
+obstructions must be equal, and the antenna figures of the pins, which
+follow the new wiring, are listed only. The partition's pin budgets are
+those of release 1.0.1.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry clusters of unused cells, placed and routed with the
+design, so that a later logic change can be made in the metal layers
+alone. Every input of a spare cell sits on a tie cell of its own cluster
+and every output is left open, except the flops' clock pins, which are on
+leaves of the clock tree. Logic clusters stand over the logic of both
+levels, and the top has small clusters in its north corridor as well.
+
+Mix
+^^^
+
+A logic cluster holds 18 cells, the same at both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Pins
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - D, SCD and SCE tied low, RESET_B tied high, CLK on a clock net,
+       Q open
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - inputs tied low, output open
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``,
+       ``sg13g2_xor2_1``
+     - 1 each
+     - inputs tied low, output open
+   * - ``sg13g2_inv_1``
+     - 2
+     - input tied low, output open
+   * - ``sg13g2_buf_8``
+     - 1
+     - input tied low, output open
+   * - ``sg13g2_tielo``
+     - 4
+     - drives 7 of the cluster's 28 tie-low pins
+   * - ``sg13g2_tiehi``
+     - 1
+     - drives the two RESET_B pins
+
+The NAND and NOR gates and the inverters give the basic functions of two
+inputs. The and-or gates add or remove a term of a condition in one cell,
+a common correction of control logic. The multiplexer selects a
+default or a bypass, and the exclusive OR inverts a signal under control,
+as a polarity or parity fix needs. The flops add a pipeline stage or a
+state bit. They are the design's scan flop type, so that a new register
+resets and times like its neighbours. The buffer drives a long wire (see
+below). Each tie net drives at most 8 pins, the Liberty fanout limit.
+
+Before the clock tree is built, each spare flop's CLK joins the clock net
+of the nearest register that a clock port reaches without a clock gate.
+The tree builder then gives it a leaf like any other register, and a new
+register needs no clock wire of its own. At the top this puts 76 spare
+flops on ``core_clk``, 12 on ``adc_clk`` and 4 on ``ahb_clk``. The flops
+are added after the scan chains are stitched and are on no chain. Their
+reset is held inactive and their data input low.
+
+The spare gates and tie cells and the tie nets are marked dont_touch, so
+that no repair sizes, buffers or removes them. The flops are not marked,
+because the tree builder passes over a dont_touch sink. The flow's repairs
+leave them as they are, since they lie on no timed path.
+
+A corridor cluster holds 7 cells: two ``sg13g2_buf_8``, two
+``sg13g2_inv_2``, one ``sg13g2_nand2_1``, one ``sg13g2_nor2_1`` and one
+``sg13g2_tielo`` for their 8 inputs. It serves a change on a wire between
+the strips (a new repeater, an inversion or a gated copy) without a detour
+out of the corridor. One cluster stands halfway between each pair of
+repeater stops, on the fourth row of the corridor, and is fixed there
+like the repeaters.
+
+Placement
+^^^^^^^^^
+
+The clusters are inserted after the first global placement and the scan
+chains, and are legalized with the rest of the design. They follow the
+registers of the logic units, found by their hierarchical names:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Region
+     - Units
+   * - partition
+     - demodulator (``u_demod``), the ten lanes (``u_lane0`` to
+       ``u_lane9``), report and replay (``u_report``, ``u_replay``,
+       ``u_history``)
+   * - top, west strip
+     - channelizer (``u_chan``), register file (``u_regs``), converter
+       FIFO (``u_adc``), AHB slave (``u_ahb``)
+   * - top, east strip
+     - merger (``u_merge``)
+
+The box of each region's placed cells is cut into diamonds (squares turned
+by 45 degrees) whose every point lies within the pitch of the centre in
+Manhattan distance, 225 um in the partition and 300 um at the top. A
+diamond covers twice the area of a square of the same reach. Each diamond
+that holds at least 10 of those cells gets a cluster at its centre, which
+moves into the box where it falls outside. The cluster then moves to the
+nearest place where its four rows fit in free rows. No cluster stands
+under an SRAM or in its halo, in a placement blockage (the partition
+channels), over the partition column or in the corridor. A cluster that
+falls into the register file's fence joins that group, and the fences of
+the SRAM read flops keep clusters out. The top's pitch is D_MAX less the
+margin below. The partition's is smaller, so that its spares stay above 1%
+of its cells.
+
+The diamonds leave out cells away from the units' registers, and repair
+and the clock tree add cells after the insertion. The insertion therefore
+also covers the ports, beside which the port buffers will stand, and points
+every 100 um along both L-shaped paths from the driver of each net of up
+to 8 loads to each of its loads, wherever a cell can stand, since repair
+buffers a long wire along its route. While any cell or point lies farther
+than D_MAX less 100 um from every logic cluster, the farthest gets a
+cluster at the free place nearest to it. The 100 um are left for
+legalization and for the cells that later stages add elsewhere. In the
+partition this adds two clusters along the north edge, at the list write
+pins and in the north-east corner. At the top it adds 23: 14 in the east
+strip, which carries the wires from the partitions to the merger over its
+whole height, 6 in the west strip north of the units' registers, where the
+AHB and clock wires come in from the north edge, and 3 along the south
+edge at the scan ports. The placement stage fails when a cell of the
+legalized placement is out of reach by the rule below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - Level
+     - Logic clusters
+     - Corridor clusters
+     - Spare cells
+     - Other cells of the final layout
+     - Spare share
+   * - ``acq_group``
+     - 21
+     - 0
+     - 378
+     - 27,708
+     - 1.36%
+   * - ``acq_top``
+     - 49
+     - 4
+     - 910
+     - 48,956
+     - 1.86%
+
+The share is counted against the final layout's cells other than spares,
+fill and decap, and must lie between 1% and 2%. It is not held on the
+placed layout, to which the clock tree, the port buffers and repair still
+add 10% to 15% more cells.
+
+Reach and D_MAX
+^^^^^^^^^^^^^^^
+
+A metal-only change takes an existing signal to a spare gate and the
+gate's output back to a load, both on new wires from the cluster. The
+source is an existing cell, often a weak one, which drives the new wire on
+top of its own load. The spare gate drives the whole return wire, since no
+new cell stands near the load. D_MAX is therefore set by the weakest
+drivers on both sides, with the data slew limit of 0.8 ns at the graded
+slow corner and the flow's wire estimate (2.07 ohm/um and 0.173 fF/um).
+
+A change takes its signal from a flop output, a buffer or an inverter,
+whichever of them carries it nearest the cluster. About 39% of the signal
+nets of each level are driven by single-stage x1 gates (``a22oi_1``,
+``o21ai_1``, ``nor2_1``, ``xnor2_1`` and the like), and with their own
+loads these reach only 130 to 250 um further, so a change does not tap
+such a net beyond that reach. The weakest source that a change taps is
+then the design's scan flop, ``sg13g2_sdfrbpq_1``. Of its 5,477 output nets in the partition, the median
+has 3 loads (one of them the next flop's scan input) over 37 um of
+half-perimeter, and the 90th percentiles are 5 loads and 91 um. With its
+median net and a new wire to one spare input the flop reaches 615 um, and
+with 5 loads over 81 um it reaches 525 um. On the return side, the table gives the
+length of straight wire to one buffer input that each spare gate drives
+within the limit, with an input slew of 0.15 ns and with the 0.55 ns that
+the median flop gives it from 400 um away. Liberty's tables with the same
+wire give the first column within 5%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Driver
+     - Reach, 0.15 ns input (um)
+     - Reach, flop 400 um away (um)
+   * - ``sg13g2_o21ai_1``
+     - 275
+     - 280
+   * - ``sg13g2_a21oi_1``
+     - 325
+     - 330
+   * - ``sg13g2_nor2_1``
+     - 330
+     - 330
+   * - ``sg13g2_xor2_1``
+     - 300
+     - 300
+   * - ``sg13g2_nand2_1``
+     - 460
+     - 445
+   * - ``sg13g2_inv_1``
+     - 695
+     -
+   * - ``sg13g2_buf_8``
+     - 1,670
+     -
+
+The first column drives every input of the gate from the signal and the
+second one input, so the and-or gates reach a little farther in the
+second.
+
+The NAND gate is the cluster's general gate, which with the inverters
+forms any function of two inputs. With the source and the load both d
+from the cluster, the median flop gives the gate 0.60 ns and the gate gives
+the load 0.80 ns at d = 440 um (430 um from the flop with 5 loads), so 440 um
+is the longest such change within the limit. The flop is not the limit
+there. The NOR, XOR and and-or gates reach 280 to 330 um, and a change
+that needs one of them farther drives the cluster's ``sg13g2_buf_8``
+beside it. A cluster has one buffer, so a change with two such gates
+driving far loads takes a second cluster. Through a NOR gate and the buffer, a load
+400 um from the cluster sees 0.09 ns of slew, 0.50 ns after the gate's
+input. D_MAX is the NAND gate's reach less 10% for routing detours:
+
+   D_MAX = 400 um
+
+At 400 um the spare input sees 0.55 ns and the load 0.73 ns, and the gate
+and its return wire add 0.91 ns. The tap also loads the source, which
+adds 0.35 ns to a median flop output with the late derate (0.84 ns to an
+``o21ai_1``), and that delay lands on every path through the source as
+well. A change at the full distance therefore costs about 1.26 ns on its
+own path, and the source's other paths must have the 0.35 ns; the final
+layouts' worst setup slack is below that at both levels, so the worst
+paths' sources are tapped nearer.
+
+Every standard cell of a level (fill, decap, antenna diodes, tie cells and
+spares aside) must lie within D_MAX, in Manhattan distance, of the centre
+of a logic cluster, the mean of its cells' centres. A cell of the top's
+north corridor may instead lie within D_MAX of a corridor cluster, because
+a change on the wires between the strips takes one of those. The corridor
+counts from the fence's south edge to the core's north edge between the
+fence's ends, so that it includes the two free rows above the fence, where
+only repair buffers stand. Its middle lies about 880 um from either strip.
+
+On the final layouts the distances are as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 25 30
+
+   * - Level
+     - Cells within 275 um
+     - Cells within 330 um
+     - Farthest cell
+   * - ``acq_group``
+     - 26,421 of 26,421
+     - 26,421
+     - 257 um, a flop of the demodulator at the south edge
+   * - ``acq_top``
+     - 43,225 of 46,061
+     - 46,060
+     - 338 um, a buffer of the east strip's clock branch
+
+The top's 208 corridor cells lie within 255 um of a corridor or logic
+cluster.
+
+A metal-only change
+^^^^^^^^^^^^^^^^^^^
+
+A change on the routed layout takes the nearest cluster that has the
+cells it needs, with a spare flop on the clock of the register that it
+adds. The spare gates, the tie cells and the tie nets are dont_touch, so
+the change first clears that mark on exactly the cells and tie nets that
+it edits, and sets it again on what remains. The cells' input pins leave
+the cluster's tie nets and join the change's signals, and their outputs
+join its loads. A spare that a change uses is renamed without the
+level's prefix (for example ``eco1_`` in place of ``spare_group_``), so
+that the spare check counts it as logic and judges the rest of its
+cluster as spares, and the change's run record lists it. Only the
+changed nets are routed again: an incremental global route, the wires of
+the touched nets removed, and a detailed route. No cell moves, so the
+base layers stay as they are. A spare flop needs only D and Q wired,
+since its clock is already a leaf of the tree, and its RESET_B moves to
+the design's reset where the new register must reset. A tie cell whose
+pins have all been taken stays in place with its output open, because
+removing it would change the base layers. For the same reason a
+metal-only change does not run the build's removal of unloaded tie cells.
+
+Names
+^^^^^
+
+Every spare instance and every net that a spare tie cell drives starts
+with the level's prefix, ``spare_group_`` in the partition and
+``spare_top_`` at the top. An instance is named
+``<prefix><cluster>_<function><n>``. Logic clusters are ``c00``, ``c01``
+and on, and the top's corridor clusters ``n00`` to ``n03`` from west to
+east. The functions are ``flop``, ``nand``, ``nor``, ``a21oi``,
+``o21ai``, ``mux``, ``xor``, ``inv``, ``buf``, ``tie_lo`` and ``tie_hi``,
+and n counts from 0 within the cluster (``spare_group_c07_nand1``,
+``spare_top_n02_tie_lo0``). A tie cell's net is ``<prefix><cluster>_lo<n>``
+or ``<prefix><cluster>_hi<n>`` with the cell's own n.
+
+Decap
+~~~~~
+
+Both levels place the kit's decap cells ``sg13g2_decap_8`` and
+``sg13g2_decap_4`` in half of the row area that is free after the
+repair at global routing. They are inserted after the antenna repair on
+the global routes and before the first fill and the detailed routing,
+so that the router sees their Metal1 and keeps clear of it, which keeps
+rule M1.b of the kit clean. The cells go first where the static
+analysis of ``VDD`` at the slow corner finds the highest drop. Every
+other cell keeps four free sites (1.92 um) on each side, enough for a
+``sg13g2_buf_1``, a tie cell or an antenna diode beside it, and the rest
+of the free area takes plain fill cells. The ECO stage's port buffers
+(``sg13g2_buf_4``, 8 sites) and hold cells (``sg13g2_dlygate4sd3_1``, 9
+sites) do not fit that clearance and take their sites in the half of the
+free area that holds no decap. Decap stands only in rows that
+the floorplan leaves open, so none comes within 10 um of an SRAM in the
+partition, within 20 um of an SRAM at the top or into a channel between
+partitions.
+
+Decap cells are locked once placed. The fill is removed before the
+antenna repair of the routing stage and at the start of the ECO stage,
+and that removal takes every spacer that is not locked. Each of these
+stages counts the decap cells after its last refill and fails if the
+count has changed.
+
+Half of the free area goes to decap because the ECO stage and later
+ECOs need free sites near the cells that they serve: hold and port
+buffers, tie cells, antenna diodes and the spare cells. With the
+clearance above, decap could take at most 79% of the free area of the
+partition. At half, the layouts changed as below against the same flow
+without decap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``acq_group`` without decap
+     - ``acq_group`` with decap
+     - ``acq_top`` without decap
+     - ``acq_top`` with decap
+   * - Setup slack, slow corner
+     - 0.251 ns
+     - 0.244 ns
+     - 0.295 ns
+     - 0.311 ns
+   * - Hold slack, fast corner
+     - 0.125 ns
+     - 0.125 ns
+     - 0.129 ns
+     - 0.129 ns
+   * - Hold buffers of the ECO stage
+     - 619
+     - 623
+     - 1,877
+     - 1,872
+   * - Largest move in the ECO stage
+     - 30.8 um
+     - 30.8 um
+     - 0.0 um
+     - 0.0 um
+   * - Routed cells
+     - 28,276
+     - 28,280
+     - 50,637
+     - 50,632
+   * - Utilization, fill and decap left out
+     - 48.86%
+     - 48.86%
+     - 65.5%
+     - 65.5%
+
+The gate leakage of the decap cells is 0.20 nW for a ``sg13g2_decap_8``
+at the slow corner and 0.79 nW at the typical corner, as in the kit's
+Liberty, so the decap of a partition leaks about 23 uW at the typical
+corner and that of the top about 110 uW.
+
+The capacitance of each cell comes from the kit's SPICE netlist and
+its transistor models, as the small-signal capacitance between the
+rails at the supply voltage of each corner. The Liberty files mark both
+cells as decap cells but give no capacitance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Area (um2)
+     - Slow, 1.08 V, 125 C
+     - Typical, 1.20 V, 25 C
+     - Fast, 1.32 V, -40 C
+   * - ``sg13g2_decap_4``
+     - 7.26
+     - 17.1 fF
+     - 17.9 fF
+     - 18.6 fF
+   * - ``sg13g2_decap_8``
+     - 12.70
+     - 33.8 fF
+     - 35.5 fF
+     - 36.9 fF
+
+The flow counts the capacitance of each level at the slow corner, from
+the values in its settings, and writes it with the cells by master in
+``reports/final_decap.tsv`` of the level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``sg13g2_decap_8``
+     - ``sg13g2_decap_4``
+     - Area (um2)
+     - Share of the free area
+     - Capacitance, slow
+   * - ``acq_group``
+     - 28,550
+     - 2,110
+     - 377,921
+     - 50.2%
+     - 1.00 nF
+   * - ``acq_top``, own cells
+     - 138,790
+     - 4,529
+     - 1,795,614
+     - 50.1%
+     - 4.77 nF
