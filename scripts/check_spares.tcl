@@ -259,6 +259,90 @@ dict for {cluster members} $spares {
   }
 }
 
+# registers by clock domain, the clock port that their clock pin traces to through the tree and
+# the clock gates. every register of the design must lie within reach of a spare flop of its own
+# clock, so that a new register of any domain has one nearby.
+set net_sources {}
+proc net_source {net} {
+  if {![dict exists $::net_sources $net]} {
+    dict set ::net_sources $net [clock_source $net]
+  }
+  return [dict get $::net_sources $net]
+}
+set domain_registers {}
+set domain_flops {}
+foreach inst [$block getInsts] {
+  if {![is_register [[$inst getMaster] getName]]} {
+    continue
+  }
+  set spare [string match "${prefix}*" [$inst getName]]
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+    if {!$spare} {
+      fail "register [$inst getName] has no clock net"
+    }
+    continue
+  }
+  lassign [net_source [$clock getNet]] kind source
+  if {$kind ne "port" || $source ni $clock_ports} {
+    if {!$spare} {
+      fail "register [$inst getName] is clocked from $source, not from a clock port"
+    }
+    continue
+  }
+  if {$spare} {
+    dict lappend domain_flops $source {*}[centre $inst]
+  } else {
+    dict lappend domain_registers $source [$inst getName] {*}[centre $inst]
+  }
+}
+set domain_summary {}
+foreach clock $clock_ports {
+  if {![dict exists $domain_registers $clock]} {
+    continue
+  }
+  set flops [expr {[dict exists $domain_flops $clock] ? [dict get $domain_flops $clock] : {}}]
+  set registers [dict get $domain_registers $clock]
+  set domain_worst -1.0
+  set domain_worst_register ""
+  set domain_far {}
+  foreach {name x y} $registers {
+    set distance Inf
+    foreach {flop_x flop_y} $flops {
+      set distance [expr {min($distance, abs($x - $flop_x) + abs($y - $flop_y))}]
+    }
+    set distance [um $distance]
+    if {$distance > $domain_worst} {
+      set domain_worst $distance
+      set domain_worst_register $name
+    }
+    if {$distance > $limit} {
+      lappend domain_far [list $name $distance [um $x] [um $y]]
+    }
+  }
+  set count [expr {[llength $registers] / 3}]
+  if {[llength $flops] == 0} {
+    set farthest "no spare flop"
+    puts [format "spares clock %s: %d registers, no spare flop" $clock $count]
+  } else {
+    set farthest [format "farthest register %.0f um" $domain_worst]
+    puts [format "spares clock %s: %d registers, %d spare flops, farthest register %s at %.0f um (limit %s um)" \
+      $clock $count [expr {[llength $flops] / 2}] $domain_worst_register $domain_worst $limit]
+    foreach entry [lrange [lsort -real -decreasing -index 1 $domain_far] 0 9] {
+      puts [format "  %s lies %.0f um from the nearest spare flop of $clock, at (%.0f, %.0f)" {*}$entry]
+    }
+  }
+  if {[llength $domain_far] > 0} {
+    fail [format "%d registers of %s lie farther than %s um from every spare flop of %s" [llength $domain_far] $clock $limit $clock]
+  }
+  lappend domain_summary [format "%s %d flops, %s" $clock [expr {[llength $flops] / 2}] $farthest]
+}
+dict for {clock flops} $domain_flops {
+  if {![dict exists $domain_registers $clock]} {
+    lappend domain_summary [format "%s %d flops, no register" $clock [expr {[llength $flops] / 2}]]
+  }
+}
+
 # every tie net of the level within the fanout limit, and spare ties loading spare pins alone
 set worst_tie_loads 0
 foreach inst [$block getInsts] {
@@ -418,9 +502,9 @@ set by_master {}
 foreach master [lsort [dict keys $masters]] {
   lappend by_master "[dict get $masters $master] $master"
 }
-puts [format "spares %s %s: %d logic and %d corridor clusters, %d cells (%.2f%% of %d: %s), worst distance %.0f um at %s%s (limit %s um), tie nets up to %d loads, %d unread registers (%d spares): %s" \
+puts [format "spares %s %s: %d logic and %d corridor clusters, %d cells (%.2f%% of %d: %s), worst distance %.0f um at %s%s (limit %s um), spare flops by clock: %s, tie nets up to %d loads, %d unread registers (%d spares): %s" \
   $::env(DESIGN_NAME) $stage $logic_clusters $corridor_clusters $spare_cells $share $level_cells [join $by_master {, }] \
-  $worst $worst_cell $corridor_summary $limit $worst_tie_loads $unread $unread_spares [expr {$failures > 0 ? "FAIL" : "pass"}]]
+  $worst $worst_cell $corridor_summary $limit [join $domain_summary {, }] $worst_tie_loads $unread $unread_spares [expr {$failures > 0 ? "FAIL" : "pass"}]]
 if {$failures > 0} {
   puts "check_spares: $failures failures"
   exit 1

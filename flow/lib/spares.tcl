@@ -57,10 +57,11 @@ proc spare_nearest_free {x y limit} {
   error "no free place within [ord::dbu_to_microns $limit] um of ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y])"
 }
 
-# one cluster of the mix, not yet placed. every input but a clock or reset pin goes to a
-# tie-low net, at most tie_limit pins a net, and the tie cells, tie nets and logic gates are kept
-# from repair. the flops stay free, because the tree builder passes over a dont_touch sink.
-proc spare_cluster {name mix clock_net tie_limit} {
+# one cluster of the mix, not yet placed, whose flops take the clock nets in turn. every input
+# but a clock or reset pin goes to a tie-low net, at most tie_limit pins a net, and the tie cells,
+# tie nets and logic gates are kept from repair. the flops stay free, because the tree builder
+# passes over a dont_touch sink.
+proc spare_cluster {name mix clock_nets tie_limit} {
   set cells {}
   set lows {}
   set highs {}
@@ -88,13 +89,17 @@ proc spare_cluster {name mix clock_net tie_limit} {
   }
 
   set low_pins {}
+  set flop 0
   foreach inst $cells {
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
       switch [[$iterm getMTerm] getName] {
-        CLK {$iterm connect $clock_net}
+        CLK {
+          $iterm connect [lindex $clock_nets $flop]
+          incr flop
+        }
         RESET_B {$iterm connect [lindex $highs 0]}
         default {lappend low_pins $iterm}
       }
@@ -146,6 +151,59 @@ proc spare_place_rows {cells x y rows} {
 proc spare_point {shape} {
   set box [$shape getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# clock port that a clock net comes from through buffers, inverters and clock gates, or ""
+proc spare_clock_port {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set ports [$net getBTerms]
+    if {[llength $ports] > 0} {
+      return [[lindex $ports 0] getName]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {[string match sg13g2_*lgcp_* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# distance and value of the entry of x, y and value nearest to a place, passing over entries of
+# the value skip
+proc spare_nearest {entries x y {skip ""}} {
+  set best Inf
+  set nearest ""
+  foreach {entry_x entry_y value} $entries {
+    set distance [expr {abs($entry_x - $x) + abs($entry_y - $y)}]
+    if {$distance < $best && $value ne $skip} {
+      set best $distance
+      set nearest $value
+    }
+  }
+  return [list $best $nearest]
+}
+
+# clocks of a cluster's two flops: the one given, and that of the nearest register of another
+# clock within SPARE_DISTANCE, or the same again
+proc spare_flop_clocks {clock x y registers} {
+  lassign [spare_nearest $registers $x $y $clock] distance other
+  if {$other eq "" || $distance > [ord::microns_to_dbu $::env(SPARE_DISTANCE)]} {
+    return [list $clock $clock]
+  }
+  return [list $clock $other]
 }
 
 # west, south and east edge of the corridor fence, or nothing on a level without one. every
@@ -333,17 +391,29 @@ proc place_spare_cells {} {
       [ord::dbu_to_microns [expr {$x_max - $x_min}]] [ord::dbu_to_microns [expr {$y_max - $y_min}]] $kept [array size tile]]
   }
 
-  # clock of a cluster: the net of the nearest register clocked straight from a port, so that the
-  # flops join the surrounding logic's domain outside any clock gate
+  # registers by clock port, and the nets of those clocked straight from a port, which the spare
+  # flops join so that they stand in the surrounding logic's domain outside any clock gate
   set ungated {}
+  set ungated_by_clock {}
+  set registers {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni [dict values $::env(SCAN_FLOP_MAP)]} {
       continue
     }
     set net [[$inst findITerm CLK] getNet]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
     if {$net ne "NULL" && [llength [$net getBTerms]] > 0} {
-      set box [$inst getBBox]
-      lappend ungated [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $net
+      lappend ungated $x $y $net
+      dict lappend ungated_by_clock [spare_clock_port $net] $x $y $net
+    }
+    lappend registers $x $y [spare_clock_port $net]
+  }
+  set clocked {}
+  foreach {x y clock} $registers {
+    if {[dict exists $ungated_by_clock $clock]} {
+      lappend clocked $x $y $clock
     }
   }
 
@@ -405,27 +475,78 @@ proc place_spare_cells {} {
     puts [format "spare cells: %d places beyond reach, the farthest %s at %.0f um" $beyond $name [ord::dbu_to_microns $worst]]
   }
 
-  # logic clusters
-  set cluster 0
+  # clocks of the flops
+  # the first flop of a cluster takes the clock of the nearest ungated register and the second
+  # that of a nearby register of another clock, so that clusters between domains serve both.
+  set clocks {}
   foreach {x y} $places {
-    set nearest ""
-    foreach {register_x register_y net} $ungated {
-      set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
-      if {$nearest eq "" || $distance < $best} {
-        set nearest $net
-        set best $distance
+    set net [lindex [spare_nearest $ungated $x $y] 1]
+    lappend clocks [spare_flop_clocks [spare_clock_port $net] $x $y $clocked]
+  }
+
+  # registers out of reach of their clock
+  # while a register lies farther than SPARE_DISTANCE less SPARE_MARGIN from every spare flop of
+  # its clock, the farthest takes the second flop of the nearest cluster whose flops share a clock,
+  # or where none is that near, a cluster of its own
+  while 1 {
+    set worst -1
+    foreach {register_x register_y clock} $clocked {
+      set nearest Inf
+      foreach {x y} $places pair $clocks {
+        if {$clock in $pair} {
+          set nearest [expr {min($nearest, abs($x - $register_x) + abs($y - $register_y))}]
+        }
+      }
+      if {$nearest > $limit && $nearest > $worst} {
+        set worst $nearest
+        set farthest [list $register_x $register_y $clock]
       }
     }
+    if {$worst < 0} {
+      break
+    }
+    lassign $farthest register_x register_y clock
+    set shared {}
+    set index 0
+    foreach {x y} $places pair $clocks {
+      if {[lindex $pair 0] eq [lindex $pair 1]} {
+        lappend shared $x $y $index
+      }
+      incr index
+    }
+    lassign [spare_nearest $shared $register_x $register_y] distance index
+    set where [format "(%.1f, %.1f)" [ord::dbu_to_microns $register_x] [ord::dbu_to_microns $register_y]]
+    if {$index ne "" && $distance <= $limit} {
+      lset clocks $index 1 $clock
+      puts [format "spare cells: a register of %s at %s lies %.0f um from its clock's spare flops, c%02d takes it" \
+        $clock $where [ord::dbu_to_microns $worst] $index]
+    } else {
+      lassign [spare_nearest_free $register_x $register_y $limit] x y
+      lappend places $x $y
+      lappend clocks [spare_flop_clocks $clock $x $y $clocked]
+      puts [format "spare cells: a register of %s at %s lies %.0f um from its clock's spare flops, c%02d added" \
+        $clock $where [ord::dbu_to_microns $worst] [expr {[llength $places] / 2 - 1}]]
+    }
+  }
+
+  # logic clusters
+  set cluster 0
+  foreach {x y} $places pair $clocks {
+    set nets [lmap clock $pair {lindex [spare_nearest [dict get $ungated_by_clock $clock] $x $y] 1}]
     set name [format c%02d $cluster]
     set group [spare_place_group $x $y]
-    set cells [spare_cluster $name $::env(SPARE_LOGIC_MIX) $nearest $::env(SPARE_TIE_FANOUT)]
+    set cells [spare_cluster $name $::env(SPARE_LOGIC_MIX) $nets $::env(SPARE_TIE_FANOUT)]
     spare_place_rows $cells $x $y 4
     foreach inst $cells {
       if {$group ne ""} {
         $group addInst $inst
       }
     }
-    puts [format "spare cells: %s at (%.1f, %.1f) on %s%s" $name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [$nearest getName] \
+    set on [[lindex $nets 0] getName]
+    if {[lindex $nets 1] ne [lindex $nets 0]} {
+      append on " and [[lindex $nets 1] getName]"
+    }
+    puts [format "spare cells: %s at (%.1f, %.1f) on %s%s" $name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $on \
       [expr {$group eq "" ? "" : " in [$group getName]"}]]
     incr cluster
   }
@@ -434,7 +555,7 @@ proc place_spare_cells {} {
   set index 0
   foreach {x y} $corridor_places {
     set name [format n%02d $index]
-    set cells [spare_cluster $name $::env(SPARE_CORRIDOR_MIX) NULL $::env(SPARE_TIE_FANOUT)]
+    set cells [spare_cluster $name $::env(SPARE_CORRIDOR_MIX) {} $::env(SPARE_TIE_FANOUT)]
     foreach inst $cells {
       $inst setOrient $lane_orient
     }

@@ -125,6 +125,29 @@ switch $fault {
       }
     }
   }
+  domain {
+    # the spare flops of the clock with the fewest moved onto the clock of the most, or at a level
+    # of one clock moved to the south-west corner of the core, which leaves registers of that
+    # clock without a spare flop in reach
+    set flops {}
+    foreach inst [$block getInsts] {
+      if {[string match "${prefix}*" [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_sdfrbpq_1"} {
+        dict lappend flops [[$inst findITerm CLK] getNet] $inst
+      }
+    }
+    set by_count [lsort -integer -index 0 [lmap net [dict keys $flops] {list [llength [dict get $flops $net]] $net}]]
+    if {[llength $by_count] > 1} {
+      set into [lindex $by_count end 1]
+      foreach inst [dict get $flops [lindex $by_count 0 1]] {
+        move_pin [$inst findITerm CLK] $into
+      }
+    } else {
+      set core [$block getCoreArea]
+      foreach inst [dict get $flops [lindex $by_count 0 1]] {
+        $inst setLocation [expr {[$core xMin] + 20000}] [expr {[$core yMin] + 5000}]
+      }
+    }
+  }
   ties {
     # the loads of two tie-low nets of a cluster on one
     set into [$block findNet "${prefix}c00_lo0"]

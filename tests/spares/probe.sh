@@ -43,7 +43,7 @@ else
 fi
 
 # faults, and at a level with a corridor one in its clusters
-faults="input output cluster distance ties clock unread scan_enable chain"
+faults="input output cluster distance domain ties clock unread scan_enable chain"
 corridor=0
 if grep -q '^export NORTH_CORRIDOR' "flow/$level/config.mk"; then
   faults="$faults corridor"
@@ -59,6 +59,7 @@ expect input "^FAIL spare input .* driven by" level_make SPARES_DEF="$folder/inp
 expect output "^FAIL spare output .* drives" level_make SPARES_DEF="$folder/output.def" check-spares
 expect cluster "^FAIL cluster .* has 1 sg13g2_nand2_1" level_make SPARES_DEF="$folder/cluster.def" check-spares
 expect distance "^FAIL [0-9]+ cells lie farther" level_make SPARES_DEF="$folder/distance.def" check-spares
+expect domain "^FAIL [0-9]+ registers of [a-z_]+ lie farther than [0-9.]+ um from every spare flop" level_make SPARES_DEF="$folder/domain.def" check-spares
 worst=$(sed -n 's/.*worst distance \([0-9]*\) um.*/\1/p' "$folder/unchanged.log")
 expect limit "^FAIL [0-9]+ cells lie farther than $((${worst:-1} - 1)) um" level_make SPARES_DEF="$layout" SPARE_DISTANCE=$((${worst:-1} - 1)) check-spares
 if [ $corridor -eq 1 ]; then
