@@ -49,7 +49,8 @@ read_parasitics
 
 # the netlist writer has no way to leave one bit of a bus pin open, so it gives each open bit
 # (the unread SRAM outputs that the ECO disconnects) a wire of its own, which has a driver and
-# no load. such a wire carries no path and is counted apart, every other driver must be annotated.
+# no load. such a wire carries no path and is counted apart, as is an output on no net at all
+# (a spare cell's). every other driver must be annotated.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare]} {
   puts "FAIL no annotation count"
@@ -57,6 +58,7 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare]} {
   exit 1
 }
 set open_bits 0
+set open_outputs 0
 set bare_drivers {}
 foreach line [split $annotation \n] {
   set name [string trim $line]
@@ -73,18 +75,20 @@ foreach line [split $annotation \n] {
   }
   set net [get_nets -quiet -of_objects $pin]
   set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] [get_ports -quiet -of_objects $net -filter "direction == output"]]
-  if {[llength $net] == 1 && [llength $loads] == 0} {
+  if {[llength $net] == 0 && [get_property $pin direction] eq "output"} {
+    incr open_outputs
+  } elseif {[llength $net] == 1 && [llength $loads] == 0} {
     incr open_bits
   } else {
     lappend bare_drivers $name
   }
 }
-if {$open_bits + [llength $bare_drivers] != $bare || [llength $bare_drivers] > 0} {
+if {$open_bits + $open_outputs + [llength $bare_drivers] != $bare || [llength $bare_drivers] > 0} {
   puts "FAIL the parasitics do not annotate every driver"
   puts $annotation
   exit 1
 }
-puts "drivers without load or parasitics: $open_bits"
+puts "drivers without load or parasitics: $open_bits, outputs on no net: $open_outputs"
 
 # setup and hold
 set setup [worst_slack -max]
