@@ -131,6 +131,11 @@ ci-flow: place-group check-floorplan check-spares-group
 
 ci-equiv: equiv-group
 
+# the decap cells' capacitance at each corner from the kit's models, which the flow's settings take
+.PHONY: decap-capacitance
+decap-capacitance:
+	bash scripts/decap_capacitance.sh build/decap_capacitance
+
 # the partition's replay rules at each of the top's four partitions, in every run of the top
 # testbench on the RTL, and each rule seen failing on a faulted copy of the replay engine
 .PHONY: replay-rules

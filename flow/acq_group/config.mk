@@ -79,7 +79,7 @@ export ANTENNA_MARGIN = 10
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # decap
-# each cell's capacitance in fF between the rails at 1.08 V and 125 C, from the kit's models
+# each cell's capacitance in fF between the rails at 1.08 V and 125 C (make decap-capacitance)
 export DECAP_CELLS = sg13g2_decap_8 33.8 sg13g2_decap_4 17.1
 export DECAP_SHARE = 0.5
 export DECAP_CLEARANCE = 4
