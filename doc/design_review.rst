@@ -24,6 +24,14 @@ concrete cases through them, the RTL patch and the routed top of
 release 1.0.1 (E1 to E5), and the ECO's own checks added E6. Each is fixed in the ECO as built; the
 figures are those of the ECO build that the release run repeats.
 
+Release 1.1 was then read once more for the all-layer revision of
+release 1.2 (J1 to J3). The plan's own review of release 1.2 found K1 to
+K5, whose fixes are in the plan. Before the build, a review pass with no
+part in the plan read the requirements, the specification and the plan's
+sections on the fold-in, the spare cells and the decap, worked concrete
+changes, distances and budgets through them on trial layouts, and
+reported L1 to L9.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 32 20
@@ -414,3 +422,144 @@ figures are those of the ECO build that the release run repeats.
        budget; the readback group keeps only 0.34 ns of room, as in
        release 1.0.1.
      - boundary budget check of the ECO's layout
+   * - J1
+     - The merger reads the replay header from the served partition's
+       pins and pops a decision a cycle after the last byte, relying on
+       two partition behaviours (header fields constant over a replay,
+       the next replay offered no earlier than 11 cycles after the last
+       byte) that no assertion checked, while release 1.2 rebuilds the
+       partition.
+     - serious
+     - One checker on the partition's ports (``tb/replay_rules.sv``): in
+       the partition testbench, and bound into all four partitions of
+       the top for every run of the top testbench on the RTL. Each rule
+       is seen failing on a faulted copy of the replay engine.
+     - partition bench (sign-off, RTL and netlists), ``make
+       replay-rules`` (24 of 24 runs as expected)
+   * - J2
+     - The configuration and readback pin groups kept 0.34 ns of room on
+       the top, 0.04 ns above the boundary budget check's margin.
+     - minor
+     - The top's repair times every budgeted partition pin at its budget
+       with 0.6 ns kept (plan, Partition budgets at the top); the check's
+       margin is 0.5 ns.
+     - boundary budget check on the final top
+   * - J3
+     - The release run of 1.1 printed "design setup -0.006 ns" from the
+       ECO flow's timer at the slow corner, and no record said what that
+       was.
+     - minor
+     - Release 1.1's record now says it: the readback budget and its
+       margin as an assigned arc, scaled again by the late derate, and
+       not a path of the layout (+1.029 ns at sign-off). Release 1.2's
+       budget arcs are divided by the derate.
+     - reproduced on the ECO stage's database
+   * - K1
+     - A spare flop with a tied clock is a register without a clock,
+       which the flow's constraint check and sign-off's constrained check
+       refuse, and a scan flop off the chains fails the project's scan
+       count.
+     - serious
+     - Spare flops are clocked from a leaf of their level's tree and kept
+       off the chains; the scan checks tell them apart by name and prove
+       them off the chains (scan enable and scan data on ties).
+     - spare check, floorplan check, scan shift simulation, sign-off
+       clocks and constrained
+   * - K2
+     - Spare registers are read by nothing and absent from the RTL, so an
+       equivalence setting that excuses unread registers could hide a
+       real one.
+     - serious
+     - The spare check fails on every unread register that is not a
+       spare. The equivalence tool's own key for such registers takes no
+       names and is refused beside this job's settings, so it is left
+       out (tools notes).
+     - spare check on both final layouts, equivalence in CI, sign-off
+       equiv and rtl
+   * - K3
+     - The kit's decap cells are spacers, and the routing stage's antenna
+       retry and the ECO stage remove every unlocked spacer and refill
+       with plain fill, so decap inserted once would be lost.
+     - serious
+     - Decap is inserted before the first fill and locked; each later
+       refill stage counts it and fails on a change.
+     - flow stages, decap count on the final layouts
+   * - K4
+     - The north corridor's middle repeater stops stand about 880 um from
+       either strip, beyond any cluster over the strips.
+     - serious
+     - Small clusters in the corridor's rows between the stops, and the
+       distance rule lets a corridor cell count them.
+     - spare check on the final top
+   * - K5
+     - The boundary budget check's margin of 0.3 ns could not hold the
+       0.5 ns that J2 asks for.
+     - minor
+     - The margin is 0.5 ns.
+     - boundary budget check
+   * - L1
+     - The spares' gates, ties and tie nets are dont_touch, so a
+       metal-only change could not reconnect any of them (the router
+       refuses), and a used spare would fail the spare check.
+     - serious
+     - The plan's change procedure clears dont_touch on what it edits
+       and sets it again, and renames a used spare without the level's
+       prefix.
+     - plan, A metal-only change
+   * - L2
+     - The reach rule took the scan flop as the weakest source, but 39% of
+       the signal nets are driven by x1 gates that reach only 130 to
+       250 um with their own loads (0.90 to 1.05 ns of slew on worked
+       taps at 251 and 302 um).
+     - serious
+     - A change taps a flop, buffer or inverter output, or a weak gate
+       only within its own reach; the derivation says so.
+     - plan, Reach and D_MAX
+   * - L3
+     - Spare flops took the clock of the nearest register, so 167 of 620
+       ``adc_clk`` registers stood over 400 um (up to 1,017 um) from an
+       ``adc_clk`` spare flop.
+     - serious
+     - Each cluster's second flop takes the clock of the nearest
+       register of another domain within reach, and the spare check
+       requires a spare flop of each register's own clock within D_MAX.
+     - spare check on the final top, per clock
+   * - L4
+     - ``sg13g2_xor2_1`` (300 um reach) was missing from the reach table,
+       and a cluster has only one buffer for far loads.
+     - minor
+     - Added, with the one-buffer limit.
+     - plan
+   * - L5
+     - The cost of a change at the full distance left out the tap's load
+       on its source (+0.35 ns on a median flop output), which also
+       delays the source's other paths.
+     - minor
+     - The plan states about 1.26 ns and that the source's own paths must
+       have the 0.35 ns.
+     - plan
+   * - L6
+     - The decap clearance of four sites fits no cell that the ECO stage
+       places (``sg13g2_buf_4`` 8 sites, ``sg13g2_dlygate4sd3_1`` 9).
+     - minor
+     - The plan says those take the half of the free area that holds no
+       decap.
+     - ECO stage of both levels
+   * - L7
+     - The integration and verification notes still gave the boundary
+       check's margin as 0.3 ns.
+     - minor
+     - Both say 0.5 ns.
+     - documents
+   * - L8
+     - The plan quoted 0.30 ns of configuration room for release 1.0.1,
+       where its release run gave 0.34 ns.
+     - minor
+     - Quoted from the release run.
+     - plan
+   * - L9
+     - The integration notes' open items gave ten cycles and no
+       assertion for the replay rules.
+     - minor
+     - 11 cycles, with the checker named.
+     - integration notes

@@ -1111,11 +1111,17 @@ state bit. They are the design's scan flop type, so that a new register
 resets and times like its neighbours. The buffer drives a long wire (see
 below). Each tie net drives at most 8 pins, the Liberty fanout limit.
 
-Before the clock tree is built, each spare flop's CLK joins the clock net
-of the nearest register that a clock port reaches without a clock gate.
-The tree builder then gives it a leaf like any other register, and a new
-register needs no clock wire of its own. At the top this puts 76 spare
-flops on ``core_clk``, 12 on ``adc_clk`` and 4 on ``ahb_clk``. The flops
+Before the clock tree is built, a cluster's first spare flop joins the
+clock of the nearest register, and its second flop the clock of the
+nearest register of another domain within D_MAX, or else the first
+flop's. Where a register still has no spare flop of its own clock within
+D_MAX less 100 um, the second flop of the nearest cluster whose flops
+share a clock takes that clock, or a cluster is added beside the
+register. Each flop's CLK joins the net of the nearest register of its
+clock that the clock port reaches without a clock gate. The tree builder
+then gives it a leaf like any other register, and a new register needs
+no clock wire of its own. At the top this puts 85 spare flops on
+``core_clk``, 9 on ``adc_clk`` and 12 on ``ahb_clk``. The flops
 are added after the scan chains are stitched and are on no chain. Their
 reset is held inactive and their data input low.
 
@@ -1183,7 +1189,8 @@ pins and in the north-east corner. At the top it adds 23: 14 in the east
 strip, which carries the wires from the partitions to the merger over its
 whole height, 6 in the west strip north of the units' registers, where the
 AHB and clock wires come in from the north edge, and 3 along the south
-edge at the scan ports. The placement stage fails when a cell of the
+edge at the scan ports, and the clock domains one more beside the
+converter FIFO. The placement stage fails when a cell of the
 legalized placement is out of reach by the rule below.
 
 .. list-table::
@@ -1203,11 +1210,11 @@ legalized placement is out of reach by the rule below.
      - 27,708
      - 1.36%
    * - ``acq_top``
-     - 49
+     - 53
      - 4
-     - 910
-     - 48,956
-     - 1.86%
+     - 982
+     - 49,253
+     - 1.99%
 
 The share is counted against the final layout's cells other than spares,
 fill and decap, and must lie between 1% and 2%. It is not held on the
@@ -1299,7 +1306,8 @@ paths' sources are tapped nearer.
 
 Every standard cell of a level (fill, decap, antenna diodes, tie cells and
 spares aside) must lie within D_MAX, in Manhattan distance, of the centre
-of a logic cluster, the mean of its cells' centres. A cell of the top's
+of a logic cluster, the mean of its cells' centres, and every register
+within D_MAX of a spare flop of its own clock. A cell of the top's
 north corridor may instead lie within D_MAX of a corridor cluster, because
 a change on the wires between the strips takes one of those. The corridor
 counts from the fence's south edge to the core's north edge between the

@@ -15,19 +15,19 @@ acq_group,synth_cells,22059
 acq_group,timed_endpoints,25757
 acq_group,wire_length_um,1.24721e+06
 acq_top,bench_adc_msps,128
-acq_top,cell_area_um2,926841
+acq_top,cell_area_um2,953768
 acq_top,core_area_um2,1.12236e+07
 acq_top,die_area_um2,1.13411e+07
-acq_top,excepted_endpoints,1982
+acq_top,excepted_endpoints,2114
 acq_top,exceptions,24
-acq_top,hold_slack_ns,0.133804
+acq_top,hold_slack_ns,0.125736
 acq_top,max_delays_ns,47.2727
 acq_top,period_ns,7.2727
-acq_top,power_mw,208.285
-acq_top,setup_slack_ns,0.271093
-acq_top,synth_cells,37468
-acq_top,timed_endpoints,37997
-acq_top,wire_length_um,3.29008e+06
+acq_top,power_mw,211.922
+acq_top,setup_slack_ns,0.124783
+acq_top,synth_cells,38039
+acq_top,timed_endpoints,38337
+acq_top,wire_length_um,3.4531e+06
 acq_top_eco,bench_adc_msps,128
 acq_top_eco,cell_area_um2,938159
 acq_top_eco,core_area_um2,1.12236e+07
