@@ -56,8 +56,11 @@ utilization in ``group_signoff``) and the top's 3024.48 x 3749.76 um
    * - ``hand_off_fixes.rst``
      - release 1.0.1: the trunk rule on every clock, partition budgets,
        one set of partition views, supply pins and the GDS merge
+   * - ``release_1_2.rst``
+     - release 1.2, both levels rebuilt with release 1.1's function, spare
+       cells, decap and the partition budgets in the top's repair
    * - ``release.rst``
-     - the release run, one ``make signoff`` from a clean checkout
+     - the release runs, one ``make signoff`` from a clean checkout each
    * - ``top_floorplan_redesign.rst``
      - the top's floorplan rebuilt from its data flow, scan order by clock
        gate at both levels, the whole sign-off runs that passed

@@ -65,3 +65,7 @@ release101_group,acq_group,sign-off,0.369,,0.112,,0,559684,27627,release
 release101_top,acq_top,sign-off,0.271,,0.134,,0,926841,47990,release
 eco_first,acq_top_eco,sign-off,0.155,,0.113,,,,,release_1_1_eco
 eco_final,acq_top_eco,sign-off,0.298,,0.105,,0,938159,48976,release_1_1_eco
+top_folded_rtl,acq_top,finish,0.520,0.000,0.129,,0,942325,48665,release_1_2
+top_budget_repair,acq_top,finish,0.311,0.000,0.129,,0,968215,50632,release_1_2
+release12_group,acq_group,sign-off,0.348,,0.133,,0,568308,28086,release_1_2
+release12_top,acq_top,sign-off,0.125,,0.126,,0,953768,50235,release_1_2
