@@ -8,20 +8,26 @@ The chip places ``acq_top`` from its views and reads the views of
 levels run from the supplies ``VDD`` and ``VSS`` alone and have no
 pads, analog pins or level shifters.
 
-The figures below come from the release run of release 1.0.1, a clean
-``make signoff`` at commit ``f5b636c``, which gave ``SIGNOFF PASS`` at
-both levels (``build/signoff/acq_group`` and ``build/signoff/acq_top``
-of that run). The top is built and signed off with the partition's
+Release 1.2 rebuilds both levels from the RTL, which now holds the
+function of release 1.1 (see Release history). It keeps the dies, cores,
+pins, supply pins and grids of release 1.0.1, so the outline, pin and
+grid figures below are those of the release run of release 1.0.1, a
+clean ``make signoff`` at commit ``f5b636c``, measured on its final
+databases. The abstracts of release 1.2 compare equal to that run's
+(see Views).
+
+The other figures come from the build of commit ``6713d95``, and each
+says so. They were read from its final layouts (``build/acq_group/final.*``
+and ``build/acq_top/final.*``), the views and clock and trunk reports
+that ``make views`` wrote from them into ``build/views/LEVEL``, the
+project's checks on them, and the sign-off runs of both levels in
+``build/signoff/acq_group`` and ``build/signoff/acq_top``, each of which
+gave ``SIGNOFF PASS``. The top is built and signed off with the partition's
 hand-off views in ``build/views/acq_group``, the only set of partition
 views in the release (the views of the placed partition serve only the
-landing checks). The views, clock reports and trunk reports of both
-levels are in ``build/views/LEVEL``. Figures that the run does not
-print, such as pin and grid positions, the top's scan chain shares and
-the read-back of the views, were measured on its final databases
-(``build/acq_group/final.*`` and ``build/acq_top/final.*``) and are
-given as from the layouts of the release run. ``make
-integration-figures`` prints the outlines, pins, supply pins, macros and
-clock insertion again from the final databases (see Views).
+landing checks). ``make integration-figures`` prints the outlines, pins,
+supply pins, macros and clock insertion again from the final databases
+(see Views).
 
 Outlines
 --------
@@ -70,7 +76,8 @@ each pin's exact shape.
 acq_top
 ~~~~~~~
 
-Figures of the layouts of the release run at commit ``f5b636c``.
+Figures of the layouts of the release run at commit ``f5b636c``, which
+release 1.2 keeps.
 
 .. list-table::
    :header-rows: 1
@@ -169,7 +176,8 @@ the north-west corner.
 acq_group
 ~~~~~~~~~
 
-Figures of the layouts of the release run at commit ``f5b636c``.
+Figures of the layouts of the release run at commit ``f5b636c``, which
+release 1.2 keeps.
 
 .. list-table::
    :header-rows: 1
@@ -274,6 +282,58 @@ strip, and ``VSS`` at y = 914.00, 1834.00 and 2750.00 um (the last
 the grid only and carry no pin shapes, so the chip neither reaches them
 nor counts them as supplies.
 
+Decap
+~~~~~
+
+Both levels hold the kit's decap cells ``sg13g2_decap_8`` and
+``sg13g2_decap_4`` between the rails in half of the free row area. None
+stands within 10 um of an SRAM in the partition, within 20 um of an SRAM
+at the top or in a channel between partitions. The table gives the cells
+of the final layouts of the build of commit ``6713d95`` and the
+capacitance between ``VDD`` and ``VSS`` that they add. The cells, area
+and slow-corner capacitance are the flow's count in
+``reports/final_decap.tsv`` of each level. The typical-corner figure is
+computed from the same cell counts with 35.5 fF for a ``sg13g2_decap_8``
+and 17.9 fF for a ``sg13g2_decap_4`` (design plan, Decap), since the
+Liberty files give the cells no capacitance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``sg13g2_decap_8``
+     - ``sg13g2_decap_4``
+     - Cells
+     - Area (um2)
+     - Slow, 1.08 V, 125 C
+     - Typical, 1.20 V, 25 C
+   * - ``acq_group``
+     - 28,486
+     - 2,201
+     - 30,687
+     - 377,769
+     - 1.00 nF
+     - 1.05 nF
+   * - ``acq_top``, own cells
+     - 139,027
+     - 4,946
+     - 143,973
+     - 1,801,650
+     - 4.78 nF
+     - 5.02 nF
+   * - ``acq_top`` with its four partitions
+     - 252,971
+     - 13,750
+     - 266,721
+     - 3,312,726
+     - 8.79 nF
+     - 9.23 nF
+
+The decap cells leak through their gates, about 23 uW per partition and
+110 uW in the top's own cells at the typical corner (design plan,
+Decap). They are ``FIXED`` in the final DEF, and the hand-off netlist
+``LEVEL_logic.v`` leaves them out with the fill.
+
 Static IR drop
 ~~~~~~~~~~~~~~
 
@@ -284,9 +344,9 @@ with the power of each level's own workload and ideal supplies on every
 supply pin shape of the level: 46 of each rail on TopMetal1 at the
 partition, and at the top 49 of each rail on TopMetal2, the stripes that
 cross the die. The top is fed at those 98 pin shapes alone. Its power,
-208 mW, counts each partition with the 38.2 mW of its own run. The
-figures stop at the top's supply pins, and the chip's grid adds its own
-drop.
+212 mW, counts each partition with the 38.7 mW of the partition's own
+sign-off run. Both figures are from the build of commit ``6713d95``. The figures stop at the top's supply pins, and the chip's
+grid adds its own drop.
 
 .. list-table::
    :header-rows: 1
@@ -298,26 +358,26 @@ drop.
      - Run
    * - ``acq_group``
      - ``VDD``
-     - 0.058% (0.69 mV)
-     - 1.5%
-     - release run at ``f5b636c``
-   * - ``acq_group``
-     - ``VSS``
-     - 0.071% (0.85 mV)
-     - 1.5%
-     - release run at ``f5b636c``
-   * - ``acq_top``
-     - ``VDD``
      - 0.051% (0.61 mV)
      - 1.5%
-     - release run at ``f5b636c``
+     - sign-off of the build of commit ``6713d95``
+   * - ``acq_group``
+     - ``VSS``
+     - 0.065% (0.78 mV)
+     - 1.5%
+     - sign-off of the build of commit ``6713d95``
+   * - ``acq_top``
+     - ``VDD``
+     - 0.074% (0.88 mV)
+     - 1.5%
+     - sign-off of the build of commit ``6713d95``
    * - ``acq_top``
      - ``VSS``
-     - 0.047% (0.56 mV)
+     - 0.052% (0.62 mV)
      - 1.5%
-     - release run at ``f5b636c``
+     - sign-off of the build of commit ``6713d95``
 
-Together the two levels drop 0.109% on ``VDD`` and 0.118% on ``VSS``,
+Together the two levels drop 0.124% on ``VDD`` and 0.117% on ``VSS``,
 against the 3% of the specification.
 
 Routing over the block
@@ -332,11 +392,13 @@ TopMetal1 and has its grid on TopMetal2, so its abstract closes Metal1 to
 TopMetal2, the kit's top layer. The chip can route nothing over the top,
 and reaches every pin from outside the outline on the pin's own layer.
 
-In the release run at commit ``f5b636c`` the top holds 14.0 mm of
-signal wire on TopMetal1 and none above it, and the sign-off command's
-routing, antenna and electrical checks pass on it. The electrical check
-finds no pin over the slew, capacitance or fanout limits in either mode
-at any corner (worst slew 0.627 ns at the slow corner against 0.8 ns).
+In the build of commit ``6713d95`` the top holds 16.0 mm of signal wire
+on TopMetal1 and none above it, and the partition none above Metal5.
+The sign-off command's routing, antenna and electrical checks pass on
+both levels. The electrical check finds no pin over the slew,
+capacitance or fanout limits in either mode at any corner (worst slew
+at the slow corner 0.576 ns at the top and 0.661 ns in the partition,
+against 0.8 ns).
 
 Clocks
 ------
@@ -377,8 +439,9 @@ The timing views carry the same tree at each clock pin as
 ``min_clock_tree_path`` and ``max_clock_tree_path``, against the input
 slew and with the derates applied.
 
-Partition, release run at commit ``f5b636c`` (5612 registers; the three
-SRAM clock pins lie within the registers' range):
+Partition, build of commit ``6713d95`` (5654 registers, 42 of them spare
+flops). The SRAM column gives the earliest and latest arrival at the
+three SRAM clock pins:
 
 .. list-table::
    :header-rows: 1
@@ -390,35 +453,36 @@ SRAM clock pins lie within the registers' range):
      - Spread (ns)
      - SRAMs (ns)
    * - ``slow_1p08V_125C_aged``
-     - 1.189
-     - 1.280
-     - 1.373
-     - 0.184
-     - 1.213 to 1.308
+     - 1.160
+     - 1.229
+     - 1.340
+     - 0.181
+     - 1.145 to 1.274
    * - ``fast_1p32V_m40C``
-     - 0.450
-     - 0.504
-     - 0.548
-     - 0.098
-     - 0.471 to 0.510
+     - 0.429
+     - 0.486
+     - 0.538
+     - 0.109
+     - 0.449 to 0.505
    * - ``fast_1p32V_m40C_aged``
-     - 0.471
-     - 0.527
-     - 0.573
-     - 0.102
-     - 0.493 to 0.534
+     - 0.449
+     - 0.508
+     - 0.563
+     - 0.114
+     - 0.469 to 0.528
    * - ``typ_1p20V_25C``
-     - 0.702
-     - 0.766
-     - 0.825
-     - 0.124
-     - 0.727 to 0.780
+     - 0.675
+     - 0.736
+     - 0.806
+     - 0.131
+     - 0.684 to 0.765
 
-Top, release run at commit ``f5b636c``. The ``core_clk`` rows count the
-top's own 8087 registers. The partitions' registers follow their clock
-pins by the partition's own insertion above, so at the slow corner they
-lie about 2.51 to 2.74 ns after the top's clock port, and every
-``core_clk`` register of the design lies within 2.41 to 2.74 ns.
+Top, build of commit ``6713d95``. The ``core_clk`` rows count the top's
+own 8224 registers (85 of them spare flops), the ``adc_clk`` rows 629 (9)
+and the ``ahb_clk`` rows 109 (12). The partitions' registers follow
+their clock pins by the partition's own insertion above, so at the slow
+corner they lie about 2.08 to 2.31 ns after the top's clock port, and
+every ``core_clk`` register of the design lies within 2.05 to 2.31 ns.
 
 .. list-table::
    :header-rows: 1
@@ -433,113 +497,109 @@ lie about 2.51 to 2.74 ns after the top's clock port, and every
      - SRAMs (ns)
    * - ``core_clk``
      - ``slow_1p08V_125C_aged``
-     - 2.407
-     - 2.533
-     - 2.679
-     - 0.272
-     - 1.318 to 1.363
-     - 2.439 to 2.545
+     - 2.052
+     - 2.164
+     - 2.290
+     - 0.238
+     - 0.922 to 0.965
+     - 2.082 to 2.167
    * - ``core_clk``
      - ``fast_1p32V_m40C``
-     - 1.004
-     - 1.076
-     - 1.147
-     - 0.144
-     - 0.547 to 0.610
-     - 1.010 to 1.054
+     - 0.902
+     - 0.964
+     - 1.048
+     - 0.146
+     - 0.375 to 0.474
+     - 0.917 to 0.984
    * - ``core_clk``
      - ``fast_1p32V_m40C_aged``
-     - 1.047
-     - 1.123
-     - 1.196
-     - 0.148
-     - 0.570 to 0.635
-     - 1.053 to 1.100
+     - 0.940
+     - 1.005
+     - 1.092
+     - 0.152
+     - 0.392 to 0.490
+     - 0.955 to 1.025
    * - ``core_clk``
      - ``typ_1p20V_25C``
-     - 1.476
-     - 1.564
-     - 1.642
-     - 0.166
-     - 0.806 to 0.865
-     - 1.490 to 1.554
+     - 1.299
+     - 1.371
+     - 1.468
+     - 0.169
+     - 0.559 to 0.637
+     - 1.316 to 1.387
    * - ``adc_clk``
      - ``slow_1p08V_125C_aged``
-     - 0.609
-     - 0.630
-     - 0.654
+     - 0.738
+     - 0.790
+     - 0.824
+     - 0.086
+     - 
+     - 
+   * - ``adc_clk``
+     - ``fast_1p32V_m40C``
+     - 0.315
+     - 0.335
+     - 0.360
      - 0.045
      - 
      - 
    * - ``adc_clk``
-     - ``fast_1p32V_m40C``
-     - 0.256
-     - 0.272
-     - 0.298
-     - 0.042
-     - 
-     - 
-   * - ``adc_clk``
      - ``fast_1p32V_m40C_aged``
-     - 0.268
-     - 0.284
-     - 0.310
-     - 0.043
+     - 0.329
+     - 0.350
+     - 0.375
+     - 0.046
      - 
      - 
    * - ``adc_clk``
      - ``typ_1p20V_25C``
-     - 0.371
-     - 0.389
-     - 0.416
-     - 0.044
+     - 0.457
+     - 0.484
+     - 0.511
+     - 0.054
      - 
      - 
    * - ``ahb_clk``
      - ``slow_1p08V_125C_aged``
-     - 0.619
-     - 0.635
-     - 0.651
-     - 0.031
+     - 0.656
+     - 0.681
+     - 0.704
+     - 0.048
      - 
      - 
    * - ``ahb_clk``
      - ``fast_1p32V_m40C``
-     - 0.266
-     - 0.278
-     - 0.289
-     - 0.023
+     - 0.273
+     - 0.298
+     - 0.320
+     - 0.047
      - 
      - 
    * - ``ahb_clk``
      - ``fast_1p32V_m40C_aged``
-     - 0.278
-     - 0.290
-     - 0.302
-     - 0.024
+     - 0.285
+     - 0.311
+     - 0.333
+     - 0.048
      - 
      - 
    * - ``ahb_clk``
      - ``typ_1p20V_25C``
-     - 0.383
-     - 0.396
-     - 0.409
-     - 0.025
+     - 0.399
+     - 0.425
+     - 0.448
+     - 0.049
      - 
      - 
 
-On the layouts of the release run at commit ``f5b636c``, ``core_clk``
+On the final layout of the build of commit ``6713d95``, ``core_clk``
 enters the top through its ``sg13g2_buf_16`` at (424.80, 3738.42). The
 east strip's clock is a branch of its own from that buffer. It runs
 through seven ``sg13g2_buf_16`` on the corridor's rows at
-y = 3708.18 um, from x = 920.64 to 2640.00 um, and the tree below the
-last of them drives every clock pin of the east strip. At the slow
-corner the last output switches 1.44 ns after the clock port. The
-latest ``core_clk`` registers are the registers of the first slot of
-the channelizer's dispatch (``u_chan.u_dispatch.g_slot[0]``) at the
-east side of the west strip, near y = 2000 um, at 2.68 ns at the slow
-corner. The three SRAM clock pins take 2.44 (``u_chan.u_hist0``) to
-2.55 ns (``u_chan.u_hist1``) there.
+y = 3708.18 um, from x = 922.08 to 2638.56 um, and the tree below the
+last of them drives every clock pin of the east strip. The three SRAM
+clock pins of the west strip take 2.08 to 2.17 ns at the slow corner,
+and the latest registers 2.29 ns.
 
 Clock trunk
 ~~~~~~~~~~~
@@ -551,7 +611,7 @@ partitions' clock pins belong to the trunk of ``core_clk``.
 ``scripts/trunk_report.tcl`` reports the trunk wire of each clock by
 layer and width, on a line for each clock, and ``make views`` writes its
 report to ``build/views/LEVEL/LEVEL_trunk.rpt``. The table gives the
-release run at commit ``f5b636c``.
+build of commit ``6713d95``.
 
 .. list-table::
    :header-rows: 1
@@ -564,38 +624,38 @@ release run at commit ``f5b636c``.
      - Narrower or on other layers
    * - ``acq_group``
      - ``core_clk``
-     - 160
-     - 21.9 mm
-     - 23.3 mm
+     - 156
+     - 22.8 mm
+     - 22.9 mm
      - none (pass)
    * - ``acq_top``
      - ``core_clk``
-     - 335
-     - 51.6 mm
-     - 36.1 mm
+     - 299
+     - 46.0 mm
+     - 34.1 mm
      - none (pass)
    * - ``acq_top``
      - ``adc_clk``
-     - 20
-     - 2.26 mm
-     - 2.58 mm
+     - 29
+     - 3.54 mm
+     - 3.21 mm
      - none (pass)
    * - ``acq_top``
      - ``ahb_clk``
-     - 6
-     - 1.79 mm
-     - 0.24 mm
+     - 7
+     - 2.09 mm
+     - 1.43 mm
      - none (pass)
 
 The report lists apart, and does not judge, the 0.20 um wire of at most
 one row that enters a pin of the net, steps shorter than the layer's own
-width, and the router's patches. In the release run the wire into pins
-comes to 401 um at the partition, and at the top to 574 um for
-``core_clk``, 14 um for ``adc_clk`` and 3.5 um for ``ahb_clk``. The short
-steps come to 0.32 um (``core_clk``) and 0.09 um (``adc_clk``) at the
-top and to none at the partition. Because the router now and then turns
-a wide trunk wire through a longer step at 0.20 um, the ECO of each
-level routes every trunk net with such a step again.
+width, and the router's patches. In the build of commit ``6713d95`` the
+wire into pins comes to 362 um at the partition, and at the top to
+342 um for ``core_clk``, 23 um for ``adc_clk`` and 3.2 um for
+``ahb_clk``. The short steps come to 0.03 um (``core_clk``) at the top
+and to none elsewhere. Because the router now and then turns a wide
+trunk wire through a longer step at 0.20 um, the ECO stage of each level
+routes every trunk net with such a step again.
 
 Resets
 ------
@@ -646,23 +706,24 @@ constants.
 Scan chains
 -----------
 
-Every flop is a scan flop on one chain, and each chain stays in one
-clock domain, so no chain needs a lockup latch. No chain ends on the
-first stage of a synchronizer.
+Every flop of the design is a scan flop on one chain, and each chain
+stays in one clock domain, so no chain needs a lockup latch. No chain
+ends on the first stage of a synchronizer. The spare flops (see Spare
+cells) are scan flops on no chain, with their scan enable and scan data
+on tie cells.
 
 The partition has 8 chains on ``core_clk``, ``scan_in[i]`` to
 ``scan_out[i]``, of 701 flops (chains 0, 2, 4 and 6) and 702 flops
-(chains 1, 3, 5 and 7), 5612 in all (release run at commit ``f5b636c``).
+(chains 1, 3, 5 and 7), 5612 in all (build of commit ``6713d95``).
 
 The top has 10 chains. Chain i of 0 to 7 runs from ``scan_in[i]``
 through a share of the west strip's ``core_clk`` flops, then through
 chain i of ``u_group0``, ``u_group1``, ``u_group2`` and ``u_group3`` in
 turn, and ends in a share of the east strip's flops at ``scan_out[i]``.
 Chains 8 and 9 lie in the west strip. The top's own flops per chain are
-from ``build/acq_top/reports/scan_chains.tsv`` of the release run at
-commit ``f5b636c``, and their split between the strips is counted along
-each chain's scan links in ``build/acq_top/final.odb`` of the same
-layouts.
+from ``build/acq_top/reports/scan_chains.tsv`` of the build of commit
+``6713d95``, and their split between the strips is counted along each
+chain's scan links in ``build/acq_top/final.def`` of the same build.
 
 .. list-table::
    :header-rows: 1
@@ -677,32 +738,32 @@ layouts.
      - ``core_clk``
      - 758
      - 4 x 701
-     - 253
-     - 3815
+     - 259
+     - 3821
    * - 1, 3
      - ``core_clk``
      - 758
      - 4 x 702
-     - 253
-     - 3819
-   * - 4
+     - 259
+     - 3825
+   * - 4, 6
      - ``core_clk``
-     - 758
+     - 759
      - 4 x 701
-     - 252
-     - 3814
-   * - 5, 7
+     - 259
+     - 3822
+   * - 5
      - ``core_clk``
      - 759
      - 4 x 702
-     - 252
-     - 3819
-   * - 6
+     - 259
+     - 3826
+   * - 7
      - ``core_clk``
      - 759
-     - 4 x 701
-     - 252
-     - 3815
+     - 4 x 702
+     - 258
+     - 3825
    * - 8
      - ``adc_clk``
      - 620
@@ -792,11 +853,12 @@ room left for the top. ``make boundary-budgets`` reads the top flat at
 ``slow_1p08V_125C_aged`` in ``func``, with both levels' sign-off
 parasitics, and gives the time that the top takes outside the worst
 partition for each group, counted from that partition's mean register
-clock. The check fails where the top leaves less than 0.3 ns of a budget
+clock. The check fails where the top leaves less than 0.5 ns of a budget
 (verification notes, Boundary budgets). The table is its report in the
-release run at commit ``f5b636c`` (``build/acq_top/logs/boundary_budgets.log``).
-Worst slack is that of the paths through the group's pins of any
-partition, from the same flat timing.
+build of commit ``6713d95`` (``build/acq_top/logs/boundary_budgets.log``),
+where the four partitions' mean register clocks lie between 1.993 and
+2.024 ns. Worst slack is that of the paths through the group's pins of
+any partition, from the same flat timing.
 
 .. list-table::
    :header-rows: 1
@@ -811,56 +873,88 @@ partition, from the same flat timing.
    * - samples
      - ``sample_*`` (inputs)
      - 3.4
-     - 1.93
-     - 1.47
-     - ``u_group0/sample_q[5]``
-     - +3.70
+     - 1.98
+     - 1.42
+     - ``u_group0/sample_valid``
+     - +3.20
    * - configuration
      - ``config_valid``, ``config_write``, ``config_addr`` (inputs)
      - 3.9
-     - 3.56
-     - 0.34
-     - ``u_group0/config_addr[3]``
-     - +1.08
+     - 2.72
+     - 1.18
+     - ``u_group3/config_addr[4]``
+     - +1.69
    * - configuration data
      - ``config_wdata`` (inputs)
      - 4.7
-     - 3.51
-     - 1.19
-     - ``u_group0/config_wdata[31]``
-     - +2.10
+     - 3.52
+     - 1.18
+     - ``u_group0/config_wdata[9]``
+     - +1.84
    * - replay handshake
      - ``replay_ready`` (input)
      - 2.9
-     - 2.13
-     - 0.77
-     - ``u_group3/replay_ready``
-     - +1.14
+     - 1.70
+     - 1.20
+     - ``u_group0/replay_ready``
+     - +1.54
    * - readback
      - ``config_ready``, ``config_rdata`` (outputs)
      - 5.3
-     - 4.96
-     - 0.34
+     - 3.90
+     - 1.40
      - ``u_group0/config_ready``
-     - +0.98
+     - +2.18
    * - reports
      - ``report_*``, ``replay_*`` (outputs)
      - 5.2
-     - 4.68
-     - 0.52
-     - ``u_group0/replay_valid``
-     - +1.13
+     - 4.01
+     - 1.19
+     - ``u_group0/report_valid``
+     - +2.16
 
 The 24 partition outputs that the top leaves open (``replay_first`` and
 ``report_data[31:27]`` of each partition) are counted apart and not
-judged. The configuration and readback groups keep the least room,
-0.34 ns, so a later change to either level can use it up, and the check
-then fails.
+judged. The top's placement, clock tree, routing and ECO stages time
+every budgeted partition pin at its budget and keep 0.6 ns of it, the
+check's 0.5 ns and 0.1 ns for the difference between the flow's
+extraction and sign-off's (design plan, Partition budgets at the top).
+In the build every group keeps at least 1.18 ns, where release 1.0.1 and
+release 1.1 left 0.34 ns in the configuration and readback groups.
 
 Crossings between the top's clocks are bounded to one ``core_clk``
 period (7.2727 ns in ``func``, 40 ns in ``shift``) with clock latency
 ignored, and have no hold check. They are inside the top and need
 nothing from the chip.
+
+Partition replay rules
+----------------------
+
+The top's merger reads the replay header from the served partition's
+pins and pops a replay decision in the cycle after the replay's last
+byte was taken. It therefore relies on two rules that every partition
+keeps on its replay port (interface specification, History and replay):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Pins
+   * - ``replay_channel``, ``replay_number`` and ``replay_lost`` hold
+       their values from the first offer of a replay to the cycle in
+       which its last byte is taken
+     - ``replay_valid``, ``replay_ready``, ``replay_last`` and the three
+       header fields
+   * - the next replay is first offered 11 cycles after the cycle in
+       which the last byte of the one before was taken, or later
+     - ``replay_valid``, ``replay_ready``, ``replay_last``
+
+The checker ``tb/replay_rules.sv`` holds both rules on the partition's
+ports. It runs in the partition testbench, which the sign-off command
+runs on the RTL and the netlists, and ``make replay-rules`` binds it into
+all four partitions of the top for every run of the top testbench on the
+RTL (verification notes, Replay rules). A rebuild of the partition must
+keep both rules.
 
 SRAMs
 -----
@@ -910,17 +1004,164 @@ BIST. The macros are tested through the functional ports only.
      - RM_IHPSG13_1P_256x16_c2_bm_bist
      - ``sram_256x16``
 
+Spare cells
+-----------
+
+Both levels hold clusters of unused cells, placed and routed with the
+design, so that a later logic change can be made in the metal layers
+alone. Logic clusters stand over the logic of both levels and hold 18
+cells each. The top also has four small clusters of 7 cells on the
+fourth row of its north corridor, halfway between the repeater stops,
+for changes on the wires between the strips.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Logic cluster
+     - Corridor cluster
+     - Pins
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     -
+     - D, SCD and SCE tied low, RESET_B tied high, CLK on a leaf of the
+       clock tree, Q open
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - 1 each
+     - inputs tied low, output open
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``,
+       ``sg13g2_xor2_1``
+     - 1 each
+     -
+     - inputs tied low, output open
+   * - ``sg13g2_inv_1``
+     - 2
+     -
+     - input tied low, output open
+   * - ``sg13g2_inv_2``
+     -
+     - 2
+     - input tied low, output open
+   * - ``sg13g2_buf_8``
+     - 1
+     - 2
+     - input tied low, output open
+   * - ``sg13g2_tielo``
+     - 4
+     - 1
+     - the cluster's own tie-low nets, at most 8 pins each
+   * - ``sg13g2_tiehi``
+     - 1
+     -
+     - the two RESET_B pins
+
+The table gives the clusters by region on the final layouts of the build
+of commit ``6713d95``, from the spare check
+(``build/LEVEL/logs/check_spares_final.log``), with the regions and
+clocks read from the final DEF. Every spare flop takes the clock of
+registers near it, and every register of the design lies within 400 um
+of a spare flop of its own clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Logic clusters
+     - Corridor clusters
+     - Spare cells
+     - Spare flops by clock
+   * - ``acq_group``, each partition
+     - 21
+     - 0
+     - 378
+     - 42 on ``core_clk``
+   * - ``acq_top``, west strip
+     - 31
+     - 0
+     - 558
+     - 41 on ``core_clk``, 9 on ``adc_clk``, 12 on ``ahb_clk``
+   * - ``acq_top``, east strip
+     - 22
+     - 0
+     - 396
+     - 44 on ``core_clk``
+   * - ``acq_top``, north corridor
+     - 0
+     - 4
+     - 28
+     - none
+   * - ``acq_top``, own cells
+     - 53
+     - 4
+     - 982
+     - 85 on ``core_clk``, 9 on ``adc_clk``, 12 on ``ahb_clk``
+
+The spares are 1.36% of the partition's other cells (27,708, fill and
+decap left out) and 1.99% of the top's (49,253). In the same build every
+standard cell of the partition (fill, decap, diodes and tie cells aside)
+lies within 257 um of a logic cluster, and every register within 250 um
+of a spare flop. At the top every such cell lies within 378 um of a
+logic cluster, the 216 cells of the corridor within 259 um of a corridor
+or logic cluster, and every register within 304 um (``core_clk``),
+294 um (``adc_clk``) and 270 um (``ahb_clk``) of a spare flop of its
+clock. The distances are Manhattan, between cell centres.
+
+Every spare instance, and every net that a spare tie cell drives, starts
+with the level's prefix, ``spare_group_`` in the partition and
+``spare_top_`` at the top. An instance is named
+``<prefix><cluster>_<function><n>``, with logic clusters ``c00``,
+``c01`` and on, corridor clusters ``n00`` to ``n03`` from west to east,
+and n counting from 0 within the cluster (``spare_group_c07_nand1``,
+``spare_top_n02_tie_lo0``). A tie net is ``<prefix><cluster>_lo<n>`` or
+``<prefix><cluster>_hi<n>`` after its cell. The hand-off netlists hold
+the spares with their outputs open, and the spare flops are registers
+that nothing reads, so the chip's own equivalence and scan checks must
+expect them.
+
+A metal-only change
+~~~~~~~~~~~~~~~~~~~
+
+A change takes the nearest cluster that has the cells it needs, with a
+spare flop on the clock of each register that it adds. The spare gates,
+the tie cells and the tie nets are dont_touch in the level's database,
+so the change clears that mark on the cells and tie nets that it edits
+and sets it again on what is left. The edited inputs leave their tie
+nets for the change's signals, and the outputs are wired to the change's
+loads. A spare flop needs only D and Q wired, because its clock is
+already a leaf of the tree, and its RESET_B moves to the design's reset
+where the new register must reset. A used spare is renamed without the
+level's prefix (for example ``eco1_`` in place of ``spare_group_``), so
+that the spare check counts it as logic and still judges the rest of
+its cluster as spares. Only the changed nets are routed again, with an
+incremental global route and a detailed route, and no cell moves, so
+the base layers stay as they are. A tie cell whose pins have all been
+taken stays in place with its output open.
+
+The change taps its signal from a flop output, a buffer or an inverter.
+A net driven by a single-stage x1 gate is tapped only within that gate's
+own reach, 130 to 250 um, because the gate also drives its own loads. A
+spare NAND gate drives its load within the slew limit up to 400 um from
+the cluster, and the NOR, exclusive OR and and-or gates up to 280 to
+330 um, beyond which the change drives the load through the cluster's
+``sg13g2_buf_8``. At the full 400 um a change adds about 1.26 ns to its
+own path and 0.35 ns to every other path through its source (design
+plan, Reach and D_MAX).
+
 Antenna rules
 -------------
 
 The sign-off command's antenna check found no net that breaks the
-technology LEF's antenna rules at either level in the release run at
-commit ``f5b636c``. Every signal port of each level carries an antenna
+technology LEF's antenna rules at either level in the build of commit
+``6713d95``. Every signal port of each level carries an antenna
 diode (``sg13g2_antennanp``) on its own net, beside the pin for an input
 and beside the driver for an output, so a long wire that the next level
 brings to a pin is discharged inside the block. The abstracts carry the
 pins' antenna areas (``ANTENNAGATEAREA``, ``ANTENNADIFFAREA`` and the
-partial metal and cut areas) for the chip's own check.
+partial metal and cut areas) for the chip's own check. These figures
+follow the wiring inside the level, so they differ from those of
+release 1.0.1 and 1.1 on most pins (see Views), and the chip's check
+must read them from the abstracts of release 1.2.
 
 Grade
 -----
@@ -994,7 +1235,7 @@ run in ``build/signoff/LEVEL``, which need not be of the same layout.
      - copied
    * - ``LEVEL_logic.v``
      - ``build/LEVEL/final.odb``, without fill, decap, tap and antenna
-       cells
+       cells (the spare cells stay)
      - ``scripts/views.tcl`` (``write_verilog -remove_cells``)
    * - ``spef/LEVEL_CORNER.spef``, four corners
      - ``build/LEVEL/final.def``
@@ -1051,78 +1292,211 @@ the top). The router can pick another reference register than the
 sign-off command does when several lie equally near the mean. In that
 run the two picks differ in arrival by at most 3.6 ps at the partition
 (at ``typ_1p20V_25C``) and 4.3 ps at the top (``core_clk`` at
-``fast_1p32V_m40C``).
+``fast_1p32V_m40C``). The read-back was not repeated on the build of
+commit ``6713d95``.
 
-Release 1.1
------------
+Abstracts of release 1.0.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 is the routed top of release 1.0.1 with the functional ECO
-of ``CONTROL.REPLAY_OFF`` (``eco/plan.rst``). The partition is untouched
-and keeps its views in ``build/views/acq_group``. The figures here are
-from the ECO build of commit ``99a4328``; the release run of release
-1.1 at commit ``2f48ad4`` built the same final DEF and gave the same
-figures.
+Release 1.2 keeps the abstracts that chip integration holds for release
+1.0.1 and 1.1. Both are kept in ``flow/abstracts/release_1_0_1/``
+(``acq_group.lef`` and ``acq_top.lef``, the written files of release
+1.1's release run without their first comment line), and
+``make abstracts-compare`` builds the views of both levels and compares
+each level's ``build/views/LEVEL/LEVEL.lef`` with its file there
+(``scripts/compare_abstracts.py``). The class, foreign cell, origin,
+size, symmetry and site, every pin with its direction, use and shapes,
+the supply pins and the obstructions must be equal. The antenna figures
+of the pins, which follow the wiring inside the level, are listed and
+not judged. The log is ``build/views/LEVEL/logs/abstract_compare.log``.
 
-What the chip sees differently:
+In the build of commit ``6713d95`` both abstracts compare equal. The
+partition's has 182 pins with 272 shapes and 46 shapes of each supply
+on TopMetal1, and the top's 220 pins with 316 shapes and 49 of each
+supply on TopMetal2. The antenna figures differ on 171 of the
+partition's pins and 178 of the top's.
 
-- Register map: ``CONTROL`` at 0x000C (RW, reset 0, bit 0 ``REPLAY_OFF``;
-  interface specification, Replays off), where release 1.0.1 answers an
-  unmapped address, and ``ID`` reads 0x4D410101 in place of 0x4D410100.
-  With ``CONTROL`` left at 0 the stream is that of release 1.0.1, beat
-  for beat.
-- Views: ``make eco-views`` writes release 1.1's views of the top into
-  ``build/eco/views`` as ``make views`` does for release 1.0.1. The
-  abstract ``acq_top.lef`` is the same file as release 1.0.1's (no line
-  differs): outline, pins, pin order, supply pins and blockages are
-  unchanged, which the ECO's frozen check also shows. The GDS, the
-  netlists, the parasitics, the timing views and the constraints are new.
-  A chip that places release 1.0.1 takes release 1.1 by swapping these
-  files, with no change to its floorplan or routing.
-- Clock: ten new leaf buffers on ``core_clk`` (``eco_clock_leaf_0`` to
-  ``_9``, ``sg13g2_buf_2``) on the parent nets of existing leaves, which
-  stay on the trunk rule (335 ``core_clk`` trunk nets, all on Metal4 and
-  Metal5 at 0.40 um). The clock pin's insertion to the registers is
-  2.407 to 2.766 ns at the aged slow corner (mean 2.544 ns, 8,139
-  registers), against 2.407 to 2.679 ns (mean 2.533 ns, 8,087) in release
-  1.0.1: the new leaf buffers load the parent nets of the merger's
-  leaves, so the latest registers are now the merger's, new and old,
-  0.087 ns later than the latest of release 1.0.1. The partition
-  clock pins are reached at 1.319 to 1.363 ns, as before.
-- Scan: the top's flops on chains 0 to 7 are 1,018 (chains 0 to 2) and
-  1,017 (chains 3 to 7), so the chains are 3,822 (0, 2), 3,826 (1),
-  3,825 (3, 5, 7) and 3,821 (4, 6) flops long with the partitions'
-  shares; chains 8 and 9 keep 620 and 97. The test ports and modes are
-  those of release 1.0.1.
-- Timing: flat timing with the partitions linked gives setup +0.298 ns
-  at the aged slow corner and hold +0.105 ns at the aged fast corner.
-  The top takes 4.15 ns of the partition's 5.2 ns report budget (4.68 ns
-  in release 1.0.1), 2.27 ns of the 2.9 ns ``replay_ready`` budget
-  (2.13 ns) and 4.96 ns of the 5.3 ns readback budget (unchanged); the
-  other groups are unchanged.
+Release history
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit of its release run
+     - Content
+   * - 1.0.1
+     - ``f5b636c``
+     - both levels built from the RTL and signed off, with the dies,
+       pins, supply pins and grids that the later releases keep
+   * - 1.1
+     - ``2f48ad4``
+     - ``CONTROL.REPLAY_OFF`` added as an ECO on the routed top of
+       release 1.0.1, with the partition and both abstracts unchanged
+   * - 1.2
+     - TBD
+     - release 1.1's function in the RTL, both levels rebuilt from it
+       with spare cells and decap, and the top's repair held to the
+       partition pin budgets
+
+Release 1.1's ECO, its patches and its own sign-off configuration are not
+part of release 1.2, whose RTL holds ``CONTROL`` and the merger as
+release 1.1 built them. Each earlier release is rebuilt by ``make
+signoff`` in a clean checkout of its own commit. Against release 1.1 the
+chip sees the following (release 1.1's figures from its release run,
+release 1.2's from the build of commit ``6713d95``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+   * - die, pins, supply pins and obstructions of both abstracts
+     - those of release 1.0.1
+     - the same, compared equal (see Abstracts of release 1.0.1)
+   * - antenna figures of the pins
+     - those of release 1.0.1
+     - new on 171 of the partition's 182 pins and 178 of the top's 220
+   * - ports and registers
+     - ``CONTROL`` at 0x000C (interface specification, Replays off)
+     - the same
+   * - ``ID``
+     - 0x4D410101
+     - 0x4D410102
+   * - ``core_clk`` insertion at the top's registers, mean at
+       ``slow_1p08V_125C_aged``
+     - 2.544 ns
+     - 2.164 ns
+   * - ``core_clk`` insertion at the partition clock pins,
+       ``slow_1p08V_125C_aged``
+     - 1.319 to 1.363 ns
+     - 0.922 to 0.965 ns
+   * - top's own flops on scan chains 0 to 7
+     - 1,018 (chains 0 to 2), 1,017 (3 to 7)
+     - 1,017 (chains 0 to 3 and 7), 1,018 (4 to 6)
+   * - scan chain lengths, chains 0 to 7
+     - 3,821 to 3,826
+     - 3,821 to 3,826, in another order per chain (see Scan chains)
+   * - scan chains 8 and 9
+     - 620 and 97
+     - 620 and 97
+   * - cells without a function
+     - none
+     - spare cells and decap in both levels (see Spare cells, Decap)
+   * - flat timing, setup at ``slow_1p08V_125C_aged`` and hold at
+       ``fast_1p32V_m40C_aged``
+     - +0.298 ns and +0.105 ns
+     - +0.089 ns and +0.124 ns
+
+The GDS, the netlists, the parasitics, the timing views and the
+constraints views of both levels are new, and the timing views carry
+the new clock trees at their clock pins. A chip that places release 1.1
+takes release 1.2 by swapping every view of the top, the abstract
+included for its antenna figures, with no change to its floorplan or
+routing. The port budgets at the top's ports are unchanged.
+
+The sign-off command's figures of release 1.2 are those of the build of
+commit ``6713d95``. Slack is that of ``func``, with the 5% OCV and the
+grade's derate at the aged corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``acq_group`` setup (ns)
+     - ``acq_group`` hold (ns)
+     - ``acq_top`` setup (ns)
+     - ``acq_top`` hold (ns)
+   * - ``slow_1p08V_125C_aged``
+     - +0.348
+     - +0.390
+     - +0.125
+     - +0.410
+   * - ``typ_1p20V_25C``
+     - +1.020
+     - +0.253
+     - +2.009
+     - +0.262
+   * - ``fast_1p32V_m40C_aged``
+     - +1.268
+     - +0.133
+     - +2.576
+     - +0.126
+   * - ``fast_1p32V_m40C``
+     - +1.295
+     - +0.148
+     - +2.784
+     - +0.149
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``acq_group``
+     - ``acq_top``
+   * - verdict
+     - ``SIGNOFF PASS``
+     - ``SIGNOFF PASS``
+   * - placed cells
+     - 28,086
+     - 50,235
+   * - cell area
+     - 568,308 um2
+     - 953,768 um2
+   * - utilization
+     - 48.85%
+     - 65.39%
+   * - power of the workload at ``typ_1p20V_25C``
+     - 38.7 mW
+     - 212 mW, each partition counted at 38.7 mW
+   * - worst static IR drop
+     - 0.065% (``VSS``)
+     - 0.074% (``VDD``)
+   * - mean ``core_clk`` register arrival at ``slow_1p08V_125C_aged``
+     - 1.207 ns
+     - 2.125 ns
+   * - clock skew, as the sign-off command reports it
+     - 0.143 ns
+     - 0.146 ns
 
 Open items
 ----------
 
-* The configuration and readback pin groups keep 0.34 ns of their
-  budgets on the top's final layout, 0.04 ns more than the boundary
-  budget check requires (see Port timing budgets), in release 1.0.1 and
-  in release 1.1. A later ECO that touches the read-back can use it up;
-  release 1.1's ECO repair sees the partition outputs at their budgets
-  for that reason.
-* Release 1.1's merger reads the replay header from the served
-  partition's pins and pops a replay decision a cycle after the replay's
-  last byte. Both rest on the partition's behaviour that the interface
-  specification gives (fields constant over a replay; the next replay
-  offered ten cycles after the last byte at the earliest), which a
-  rebuild of the partition must keep; no assertion checks them.
-* In release 1.1 the merger's registers, new and old, are clocked up to
-  2.766 ns after the clock pin at the aged slow corner, 0.087 ns later
-  than any register of release 1.0.1, which widens the ``core_clk``
-  register spread from 0.272 to 0.359 ns there. Timing and the sign-off
-  clock items pass with it.
+* The top's replay rules are checked outside sign-off by ``make
+  replay-rules``, and on the RTL only, because the sign-off command
+  refuses a top testbench that reaches inside the design. In the
+  partition the checker runs in the testbench that sign-off runs on the
+  RTL and the netlists.
+* The abstract comparison does not see the core area or the grid below
+  the supply pin layer. Those are held only by the floorplan and grid
+  scripts of release 1.0.1, which release 1.2 keeps unchanged.
+* The spare check tells a spare from logic by its name prefix alone. It
+  cannot check the dont_touch mark, which the DEF does not carry, so a
+  spare that lost the mark in the database would pass.
+* The 10% of D_MAX that is left for routing detours is not measured on
+  the layouts, so a change at the full 400 um can find a longer wire
+  than the reach derivation assumes.
+* The spare check's rule on unread registers follows connections, not
+  function, so a register whose every path to an output is blocked by
+  constant logic counts as read.
+* The equivalence tool's own key for unread registers is not used,
+  because it takes no instance names and is refused beside the job's
+  settings (tools notes, Equivalence). The spare flops pass equivalence
+  as free registers, as any other unread register would, and only the
+  spare check refuses the others.
+* The top's spares are 1.99% of its other cells, at the edge of the 2%
+  limit of the spare check. One more logic cluster, or about 150 fewer
+  other cells, fails it.
+* Flat timing of the build of commit ``6713d95`` leaves the top +0.089 ns
+  of setup slack in ``func`` at the slow corner, against +0.298 ns in
+  release 1.1. A metal-only change adds 0.35 ns to the other paths of a
+  source that it taps at the full 400 um, so it must tap the sources of
+  the worst paths nearer.
 * The router's timer gives the partition's output paths about 0.16 ns
   less setup slack than the sign-off command (``report_data[3]`` at the
-  slow corner: +0.297 ns against +0.458 ns). The router's timer takes
+  slow corner in the release run of release 1.0.1, +0.297 ns against
+  +0.458 ns). The router's timer takes
   the capture edge of an output budget from the early arrival at the
   reference register, with clock reconvergence pessimism removed, and the
   sign-off command's figure matches the late arrival there. Flat timing

@@ -5,9 +5,12 @@ mandalay-acq is verified at both levels, the partition ``acq_group`` and
 the top ``acq_top``. The sign-off configurations in ``signoff/`` cover the
 testbenches on RTL and netlists, coverage, mutants, equivalence, timing
 and the physical checks. The project's own simulations below cover the
-scan chains and unknown values on control outputs. They run in the
+scan chains, unknown values on control outputs and the partition's
+replay rules inside the top. The scan and four-state runs use the
 simulator named in ``tools/README.rst``, with the PDK's cell and SRAM
-models, and write their files to ``build/sims/LEVEL/``.
+models, and write their files to ``build/sims/LEVEL/``. The replay rules
+run in Verilator, as the sign-off command runs the testbenches, and write
+to ``build/replay_rules``.
 
 .. list-table::
    :header-rows: 1
@@ -21,6 +24,9 @@ models, and write their files to ``build/sims/LEVEL/``.
      - four-state simulation of the RTL of both levels
    * - ``make xcheck-netlist``
      - the same benches on the netlists of both levels
+   * - ``make replay-rules``
+     - the replay checker in every partition of the top, in every run of
+       the top testbench on the RTL, and on faulted copies
 
 The netlists are ``NETLIST_acq_group`` and ``NETLIST_acq_top`` in
 ``tests/sims.mk``. Run alone, the targets take the placed netlists
@@ -66,6 +72,17 @@ about 29 s, and the three sign-off runs below measured 36.6 to 38.9 s
      - ``ring``
      - 23 drops in consecutive cycles, each counted and timed as in
        ``overflow``
+   * - ``replay_off``
+     - ``replay_off``
+     - replays off across frames in which twelve channels report. Each
+       of two partitions discards ten replays one after another, and its
+       ``REPLAYS`` and ``SAMPLES_LOST`` counts are exact. ``CONTROL`` is
+       written within two bursts of reports in consecutive cycles, where
+       the decisions must show the old value and then the new one, and
+       the first report with the new value must put the write's core
+       cycle w two cycles before its timestamp. Replays are turned off
+       while one is sent and others wait, and on again, and kept replays
+       take turns over the partitions that keep one
    * - ``reset_core``, ``reset_adc``, ``reset_ahb``
      - ``stall`` then ``gap``; ``workload`` then ``gap``; ``gap``
      - each reset alone in mid-traffic, at the minimum length, with an
@@ -75,12 +92,23 @@ about 29 s, and the three sign-off runs below measured 36.6 to 38.9 s
      - reset values, access sizes, IDLE and BUSY, unmapped addresses,
        coefficients, list accesses with the converter stopped, in reset
        and streaming, ``STATUS`` clearing, ``TIME_LO`` and ``TIME_HI``
-       reads, and ERROR during core reset
+       reads, ERROR during core reset, and ``CONTROL`` (its one bit, its
+       read-back, an AHB reset and refused or idle transfers leaving it)
    * - ``cross_ahb``, ``cross_adc``
      - none
      - an AHB or core reset in each cycle of an AHB access, and a
        converter or core reset at each position of a word in the FIFO
        crossing, with exact frame and drop counts
+
+Every run expects ``ID`` at 0x4D410102. The ``workload`` case writes
+``CONTROL`` with 1 and then 0 before the stream and still gives the
+packets of release 1.0.1. The merger's unit bench
+(``tests/unit/top_merge_tb.sv``, run by ``tests/unit/top_run.sh``)
+checks that a ``CONTROL`` write taken in cycle w decides a report valid
+in cycle w + 2 and not one valid in w + 1, for a write of 0 and of 1,
+that a replay being sent when the bit rises is sent whole, that a
+discard runs beside a stalled packet, and that the round robin passes
+over a partition whose replay is discarded.
 
 Timestamps and report drops
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -321,6 +349,87 @@ ports.
 
 Equivalence here is argued from the RTL, not proved.
 
+Replay rules
+------------
+
+The merger reads the replay header from the served partition's pins and
+pops a decision in the cycle after the replay's last byte was taken, so
+it relies on two rules of the partition's replay port (integration
+notes, Partition replay rules). The checker ``tb/replay_rules.sv`` holds
+both on the partition's ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Failure message
+   * - ``replay_channel``, ``replay_number`` and ``replay_lost`` hold
+       from the first offer of a replay to the cycle in which
+       ``replay_valid``, ``replay_ready`` and ``replay_last`` are high
+       together
+     - ``replay N changed from ... to ... before its last byte was
+       taken``
+   * - the first offer of a replay comes at least 11 ``core_clk``
+       cycles after the cycle in which the last byte of the one before
+       was taken
+     - ``replay N (...) offered D cycles after the last byte of the one
+       before, at least 11 required``
+
+The checker judges nothing before the first reset, since the outputs
+start unknown, and starts again at every reset. A violation is an
+``$error``, so the run fails. It runs in the partition testbench
+(``tb/acq_group_tb.sv``), which the sign-off command runs on the RTL and
+the netlists. At the top, ``make replay-rules``
+(``tests/replay_rules/run.sh``) binds it into every ``acq_group``
+instance (``tests/replay_rules/acq_group_bind.sv``) and runs the top
+testbench with each run that ``designs/acq_top.json`` lists, on the RTL
+only. It runs outside sign-off because the sign-off command refuses a
+top testbench that reaches inside the design. ``make signoff`` runs it.
+
+The same target also runs the checker on bad inputs. It builds a copy of
+``group_replay.v`` with two faults that plusargs switch on
+(``+fault_header`` changes ``replay_number`` after byte 100,
+``+fault_offer`` offers the first byte two cycles early) and a small
+bench of the checker alone. A run is as expected when it passes with
+``BENCH PASS`` where it should pass, and fails with the rule's message
+where it should fail. In the build of commit ``6713d95`` it gave 24 of 24
+runs as expected (``build/replay_rules/verdicts``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - Input
+     - Result
+   * - checker bench, 1 run
+     - replays 11 cycles apart with their header held
+     - passes, shortest distance 11 cycles
+   * - checker bench, 2 runs
+     - next replay offered 9 and 10 cycles after the last byte
+     - fails with ``offered 9 cycles`` and ``offered 10 cycles after
+       the last byte of the one before, at least 11 required``
+   * - checker bench, 3 runs
+     - ``replay_number`` changed at byte 100, ``replay_channel`` at the
+       last byte, ``replay_lost`` at the first byte
+     - fails with ``replay N changed from ... before its last byte
+       was taken``
+   * - partition bench, ``replay`` test, 2 runs
+     - the RTL, and the faulted copy with no fault switched on
+     - passes, shortest distance 11 cycles
+   * - partition bench, ``replay`` test, 2 runs
+     - the faulted copy with ``+fault_header``, and with ``+fault_offer``
+     - fails on the changed number, and on an offer 9 cycles after the
+       last byte
+   * - top bench, 12 runs
+     - the RTL, every run of the top testbench
+     - passes, shortest distance 11 cycles in 7 runs, and no replay
+       followed another in ``ahb``, ``cross_ahb``, ``cross_adc``,
+       ``reset_ahb`` and ``reset_core``
+   * - top bench, ``replay_off`` run, 2 runs
+     - the faulted copy with ``+fault_header``, and with ``+fault_offer``
+     - fails in ``u_group0.u_replay_rules`` on the changed number, and on
+       an offer 9 cycles after the last byte
+
 Scan shift simulation
 ---------------------
 
@@ -356,6 +465,16 @@ flop is not a scan flop or is on no chain, and when the last flop of a
 chain is a ``stage1`` register of a synchronizer. A synchronizer whose
 first stage cannot be found in the netlist also fails, because its name
 would then escape the check.
+
+The spare flops are scan flops on no chain. Both the trace and the
+floorplan rules (Floorplan rules) tell them apart by the instance prefix
+of their level (``SPARE_PREFIX`` in ``flow/LEVEL/config.mk``,
+``spare_group_`` and ``spare_top_``), which ``tests/sims.mk`` passes to
+the trace for the top and for each linked partition. A spare flop must
+be on no chain, with its scan enable on a tie-low cell and its scan data
+on a tie cell. A chain that passes a spare flop fails, and so does a
+spare flop whose scan enable or scan data is on any other net. Every
+other scan flop must still be on a chain.
 
 The testbench (``tests/scan/LEVEL_scan_tb.sv`` with
 ``scan_shift_check.sv``) holds ``test_mode`` and ``scan_en`` at 1 and the
@@ -445,6 +564,13 @@ it, copies of an earlier placed netlist in the build folder.
    * - ``scan_out[3]`` driven from ``u_rst.stage1``
      - the trace fails: ``chain 3 ends on u_rst.stage1$_DFF_PN0_, the
        first stage of u_rst``, and 761 scan flops are on no chain
+
+The spare probe (Spare cells) adds three cases for the spare flops, on
+copies of the placed layout of each level. A spare flop's scan enable
+moved onto ``scan_en`` fails the floorplan rules (``spare flop ... has
+its test enable on scan_en``), and a spare flop spliced into a chain
+fails both the floorplan rules and the trace (``chain N passes the spare
+flop ...``).
 
 Four-state simulation
 ---------------------
@@ -601,7 +727,7 @@ and ``build/LEVEL/reports``.
      - setup or hold slack of the flat top is negative
    * - ``make boundary-budgets``
      - ``scripts/boundary_budgets.tcl``
-     - the top leaves less than 0.3 ns of a partition pin group's budget
+     - the top leaves less than 0.5 ns of a partition pin group's budget
        (``func``, slow corner only)
    * - ``make check-outline-group``, ``make check-outline-top``
      - ``scripts/check_outline.tcl``
@@ -787,6 +913,40 @@ within 0.01 ns on hold. Before the top was routed, the script stopped on
 the top's placed netlist, where the estimated parasitics give no wire to
 3,822 drivers, as it should.
 
+The spare cells' outputs are on no net. Flat timing counts such an
+output apart, as it counts an open bus bit, and every other driver must
+still be annotated. In the build of commit ``6713d95`` the top has 1,805
+outputs on no net and 32 open bus bits, and the check passes at every
+mode and corner, with +0.089 ns of setup slack in ``func`` at the slow
+corner against +0.317 ns in release 1.0.1. Sign-off's own slack check
+of the top, which reads the partition through its timing views, gave
+setup +0.125 ns and hold +0.126 ns on that build, so the views and the
+flat netlist agree within 0.04 ns on setup and 0.01 ns on hold.
+
+.. list-table:: ``make flat-timing``, build of commit ``6713d95``
+   :header-rows: 1
+
+   * - Corner
+     - Setup ``func`` (ns)
+     - Setup ``shift`` (ns)
+     - Hold, both modes (ns)
+   * - ``slow_1p08V_125C_aged``
+     - 0.089
+     - 25.974
+     - 0.390
+   * - ``typ_1p20V_25C``
+     - 1.966
+     - 27.593
+     - 0.241
+   * - ``fast_1p32V_m40C_aged``
+     - 2.643
+     - 28.270
+     - 0.124
+   * - ``fast_1p32V_m40C``
+     - 2.739
+     - 28.366
+     - 0.135
+
 The check failed on a copy of the partition's netlist in which
 ``input6262`` (``sg13g2_buf_4``) and ``rebuffer1865`` (``sg13g2_buf_2``)
 on the worst ``core_clk`` path from ``replay_ready`` became
@@ -810,15 +970,22 @@ itself, so the partition's own wire from its pin is counted on the top's
 side, and the driving cell that the partition's constraints add to an
 input is not, and the figure errs high. Partition pins that the top
 leaves open are counted and not judged. The check fails where the top
-takes more than its budget less 0.3 ns, and where a connected pin has no
-timed path. Hold across the boundary is left to flat timing.
+takes more than its budget less 0.5 ns, and where a connected pin has no
+timed path. Hold across the boundary is left to flat timing. The margin
+was 0.3 ns before release 1.2. The top's repair keeps 0.6 ns of each
+budget, the check's 0.5 ns and 0.1 ns for the difference between the
+flow's extraction and sign-off's (design plan, Partition budgets at the
+top).
 
 On the budgets of release 1.0, 2.9 ns for every group, the check failed
 on the layouts of release 1.0.1 in four groups, with the top taking
 3.56 ns on the configuration inputs, 3.51 ns on the configuration data,
 4.96 ns on the readback and 4.68 ns on the reports (run on layouts that
 equal the release run's, with the budgets of release 1.0). With the release's
-budgets it passes (integration notes, Port timing budgets).
+budgets it passes (integration notes, Port timing budgets). In the build
+of commit ``6713d95`` it passes with at least 1.18 ns of room in every
+group, against 0.34 ns in the configuration and readback groups of
+release 1.0.1 and 1.1.
 
 GDS cells
 ~~~~~~~~~
@@ -881,7 +1048,8 @@ Floorplan rules
 final layout (``check-final-group``, ``check-final-top``) to the
 floorplan and scan settings of ``flow/LEVEL/config.mk``: utilization,
 macro edges, orientations and pin sides, keep-outs, the partition column,
-pin edges and layers, routing layers, and the scan chains. It also holds
+pin edges and layers, routing layers, and the scan chains with the spare
+flops off them (see Scan shift simulation). It also holds
 the SRAMs to three rules of the plan:
 
 .. list-table::
@@ -909,67 +1077,244 @@ first placement of the turned SRAMs with one capture band along the whole
 edge failed the reach rule on 18 flops, up to 390 um from their pins,
 which led to the band's six pieces.
 
-Release 1.1
------------
+Spare cells
+~~~~~~~~~~~
 
-Release 1.1 (``CONTROL.REPLAY_OFF``, as an ECO on the routed top of
-release 1.0.1) is verified from the patched tree that ``make eco``
-writes to ``build/eco/tree`` (``eco/rtl.patch`` and ``eco/bench.patch``).
-Its sign-off configuration ``signoff/acq_top_eco.toml`` runs the top bench
-on that tree with the runs above and one more:
+``check_spares.tcl`` reads a level's layout and finds its spare cells by
+the level's prefix (``SPARE_PREFIX``, with the limit ``SPARE_DISTANCE``
+of 400 um, both in ``flow/LEVEL/config.mk``). It runs on the placed
+partition in CI (``make check-spares-group``, in ``make ci-flow``), on
+the placed top by ``make check-spares-top``, and on both final layouts
+in ``make signoff`` (``check-spares-final-group``,
+``check-spares-final-top``). The log is
+``build/LEVEL/logs/check_spares.log`` or ``check_spares_final.log``.
 
-.. list-table:: Runs added in release 1.1
+.. list-table::
    :header-rows: 1
 
-   * - Run
-     - Cases
-     - Checks beyond the cases' packets and reads
-   * - ``replay_off``
-     - ``replay_off`` (``tests/cases/README.rst``)
-     - replays off across frames in which twelve channels report; each
-       of two partitions discards ten replays one after another, and its
-       ``REPLAYS`` and ``SAMPLES_LOST`` counts are exact; ``CONTROL``
-       written within two bursts of reports in consecutive cycles, where
-       the decisions must show the old value and then the new one, and
-       the first report with the new value must put the write's core
-       cycle w two cycles before its timestamp; replays turned off while
-       one is sent and others wait, and on again; kept replays round
-       robin over the partitions that keep one
+   * - Rule
+     - Failure message
+   * - every spare is named ``<prefix><cluster>_<function><n>`` and is
+       placed, and corridor clusters stand only at a level with a
+       corridor
+     - ``spare ... does not name its cluster``, ``spare ... is not
+       placed``
+   * - each cluster holds the mix of its kind (design plan, Spare cells)
+     - ``cluster ... has N MASTER, expected M``
+   * - every spare input is on a tie net of its own cluster, RESET_B on
+       a tie-high cell and the others on tie-low cells
+     - ``spare input ... is on NET, driven by ...``, ``... is tied by ...
+       of another cluster``
+   * - every spare output is open
+     - ``spare output ... drives NET``
+   * - every spare flop's clock traces back to a clock port through
+       buffers and inverters with no clock gate, and on the final layout
+       sits on a leaf of the tree, not on the port net
+     - ``spare clock ... not from a clock port``, ``... behind a clock
+       gate``, ``... not on a leaf of the tree``
+   * - every tie net of the level drives at most 8 pins, and a spare
+       tie drives only spares
+     - ``tie net ... has N loads, more than 8``
+   * - every register that reaches no output (scan outputs aside) and no
+       input of a macro or partition is a spare, with scan data pins
+       left out of the trace
+     - ``register ... reaches no output or macro, and is no spare``
+   * - every standard cell (fill, decap, diodes, tie cells and spares
+       aside) lies within 400 um of the centre of a logic cluster, or a
+       cell of the top's north corridor within 400 um of a corridor
+       cluster
+     - ``N cells lie farther than 400 um from a logic cluster``, ``N
+       corridor cells lie farther ...``
+   * - every register lies within 400 um of a spare flop of its own
+       clock
+     - ``N registers of CLOCK lie farther than 400 um from every spare
+       flop of CLOCK``
+   * - on the final layout, the spares are 1% to 2% of the level's
+       other cells, fill and decap left out
+     - ``N spare cells are X% of the level's M cells, outside 1% to 2%``
 
-The ``workload`` case writes ``CONTROL`` with 1 and then 0 before the
-stream and still gives the packets of release 1.0.1. The ``ahb`` run
-adds ``CONTROL``'s reset value, its one bit, its read-back, that an AHB
-reset leaves it and that refused or idle transfers leave it, and every
-run expects ``ID`` at 0x4D410101. The unit bench of the merger
-(``tests/unit/top_merge_tb.sv`` in the patch) checks that a write taken
-in cycle w decides a report valid in cycle w + 2 and not one valid in
-w + 1, for a write of 0 and of 1, that a replay being sent when the bit
-rises is sent whole, that a discard runs beside a stalled packet, and
-that the round robin passes over a partition whose replay is discarded.
-On release 1.0.1's RTL the ``replay_off``, ``ahb``, ``reset_ahb`` and
-``cross_ahb`` runs fail. ``make test`` runs the bench, coverage and
-mutants of release 1.1 besides those of both levels.
+Distances are Manhattan, between cell centres, and a cluster's centre is
+the mean of its cells' centres. The check also fails when either
+setting is missing or ``SPARE_DISTANCE`` is no distance, when the layout
+is missing and when it finds no spare. Its summary line (``spares LEVEL
+STAGE: ...``) gives the clusters, the cells by master, the share, the
+farthest cell, the spare flops and farthest register of each clock, the
+largest tie fanout and the unread registers.
 
-The ECO's layout gets the same project checks as the top's, from
-``make eco-checks``: flat timing with the partitions linked, the boundary
-budgets, clock slew at every corner and mode, the trunk report, the
-outline and floorplan rules, the GDS cell check, the scan shift
-simulation of its ten chains and the four-state runs of its RTL and
-netlist. Two properties that the merger's timing rests on are argued
-from the interface specification and exercised by the benches with the
-real partitions, but no assertion checks them: that a partition holds
-``replay_channel``, ``replay_number`` and ``replay_lost`` over a replay
-(the header is read from these pins before the replay's seventeenth byte
-is taken), and that a partition offers its next replay no sooner than ten
-cycles after the previous replay's last byte (the decision queue pops a
-cycle after that byte).
+The equivalence job compares free registers in a mode where only the
+outputs and macro pins must agree, so the spare flops, which the RTL
+lacks and nothing reads, pass it with no setting of their own. Any other
+unread register would pass in the same way, which is why the spare check
+fails on every unread register that is not a spare. The equivalence
+tool's own key for unread registers takes no instance names and is
+refused beside the job's settings, so the job leaves it out (tools
+notes, Equivalence).
+
+Both final layouts of the build of commit ``6713d95`` pass.
+
+.. list-table:: ``make check-spares-final-group`` and ``check-spares-final-top``, build of commit ``6713d95``
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Spare cells
+     - Share
+     - Farthest cell (um)
+     - Farthest register from a spare flop of its clock (um)
+     - Unread registers
+   * - ``acq_group``
+     - 21 logic
+     - 378
+     - 1.36% of 27,708
+     - 257
+     - 250 (``core_clk``, 42 flops)
+     - 42, all spares
+   * - ``acq_top``
+     - 53 logic, 4 corridor
+     - 982
+     - 1.99% of 49,253
+     - 378, and 259 for the 216 corridor cells
+     - 304 (``core_clk``, 85 flops), 294 (``adc_clk``, 9), 270
+       (``ahb_clk``, 12)
+     - 106, all spares
+
+``tests/spares/probe.sh LEVEL`` writes copies of the level's placed
+layout with one fault each (``tests/spares/mutate.tcl``) and requires
+the check named beside each to fail with the message given. The
+unchanged layout must pass, and a fault that gives no copy counts as
+missed. The probe of commit ``16b5ed5`` caught 14 of 14 cases in the
+partition and 15 of 15 at the top, which alone has the corridor case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Fault
+     - Caught by, with
+   * - ``input``
+     - an input of a spare NAND gate moved onto a register's output net
+     - spare check, ``spare input ... driven by sg13g2_sdfrbpq_...``
+   * - ``output``
+     - a spare inverter's output takes over a load of a design net
+     - spare check, ``spare output ... drives probe_spare_output``
+   * - ``cluster``
+     - one NAND gate of a cluster removed
+     - spare check, ``cluster ... has 1 sg13g2_nand2_1, expected 2``
+   * - ``distance``
+     - every logic cluster moved to the south-west corner of the core
+     - spare check, ``N cells lie farther than 400 um``
+   * - ``limit``
+     - the unchanged layout with ``SPARE_DISTANCE`` 1 um below its
+       farthest cell
+     - spare check, ``1 cells lie farther than ...``
+   * - ``domain``
+     - the spare flops of the clock that has fewest moved onto the clock
+       that has most, or at a level of one clock moved to the south-west
+       corner
+     - spare check, ``N registers of CLOCK lie farther than 400 um from
+       every spare flop``
+   * - ``corridor`` (top)
+     - every corridor cluster moved to the corridor's west end
+     - spare check, ``N corridor cells lie farther``
+   * - ``ties``
+     - the loads of two tie-low nets of a cluster moved onto one
+     - spare check, ``tie net ... has 14 loads, more than 8``
+   * - ``clock``
+     - a spare flop's clock pin moved onto a tie net
+     - spare check, ``spare clock ... not from a clock port``
+   * - ``port_clock``
+     - the unchanged placed layout checked as a final one, where the
+       spare flops still sit on the port's net
+     - spare check, ``... not on a leaf of the tree``
+   * - ``unread``
+     - a register of the design with its output disconnected
+     - spare check, ``register ... reaches no output or macro, and is
+       no spare``
+   * - ``no_distance``
+     - ``SPARE_DISTANCE`` left empty
+     - spare check, ``... sets no SPARE_DISTANCE``
+   * - ``scan_enable``
+     - a spare flop's scan enable moved onto ``scan_en``
+     - floorplan rules, ``spare flop ... test enable on scan_en``
+   * - ``chain``
+     - a spare flop spliced into a chain ahead of a register of the
+       design
+     - floorplan rules, ``chain N passes the spare flop ...``
+   * - ``chain_trace``
+     - the same netlist traced by the scan shift simulation
+     - scan trace, ``chain N passes the spare flop ...``
+
+Abstract comparison
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 must keep the abstracts that chip integration holds.
+``make abstracts-compare`` builds the views of both levels and runs
+``scripts/compare_abstracts.py`` on each level's
+``build/views/LEVEL/LEVEL.lef`` against release 1.0.1's file in
+``flow/abstracts/release_1_0_1/``. It writes one line per difference to
+``build/views/LEVEL/logs/abstract_compare.log`` and ends with
+``compare_abstracts: pass`` or ``compare_abstracts: FAIL``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rule
+   * - header, ``UNITS``, macro names
+     - identical
+   * - ``CLASS``, ``FOREIGN``, ``ORIGIN``, ``SIZE``, ``SYMMETRY``,
+       ``SITE``
+     - identical, a missing ``ORIGIN`` counted as 0 0
+   * - pins, supply pins among them
+     - the same names, each with the same ``DIRECTION``, ``USE`` and
+       ``SHAPE`` and the same rectangles on the same layers, in any
+       order
+   * - ``OBS``
+     - the same rectangles on the same layers
+   * - antenna figures
+     - listed as notes where they differ, and not judged
+
+A missing or unreadable file, a file that ends inside a statement or
+without ``END LIBRARY``, and a LEF construct that the script does not
+read (such as a ``POLYGON`` in a port) fail as well. In the build of
+commit ``6713d95`` both levels pass, with antenna figures that differ on
+171 of the partition's 182 pins and 178 of the top's 220.
+
+``tests/abstracts/probe.sh`` alters copies of the two reference files
+and checks each outcome. It gave 18 of 18 cases as expected (run at
+commit ``755609f``, whose script and reference files are those of
+release 1.2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Expected and seen
+   * - unchanged, pins and rectangles in reverse order, one antenna
+       figure changed, and the unchanged top
+     - pass (4 cases), the antenna change as a note
+   * - ``config_addr[0]`` moved by one grid step (0.005 um) and by one
+       Metal2 track (0.48 um), ``config_addr[1]`` removed, the pin
+       moved to Metal3, its direction changed
+     - fail (5 cases), naming the pin and the shape
+   * - die 0.48 um wider, one ``VDD`` stripe removed, the TopMetal1
+       obstruction removed, one top ``VDD`` stripe moved by 0.005 um
+     - fail (4 cases)
+   * - file cut inside a statement, without ``END LIBRARY``, with a
+       ``POLYGON`` pin shape, missing
+     - fail (4 cases), naming the line or the file
+   * - the top's abstract against the partition's reference
+     - fail, ``macro acq_group: missing from the new abstract``
+
+The abstract holds neither the core area nor the grid below the supply
+pins, so the comparison sees the grid only through the supply pin
+shapes.
 
 Full sign-off run
 -----------------
 
 ``make signoff`` runs these steps in order. The build steps are the
-flow's own targets. It signs off release 1.0.1 (both levels) and release
-1.1 (the ECO) in one run.
+flow's own targets. It signs off both levels of release 1.2 in one run.
 
 .. list-table::
    :header-rows: 1
@@ -999,13 +1344,12 @@ flow's own targets. It signs off release 1.0.1 (both levels) and release
      - the checks on the final layout
    * - ``check-final-group``, ``check-final-top``
      - the floorplan rules on the final layout
-   * - ``eco``, ``eco-views``
-     - release 1.1: the ECO on the routed top of release 1.0.1, and its
-       hand-off views
-   * - ``eco-except``, ``signoff-eco``, ``eco-checks``
-     - the ECO's removed cells against its sign-off configuration's
-       except list, ``signoff run`` on the ECO, whole, and the checks of
-       the final layout, simulations included, on the ECO's layout
+   * - ``check-spares-final-group``, ``check-spares-final-top``
+     - the spare check on the final layout
+   * - ``abstracts-compare``
+     - both abstracts against release 1.0.1's
+   * - ``replay-rules``
+     - the replay checker in the top's four partitions, and its probe
 
 Every step runs even after another has failed. A step with no target in
 the Makefile is reported as missing, and a sign-off run passes only with
@@ -1015,21 +1359,49 @@ passed, and otherwise lists the failed and missing steps and exits 1.
 The release run of release 1.0.1, one ``make signoff`` from a clean
 checkout of commit ``f5b636c``, gave ``SIGNOFF PASS`` at both levels and
 ended with ``make signoff: PASS`` in 59 minutes at 8 threads a stage (the
-run records list its summary). The release run of release 1.1, one ``make signoff`` from a
-clean checkout of commit ``2f48ad4``, gave ``SIGNOFF PASS`` on both
-levels and on the ECO, every step passed, and it ended with ``make
-signoff: PASS`` in 96 minutes.
+run records list its summary). The release run of release 1.1, one
+``make signoff`` from a clean checkout of commit ``2f48ad4``, gave
+``SIGNOFF PASS`` on both levels and on the ECO, every step passed, and
+it ended with ``make signoff: PASS`` in 96 minutes. Release 1.1's own
+checks (the ECO's patched benches, their coverage and mutants, and the
+checks of the ECO's layout) are not part of release 1.2 and are run by
+``make signoff`` in a clean checkout of that commit.
 
 Not covered
 -----------
 
-None of these checks is run by CI. ``make signoff`` runs them all. The
+CI runs the floorplan rules and the spare check on the placed partition,
+and the partition testbench with its replay checker through the sign-off
+command's bench. ``make signoff`` runs every check above. The
 four-state benches do not reset a domain in mid-traffic, and the top's
 four-state run never leaves the coefficients unwritten while frames are
 dispatched, since that use is outside the specification. Scan capture
 and scan patterns are not simulated, only the shift. The sign-off
 command's comparison of each level's netlist with its RTL is not a full
-proof. In the release run at commit ``f5b636c`` 89 of 17,588 compare
-points of the partition (bits of the correlators' partial sums) and 409
-of 27,674 of the top (bits of the FFT's twiddle multipliers) rest on
-20,000 random cycles, as its own notes say.
+proof. In the partition's sign-off of the build of commit ``6713d95``,
+97 of 17,588 compare points (bits of the correlators' partial sums) rest
+on 20,000 random cycles, as its own notes say, and 410 of 27,830 of the
+top (bits of the FFT's twiddle multipliers) in its sign-off of the same
+build.
+
+The new checks of release 1.2 leave these gaps:
+
+* The top's replay rules are checked outside sign-off and on the RTL
+  only, because the sign-off command refuses a top testbench that
+  reaches inside the design. The partition's netlists are covered by the
+  partition testbench.
+* The abstract comparison does not see the core area or the grid below
+  the supply pin layer, which the abstract does not hold.
+* The spare check tells spares apart by name and not by the dont_touch
+  mark, which the DEF does not carry.
+* The 10% of D_MAX that is left for routing detours is not measured.
+* The rule on unread registers is structural. It follows connections,
+  so a register whose every path to an output is blocked by constant
+  logic counts as read.
+* The equivalence tool's own key for unread registers is not used,
+  because it takes no instance names, so the spare flops pass
+  equivalence only as free registers and the spare check alone refuses
+  any other unread register.
+* The top's spares are 1.99% of its other cells, at the edge of the 2%
+  limit. One more logic cluster, or about 150 fewer other cells, fails
+  the share.
