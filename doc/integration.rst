@@ -16,7 +16,7 @@ clean ``make signoff`` at commit ``f5b636c``, measured on its final
 databases. The abstracts of release 1.2 compare equal to that run's
 (see Views).
 
-The other figures come from the build of commit ``6713d95``, and each
+The other figures come from the release run at commit ``f8625c8``, and each
 says so. They were read from its final layouts (``build/acq_group/final.*``
 and ``build/acq_top/final.*``), the views and clock and trunk reports
 that ``make views`` wrote from them into ``build/views/LEVEL``, the
@@ -289,7 +289,7 @@ Both levels hold the kit's decap cells ``sg13g2_decap_8`` and
 ``sg13g2_decap_4`` between the rails in half of the free row area. None
 stands within 10 um of an SRAM in the partition, within 20 um of an SRAM
 at the top or in a channel between partitions. The table gives the cells
-of the final layouts of the build of commit ``6713d95`` and the
+of the final layouts of the release run at commit ``f8625c8`` and the
 capacitance between ``VDD`` and ``VSS`` that they add. The cells, area
 and slow-corner capacitance are the flow's count in
 ``reports/final_decap.tsv`` of each level. The typical-corner figure is
@@ -345,7 +345,7 @@ supply pin shape of the level: 46 of each rail on TopMetal1 at the
 partition, and at the top 49 of each rail on TopMetal2, the stripes that
 cross the die. The top is fed at those 98 pin shapes alone. Its power,
 212 mW, counts each partition with the 38.7 mW of the partition's own
-sign-off run. Both figures are from the build of commit ``6713d95``. The figures stop at the top's supply pins, and the chip's
+sign-off run. Both figures are from the release run at commit ``f8625c8``. The figures stop at the top's supply pins, and the chip's
 grid adds its own drop.
 
 .. list-table::
@@ -360,22 +360,22 @@ grid adds its own drop.
      - ``VDD``
      - 0.051% (0.61 mV)
      - 1.5%
-     - sign-off of the build of commit ``6713d95``
+     - sign-off of the release run at commit ``f8625c8``
    * - ``acq_group``
      - ``VSS``
      - 0.065% (0.78 mV)
      - 1.5%
-     - sign-off of the build of commit ``6713d95``
+     - sign-off of the release run at commit ``f8625c8``
    * - ``acq_top``
      - ``VDD``
      - 0.074% (0.88 mV)
      - 1.5%
-     - sign-off of the build of commit ``6713d95``
+     - sign-off of the release run at commit ``f8625c8``
    * - ``acq_top``
      - ``VSS``
      - 0.052% (0.62 mV)
      - 1.5%
-     - sign-off of the build of commit ``6713d95``
+     - sign-off of the release run at commit ``f8625c8``
 
 Together the two levels drop 0.124% on ``VDD`` and 0.117% on ``VSS``,
 against the 3% of the specification.
@@ -392,7 +392,7 @@ TopMetal1 and has its grid on TopMetal2, so its abstract closes Metal1 to
 TopMetal2, the kit's top layer. The chip can route nothing over the top,
 and reaches every pin from outside the outline on the pin's own layer.
 
-In the build of commit ``6713d95`` the top holds 16.0 mm of signal wire
+In the release run at commit ``f8625c8`` the top holds 16.0 mm of signal wire
 on TopMetal1 and none above it, and the partition none above Metal5.
 The sign-off command's routing, antenna and electrical checks pass on
 both levels. The electrical check finds no pin over the slew,
@@ -439,7 +439,7 @@ The timing views carry the same tree at each clock pin as
 ``min_clock_tree_path`` and ``max_clock_tree_path``, against the input
 slew and with the derates applied.
 
-Partition, build of commit ``6713d95`` (5654 registers, 42 of them spare
+Partition, release run at commit ``f8625c8`` (5654 registers, 42 of them spare
 flops). The SRAM column gives the earliest and latest arrival at the
 three SRAM clock pins:
 
@@ -477,7 +477,7 @@ three SRAM clock pins:
      - 0.131
      - 0.684 to 0.765
 
-Top, build of commit ``6713d95``. The ``core_clk`` rows count the top's
+Top, release run at commit ``f8625c8``. The ``core_clk`` rows count the top's
 own 8224 registers (85 of them spare flops), the ``adc_clk`` rows 629 (9)
 and the ``ahb_clk`` rows 109 (12). The partitions' registers follow
 their clock pins by the partition's own insertion above, so at the slow
@@ -592,7 +592,7 @@ every ``core_clk`` register of the design lies within 2.05 to 2.31 ns.
      - 
      - 
 
-On the final layout of the build of commit ``6713d95``, ``core_clk``
+On the final layout of the release run at commit ``f8625c8``, ``core_clk``
 enters the top through its ``sg13g2_buf_16`` at (424.80, 3738.42). The
 east strip's clock is a branch of its own from that buffer. It runs
 through seven ``sg13g2_buf_16`` on the corridor's rows at
@@ -611,7 +611,7 @@ partitions' clock pins belong to the trunk of ``core_clk``.
 ``scripts/trunk_report.tcl`` reports the trunk wire of each clock by
 layer and width, on a line for each clock, and ``make views`` writes its
 report to ``build/views/LEVEL/LEVEL_trunk.rpt``. The table gives the
-build of commit ``6713d95``.
+release run at commit ``f8625c8``.
 
 .. list-table::
    :header-rows: 1
@@ -649,7 +649,7 @@ build of commit ``6713d95``.
 
 The report lists apart, and does not judge, the 0.20 um wire of at most
 one row that enters a pin of the net, steps shorter than the layer's own
-width, and the router's patches. In the build of commit ``6713d95`` the
+width, and the router's patches. In the release run at commit ``f8625c8`` the
 wire into pins comes to 362 um at the partition, and at the top to
 342 um for ``core_clk``, 23 um for ``adc_clk`` and 3.2 um for
 ``ahb_clk``. The short steps come to 0.03 um (``core_clk``) at the top
@@ -714,15 +714,15 @@ on tie cells.
 
 The partition has 8 chains on ``core_clk``, ``scan_in[i]`` to
 ``scan_out[i]``, of 701 flops (chains 0, 2, 4 and 6) and 702 flops
-(chains 1, 3, 5 and 7), 5612 in all (build of commit ``6713d95``).
+(chains 1, 3, 5 and 7), 5612 in all (release run at commit ``f8625c8``).
 
 The top has 10 chains. Chain i of 0 to 7 runs from ``scan_in[i]``
 through a share of the west strip's ``core_clk`` flops, then through
 chain i of ``u_group0``, ``u_group1``, ``u_group2`` and ``u_group3`` in
 turn, and ends in a share of the east strip's flops at ``scan_out[i]``.
 Chains 8 and 9 lie in the west strip. The top's own flops per chain are
-from ``build/acq_top/reports/scan_chains.tsv`` of the build of commit
-``6713d95``, and their split between the strips is counted along each
+from ``build/acq_top/reports/scan_chains.tsv`` of the release run at commit
+``f8625c8``, and their split between the strips is counted along each
 chain's scan links in ``build/acq_top/final.def`` of the same build.
 
 .. list-table::
@@ -855,7 +855,7 @@ parasitics, and gives the time that the top takes outside the worst
 partition for each group, counted from that partition's mean register
 clock. The check fails where the top leaves less than 0.5 ns of a budget
 (verification notes, Boundary budgets). The table is its report in the
-build of commit ``6713d95`` (``build/acq_top/logs/boundary_budgets.log``),
+release run at commit ``f8625c8`` (``build/acq_top/logs/boundary_budgets.log``),
 where the four partitions' mean register clocks lie between 1.993 and
 2.024 ns. Worst slack is that of the paths through the group's pins of
 any partition, from the same flat timing.
@@ -1056,8 +1056,8 @@ for changes on the wires between the strips.
      -
      - the two RESET_B pins
 
-The table gives the clusters by region on the final layouts of the build
-of commit ``6713d95``, from the spare check
+The table gives the clusters by region on the final layouts of the release
+run at commit ``f8625c8``, from the spare check
 (``build/LEVEL/logs/check_spares_final.log``), with the regions and
 clocks read from the final DEF. Every spare flop takes the clock of
 registers near it, and every register of the design lies within 400 um
@@ -1152,8 +1152,8 @@ Antenna rules
 -------------
 
 The sign-off command's antenna check found no net that breaks the
-technology LEF's antenna rules at either level in the build of commit
-``6713d95``. Every signal port of each level carries an antenna
+technology LEF's antenna rules at either level in the release run at commit
+``f8625c8``. Every signal port of each level carries an antenna
 diode (``sg13g2_antennanp``) on its own net, beside the pin for an input
 and beside the driver for an output, so a long wire that the next level
 brings to a pin is discharged inside the block. The abstracts carry the
@@ -1292,8 +1292,8 @@ the top). The router can pick another reference register than the
 sign-off command does when several lie equally near the mean. In that
 run the two picks differ in arrival by at most 3.6 ps at the partition
 (at ``typ_1p20V_25C``) and 4.3 ps at the top (``core_clk`` at
-``fast_1p32V_m40C``). The read-back was not repeated on the build of
-commit ``6713d95``.
+``fast_1p32V_m40C``). The read-back was not repeated on the release run at
+commit ``f8625c8``.
 
 Abstracts of release 1.0.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1310,7 +1310,7 @@ the supply pins and the obstructions must be equal. The antenna figures
 of the pins, which follow the wiring inside the level, are listed and
 not judged. The log is ``build/views/LEVEL/logs/abstract_compare.log``.
 
-In the build of commit ``6713d95`` both abstracts compare equal. The
+In the release run at commit ``f8625c8`` both abstracts compare equal. The
 partition's has 182 pins with 272 shapes and 46 shapes of each supply
 on TopMetal1, and the top's 220 pins with 316 shapes and 49 of each
 supply on TopMetal2. The antenna figures differ on 171 of the
@@ -1334,7 +1334,7 @@ Release history
      - ``CONTROL.REPLAY_OFF`` added as an ECO on the routed top of
        release 1.0.1, with the partition and both abstracts unchanged
    * - 1.2
-     - TBD
+     - ``f8625c8``
      - release 1.1's function in the RTL, both levels rebuilt from it
        with spare cells and decap, and the top's repair held to the
        partition pin budgets
@@ -1344,7 +1344,7 @@ part of release 1.2, whose RTL holds ``CONTROL`` and the merger as
 release 1.1 built them. Each earlier release is rebuilt by ``make
 signoff`` in a clean checkout of its own commit. Against release 1.1 the
 chip sees the following (release 1.1's figures from its release run,
-release 1.2's from the build of commit ``6713d95``).
+release 1.2's from the release run at commit ``f8625c8``).
 
 .. list-table::
    :header-rows: 1
@@ -1396,8 +1396,8 @@ takes release 1.2 by swapping every view of the top, the abstract
 included for its antenna figures, with no change to its floorplan or
 routing. The port budgets at the top's ports are unchanged.
 
-The sign-off command's figures of release 1.2 are those of the build of
-commit ``6713d95``. Slack is that of ``func``, with the 5% OCV and the
+The sign-off command's figures of release 1.2 are those of the release run at
+commit ``f8625c8``. Slack is that of ``func``, with the 5% OCV and the
 grade's derate at the aged corners.
 
 .. list-table::
@@ -1488,7 +1488,7 @@ Open items
 * The top's spares are 1.99% of its other cells, at the edge of the 2%
   limit of the spare check. One more logic cluster, or about 150 fewer
   other cells, fails it.
-* Flat timing of the build of commit ``6713d95`` leaves the top +0.089 ns
+* Flat timing of the release run at commit ``f8625c8`` leaves the top +0.089 ns
   of setup slack in ``func`` at the slow corner, against +0.298 ns in
   release 1.1. A metal-only change adds 0.35 ns to the other paths of a
   source that it taps at the full 400 um, so it must tap the sources of

@@ -392,7 +392,7 @@ The same target also runs the checker on bad inputs. It builds a copy of
 ``+fault_offer`` offers the first byte two cycles early) and a small
 bench of the checker alone. A run is as expected when it passes with
 ``BENCH PASS`` where it should pass, and fails with the rule's message
-where it should fail. In the build of commit ``6713d95`` it gave 24 of 24
+where it should fail. In the release run at commit ``f8625c8`` it gave 24 of 24
 runs as expected (``build/replay_rules/verdicts``).
 
 .. list-table::
@@ -915,7 +915,7 @@ the top's placed netlist, where the estimated parasitics give no wire to
 
 The spare cells' outputs are on no net. Flat timing counts such an
 output apart, as it counts an open bus bit, and every other driver must
-still be annotated. In the build of commit ``6713d95`` the top has 1,805
+still be annotated. In the release run at commit ``f8625c8`` the top has 1,805
 outputs on no net and 32 open bus bits, and the check passes at every
 mode and corner, with +0.089 ns of setup slack in ``func`` at the slow
 corner against +0.317 ns in release 1.0.1. Sign-off's own slack check
@@ -923,7 +923,7 @@ of the top, which reads the partition through its timing views, gave
 setup +0.125 ns and hold +0.126 ns on that build, so the views and the
 flat netlist agree within 0.04 ns on setup and 0.01 ns on hold.
 
-.. list-table:: ``make flat-timing``, build of commit ``6713d95``
+.. list-table:: ``make flat-timing``, release run at commit ``f8625c8``
    :header-rows: 1
 
    * - Corner
@@ -982,8 +982,8 @@ on the layouts of release 1.0.1 in four groups, with the top taking
 3.56 ns on the configuration inputs, 3.51 ns on the configuration data,
 4.96 ns on the readback and 4.68 ns on the reports (run on layouts that
 equal the release run's, with the budgets of release 1.0). With the release's
-budgets it passes (integration notes, Port timing budgets). In the build
-of commit ``6713d95`` it passes with at least 1.18 ns of room in every
+budgets it passes (integration notes, Port timing budgets). In the release
+run at commit ``f8625c8`` it passes with at least 1.18 ns of room in every
 group, against 0.34 ns in the configuration and readback groups of
 release 1.0.1 and 1.1.
 
@@ -1150,9 +1150,9 @@ tool's own key for unread registers takes no instance names and is
 refused beside the job's settings, so the job leaves it out (tools
 notes, Equivalence).
 
-Both final layouts of the build of commit ``6713d95`` pass.
+Both final layouts of the release run at commit ``f8625c8`` pass.
 
-.. list-table:: ``make check-spares-final-group`` and ``check-spares-final-top``, build of commit ``6713d95``
+.. list-table:: ``make check-spares-final-group`` and ``check-spares-final-top``, release run at commit ``f8625c8``
    :header-rows: 1
 
    * - Level
@@ -1244,6 +1244,14 @@ partition and 15 of 15 at the top, which alone has the corridor case.
      - the same netlist traced by the scan shift simulation
      - scan trace, ``chain N passes the spare flop ...``
 
+Before the full build, the sign-off command's ``equiv`` and ``rtl``
+checks were run alone (``--only equiv,rtl`` with an output folder of
+their own) on the first placed partition with spares, through a copy of
+the partition's configuration whose files named that build's synthesized
+netlist and placed DEF. Both passed: ``equiv`` proved 5,612 of 5,612
+registers, and ``rtl`` proved 5,537 of 5,624 with 87 points on random
+cycles (5,535 and 89 without spares). Neither counts the spare registers.
+
 Abstract comparison
 ~~~~~~~~~~~~~~~~~~~
 
@@ -1276,8 +1284,8 @@ Release 1.2 must keep the abstracts that chip integration holds.
 
 A missing or unreadable file, a file that ends inside a statement or
 without ``END LIBRARY``, and a LEF construct that the script does not
-read (such as a ``POLYGON`` in a port) fail as well. In the build of
-commit ``6713d95`` both levels pass, with antenna figures that differ on
+read (such as a ``POLYGON`` in a port) fail as well. In the release run at
+commit ``f8625c8`` both levels pass, with antenna figures that differ on
 171 of the partition's 182 pins and 178 of the top's 220.
 
 ``tests/abstracts/probe.sh`` alters copies of the two reference files
@@ -1378,7 +1386,7 @@ four-state run never leaves the coefficients unwritten while frames are
 dispatched, since that use is outside the specification. Scan capture
 and scan patterns are not simulated, only the shift. The sign-off
 command's comparison of each level's netlist with its RTL is not a full
-proof. In the partition's sign-off of the build of commit ``6713d95``,
+proof. In the partition's sign-off of the release run at commit ``f8625c8``,
 97 of 17,588 compare points (bits of the correlators' partial sums) rest
 on 20,000 random cycles, as its own notes say, and 410 of 27,830 of the
 top (bits of the FFT's twiddle multipliers) in its sign-off of the same

@@ -1,6 +1,56 @@
 Release runs
 ============
 
+Release 1.2
+-----------
+
+Release 1.2 is commit ``f8625c8``. One ``make signoff`` ran from a clean
+checkout of it, with an empty ``build`` folder, in 67 minutes at 8
+threads a stage. It built both levels to GDS and their views, ran the
+sign-off command on each, whole and one at a time, and the project's
+checks on the final netlists and layouts, the spare check, the abstract
+comparison and the replay rules among them. Both levels gave ``SIGNOFF
+PASS`` with the lock compared and the sign-off record matched, every
+project check passed, and the run ended ``make signoff: PASS``.
+``signoff/pending`` is empty. Both final DEFs are the same files as those
+of the build recorded in ``release_1_2.rst``. The summary, result lines
+only:
+
+.. code-block:: text
+
+   make signoff: views
+   trunk_report: pass, the trunk of every clock (core_clk) on Metal4 Metal5 at 0.40 um or wider
+   trunk_report: pass, the trunk of every clock (core_clk adc_clk ahb_clk) on Metal4 Metal5 at 0.40 um or wider
+   make signoff: signoff-group
+   SIGNOFF PASS acq_group: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   make signoff: signoff-top
+   SIGNOFF PASS acq_top: 31 passed; not applicable: frozen, rebuilt, faults
+   make signoff: scan-sim
+   SCAN PASS: 8 chains, 1660 shifts
+   SCAN PASS: 10 chains, 7908 shifts
+   make signoff: gds-cells-group
+   225 cells compared, 0 differ
+   make signoff: gds-cells-top
+   243 cells compared, 0 differ
+   clock slew pass func   slow_1p08V_125C_aged  worst 0.184 ns at clkbuf_leaf_154_core_clk/A, 7405 clock pins, 0 over 0.4 ns
+   clock slew pass func   slow_1p08V_125C_aged  worst 0.258 ns at clkbuf_leaf_4_clock_root26012/A, 12045 clock pins, 0 over 0.4 ns
+   flat timing pass func   slow_1p08V_125C_aged  setup 0.089 ns, hold 0.390 ns, 4 partitions
+   flat timing pass func   fast_1p32V_m40C_aged  setup 2.643 ns, hold 0.124 ns, 4 partitions
+   boundary budgets: pass, the top leaves at least 0.50 ns of every partition budget
+   utilization 48.85% (cells 568308 um2, macros 171797 um2, core 1515142 um2), target 48% +- 2
+   aspect 1.240 (die 3024.48 x 3749.76 um), at most 1.25
+   scan chains 701 702 701 702 701 702 701 702, 5612 of 5612 scan flops, 5612 test enables on scan_en, 42 spare flops off the chains
+   scan chains 1017 1017 1017 1017 1018 1018 1018 1017, 8856 of 8856 scan flops, 8856 test enables on scan_en, 106 spare flops off the chains
+   spares acq_group final: 21 logic and 0 corridor clusters, 378 cells (1.36% of 27708 ...), worst distance 257 um ...: pass
+   spares acq_top final: 53 logic and 4 corridor clusters, 982 cells (1.99% of 49253 ...), worst distance 378 um ...: pass
+   compare_abstracts: pass, acq_group as in the reference, antenna figures differ on 171 pins
+   compare_abstracts: pass, acq_top as in the reference, antenna figures differ on 178 pins
+   replay rules: 24 of 24 runs as expected
+   make signoff: PASS
+
+The three-state and netlist runs of ``xcheck`` gave the same cycle,
+packet and replay counts as in release 1.1's run.
+
 Release 1.1
 -----------
 
