@@ -354,8 +354,25 @@ set plain_masters [dict keys $::env(SCAN_FLOP_MAP)]
 set scan_flops 0
 set spare_flops {}
 set spare_prefix [expr {[info exists ::env(SPARE_PREFIX)] ? $::env(SPARE_PREFIX) : ""}]
+# spares that a metal-only change took into use, from the first column of its table, are logic
+set spares_used {}
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+  if {![file exists $::env(SPARES_USED)]} {
+    fail "missing $::env(SPARES_USED)"
+  } else {
+    set channel [open $::env(SPARES_USED)]
+    foreach line [split [read $channel] "\n"] {
+      set name [lindex [split $line "\t"] 0]
+      if {$spare_prefix ne "" && [string match "$spare_prefix*" $name]} {
+        dict set spares_used $name 1
+      }
+    }
+    close $channel
+  }
+}
 proc is_spare {inst} {
-  return [expr {$::spare_prefix ne "" && [string match "$::spare_prefix*" [$inst getName]]}]
+  set name [$inst getName]
+  return [expr {$::spare_prefix ne "" && [string match "$::spare_prefix*" $name] && ![dict exists $::spares_used $name]}]
 }
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]

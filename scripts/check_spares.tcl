@@ -32,6 +32,31 @@ read_def $def_file
 
 set block [ord::get_db_block]
 set failures 0
+
+# spare cells that a metal-only change took into use are logic. SPARES_USED names its change
+# table, whose first column lists every instance whose pins the change moved.
+set used {}
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+  if {![file exists $::env(SPARES_USED)]} {
+    puts "FAIL missing $::env(SPARES_USED)"
+    exit 1
+  }
+  set channel [open $::env(SPARES_USED)]
+  foreach line [split [read $channel] "\n"] {
+    set name [lindex [split $line "\t"] 0]
+    if {[string match "$::env(SPARE_PREFIX)*" $name]} {
+      dict set used $name 1
+    }
+  }
+  close $channel
+  if {[dict size $used] == 0} {
+    puts "FAIL $::env(SPARES_USED) names no spare cell"
+    exit 1
+  }
+}
+proc is_used {inst} {
+  return [dict exists $::used [$inst getName]]
+}
 proc fail {text} {
   incr ::failures
   puts "FAIL $text"
@@ -160,11 +185,11 @@ if {$corridor_level && $corridor_clusters == 0} {
 set level_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock] && [$master getType] ne "CORE_SPACER" && ![string match "${prefix}*" [$inst getName]]} {
+  if {![$master isBlock] && [$master getType] ne "CORE_SPACER" && (![string match "${prefix}*" [$inst getName]] || [is_used $inst])} {
     incr level_cells
   }
 }
-set spare_cells [tcl::mathop::+ {*}[dict values $masters]]
+set spare_cells [expr {[tcl::mathop::+ {*}[dict values $masters]] - [dict size $used]}]
 set share [expr {100.0 * $spare_cells / max($level_cells, 1)}]
 # the share holds for the final layout, since the clock tree, port buffers and repair add 10 to
 # 15% more cells after placement
@@ -206,6 +231,9 @@ proc clock_source {net} {
 dict for {cluster members} $spares {
   foreach inst $members {
     set master [[$inst getMaster] getName]
+    if {[is_used $inst]} {
+      continue
+    }
     if {[is_tie $inst]} {
       foreach iterm [signal_iterms $inst] {
         set net [$iterm getNet]
@@ -275,7 +303,7 @@ foreach inst [$block getInsts] {
   if {![is_register [[$inst getMaster] getName]]} {
     continue
   }
-  set spare [string match "${prefix}*" [$inst getName]]
+  set spare [expr {[string match "${prefix}*" [$inst getName]] && ![is_used $inst]}]
   set clock [$inst findITerm CLK]
   if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
     if {!$spare} {
@@ -422,7 +450,7 @@ foreach inst [$block getInsts] {
     continue
   }
   incr unread
-  if {[string match "${prefix}*" [$inst getName]]} {
+  if {[string match "${prefix}*" [$inst getName]] && ![is_used $inst]} {
     incr unread_spares
   } else {
     fail "register [$inst getName] reaches no output or macro, and is no spare"
@@ -505,6 +533,9 @@ foreach master [lsort [dict keys $masters]] {
 puts [format "spares %s %s: %d logic and %d corridor clusters, %d cells (%.2f%% of %d: %s), worst distance %.0f um at %s%s (limit %s um), spare flops by clock: %s, tie nets up to %d loads, %d unread registers (%d spares): %s" \
   $::env(DESIGN_NAME) $stage $logic_clusters $corridor_clusters $spare_cells $share $level_cells [join $by_master {, }] \
   $worst $worst_cell $corridor_summary $limit [join $domain_summary {, }] $worst_tie_loads $unread $unread_spares [expr {$failures > 0 ? "FAIL" : "pass"}]]
+if {[dict size $used] > 0} {
+  puts "spares taken into use, counted as logic: [dict size $used] ([join [lsort [dict keys $used]] { }])"
+}
 if {$failures > 0} {
   puts "check_spares: $failures failures"
   exit 1

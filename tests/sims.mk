@@ -46,6 +46,7 @@ scan-sim-%:
 	yosys -q -p "read_liberty -lib $(KIT_LIBERTY); read_slang $(call design_files,$*) --top $* --keep-hierarchy; tee -q -o $(SIM_DIR)/$*/scan/hierarchy.txt ls" \
 	  > $(SIM_DIR)/$*/scan/hierarchy.log 2>&1 || { tail -n 20 $(SIM_DIR)/$*/scan/hierarchy.log; exit 1; }
 	tclsh tests/scan/trace_chains.tcl -netlist $(NETLIST_$*) $(foreach block,$(BLOCKS_$*),-block $(block)) $(call spare_options,$*) \
+	  $(if $(SPARES_USED),-used $(SPARES_USED)) \
 	  -hierarchy $(SIM_DIR)/$*/scan/hierarchy.txt -chains "$(SCAN_CHAINS_$*)" -out $(SIM_DIR)/$*/scan \
 	  > $(SIM_DIR)/$*/scan/trace.log 2>&1; status=$$?; cat $(SIM_DIR)/$*/scan/trace.log; exit $$status
 	$(call write_list,$(SIM_DIR)/$*/scan/files.f,$(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) $(LINKED_$*) \

@@ -1,10 +1,10 @@
 proc usage {} {
-  puts stderr "usage: tclsh trace_chains.tcl -netlist FILE ?-block NAME=FILE? ?-spare MODULE=PREFIX? -hierarchy FILE -chains SPEC -out DIR"
+  puts stderr "usage: tclsh trace_chains.tcl -netlist FILE ?-block NAME=FILE? ?-spare MODULE=PREFIX? ?-used TABLE? -hierarchy FILE -chains SPEC -out DIR"
   puts stderr "  SPEC lists each chain as INDEX:CLOCK, for example {0:core_clk 1:core_clk 8:adc_clk}"
   exit 2
 }
 
-array set option {-netlist {} -block {} -spare {} -hierarchy {} -chains {} -out {}}
+array set option {-netlist {} -block {} -spare {} -used {} -hierarchy {} -chains {} -out {}}
 foreach {name value} $argv {
   if {![info exists option($name)]} {
     usage
@@ -172,8 +172,23 @@ foreach entry $option(-spare) {
   }
   dict set spare_prefixes $module $prefix
 }
+# spares of the top that a metal-only change took into use are logic: the first column of its table
+set spares_used {}
+if {$option(-used) ne ""} {
+  set channel [open $option(-used)]
+  foreach line [split [read $channel] "\n"] {
+    set name [lindex [split $line "\t"] 0]
+    if {$name ne "" && [string index $name 0] ne "#" && $name ne "instance"} {
+      dict set spares_used $name 1
+    }
+  }
+  close $channel
+}
 proc is_spare {scope index} {
   set module [expr {$scope eq "top" ? [dict get $::top name] : [lindex [dict get $::block_instances $scope] 1]}]
+  if {$scope eq "top" && [dict exists $::spares_used $::name_of($scope,$index)]} {
+    return 0
+  }
   return [expr {[dict exists $::spare_prefixes $module] && [string match "[dict get $::spare_prefixes $module]*" $::name_of($scope,$index)]}]
 }
 
