@@ -65,6 +65,11 @@ eco-xcheck: eco-tree
 eco-xcheck-netlist: eco-finish
 	$(ECO_MAKE) eco-sims-xcheck-netlist
 
+# slew, fanout, setup and hold of every changed net, before and after
+.PHONY: eco-nets
+eco-nets: eco-finish
+	$(ECO_MAKE) eco-net-report
+
 # the GDS of release 1.2's top against the change's, layer by layer: the revision's mask set
 eco-layers: eco-finish
 	$(ECO_MAKE) eco-layer-list
@@ -72,6 +77,13 @@ eco-layers: eco-finish
 # the register file's unit testbench of the patched copy, with the cycle rule of COUNT_OFF
 eco-units: eco-tree
 	bash $(ECO_DIR)/tree/tests/unit/top_run.sh $(CURDIR)/$(ECO_DIR)/unit
+
+# the changed top's abstract against release 1.0.1's, which chip integration holds
+.PHONY: eco-abstract-compare
+eco-abstract-compare: eco-views
+	mkdir -p $(ECO_DIR)/views/logs
+	python3 scripts/compare_abstracts.py flow/abstracts/release_1_0_1/acq_top.lef $(ECO_DIR)/views/acq_top.lef \
+	  > $(ECO_DIR)/views/logs/abstract_compare.log 2>&1; status=$$?; tail -n 1 $(ECO_DIR)/views/logs/abstract_compare.log; exit $$status
 
 # hand-off views of release 1.2.1's top, in $(ECO_DIR)/views, as release 1.2's are made
 .PHONY: eco-views
@@ -81,7 +93,8 @@ eco-views: eco-finish
 	  VIEW_SIGNOFF=signoff/acq_top_eco.toml VIEW_SIGNOFF_FLAGS="-D eco=$(ECO_DIR)" level-views
 
 ECO_CHECKS = eco-flat-timing eco-boundary-budgets eco-clock-slew eco-trunk eco-check-outline eco-check-final \
-  eco-check-spares eco-gds-cells eco-scan-sim eco-xcheck eco-xcheck-netlist eco-layers eco-units
+  eco-check-spares eco-gds-cells eco-scan-sim eco-xcheck eco-xcheck-netlist eco-layers eco-units eco-nets \
+  eco-abstract-compare
 eco-checks:
 	@failed=""; \
 	for check in $(ECO_CHECKS); do \
@@ -105,7 +118,7 @@ export ECO_PIN_CLEARANCE ?= 0.5
 export ECO_KEEP_WIRES ?= 1
 
 .PHONY: eco-design eco-spef eco-sims-scan eco-sims-xcheck eco-sims-xcheck-netlist eco-check-final-table \
-        eco-check-spares-table eco-layer-list
+        eco-check-spares-table eco-layer-list eco-net-report
 eco-design: $(RESULTS_DIR)/acq_top_eco.json
 
 # the tree as committed, with the RTL, specification and bench patches applied
@@ -148,6 +161,14 @@ eco-check-final-table: $(RESULTS_DIR)/final.def
 eco-check-spares-table: $(RESULTS_DIR)/final.def
 	$(call run,CHECK_DEF=$(RESULTS_DIR)/final.def CHECK_STAGE=final SPARE_PREFIX=$(SPARE_PREFIX) SPARE_DISTANCE=$(SPARE_DISTANCE) SPARES_USED=$(ECO_TABLE) $(ROUTER) scripts/check_spares.tcl,check_spares_final)
 	grep -E '^(spares|check_spares)' $(RESULTS_DIR)/logs/check_spares_final.log
+
+# the changed nets before and after, each layout with its own extraction
+ECO_NET_REPORT = REPAIR_CORNERS="$(REPAIR_CORNERS)" REPORT_NETS=$(RESULTS_DIR)/reports/eco_nets.txt $(ROUTER) eco/net_report.tcl
+eco-net-report: $(RESULTS_DIR)/final.odb
+	$(call run,REPORT_LAYOUT=$(ECO_START)/final REPORT_OUT=$(RESULTS_DIR)/reports/eco_nets_before.tsv $(ECO_NET_REPORT),net_report_before)
+	$(call run,REPORT_LAYOUT=$(RESULTS_DIR)/final REPORT_OUT=$(RESULTS_DIR)/reports/eco_nets_after.tsv $(ECO_NET_REPORT),net_report_after)
+	python3 scripts/eco_net_table.py $(RESULTS_DIR)/reports/eco_nets_before.tsv $(RESULTS_DIR)/reports/eco_nets_after.tsv > $(RESULTS_DIR)/reports/eco_nets.tsv
+	cat $(RESULTS_DIR)/reports/eco_nets.tsv
 
 eco-layer-list: $(RESULTS_DIR)/final.gds
 	$(call run,$(PYTHON_EXE) scripts/gds_layers.py $(ECO_START)/final.gds $(RESULTS_DIR)/final.gds --out $(RESULTS_DIR)/reports/mask_layers.tsv,layers)

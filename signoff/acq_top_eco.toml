@@ -18,7 +18,7 @@ gds = "$eco/final.gds"
 [frozen]
 start = "build/acq_top/final.def"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["TopVia2", "TopMetal2"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "release 1.2.1 adds CONTROL.COUNT_OFF from spare cells of release 1.2's top, by moving pins between nets in the metal and via layers alone"
 
 [[mode]]
@@ -128,7 +128,7 @@ what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "the slave treats SEQ and NONSEQ alike and IDLE and BUSY alike, so only bit 1 of HTRANS is read"
 
-# the change's own targets (plan, After release 1.2)
+# the change's own targets (plan, Release 1.2.1, Targets)
 [[goal]]
 figure = "cells_added"
 max = 0
