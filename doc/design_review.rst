@@ -32,6 +32,14 @@ sections on the fold-in, the spare cells and the decap, worked concrete
 changes, distances and budgets through them on trial layouts, and
 reported L1 to L9.
 
+Release 1.2 was then read for the metal-only change of release 1.2.1 (M1
+to M3), and the plan's own review of that change found N1 to N3. After
+the change was first laid out, a review pass with no part in it read the
+requirements, the specification change, the change's plan and table,
+and the layouts of release 1.2 and of the change, evaluated the changed
+netlist's cones against the RTL and timed the new scan links, and
+reported P1 to P8.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 32 20
@@ -563,3 +571,108 @@ reported L1 to L9.
      - minor
      - 11 cycles, with the checker named.
      - integration notes
+   * - M1
+     - The top's setup slack fell from +0.298 to +0.125 ns on the FFT's
+       stage16 twiddle multiplier, and the release 1.2 record gave no
+       path before and after and no cause.
+     - minor
+     - Traced with the path lines of both layouts to the setup repair of
+       the tree and routing stages (seven cells sized down, one buffer
+       rebuilt); +0.298 ns was release 1.1's recovery check. The plan
+       (Next all-layer revision) gives the remedy.
+     - release 1.2 record, Setup slack of the top
+   * - M2
+     - Whether a renamed spare passes the frozen check's base layers was
+       unknown, and a failure would invite an exception.
+     - minor
+     - Tried on a first layout of the change: a renamed register failed
+       placement and clock tree. The spares keep their names and the
+       change table lists them.
+     - release 1.2.1 record, frozen trial
+   * - M3
+     - A spare flop taken into use is a functional register off every
+       chain, which the scan count refuses.
+     - minor
+     - The register joins chain 1 by metal (see N2).
+     - scan count and shift simulation on the changed layout
+   * - N1
+     - The change needs about eleven gates against ten in a cluster, and
+       the read multiplexer's x1 drivers reach only 130 to 250 um.
+     - serious
+     - The edit was written on the release 1.2 netlist first; it takes
+       16 gates, 5 of cluster ``c12`` and 11 of ``c13``, with
+       ``COUNT_OFF`` and the write data carried between them on the two
+       clusters' buffers. The per-net table gives slew, fanout and slack.
+     - plan, Release 1.2.1; ``make eco-nets``
+   * - N2
+     - Joining the nearest chain can break the balance of 1,017 and 1,018
+       flops, and a link between gated flops needs a hold cell.
+     - serious
+     - Every register-file flop is on chain 5 (1,018), so the register
+       joins chain 1 (1,017) between two flops on one ungated leaf, and
+       both links are timed in shift mode at both fast corners.
+     - floorplan rules, scan shift simulation, sign-off of the change
+   * - N3
+     - A counter read places an event only to within one access, and the
+       top bench's twelve runs are near the sign-off time limit.
+     - minor
+     - The cycle rule is checked in a unit bench of the register file,
+       and the top cases ride in existing runs and traffic.
+     - ``tests/unit/top_regs_tb.sv``; top runs ``ring``, ``cases``,
+       ``cross_adc``
+   * - P1
+     - The change's checks and mask list had been run on an earlier
+       layout than the one in the build, and the plan named TopVia1 and
+       TopMetal1 in the mask set, which the final layout leaves alone.
+     - serious
+     - Checks and mask list run again on the final layout, the mask set
+       corrected to nine layers, TopVia1 and TopMetal1 added to the frozen
+       table, and the mask list fails when a held layer changes.
+     - ``make eco-checks`` in the release run
+   * - P2
+     - The plan's gate count, net count and wire lengths did not match
+       the final layout.
+     - minor
+     - Taken from the per-net report and the routing log of the final
+       layout.
+     - plan, Release 1.2.1
+   * - P3
+     - Stream breaks, the report FIFO, dispatch and the counter rows
+       still said that every event counts; a host that writes 2 after
+       reset reads ``BREAKS`` at 0.
+     - minor
+     - Each statement is qualified by ``COUNT_OFF``.
+     - specification patch
+   * - P4
+     - The cycle rule referred to the counter read rule, which leaves an
+       event of cycle Q - 1 free, so the rule's cycle could not be
+       derived from it.
+     - minor
+     - The show cycle of each event is stated (d + 2, s + 3, t + 4).
+     - specification patch; register file unit bench
+   * - P5
+     - A host of release 1.1 or 1.2 that wrote all ones to set
+       ``REPLAY_OFF`` now also stops the counters.
+     - minor
+     - The ``CONTROL`` row asks for unused bits written as 0, and the
+       integration notes name the change.
+     - specification patch; integration notes
+   * - P6
+     - ``ID``'s low half read as a release name (0x0103 as 1.3).
+     - minor
+     - Defined as a revision number raised by one each release.
+     - specification patch
+   * - P7
+     - The integration notes said that every ``spare_top_`` instance is
+       unused, and referred to a section that did not exist.
+     - minor
+     - Release 1.2.1 section with the used spares, chain 1 and ``ID``.
+     - integration notes
+   * - P8
+     - A comment of the change's configuration cited a plan section that
+       does not exist, and the change's build folder held reports of an
+       unrelated run.
+     - minor
+     - Comment corrected; the release run builds the change from a clean
+       checkout.
+     - release run of release 1.2.1

@@ -1128,15 +1128,16 @@ the tie cells and the tie nets are dont_touch in the level's database,
 so the change clears that mark on the cells and tie nets that it edits
 and sets it again on what is left. The edited inputs leave their tie
 nets for the change's signals, and the outputs are wired to the change's
-loads. A spare flop needs only D and Q wired, because its clock is
-already a leaf of the tree, and its RESET_B moves to the design's reset
-where the new register must reset. A used spare is renamed without the
-level's prefix (for example ``eco1_`` in place of ``spare_group_``), so
-that the spare check counts it as logic and still judges the rest of
-its cluster as spares. Only the changed nets are routed again, with an
-incremental global route and a detailed route, and no cell moves, so
+loads. A spare flop needs D and Q wired, because its clock is already a
+leaf of the tree, its RESET_B moves to the design's reset where the new
+register must reset, and its scan pins join a chain where the chains
+stay balanced. A used spare keeps its name, and the change's table lists
+it, so that the spare check counts it as logic and still judges the rest
+of its cluster as spares. Only the changed nets are routed again, in a
+session that holds every other net's wiring fixed, and no cell moves, so
 the base layers stay as they are. A tie cell whose pins have all been
-taken stays in place with its output open.
+taken stays in place with its output open. Release 1.2.1 is such a
+change (Release 1.2.1 below).
 
 The change taps its signal from a flop output, a buffer or an inverter.
 A net driven by a single-stage x1 gate is tapped only within that gate's
@@ -1338,6 +1339,10 @@ Release history
      - release 1.1's function in the RTL, both levels rebuilt from it
        with spare cells and decap, and the top's repair held to the
        partition pin budgets
+   * - 1.2.1
+     - not yet run
+     - ``CONTROL.COUNT_OFF`` added to release 1.2's routed top in the
+       metal and via layers alone, from its spare cells
 
 Release 1.1's ECO, its patches and its own sign-off configuration are not
 part of release 1.2, whose RTL holds ``CONTROL`` and the merger as
@@ -1459,6 +1464,112 @@ grade's derate at the aged corners.
    * - clock skew, as the sign-off command reports it
      - 0.143 ns
      - 0.146 ns
+
+Release 1.2.1
+-------------
+
+Release 1.2.1 changes nine masks of release 1.2's top and nothing else
+(design plan, Release 1.2.1). ``make signoff`` builds release 1.2 and
+then the change on its routed top into ``build/eco``, signs it off with
+``signoff/acq_top_eco.toml`` and writes its views into
+``build/eco/views``. The partition and its views are those of release
+1.2. The figures below come from the change's build of commit
+``7e8e5ef`` and a sign-off run of its timing, equivalence and frozen
+checks, until the release run of release 1.2.1 replaces them.
+
+.. list-table:: Mask set of release 1.2.1 (``make eco-layers``)
+   :header-rows: 1
+
+   * - Layer
+     - Shapes removed
+     - Shapes added
+   * - Metal1, Via1
+     - 12, 12
+     - 26, 26
+   * - Metal2, Via2
+     - 241, 59
+     - 405, 167
+   * - Metal3, Via3
+     - 159, 19
+     - 605, 167
+   * - Metal4, Via4
+     - 36, 2
+     - 312, 4
+   * - Metal5
+     - 3
+     - 6
+
+Every base layer (wells, diffusion, poly, implants, contacts), the fill
+and decap, TopVia1, TopMetal1, TopVia2 and TopMetal2 are unchanged, and
+the placed cells and every cell definition of the GDS are the same. The
+shapes are those of the top cell's own wires and vias.
+
+The chip sees the following against release 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - Release 1.2.1
+   * - die, pins, supply pins and obstructions of the abstract
+     - those of release 1.0.1
+     - the same, compared equal
+   * - ``CONTROL``
+     - bit 0 ``REPLAY_OFF``
+     - bit 1 ``COUNT_OFF`` as well (interface specification, Counting
+       off); a host writes every other bit as 0
+   * - ``ID``
+     - 0x4D410102
+     - 0x4D410103
+   * - ``REPORT_DROPPED``, ``BREAKS``, ``FRAMES``
+     - count every event
+     - count only while ``COUNT_OFF`` is 0, which it is after reset
+   * - top's own flops on scan chain 1, and chain 1's length
+     - 1,017, 3,825
+     - 1,018, 3,826 (the new register between
+       ``u_chan.u_fft.warm[0]`` and ``u_chan.u_fft.out_valid``)
+   * - spare cells of the top
+     - 982 in 57 clusters
+     - 965, with 17 of clusters ``c12`` and ``c13`` used as logic
+   * - setup slack at ``slow_1p08V_125C_aged``, sign-off
+     - +0.125 ns
+     - +0.119 ns
+   * - hold slack at ``fast_1p32V_m40C_aged``, sign-off
+     - +0.126 ns
+     - +0.126 ns
+   * - flat timing, setup and hold, ``func``
+     - +0.089 ns, +0.124 ns
+     - +0.088 ns, +0.124 ns
+   * - least room of a partition pin budget
+     - 0.81 ns (readback)
+     - 0.81 ns (readback)
+
+The used spares keep their names, with the prefix ``spare_top_``, and
+``eco/count_off.tsv`` lists them with every pin that the change moved. A
+tool that takes every ``spare_top_`` instance for an unused cell must read
+that table: ``spare_top_c12_flop1`` is the ``COUNT_OFF`` register, which
+resets with the core domain and is on scan chain 1, and these gates are
+logic.
+
+.. list-table:: Spare cells used by release 1.2.1
+   :header-rows: 1
+
+   * - Cluster
+     - Cells
+   * - ``c12`` (866, 1815 um)
+     - ``flop1``, ``mux0``, ``nand0``, ``nand1``, ``inv1``, ``buf0``
+   * - ``c13`` (595, 2099 um)
+     - ``inv0``, ``inv1``, ``nand0``, ``nand1``, ``nor0``, ``nor1``,
+       ``a21oi0``, ``o21ai0``, ``mux0``, ``xor0``, ``buf0``
+
+Cluster ``c13`` has only its two flops left, and ``c12`` its second flop
+and six gates, of which ``inv0``'s output and ``flop0``'s output have no
+free way in on Metal2 and would need a neighbour's wire moved. A later
+change near the register file takes the clusters next to these. The
+timing views, netlists, parasitics and GDS of the top are new, and the
+abstract is unchanged. A chip that places release 1.2 takes release 1.2.1
+by swapping those views and the masks above.
 
 Open items
 ----------

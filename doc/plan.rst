@@ -1345,17 +1345,19 @@ adds. The spare gates, the tie cells and the tie nets are dont_touch, so
 the change first clears that mark on exactly the cells and tie nets that
 it edits, and sets it again on what remains. The cells' input pins leave
 the cluster's tie nets and join the change's signals, and their outputs
-join its loads. A spare that a change uses is renamed without the
-level's prefix (for example ``eco1_`` in place of ``spare_group_``), so
-that the spare check counts it as logic and judges the rest of its
-cluster as spares, and the change's run record lists it. Only the
-changed nets are routed again: an incremental global route, the wires of
-the touched nets removed, and a detailed route. No cell moves, so the
-base layers stay as they are. A spare flop needs only D and Q wired,
-since its clock is already a leaf of the tree, and its RESET_B moves to
-the design's reset where the new register must reset. A tie cell whose
-pins have all been taken stays in place with its output open, because
-removing it would change the base layers. For the same reason a
+join its loads. A spare that a change uses keeps its name, because the
+sign-off command's frozen check reads a renamed instance as a removed
+and an added cell (Release 1.2.1). The change's table lists every pin
+that moves, and the spare check, the floorplan and scan rules and the
+scan tracer read the used spares from it and count them as logic. Only
+the changed nets are routed again, in a session that holds every other
+net's wiring fixed, and their routes are spliced into the layout. No
+cell moves, so the base layers stay as they are. A spare flop needs D
+and Q wired, since its clock is already a leaf of the tree, its RESET_B
+moves to the design's reset where the new register must reset, and its
+scan pins move to a chain where the chains stay balanced. A tie cell
+whose pins have all been taken stays in place with its output open,
+because removing it would change the base layers. For the same reason a
 metal-only change does not run the build's removal of unloaded tie cells.
 
 Names
@@ -1498,3 +1500,354 @@ the values in its settings, and writes it with the cells by master in
      - 1,795,614
      - 50.1%
      - 4.77 nF
+
+Release 1.2.1
+-------------
+
+Release 1.2.1 adds ``CONTROL.COUNT_OFF`` (interface specification,
+Counting off) as a change in the metal and via layers of the routed top
+of release 1.2. The partition and its views are not touched. No cell is
+added, removed, resized or moved, so the wells, diffusion, poly, implants,
+contacts, fill and decap of release 1.2 stay as they are, and every gate
+of the change is a spare cell of the clusters beside the register file.
+The register file's new function reads 0x4D410103 from ``ID``. The RTL,
+specification, model, cases and benches of the change are patches in
+``eco/`` that the build applies to a copy of the tree, so that make still
+builds release 1.2 from the RTL and scripts as they stand.
+
+Gate-level edit
+~~~~~~~~~~~~~~~
+
+The edit is written on the netlist of release 1.2's final layout. In that
+netlist the three counters' increment logic reads the registered event
+pulses ``u_regs.events[1]`` to ``events[3]``, which also set the
+``STATUS`` bits (through ``a21o`` gates) and feed the next flop's scan
+input. Each counter's loads move to an enable, the event ANDed with the
+inverted ``COUNT_OFF``, and the ``STATUS`` gate and the scan input stay
+on the event net. The read data of a local register is the next value of
+``u_regs.access_rdata``, a flop with a hold term. In a read of
+``CONTROL`` bit 1 of that value is 0 and in a read of ``ID`` bit 0 is 0,
+so the change ORs ``COUNT_OFF`` into bit 1 under a decode of the
+``CONTROL`` read and forces bit 0 to 1 under a decode of the ``ID`` read.
+
+The synthesized read multiplexer is flat, and no net in it carries the
+``CONTROL`` read decode. The function of each candidate net was found by
+simulating the netlist's cones on 4,096 patterns of the register file's
+flops (addresses drawn mostly from 0x00, 0x0C and the other local
+registers), and the change uses the nets below. The equivalence check of
+the sign-off run proves the result against the synthesized patched RTL.
+
+.. list-table:: Nets of release 1.2 that the change taps
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Net
+     - Driver
+     - Function, and why it is taken
+   * - ``u_regs.events[1]``, ``[2]``, ``[3]``
+     - the event flops
+     - the dropped report, the marked break and the sent frame, one cycle
+       after the merger's and the channelizer's pulses; their counter
+       loads move, their ``STATUS`` and scan loads stay
+   * - ``_29638_``
+     - ``_58766_`` (``inv_1``)
+     - not ``control_write``: it selects ``REPLAY_OFF``'s write data in
+       its own multiplexer, so both bits take a write in the same cycle
+   * - ``net19218``
+     - ``load_slew19218`` (``buf_4``)
+     - write data bit 1, the copy that the register file's other loads
+       use, nearest cluster ``c13``
+   * - ``net27123``
+     - ``rebuffer27311`` (``inv_1``)
+     - a local read in the cycle in which the access starts
+   * - ``_01261_``
+     - ``_30389_`` (``nand2_1``)
+     - address bit 4 or bit 5
+   * - ``net27470``
+     - ``remap27682`` (``inv_2``)
+     - address bits 2 and 3, which synthesis forms in the merger's
+       corridor and brings back, and which the ``CONTROL`` write decode
+       uses
+   * - ``_01220_``
+     - ``_30348_`` (``a22oi_1``)
+     - the inverted next value of ``access_rdata[1]``, which the inverter
+       ``_30349_`` turned into the flop's data. That inverter is left with
+       no load.
+   * - ``_01481_``
+     - ``_30609_`` (``or2_1``)
+     - not a read of ``ID``, the decode that the other ``ID`` bits use
+   * - ``net25578``
+     - ``remap25730`` (``inv_1``)
+     - the or-term that ``remap27695`` takes on its B1 input. With the
+       ``ID`` read ORed in there, ``remap27695`` drives 0 into
+       ``remap27697``, whose other term is 0 in an ``ID`` read, so that
+       ``access_rdata[0]`` takes 1. The bit is set off the flop's worst
+       path, which comes from ``BIN_BASE`` through ``remap27697``'s A1.
+   * - ``net24130``, ``net23257``
+     - buffers of the core reset tree and the ``scan_en`` tree
+     - reset and test enable of the new register, each with 6 loads
+   * - ``u_chan.u_fft.warm[0]``
+     - a flop of chain 1
+     - scan data of the new register (see Scan)
+
+The change takes cluster ``c12`` for the register, its write multiplexer
+and the ``REPORT_DROPPED`` enable, whose loads lie 240 um from ``c12``
+and 330 um from ``c13``, and cluster ``c13`` for the ``BREAKS`` and
+``FRAMES`` enables and the read data, all within 220 um of it. The two
+clusters stand 555 um apart, and each buffer carries one signal across.
+A first layout with the read data of bit 0 through the multiplexer at the
+flop's data pin missed setup by 0.104 ns on the ``BIN_BASE`` path, and a
+``nor2_1`` that drove the ``REPORT_DROPPED`` enable broke the slew limit
+(0.913 ns), so bit 0 moved to the or-term above and the enable to an
+inverter. A second layout took the inverted local read from ``_01104_``,
+the ``nand2b_1`` output of which ``net27123`` is the inverse, and its five
+loads then reached 0.806 ns of slew, so the change inverts ``net27123``
+in the cluster's exclusive OR instead.
+
+.. list-table:: Spare cells of the change
+   :header-rows: 1
+   :widths: 24 18 58
+
+   * - Cell
+     - Function
+     - Inputs and output
+   * - ``spare_top_c12_flop1``
+     - ``COUNT_OFF``
+     - D from the write multiplexer, RESET_B on ``net24130``, SCE on
+       ``net23257``, SCD on ``u_chan.u_fft.warm[0]``, clock on its leaf
+       ``clknet_leaf_64`` as placed; Q is ``eco_count_off``
+   * - ``spare_top_c12_mux0``
+     - write multiplexer
+     - S ``_29638_``, A0 ``eco_write_data1``, A1 ``eco_count_off``
+   * - ``spare_top_c12_nand1``
+     - ``COUNT_OFF`` inverted
+     - both inputs on ``eco_count_off``
+   * - ``spare_top_c12_nand0``, ``spare_top_c12_inv1``
+     - ``REPORT_DROPPED`` enable
+     - ``events[1]`` and the inverted ``COUNT_OFF``; drives ``_31056_``
+       B and ``remap25324`` A
+   * - ``spare_top_c12_buf0``
+     - ``COUNT_OFF`` to ``c13``
+     - ``eco_count_off_far``, 541 um of wire
+   * - ``spare_top_c13_inv0``
+     - ``COUNT_OFF`` inverted
+     - ``eco_count_off_n`` to four gates of ``c13``
+   * - ``spare_top_c13_nand0``, ``spare_top_c13_inv1``
+     - ``BREAKS`` enable
+     - ``events[2]``; drives ``_31086_`` B and ``_31087_`` B
+   * - ``spare_top_c13_nand1``, ``spare_top_c13_nor0``
+     - ``FRAMES`` enable
+     - ``events[3]``; the NOR has both inputs on the NAND's output and
+       drives ``_31117_`` B, ``_31118_`` A2, ``_31119_`` C and
+       ``remap25329`` B
+   * - ``spare_top_c13_xor0``
+     - local read inverted
+     - ``net27123`` and the cluster's tie-high net
+   * - ``spare_top_c13_nor1``
+     - local read of 0x00 to 0x0C
+     - the inverted local read and ``_01261_``
+   * - ``spare_top_c13_a21oi0``
+     - ``CONTROL`` read inverted
+     - A1 the NOR, A2 ``net27470``, B1 tied low as placed
+   * - ``spare_top_c13_o21ai0``
+     - read data bit 1
+     - A1 the read decode, A2 ``eco_count_off_n``, B1 ``_01220_``;
+       drives ``access_rdata[1]`` D
+   * - ``spare_top_c13_mux0``
+     - ``ID`` bit 0
+     - S ``_01481_``, A0 the cluster's tie-high net, A1 ``net25578``;
+       drives ``remap27695`` B1
+   * - ``spare_top_c13_buf0``
+     - write data bit 1 to ``c12``
+     - ``net19218`` in, ``eco_write_data1`` out, 535 um of wire
+
+The change uses 16 of the two clusters' 22 gates (5 of ``c12``, all 11
+of ``c13``) and one of their four flops. The used spares keep their names. A trial with the register renamed
+failed sign-off's frozen check on placement and clock tree, which read it
+as a removed and an added cell (base layers passed), so the change table
+``eco/count_off.tsv`` lists every pin that moves, and the change's build,
+the spare check, the floorplan and scan rules and the scan tracer read
+the used spares from its first column and count them as logic.
+
+Every new net stays within the reach of its driver in Reach and D_MAX,
+with the wire that the change's layout gives it: the two buffers drive
+551 and 544 um (reach 1,670 um), the inverters of the enables 286 and
+92 um (695 um), the ``o21ai_1`` of bit 1 209 um (275 um) and the
+multiplexer of bit 0 265 um. The taps keep the x1 sources within the 130
+to 250 um that such a gate reaches with its own loads, apart from the
+``inv_1`` ``_58766_`` (269 um of wire, reach 695 um), and the ``inv_2``
+of ``net27470`` drives 525 um. The table gives the tapped nets of the
+change's layout beside release 1.2's, from ``make eco-nets``
+(``reports/eco_nets.tsv`` of the change's build). Setup and hold are the
+worst slack of any path through the net at the flow's three repair
+corners, on each layout's own extraction, and the slew is the worst at a
+load.
+
+.. list-table:: Tapped nets before and after the change
+   :header-rows: 1
+
+   * - Net
+     - Driver
+     - Loads, wire after
+     - Slew (ns)
+     - Setup slack (ns)
+     - Hold slack (ns)
+   * - ``u_regs.events[1]``
+     - flop
+     - 3, 421 um
+     - 0.313 to 0.628
+     - 1.958 to 0.980
+     - 0.244 to 0.318
+   * - ``u_regs.events[2]``
+     - flop
+     - 3, 158 um
+     - 0.201 to 0.242
+     - 2.696 to 2.189
+     - 0.164 to 0.175
+   * - ``u_regs.events[3]``
+     - flop
+     - 2, 174 um
+     - 0.272 to 0.287
+     - 1.927 to 1.155
+     - 0.185 to 0.191
+   * - ``_29638_``
+     - ``inv_1``
+     - 2, 269 um
+     - 0.088 to 0.395
+     - 1.967 to 1.393
+     - 0.720 to 0.852
+   * - ``net19218``
+     - ``buf_4``
+     - 5, 782 um
+     - 0.246 to 0.283
+     - 4.597 to 4.553
+     - 0.462 to 0.476
+   * - ``net27123``
+     - ``inv_1``
+     - 3, 144 um
+     - 0.138 to 0.316
+     - 0.969 to 0.650
+     - 0.732 to 0.811
+   * - ``_01261_``
+     - ``nand2_1``
+     - 5, 196 um
+     - 0.302 to 0.507
+     - 2.434 to 2.151
+     - 0.735 to 0.795
+   * - ``net27470``
+     - ``inv_2``
+     - 2, 525 um
+     - 0.159 to 0.291
+     - 1.967 to 1.393
+     - 1.399 to 1.461
+   * - ``_01220_``
+     - ``a22oi_1``
+     - 2, 146 um
+     - 0.132 to 0.488
+     - 2.329 to 1.382
+     - 0.341 to 0.595
+   * - ``_01481_``
+     - ``or2_1``
+     - 7, 163 um
+     - 0.286 to 0.379
+     - 1.753 to 1.482
+     - 0.822 to 0.865
+   * - ``net25578``
+     - ``inv_1``
+     - 2, 239 um
+     - 0.092 to 0.382
+     - 1.867 to 0.951
+     - 0.376 to 0.457
+   * - ``net24130``, ``net23257``
+     - ``buf_1``
+     - 7 each, 298 and 184 um
+     - 0.297 to 0.617, 0.283 to 0.345
+     - 2.495 to 2.017, 2.232 to 2.166
+     - 1.440 to 1.547, 0.967 to 0.984
+   * - ``u_chan.u_fft.warm[0]``
+     - flop
+     - 7, 250 um
+     - 0.213 to 0.387
+     - 4.644 to 4.443
+     - 0.215 to 0.221
+
+The new nets' worst slew is 0.688 ns, on the read data of bit 1, their
+least setup slack 0.589 ns, on ``COUNT_OFF`` and the ``FRAMES`` enable,
+and their least hold slack 0.215 ns, on ``COUNT_OFF`` through the scan
+link. The top's worst setup path stays the stage16 twiddle multiplier,
+which the change does not touch.
+
+Reset, clock and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+The register resets with the core domain: its RESET_B joins a buffer of
+the core reset tree, whose root is the reset multiplexer that also feeds
+the register file. Its clock pin has been on an ungated leaf of
+``core_clk`` since release 1.2's tree was built, so it needs no clock wire.
+
+All 293 register-file flops stand on chain 5, which holds 1,018 flops of
+the top's own, and a register added there would make 1,019 and break the
+balance that the floorplan rules hold (a spread of at most one). The
+register therefore joins chain 1 (1,017 flops) between
+``u_chan.u_fft.warm[0]`` and ``u_chan.u_fft.out_valid``, the chain's two
+flops nearest cluster ``c12``, 240 um away, both on the ungated leaf
+``clknet_leaf_58``. ``out_valid``'s scan input moves from ``warm[0]`` to
+the register's output. Both links are timed in shift mode at both fast
+corners by the sign-off run, since a metal-only change can add no hold
+cell. The chains then hold 1,017 or 1,018 flops of the top's own, and the
+scan count and the scan shift simulation run on the changed layout.
+
+Routing and layers
+~~~~~~~~~~~~~~~~~~
+
+Only the nets whose pins change are routed again. The change is routed in
+a session of its own on a copy of release 1.2's database, in which every
+other net's wiring is turned into fixed special wiring, so that the
+router leads the changed nets round it and moves no other wire. A net
+that only gains pins keeps its wire, and the router joins the new pins to
+it. A net that loses a pin is routed again from its pins, with global
+routes within Metal2 to Metal4. A net whose Metal1 or Metal2 wire passes
+within 0.5 um of a pin that the change connects would shut that pin in,
+so such a net, if none of its wire lies above Metal4, is routed again with
+the change. Only the changed nets' entries are then taken from that
+session into release 1.2's DEF, and every other line of it is kept. The
+change routes 60 nets: the 17 new ones, 15 nets of release 1.2 whose pins
+change (10 of them only gain pins and keep their wire), the 10 tie nets of
+the two clusters and 18 nets that passed over a spare output. The
+sign-off command's frozen check counts 54 of them as rerouted, since the
+others came out of the session as they were.
+
+The revision's mask set is the list of layers on which release 1.2's GDS
+and the change's differ (``make eco-layers``): Metal1 to Metal5 and Via1
+to Via4, nine masks. Metal5 and Via4 change on two nets only, a segment
+of ``u_regs.events[2]``, which lost pins and was routed again below
+Metal5, and two segments that the detailed router took on Metal5 for
+``u_regs.events[1]``. TopVia1, TopMetal1, TopVia2 and TopMetal2 (the
+grid) are unchanged, and sign-off's frozen check holds them.
+
+Targets
+~~~~~~~
+
+The change's sign-off configuration includes the top's limits and a
+frozen table against release 1.2's final top that keeps the base layers,
+the placement, the clock tree, ports, pins, pin order, outline and the
+layers TopVia1 to TopMetal2, with no exceptions. Its own goals are no
+cell added, removed, resized or moved, and at most 60 nets rerouted.
+
+Next all-layer revision
+-----------------------
+
+The top's setup slack fell from +0.330 to +0.125 ns on the stage16
+twiddle multiplier in release 1.2 (release 1.2 record, Setup slack of the
+top). The clock tree and global routing stages' setup repair sized down
+seven cells on its worst paths and rebuilt one fanout buffer, which cost
+those paths 0.4 to 0.6 ns after placement, where they stood at +0.63 to
++0.80 ns. The next all-layer revision runs that repair on ``core_clk``
+with a setup margin of 0.3 ns and without sizing cells down, so that it
+keeps the multipliers above a margin instead of at what is left, and each
+repair stage reports the multiplier's worst end, so that a loss shows at
+the stage that made it. The spare clusters keep their rule, because the
+worst paths' cells lie 54 to 83 um from the nearest spare cell and those
+paths were sound on the placed layout that already held the clusters. The
+multiplier is not retimed, since without wires it times within 0.11 ns of
+release 1.0.1.

@@ -1375,6 +1375,100 @@ checks (the ECO's patched benches, their coverage and mutants, and the
 checks of the ECO's layout) are not part of release 1.2 and are run by
 ``make signoff`` in a clean checkout of that commit.
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 is verified on the patched copy of the tree that the
+change's build makes in ``build/eco/tree`` (``eco/rtl.patch``,
+``eco/spec.patch`` and ``eco/bench.patch`` on the committed tree). Its
+RTL, model, cases and benches are those of the copy, and ``make test``
+runs the sign-off command's bench, coverage and mutant checks on it with
+``signoff/acq_top_eco.toml``, and the top's unit benches with the
+register file's new one.
+
+The cycle rule of a ``CONTROL`` write against a counted event is checked
+in a unit bench of the register file alone
+(``tests/unit/top_regs_tb.sv`` in the copy, run by
+``tests/unit/top_run.sh``), since a counter read places an event only to
+within one access. For each counter it puts one event at every offset
+from w - 8 to w + 7 around a write taken in cycle w, for each pair of old
+and new values, and also bursts of events across the write and 200
+random patterns. Each read checks the counter's value against the rule
+of the specification (Counting off), and the bench checks that the
+``STATUS`` bits still set, that ``ADC_DROPPED`` passes through unchanged,
+that ``CONTROL`` reads back bits 1 and 0 and 0 elsewhere, that ``ID``
+reads 0x4D410103 and that core reset clears the bit: 6,128 checks in
+each of six seeds. A copy of the RTL that decides the events one cycle
+late or one cycle early fails 162 of them.
+
+The top bench keeps its twelve runs, and the new cases ride in existing
+runs and their traffic. ``ring`` sets ``COUNT_OFF`` inside its 23
+consecutive report drops and clears it after frame 100. Each drop near
+the write must be counted with the old value and then not counted with
+the new one, and the write's core cycle must fall within the access that
+made it. ``cases`` (the ``gap`` case) clears ``STATUS`` and turns
+counting off from frame 85 to 98, across the stream gap, whose break
+still sets ``STREAM_BREAK`` but is not counted, so ``BREAKS`` ends at 1
+and ``FRAMES`` at 96. ``replay_off`` keeps its writes of all ones and of
+2, which now also stop the counters (``BREAKS`` reads 0 and ``FRAMES``
+17). ``ahb`` reads ``ID`` and both bits of ``CONTROL`` back, with the
+core reset clearing bit 1 and an AHB reset leaving it. ``cross_adc``
+sets ``COUNT_OFF`` at every other position of a converter word in the
+crossing, where ``ADC_DROPPED`` must still count while ``FRAMES`` and
+``BREAKS`` stand still. On release 1.2's RTL every run of the patched
+bench fails (for example ``case access 166: read of 0000 gave 4d410102,
+expected 4d410103`` and ``case ring: case access 155: read of 000c gave
+00000000, expected 00000002``), and with the bit and ``ID`` in place but
+no gating of the counters ``gap``, ``ring`` and ``cross_adc`` fail.
+
+The figures of the patched copy below come from ``make test``'s run of
+the sign-off command on it at commit ``7e8e5ef``, those of release 1.2 from
+its release run.
+
+.. list-table:: Figures of the patched copy against release 1.2
+   :header-rows: 1
+
+   * - Check
+     - Release 1.2
+     - Release 1.2.1
+   * - top bench, 12 runs
+     - pass
+     - pass
+   * - line coverage
+     - 100% (1,282 of 1,282)
+     - 100% (1,284 of 1,284)
+   * - branch coverage
+     - 98.9% (564 of 570)
+     - 98.9% (564 of 570)
+   * - mutants caught
+     - 90% (27 of 30)
+     - 90% (27 of 30)
+   * - control mutants caught
+     - 85% (17 of 20)
+     - 85% (17 of 20)
+   * - top unit benches
+     - 30 runs pass
+     - 36 runs pass (with the register file's)
+
+The mutants are drawn at random over the whole top, and no mutant of the
+default draw lands on the new logic, so the counting gates are covered by
+the benches' own failing cases above and not by a caught mutant.
+
+On the changed layout ``make eco-checks`` runs the project's checks of
+the top: flat timing, the boundary budgets, clock slew, the trunk, the
+outline, the floorplan and scan rules, the spare check, the GDS cells,
+the scan shift simulation, the four-state runs of the patched RTL and of
+the changed netlist, the mask list, the unit benches, the per-net report
+and the abstract comparison. The spare check, the floorplan and scan
+rules and the chain tracer read the used spares from the change's table
+(``SPARES_USED``). Run on the changed layout without the table, each
+fails: the spare check on the used spares' connected pins, the floorplan
+rules on a spare flop with its test enable on ``scan_en`` and on chain 1,
+and the tracer on chain 1 passing a spare flop. The mask list fails when
+a layer that the frozen table holds changes: a copy of the changed GDS
+with one shape added on TopMetal2 gives ``gds_layers: FAIL
+TopMetal2.drawing``.
+
 Not covered
 -----------
 
@@ -1413,3 +1507,14 @@ The new checks of release 1.2 leave these gaps:
 * The top's spares are 1.99% of its other cells, at the edge of the 2%
   limit. One more logic cluster, or about 150 fewer other cells, fails
   the share.
+
+Release 1.2.1 leaves these gaps:
+
+* The cycle rule is checked exactly only in the register file's unit
+  bench. The top bench places a drop only within one access.
+* No caught mutant lies in the new logic, since the sign-off command
+  draws its mutants over the whole top.
+* The top bench's twelve runs took 38.2 s of the 40 s that sign-off
+  allows in a run of their own, and more with other work on the machine.
+* Scan capture of the new register is not simulated, only the shift
+  through chain 1.

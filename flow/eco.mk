@@ -110,6 +110,8 @@ ECO_TREE = $(RESULTS_DIR)/tree
 ECO_PATCHES = eco/rtl.patch $(wildcard eco/spec.patch) $(wildcard eco/bench.patch)
 ECO_START = build/acq_top
 ECO_TABLE = eco/count_off.tsv
+# layers that the change must leave alone, as the frozen table of its sign-off holds them
+ECO_HELD_LAYERS = TopVia1.drawing TopMetal1.drawing TopVia2.drawing TopMetal2.drawing
 # the change routes below Metal5 (plan, A metal-only change)
 export ECO_TOP_LAYER ?= Metal4
 # other nets whose wires pass this close to a changed pin are routed again with the change
@@ -171,8 +173,10 @@ eco-net-report: $(RESULTS_DIR)/final.odb
 	cat $(RESULTS_DIR)/reports/eco_nets.tsv
 
 eco-layer-list: $(RESULTS_DIR)/final.gds
-	$(call run,$(PYTHON_EXE) scripts/gds_layers.py $(ECO_START)/final.gds $(RESULTS_DIR)/final.gds --out $(RESULTS_DIR)/reports/mask_layers.tsv,layers)
+	$(call run,$(PYTHON_EXE) scripts/gds_layers.py $(ECO_START)/final.gds $(RESULTS_DIR)/final.gds --out $(RESULTS_DIR)/reports/mask_layers.tsv \
+	  --held $(ECO_HELD_LAYERS),layers)
 	cat $(RESULTS_DIR)/reports/mask_layers.tsv
+	grep '^gds_layers' $(RESULTS_DIR)/logs/layers.log
 
 # the simulations read the patched RTL and the final netlists of both levels
 ECO_SIMS = $(MAKE) --no-print-directory -f tests/sims.mk SIM_DIR=$(RESULTS_DIR)/sims LEVEL=acq_top \

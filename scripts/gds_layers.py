@@ -86,6 +86,7 @@ def main():
     parser.add_argument("before")
     parser.add_argument("after")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--held", nargs="*", default=[], help="layers that must not change, by name")
     args = parser.parse_args()
 
     names = layer_names()
@@ -127,6 +128,15 @@ def main():
     changed = [row[0] for row in rows if row[6] == "changed"]
     print(f"gds_layers: {len(rows)} layers drawn by the top cell, {len(changed)} changed: {' '.join(changed)}")
     print(f"gds_layers: via cells placed {vias_a} before, {vias_b} after; {'; '.join(cell_notes) if cell_notes else 'placed cells and cell definitions the same'}")
+    drawn_names = {row[0] for row in rows}
+    missing = [name for name in args.held if name not in drawn_names]
+    broken = [name for name in args.held if name in changed]
+    if missing:
+        sys.exit(f"gds_layers: FAIL held layers not drawn in either GDS: {' '.join(missing)}")
+    if broken or cell_notes:
+        sys.exit(f"gds_layers: FAIL {' '.join(broken + cell_notes)}")
+    if args.held:
+        print(f"gds_layers: held layers unchanged: {' '.join(args.held)}")
 
 
 main()
