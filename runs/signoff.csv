@@ -29,16 +29,16 @@ acq_top,synth_cells,38039
 acq_top,timed_endpoints,38337
 acq_top,wire_length_um,3.4531e+06
 acq_top_eco,bench_adc_msps,128
-acq_top_eco,cell_area_um2,938159
+acq_top_eco,cell_area_um2,953768
 acq_top_eco,core_area_um2,1.12236e+07
 acq_top_eco,die_area_um2,1.13411e+07
-acq_top_eco,excepted_endpoints,2114
+acq_top_eco,excepted_endpoints,2116
 acq_top_eco,exceptions,24
-acq_top_eco,hold_slack_ns,0.105402
+acq_top_eco,hold_slack_ns,0.125736
 acq_top_eco,max_delays_ns,47.2727
 acq_top_eco,period_ns,7.2727
-acq_top_eco,power_mw,208.835
-acq_top_eco,setup_slack_ns,0.297693
-acq_top_eco,synth_cells,37895
-acq_top_eco,timed_endpoints,38337
-acq_top_eco,wire_length_um,3.44916e+06
+acq_top_eco,power_mw,211.925
+acq_top_eco,setup_slack_ns,0.118789
+acq_top_eco,synth_cells,38024
+acq_top_eco,timed_endpoints,38343
+acq_top_eco,wire_length_um,3.4576e+06
