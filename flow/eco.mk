@@ -70,6 +70,12 @@ eco-xcheck-netlist: eco-finish
 eco-nets: eco-finish
 	$(ECO_MAKE) eco-net-report
 
+# picture of the change around the register file: used spares in cyan, the other spares in
+# magenta, the changed nets' wires by layer
+.PHONY: eco-picture
+eco-picture: eco-finish
+	$(ECO_MAKE) eco-picture-file
+
 # the GDS of release 1.2's top against the change's, layer by layer: the revision's mask set
 eco-layers: eco-finish
 	$(ECO_MAKE) eco-layer-list
@@ -171,6 +177,14 @@ eco-net-report: $(RESULTS_DIR)/final.odb
 	$(call run,REPORT_LAYOUT=$(RESULTS_DIR)/final REPORT_OUT=$(RESULTS_DIR)/reports/eco_nets_after.tsv $(ECO_NET_REPORT),net_report_after)
 	python3 scripts/eco_net_table.py $(RESULTS_DIR)/reports/eco_nets_before.tsv $(RESULTS_DIR)/reports/eco_nets_after.tsv > $(RESULTS_DIR)/reports/eco_nets.tsv
 	cat $(RESULTS_DIR)/reports/eco_nets.tsv
+
+ECO_PICTURE = doc/images/acq_top_eco.png
+ECO_PICTURE_WINDOW = 540 1760 960 2340
+.PHONY: eco-picture-file
+eco-picture-file: $(RESULTS_DIR)/final.def scripts/eco_picture.py
+	$(PYTHON_EXE) scripts/eco_picture.py $(RESULTS_DIR)/final.def $(ECO_TABLE) $(RESULTS_DIR)/reports/eco_nets.txt $(ECO_PICTURE) \
+	  $(ECO_PICTURE_WINDOW) 600 $(SC_LEF) $(ADDITIONAL_LEFS)
+	ls -l $(ECO_PICTURE)
 
 eco-layer-list: $(RESULTS_DIR)/final.gds
 	$(call run,$(PYTHON_EXE) scripts/gds_layers.py $(ECO_START)/final.gds $(RESULTS_DIR)/final.gds --out $(RESULTS_DIR)/reports/mask_layers.tsv \
