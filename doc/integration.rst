@@ -1542,8 +1542,8 @@ The chip sees the following against release 1.2.
      - +0.089 ns, +0.124 ns
      - +0.088 ns, +0.124 ns
    * - least room of a partition pin budget
-     - 0.81 ns (readback)
-     - 0.81 ns (readback)
+     - 1.18 ns (configuration)
+     - 0.81 ns (readback, ``u_group0/config_ready``)
 
 The used spares keep their names, with the prefix ``spare_top_``, and
 ``eco/count_off.tsv`` lists them with every pin that the change moved. A
@@ -1574,6 +1574,14 @@ by swapping those views and the masks above.
 Open items
 ----------
 
+* Release 1.2.1's read data of ``CONTROL`` and ``ID`` pass two spare
+  gates of cluster ``c13``, which stand 150 to 260 um from the read
+  multiplexer, and the partitions' readback pins reach the same flops, so
+  the least room of a partition pin budget fell from 1.18 ns to 0.81 ns
+  (readback, above the check's 0.5 ns).
+* Cluster ``c13`` beside the register file has no spare gate left after
+  release 1.2.1, and ``c12`` has six, two of them with outputs shut in
+  by Metal2 wires of nets that also run on Metal5.
 * The top's replay rules are checked outside sign-off by ``make
   replay-rules``, and on the RTL only, because the sign-off command
   refuses a top testbench that reaches inside the design. In the

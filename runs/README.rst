@@ -59,6 +59,9 @@ utilization in ``group_signoff``) and the top's 3024.48 x 3749.76 um
    * - ``release_1_2.rst``
      - release 1.2, both levels rebuilt with release 1.1's function, spare
        cells, decap and the partition budgets in the top's repair
+   * - ``release_1_2_1.rst``
+     - release 1.2.1, ``COUNT_OFF`` in metal from the spare cells of the
+       routed release 1.2 top: trials, spares used, nets rerouted, mask set
    * - ``release.rst``
      - the release runs, one ``make signoff`` from a clean checkout each
    * - ``top_floorplan_redesign.rst``

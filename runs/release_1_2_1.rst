@@ -140,8 +140,8 @@ The change's whole sign-off run, with ``--record`` (50 minutes, DRC
      - +0.089 ns, +0.124 ns
      - +0.088 ns, +0.124 ns
    * - least room of a partition pin budget
-     - 0.81 ns
-     - 0.81 ns
+     - 1.18 ns (configuration)
+     - 0.81 ns (readback)
    * - routed cells, spares among them
      - 50,235, 982
      - 50,235, 965 (17 used as logic)
@@ -169,8 +169,17 @@ path through it are in ``reports/eco_nets.tsv`` (plan, Release 1.2.1).
 What is weaker or unchecked
 ---------------------------
 
-The top's worst setup path, the stage16 twiddle multiplier, lost a few
-ps, because one of its nets (``x_re[5]``) passed over a changed spare pin
+The least room of a partition pin budget fell from 1.18 ns to 0.81 ns,
+on the readback group (``u_group0/config_ready``), whose paths end at the
+read data flops that the change's gates now feed (boundary budget check
+on the changed layout):
+
+.. code-block:: text
+
+   readback       output      5.30      4.49      0.81      1.66  u_group0/config_ready
+   boundary budgets: pass, the top leaves at least 0.50 ns of every partition budget
+
+The top's worst setup path, the stage16 twiddle multiplier, lost 6 ps, because one of its nets (``x_re[5]``) passed over a changed spare pin
 and was routed again. The new register's read-back of bit 1 reaches
 0.688 ns of slew, 0.11 ns below the limit. Cluster ``c13`` has no gate
 left, and ``c12`` has six, two of whose outputs are shut in by wires on

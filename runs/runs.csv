@@ -69,3 +69,6 @@ top_folded_rtl,acq_top,finish,0.520,0.000,0.129,,0,942325,48665,release_1_2
 top_budget_repair,acq_top,finish,0.311,0.000,0.129,,0,968215,50632,release_1_2
 release12_group,acq_group,sign-off,0.348,,0.133,,0,568308,28086,release_1_2
 release12_top,acq_top,sign-off,0.125,,0.126,,0,953768,50235,release_1_2
+eco121_in_place,acq_top_eco,eco route,,,,,0,953768,50235,release_1_2_1
+eco121_first_trial,acq_top_eco,sign-off,-0.104,-0.104,,,,953768,50235,release_1_2_1
+eco121_signoff,acq_top_eco,sign-off,0.119,,0.126,,0,953768,50235,release_1_2_1
