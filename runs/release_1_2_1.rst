@@ -22,14 +22,9 @@ The change is therefore routed in a session in which every other net's
 wiring is fixed special wiring, and only the changed nets' DEF entries
 are spliced into release 1.2's DEF.
 
-In that session two spare outputs had no way in:
-
-.. code-block:: text
-
-   [WARNING DRT-0074] No access point for spare_top_c12_inv0/Y (sg13g2_inv_1).
-   [ERROR DRT-0073] No access point for spare_top_c12_flop0/Q (sg13g2_sdfrbpq_1). 2 pins have none
-
-A Metal2 wire of ``net26515`` runs over ``inv0``'s output and one of
+In that session the router stopped because two spare outputs,
+``spare_top_c12_inv0/Y`` and ``spare_top_c12_flop0/Q``, had no point of
+access (the message is quoted in ``tools/README.rst``). A Metal2 wire of ``net26515`` runs over ``inv0``'s output and one of
 ``net26940`` over ``flop0``'s, and both nets have wire on Metal5, so
 rerouting them would change that mask. The change took the cluster's
 other inverter and flop, whose outputs are free. Nets whose Metal1 or
