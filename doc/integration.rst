@@ -1340,7 +1340,7 @@ Release history
        with spare cells and decap, and the top's repair held to the
        partition pin budgets
    * - 1.2.1
-     - not yet run
+     - ``4533b3d``
      - ``CONTROL.COUNT_OFF`` added to release 1.2's routed top in the
        metal and via layers alone, from its spare cells
 
@@ -1473,9 +1473,9 @@ Release 1.2.1 changes nine masks of release 1.2's top and nothing else
 then the change on its routed top into ``build/eco``, signs it off with
 ``signoff/acq_top_eco.toml`` and writes its views into
 ``build/eco/views``. The partition and its views are those of release
-1.2. The figures below come from the change's build of commit
-``7e8e5ef`` and a sign-off run of its timing, equivalence and frozen
-checks, until the release run of release 1.2.1 replaces them.
+1.2. The figures below come from the release run at commit ``4533b3d``,
+which gave ``SIGNOFF PASS`` on ``acq_top_eco`` (32 passed) and passed
+every project check on the changed top.
 
 .. list-table:: Mask set of release 1.2.1 (``make eco-layers``)
    :header-rows: 1

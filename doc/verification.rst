@@ -1421,9 +1421,10 @@ expected 4d410103`` and ``case ring: case access 155: read of 000c gave
 00000000, expected 00000002``), and with the bit and ``ID`` in place but
 no gating of the counters ``gap``, ``ring`` and ``cross_adc`` fail.
 
-The figures of the patched copy below come from ``make test``'s run of
-the sign-off command on it at commit ``7e8e5ef``, those of release 1.2 from
-its release run.
+The figures of the patched copy below come from the sign-off run of
+``acq_top_eco`` in the release run at commit ``4533b3d`` (the same as
+``make test``'s run at ``7e8e5ef``), those of release 1.2 from its release
+run.
 
 .. list-table:: Figures of the patched copy against release 1.2
    :header-rows: 1

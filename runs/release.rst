@@ -1,6 +1,61 @@
 Release runs
 ============
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 is commit ``4533b3d``. One ``make signoff`` ran from a
+clean checkout of it, with an empty ``build`` folder, in 134 minutes at 8
+threads a stage. It built both levels of release 1.2 to GDS and their
+views, then the change of release 1.2.1 on the routed top into
+``build/eco`` and its views, ran the sign-off command on each of the three
+configurations, whole and one at a time, and the project's checks on the
+final netlists and layouts of release 1.2 and of the change. All three
+gave ``SIGNOFF PASS`` with the lock compared and the sign-off record
+matched, every project check passed, and the run ended ``make signoff:
+PASS``. ``signoff/pending`` is empty. The final DEFs of both levels and of
+the change are the same as those of the builds recorded in
+``release_1_2.rst`` and ``release_1_2_1.rst``. The summary, result lines
+only:
+
+.. code-block:: text
+
+   make signoff: eco
+   eco: 62 pin changes in eco/count_off.tsv
+   eco: 17 spare cells taken into use
+   eco: 60 nets routed again, 10 of them on their own wire
+   eco_splice: 43 nets replaced, 17 added, 49175 kept as they were
+   make signoff: signoff-group
+   SIGNOFF PASS acq_group: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   make signoff: signoff-top
+   SIGNOFF PASS acq_top: 31 passed; not applicable: frozen, rebuilt, faults
+   make signoff: signoff-eco
+   SIGNOFF PASS acq_top_eco: 32 passed; not applicable: rebuilt, faults
+   make signoff: scan-sim
+   SCAN PASS: 8 chains, 1660 shifts
+   SCAN PASS: 10 chains, 7908 shifts
+   flat timing pass func   slow_1p08V_125C_aged  setup 0.089 ns, hold 0.390 ns, 4 partitions
+   replay rules: 24 of 24 runs as expected
+   make signoff: eco-checks
+   flat timing pass func   slow_1p08V_125C_aged  setup 0.088 ns, hold 0.390 ns, 4 partitions
+   flat timing pass func   fast_1p32V_m40C_aged  setup 2.642 ns, hold 0.124 ns, 4 partitions
+   boundary budgets: pass, the top leaves at least 0.50 ns of every partition budget
+   scan chains 1017 1018 1017 1017 1018 1018 1018 1017, 8857 of 8857 scan flops, 8857 test enables on scan_en, 105 spare flops off the chains
+   spares acq_top final: 53 logic and 4 corridor clusters, 965 cells (1.96% of 49270 ...), worst distance 378 um ...: pass
+   spares taken into use, counted as logic: 17 (spare_top_c12_buf0 spare_top_c12_flop1 ...)
+   SCAN PASS: 10 chains, 7908 shifts
+   gds_layers: 24 layers drawn by the top cell, 9 changed: Metal1.drawing Metal2.drawing Via1.drawing Via2.drawing Metal3.drawing Via3.drawing Metal4.drawing Via4.drawing Metal5.drawing
+   gds_layers: held layers unchanged: TopVia1.drawing TopMetal1.drawing TopVia2.drawing TopMetal2.drawing
+   top units: 36 passed, 0 failed
+   compare_abstracts: pass, acq_top as in the reference, antenna figures differ on 178 pins
+   eco-checks: PASS
+   make signoff: PASS
+
+The change's sign-off gave setup +0.119 ns and hold +0.126 ns, 0 cells
+added, removed, resized or moved, 54 nets rerouted, and its DRC took
+2,544 s. Release 1.2's results in the same run are those of its own
+release run below.
+
 Release 1.2
 -----------
 

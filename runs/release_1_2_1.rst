@@ -6,8 +6,10 @@ Counting off) to the routed top of release 1.2 in the metal and via
 layers alone (plan, Release 1.2.1). The figures below are from the
 change's build of commit ``7e8e5ef`` in ``build/eco``, on release 1.2's
 build in ``build/`` (the same files as release 1.2's release run), and
-from the change's whole sign-off run with ``--record``. Release 1.2's
-figures are from its release run at ``f8625c8``.
+from the change's whole sign-off run with ``--record``. The release run
+of commit ``4533b3d`` (``release.rst``) built the same change, DEF for
+DEF, and its sign-off gave the same figures. Release 1.2's figures are
+from its release run at ``f8625c8``.
 
 What failed first
 -----------------

@@ -72,3 +72,4 @@ release12_top,acq_top,sign-off,0.125,,0.126,,0,953768,50235,release_1_2
 eco121_in_place,acq_top_eco,eco route,,,,,0,953768,50235,release_1_2_1
 eco121_first_trial,acq_top_eco,sign-off,-0.104,-0.104,,,,953768,50235,release_1_2_1
 eco121_signoff,acq_top_eco,sign-off,0.119,,0.126,,0,953768,50235,release_1_2_1
+release121_eco,acq_top_eco,sign-off,0.119,,0.126,,0,953768,50235,release
