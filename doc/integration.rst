@@ -1563,7 +1563,7 @@ logic.
      - ``inv0``, ``inv1``, ``nand0``, ``nand1``, ``nor0``, ``nor1``,
        ``a21oi0``, ``o21ai0``, ``mux0``, ``xor0``, ``buf0``
 
-Cluster ``c13`` has only its two flops left, and ``c12`` its second flop
+Cluster ``c13`` has only its two flops left, and ``c12`` one flop
 and six gates, of which ``inv0``'s output and ``flop0``'s output have no
 free way in on Metal2 and would need a neighbour's wire moved. A later
 change near the register file takes the clusters next to these. The
