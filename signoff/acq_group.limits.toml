@@ -47,3 +47,11 @@ max = 0
 [[goal]]
 figure = "die_area_um2"
 max = 1560000
+
+# power on the sustained converter stream of the workload run, which the bench marks with
+# the figures stream_start_ns and stream_end_ns
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "stream_start_ns"
+to_ns = "stream_end_ns"

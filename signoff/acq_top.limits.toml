@@ -78,3 +78,11 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_adc_msps"
 min = 128.0
+
+# power on the sustained converter stream of the workload run, which the bench marks with
+# the figures stream_start_ns and stream_end_ns
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "stream_start_ns"
+to_ns = "stream_end_ns"
