@@ -121,9 +121,16 @@ model:
 test:
 	signoff run signoff/acq_group.toml --only lock,design,bench,coverage,mutants --out build/test/acq_group
 	signoff run signoff/acq_top.toml --only lock,design,bench,coverage,mutants --out build/test/acq_top
-	$(MAKE) --no-print-directory eco-tree ECO_DIR=build/test/eco
-	signoff run signoff/acq_top_eco.toml -D eco=build/test/eco --only lock,design,bench,coverage,mutants --out build/test/acq_top_eco
-	$(MAKE) --no-print-directory eco-units ECO_DIR=build/test/eco
+	$(MAKE) --no-print-directory units
+
+# unit testbenches of the channelizer, the partition's lanes and memories, and the top's FIFO,
+# AHB slave, register file and merger
+.PHONY: units
+units:
+	bash tests/unit/chan_run.sh build/units/chan
+	BUILD=build/units/group_lane sh tests/unit/group_lane_run.sh
+	BUILD=build/units/group_memory sh tests/unit/group_memory_run.sh
+	bash tests/unit/top_run.sh build/units/top
 
 grade-test: grade
 	python3 grade/test_grade.py
@@ -185,20 +192,13 @@ signoff-group signoff-top: signoff-%:
 	signoff run signoff/acq_$*.toml > build/acq_$*/logs/signoff.log 2>&1; status=$$?; tail -n 1 build/acq_$*/logs/signoff.log; \
 	  test $$status -eq 0 && tail -n 1 build/acq_$*/logs/signoff.log | grep -q '^SIGNOFF PASS'
 
-# release 1.2.1 on the routed top of release 1.2, in build/eco
-.PHONY: signoff-eco
-signoff-eco:
-	mkdir -p $(ECO_DIR)/logs
-	signoff run signoff/acq_top_eco.toml -D eco=$(ECO_DIR) > $(ECO_DIR)/logs/signoff.log 2>&1; status=$$?; tail -n 1 $(ECO_DIR)/logs/signoff.log; \
-	  test $$status -eq 0 && tail -n 1 $(ECO_DIR)/logs/signoff.log | grep -q '^SIGNOFF PASS'
-
-# both levels of release 1.2 to GDS and the change of release 1.2.1 on its routed top, the
-# sign-off command on each, then the project's own checks on the final netlists and layouts.
+# both levels to GDS, the sign-off command on each, then the project's own checks on the final
+# netlists and layouts.
 # every step runs even after a failure, and the summary names the failed and missing ones.
-SIGNOFF_BUILD = finish-group synth-top floorplan-top place-top cts-top route-top finish-top views eco eco-views
-SIGNOFF_CHECKS = signoff-group signoff-top signoff-eco xcheck xcheck-netlist scan-sim trunk-group trunk-top gds-cells-group gds-cells-top \
+SIGNOFF_BUILD = finish-group synth-top floorplan-top place-top cts-top route-top finish-top views
+SIGNOFF_CHECKS = signoff-group signoff-top xcheck xcheck-netlist scan-sim trunk-group trunk-top gds-cells-group gds-cells-top \
   clock-slew-group clock-slew-top flat-timing boundary-budgets check-outline-group check-outline-top check-final-group check-final-top \
-  check-spares-final-group check-spares-final-top abstracts-compare replay-rules eco-checks
+  check-spares-final-group check-spares-final-top abstracts-compare replay-rules units
 FINAL_NETLISTS = NETLIST_acq_group=build/acq_group/final.v NETLIST_acq_top=build/acq_top/final.v
 .PHONY: signoff
 signoff:
@@ -218,6 +218,3 @@ signoff:
 
 # hand-off views of both levels
 include flow/views.mk
-
-# release 1.2.1, the change in metal on the routed top of release 1.2
-include flow/eco.mk

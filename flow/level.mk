@@ -31,7 +31,7 @@ VIEW_CORNERS = slow_1p08V_125C_aged fast_1p32V_m40C fast_1p32V_m40C_aged typ_1p2
 REPAIR_CORNERS = slow_1p08V_125C_aged fast_1p32V_m40C fast_1p32V_m40C_aged
 
 DESIGN_JSON = designs/$(LEVEL).json
-# the ECO writes its design description in its first stage, so it may not exist yet when make starts
+# a design description that a stage writes may not exist yet when make starts
 export RTL_FILES ?= $(shell test -f $(DESIGN_JSON) && python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 export SDC_FILE ?= constraints/$(LEVEL)/flow.sdc
 export RESULTS_DIR

@@ -635,17 +635,18 @@ class TopCase:
         for access in result.accesses:
             value = access.data if access.write else access.expected
             unknown = not access.write and (access.dont_care or value is None)
-            lines.append(access.earliest << 64 | access.addr << 48 | int(access.decides) << 46
+            lines.append(access.earliest << 64 | access.addr << 48 | int(access.counts) << 47 | int(access.decides) << 46
                          | int(access.during_replay) << 45 | int(access.before_stream) << 44
                          | int(unknown) << 43 | int(access.error) << 42 | int(access.check) << 41
-                         | int(access.write) << 40 | ((value or 0) & FULL))
+                         | int(access.write) << 40 | int(access.timed) << 39 | ((value or 0) & FULL))
         write_hex(folder, 'ahb.hex', 96, lines)
         write_hex(folder, 'ready.hex', 64, [start << 32 | length for start, length in self.ready])
         packets = [p['frame'] << 80 | p['ignore'] << 72 | p.get('rotation', 0) << 69 | int(p.get('open', False)) << 68
                    | int(p['optional']) << 67 | int(p['stamp']) << 66 | int(p['first']) << 65
                    | int(p['last']) << 64 | p['data'] for p in result.packets]
         write_hex(folder, 'packets.hex', 96, packets)
-        write_hex(folder, 'drops.hex', 32, [r['frame'] << 16 | r['rf'] for r in result.reports if not r['kept']])
+        write_hex(folder, 'drops.hex', 32, [r['frame'] << 16 | int(r['counted'] is None) << 15 | int(r['counted'] is False) << 14
+                                            | r['rf'] for r in result.reports if not r['kept']])
         kept = [r for r in result.reports if r['kept']]
         return dict(name=self.name, frames=result.frames, cycles=int(result.last_estimate),
                     reports=len(kept), replays=sum(r['replay'] is not None for r in result.reports),
@@ -707,9 +708,25 @@ def case_top_gap(rng, addresses, coef):
     # FFT and is dispatched late, just after the candidate of channel 12.
     words = continuous_words(real, imag, gaps={32 * 92 + 10: 100})
     accesses = configuration(coef, top_entries(addresses), {c: HIGH_THRESHOLD for c in range(m.CHANNELS)})
+
+    # Counting is off across the gap, from frame 84 to frame 98. STATUS is cleared first, so that the
+    # break sets STREAM_BREAK again while BREAKS and FRAMES stand still. Each access lies midway
+    # between two dispatches.
+    dispatch = t.dispatch_cycles(words)
+    accesses += between_frames(dispatch, [
+        (80, (m.TOP_STATUS, True, 7)), (81, (m.TOP_STATUS,)), (82, (m.TOP_BREAKS,)), (83, (m.TOP_FRAMES,)),
+        (84, (m.TOP_CONTROL, True, m.CONTROL_COUNT_OFF)), (85, (m.TOP_CONTROL,)), (86, (m.TOP_FRAMES,)),
+        (87, (m.TOP_BREAKS,)), (88, (m.TOP_STATUS,)), (95, (m.TOP_STATUS,)), (96, (m.TOP_BREAKS,)),
+        (97, (m.TOP_FRAMES,)), (98, (m.TOP_CONTROL, True, 0)), (99, (m.TOP_CONTROL,)), (101, (m.TOP_FRAMES,)),
+        (102, (m.TOP_BREAKS,))])
     case = TopCase('gap', words, accesses)
     result = case.run()
     assert reported(result) == [(33, 86)], reported(result)
+    assert result.counted[m.TOP_BREAKS] == [True, False]
+    assert result.counted[m.TOP_FRAMES] == [frame < 85 or frame > 98 for frame in range(result.dispatched)]
+    reads = {(a.addr, a.earliest): a.expected for a in result.accesses if not a.write}
+    assert [value for (addr, _), value in sorted(reads.items(), key=lambda item: item[0][1])
+            if addr == m.TOP_STATUS][:4] == [0, 0, m.STATUS_STREAM_BREAK, m.STATUS_STREAM_BREAK]
     assert [frame for frame in range(85, 100) if result.restart[frame]] == list(range(91, 97))
     assert result.breaks == [2 * (32 * 92 + 10)]
     drops = [(10 * p + d[2], d[1]) for p, g in enumerate(result.groups) for d in g.drops]
@@ -901,6 +918,15 @@ def case_top_ring(rng, addresses, coef):
     dispatch = t.dispatch_cycles(words)
     report_core = int(dispatch[first_peak]) + m.RF_CHANNELS + m.LATENCY
     release = report_core + 2 * t.STALL_MARGIN
+
+    # Counting is off from within the drops, estimated at the report of RF channel 28, until frame
+    # 100. Each read lies midway between two dispatches.
+    counting = between_frames(dispatch, [(70, (m.TOP_REPORT_DROPPED,)), (71, (m.TOP_BREAKS,)), (72, (m.TOP_FRAMES,))])
+    counting.append(timed_access(int(dispatch[first_peak]) + m.LATENCY + 28 + 2, m.TOP_CONTROL, True,
+                                 m.CONTROL_COUNT_OFF, counts=True))
+    counting += between_frames(dispatch, [
+        (80, (m.TOP_CONTROL,)), (81, (m.TOP_FRAMES,)), (86, (m.TOP_FRAMES,)), (87, (m.TOP_BREAKS,)),
+        (100, (m.TOP_CONTROL, True, 0)), (101, (m.TOP_CONTROL,)), (103, (m.TOP_FRAMES,)), (104, (m.TOP_BREAKS,))])
     hold = release + 450
     ready = [(0, release), (hold, int(dispatch[first_peak + held]) - hold)]
 
@@ -914,11 +940,13 @@ def case_top_ring(rng, addresses, coef):
             value -= 1
         thresh[c] = value
 
-    case = TopCase('ring', words, configuration(coef, entries, thresh), ready=ready)
+    case = TopCase('ring', words, configuration(coef, entries, thresh) + counting, ready=ready)
     result = case.run()
     assert reported(result) == sorted(plan), reported(result)
     assert all(r['entry'] == 63 for r in result.reports)
     assert result.report_dropped == m.RF_CHANNELS - m.REPORT_FIFO - 1
+    assert all(flag is None for flag in result.counted[m.TOP_REPORT_DROPPED])
+    assert result.counted[m.TOP_FRAMES] == [frame < 78 or frame > 100 for frame in range(result.dispatched)]
     return case
 
 
@@ -1027,9 +1055,19 @@ def case_top_full_scale(rng, addresses, coef):
 
 def control_write(cycle, value, **flags):
     # the write whose estimated core cycle w comes nearest to the given cycle
+    return timed_access(cycle, m.TOP_CONTROL, True, value, timed=False, **flags)
+
+
+def timed_access(cycle, addr, write=False, data=0, timed=True, **flags):
+    # the access whose estimated core cycle comes nearest to the given cycle
     earliest = min(range(t.core_to_ahb(cycle) - 8, t.core_to_ahb(cycle) + 2),
                    key=lambda a: abs(t.ahb_to_core(a) + t.TAKE_DELAY - cycle))
-    return t.Access(earliest, m.TOP_CONTROL, True, value, **flags)
+    return t.Access(earliest, addr, write, data, timed=timed, **flags)
+
+
+def between_frames(dispatch, plan):
+    # one access midway between the dispatches of frames f and f + 1, for each (f, access) of the plan
+    return [timed_access(int((dispatch[frame] + dispatch[frame + 1]) / 2), *access) for frame, access in plan]
 
 
 def partition_reads(cycle, partitions, registers):

@@ -53,7 +53,7 @@ LOST_MARGIN = 3
 
 class Access:
     def __init__(self, earliest, addr, write=False, data=0, dont_care=False, before_stream=False,
-                 error=False, during_replay=False, decides=False):
+                 error=False, during_replay=False, decides=False, counts=False, timed=False):
         self.earliest = earliest
         self.addr = addr
         self.write = write
@@ -64,6 +64,8 @@ class Access:
         self.error = error
         self.during_replay = during_replay
         self.decides = decides
+        self.counts = counts
+        self.timed = timed
         self.expected = None
 
 
@@ -122,6 +124,7 @@ class TopModel:
         bin_base = m.BIN_BASE_RESET
         control = 0
         self.control_writes = []
+        self.status_clears = []
         requests = [[] for _ in range(m.PARTITIONS)]
         routes = []
         idle_from = 0
@@ -130,6 +133,9 @@ class TopModel:
             idle_from = start + ACCESS_CYCLES
             addr = access.addr
             core_cycle = ahb_to_core(access.earliest)
+            assert not access.timed or start == access.earliest, \
+                'access to 0x%04x at %d waits for the bus until %d' % (addr, access.earliest, start)
+            take = -1 if access.before_stream else core_cycle + TAKE_DELAY
             if m.TOP_COEF <= addr < m.TOP_COEF + 8 * m.BRANCHES:
                 branch, half = (addr - m.TOP_COEF) // 8, (addr - m.TOP_COEF) % 8 // 4
                 if access.write:
@@ -161,8 +167,7 @@ class TopModel:
                 if access.write:
                     assert access.before_stream or start == access.earliest, \
                         'CONTROL write at %d waits for the bus until %d' % (access.earliest, start)
-                    control = access.data & 1
-                    take = -1 if access.before_stream else ahb_to_core(access.earliest) + TAKE_DELAY
+                    control = access.data & (m.CONTROL_REPLAY_OFF | m.CONTROL_COUNT_OFF)
                     self.control_writes.append((take, control, access))
                     routes.append(None)
                 else:
@@ -172,11 +177,13 @@ class TopModel:
                 if addr == m.TOP_BIN_BASE:
                     bin_base = access.data & 0x3F
                     assert access.before_stream or not self.words, 'BIN_BASE changes only before the stream'
+                if addr == m.TOP_STATUS:
+                    self.status_clears.append((take, access.data & 7))
                 routes.append(None)
             elif addr == m.TOP_BIN_BASE:
                 routes.append(('value', bin_base))
             else:
-                routes.append(('top', addr))
+                routes.append(('top', addr, take))
         self.bin_base = bin_base
         return coef, written, requests, routes
 
@@ -227,6 +234,7 @@ class TopModel:
             else:
                 dispatch.append(min(max(int(estimate), dispatch[-1] + m.MIN_SPACING),
                                     dispatch[-1] + m.LATE_SPACING))
+        self.sample_times = samples[:known_samples]
         return restart, dispatch, breaks
 
     def run(self):
@@ -292,35 +300,68 @@ class TopModel:
         result.report_dropped = dropped
         result.packets = self._packets(reports)
 
-        status = 0
-        if len(samples_i):
-            status |= m.STATUS_STREAM_BREAK
-        if dropped:
-            status |= m.STATUS_REPORT_OVERFLOW
-        if self.unknown_from_word is not None:
-            status |= m.STATUS_ADC_OVERFLOW
-        overflow = self.unknown_from_word is not None
-        top_values = {
-            m.TOP_ID: m.ID_VALUE,
-            m.TOP_STATUS: status,
-            m.TOP_ADC_DROPPED: None if overflow else 0,
-            m.TOP_REPORT_DROPPED: dropped,
-            m.TOP_BREAKS: None if overflow else (1 if len(samples_i) else 0) + len(breaks),
-            m.TOP_FRAMES: None if overflow else dispatched,
-            m.TOP_TIME_LO: None,
-            m.TOP_TIME_HI: None,
+        # Counted events by the cycle from which a CONTROL write taken in that cycle decides them: a
+        # drop two cycles after its report, a break one cycle after its first sample reaches the filter,
+        # a frame at its dispatch. Each shows in its counter and STATUS bit two cycles later.
+        marks = [0] + breaks if len(samples_i) else []
+        top_events = {
+            m.TOP_REPORT_DROPPED: [r['cycle'] + 2 for r in reports if not r['kept']],
+            m.TOP_BREAKS: [int(self.sample_times[n]) + 1 for n in marks if n < len(self.sample_times)],
+            m.TOP_FRAMES: list(dispatch),
         }
+        counted = {register: [self._counting(cycle) for cycle in cycles] for register, cycles in top_events.items()}
+        for report in reports:
+            if not report['kept']:
+                report['counted'] = self._counting(report['cycle'] + 2)
+        result.counted = counted
+        overflow = self.unknown_from_word is not None
+
+        def counter(register, take):
+            if take >= 0:
+                assert not any(abs(cycle + 2 - take) < DECISION_MARGIN for cycle in top_events[register]), \
+                    'read of 0x%04x within %d cycles of an event that it counts' % (register, DECISION_MARGIN)
+            shown = [flag for cycle, flag in zip(top_events[register], counted[register]) if cycle + 2 <= take]
+            if None in shown:
+                return None
+            return sum(shown) & (0xFFFFFFFF if register == m.TOP_FRAMES else 0xFFFF)
+
+        def status(take):
+            value = 0
+            for bit, register in ((m.STATUS_REPORT_OVERFLOW, m.TOP_REPORT_DROPPED), (m.STATUS_STREAM_BREAK, m.TOP_BREAKS)):
+                cleared = max([c for c, mask in self.status_clears if mask & bit and c < take], default=-1)
+                for cycle in top_events[register]:
+                    assert abs(cycle + 2 - cleared) >= DECISION_MARGIN or cleared < 0, 'event near a STATUS write'
+                    if cleared < cycle + 2 <= take:
+                        value |= bit
+            if overflow and take >= 0:
+                value |= m.STATUS_ADC_OVERFLOW
+            return value
+
+        def top_value(register, take):
+            if register == m.TOP_ID:
+                return m.ID_VALUE
+            if register == m.TOP_STATUS:
+                return status(take)
+            if register == m.TOP_ADC_DROPPED:
+                return None if overflow else 0
+            if register in (m.TOP_BREAKS, m.TOP_FRAMES) and overflow:
+                return None
+            if register in top_events:
+                return counter(register, take)
+            if register in (m.TOP_TIME_LO, m.TOP_TIME_HI):
+                return None
+            return 0
 
         ends = [r['cycle'] for r in reports] + dispatch
         result.last_estimate = max(ends) if ends else 0
         for access, route in zip(self.accesses, routes):
             if route is None:
                 continue
-            kind, where = route
+            kind, where = route[:2]
             if kind == 'value':
                 access.expected = where
             elif kind == 'top':
-                access.expected = top_values.get(where, 0)
+                access.expected = top_value(where, route[2])
             else:
                 partition, index = where
                 value = groups[partition].reads[index]
@@ -347,13 +388,33 @@ class TopModel:
     def _keep_replay(self, cycle):
         # the decision of a report valid in this cycle: True keeps its replay, False discards it, None is open
         value = 0
+        before = 0
         decided = True
         for take, written, access in self.control_writes:
-            if cycle - take >= 2 + DECISION_MARGIN:
-                value = written
-            elif cycle - take > 2 - DECISION_MARGIN:
-                assert access.decides, 'report %d cycles from a CONTROL write' % (cycle - take)
-                decided = False
+            written &= m.CONTROL_REPLAY_OFF
+            if written != before:
+                if cycle - take >= 2 + DECISION_MARGIN:
+                    value = written
+                elif cycle - take > 2 - DECISION_MARGIN:
+                    assert access.decides, 'report %d cycles from a CONTROL write' % (cycle - take)
+                    decided = False
+            before = written
+        return not value if decided else None
+
+    def _counting(self, cycle):
+        # whether an event decided in this cycle is counted: True, False, or None when open
+        value = 0
+        before = 0
+        decided = True
+        for take, written, access in self.control_writes:
+            written &= m.CONTROL_COUNT_OFF
+            if written != before:
+                if cycle - take >= DECISION_MARGIN:
+                    value = written
+                elif cycle - take > -DECISION_MARGIN:
+                    assert access.counts, 'counted event %d cycles from a CONTROL write' % (cycle - take)
+                    decided = False
+            before = written
         return not value if decided else None
 
     def _exact(self, groups):

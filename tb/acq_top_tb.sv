@@ -19,7 +19,8 @@ module acq_top_tb;
   localparam int POLL_LIMIT = 40;
   localparam int IDLE_CYCLES = 40;
   localparam int TIME_SPACING = 1500;
-  localparam logic [31:0] ID_VALUE = 32'h4D41_0102;
+  localparam logic [31:0] ID_VALUE = 32'h4D41_0104;
+  localparam int HOLD_CYCLES = 20;
   localparam logic [31:0] BIN_BASE_RESET = 32'd45;
 
   localparam bit [2:0] CORE = 3'b001;
@@ -220,6 +221,16 @@ module acq_top_tb;
   int drop_count = 0;
   int drop_frame [MAX_PACKETS];
   int drop_channel [MAX_PACKETS];
+  bit drop_open [MAX_PACKETS];
+  bit drop_uncounted [MAX_PACKETS];
+
+  // the CONTROL writes that switch COUNT_OFF within the drops of one frame
+  int count_switches = 0;
+  int count_start [16];
+  int count_end [16];
+  logic count_old [16];
+  logic count_new [16];
+  logic count_value = 1'b0;
 
   // relative mode: counters and report numbers continue from a baseline
   bit relative = 1'b0;
@@ -337,6 +348,8 @@ module acq_top_tb;
     for (int i = 0; i < drop_count; i++) begin
       drop_frame[i] = int'(drop_lines[i][31:16]);
       drop_channel[i] = int'(drop_lines[i][5:0]);
+      drop_open[i] = drop_lines[i][15];
+      drop_uncounted[i] = drop_lines[i][14];
       if (i > 0 && drop_frame[i] < drop_frame[i - 1])
         fail($sformatf("%s: line %0d is not in frame order", path, i));
     end
@@ -926,7 +939,15 @@ module acq_top_tb;
         decide_new[decide_count] = request.wdata[0];
         decide_count = decide_count + 1;
       end
+      if (entry[47] && count_switches < 16) begin
+        count_start[count_switches] = result.core_start;
+        count_end[count_switches] = result.core_end;
+        count_old[count_switches] = count_value;
+        count_new[count_switches] = request.wdata[1];
+        count_switches = count_switches + 1;
+      end
       control_value = request.wdata[0];
+      count_value = request.wdata[1];
     end
     if (access_unchecked) begin
       access_unchecked = 1'b0;
@@ -987,6 +1008,11 @@ module acq_top_tb;
     request.size = size;
     request.trans = trans;
     request.at_release = at_release;
+
+    // a case access with [39] set must find the bus free, so own accesses wait while one is due
+    while (ahb_active && ahb_rst_n && access_index < access_count && accesses[access_index][39] &&
+           ahb_edge + HOLD_CYCLES - ahb_origin >= longint'(accesses[access_index][95:64]))
+      @(posedge ahb_clk);
     ticket = own_issued;
     own_issued = own_issued + 1;
     own_pending.push_back(request);
@@ -1117,6 +1143,9 @@ module acq_top_tb;
     int frame;
     int rise;
     int settled;
+    int expected;
+    int open_drops;
+    int open_frames;
     logic [31:0] value;
     logic [31:0] base;
     logic [63:0] from;
@@ -1125,11 +1154,19 @@ module acq_top_tb;
     wait (adc_active);
     wait (word_index > 0 || !adc_active);
     first = 0;
+    open_frames = 0;
     while (first < drop_count && !polls_stop && !finished) begin
       frame = drop_frame[first];
       size = 0;
-      while (first + size < drop_count && drop_frame[first + size] == frame)
+      expected = 0;
+      open_drops = 0;
+      while (first + size < drop_count && drop_frame[first + size] == frame) begin
+        if (drop_open[first + size])
+          open_drops = open_drops + 1;
+        else if (!drop_uncounted[first + size])
+          expected = expected + 1;
         size = size + 1;
+      end
 
       // the drops come some 150 cycles after the frame is dispatched, so close in from two frames ahead
       read_value(A_FRAMES, value, "drop poll");
@@ -1156,19 +1193,26 @@ module acq_top_tb;
         read_time(to, 1'b0, "drop poll");
         add_poll(1, frame, from, to, int'(value[1]));
         from = to;
-        if (rise >= size)
+        // where a CONTROL write decides the counting of some drops, the count settles after that write
+        if (open_drops > 0 ? count_switches > open_frames : rise >= expected)
           settled = settled + 1;
       end
       read_time(to, 1'b1, "drop poll");
-      if (rise != size)
-        fail($sformatf("frame %0d: REPORT_DROPPED rose by %0d, expected %0d drops", frame, rise, size));
+      if (open_drops == 0 && rise != expected)
+        fail($sformatf("frame %0d: REPORT_DROPPED rose by %0d, expected %0d of its %0d drops", frame, rise, expected,
+                       size));
+      if (open_drops > 0)
+        open_frames = open_frames + 1;
       first = first + size;
     end
     polling = 1'b0;
   endtask
 
-  // a read taken in the cycle in which the counter reads c returns every drop with c >= t + 4, where t is
-  // the timestamp that the report would have carried. Reports of one frame are stamped k2 - k1 apart.
+  // a read taken in the cycle in which the counter reads c returns every counted drop with c >= t + 4, where t
+  // is the timestamp that the report would have carried. Reports of one frame are stamped k2 - k1 apart. Where
+  // a CONTROL write decides the counting of some drops, those in report_valid order must show the value before
+  // the write and then the written one, and the first with the written value puts the write's cycle w at most
+  // two cycles after its timestamp.
   task automatic check_drops();
     int first;
     int size;
@@ -1180,8 +1224,23 @@ module acq_top_tb;
     longint latest;
     longint due;
     int polls;
+    int open_frames;
+    int open_drops;
+    int exact_counted;
+    int final_rise;
+    int open_counted;
+    int index;
+    int first_new;
+    int last_old;
+    int w_low;
+    int w_high;
+    int taken_low;
+    int taken_high;
+    bit counted [MAX_PACKETS];
+    string pattern;
 
     first = 0;
+    open_frames = 0;
     while (first < drop_count) begin
       frame = drop_frame[first];
       size = 0;
@@ -1206,6 +1265,61 @@ module acq_top_tb;
           latest = due;
       end
 
+      // counted drops: by their flags, and where open, by the count that the polls settled on
+      open_drops = 0;
+      exact_counted = 0;
+      final_rise = -1;
+      for (int j = first; j < first + size; j++) begin
+        counted[j] = !drop_open[j] && !drop_uncounted[j];
+        if (drop_open[j])
+          open_drops = open_drops + 1;
+        if (counted[j])
+          exact_counted = exact_counted + 1;
+      end
+      for (int p = 0; p < poll_count; p++)
+        if (poll_frame[p] == frame && poll_kind[p] == 0)
+          final_rise = poll_value[p];
+      if (open_drops > 0) begin
+        if (open_frames >= count_switches) begin
+          fail($sformatf("frame %0d: %0d drops whose counting no CONTROL write decided", frame, open_drops));
+          first = first + size;
+          continue;
+        end
+        open_counted = final_rise - exact_counted;
+        if (open_counted <= 0 || open_counted >= open_drops) begin
+          fail($sformatf("frame %0d: %0d of the %0d drops near the COUNT_OFF write counted, not the old value and then the new",
+                         frame, open_counted, open_drops));
+          open_frames = open_frames + 1;
+          first = first + size;
+          continue;
+        end
+        index = 0;
+        first_new = -1;
+        last_old = -1;
+        pattern = "";
+        for (int j = first; j < first + size; j++) begin
+          if (!drop_open[j])
+            continue;
+          counted[j] = count_old[open_frames] ? index >= open_drops - open_counted : index < open_counted;
+          if ((counted[j] == !count_new[open_frames]) && first_new < 0)
+            first_new = j;
+          if (first_new < 0)
+            last_old = j;
+          pattern = {pattern, counted[j] ? "1" : "0"};
+          index = index + 1;
+        end
+        w_high = stamp_of(frame, drop_channel[first_new]) + 2;
+        w_low = last_old < 0 ? w_high : stamp_of(frame, drop_channel[last_old]) + 3;
+        taken_low = count_start[open_frames] + int'(offset_low) - 1;
+        taken_high = count_end[open_frames] + int'(offset_high) + 1;
+        $display("counting of frame %0d: %s by drop, COUNT_OFF %0d from RF channel %0d, w at count %0d to %0d, the write taken at count %0d to %0d",
+                 frame, pattern, count_new[open_frames], drop_channel[first_new], w_low, w_high, taken_low, taken_high);
+        if (w_high < taken_low || w_low > taken_high)
+          fail($sformatf("frame %0d: COUNT_OFF %0d from the drop of RF channel %0d puts w at count %0d to %0d, outside the write's access (%0d to %0d)",
+                         frame, count_new[open_frames], drop_channel[first_new], w_low, w_high, taken_low, taken_high));
+        open_frames = open_frames + 1;
+      end
+
       polls = 0;
       for (int p = 0; p < poll_count; p++) begin
         if (poll_frame[p] != frame)
@@ -1221,9 +1335,9 @@ module acq_top_tb;
         high = 0;
         for (int j = first; j < first + size; j++) begin
           due = longint'(stamp_value[reference]) + drop_channel[j] - stamp_channel[reference] + 4;
-          if (due <= poll_from[p] + 1)
+          if (due <= poll_from[p] + 1 && (counted[j] || poll_kind[p] == 1))
             low = low + 1;
-          if (due <= poll_to[p] - 1)
+          if (due <= poll_to[p] - 1 && (counted[j] || poll_kind[p] == 1))
             high = high + 1;
         end
         if (poll_kind[p] == 0 && (poll_value[p] < low || poll_value[p] > high))
@@ -1312,6 +1426,8 @@ module acq_top_tb;
     rotation_count = 0;
     decide_count = 0;
     control_value = 1'b0;
+    count_switches = 0;
+    count_value = 1'b0;
     polling = drop_count > 0;
     if (drop_count > 0)
       fork
@@ -1712,10 +1828,10 @@ module acq_top_tb;
     finish_case();
 
     // CONTROL is core-domain state, which an AHB reset leaves
-    expect_write(A_CONTROL, 32'd1, "before AHB reset");
+    expect_write(A_CONTROL, 32'd3, "before AHB reset");
     assert_resets(AHB);
     release_with_access(AHB, RESET_MIN_NS, 1'b0);
-    expect_read(A_CONTROL, 32'd1, "CONTROL after AHB reset");
+    expect_read(A_CONTROL, 32'd3, "CONTROL after AHB reset");
   endtask
 
   // a reset in each cycle of an AHB access; the access in flight may or may not take effect
@@ -1795,6 +1911,8 @@ module acq_top_tb;
     logic [31:0] dropped_before;
     logic [31:0] dropped;
     logic [31:0] frames_before;
+    logic [31:0] breaks_before;
+    logic [31:0] value;
     longint presented;
     longint in_reset;
     longint after_short;
@@ -1802,11 +1920,22 @@ module acq_top_tb;
     longint counted;
     real asserted_ns;
     string what;
+    bit counting_off;
 
+    // at even positions COUNT_OFF is 1: frames and breaks go uncounted through a converter reset, while
+    // ADC_DROPPED still counts, and a core reset clears the bit
+    counting_off = position % 2 == 0;
     if (domain == CORE)
       what = $sformatf("core reset at position %0d", position);
     else
       what = $sformatf("converter reset at position %0d", position);
+    if (counting_off) begin
+      what = {what, " with COUNT_OFF"};
+      expect_write(A_CONTROL, 32'h2, what);
+      expect_read(A_CONTROL, 32'h2, what);
+      expect_write(A_STATUS, 32'h7, what);
+      read_value(A_BREAKS, breaks_before, what);
+    end
     read_value(A_ADC_DROPPED, dropped_before, what);
     in_reset = words_in_core_reset;
     presented = words_presented;
@@ -1823,12 +1952,22 @@ module acq_top_tb;
       stream_at_release = 3 + SECOND_FRAME_WORDS - 1;
       release_with_read(ADC, remaining_ns(asserted_ns), 1'b0, A_FRAMES, 1'b0, frames_before, what);
       wait (stream_left == 0 && stream_at_release == 0);
-      expect_frames(frames_before + 1, what);
+      expect_frames(frames_before + (counting_off ? 0 : 1), what);
       stream_words(1);
-      expect_frames(frames_before + 2, what);
+      expect_frames(frames_before + (counting_off ? 0 : 2), what);
       read_value(A_ADC_DROPPED, dropped, what);
       if (dropped != 1)
         fail($sformatf("%s: ADC_DROPPED reads %0d, expected the one word of the third edge", what, dropped));
+      if (counting_off) begin
+        expect_read(A_BREAKS, breaks_before, what);
+        read_value(A_STATUS, value, what);
+        if (!value[2])
+          fail($sformatf("%s: STATUS.STREAM_BREAK not set by the break of the converter reset", what));
+        expect_write(A_CONTROL, 32'h0, what);
+        read_value(A_FRAMES, value, what);
+        stream_words(64 / 2);
+        expect_frames(value + 1, {what, " cleared"});
+      end
       return;
     end
 
@@ -1945,12 +2084,16 @@ module acq_top_tb;
     end
     expect_read(A_BIN_BASE, BIN_BASE_RESET, "BIN_BASE after IDLE and BUSY");
 
-    // CONTROL keeps bit 0 alone, and refused or idle transfers leave it
+    // CONTROL keeps bits 1 and 0 alone, and refused or idle transfers leave them
     expect_write(A_CONTROL, 32'hFFFF_FFFF, "CONTROL");
-    expect_read(A_CONTROL, 32'd1, "CONTROL after all ones");
+    expect_read(A_CONTROL, 32'd3, "CONTROL after all ones");
     expect_write(A_CONTROL, 32'hFFFF_FFFE, "CONTROL");
-    expect_read(A_CONTROL, 32'd0, "CONTROL after all ones but bit 0");
-    expect_write(A_CONTROL, 32'h0000_0001, "CONTROL");
+    expect_read(A_CONTROL, 32'd2, "CONTROL after all ones but bit 0");
+    expect_write(A_CONTROL, 32'hFFFF_FFFD, "CONTROL");
+    expect_read(A_CONTROL, 32'd1, "CONTROL after all ones but bit 1");
+    expect_write(A_CONTROL, 32'hFFFF_FFFC, "CONTROL");
+    expect_read(A_CONTROL, 32'd0, "CONTROL after all ones but bits 1 and 0");
+    expect_write(A_CONTROL, 32'h0000_0003, "CONTROL");
     for (int size = 0; size < 2; size++) begin
       ahb_own(A_CONTROL, 1'b1, 32'd0, 3'(size), 2'b10, 1'b0, result);
       if (!result.error)
@@ -1961,7 +2104,7 @@ module acq_top_tb;
       fail("misaligned CONTROL write ended OKAY");
     for (int trans = 0; trans < 2; trans++)
       ahb_own(A_CONTROL, 1'b1, 32'd0, 3'd2, 2'(trans), 1'b0, result);
-    expect_read(A_CONTROL, 32'd1, "CONTROL after refused, IDLE and BUSY writes");
+    expect_read(A_CONTROL, 32'd3, "CONTROL after refused, IDLE and BUSY writes");
 
     // unmapped addresses
     foreach (UNMAPPED[i]) begin

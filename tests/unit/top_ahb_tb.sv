@@ -533,7 +533,7 @@ module top_ahb_tb;
         if (t.write)
           bin_model = value[5:0];
       end else if (t.addr == 16'h0000) begin
-        expected.push_back(32'h4D410102);
+        expected.push_back(32'h4D410104);
       end else begin
         expected.push_back(32'd0);
       end
@@ -607,7 +607,7 @@ module top_ahb_tb;
 
     // identification and reset values
     if (verbose) $display("%0t: identification and reset values", $realtime);
-    expect_read(16'h0000, 32'h4D410102, "ID");
+    expect_read(16'h0000, 32'h4D410104, "ID");
     expect_read(16'h0004, 32'd0, "STATUS after reset");
     expect_read(16'h0008, 32'd45, "BIN_BASE after reset");
     expect_read(16'h000C, 32'd0, "CONTROL after reset");
@@ -632,7 +632,7 @@ module top_ahb_tb;
     write_word(16'h0000, 32'hFFFFFFFF);
     write_word(16'h0600, 32'hFFFFFFFF);
     write_word(16'h2400, 32'hFFFFFFFF);
-    expect_read(16'h0000, 32'h4D410102, "ID after a write");
+    expect_read(16'h0000, 32'h4D410104, "ID after a write");
     expect_read(16'h0008, 32'd45, "BIN_BASE after unmapped writes");
     check(coef_requests == coef_before, "unmapped writes reach no coefficient");
     for (int p = 0; p < 4; p++)
@@ -644,13 +644,15 @@ module top_ahb_tb;
     check(bin_base == 6'd7, "bin_base output");
     write_word(16'h0008, 32'd45);
 
-    // replay switch
+    // replay and counting switches
     write_word(16'h000C, 32'hFFFFFFFF);
-    expect_read(16'h000C, 32'd1, "CONTROL keeps [0]");
+    expect_read(16'h000C, 32'd3, "CONTROL keeps [1:0]");
     check(replay_off, "replay_off output set");
     write_word(16'h000C, 32'hFFFFFFFE);
-    expect_read(16'h000C, 32'd0, "CONTROL cleared");
+    expect_read(16'h000C, 32'd2, "CONTROL keeps [1] alone");
     check(!replay_off, "replay_off output cleared");
+    write_word(16'h000C, 32'hFFFFFFFC);
+    expect_read(16'h000C, 32'd0, "CONTROL cleared");
 
     // counters
     pulse(FRAME, 37);

@@ -273,7 +273,7 @@ module top_merge_tb;
     access_valid = 1'b1;
     access_write = 1'b1;
     access_addr = 14'h0003;
-    access_wdata = {31'h7FFFFFFF, value};
+    access_wdata = {30'h3FFFFFFF, 1'b0, value};
     #1;
     check(regs.start, "register file takes the CONTROL write at once");
     taken = cycle;

@@ -22,10 +22,11 @@ build fifo_random top_fifo_tb tests/sim/random_sync/sync_2ff.v rtl/common/reset_
 build ahb top_ahb_tb rtl/common/sync_2ff.v rtl/common/reset_sync.v rtl/top/acq_ahb.v rtl/top/acq_regs.v tests/unit/top_ahb_tb.sv
 build ahb_random top_ahb_tb tests/sim/random_sync/sync_2ff.v rtl/common/reset_sync.v rtl/top/acq_ahb.v rtl/top/acq_regs.v tests/unit/top_ahb_tb.sv
 build merge top_merge_tb rtl/common/reset_sync.v rtl/top/acq_regs.v rtl/top/acq_merge.v tests/unit/top_merge_tb.sv
+build regs top_regs_tb rtl/common/reset_sync.v rtl/top/acq_regs.v tests/unit/top_regs_tb.sv
 
 passed=0
 failed=0
-for name in fifo fifo_random ahb ahb_random merge; do
+for name in fifo fifo_random ahb ahb_random merge regs; do
   for seed in $seeds; do
     log="$out/$name.$seed.log"
     if "$out/$name/bench" +verilator+rand+reset+2 "+verilator+seed+$seed" > "$log" 2>&1; then

@@ -1,150 +1,0 @@
-include = "signoff/acq_top.limits.toml"
-name = "acq_top_eco"
-design = "$eco/acq_top_eco.json"
-
-# the change's build folder, which holds the patched tree, its synthesis and the changed layout
-[vars]
-eco = "build/eco"
-partition_views = "build/views/acq_group"
-
-[files]
-synth = "$eco/synth.v"
-def = "$eco/final.def"
-gds = "$eco/final.gds"
-
-# release 1.2.1 changes only metal and vias of the routed release 1.2 top. the layers below are
-# those that the change leaves alone, and the list of exceptions stays empty: a difference in a
-# base layer is a fault of the change.
-[frozen]
-start = "build/acq_top/final.def"
-keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "release 1.2.1 adds CONTROL.COUNT_OFF from spare cells of release 1.2's top, by moving pins between nets in the metal and via layers alone"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/acq_top/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/acq_top/shift.sdc"]
-
-# aged corners read the graded Liberty that grade/make_grade.py writes
-[[corner]]
-name = "slow_1p08V_125C_aged"
-lib = "build/grade/sg13g2_stdcell_slow_1p08V_125C_aged.lib"
-
-[[corner]]
-name = "fast_1p32V_m40C_aged"
-lib = "build/grade/sg13g2_stdcell_fast_1p32V_m40C_aged.lib"
-
-# the kit has no -40 C view of its SRAMs, so the -55 C view serves both fast corners
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-lib = { slow_1p08V_125C_aged = "build/grade/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C_aged.lib", fast_1p32V_m40C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib", fast_1p32V_m40C_aged = "build/grade/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m40C_aged.lib", typ_1p20V_25C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib" }
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-lib = { slow_1p08V_125C_aged = "build/grade/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C_aged.lib", fast_1p32V_m40C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib", fast_1p32V_m40C_aged = "build/grade/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m40C_aged.lib", typ_1p20V_25C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib" }
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
-lib = { slow_1p08V_125C_aged = "build/grade/RM_IHPSG13_1P_256x16_c2_bm_bist_slow_1p08V_125C_aged.lib", fast_1p32V_m40C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_fast_1p32V_m55C.lib", fast_1p32V_m40C_aged = "build/grade/RM_IHPSG13_1P_256x16_c2_bm_bist_fast_1p32V_m40C_aged.lib", typ_1p20V_25C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_typ_1p20V_25C.lib" }
-
-# the hardened partition, with a timing view written for each corner in a session of its own
-[[macro]]
-name = "acq_group"
-lef = "$partition_views/acq_group.lef"
-gds = "$partition_views/acq_group.gds"
-lib = { slow_1p08V_125C_aged = "$partition_views/acq_group_slow_1p08V_125C_aged.lib", fast_1p32V_m40C = "$partition_views/acq_group_fast_1p32V_m40C.lib", fast_1p32V_m40C_aged = "$partition_views/acq_group_fast_1p32V_m40C_aged.lib", typ_1p20V_25C = "$partition_views/acq_group_typ_1p20V_25C.lib" }
-
-# scan ports in functional operation, a quarter of the period of each chain's clock as in shift
-[[timing.port]]
-name = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
-modes = ["func"]
-input_pct = [0.0, 25.0]
-output_pct = [0.0, 25.0]
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "adc_rst_n", "ahb_rst_n"]
-modes = ["func"]
-reason = "each is asserted asynchronously and released through the two-stage synchronizer of its own domain"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "adc_rst_n", "ahb_rst_n"]
-modes = ["shift"]
-reason = "with test_mode at 1 each reset bypasses its synchronizer, and the tester holds it inactive while shifting"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_adc.write_gray", "u_adc.dropped_gray", "u_adc.overflow_toggle"]
-reason = "Gray write pointer, Gray drop count and overflow toggle of the converter side, each through sync_2ff into core_clk"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_adc.read_gray"]
-reason = "Gray read pointer of the core side through sync_2ff into adc_clk"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ahb.request"]
-reason = "request level of the AHB handshake through sync_2ff into core_clk"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ahb.core_state"]
-reason = "two-bit Gray-coded state of the handshake's core side, which changes one bit a step, through sync_2ff into ahb_clk"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_rst_core.stage2", "u_rst_adc.stage2"]
-reason = "a synchronized reset carried into another domain through sync_2ff and applied there as a synchronous clear"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_adc.store"]
-reason = "FIFO words, written a cycle before the write pointer that covers them moves and read only below the synchronized write pointer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ahb.hold_addr", "u_ahb.hold_write", "u_ahb.hold_wdata"]
-reason = "request fields, held from the rise of the request until the acknowledge and taken when the synchronized request rises"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ahb.answer"]
-reason = "read data, held while the acknowledge is up and taken when the synchronized acknowledge rises"
-
-[[inserted]]
-hold = { scan_en = 0, "u_group*/scan_in*" = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after the first placement; each partition's chain inputs are then fed from the top's own chain segments"
-
-[[allow]]
-what = "unread_input"
-names = ["ahb_htrans[0]"]
-reason = "the slave treats SEQ and NONSEQ alike and IDLE and BUSY alike, so only bit 1 of HTRANS is read"
-
-# the change's own targets (plan, Release 1.2.1, Targets)
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 60
