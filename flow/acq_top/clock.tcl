@@ -121,10 +121,15 @@ set_propagated_clock [all_clocks]
 
 # repair after the tree
 estimate_parasitics -placement
+file delete $reports/cts_unit_end.tsv
+write_unit_worst_end $reports/cts_unit_end.tsv cts_before_repair $::env(WATCH_UNIT)
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$::env(SETUP_REPAIR_FLAGS)
+write_unit_worst_end $reports/cts_unit_end.tsv cts_after_setup_repair $::env(WATCH_UNIT)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
+estimate_parasitics -placement
+write_unit_worst_end $reports/cts_unit_end.tsv cts_after_hold_repair $::env(WATCH_UNIT)
 check_placement -verbose -report_file_name $reports/cts_check_placement.rpt
 
 # clock trunk rule

@@ -118,7 +118,12 @@ export CTS_MAX_SKEW = 0.15
 export CLOCK_TREE_PINS = sg13g2_buf_*:A sg13g2_inv_*:A sg13g2_slgcp_1:CLK sg13g2_antennanp:A
 export CLOCK_TRUNK_LOADS = sg13g2_buf_*:A sg13g2_inv_*:A sg13g2_antennanp:A $(BLOCK_NAME):$(CLOCK_PORT)
 export CLOCK_TRUNK_LAYERS = Metal4-Metal5
-export SETUP_SLACK_MARGIN = 0.0
+# core_clk repair after the tree keeps this much setup slack in hand and sizes no cell down: in
+# release 1.2 the repair's down-sizing took the stage16 twiddle multiplier from +0.63 to +0.125 ns
+export SETUP_SLACK_MARGIN = 0.30
+export SETUP_REPAIR_FLAGS = -skip_size_down
+# registers whose worst setup end each repair stage reports
+export WATCH_UNIT = u_chan.u_fft.u_stage16.g_twiddle.u_multiplier.*
 export HOLD_SLACK_MARGIN = 0.10
 export PORT_BUFFER = sg13g2_buf_4
 

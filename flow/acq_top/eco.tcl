@@ -36,6 +36,8 @@ puts "eco: $opened unread macro outputs left open"
 extract_routed $results/eco_before.spef
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_before_limits.rpt
 write_metrics $reports/eco_before_metrics.tsv
+file delete $reports/eco_unit_end.tsv
+write_unit_worst_end $reports/eco_unit_end.tsv eco_before $::env(WATCH_UNIT)
 
 # cells before the edits, to find the nets whose wires must go
 proc cell_places {} {
@@ -169,3 +171,4 @@ write_db $results/eco.odb
 extract_routed $results/eco_after.spef
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_after_limits.rpt
 write_metrics $reports/eco_metrics.tsv
+write_unit_worst_end $reports/eco_unit_end.tsv eco_after $::env(WATCH_UNIT)

@@ -297,6 +297,8 @@ report_design_area
 write_metrics $reports/place_metrics.tsv
 write_worst_paths $reports/place_worst_paths.tsv 30
 write_worst_paths $reports/place_worst_register_paths.tsv 30 -from [all_registers] -to [all_registers]
+file delete $reports/place_unit_end.tsv
+write_unit_worst_end $reports/place_unit_end.tsv place $::env(WATCH_UNIT)
 
 write_db $results/place.odb
 write_def $results/placed.def

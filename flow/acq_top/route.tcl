@@ -46,13 +46,17 @@ global_route -congestion_report_file $reports/congestion.rpt
 
 # repair on routed wires
 estimate_parasitics -global_routing
+file delete $reports/grt_unit_end.tsv
+write_unit_worst_end $reports/grt_unit_end.tsv grt_before_repair $::env(WATCH_UNIT)
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$::env(SETUP_REPAIR_FLAGS)
+write_unit_worst_end $reports/grt_unit_end.tsv grt_after_setup_repair $::env(WATCH_UNIT)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
+write_unit_worst_end $reports/grt_unit_end.tsv grt_after_hold_repair $::env(WATCH_UNIT)
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} -digits 3 > $reports/grt_setup.rpt
 write_metrics $reports/grt_metrics.tsv
 write_worst_paths $reports/grt_worst_paths.tsv 30

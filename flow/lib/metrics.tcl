@@ -55,3 +55,37 @@ proc write_worst_paths {file count args} {
   }
   close $channel
 }
+
+# the worst setup end among the registers of one unit, so that a loss shows at the stage that
+# made it: stage, slack, startpoint and endpoint, appended to the file
+proc write_unit_worst_end {file stage pattern} {
+  set members {}
+  foreach cell [get_cells -quiet $pattern] {
+    dict set members [get_full_name $cell] 1
+  }
+  set registers {}
+  foreach cell [all_registers -cells] {
+    if {[dict exists $members [get_full_name $cell]]} {
+      lappend registers $cell
+    }
+  }
+  if {[llength $registers] == 0} {
+    error "write_unit_worst_end: no register matches $pattern"
+  }
+  set path_end [lindex [find_timing_paths -path_delay max -to $registers -group_path_count 1 -endpoint_path_count 1] 0]
+  if {$path_end eq ""} {
+    error "write_unit_worst_end: no timed path ends in $pattern"
+  }
+  set path [$path_end path]
+  set slack [format %.3f [expr {[$path_end slack] * 1e9}]]
+  set start [get_full_name [[$path start_path] pin]]
+  set end [get_full_name [$path pin]]
+  set new [expr {![file exists $file]}]
+  set channel [open $file a]
+  if {$new} {
+    puts $channel "stage\tslack_ns\tstart\tend"
+  }
+  puts $channel "$stage\t$slack\t$start\t$end"
+  close $channel
+  puts "unit worst end: $stage $slack ns $start -> $end"
+}
