@@ -43,6 +43,7 @@
     ],
     "seconds": 10,
     "plusargs": [
+      "+test=workload",
       "+test=reports",
       "+test=replay",
       "+test=restart",

@@ -35,12 +35,106 @@ The netlists are ``NETLIST_acq_group`` and ``NETLIST_acq_top`` in
 partition's netlist is linked into each ``u_groupN`` and the top is
 simulated flat.
 
+Partition testbench
+-------------------
+
+The partition bench ``tb/acq_group_tb.sv`` drives the frames,
+configuration requests and ``replay_ready`` windows of the partition
+cases (Test cases). It checks the cycle and data of every
+report, the cycle and fields of every replay byte taken, the data of
+every configuration read and the completion time of every request. It
+also requires that the report latency is the same for every report
+(``FIGURE report_latency``, 150 cycles), that a waiting replay byte stays
+unchanged, that every replay has 256 bytes framed by ``replay_first`` and
+``replay_last``, and that no output is active in reset, and it holds the
+replay rules below. Each case starts after a core reset of 250 ns, the
+specification's minimum, the first of a run with random inputs during
+the reset, and a request meets the first edge after each release. The sign-off command runs the bench
+in Verilator with the runs that ``designs/acq_group.json`` lists, on the
+RTL and on the netlists.
+
+.. list-table:: Runs of the partition bench
+   :header-rows: 1
+
+   * - Run
+     - Cases
+     - Checks beyond the cases' reports, replays and reads
+   * - ``workload``
+     - ``workload``
+     - the power window: ``FIGURE stream_start_ns`` and
+       ``FIGURE stream_end_ns`` at the edges that take the first and the
+       last sample of the stream
+   * - ``reports``
+     - ``reports``, ``mask_bit0``
+     - none
+   * - ``replay``
+     - ``stall``, ``skip``
+     - none
+   * - ``restart``
+     - ``gap``, ``late``
+     - none
+   * - ``list``
+     - ``disabled``, ``live_list``
+     - none
+   * - ``lanes``
+     - ``refill``, ``noise``
+     - none
+   * - ``reset``
+     - ``reports``, ``stall`` and ``noise``, each cut by a reset, then
+       ``gap`` and ``late``
+     - a core reset in the middle of the first replay of ``reports``
+       and of ``stall`` and while candidates of ``noise`` wait, a reset
+       of 1,000 ns before ``gap``, and ``late`` with ``test_mode`` at 1,
+       where even the first request ends in one cycle
+
+The ``workload`` run carries one partition's share of the top workload.
+Its case holds the top workload's eleven packets four times, once in
+every 120 frames, in a stream of 480 frames that the channelizer model
+turns into partition 3's samples. The frames come 68 or 69 cycles apart,
+as the top dispatches a stream at 128 MS/s, and the partition reports
+three times in each 120 frames, which is the rate of the top workload.
+``replay_ready`` follows a merger that serves the reports and replays of
+all four partitions (Test cases, the ``workload`` case).
+Each replay therefore waits behind packets of the other partitions, 68,
+761 and 508 cycles from its offer in each period, 122 samples are lost,
+and the nine replays after the first period carry ``replay_lost``. Both
+levels' limits measure power over the window between the two figures of
+their ``workload`` run (``[power]``, ``from_ns`` and ``to_ns``).
+
+.. list-table:: Workload windows, ``signoff run --only lock,design,bench`` on the working tree
+   :header-rows: 1
+
+   * - Bench
+     - ``stream_start_ns``
+     - ``stream_end_ns``
+     - Window
+     - Traffic
+   * - partition
+     - 8,053.740
+     - 247,593.420
+     - 239.54 us, 480 frames
+     - 12 reports and 12 replays, the last two of which end after the
+       window
+   * - top
+     - 41,384.113
+     - 101,368.488
+     - 59.98 us, 3,840 converter words
+     - 11 reports and 11 replays
+
+In those runs the partition's ``workload`` run took 0.26 s and its seven
+runs 1.74 s together (``rtl_simulation_s``). The ``workload`` run also
+passed on the synthesized and final netlists from all four starts of the
+sign-off command's ``gatesim`` check, in 1.7 s on the final netlist. The
+top's ``workload`` run took 1.8 s, and its twelve runs 47.9 s together
+with routing jobs loading the machine, against 38.8 s in an earlier run
+of the bench without the two figure lines, which print once at the end.
+
 Top testbench
 -------------
 
 The top bench ``tb/acq_top_tb.sv`` checks every packet on the stream and
 every register read against the cases that the reference model writes
-(``tests/cases/README.rst``). The sign-off command runs it in Verilator
+(Test cases). The sign-off command runs it in Verilator
 with the runs that ``designs/acq_top.json`` lists, and each run also
 passes in the simulator. Run one after another in Verilator they take
 about 29 s, and the three sign-off runs below measured 36.6 to 38.9 s
@@ -55,7 +149,11 @@ about 29 s, and the three sign-off runs below measured 36.6 to 38.9 s
    * - ``workload``
      - ``workload``
      - the converter rate (``FIGURE adc_msps``); ``TIME_LO`` and
-       ``TIME_HI`` read every 1,500 cycles against the report timestamps
+       ``TIME_HI`` read every 1,500 cycles against the report timestamps;
+       the power window (``FIGURE stream_start_ns`` and
+       ``FIGURE stream_end_ns``) at the edges that take the first and the
+       last word of the case, the stream over which ``adc_msps`` is
+       measured
    * - ``cases``
      - ``stall``, ``gap``, ``ahb_idle``, ``noise``
      - in ``noise``, a replay must come when its report has bit 40 at 1

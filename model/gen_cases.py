@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import collections
 import copy
 import os
 import shutil
@@ -663,10 +664,15 @@ def reported(result):
     return sorted((r['rf'], r['frame']) for r in result.reports)
 
 
+# the top workload's RF channel, peak frame and list entry of each packet
+WORKLOAD_FRAMES = 120
+WORKLOAD_PLAN = [(3, 90, 0), (13, 90, 1), (6, 100, 2), (16, 100, 3), (26, 100, 4), (36, 100, 5),
+                 (21, 95, 6), (0, 92, 7), (38, 105, 8), (30, 108, 9), (10, 112, 33)]
+
+
 def case_top_workload(rng, addresses, coef):
-    frames = 120
-    plan = [(3, 90, 0), (13, 90, 1), (6, 100, 2), (16, 100, 3), (26, 100, 4), (36, 100, 5),
-            (21, 95, 6), (0, 92, 7), (38, 105, 8), (30, 108, 9), (10, 112, 33)]
+    frames = WORKLOAD_FRAMES
+    plan = WORKLOAD_PLAN
     packets = [s.Packet(k, peak - s.PEAK_OFFSET, top_entries(addresses)[e][0], [k, peak], 18 + 2 * (n % 4), 0.7 * n)
                for n, (k, peak, e) in enumerate(plan)]
     real, imag = s.converter_samples(frames * m.BRANCHES, packets, 1.0, rng)
@@ -1172,8 +1178,121 @@ def case_top_replay_off(rng, addresses, coef):
     return case
 
 
+# partition workload
+
+# Four periods of the top workload's plan make one stream. The case carries the share of
+# partition 3, each of whose replays waits at the merger behind packets of the others.
+GROUP_WORKLOAD_PERIODS = 4
+GROUP_WORKLOAD_PARTITION = 3
+GROUP_WORKLOAD_START = 200
+
+# merger timing as the partition workload assumes it: a report packet starts 2 cycles after
+# report_valid at an idle merger (1 to 8 are allowed) and takes two beats. A replay packet sends
+# its header beat, takes a byte a cycle from the next cycle on, and its last beat leaves in the
+# cycle after its last byte.
+MERGER_REPORT_DELAY = 2
+REPORT_BEATS = 2
+
+
+def merger_windows(reports, partition):
+    """replay_ready windows of one partition at a merger that serves every packet of the four
+    partitions, from (cycle, partition, queued) of each report. The partition's replay_ready is
+    low while the merger sends another packet and in the header cycle of its own replay packet.
+    Also returns the cycle in which the first byte of each of the partition's replays is taken."""
+    arrivals = collections.deque(sorted(cycle + MERGER_REPORT_DELAY for cycle, _, _ in reports))
+    queues = [collections.deque(sorted(cycle for cycle, p, queued in reports if p == q and queued))
+              for q in range(m.PARTITIONS)]
+    free = [0] * m.PARTITIONS
+    served = m.PARTITIONS - 1
+    cycle = 0
+    busy = []
+    firsts = []
+    while arrivals or any(queues):
+        # at a packet boundary a waiting report goes first
+        if arrivals and arrivals[0] <= cycle:
+            arrivals.popleft()
+            busy.append((cycle, cycle + REPORT_BEATS))
+            cycle += REPORT_BEATS
+            continue
+
+        # A replay becomes the head at its report, or in the cycle after the last byte of the one
+        # before, and is offered 10 cycles later. Offered replays are served in round robin.
+        offers = {q: max(queue[0], free[q]) + m.REPLAY_START for q, queue in enumerate(queues) if queue}
+        waiting = [q for q, offer in offers.items() if offer <= cycle]
+        if not waiting:
+            cycle = min(list(offers.values()) + list(arrivals)[:1])
+            continue
+        served = min(waiting, key=lambda q: (q - served - 1) % m.PARTITIONS)
+        queues[served].popleft()
+        first = cycle + 1
+        if served == partition:
+            busy.append((cycle, first))
+            firsts.append(first)
+        else:
+            busy.append((cycle, first + m.RING + 1))
+        free[served] = first + m.RING
+        cycle = first + m.RING + 1
+
+    windows = []
+    for start, end in busy:
+        if windows and windows[-1][1] >= start:
+            windows[-1][1] = max(windows[-1][1], end)
+        else:
+            windows.append([start, end])
+    return [(start, end - start) for start, end in windows], firsts
+
+
+def case_workload(rng, addresses):
+    # The converter stream carries every RF channel's packets of the top workload, once in each
+    # period of 120 frames, and the top model gives the frames and reports of all four partitions.
+    coef = m.coefficients(m.prototype())
+    entries = top_entries(addresses)
+    partition = GROUP_WORKLOAD_PARTITION
+    plan = [(k, peak + WORKLOAD_FRAMES * period, e) for period in range(GROUP_WORKLOAD_PERIODS)
+            for k, peak, e in WORKLOAD_PLAN]
+    packets = [s.Packet(k, peak - s.PEAK_OFFSET, entries[e][0], [k, peak & 0xFF], 18 + 2 * (n % 4), 0.7 * n)
+               for n, (k, peak, e) in enumerate(plan)]
+
+    # the last two frames of a stream stay in the FFT
+    frames = WORKLOAD_FRAMES * GROUP_WORKLOAD_PERIODS
+    real, imag = s.converter_samples((frames + 2) * m.BRANCHES, packets, 1.0, rng)
+    thresh = {c: HIGH_THRESHOLD for c in range(m.CHANNELS)}
+
+    # The top model's checks of repeated reports concern the replay packets that it predicts, which
+    # this case does not use, so its replays are left free.
+    top = t.TopModel(continuous_words(real, imag), configuration(coef, entries, thresh), free_replays=True).run()
+    assert top.dispatched == frames and reported(top) == sorted((k, peak) for k, peak, _ in plan), reported(top)
+
+    # the partition's samples are its ten bins of each dispatched frame, and the configuration
+    # ends before the first frame, as at the top
+    requests = list_writes(entries) + threshold_writes(thresh) + setup_reads()
+    setup = sum(m.LIST_WAIT + 1 if request.is_list() else 2 for request in requests)
+    shift = setup + GROUP_WORKLOAD_START - top.dispatch[0] - 10 * partition
+    cycles = [d + 10 * partition + shift for d in top.dispatch]
+    bins_i, bins_q = m.channelize(real, imag, coef)
+    channels = [m.bin_of(10 * partition + c) for c in range(m.CHANNELS)]
+    i = bins_i[:frames, channels]
+    q = bins_q[:frames, channels].copy()
+
+    # as in channel_samples, a sample of I = Q = -1 would read as the terminator line
+    q[(i == -1) & (q == -1)] = 0
+
+    # replay_ready follows the merger through the reports and replays of all four partitions
+    merged = [(line[0] + shift, p, line[7]) for p, group in enumerate(top.groups) for line in group.reports]
+    ready, firsts = merger_windows(merged, partition)
+    case = GroupCase('workload', cycles, top.restart, i, q, requests, ready)
+    result = case.run()
+
+    own = [(line[0] - shift, line[1]) for line in result.reports]
+    assert own == [(line[0], line[1]) for line in top.groups[partition].reports]
+    assert [int(replay.takes[0]) for replay in result.replays] == firsts
+    assert all(int(replay.takes[-1]) - int(replay.takes[0]) == m.RING - 1 for replay in result.replays)
+    assert result.counters[m.REG_SAMPLES_LOST] > 0 and any(replay.lost for replay in result.replays)
+    return case
+
+
 GROUP_CASES = [case_reports, case_stall, case_skip, case_gap, case_late, case_disabled, case_mask_bit0,
-               case_live_list, case_refill, case_noise]
+               case_live_list, case_refill, case_noise, case_workload]
 TOP_CASES = [case_top_workload, case_top_stall, case_top_gap, case_top_ahb_idle, case_top_adc_overflow,
              case_top_report_overflow, case_top_lanes, case_top_ring, case_top_noise, case_top_full_scale,
              case_top_replay_off]

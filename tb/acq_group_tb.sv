@@ -320,6 +320,12 @@ module acq_group_tb;
   int replay_position = 0;
   logic [12:0] replay_header = '0;
 
+  // first and last sample of the workload's stream, which bound the power window
+  bit mark_stream = 1'b0;
+  int stream_edge = 0;
+  real stream_start_ns = -1.0;
+  real stream_end_ns = -1.0;
+
   // latency
   int latency_seen = -1;
   int latency_max = -1;
@@ -518,6 +524,10 @@ module acq_group_tb;
       sample_restart <= (offset == 0) ? frames[frame_index][32] : 1'($urandom);
       sample_i <= samples[10 * frame_index + int'(offset)][23:12];
       sample_q <= samples[10 * frame_index + int'(offset)][11:0];
+      if (mark_stream && frame_index == 0 && offset == 0)
+        stream_edge = 1;
+      if (mark_stream && frame_index == frame_count - 1 && offset == 9)
+        stream_edge = 2;
       if (offset == 9)
         frame_index = frame_index + 1;
     end else if (random_inputs && edge_number + 1 >= random_frame_start && edge_number + 1 - random_frame_start < 10) begin
@@ -587,6 +597,13 @@ module acq_group_tb;
     longint cycle;
     bit releasing;
     edge_number = edge_number + 1;
+
+    // a sample driven at the last edge is taken at this one
+    if (stream_edge == 1)
+      stream_start_ns = $realtime;
+    if (stream_edge == 2)
+      stream_end_ns = $realtime;
+    stream_edge = 0;
 
     // a reset held from time zero acts at the first edges, so those are not judged
     if (!core_rst_n) begin
@@ -751,6 +768,14 @@ module acq_group_tb;
     $display("test %s, core_clk period %0.4f ns", test_name, period_ns);
 
     case (test_name)
+      "workload": begin
+        mark_stream = 1'b1;
+        run_case("workload", RESET_MIN_NS, 1'b1, FULL, 0.0);
+        if (stream_start_ns < 0.0 || stream_end_ns <= stream_start_ns)
+          fail("the workload's stream was not seen whole");
+        $display("FIGURE stream_start_ns %0.3f", stream_start_ns);
+        $display("FIGURE stream_end_ns %0.3f", stream_end_ns);
+      end
       "reports": begin
         run_case("reports", RESET_MIN_NS, 1'b1, FULL, 0.0);
         run_case("mask_bit0", RESET_MIN_NS, 1'b0, FULL, 0.0);

@@ -1770,6 +1770,10 @@ module acq_top_tb;
     rate = 2.0 * real'(case_words_presented - longint'(dropped[15:0])) / span_us;
     $display("workload: %0d words in %0.3f us, %0d dropped", case_words_presented, span_us, dropped[15:0]);
     $display("FIGURE adc_msps %0.3f", rate);
+
+    // the same stream bounds the power window
+    $display("FIGURE stream_start_ns %0.3f", first_word_ns);
+    $display("FIGURE stream_end_ns %0.3f", last_word_ns);
   endtask
 
   // reset of the core domain alone while a replay packet is half sent
