@@ -185,11 +185,13 @@ check-outline-group:
 check-outline-top:
 	$(CHECK_MAKE) LEVEL=acq_top check-outline
 
-# whole sign-off runs, one at a time. only SIGNOFF PASS passes, because OPEN still has misses
+# whole sign-off runs, one at a time. only SIGNOFF PASS passes, because OPEN still has misses.
+# SIGNOFF_FLAGS=--record renews the record in runs/signoff.csv after a change that moves its figures.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff-group signoff-top
 signoff-group signoff-top: signoff-%:
 	mkdir -p build/acq_$*/logs
-	signoff run signoff/acq_$*.toml > build/acq_$*/logs/signoff.log 2>&1; status=$$?; tail -n 1 build/acq_$*/logs/signoff.log; \
+	signoff run signoff/acq_$*.toml $(SIGNOFF_FLAGS) > build/acq_$*/logs/signoff.log 2>&1; status=$$?; tail -n 1 build/acq_$*/logs/signoff.log; \
 	  test $$status -eq 0 && tail -n 1 build/acq_$*/logs/signoff.log | grep -q '^SIGNOFF PASS'
 
 # both levels to GDS, the sign-off command on each, then the project's own checks on the final
