@@ -101,7 +101,7 @@ and the nine replays after the first period carry ``replay_lost``. Both
 levels' limits measure power over the window between the two figures of
 their ``workload`` run (``[power]``, ``from_ns`` and ``to_ns``).
 
-.. list-table:: Workload windows, ``signoff run --only lock,design,bench`` on the working tree
+.. list-table:: Workload windows, from ``signoff run --only lock,design,bench`` at commit ``db28edf``
    :header-rows: 1
 
    * - Bench
@@ -198,7 +198,7 @@ about 29 s, and the three sign-off runs below measured 36.6 to 38.9 s
        converter or core reset at each position of a word in the FIFO
        crossing, with exact frame and drop counts
 
-Every run expects ``ID`` at 0x4D410102. The ``workload`` case writes
+Every run expects ``ID`` at 0x4D410104. The ``workload`` case writes
 ``CONTROL`` with 1 and then 0 before the stream and still gives the
 packets of release 1.0.1. The merger's unit bench
 (``tests/unit/top_merge_tb.sv``, run by ``tests/unit/top_run.sh``)
@@ -1420,7 +1420,7 @@ Full sign-off run
 -----------------
 
 ``make signoff`` runs these steps in order. The build steps are the
-flow's own targets. It signs off both levels of release 1.2 in one run.
+flow's own targets. It signs off both levels in one run.
 
 .. list-table::
    :header-rows: 1
@@ -1456,6 +1456,9 @@ flow's own targets. It signs off both levels of release 1.2 in one run.
      - both abstracts against release 1.0.1's
    * - ``replay-rules``
      - the replay checker in the top's four partitions, and its probe
+   * - ``units``
+     - the unit benches of the channelizer, the partition's lanes and
+       memories, and the top's FIFO, AHB slave, register file and merger
 
 Every step runs even after another has failed. A step with no target in
 the Makefile is reported as missing, and a sign-off run passes only with
@@ -1471,102 +1474,48 @@ run records list its summary). The release run of release 1.1, one
 it ended with ``make signoff: PASS`` in 96 minutes. Release 1.1's own
 checks (the ECO's patched benches, their coverage and mutants, and the
 checks of the ECO's layout) are not part of release 1.2 and are run by
-``make signoff`` in a clean checkout of that commit.
+``make signoff`` in a clean checkout of that commit. The same holds for release 1.2.1's
+change in metal, whose patches, layout and checks are built by ``make
+signoff`` in a clean checkout of commit ``4533b3d``.
 
-Release 1.2.1
--------------
+Counting off
+------------
 
-Release 1.2.1 is verified on the patched copy of the tree that the
-change's build makes in ``build/eco/tree`` (``eco/rtl.patch``,
-``eco/spec.patch`` and ``eco/bench.patch`` on the committed tree). Its
-RTL, model, cases and benches are those of the copy, and ``make test``
-runs the sign-off command's bench, coverage and mutant checks on it with
-``signoff/acq_top_eco.toml``, and the top's unit benches with the
-register file's new one.
+``CONTROL.COUNT_OFF`` (interface specification, Counting off) came with
+release 1.2.1 as a change in metal and is part of the RTL from release
+1.3 on. Its cycle rule against a counted event is checked in a unit
+bench of the register file alone (``tests/unit/top_regs_tb.sv``, run by
+``make units``), since a counter read places an event only to within one
+access. For each counter it puts one event at every offset from w - 8 to
+w + 7 around a write taken in cycle w, for each pair of old and new
+values, and also bursts of events across the write and 200 random
+patterns. Each read checks the counter's value against the rule, and the
+bench checks that the ``STATUS`` bits still set, that ``ADC_DROPPED``
+passes through unchanged, that ``CONTROL`` reads back bits 1 and 0 and 0
+elsewhere, that ``ID`` reads 0x4D410104 and that core reset clears the
+bit: 6,128 checks in each of six seeds. A copy of the RTL that decides
+the events one cycle late or one cycle early fails 162 of them.
 
-The cycle rule of a ``CONTROL`` write against a counted event is checked
-in a unit bench of the register file alone
-(``tests/unit/top_regs_tb.sv`` in the copy, run by
-``tests/unit/top_run.sh``), since a counter read places an event only to
-within one access. For each counter it puts one event at every offset
-from w - 8 to w + 7 around a write taken in cycle w, for each pair of old
-and new values, and also bursts of events across the write and 200
-random patterns. Each read checks the counter's value against the rule
-of the specification (Counting off), and the bench checks that the
-``STATUS`` bits still set, that ``ADC_DROPPED`` passes through unchanged,
-that ``CONTROL`` reads back bits 1 and 0 and 0 elsewhere, that ``ID``
-reads 0x4D410103 and that core reset clears the bit: 6,128 checks in
-each of six seeds. A copy of the RTL that decides the events one cycle
-late or one cycle early fails 162 of them.
-
-The top bench keeps its twelve runs, and the new cases ride in existing
-runs and their traffic. ``ring`` sets ``COUNT_OFF`` inside its 23
-consecutive report drops and clears it after frame 100. Each drop near
+The top bench keeps its twelve runs, and the cases of the bit ride in
+existing runs and their traffic. ``ring`` sets ``COUNT_OFF`` inside its
+23 consecutive report drops and clears it after frame 100. Each drop near
 the write must be counted with the old value and then not counted with
 the new one, and the write's core cycle must fall within the access that
 made it. ``cases`` (the ``gap`` case) clears ``STATUS`` and turns
 counting off from frame 85 to 98, across the stream gap, whose break
 still sets ``STREAM_BREAK`` but is not counted, so ``BREAKS`` ends at 1
 and ``FRAMES`` at 96. ``replay_off`` keeps its writes of all ones and of
-2, which now also stop the counters (``BREAKS`` reads 0 and ``FRAMES``
-17). ``ahb`` reads ``ID`` and both bits of ``CONTROL`` back, with the
-core reset clearing bit 1 and an AHB reset leaving it. ``cross_adc``
-sets ``COUNT_OFF`` at every other position of a converter word in the
+2, which also stop the counters (``BREAKS`` reads 0 and ``FRAMES`` 17).
+``ahb`` reads ``ID`` and both bits of ``CONTROL`` back, with the core
+reset clearing bit 1 and an AHB reset leaving it. ``cross_adc`` sets
+``COUNT_OFF`` at every other position of a converter word in the
 crossing, where ``ADC_DROPPED`` must still count while ``FRAMES`` and
-``BREAKS`` stand still. On release 1.2's RTL every run of the patched
-bench fails (for example ``case access 166: read of 0000 gave 4d410102,
-expected 4d410103`` and ``case ring: case access 155: read of 000c gave
-00000000, expected 00000002``), and with the bit and ``ID`` in place but
-no gating of the counters ``gap``, ``ring`` and ``cross_adc`` fail.
-
-The figures of the patched copy below come from the sign-off run of
-``acq_top_eco`` in the release run at commit ``4533b3d`` (the same as
-``make test``'s run at ``7e8e5ef``), those of release 1.2 from its release
-run.
-
-.. list-table:: Figures of the patched copy against release 1.2
-   :header-rows: 1
-
-   * - Check
-     - Release 1.2
-     - Release 1.2.1
-   * - top bench, 12 runs
-     - pass
-     - pass
-   * - line coverage
-     - 100% (1,282 of 1,282)
-     - 100% (1,284 of 1,284)
-   * - branch coverage
-     - 98.9% (564 of 570)
-     - 98.9% (564 of 570)
-   * - mutants caught
-     - 90% (27 of 30)
-     - 90% (27 of 30)
-   * - control mutants caught
-     - 85% (17 of 20)
-     - 85% (17 of 20)
-   * - top unit benches
-     - 30 runs pass
-     - 36 runs pass (with the register file's)
-
-The mutants are drawn at random over the whole top, and no mutant of the
-default draw lands on the new logic, so the counting gates are covered by
-the benches' own failing cases above and not by a caught mutant.
-
-On the changed layout ``make eco-checks`` runs the project's checks of
-the top: flat timing, the boundary budgets, clock slew, the trunk, the
-outline, the floorplan and scan rules, the spare check, the GDS cells,
-the scan shift simulation, the four-state runs of the patched RTL and of
-the changed netlist, the mask list, the unit benches, the per-net report
-and the abstract comparison. The spare check, the floorplan and scan
-rules and the chain tracer read the used spares from the change's table
-(``SPARES_USED``). Run on the changed layout without the table, each
-fails: the spare check on the used spares' connected pins, the floorplan
-rules on a spare flop with its test enable on ``scan_en`` and on chain 1,
-and the tracer on chain 1 passing a spare flop. The mask list fails when
-a layer that the frozen table holds changes: a copy of the changed GDS
-with one shape added on TopMetal2 gives ``gds_layers: FAIL
-TopMetal2.drawing``.
+``BREAKS`` stand still. On release 1.2's RTL these runs fail (for example
+``case ring: case access 155: read of 000c gave 00000000, expected
+00000002``), and with the bit in place but no gating of the counters
+``gap``, ``ring`` and ``cross_adc`` fail. The sign-off command draws its
+mutants over the whole top, so the gates of the bit are covered by the
+hand-made faults of the fault probe below rather than by a drawn mutant.
 
 Not covered
 -----------
@@ -1607,13 +1556,18 @@ The new checks of release 1.2 leave these gaps:
   limit. One more logic cluster, or about 150 fewer other cells, fails
   the share.
 
-Release 1.2.1 leaves these gaps:
+``COUNT_OFF`` and the workload runs leave these gaps:
 
 * The cycle rule is checked exactly only in the register file's unit
   bench. The top bench places a drop only within one access.
-* No caught mutant lies in the new logic, since the sign-off command
-  draws its mutants over the whole top.
-* The top bench's twelve runs took 38.2 s of the 40 s that sign-off
-  allows in a run of their own, and more with other work on the machine.
-* Scan capture of the new register is not simulated, only the shift
-  through chain 1.
+* No drawn mutant lies in the logic of ``COUNT_OFF``, since the sign-off
+  command draws its mutants over the whole top. The fault probe's
+  hand-made faults stand in.
+* The top bench's twelve runs took 40.9 and 47.9 s together in runs at
+  commit ``db28edf`` on a loaded machine, against the 40 s that sign-off
+  asks for, and 38.8 s before the window figures were added. The
+  sign-off command reports this as a note.
+* The partition's workload run assumes the merger's timing of
+  ``replay_ready`` (a report packet two cycles after ``report_valid``, one
+  header cycle before replay bytes), which the specification leaves to
+  the merger. The top's own workload run carries the real merger.
