@@ -200,7 +200,8 @@ signoff-group signoff-top: signoff-%:
 SIGNOFF_BUILD = finish-group synth-top floorplan-top place-top cts-top route-top finish-top views
 SIGNOFF_CHECKS = signoff-group signoff-top xcheck xcheck-netlist scan-sim trunk-group trunk-top gds-cells-group gds-cells-top \
   clock-slew-group clock-slew-top flat-timing boundary-budgets check-outline-group check-outline-top check-final-group check-final-top \
-  check-spares-final-group check-spares-final-top abstracts-compare replay-rules units
+  check-spares-final-group check-spares-final-top abstracts-compare replay-rules units \
+  power-breakdown
 FINAL_NETLISTS = NETLIST_acq_group=build/acq_group/final.v NETLIST_acq_top=build/acq_top/final.v
 .PHONY: signoff
 signoff:
@@ -220,3 +221,6 @@ signoff:
 
 # hand-off views of both levels
 include flow/views.mk
+
+# each level's sign-off power by class, unit, register group and SRAM
+include flow/power.mk
