@@ -1511,9 +1511,10 @@ added, removed, resized or moved, so the wells, diffusion, poly, implants,
 contacts, fill and decap of release 1.2 stay as they are, and every gate
 of the change is a spare cell of the clusters beside the register file.
 The register file's new function reads 0x4D410103 from ``ID``. The RTL,
-specification, model, cases and benches of the change are patches in
-``eco/`` that the build applies to a copy of the tree, so that make still
-builds release 1.2 from the RTL and scripts as they stand.
+specification, model, cases and benches of the change were patches in
+``eco/`` that the build of commit ``4533b3d`` applies to a copy of the
+tree, so that make there still builds release 1.2 from the RTL and
+scripts as they stand. Release 1.3 carries the function in the RTL.
 
 Gate-level edit
 ~~~~~~~~~~~~~~~
@@ -1834,20 +1835,570 @@ the placement, the clock tree, ports, pins, pin order, outline and the
 layers TopVia1 to TopMetal2, with no exceptions. Its own goals are no
 cell added, removed, resized or moved, and at most 60 nets rerouted.
 
-Next all-layer revision
------------------------
+Release 1.3
+-----------
 
-The top's setup slack fell from +0.330 to +0.125 ns on the stage16
-twiddle multiplier in release 1.2 (release 1.2 record, Setup slack of the
-top). The clock tree and global routing stages' setup repair sized down
-seven cells on its worst paths and rebuilt one fanout buffer, which cost
-those paths 0.4 to 0.6 ns after placement, where they stood at +0.63 to
-+0.80 ns. The next all-layer revision runs that repair on ``core_clk``
-with a setup margin of 0.3 ns and without sizing cells down, so that it
-keeps the multipliers above a margin instead of at what is left, and each
-repair stage reports the multiplier's worst end, so that a loss shows at
-the stage that made it. The spare clusters keep their rule, because the
-worst paths' cells lie 54 to 83 um from the nearest spare cell and those
-paths were sound on the placed layout that already held the clusters. The
-multiplier is not retimed, since without wires it times within 0.11 ns of
-release 1.0.1.
+Release 1.3 is an all-layer revision of both levels for lower power on
+the workload. The test systems that carry the block run without a stop
+for fifteen years, so the power of the sustained converter stream is what
+the rack pays for. The release comes in two steps. The first brings main
+to the release's function, fixes how power is measured, builds and signs
+off a baseline and breaks its power down, so that the measures are chosen
+from figures. The second builds the measures against benches that are
+frozen from then on. This section plans the second step from the
+baseline.
+
+Function
+~~~~~~~~
+
+The function is release 1.2.1's, now in the RTL: ``CONTROL.COUNT_OFF``
+joins ``REPLAY_OFF`` in the register file as hand-written logic (a flop
+reset by the core reset, the write beside ``REPLAY_OFF``'s, a gate on each
+of the three counters' increments and the read-back of bit 1), and ``ID``
+reads 0x4D410104. Release 1.2.1's spare-cell structure, its change table
+and its own sign-off configuration are not part of release 1.3, and
+release 1.2.1 is rebuilt from its own commit.
+
+Power measure
+~~~~~~~~~~~~~
+
+Power is measured as the sign-off command measures it: the final netlist
+with its extracted parasitics at ``typ_1p20V_25C``, with the activity of a
+gate-level simulation of the bench's ``workload`` run, at the signed-off
+period. The rack streams without pause, so both levels measure over the
+sustained converter stream alone, from the figure ``stream_start_ns`` to
+the figure ``stream_end_ns`` that the run prints (review S2). The top's
+run streams 3,840 converter words for 59.98 us. The partition's run
+carries one partition's share of that traffic for 480 frames (239.54 us):
+ten channels a frame at the stream's spacing of 68 or 69 cycles, the top
+workload's packets four times, and ``replay_ready`` as the merger takes
+replays. The locked limits hold the run and the window, so no later change
+can move the measure. The top's figure counts each partition at the
+partition's own figure, so the top's own logic is the top's figure less
+four partitions (review S7).
+
+The simulation has no cell delays, so glitches are not counted, and no
+measure of this release is chosen for glitches (review S4).
+
+Setup repair of the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 lost 0.4 to 0.6 ns on the stage16 twiddle multiplier's paths
+in the setup repair of the tree and global routing stages, which sized
+down seven of their cells (release 1.2 record, Setup slack of the top).
+From release 1.3 on, that repair runs on ``core_clk`` with a setup margin
+of 0.3 ns and without sizing any cell down (review S5), and each repair
+stage reports the multiplier's worst end before and after its repair. The
+partition's repair is unchanged, since no partition run has shown a loss
+of that kind. The margin applies to every clock of the top, but only
+``core_clk`` has ends within 0.3 ns.
+
+A trial with release 1.2's repair on the same RTL and placement shows
+what the remedy changes. Both arrive at the same final figure, because on
+this placement the old repair also ended above the margin, but the old
+repair took the multiplier down to +0.238 ns before the global routing
+repair mended it, while the remedy never let it fall below +0.3 ns after
+the tree.
+
+.. list-table:: Stage16 twiddle multiplier's worst end, flow's timing at ``slow_1p08V_125C_aged``
+   :header-rows: 1
+
+   * - Stage
+     - Release 1.2's repair (trial)
+     - Remedy (baseline)
+   * - placement
+     - +0.417 ns
+     - +0.417 ns
+   * - tree, before and after setup repair
+     - +0.261, +0.341 ns
+     - +0.261, +0.482 ns
+   * - global routing, before and after setup repair
+     - +0.238, +0.639 ns
+     - +0.315, +0.469 ns
+   * - routed, after hold repair
+     - +0.521 ns
+     - +0.519 ns
+   * - cells sized down by setup repair (tree, global routing)
+     - 989, 13
+     - 0, 0
+   * - placed cells, cell area
+     - 50,621, 967,743 um2
+     - 51,004, 973,094 um2
+   * - sign-off setup slack of the top
+     - not run
+     - +0.455 ns
+
+The remedy costs 383 cells and 5,351 um2 on this build. Measures and any
+later sizing stop at the 0.3 ns margin, and each level must still sign
+off with at least +0.1 ns of setup slack at ``slow_1p08V_125C_aged``.
+
+Baseline
+~~~~~~~~
+
+One ``make signoff`` from a clean checkout of commit ``987b556`` built
+both levels with the remedy and signed them off (``SIGNOFF PASS`` on
+``acq_group`` and ``acq_top``), and its figures renewed the record. The
+baseline is not a release. Its run record gives every figure.
+
+.. list-table:: Baseline of release 1.3
+   :header-rows: 1
+
+   * - Figure
+     - ``acq_group``
+     - ``acq_top``
+   * - setup, hold slack at sign-off
+     - +0.348 ns, +0.133 ns
+     - +0.455 ns, +0.122 ns
+   * - placed cells (synthesized)
+     - 28,086 (22,059)
+     - 51,004 (38,034)
+   * - spare cells, share of the other cells
+     - 378, 1.36%
+     - 964, 1.93%
+   * - power on the window
+     - 38.481 mW
+     - 249.773 mW, of it 95.849 mW the top's own logic
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+``make power-breakdown`` splits each level's sign-off power from the
+sign-off run's own power inputs. Both totals agree with the sign-off
+figure to 0.001 mW. The split between a register's clock pin and the rest
+of its internal power is an estimate (a second power run with every other
+pin of the register at zero toggle rate), and so is the share of the tree
+that each unit carries (by the clock pins below each tree cell).
+
+.. list-table:: Power by class on the baseline (mW)
+   :header-rows: 1
+
+   * - Class
+     - ``acq_group``
+     - ``acq_top``, own logic
+   * - clock tree buffers and gates, internal
+     - 2.016
+     - 6.362
+   * - clock nets, switching
+     - 4.374
+     - 8.926
+   * - registers' clock pins, internal (estimate)
+     - 19.921
+     - 33.093
+   * - registers, the rest (estimate)
+     - 3.404
+     - 19.581
+   * - combinational cells
+     - 2.781
+     - 12.370
+   * - SRAM macros
+     - 5.955
+     - 15.392
+   * - leakage
+     - 0.031
+     - 0.124
+   * - total
+     - 38.481
+     - 95.849 (249.773 with four partitions at 38.481)
+
+The registers' clock pins are the largest share at both levels: about
+5.8 uW for each flop at the typical corner whether or not it loads, 52%
+of the partition's power and 35% of the top's own. The windows, the FFT
+and the dispatch buffers are already behind clock gates, so that part of
+the figure comes from registers that hold most of the time behind a hold
+multiplexer.
+
+.. list-table:: Power by unit on the baseline, with the clock tree shared out (mW)
+   :header-rows: 1
+
+   * - ``acq_group`` unit
+     - Power
+     - ``acq_top`` unit
+     - Power
+   * - correlators
+     - 11.608
+     - FFT stages
+     - 37.600
+   * - list read and broadcast
+     - 7.232
+     - polyphase filter (with its three SRAMs)
+     - 27.384
+   * - qualifier
+     - 6.220
+     - merger
+     - 16.318
+   * - history and replay
+     - 5.205
+     - bin dispatch
+     - 5.641
+   * - demodulator
+     - 4.064
+     - converter FIFO
+     - 3.301
+   * - configuration
+     - 2.475
+     - register file
+     - 2.468
+   * - windows
+     - 1.014
+     - AHB slave
+     - 1.487
+   * - report port
+     - 0.297
+     - spare cells
+     - 1.158
+   * - spare cells
+     - 0.320
+     - fill, decap and diodes
+     - 0.235
+   * - fill, decap, diodes and reset
+     - 0.046
+     - reset and repeaters
+     - 0.046
+   * - 
+     - 
+     - partitions (4 x 38.481 and their share of the top's tree)
+     - 154.136
+
+Register groups and SRAMs
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The breakdown gives each register group's load share, the share of its
+clock's cycles in the window in which any of its bits changes, from a
+cycle-by-cycle run of the same bench and window whose toggle counts match
+the sign-off activity for every flop. The groups below hold most of the
+time and are not gated yet. The already gated groups are the windows
+(load share 0.014), the FFT's delay lines and twiddle multipliers (0.93)
+and the dispatch buffers (0.55 and 0.57), and no saving is counted there
+(review S6).
+
+.. list-table:: Ungated register groups that hold most of the time (baseline)
+   :header-rows: 1
+
+   * - Level
+     - Group
+     - Bits
+     - Clock-pin power (mW)
+     - Load share
+   * - ``acq_group``
+     - correlators' copies of the list word (``word_address``,
+       ``word_mask``)
+     - 640
+     - 3.330
+     - 0.200, 0.062
+   * - ``acq_group``
+     - correlators' partial sums and score
+     - 320
+     - 1.738
+     - 0.196, 0.187
+   * - ``acq_group``
+     - replay queue
+     - 189
+     - 1.098
+     - 0.000
+   * - ``acq_group``
+     - qualifier (candidate, best, previous sweep, sweep and release
+       counts)
+     - 550
+     - 2.927
+     - 0.000 to 0.054
+   * - ``acq_group``
+     - replay engine (byte buffer, read words, state)
+     - 215
+     - 1.114
+     - 0.064 to 0.084
+   * - ``acq_group``
+     - configuration (thresholds, counters, list request, read data,
+       valid flags)
+     - 320
+     - 1.857
+     - 0.000 to 0.003
+   * - ``acq_group``
+     - history (lost addresses, write data)
+     - 160
+     - 0.808
+     - 0.003, 0.139
+   * - ``acq_group``
+     - list capture and broadcast
+     - 128
+     - 0.666
+     - 0.231
+   * - ``acq_top``
+     - merger report FIFO
+     - 1,488
+     - 8.555
+     - 0.001
+   * - ``acq_top``
+     - merger packet, output and skid registers
+     - 332
+     - 1.898
+     - 0.055 to 0.210
+   * - ``acq_top``
+     - converter FIFO storage (``adc_clk``)
+     - 528
+     - 1.116
+     - 0.217
+   * - ``acq_top``
+     - register file and AHB holding registers
+     - 256
+     - 1.355
+     - 0.000 to 0.001
+
+.. list-table:: SRAM accesses per cycle on the baseline
+   :header-rows: 1
+
+   * - SRAM
+     - Power (mW)
+     - Accesses
+     - Needed by the function
+   * - ``u_list`` (each partition)
+     - 5.319
+     - 0.985 reads
+     - 0.985 by the sweep rule, 0.169 if only valid entries are read
+   * - ``u_hist_lo``, ``u_hist_hi``
+     - 0.520, 0.117
+     - 0.069, 0.039
+     - the same: a write a frame, a read a replayed sample
+   * - ``u_chan.u_coef``
+     - 5.042
+     - 0.930 reads
+     - the same: a read a converter sample
+   * - ``u_chan.u_hist0``, ``u_hist1``
+     - 5.173, 5.177
+     - 0.930 each
+     - the same: a read and a write a sample over the pair
+
+Only the list reads more than the function needs. The sweep reads an
+entry in every cycle in which a lane is within its sweep, but an entry
+whose valid flag is clear can never win a sweep, and the workload's list
+holds 11 valid entries of 64.
+
+Measures
+~~~~~~~~
+
+Each measure stops the clock of a register group in the cycles in which
+it would hold, with a clock gate behind the existing wrapper in place of
+the group's hold multiplexer, or stops an SRAM access that the function
+does not need. The estimate counts the clock-pin power of the group's
+flops in the cycles in which they hold (clock-pin power times one less
+the load share), the share of the tree below the new gates in those
+cycles, and for the list the read power of the unneeded reads. The tree
+share assumes that each new gate drives its group's whole subtree, so the
+tree builder must put the gates near the root of the groups that they
+stop. It is counted at half in the goals below, because it rests on
+the tree builder. A gate itself costs about 2 uW of internal power at
+the typical corner, which is left out of the estimates.
+
+.. list-table:: Measures ranked by estimated saving at the top's figure (partition measures count four times)
+   :header-rows: 1
+
+   * - Measure
+     - Saving, registers and SRAM (mW)
+     - Saving, tree (mW, estimate)
+     - At the top's figure (mW)
+     - Cells, area
+     - Slack
+   * - list entries: the list read, its capture register, the
+       correlators' word copies, partial sums and score only for valid
+       entries (partition)
+     - 9.153
+     - 1.507
+     - 42.64
+     - about +40 cells (a gate a lane, the chip enable from the valid
+       flags), +0.001 mm2
+     - the chip enable from the valid flag of the next read address;
+       the SRAM's address had 5 ns to spare
+   * - merger report FIFO, a gate for each of its 16 entries (top)
+     - 8.544
+     - 3.108
+     - 11.65
+     - about -1,470 cells, -0.013 mm2
+     - the entry's write enable from ``report_valid``, inside the
+       reports budget of 5.2 ns
+   * - qualifier state, gates a lane for candidate, best, previous
+       sweep and the sweep and release counts (partition)
+     - 2.880
+     - 0.904
+     - 15.13
+     - about -500 cells, -0.003 mm2
+     - enables from the sweep's end and the candidate decision, within
+       the lane
+   * - configuration registers, counters and list request (partition)
+     - 1.857
+     - 0.535
+     - 9.57
+     - about -310 cells, -0.003 mm2
+     - enables from the decoded configuration request, north pins'
+       budget of 3.9 ns
+   * - replay queue, a gate an entry (partition)
+     - 1.097
+     - 0.316
+     - 5.65
+     - about -180 cells, -0.001 mm2
+     - enqueue enable from the report
+   * - replay engine, byte buffer, read words and state (partition)
+     - 1.037
+     - 0.335
+     - 5.49
+     - about -210 cells, -0.002 mm2
+     - enables from the replay handshake, ``replay_ready`` budget of
+       2.9 ns
+   * - history lost addresses and write data (partition)
+     - 0.756
+     - 0.249
+     - 4.02
+     - about -160 cells, -0.001 mm2
+     - frame write enable
+   * - merger packet, output and skid registers (top)
+     - 1.618
+     - 0.591
+     - 2.21
+     - about -320 cells, -0.003 mm2
+     - ``m_axis_tready`` into the skid, 2.9 ns
+   * - window fill counters (partition)
+     - 0.380
+     - 0.117
+     - 1.99
+     - about -60 cells
+     - none new
+   * - register file and AHB holding registers (top)
+     - 1.332
+     - 0.535
+     - 1.87
+     - about -250 cells, -0.002 mm2
+     - the handshake's enables, which cross no clock
+   * - converter FIFO storage, a gate an entry (top, ``adc_clk``)
+     - 0.874
+     - 0.865
+     - 1.74
+     - about -510 cells, -0.004 mm2
+     - write pointer decode in ``adc_clk``
+
+Cells count one hold cell for each gated bit and one clock gate for each
+enable. The area counts 9 um2 for a hold cell and 31 um2 for a
+``sg13g2_slgcp_1``. The partition measures remove about 1,380 of its
+27,708 other cells and the top's about 2,560 of its 50,040.
+
+The list measure's saving holds only as long as most of the list is
+invalid. The workload's list has 11 valid entries of 64, so 83% of the
+reads and word loads go. A list of 64 valid entries loads as before, so
+the measure saves nothing on it and costs its enable logic. The other
+measures hold for any list. The breakdown does not count the power that a
+measure adds in its enable logic, and the tree share assumes gates near
+the root, so the estimates are an upper bound and the goals below take
+less.
+
+The sign-off benches, the unit benches and the fault probe judge every
+measure. The fault probe plants a missed load and an extra load in each
+group that a measure gates (verification notes, Fault probe), and each
+fault fails a bench, so a gate enable that misses a load or a hold that
+should load is caught. The sign-off run then judges power on the same
+window, the slack of the gated registers (the gating check included),
+the clocks and skew at the gated groups, and the spare share.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare check holds each level's spares between 1% and 2% of its other
+cells on the final layout, and every cell within 400 um of a logic
+cluster, every register within 400 um of a spare flop of its clock. The
+clusters' positions follow reach alone (the diamond pitch and the points
+that the insertion covers), so their count does not fall when a measure
+removes cells. A measure that replaces hold multiplexers by clock gates
+removes about one cell for every held bit. The top stood at 1.93% in the
+baseline (964 spares against 50,040 other cells), and the measures above
+remove about 2,560 of them, which would take it to 2.03% and fail the
+check (review S1). The count of cells in a cluster is therefore set from
+the cell count that the measures leave.
+
+The top's logic cluster drops to 14 cells: two scan flops, one each of
+``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_a21oi_1``,
+``sg13g2_o21ai_1``, ``sg13g2_mux2_1``, ``sg13g2_xor2_1``,
+``sg13g2_inv_1`` and ``sg13g2_buf_8``, three ``sg13g2_tielo`` for the 23
+tie-low pins and one ``sg13g2_tiehi``. The corridor clusters keep their 7
+cells. With the baseline's 52 logic and 4 corridor clusters the top then
+holds 756 spares, 1.59% of the 47,480 other cells that the measures
+leave, and the share stays between 1% and 2% for 37,800 to 75,600 other
+cells. The partition keeps its 18-cell mix, since its 378 spares are
+1.44% of the 26,330 other cells left after its measures. The two spare
+flops of a cluster stay, so the reach of spare flops of each clock is
+unchanged, and the cluster positions and the reach rules stay as they
+are. The spare check on both final layouts judges the result. A change of
+the size of release 1.2.1 (eleven gates, nine inverting) takes two
+clusters, as it did then, since a cluster now holds eight gates.
+
+Spare pins in the routed layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2.1 found two spare outputs shut in by Metal2 wires of other
+nets, and changed Metal1 where it cut tie connections (review Q1 and Q2).
+Release 1.3 keeps every spare output reachable with a Metal2 routing
+obstruction over each spare output pin, one track wider than the pin on
+each side, placed with the clusters and kept through routing. The
+outputs are open, so the obstruction blocks no net of the design, and it
+carries no shape into the GDS. A later change removes the obstructions
+over the pins it uses before it routes. The spare check on the final
+layout counts a spare as reachable only where no wire of another net
+crosses that box, and fails where a spare output is not reachable.
+
+The tie nets of the spare cells are routed with Metal2 as their lowest
+layer, so that a change which moves a spare input off its tie net cuts
+only Metal2 and Via1, and the change's own nets are routed the same way.
+A Via1 on the pin's own Metal1 shape needs no new Metal1 shape, because
+the pin shapes belong to the cell and not to the level's wiring. A change
+can still need Metal1 where the detailed router adds a patch for minimum
+area or pin access, which it may do on any pin. The change's mask list
+then names Metal1, and the plan of that change states its mask set before
+routing. Whether the router takes a lowest layer per net on the tie nets
+without new violations has not been tried, and the first build of
+release 1.3 judges it.
+
+What stays fixed
+~~~~~~~~~~~~~~~~
+
+The grade, the clocks, the modes, the port budgets and the locked limits
+are unchanged, as are the dies, pins, supply pins and grids of release
+1.0.1, whose abstracts must still compare equal, and the decap at both
+levels. The top's repair on ``core_clk`` keeps its 0.3 ns setup margin
+without sizing cells down, no measure or sizing takes an end below that
+margin, and each level signs off with at least +0.1 ns of setup slack at
+``slow_1p08V_125C_aged``. The sign-off benches, their cases and the unit
+benches are frozen at the baseline, so a measure that changes what is seen
+at a port or register fails them and is a change of function, not a power
+measure. No measure is chosen for glitches, because the sign-off power's
+activity comes from a simulation without cell delays, in which a glitch
+does not occur (review S4).
+
+Power goals
+~~~~~~~~~~~
+
+Each level's goal is its baseline figure less nine tenths of the
+estimated saving of all the measures above, with the registers' and the
+list's savings counted in full and the tree's at half. The tenth that is
+held back covers the gates' own power and the enable logic, which the
+estimates leave out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Baseline
+     - Registers and SRAM, tree at half
+     - Goal
+   * - ``acq_group``
+     - 38.481 mW
+     - 17.160 + 1.981 = 19.141 mW, nine tenths 17.227 mW
+     - at most 21.5 mW
+   * - ``acq_top``, own logic (the top's figure less four partitions)
+     - 95.849 mW
+     - 12.368 + 2.549 = 14.917 mW, nine tenths 13.425 mW
+     - at most 82.5 mW
+   * - ``acq_top`` with its partitions
+     - 249.773 mW
+     -
+     - at most 168.5 mW (4 x 21.5 + 82.5)
+
+The goals stand in each level's sign-off configuration as goals on the
+figure ``power_mw`` when the measures are built, beside the locked
+limits, which they do not change. Without the list measure, whose saving
+depends on the list, the partition's goal would be 30.5 mW and the top's
+with its partitions 204.5 mW.

@@ -62,6 +62,10 @@ utilization in ``group_signoff``) and the top's 3024.48 x 3749.76 um
    * - ``release_1_2_1.rst``
      - release 1.2.1, ``COUNT_OFF`` in metal from the spare cells of the
        routed release 1.2 top: trials, spares used, nets rerouted, mask set
+   * - ``release_1_3_baseline.rst``
+     - release 1.3's baseline: release 1.2.1's function in the RTL, the
+       top's repair with its 0.3 ns margin against release 1.2's, power on
+       the new window and its breakdown
    * - ``release.rst``
      - the release runs, one ``make signoff`` from a clean checkout each
    * - ``top_floorplan_redesign.rst``

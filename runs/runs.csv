@@ -73,3 +73,8 @@ eco121_in_place,acq_top_eco,eco route,,,,,0,953768,50235,release_1_2_1
 eco121_first_trial,acq_top_eco,sign-off,-0.104,-0.104,,,,953768,50235,release_1_2_1
 eco121_signoff,acq_top_eco,sign-off,0.119,,0.126,,0,953768,50235,release_1_2_1
 release121_eco,acq_top_eco,sign-off,0.119,,0.126,,0,953768,50235,release
+base13_top_grt,acq_top,global route,0.456,0.000,0.101,,,960984,49396,release_1_3_baseline
+base13_old_repair_trial_grt,acq_top,global route,0.491,0.000,0.101,,,954979,48935,release_1_3_baseline
+base13_old_repair_trial,acq_top,eco route,0.521,0.000,0.132,,,967743,50621,release_1_3_baseline
+base13_group,acq_group,sign-off,0.348,,0.133,,0,568308,28086,release_1_3_baseline
+base13_top,acq_top,sign-off,0.455,,0.122,,0,973094,51004,release_1_3_baseline

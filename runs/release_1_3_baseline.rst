@@ -1,0 +1,157 @@
+Release 1.3 baseline
+====================
+
+The baseline of release 1.3 is one ``make signoff SIGNOFF_FLAGS=--record``
+from a clean checkout of commit ``987b556``, with an empty build folder at
+8 threads a stage. It built both levels from the RTL that holds
+``CONTROL.COUNT_OFF`` and ``ID`` 0x4D410104, with the top's setup repair
+at a 0.3 ns margin and no sizing down, signed both off and renewed the
+record in ``runs/signoff.csv``. Every step passed and it ended
+``make signoff: PASS`` after 81.6 minutes.
+
+.. code-block:: text
+
+   SIGNOFF PASS acq_group: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS acq_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   flat timing pass func   slow_1p08V_125C_aged  setup 0.440 ns, hold 0.388 ns, 4 partitions
+   flat timing pass func   fast_1p32V_m40C_aged  setup 2.721 ns, hold 0.087 ns, 4 partitions
+   boundary budgets: pass, the top leaves at least 0.50 ns of every partition budget
+   spares acq_top final: 52 logic and 4 corridor clusters, 964 cells (1.93% of 50040 ...): pass
+   compare_abstracts: pass, acq_top as in the reference, antenna figures differ on 189 pins
+   top units: 36 passed, 0 failed
+   make signoff: PASS
+
+The record check reads "not applicable" because the run wrote the record.
+The partition's RTL and flow are those of release 1.2, and its layout came
+out the same (28,086 cells, +0.348 ns, +0.133 ns). Its power moved from
+38.676 to 38.481 mW because the window moved (below).
+
+Before and after
+----------------
+
+Release 1.2's figures are those of release 1.2.1's release run at
+``4533b3d``, which built release 1.2 unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 top
+     - Baseline top
+   * - setup, hold slack at sign-off
+     - +0.125 ns, +0.126 ns
+     - +0.455 ns, +0.122 ns
+   * - flat timing, setup and hold in ``func``
+     - +0.089 ns, +0.124 ns
+     - +0.440 ns, +0.087 ns
+   * - least room of a partition pin budget
+     - 1.18 ns (configuration)
+     - 1.41 ns (configuration, ``replay_ready``)
+   * - placed cells, synthesized cells
+     - 50,235, 38,039
+     - 51,004, 38,034
+   * - cell area
+     - 953,768 um2
+     - 973,094 um2
+   * - spare cells, share of the other cells
+     - 982, 1.99%
+     - 964, 1.93%
+   * - clock slew at every tree pin, worst (own check)
+     - 0.258 ns
+     - 0.297 ns
+   * - clock skew, as sign-off reports it
+     - 0.146 ns
+     - 0.279 ns
+   * - static IR drop, worst rail
+     - 0.074%
+     - 0.182%
+   * - power, window
+     - 211.9 mW, whole workload run (150.5 us)
+     - 249.8 mW, sustained stream (59.98 us)
+   * - partition's power, window
+     - 38.7 mW, first run (123.7 us)
+     - 38.5 mW, ``workload`` run (239.54 us)
+
+Power rose at the top because the window now holds the sustained stream
+alone, where every unit works, in place of a run in which 59% of the time
+had no samples. The IR drop follows the power. The partition's figure
+barely moved, since its clock-pin power, which does not depend on
+traffic, is over half of it.
+
+Setup repair of the top
+-----------------------
+
+Each repair stage reports the stage16 twiddle multiplier's worst end
+(``reports/*_unit_end.tsv``). A trial with release 1.2's repair (margin
+0, sizing down allowed) ran the tree, routing and ECO stages on the
+baseline's own placed database, so both builds share synthesis and
+placement.
+
+.. list-table:: Worst end of ``u_chan.u_fft.u_stage16.g_twiddle.u_multiplier``, flow's timing at the slow aged corner
+   :header-rows: 1
+
+   * - Stage
+     - Release 1.2's repair (trial)
+     - Remedy (baseline)
+   * - placement
+     - +0.417 ns
+     - +0.417 ns
+   * - tree, before setup repair
+     - +0.261 ns
+     - +0.261 ns
+   * - tree, after setup repair
+     - +0.341 ns
+     - +0.482 ns
+   * - global routing, before setup repair
+     - +0.238 ns
+     - +0.315 ns
+   * - global routing, after setup and hold repair
+     - +0.639 ns
+     - +0.456 ns
+   * - routed, after the ECO stage
+     - +0.521 ns
+     - +0.519 ns
+   * - cells resized by setup repair, of them down (tree; global routing)
+     - 2,523, 989; 880, 13
+     - 1,577, 0; 1,733, 0
+   * - placed cells, cell area
+     - 50,621, 967,743 um2
+     - 51,004, 973,094 um2
+
+With release 1.2's repair the multiplier fell to +0.238 ns ahead of the
+global routing repair and was mended there, so on this placement both
+repairs end the same. The remedy kept it above the 0.3 ns margin from the
+tree on, for 383 cells and 5,351 um2 more. The worst end of the
+multiplier is ``sum_low[1]`` to ``k3_low[23]`` from global routing on, the
+pair that release 1.2 lost. The trial was not signed off, so its sign-off
+slack and power are not known.
+
+Power breakdown
+---------------
+
+``make power-breakdown`` on the baseline's sign-off folders (at commit
+``87d9e53``, ``SIGNOFF_DIR`` and ``POWER_SOURCE`` pointing at the clean
+checkout) took 2 minutes 20 seconds and passed:
+
+.. code-block:: text
+
+   acq_group: breakdown total 38.481 mW, sign-off power_mw 38.481 mW, difference -0.0000 mW (-0.000%)
+   acq_top: breakdown total 249.773 mW, sign-off power_mw 249.773 mW, difference +0.0000 mW (+0.000%)
+   5612 of the 5612 flops traced to the RTL toggle as often as the sign-off activity says (within 1 + 1%)
+   8857 of the 8857 flops traced to the RTL toggle as often as the sign-off activity says (within 1 + 1%)
+   power-breakdown: PASS
+
+The tables by class, unit, register group and SRAM are in the design
+plan (Release 1.3, Where the power goes). The clock-pin share of the
+registers and the tree's share of each unit are estimates, as the script
+prints. The load shares come from a Verilator run of the same bench,
+test and window, because sign-off takes its activity from Verilator too
+and the counts then match flop by flop.
+
+What was not checked
+--------------------
+
+The trial with the old repair stopped at the flow's final layout and was
+not signed off. The breakdown's estimates (clock-pin share, tree share)
+were not measured against a layout with the measures in it, since no
+measure is built in this step.
