@@ -8,6 +8,11 @@ The chip places ``acq_top`` from its views and reads the views of
 levels run from the supplies ``VDD`` and ``VSS`` alone and have no
 pads, analog pins or level shifters.
 
+The hand-off views described here are those of release 1.2, whose top
+release 1.2.1 changed in metal alone (see Release 1.2.1). The tree now
+holds the baseline of release 1.3, which is not a release, and its
+differences are listed in Release 1.3 baseline below.
+
 Release 1.2 rebuilds both levels from the RTL, which now holds the
 function of release 1.1 (see Release history). It keeps the dies, cores,
 pins, supply pins and grids of release 1.0.1, so the outline, pin and
@@ -1343,6 +1348,10 @@ Release history
      - ``4533b3d``
      - ``CONTROL.COUNT_OFF`` added to release 1.2's routed top in the
        metal and via layers alone, from its spare cells
+   * - 1.3 baseline (not a release)
+     - ``987b556``
+     - release 1.2.1's function in the RTL, both levels rebuilt with the
+       top's repair held 0.3 ns above zero setup slack
 
 Release 1.1's ECO, its patches and its own sign-off configuration are not
 part of release 1.2, whose RTL holds ``CONTROL`` and the merger as
@@ -1469,8 +1478,9 @@ Release 1.2.1
 -------------
 
 Release 1.2.1 changes nine masks of release 1.2's top and nothing else
-(design plan, Release 1.2.1). ``make signoff`` builds release 1.2 and
-then the change on its routed top into ``build/eco``, signs it off with
+(design plan, Release 1.2.1). ``make signoff`` in a clean checkout of
+commit ``4533b3d`` builds release 1.2 and then the change on its routed
+top into ``build/eco``, signs it off with that commit's
 ``signoff/acq_top_eco.toml`` and writes its views into
 ``build/eco/views``. The partition and its views are those of release
 1.2. The figures below come from the release run at commit ``4533b3d``,
@@ -1546,7 +1556,8 @@ The chip sees the following against release 1.2.
      - 0.81 ns (readback, ``u_group0/config_ready``)
 
 The used spares keep their names, with the prefix ``spare_top_``, and
-``eco/count_off.tsv`` lists them with every pin that the change moved. A
+the change table of commit ``4533b3d`` (``eco/count_off.tsv``) lists them
+with every pin that the change moved. A
 tool that takes every ``spare_top_`` instance for an unused cell must read
 that table: ``spare_top_c12_flop1`` is the ``COUNT_OFF`` register, which
 resets with the core domain and is on scan chain 1, and these gates are
@@ -1571,17 +1582,72 @@ timing views, netlists, parasitics and GDS of the top are new, and the
 abstract is unchanged. A chip that places release 1.2 takes release 1.2.1
 by swapping those views and the masks above.
 
+Release 1.3 baseline
+--------------------
+
+The baseline of release 1.3 carries ``CONTROL.COUNT_OFF`` in the RTL, so
+no spare cell is used as logic, and it rebuilds both levels with the
+top's setup repair held at a margin of 0.3 ns (design plan, Release 1.3).
+Its figures come from one ``make signoff`` from a clean checkout of commit
+``987b556``, which gave ``SIGNOFF PASS`` at both levels and passed every
+project check. It is not a release, and its views are not handed off.
+Against release 1.2.1 the chip would see the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2.1
+     - Release 1.3 baseline
+   * - die, pins, supply pins and obstructions of both abstracts
+     - those of release 1.0.1
+     - the same, compared equal
+   * - ``ID``
+     - 0x4D410103
+     - 0x4D410104
+   * - ``CONTROL.COUNT_OFF``
+     - spare cells of clusters ``c12`` and ``c13``
+     - synthesized logic of the register file, with all 964 spares of
+       the top unused
+   * - setup and hold slack of the top at sign-off
+     - +0.119 ns, +0.126 ns
+     - +0.455 ns, +0.122 ns
+   * - flat timing, setup and hold, ``func``
+     - +0.088 ns, +0.124 ns
+     - +0.440 ns, +0.087 ns
+   * - least room of a partition pin budget
+     - 0.81 ns (readback)
+     - 1.41 ns (configuration and ``replay_ready``)
+   * - spare cells of the top, share
+     - 965 unused and 17 used, 1.96%
+     - 964, 1.93% of 50,040
+   * - power, measured over the sustained stream of each level's
+       ``workload`` run
+     - not measured on that window
+     - 38.5 mW for the partition, 249.8 mW for the top with its
+       partitions
+   * - static IR drop, worst rail
+     - 0.074% (top), 0.065% (partition)
+     - 0.182% (top), 0.068% (partition)
+
+The power and IR figures of the earlier releases were taken over whole
+bench runs with idle time in them, so they are not comparable with the
+baseline's, which counts the sustained stream alone.
+
 Open items
 ----------
 
-* Release 1.2.1's read data of ``CONTROL`` and ``ID`` pass two spare
+* In release 1.2.1 the read data of ``CONTROL`` and ``ID`` pass two spare
   gates of cluster ``c13``, which stand 150 to 260 um from the read
   multiplexer, and the partitions' readback pins reach the same flops, so
   the least room of a partition pin budget fell from 1.18 ns to 0.81 ns
   (readback, above the check's 0.5 ns).
-* Cluster ``c13`` beside the register file has no spare gate left after
-  release 1.2.1, and ``c12`` has six, two of them with outputs shut in
-  by Metal2 wires of nets that also run on Metal5.
+* In release 1.2.1 cluster ``c13`` beside the register file has no spare
+  gate left, and ``c12`` has six, two of them with outputs shut in by
+  Metal2 wires of nets that also run on Metal5. The baseline of release
+  1.3 uses no spare, but nothing yet keeps a spare output free of other
+  nets' Metal2 wires (design plan, Release 1.3, Spare pins in the routed
+  layout).
 * The top's replay rules are checked outside sign-off by ``make
   replay-rules``, and on the RTL only, because the sign-off command
   refuses a top testbench that reaches inside the design. In the
@@ -1604,9 +1670,11 @@ Open items
   settings (tools notes, Equivalence). The spare flops pass equivalence
   as free registers, as any other unread register would, and only the
   spare check refuses the others.
-* The top's spares are 1.99% of its other cells, at the edge of the 2%
-  limit of the spare check. One more logic cluster, or about 150 fewer
-  other cells, fails it.
+* The top's spares are 1.99% of its other cells in release 1.2 and 1.93%
+  in the baseline of release 1.3, near the 2% limit of the spare check.
+  About 1,840 fewer other cells fail it, and release 1.3's measures are
+  estimated to remove about 2,560, so release 1.3 resizes the clusters
+  (design plan, Release 1.3, Spare cells).
 * Flat timing of the release run at commit ``f8625c8`` leaves the top +0.089 ns
   of setup slack in ``func`` at the slow corner, against +0.298 ns in
   release 1.1. A metal-only change adds 0.35 ns to the other paths of a
