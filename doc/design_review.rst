@@ -676,3 +676,103 @@ reported P1 to P8.
      - Comment corrected; the release run builds the change from a clean
        checkout.
      - release run of release 1.2.1
+   * - Q1
+     - Release 1.2.1's mask set has nine layers. Metal5 and Via4 are in it
+       for three removed and six added shapes of one rerouted net, and
+       Metal1 for the spares' tie and pin connections.
+     - minor
+     - A later metal-only change fixes its mask set in its plan before
+       routing. Release 1.3 routes the spares' tie nets from Metal2 up,
+       so that cutting a tie needs no Metal1, and says where Metal1 can
+       still be needed.
+     - plan, Release 1.3, Spare pins in the routed layout
+   * - Q2
+     - Two outputs of cluster ``c12`` (``inv0``, ``flop0``) had no access
+       point, because Metal2 wires of other nets ran over them, and
+       ``c13`` is now empty. A spare that the router cannot reach is no
+       spare.
+     - minor
+     - Release 1.3 puts a Metal2 obstruction over every spare output,
+       and the spare check counts only reachable spares. The baseline
+       uses no spare.
+     - plan, Release 1.3, Spare pins in the routed layout; spare check
+       when the measures are built
+   * - Q3
+     - No drawn mutant lies in the ``COUNT_OFF`` logic, so no run showed
+       that the benches catch a fault there.
+     - minor
+     - Hand-made faults of each counter's gate, the read-back bit, the
+       reset value and the write's own cycle run through the sign-off
+       and unit benches, and each is caught.
+     - ``make fault-probe``
+   * - Q4
+     - The ``COUNT_OFF`` register rode on chain 1 among the channelizer's
+       flops, 240 um from its neighbours, because the register file's
+       flops are all on chain 5.
+     - observation
+     - In release 1.3 the register is synthesized logic, swapped and
+       stitched by location like every other flop.
+     - floorplan and scan rules of the baseline's final top (chains of
+       1,017 and 1,018 flops)
+   * - S1
+     - The top's spares are 982 of 49,253 other cells (1.99%), and the
+       spare check fails above 2.0%. Gating the merger's 320 held bits
+       removes about 320 cells (2.006%).
+     - serious
+     - The top's logic cluster drops to 14 cells for the cell count that
+       the measures leave (756 spares, 1.59% of about 47,480 cells), with
+       the reach rules kept. The baseline stands at 1.93%.
+     - plan, Release 1.3, Spare cells; spare check of the baseline
+   * - S2
+     - The top's workload run streams samples for 40.6 to 100.6 us of a
+       146.7 us run, so 59% of the averaged time has no samples, and the
+       partition has no workload run, so its power came from two
+       directed cases with a reset between them.
+     - serious
+     - Both benches print ``stream_start_ns`` and ``stream_end_ns`` around
+       the sustained stream, the partition bench has a ``workload`` run
+       with one partition's share of the top workload, and the locked
+       limits measure power over that window.
+     - baseline run at ``987b556``: windows of 59.98 and 239.54 us
+   * - S3
+     - The power run, its window and the partitions' share were in
+       unlocked files, and the exact cycle rules of ``REPLAY_OFF`` and
+       ``COUNT_OFF`` are checked only in the unit benches.
+     - serious
+     - The power table is in the locked limits, and the unit benches are
+       frozen with the sign-off benches and their cases.
+     - locked limits; fault probe
+   * - S4
+     - Sign-off's activity comes from a simulation without cell delays,
+       so a glitch measure in the correlators can only add power to the
+       figure that judges it.
+     - serious
+     - No measure of release 1.3 is chosen for glitches.
+     - plan, Release 1.3, Power measure and Measures
+   * - S5
+     - A baseline built with release 1.2's repair (no margin, 1,081 of
+       3,046 resized cells sized down at the tree stage) would charge the
+       remedy's larger cells to the power measures, and the plan's
+       sizing rule contradicted the remedy's margin.
+     - serious
+     - The baseline is built with the remedy's repair (0.3 ns, no sizing
+       down). Measures and sizing stop at that margin, and +0.1 ns is the
+       sign-off floor.
+     - baseline run at ``987b556``; each repair stage's report of the
+       multiplier's worst end
+   * - S6
+     - The FFT's delay lines, butterflies and multipliers already run on
+       a gated clock, and the windows shift once a frame, so a saving
+       counted there is already taken.
+     - minor
+     - Savings are counted only for groups that are not gated, and the
+       breakdown marks which are.
+     - ``make power-breakdown``; plan, Release 1.3, Measures
+   * - S7
+     - The top's unit list had no row for the partitions, so its total
+       could not agree with sign-off's figure.
+     - minor
+     - The four partitions are one row at their own figure, and each
+       level has its own goal, the top's own logic being the top's
+       figure less four partitions.
+     - ``make power-breakdown`` (0.000% at both levels)
