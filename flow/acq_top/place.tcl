@@ -277,6 +277,8 @@ detailed_placement
 puts "[fix_corridor corridor_*] corridor repeaters fixed"
 improve_placement
 estimate_parasitics -placement
+file delete $reports/place_unit_end.tsv
+write_unit_worst_end $reports/place_unit_end.tsv place_before_repair $::env(WATCH_UNIT)
 repair_timing -setup
 detailed_placement
 global_connect
@@ -297,8 +299,7 @@ report_design_area
 write_metrics $reports/place_metrics.tsv
 write_worst_paths $reports/place_worst_paths.tsv 30
 write_worst_paths $reports/place_worst_register_paths.tsv 30 -from [all_registers] -to [all_registers]
-file delete $reports/place_unit_end.tsv
-write_unit_worst_end $reports/place_unit_end.tsv place $::env(WATCH_UNIT)
+write_unit_worst_end $reports/place_unit_end.tsv place_after_repair $::env(WATCH_UNIT)
 
 write_db $results/place.odb
 write_def $results/placed.def
