@@ -991,9 +991,10 @@ def breakdown(folder, out, root, threads, simulate_run):
         sim["seconds"] = time.time() - mark
     frame = register_table(level, table, kind, clock_pin, netlist, activity, clocks, window, sim)
     if sim:
-        # a slower clock loads at most once between two core-clock samples
-        sim["cycles_scale"] = {domain: 1.0 / (sim["cycles"] * clocks[domain][0] / clocks[max(clocks, key=lambda n: clocks[n][1])][0])
-                               for domain in clocks}
+        # a slower clock loads at most once between two core-clock samples, and the window holds
+        # fewer of its cycles: core cycles times the core period over its own
+        sampled = clocks[max(clocks, key=lambda n: clocks[n][1])][0]
+        sim["cycles_scale"] = {domain: 1.0 / (sim["cycles"] * sampled / clocks[domain][0]) for domain in clocks}
         known = frame.dropna(subset=["sim_toggles"])
         agree = (known.sim_toggles - known.activity_toggles).abs() <= 1 + 0.01 * known.activity_toggles
         sim["agree"] = (int(agree.sum()), len(known), len(frame) - len(known))
