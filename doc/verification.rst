@@ -63,7 +63,8 @@ RTL and on the netlists.
      - ``workload``
      - the power window: ``FIGURE stream_start_ns`` and
        ``FIGURE stream_end_ns`` at the edges that take the first and the
-       last sample of the stream
+       last sample of the stream. The run fails when a report or a
+       replay byte is taken after the last sample.
    * - ``reports``
      - ``reports``, ``mask_bit0``
      - none
@@ -75,7 +76,9 @@ RTL and on the netlists.
      - none
    * - ``list``
      - ``disabled``, ``live_list``
-     - none
+     - none beyond the case. ``live_list`` fills entry 0, the entry read
+       right after the write slot, just before peaks of entry 63's
+       address, and reads back an entry written with mask 0
    * - ``lanes``
      - ``refill``, ``noise``
      - none
@@ -89,45 +92,86 @@ RTL and on the netlists.
 
 The ``workload`` run carries one partition's share of the top workload.
 Its case holds the top workload's eleven packets four times, once in
-every 120 frames, in a stream of 480 frames that the channelizer model
+every 140 frames, in a stream of 560 frames that the channelizer model
 turns into partition 3's samples. The frames come 68 or 69 cycles apart,
 as the top dispatches a stream at 128 MS/s, and the partition reports
-three times in each 120 frames, which is the rate of the top workload.
+three times in each 140 frames, which is the rate of the top workload.
 ``replay_ready`` follows a merger that serves the reports and replays of
 all four partitions (Test cases, the ``workload`` case).
 Each replay therefore waits behind packets of the other partitions, 68,
-761 and 508 cycles from its offer in each period, 122 samples are lost,
-and the nine replays after the first period carry ``replay_lost``. Both
-levels' limits measure power over the window between the two figures of
-their ``workload`` run (``[power]``, ``from_ns`` and ``to_ns``).
+761 and 508 cycles from its offer in each period, 132 samples are lost,
+and the nine replays after the first period carry ``replay_lost``. Each
+period ends 28 frames after its last peak, which leaves room for the
+period's replays at the merger, so the last byte of the last replay is
+taken 389 cycles before the last sample. Both levels' limits measure
+power over the window between the two figures of their ``workload`` run
+(``[power]``, ``from_ns`` and ``to_ns``), and both runs fail when a
+report or replay of the case comes after the window.
 
-.. list-table:: Workload windows, from ``signoff run --only lock,design,bench`` at commit ``db28edf``
+.. list-table:: Workload windows, from ``signoff run --only lock,design,bench``
    :header-rows: 1
 
    * - Bench
      - ``stream_start_ns``
      - ``stream_end_ns``
      - Window
-     - Traffic
+     - Traffic in the window
    * - partition
      - 8,053.740
-     - 247,593.420
-     - 239.54 us, 480 frames
-     - 12 reports and 12 replays, the last two of which end after the
-       window
+     - 287,589.420
+     - 279.54 us, 560 frames
+     - all 12 reports and 12 replays, the last byte 389 cycles before
+       the end
    * - top
      - 41,384.113
-     - 101,368.488
-     - 59.98 us, 3,840 converter words
-     - 11 reports and 11 replays
+     - 111,368.488
+     - 69.98 us, 4,480 converter words
+     - all 11 reports and 11 replays, the last beat 1.797 us before the
+       end
 
-In those runs the partition's ``workload`` run took 0.26 s and its seven
-runs 1.74 s together (``rtl_simulation_s``). The ``workload`` run also
-passed on the synthesized and final netlists from all four starts of the
-sign-off command's ``gatesim`` check, in 1.7 s on the final netlist. The
-top's ``workload`` run took 1.8 s, and its twelve runs 47.9 s together
-with routing jobs loading the machine, against 38.8 s in an earlier run
-of the bench without the two figure lines, which print once at the end.
+In those runs the partition's ``workload`` run took 0.22 s and its seven
+runs 1.66 s together (``rtl_simulation_s``), and the top's ``workload``
+run took 2.0 s. The ``gatesim`` check has not been run on the lengthened
+cases. Both window checks were seen to fail on the earlier cases, whose
+periods were 120 frames, given to the same benches with ``+case_root``.
+The partition run stopped with ``last report or replay byte at
+254763.612 ns, after the last sample at 247593.420 ns`` and the top run
+with ``last beat at 109571.382 ns, after the last converter word at
+101368.488 ns``.
+
+List reads after the write slot
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The write slot sets an entry's valid flag at the same edge as it writes
+the macro, and the rotation reads entry 0 in the next cycle. A chip
+enable formed from the valid flags a cycle ahead would see the old flag
+there. The ``live_list`` case covers this (Test cases). Entry 0 is
+filled with a full mask before each of three peaks of entry 63's
+address, at three phases of the rotation, and emptied between them.
+Entry 63 is the last read before the slot, so a skipped read leaves its
+word in the capture register and entry 0 wins the tie. The case also
+reads back entry 0 after a write of mask 0 and has a peak of that
+entry's address without a report. The ``list`` run was built on two
+faulted copies of ``rtl/group/group_list.v`` outside the repository,
+with the same Verilator options as the sign-off command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Result of the ``list`` run
+   * - ``sram_enable`` registered from ``list_valid[position_next]``
+       outside the slot, without the slot's own write
+     - fails in ``live_list`` at the peaks of frames 175 and 195:
+       ``report at cycle 12283 is 040d8000, expected 040d83f0``, entry 0
+       in place of entry 63 on channels 0, 3, 5 and 7
+   * - ``list_read_word`` loaded only when ``fetch_word`` and
+       ``fetch_valid`` are 1, so never for a slot read
+     - fails in ``disabled`` at its first list read, and with
+       ``+max_errors=100`` also in ``live_list`` at the new read-backs:
+       ``read of 00 at cycle 9886 gave ffffffff, expected 00000000``
+   * - unchanged RTL
+     - passes
 
 Top testbench
 -------------
@@ -135,10 +179,102 @@ Top testbench
 The top bench ``tb/acq_top_tb.sv`` checks every packet on the stream and
 every register read against the cases that the reference model writes
 (Test cases). The sign-off command runs it in Verilator
-with the runs that ``designs/acq_top.json`` lists, and each run also
-passes in the simulator. Run one after another in Verilator they take
-about 29 s, and the three sign-off runs below measured 36.6 to 38.9 s
-(``rtl_simulation_s``), each with another sign-off run beside it.
+with the runs that ``designs/acq_top.json`` lists. Each run of the
+bench as it stood before the changes below also passed in the
+simulator, and the changed bench has been run in Verilator only.
+
+The model places the closing reads of a case (``ID``, ``STATUS``, the
+top counters and every partition's counters) after the slowest replays
+that it allows, 300 cycles for every replay of the case plus 3,000 after
+the last frame, which in ``ring`` is about 150 us after the last
+packet. The bench therefore presents the
+remaining accesses of a case at once when every required packet has
+arrived, the last ``m_axis_tready`` window has ended and no beat has
+come for 1,500 cycles. A counter that is still moving then reads low and
+fails the case. With 600 cycles ``replay_off`` failed in this way
+(``REPLAYS`` of partition 3 read 0x12, expected 0x14, because its
+discards were still running), so the 1,500 cycles are kept. In
+``reset_adc`` the converter reset comes at 73% of ``workload``'s words,
+in frame 102 as before the case was lengthened. No case and no check
+was dropped, and every run still carries the same traffic up to its last
+packet.
+
+The sign-off command adds the CPU time of the runs
+(``rtl_simulation_s``), which moves with the load on the machine. The
+table gives simulated time, which does not, and the CPU time of
+``signoff run signoff/acq_top.toml --only design,bench -j 4`` before
+the closing reads were advanced (load average about 11) and twice after
+(load averages about 8 and 4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Simulated before
+     - Simulated after
+     - CPU before
+     - CPU after
+   * - ``workload``
+     - 150 us
+     - 124 us
+     - 1.7 s
+     - 2.0 s, 1.6 s
+   * - ``cases``
+     - 569 us
+     - 500 us
+     - 8.0 s
+     - 6.5 s, 5.7 s
+   * - ``overflow``
+     - 297 us
+     - 261 us
+     - 4.4 s
+     - 3.2 s, 3.1 s
+   * - ``lanes``
+     - 546 us
+     - 434 us
+     - 7.5 s
+     - 5.1 s, 5.3 s
+   * - ``ring``
+     - 663 us
+     - 516 us
+     - 11.1 s
+     - 7.6 s, 5.9 s
+   * - ``replay_off``
+     - 247 us
+     - 185 us
+     - 3.4 s
+     - 2.4 s, 2.3 s
+   * - ``reset_core``
+     - 236 us
+     - 214 us
+     - 3.7 s
+     - 2.8 s, 2.8 s
+   * - ``reset_adc``
+     - 268 us
+     - 245 us
+     - 4.8 s
+     - 3.7 s, 3.2 s
+   * - ``reset_ahb``
+     - 127 us
+     - 104 us
+     - 2.1 s
+     - 1.8 s, 1.3 s
+   * - ``ahb``, ``cross_ahb``, ``cross_adc``
+     - 282 us
+     - 282 us
+     - 4.6 s
+     - 4.5 s, 3.4 s
+   * - all twelve
+     - 3,385 us
+     - 2,865 us
+     - 51.4 s
+     - 39.7 s, 34.4 s
+
+The first measurement after the change, 39.7 s, is under the bench
+rule's 40 s but above the 35 s aimed at, so the margin is small on a
+loaded machine. Every case starts its stream 2,600 converter cycles
+(40.6 us) after the release (``STREAM_START``). That time is fixed by
+the cases, and the bench keeps it.
 
 .. list-table:: Runs of the top bench
    :header-rows: 1
@@ -153,7 +289,8 @@ about 29 s, and the three sign-off runs below measured 36.6 to 38.9 s
        the power window (``FIGURE stream_start_ns`` and
        ``FIGURE stream_end_ns``) at the edges that take the first and the
        last word of the case, the stream over which ``adc_msps`` is
-       measured
+       measured. The run fails when any beat of the case is taken after
+       the last word.
    * - ``cases``
      - ``stall``, ``gap``, ``ahb_idle``, ``noise``
      - in ``noise``, a replay must come when its report has bit 40 at 1

@@ -357,7 +357,19 @@ def case_live_list(rng, addresses):
         s.Packet(6, 125 - s.PEAK_OFFSET, old, [0x23], 900, 2.2),
         s.Packet(8, 135 - s.PEAK_OFFSET, new, [0x24], 900, 3.2),
     ]
-    count = 140
+    # Entry 0, the entry read right after the slot, is emptied and filled again while entry 63
+    # holds the address of three later peaks. A validating write that landed in the slot before a
+    # peak sweep and was not read would leave entry 63's word on the list bus for entry 0, which
+    # would then win the tie and report.
+    held, empty, later = addresses[8], addresses[11], addresses[2] ^ 0x00FF0000
+    entries[63] = (held, FULL)
+    tries = [(175, (0, 3), -10), (195, (5, 7), 20), (215, (9, 2), 45)]
+    packets += [s.Packet(1, 160 - s.PEAK_OFFSET, empty, [0x25], 900, 4.2),
+                s.Packet(4, 230 - s.PEAK_OFFSET, empty, [0x26], 900, 0.7),
+                s.Packet(6, 245 - s.PEAK_OFFSET, later, [0x27], 900, 1.7)]
+    packets += [s.Packet(k, peak - s.PEAK_OFFSET, held, [0x28 + n], 900, 0.5 + n + 0.3 * k)
+                for n, (peak, channels, _) in enumerate(tries) for k in channels]
+    count = 255
     cycles, restart = frame_cycles(rng, count)
 
     # the idle carrier keeps noise from scoring near the low threshold of the short mask
@@ -377,11 +389,29 @@ def case_live_list(rng, addresses):
     requests += [m.Request(cycles[110], m.REG_LIST_MASK + 5, True, new_mask),
                  m.Request(cycles[110], m.REG_LIST_ADDR + 5), m.Request(cycles[110], m.REG_LIST_MASK + 5),
                  m.Request(cycles[110], m.REG_LIST_VALID0)]
+
+    # entry 0 emptied and read back, with a peak of its address on channel 1
+    requests += list_writes({0: (empty, 0)}, cycles[140])
+    requests += [m.Request(cycles[140], m.REG_LIST_ADDR), m.Request(cycles[140], m.REG_LIST_MASK),
+                 m.Request(cycles[140], m.REG_LIST_VALID0)]
+
+    # filled again at a different phase of the rotation before each peak of entry 63
+    for number, (peak, _, offset) in enumerate(tries):
+        if number > 0:
+            requests += list_writes({0: (empty, 0)}, cycles[peak - 15])
+        requests += list_writes({0: (empty, FULL)}, cycles[peak] + offset)
+
+    # then changed while valid
+    requests += list_writes({0: (later, FULL)}, cycles[234])
+    requests += [m.Request(cycles[236], m.REG_LIST_ADDR), m.Request(cycles[236], m.REG_LIST_MASK)]
     case = GroupCase('live_list', cycles, restart, i, q, requests)
     result = case.run()
 
     got = [(line[3], line[2], line[4]) for line in result.reports]
-    assert got == [(2, 90, 5), (4, 105, 5), (8, 135, 5)], got
+    expected = [(2, 90, 5), (4, 105, 5), (8, 135, 5)]
+    expected += [(k, peak, 63) for peak, channels, _ in tries for k in sorted(channels)]
+    expected += [(4, 230, 0), (6, 245, 0)]
+    assert got == expected, got
     return case
 
 
@@ -664,8 +694,10 @@ def reported(result):
     return sorted((r['rf'], r['frame']) for r in result.reports)
 
 
-# the top workload's RF channel, peak frame and list entry of each packet
-WORKLOAD_FRAMES = 120
+# The top workload's RF channel, peak frame and list entry of each packet. The stream of release
+# 1.0.1 had 120 frames; noise alone now follows until the last replay has left before the last word.
+WORKLOAD_FRAMES = 140
+RELEASE_FRAMES = 120
 WORKLOAD_PLAN = [(3, 90, 0), (13, 90, 1), (6, 100, 2), (16, 100, 3), (26, 100, 4), (36, 100, 5),
                  (21, 95, 6), (0, 92, 7), (38, 105, 8), (30, 108, 9), (10, 112, 33)]
 
@@ -675,11 +707,12 @@ def case_top_workload(rng, addresses, coef):
     plan = WORKLOAD_PLAN
     packets = [s.Packet(k, peak - s.PEAK_OFFSET, top_entries(addresses)[e][0], [k, peak], 18 + 2 * (n % 4), 0.7 * n)
                for n, (k, peak, e) in enumerate(plan)]
-    real, imag = s.converter_samples(frames * m.BRANCHES, packets, 1.0, rng)
-    words = continuous_words(real, imag)
+    real, imag = s.converter_samples(RELEASE_FRAMES * m.BRANCHES, packets, 1.0, rng)
+    tail_real, tail_imag = s.converter_samples((frames - RELEASE_FRAMES) * m.BRANCHES, [], 1.0, rng)
+    words = continuous_words(np.concatenate([real, tail_real]), np.concatenate([imag, tail_imag]))
     accesses = configuration(coef, top_entries(addresses), {c: HIGH_THRESHOLD for c in range(m.CHANNELS)})
 
-    # replays off and on again before the stream, which must then be that of release 1.0.1
+    # replays off and on again before the stream, whose packets must then be those of release 1.0.1
     accesses += [t.Access(0, m.TOP_CONTROL, True, 1, before_stream=True),
                  t.Access(0, m.TOP_CONTROL, True, 0, before_stream=True),
                  t.Access(0, m.TOP_CONTROL, before_stream=True)]
@@ -1288,6 +1321,11 @@ def case_workload(rng, addresses):
     assert [int(replay.takes[0]) for replay in result.replays] == firsts
     assert all(int(replay.takes[-1]) - int(replay.takes[0]) == m.RING - 1 for replay in result.replays)
     assert result.counters[m.REG_SAMPLES_LOST] > 0 and any(replay.lost for replay in result.replays)
+
+    # the power window ends at the last sample, so every report and replay must come before it
+    last_sample = cycles[-1] + m.CHANNELS - 1
+    assert max(int(replay.takes[-1]) for replay in result.replays) < last_sample
+    assert max(line[0] for line in result.reports) < last_sample
     return case
 
 

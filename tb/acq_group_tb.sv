@@ -325,6 +325,7 @@ module acq_group_tb;
   int stream_edge = 0;
   real stream_start_ns = -1.0;
   real stream_end_ns = -1.0;
+  real last_output_ns = -1.0;
 
   // latency
   int latency_seen = -1;
@@ -471,14 +472,18 @@ module acq_group_tb;
       else
         fail($sformatf("report %08h at cycle %0d, none expected", report_data, cycle));
     end
-    if (report_valid)
+    if (report_valid) begin
       measure_latency(cycle, report_data[3:0]);
+      last_output_ns = $realtime;
+    end
   endtask
 
   task automatic check_replays(input longint cycle);
     logic [63:0] entry;
     bit taken;
     taken = replay_valid && replay_ready;
+    if (taken)
+      last_output_ns = $realtime;
     if (replay_index < replay_count && longint'(replays[replay_index][63:32]) == cycle) begin
       entry = replays[replay_index];
       if (!taken)
@@ -773,6 +778,16 @@ module acq_group_tb;
         run_case("workload", RESET_MIN_NS, 1'b1, FULL, 0.0);
         if (stream_start_ns < 0.0 || stream_end_ns <= stream_start_ns)
           fail("the workload's stream was not seen whole");
+
+        // every report and replay byte must fall inside the power window
+        if (last_output_ns < 0.0)
+          fail("the workload made no report");
+        else if (last_output_ns > stream_end_ns)
+          fail($sformatf("last report or replay byte at %0.3f ns, after the last sample at %0.3f ns",
+                         last_output_ns, stream_end_ns));
+        else
+          $display("workload: last report or replay byte %0d cycles before the last sample",
+                   longint'((stream_end_ns - last_output_ns) / period_ns + 0.5));
         $display("FIGURE stream_start_ns %0.3f", stream_start_ns);
         $display("FIGURE stream_end_ns %0.3f", stream_end_ns);
       end

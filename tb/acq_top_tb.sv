@@ -234,6 +234,7 @@ module acq_top_tb;
 
   // relative mode: counters and report numbers continue from a baseline
   bit relative = 1'b0;
+  bit closing_early = 1'b0;
   logic [7:0] number_offset [4];
   logic [31:0] baseline [logic [15:0]];
 
@@ -438,6 +439,7 @@ module acq_top_tb;
   bit case_word_driven = 1'b0;
   real first_word_ns = 0.0;
   real last_word_ns = 0.0;
+  real last_beat_ns = -1.0;
   int setup_open = 0;
 
   always @(posedge adc_clk) begin
@@ -719,6 +721,7 @@ module acq_top_tb;
           packet_after_idle = core_edge - last_beat_edge > IDLE_CYCLES && ready_run > IDLE_CYCLES;
         end
         last_beat_edge = core_edge;
+        last_beat_ns = $realtime;
         take_beat(m_axis_tdata, m_axis_tlast);
       end
     end
@@ -987,7 +990,7 @@ module acq_top_tb;
         own_result = result;
         own_completed = own_completed + 1;
       end else if (ahb_active && ahb_rst_n && access_index < access_count &&
-                   ahb_edge + 1 - ahb_origin >= longint'(accesses[access_index][95:64])) begin
+                   (closing_early || ahb_edge + 1 - ahb_origin >= longint'(accesses[access_index][95:64]))) begin
         run_case_access();
       end else if (random_inputs && !ahb_rst_n) begin
         ahb_random_idle();
@@ -1616,7 +1619,20 @@ module acq_top_tb;
     longint drain_start;
     int left;
     wait (!adc_active || word_index >= word_count);
+
+    // The model times the closing reads for the slowest replays it allows, long after the last
+    // packet. Once every required packet is in and the stream has been quiet, they go at once. The
+    // quiet must outlast a partition's queued discards, whose counters those reads check.
+    drain_start = core_edge;
+    while (!finished && ahb_active && access_index < access_count && !closing_early) begin
+      @(posedge core_clk);
+      if (required_left() == 0 && core_edge - core_origin > last_window_end && core_edge - last_beat_edge > QUIET)
+        closing_early = 1'b1;
+      if (core_edge - drain_start > DRAIN_LIMIT)
+        break;
+    end
     wait (!ahb_active || access_index >= access_count);
+    closing_early = 1'b0;
     drain_start = core_edge;
     while (!finished) begin
       @(posedge core_clk);
@@ -1771,7 +1787,14 @@ module acq_top_tb;
     $display("workload: %0d words in %0.3f us, %0d dropped", case_words_presented, span_us, dropped[15:0]);
     $display("FIGURE adc_msps %0.3f", rate);
 
-    // the same stream bounds the power window
+    // the same stream bounds the power window, which must hold every packet of the case
+    if (last_beat_ns < 0.0)
+      fail("workload: no packet on the stream");
+    else if (last_beat_ns > last_word_ns)
+      fail($sformatf("workload: last beat at %0.3f ns, after the last converter word at %0.3f ns", last_beat_ns,
+                     last_word_ns));
+    else
+      $display("workload: last beat %0.3f us before the last converter word", (last_word_ns - last_beat_ns) / 1000.0);
     $display("FIGURE stream_start_ns %0.3f", first_word_ns);
     $display("FIGURE stream_end_ns %0.3f", last_word_ns);
   endtask
@@ -2243,7 +2266,7 @@ module acq_top_tb;
         finish_case();
       end
       "reset_core": test_reset_core("stall", "gap");
-      "reset_adc": test_reset_adc("workload", "gap", 0.85);
+      "reset_adc": test_reset_adc("workload", "gap", 0.73);
       "reset_ahb": test_reset_ahb("gap", 0.3, 3);
       "ahb": test_ahb();
       "cross_ahb": test_cross_ahb();
