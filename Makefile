@@ -224,3 +224,6 @@ include flow/views.mk
 
 # each level's sign-off power by class, unit, register group and SRAM
 include flow/power.mk
+
+# hand-made faults of the register groups that power measures may gate, through the benches
+include flow/faults.mk

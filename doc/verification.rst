@@ -1654,6 +1654,459 @@ crossing, where ``ADC_DROPPED`` must still count while ``FRAMES`` and
 mutants over the whole top, so the gates of the bit are covered by the
 hand-made faults of the fault probe below rather than by a drawn mutant.
 
+Fault probe
+-----------
+
+The power work will put clock gates in place of the hold multiplexers of
+register groups that load in few cycles, and will cut SRAM accesses. The
+benches must therefore catch a register group that misses a load or
+loads when it should hold. ``make fault-probe`` (``tests/faults/run.sh``,
+target in ``flow/faults.mk``) checks this with hand-made faults, one
+patch each in ``tests/faults/``, whose first line marks it as a
+deliberate fault. For each fault the probe copies the working tree
+(``rtl``, ``tb``, ``tests``, ``model``, ``designs``, ``signoff``,
+``constraints``, ``doc``, ``flow`` and the ``Makefile``, with
+``build/grade`` linked in) to ``build/faults/NAME/``, applies the patch,
+compiles the faulted top once in Verilator and then runs on the copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - For a fault in
+   * - ``signoff run signoff/acq_top.toml --only design,bench -j 4``
+     - any module
+   * - ``signoff run signoff/acq_group.toml --only design,bench -j 4``
+     - ``rtl/group/``
+   * - ``tests/unit/top_run.sh``
+     - the register file, merger, AHB slave or converter FIFO
+   * - ``tests/unit/group_lane_run.sh``
+     - the demodulator, window, correlator or qualifier
+   * - ``tests/unit/group_memory_run.sh``
+     - the list, configuration, report, history or replay logic
+   * - ``tests/unit/chan_run.sh``
+     - the channelizer
+
+A fault is caught when any of its runs fails or hangs (900 s for each
+run). An unfaulted copy takes the same runs first and must pass them all.
+The probe fails when a fault is missed, when a patch does not apply or
+the faulted copy does not compile, when a tool, the SRAM models or the
+graded libraries are missing, and when the unfaulted copy fails. Each of
+these was seen: a path without ``signoff``, a patch whose context had
+changed and a patch that used an undeclared net each made it fail. Two
+copies run at a time and each run uses four threads. The last result
+stands in ``build/faults/summary.txt``.
+
+The groups below were chosen from the RTL as those with a hold
+multiplexer, no clock gate and loads in a small share of cycles. The
+windows, the FFT's delay lines and the dispatch's slots and lines
+already have clock gates. The correlator, the demodulator's and filter's
+pipelines, the list broadcast registers and the merger's report arrival
+registers load in every cycle and have no hold multiplexer. The counters
+and timers (``frame_gap``, ``release_count``, ``sweep_remaining``, the
+history countdown) change in most cycles, the converter FIFO loads at the
+converter rate, and the dispatch's ``frame_base`` has only 6 bits.
+
+.. list-table:: Register groups probed
+   :header-rows: 1
+
+   * - Group
+     - Module
+     - Registers
+     - Bits
+     - Loads
+   * - qualifier best
+     - ``group_qualifier``
+     - ``best_score``, ``best_entry``
+     - 14 a lane, 560 in all
+     - on the first valid word of a sweep and on each new best, a few of
+       the 64 words of a sweep
+   * - qualifier candidate
+     - ``group_qualifier``
+     - ``candidate_score``, ``candidate_entry``
+     - 14 a lane, 560
+     - when a candidate forms, at most once a frame and only on a peak
+       at or above the threshold
+   * - qualifier sweep state
+     - ``group_qualifier``
+     - ``sweep_qualified``, ``sweep_restart``, ``sweep_elapsed``,
+       ``previous_qualified``, ``previous_found``, ``previous_score``
+     - 19 a lane, 760
+     - once a frame, at the last word and at the end of the sweep
+   * - replay queue
+     - ``group_replay``
+     - ``queue`` (9 entries)
+     - 189 a partition, 756
+     - one entry for each report that queues a replay, and every entry
+       when a replay starts from the queue
+   * - replay header and read pointers
+     - ``group_replay``
+     - ``replay_channel``, ``replay_number``, ``replay_lost``,
+       ``start_address``, ``issue_address``, ``issue_count``
+     - 38 a partition, 152
+     - the header once a replay, which lasts at least 266 cycles, and the
+       pointers on each of its 256 reads, never between replays
+   * - replay byte buffer
+     - ``group_replay``
+     - ``buffer`` (9 bytes)
+     - 72 a partition, 288
+     - on each byte read or taken, only while a replay runs
+   * - history frame word
+     - ``group_history``
+     - ``frame_word``
+     - 80 a partition, 320
+     - each byte once a frame
+   * - history loss records
+     - ``group_history``
+     - ``lost_address``
+     - 80 a partition, 320
+     - only on a history write that masks the channel's byte
+   * - demodulator phases
+     - ``group_demod``
+     - ``previous_phase``
+     - 80 a partition, 320
+     - each channel once a frame
+   * - partition configuration
+     - ``group_config``
+     - ``list_stage``, ``threshold``, ``list_request_mask``
+     - 144 a partition, 576
+     - only on a configuration request
+   * - list valid flags
+     - ``group_list``
+     - ``list_valid``
+     - 64 a partition, 256
+     - only in a list slot that writes
+   * - report register
+     - ``group_report``
+     - ``number``, ``report_data``
+     - 40 a partition, 160
+     - once a report
+   * - report FIFO
+     - ``acq_merge``
+     - ``reports`` (16 entries)
+     - 1,488
+     - one entry for each report kept
+   * - merger beat registers
+     - ``acq_merge``
+     - ``report_stamp``, ``assembly``, ``replay_beat``,
+       ``replay_beat_last``
+     - 193
+     - the stamp once a report packet, a byte of the assembly for each
+       replay byte and the beat once in eight bytes
+   * - merger output and skid
+     - ``acq_merge``
+     - ``out_data``, ``out_last``, ``skid_data``, ``skid_last``
+     - 130
+     - the output on each beat sent, the skid register only when
+       ``m_axis_tready`` is low as a beat arrives
+   * - register file requests
+     - ``acq_regs``
+     - ``coef_addr``, ``coef_write``, ``coef_wdata``, ``config_addr``,
+       ``config_write``, ``config_wdata``, ``access_rdata``,
+       ``time_high``, ``bin_base``, ``replay_off``, ``count_off``
+     - 153
+     - once or twice in each AHB access, which takes about 14 core cycles
+   * - AHB request fields
+     - ``acq_ahb``
+     - ``hold_addr``, ``hold_write``, ``hold_wdata``, ``access_addr``,
+       ``access_write``, ``access_wdata``, ``answer``, ``hrdata``
+     - 158
+     - once in each AHB access
+
+``COUNT_OFF`` gets the eight faults of its own logic. Every other group
+gets one fault that misses a load and one that adds a load. Where a
+fault says "tick", the patch adds a free-running 6-bit counter on the
+module's clock and reset, whose tick is one cycle in 64. An added load
+takes the register's own next-value input, as a clock gate with a wrong
+enable would.
+
+.. list-table:: Faults and the runs that catch them
+   :header-rows: 1
+
+   * - Fault
+     - Group
+     - Change
+     - Caught by
+   * - ``count_off_drops``
+     - ``COUNT_OFF``
+     - ``REPORT_DROPPED`` counts while the bit is 1
+     - top (``ring``), ``top_regs_tb``
+   * - ``count_off_breaks``
+     - ``COUNT_OFF``
+     - ``BREAKS`` counts while the bit is 1
+     - top (6 of 12 runs), ``top_regs_tb``
+   * - ``count_off_frames``
+     - ``COUNT_OFF``
+     - ``FRAMES`` counts while the bit is 1
+     - top (7 of 12 runs), ``top_regs_tb``
+   * - ``count_off_read_zero``
+     - ``COUNT_OFF``
+     - ``CONTROL`` bit 1 reads 0
+     - top (8 of 12 runs), ``top_ahb_tb``, ``top_regs_tb``
+   * - ``count_off_read_other``
+     - ``COUNT_OFF``
+     - ``CONTROL`` bit 1 reads ``REPLAY_OFF``
+     - top (8 of 12 runs), ``top_ahb_tb``, ``top_merge_tb``,
+       ``top_regs_tb``
+   * - ``count_off_reset_one``
+     - ``COUNT_OFF``
+     - reset value 1
+     - top (8 of 12 runs), ``top_ahb_tb``, ``top_merge_tb``,
+       ``top_regs_tb``
+   * - ``count_off_early``
+     - ``COUNT_OFF``
+     - the written value takes effect one cycle early
+     - ``top_regs_tb``
+   * - ``count_off_late``
+     - ``COUNT_OFF``
+     - the written value takes effect one cycle late
+     - ``top_regs_tb``
+   * - ``qualifier_best_missed``
+     - qualifier best
+     - every sixteenth load lost
+     - top (6 of 12 runs), partition (4 of 7 runs), ``group_lane_tb``
+   * - ``qualifier_best_extra``
+     - qualifier best
+     - also loads on a tick
+     - top (9 of 12 runs), partition (6 of 7 runs), ``group_lane_tb``
+   * - ``qualifier_candidate_missed``
+     - qualifier candidate
+     - every fourth load lost
+     - top (``cases``), partition (``workload``, ``lanes``, ``reset``),
+       ``group_lane_tb``
+   * - ``qualifier_candidate_extra``
+     - qualifier candidate
+     - also loads the running sweep's best on a tick
+     - top (9 of 12 runs), partition (7 of 7 runs), ``group_lane_tb``
+   * - ``qualifier_sweep_missed``
+     - qualifier sweep state
+     - every eighth load of the previous sweep's state lost
+     - top (``cases``), partition (``lanes``, ``reset``),
+       ``group_lane_tb``
+   * - ``qualifier_sweep_extra``
+     - qualifier sweep state
+     - sweep flags also load on a tick
+     - top (5 of 12 runs), partition (``reports``, ``lanes``, ``reset``),
+       ``group_lane_tb``
+   * - ``replay_queue_missed``
+     - replay queue
+     - every second enqueue into entry 1 lost
+     - top (4 of 12 runs), partition (``lanes``), ``group_memory_tb``
+       (``list``, ``reset``, ``sparse``)
+   * - ``replay_queue_extra``
+     - replay queue
+     - entries also shift on a tick
+     - top (7 of 12 runs), partition (7 of 7 runs), ``group_memory_tb``
+       (6 of 6 tests)
+   * - ``replay_header_missed``
+     - replay header and read pointers
+     - header not loaded for a replay that starts straight from a report
+       of the channel just replayed
+     - top (``ring``, ``replay_off``), partition (``reports``),
+       ``group_memory_tb`` (``list``, ``sparse``, ``stall``)
+   * - ``replay_pointer_extra``
+     - replay header and read pointers
+     - read address and count also advance on a tick
+     - top (7 of 12 runs), partition (6 of 7 runs), ``group_memory_tb``
+       (6 of 6 tests)
+   * - ``replay_buffer_missed``
+     - replay byte buffer
+     - every 128th byte read lost
+     - top (9 of 12 runs), partition (7 of 7 runs), ``group_memory_tb``
+       (6 of 6 tests)
+   * - ``replay_buffer_extra``
+     - replay byte buffer
+     - also shifts on a tick
+     - top (``lanes``, ``ring``), partition (4 of 7 runs),
+       ``group_memory_tb`` (6 of 6 tests)
+   * - ``history_word_missed``
+     - history frame word
+     - a byte's load lost on a tick
+     - top (7 of 12 runs), partition (7 of 7 runs), ``group_memory_tb``
+       (6 of 6 tests)
+   * - ``history_word_extra``
+     - history frame word
+     - every byte also loads on a tick
+     - top (9 of 12 runs), partition (7 of 7 runs), ``group_memory_tb``
+       (6 of 6 tests)
+   * - ``history_lost_missed``
+     - history loss records
+     - not loaded while the channel is already flagged
+     - partition (``workload``, ``lanes``), ``group_memory_tb`` (5 of 6
+       tests)
+   * - ``history_lost_extra``
+     - history loss records
+     - also loads on a tick
+     - top (``replay_off``), partition (4 of 7 runs), ``group_memory_tb``
+       (6 of 6 tests)
+   * - ``demod_phase_missed``
+     - demodulator phases
+     - a channel's load lost on a tick
+     - top (9 of 12 runs), partition (7 of 7 runs), ``group_demod_tb``,
+       ``group_lane_tb``
+   * - ``demod_phase_extra``
+     - demodulator phases
+     - every channel also loads on a tick
+     - top (9 of 12 runs), partition (7 of 7 runs), ``group_demod_tb``,
+       ``group_lane_tb``
+   * - ``config_threshold_missed``
+     - partition configuration
+     - a ``THRESH[9]`` write lost
+     - top (9 of 12 runs), partition (``reports``, ``lanes``, ``reset``),
+       ``group_memory_tb`` (6 of 6 tests)
+   * - ``config_registers_extra``
+     - partition configuration
+     - ``LIST_STAGE`` and every ``THRESH`` also load on a tick
+     - top (10 of 12 runs), partition (7 of 7 runs), ``group_memory_tb``
+       (6 of 6 tests)
+   * - ``list_valid_missed``
+     - list valid flags
+     - a list write that clears a flag lost
+     - top (``cases``, ``reset_adc``, ``ahb``), partition (``list``),
+       ``group_memory_tb`` (6 of 6 tests)
+   * - ``list_valid_extra``
+     - list valid flags
+     - the flag at the rotation's address also loads on a tick
+     - top (10 of 12 runs), partition (7 of 7 runs), ``group_memory_tb``
+       (6 of 6 tests)
+   * - ``report_register_missed``
+     - report register
+     - not loaded for a report of the channel that reported last
+     - top (5 of 12 runs), partition (4 of 7 runs), ``group_memory_tb``
+       (6 of 6 tests)
+   * - ``report_register_extra``
+     - report register
+     - also loads on a tick
+     - top (9 of 12 runs), partition (7 of 7 runs), ``group_memory_tb``
+       (6 of 6 tests)
+   * - ``merge_fifo_missed``
+     - report FIFO
+     - a push that meets a pop lost
+     - top (5 of 12 runs), ``top_merge_tb``
+   * - ``merge_fifo_extra``
+     - report FIFO
+     - the entry at the write pointer also loads on a tick
+     - top (``overflow``, ``ring``), ``top_merge_tb``
+   * - ``merge_beat_missed``
+     - merger beat registers
+     - ``replay_beat`` not loaded when it moves as the beat before is
+       accepted
+     - top (``lanes``), ``top_merge_tb``
+   * - ``merge_beat_extra``
+     - merger beat registers
+     - ``report_stamp`` also loads on a tick
+     - top (``lanes``), ``top_merge_tb``
+   * - ``merge_output_missed``
+     - merger output and skid
+     - every fourth load of the skid register lost
+     - top (``lanes``), ``top_merge_tb``
+   * - ``merge_output_extra``
+     - merger output and skid
+     - the skid register also loads on a tick
+     - top (5 of 12 runs), ``top_merge_tb``
+   * - ``regs_request_missed``
+     - register file requests
+     - ``config_wdata`` not loaded for a broadcast access
+     - top (10 of 12 runs), ``top_ahb_tb``
+   * - ``regs_time_extra``
+     - register file requests
+     - ``time_high`` also loads on a tick
+     - ``top_ahb_tb``
+   * - ``ahb_request_missed``
+     - AHB request fields
+     - core-side fields not loaded when the address repeats the last one
+     - top (9 of 12 runs), ``top_ahb_tb``
+   * - ``ahb_request_extra``
+     - AHB request fields
+     - ``hold_addr`` and ``hold_write`` also load on a tick of
+       ``ahb_clk``
+     - top (12 of 12 runs), ``top_ahb_tb``
+
+In the last column, top and partition name the sign-off bench of each
+level with the runs that failed, and the other names are unit benches.
+
+The design plan's measures (Release 1.3, Measures) also gate the list
+read and the correlators' copies of the list word for valid entries,
+the windows' fill counters and the converter FIFO's entries. Seven more
+faults cover them. The list and the correlators' copies load in every
+cycle today, so only a missed load can be planted there.
+
+.. list-table:: Faults of the list, windows and converter FIFO
+   :header-rows: 1
+
+   * - Fault
+     - Group
+     - What it does
+     - Caught by
+   * - ``list_enable_early``
+     - list read
+     - the chip enable takes the valid flag of the next entry before a
+       slot write to that entry lands
+     - partition (``list``), ``group_memory_tb`` (6 of 6 tests)
+   * - ``list_capture_missed``
+     - list capture register
+     - loads only on enabled reads of the rotation, not on slot reads
+     - top (``cases``), partition (4 of 7 runs), ``group_memory_tb``
+       (6 of 6 tests)
+   * - ``correlator_word_missed``
+     - correlators' copies of the list word
+     - the copy loses its load on a tick
+     - top (``cases``, ``overflow``, ``lanes``), partition (``lanes``,
+       ``reset``), ``group_lane_tb``
+   * - ``window_fill_missed``
+     - window fill counters
+     - the count loses a step at odd counts in half of the tick period
+     - top (9 of 12 runs), partition (7 of 7 runs), ``group_lane_tb``
+   * - ``window_fill_extra``
+     - window fill counters
+     - the count also steps on a tick
+     - top (``cases``), partition (``lanes``, ``reset``),
+       ``group_lane_tb``
+   * - ``adc_store_missed``
+     - converter FIFO entries
+     - an entry loses its write on a tick of ``adc_clk``
+     - top (9 of 12 runs), ``top_fifo_tb``
+   * - ``adc_store_extra``
+     - converter FIFO entries
+     - the oldest unread entry loads the port's data on a tick
+     - ``top_fifo_tb`` only
+
+These seven ran with ``bash tests/faults/run.sh NAME...`` at commit
+``2bd9e5c`` with the probe's files added, after the partition's list
+traffic was extended, and all were caught in 11 minutes. The first is
+caught only by the ``list`` run, whose traffic validates entry 0 right
+after the write slot. ``adc_store_extra`` is caught only by the FIFO's
+unit bench, most likely because at the top the core side reads an entry
+within a few cycles of its write, so the tick seldom finds one unread.
+That was not traced further.
+
+The probe was run with ``make fault-probe`` on the working tree at commit
+``87d9e53`` with the probe's files added. The unfaulted copy passed every
+run, every one of the 42 faults was caught, and the probe took 42
+minutes. No check had to be added to a unit bench. Some faults are
+caught by one bench only, so these benches belong to the set that the
+power work is checked against:
+
+* ``count_off_early`` and ``count_off_late`` are caught only by
+  ``top_regs_tb``, because a counter read at the top places an event
+  only within one access.
+* ``regs_time_extra`` is caught only by ``top_ahb_tb``, which sets the
+  timestamp counter just below a carry into bit 32. No top run reaches
+  2^32 cycles, so ``TIME_HI`` always reads 0 there.
+* ``history_lost_missed`` is caught by the partition bench and
+  ``group_memory_tb`` but by no top run. It shows only in
+  ``replay_lost`` of a channel that is masked again while already
+  flagged.
+* ``merge_beat_missed``, ``merge_beat_extra`` and
+  ``merge_output_missed`` are caught at the top only by ``lanes``, the
+  run whose ``m_axis_tready`` falls in bursts, and by ``top_merge_tb``.
+
+The probe runs the RTL in Verilator with the sign-off command's design
+and bench checks only. Netlists, coverage, mutants and the four-state
+simulator are not run on the faulted copies. Each fault is a single
+change, and a tick keeps a fixed phase from reset, so an added load is
+tried only at the phases that the runs give it.
+
 Not covered
 -----------
 
