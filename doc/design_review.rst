@@ -40,6 +40,14 @@ and the layouts of release 1.2 and of the change, evaluated the changed
 netlist's cones against the RTL and timed the new scan links, and
 reported P1 to P8.
 
+Release 1.2.1 was then read for release 1.3 (Q1 to Q4), and the plan of
+release 1.3 was reviewed in a pass that read only the requirements and
+the plan (S1 to S7). Once release 1.3's function, workload runs, baseline
+and plan section had landed, a review pass with no part in them read the
+requirements, the fold-in, the workload runs, the baseline's data and the
+plan, worked concrete cases through them in simulation and on the
+layout's cells, and reported W1 to W7.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 32 20
@@ -719,9 +727,10 @@ reported P1 to P8.
        spare check fails above 2.0%. Gating the merger's 320 held bits
        removes about 320 cells (2.006%).
      - serious
-     - The top's logic cluster drops to 14 cells for the cell count that
-       the measures leave (756 spares, 1.59% of about 47,480 cells), with
-       the reach rules kept. The baseline stands at 1.93%.
+     - The top's logic clusters over the channelizer's datapath drop to
+       14 cells for the cell count that the measures leave, while the 22
+       near control logic keep 18 (844 spares, 1.78% of about 47,480
+       cells), with the reach rules kept. The baseline stands at 1.93%.
      - plan, Release 1.3, Spare cells; spare check of the baseline
    * - S2
      - The top's workload run streams samples for 40.6 to 100.6 us of a
@@ -776,3 +785,70 @@ reported P1 to P8.
        level has its own goal, the top's own logic being the top's
        figure less four partitions.
      - ``make power-breakdown`` (0.000% at both levels)
+   * - W1
+     - The list measure's chip enable, formed from the valid flag of the
+       next read address, sees the old flag when the slot write of the
+       same cycle validates that entry: after entry 63 is written to
+       0xAAAAAAAA and entry 0 to 0x12345678, the sweep scores entry 0
+       with entry 63's word.
+     - serious
+     - The enable also takes a slot write to the next read address, and
+       the capture register loads whenever the macro is enabled, slot
+       accesses included. The partition's ``list`` run validates entry 0
+       right after the write slot at three phases of the rotation.
+     - partition run ``list``; faults ``list_enable_early`` and
+       ``list_capture_missed``
+   * - W2
+     - A Metal2 obstruction one track wider than a spare's output pin
+       covers the Via1 landings of the same cell's inputs (on
+       ``sg13g2_nand2_1`` input B's pad reaches x 0.575 um, inside Y's
+       widened box from 0.35 um), so the tie nets cannot reach the inputs
+       from Metal2.
+     - serious
+     - The obstruction covers only an access window of the output pin
+       that stays 0.21 um clear of every input's Via1 landing, set for
+       each spare cell type, and pin access is tried on one cluster of
+       each mix before the build.
+     - plan, Release 1.3, Spare pins in the routed layout
+   * - W3
+     - The spare resizing counted release 1.2.1's change as eleven gates
+       over two clusters, while it took 16 gates and 11 of them had to
+       stand in one cluster within 220 um of the read multiplexer.
+     - serious
+     - Logic clusters within 300 um of a register of the register file,
+       AHB slave, converter FIFO or merger keep the full mix of 11 gates
+       (22 of 52); the 30 over the channelizer's datapath take 14 cells
+       (844 spares, 1.78% after the measures).
+     - plan, Release 1.3, Spare cells
+   * - W4
+     - The power breakdown inverted the ratio of clock periods for the
+       slower clocks: ``u_adc.write_bin`` advances in every ``adc_clk``
+       cycle of the stream but read a load share of 0.217.
+     - minor
+     - Corrected; ``adc_clk`` shares were 4.6 times and ``ahb_clk`` shares
+       1.9 times too low. The converter FIFO's storage loads in every
+       cycle as a group and in one of 16 for each entry.
+     - ``make power-breakdown``
+   * - W5
+     - The power windows ended before the workload's last replays: at the
+       top 6.6 of 11 replays and in the partition 10.2 of 12 fell inside.
+     - minor
+     - Both streams run 20 frames longer, so that every report and
+       replay is taken inside the window, and both workload runs fail
+       when a beat or byte comes after the last word or sample.
+     - workload runs of both benches; the baseline's second run
+   * - W6
+     - The top bench's twelve runs took 40.8 s together in the first
+       baseline run.
+     - minor
+     - The closing counter reads go out once the traffic has drained
+       (39.7 and 34.4 s on a loaded machine).
+     - sign-off bench of the top
+   * - W7
+     - The placement stage reported the multiplier's worst end only after
+       its setup repair, which may size cells down, so a loss there
+       would not show.
+     - minor
+     - It reports the end before and after (+0.103 and +0.417 ns on the
+       baseline's placement).
+     - placement stage's ``place_unit_end.tsv``
