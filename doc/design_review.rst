@@ -742,7 +742,7 @@ layout's cells, and reported W1 to W7.
        the sustained stream, the partition bench has a ``workload`` run
        with one partition's share of the top workload, and the locked
        limits measure power over that window.
-     - baseline run at ``987b556``: windows of 59.98 and 239.54 us
+     - baseline run at ``2bd9e5c``: windows of 69.98 and 279.54 us
    * - S3
      - The power run, its window and the partitions' share were in
        unlocked files, and the exact cycle rules of ``REPLAY_OFF`` and
@@ -767,7 +767,7 @@ layout's cells, and reported W1 to W7.
      - The baseline is built with the remedy's repair (0.3 ns, no sizing
        down). Measures and sizing stop at that margin, and +0.1 ns is the
        sign-off floor.
-     - baseline run at ``987b556``; each repair stage's report of the
+     - baseline run at ``2bd9e5c``; each repair stage's report of the
        multiplier's worst end
    * - S6
      - The FFT's delay lines, butterflies and multipliers already run on

@@ -1349,7 +1349,7 @@ Release history
      - ``CONTROL.COUNT_OFF`` added to release 1.2's routed top in the
        metal and via layers alone, from its spare cells
    * - 1.3 baseline (not a release)
-     - ``987b556``
+     - ``2bd9e5c``
      - release 1.2.1's function in the RTL, both levels rebuilt with the
        top's repair held 0.3 ns above zero setup slack
 
@@ -1589,7 +1589,7 @@ The baseline of release 1.3 carries ``CONTROL.COUNT_OFF`` in the RTL, so
 no spare cell is used as logic, and it rebuilds both levels with the
 top's setup repair held at a margin of 0.3 ns (design plan, Release 1.3).
 Its figures come from one ``make signoff`` from a clean checkout of commit
-``987b556``, which gave ``SIGNOFF PASS`` at both levels and passed every
+``2bd9e5c``, which gave ``SIGNOFF PASS`` at both levels and passed every
 project check. It is not a release, and its views are not handed off.
 Against release 1.2.1 the chip would see the following.
 
@@ -1624,7 +1624,7 @@ Against release 1.2.1 the chip would see the following.
    * - power, measured over the sustained stream of each level's
        ``workload`` run
      - not measured on that window
-     - 38.5 mW for the partition, 249.8 mW for the top with its
+     - 38.5 mW for the partition, 249.6 mW for the top with its
        partitions
    * - static IR drop, worst rail
      - 0.074% (top), 0.065% (partition)

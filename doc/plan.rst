@@ -1868,11 +1868,13 @@ gate-level simulation of the bench's ``workload`` run, at the signed-off
 period. The rack streams without pause, so both levels measure over the
 sustained converter stream alone, from the figure ``stream_start_ns`` to
 the figure ``stream_end_ns`` that the run prints (review S2). The top's
-run streams 3,840 converter words for 59.98 us. The partition's run
-carries one partition's share of that traffic for 480 frames (239.54 us):
+run streams 4,480 converter words for 69.98 us. The partition's run
+carries one partition's share of that traffic for 560 frames (279.54 us):
 ten channels a frame at the stream's spacing of 68 or 69 cycles, the top
-workload's packets four times, and ``replay_ready`` as the merger takes
-replays. The locked limits hold the run and the window, so no later change
+workload's packets four times, once in every 140 frames, and
+``replay_ready`` as the merger takes replays. Each stream runs on until
+the last replay of its case has been taken, and the run fails when a
+beat or byte comes after the stream's last word or sample (review W5). The locked limits hold the run and the window, so no later change
 can move the measure. The top's figure counts each partition at the
 partition's own figure, so the top's own logic is the top's figure less
 four partitions (review S7).
@@ -1906,9 +1908,9 @@ the tree.
    * - Stage
      - Release 1.2's repair (trial)
      - Remedy (baseline)
-   * - placement
-     - +0.417 ns
-     - +0.417 ns
+   * - placement, before and after its setup repair
+     - +0.103, +0.417 ns
+     - +0.103, +0.417 ns
    * - tree, before and after setup repair
      - +0.261, +0.341 ns
      - +0.261, +0.482 ns
@@ -1935,7 +1937,7 @@ off with at least +0.1 ns of setup slack at ``slow_1p08V_125C_aged``.
 Baseline
 ~~~~~~~~
 
-One ``make signoff`` from a clean checkout of commit ``987b556`` built
+One ``make signoff`` from a clean checkout of commit ``2bd9e5c`` built
 both levels with the remedy and signed them off (``SIGNOFF PASS`` on
 ``acq_group`` and ``acq_top``), and its figures renewed the record. The
 baseline is not a release. Its run record gives every figure.
@@ -1956,8 +1958,8 @@ baseline is not a release. Its run record gives every figure.
      - 378, 1.36%
      - 964, 1.93%
    * - power on the window
-     - 38.481 mW
-     - 249.773 mW, of it 95.849 mW the top's own logic
+     - 38.499 mW
+     - 249.587 mW, of it 95.591 mW the top's own logic
 
 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~
@@ -1977,28 +1979,28 @@ that each unit carries (by the clock pins below each tree cell).
      - ``acq_top``, own logic
    * - clock tree buffers and gates, internal
      - 2.016
-     - 6.362
+     - 6.363
    * - clock nets, switching
      - 4.374
-     - 8.926
+     - 8.928
    * - registers' clock pins, internal (estimate)
-     - 19.921
-     - 33.093
+     - 19.923
+     - 32.981
    * - registers, the rest (estimate)
-     - 3.404
-     - 19.581
+     - 3.412
+     - 19.585
    * - combinational cells
-     - 2.781
-     - 12.370
+     - 2.793
+     - 12.229
    * - SRAM macros
-     - 5.955
-     - 15.392
+     - 5.951
+     - 15.382
    * - leakage
      - 0.031
      - 0.124
    * - total
-     - 38.481
-     - 95.849 (249.773 with four partitions at 38.481)
+     - 38.499
+     - 95.591 (249.587 with four partitions at 38.499)
 
 The registers' clock pins are the largest share at both levels: about
 5.8 uW for each flop at the typical corner whether or not it loads, 52%
@@ -2015,31 +2017,31 @@ multiplexer.
      - ``acq_top`` unit
      - Power
    * - correlators
-     - 11.608
+     - 11.620
      - FFT stages
-     - 37.600
+     - 37.682
    * - list read and broadcast
      - 7.232
      - polyphase filter (with its three SRAMs)
-     - 27.384
+     - 27.193
    * - qualifier
-     - 6.220
+     - 6.225
      - merger
-     - 16.318
+     - 16.219
    * - history and replay
-     - 5.205
+     - 5.199
      - bin dispatch
-     - 5.641
+     - 5.597
    * - demodulator
-     - 4.064
+     - 4.062
      - converter FIFO
-     - 3.301
+     - 3.295
    * - configuration
-     - 2.475
+     - 2.474
      - register file
      - 2.468
    * - windows
-     - 1.014
+     - 1.022
      - AHB slave
      - 1.487
    * - report port
@@ -2049,15 +2051,15 @@ multiplexer.
    * - spare cells
      - 0.320
      - fill, decap and diodes
-     - 0.235
+     - 0.234
    * - fill, decap, diodes and reset
-     - 0.046
+     - 0.047
      - reset and repeaters
      - 0.046
    * - 
      - 
-     - partitions (4 x 38.481 and their share of the top's tree)
-     - 154.136
+     - partitions (4 x 38.499 and their share of the top's tree)
+     - 154.207
 
 Register groups and SRAMs
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2088,8 +2090,8 @@ and the dispatch buffers (0.55 and 0.57), and no saving is counted there
    * - ``acq_group``
      - correlators' partial sums and score
      - 320
-     - 1.738
-     - 0.196, 0.187
+     - 1.736
+     - 0.197, 0.188
    * - ``acq_group``
      - replay queue
      - 189
@@ -2099,49 +2101,59 @@ and the dispatch buffers (0.55 and 0.57), and no saving is counted there
      - qualifier (candidate, best, previous sweep, sweep and release
        counts)
      - 550
-     - 2.927
+     - 2.930
      - 0.000 to 0.054
    * - ``acq_group``
      - replay engine (byte buffer, read words, state)
      - 215
-     - 1.114
-     - 0.064 to 0.084
+     - 1.109
+     - 0.068 to 0.084
    * - ``acq_group``
      - configuration (thresholds, counters, list request, read data,
        valid flags)
      - 320
-     - 1.857
+     - 1.858
      - 0.000 to 0.003
    * - ``acq_group``
      - history (lost addresses, write data)
      - 160
      - 0.808
-     - 0.003, 0.139
+     - 0.002, 0.139
    * - ``acq_group``
      - list capture and broadcast
      - 128
      - 0.666
      - 0.231
+   * - ``acq_group``
+     - window fill counters
+     - 70
+     - 0.384
+     - 0.002
+   * - ``acq_group``
+     - demodulator's previous phases
+     - 80
+     - 0.365
+     - 0.130
    * - ``acq_top``
      - merger report FIFO
      - 1,488
-     - 8.555
+     - 8.474
      - 0.001
    * - ``acq_top``
      - merger packet, output and skid registers
      - 332
-     - 1.898
-     - 0.055 to 0.210
+     - 1.866
+     - 0.077 to 0.297
    * - ``acq_top``
      - converter FIFO storage (``adc_clk``)
      - 528
      - 1.116
-     - 0.217
+     - 0.999 (one entry in 16, 0.062 each)
    * - ``acq_top``
      - register file and AHB holding registers
      - 256
-     - 1.355
-     - 0.000 to 0.001
+     - 1.333
+     - 0.000 to 0.002
 
 .. list-table:: SRAM accesses per cycle on the baseline
    :header-rows: 1
@@ -2155,15 +2167,15 @@ and the dispatch buffers (0.55 and 0.57), and no saving is counted there
      - 0.985 reads
      - 0.985 by the sweep rule, 0.169 if only valid entries are read
    * - ``u_hist_lo``, ``u_hist_hi``
-     - 0.520, 0.117
-     - 0.069, 0.039
+     - 0.513, 0.121
+     - 0.068, 0.041
      - the same: a write a frame, a read a replayed sample
    * - ``u_chan.u_coef``
      - 5.042
      - 0.930 reads
      - the same: a read a converter sample
    * - ``u_chan.u_hist0``, ``u_hist1``
-     - 5.173, 5.177
+     - 5.169, 5.172
      - 0.930 each
      - the same: a read and a write a sample over the pair
 
@@ -2197,67 +2209,76 @@ the typical corner, which is left out of the estimates.
      - At the top's figure (mW)
      - Cells, area
      - Slack
-   * - list entries: the list read, its capture register, the
-       correlators' word copies, partial sums and score only for valid
-       entries (partition)
-     - 9.153
-     - 1.507
-     - 42.64
+   * - list entries: the list read only for valid entries, its capture
+       register only when the macro is enabled (slot accesses included),
+       the correlators' word copies, partial sums and score only for
+       valid entries (partition)
+     - 9.152
+     - 1.490
+     - 42.57
      - about +40 cells (a gate a lane, the chip enable from the valid
        flags), +0.001 mm2
-     - the chip enable from the valid flag of the next read address;
-       the SRAM's address had 5 ns to spare
-   * - merger report FIFO, a gate for each of its 16 entries (top)
-     - 8.544
-     - 3.108
-     - 11.65
-     - about -1,470 cells, -0.013 mm2
-     - the entry's write enable from ``report_valid``, inside the
-       reports budget of 5.2 ns
+     - the chip enable from the valid flag of the next read address, or
+       from a slot write to that address in the same cycle; the SRAM's
+       address had 5 ns to spare
    * - qualifier state, gates a lane for candidate, best, previous
        sweep and the sweep and release counts (partition)
-     - 2.880
-     - 0.904
-     - 15.13
+     - 2.883
+     - 0.893
+     - 15.11
      - about -500 cells, -0.003 mm2
      - enables from the sweep's end and the candidate decision, within
        the lane
-   * - configuration registers, counters and list request (partition)
+   * - merger report FIFO, a gate for each of its 16 entries (top)
+     - 8.464
+     - 3.108
+     - 11.57
+     - about -1,470 cells, -0.013 mm2
+     - the entry's write enable from ``report_valid``, inside the
+       reports budget of 5.2 ns
+   * - configuration registers, counters, list request and valid flags
+       (partition)
      - 1.857
-     - 0.535
-     - 9.57
+     - 0.529
+     - 9.54
      - about -310 cells, -0.003 mm2
      - enables from the decoded configuration request, north pins'
        budget of 3.9 ns
    * - replay queue, a gate an entry (partition)
-     - 1.097
-     - 0.316
-     - 5.65
+     - 1.098
+     - 0.312
+     - 5.64
      - about -180 cells, -0.001 mm2
      - enqueue enable from the report
    * - replay engine, byte buffer, read words and state (partition)
-     - 1.037
-     - 0.335
-     - 5.49
+     - 1.028
+     - 0.330
+     - 5.43
      - about -210 cells, -0.002 mm2
      - enables from the replay handshake, ``replay_ready`` budget of
        2.9 ns
    * - history lost addresses and write data (partition)
      - 0.756
-     - 0.249
-     - 4.02
+     - 0.246
+     - 4.01
      - about -160 cells, -0.001 mm2
      - frame write enable
+   * - converter FIFO storage, a gate an entry (top, ``adc_clk``)
+     - 1.046
+     - 1.035
+     - 2.08
+     - about -510 cells, -0.004 mm2
+     - write pointer decode in ``adc_clk``
    * - merger packet, output and skid registers (top)
-     - 1.618
-     - 0.591
-     - 2.21
+     - 1.477
+     - 0.549
+     - 2.03
      - about -320 cells, -0.003 mm2
      - ``m_axis_tready`` into the skid, 2.9 ns
    * - window fill counters (partition)
-     - 0.380
-     - 0.117
-     - 1.99
+     - 0.384
+     - 0.116
+     - 2.00
      - about -60 cells
      - none new
    * - register file and AHB holding registers (top)
@@ -2266,16 +2287,16 @@ the typical corner, which is left out of the estimates.
      - 1.87
      - about -250 cells, -0.002 mm2
      - the handshake's enables, which cross no clock
-   * - converter FIFO storage, a gate an entry (top, ``adc_clk``)
-     - 0.874
-     - 0.865
-     - 1.74
-     - about -510 cells, -0.004 mm2
-     - write pointer decode in ``adc_clk``
+   * - demodulator's previous phases, a gate a channel (partition)
+     - 0.317
+     - 0.115
+     - 1.73
+     - about -70 cells
+     - the sample's channel decode, once a frame for each channel
 
 Cells count one hold cell for each gated bit and one clock gate for each
 enable. The area counts 9 um2 for a hold cell and 31 um2 for a
-``sg13g2_slgcp_1``. The partition measures remove about 1,380 of its
+``sg13g2_slgcp_1``. The partition measures remove about 1,450 of its
 27,708 other cells and the top's about 2,560 of its 50,040.
 
 The list measure's saving holds only as long as most of the list is
@@ -2310,21 +2331,27 @@ remove about 2,560 of them, which would take it to 2.03% and fail the
 check (review S1). The count of cells in a cluster is therefore set from
 the cell count that the measures leave.
 
-The top's logic cluster drops to 14 cells: two scan flops, one each of
+Release 1.2.1's change took 16 gates and one flop, and 11 of the gates
+had to stand in one cluster within 220 um of the read multiplexer,
+because the read path's x1 drivers reach only 130 to 250 um (Release
+1.2.1, Gate-level edit). A cluster near control logic therefore keeps the
+full mix of 11 gates. At the top, a logic cluster keeps its 18 cells
+where a register of the register file, the AHB slave, the converter FIFO
+or the merger lies within 300 um of its centre, which holds for 22 of
+the baseline's 52 logic clusters. The other 30 stand over the
+channelizer's datapath and drop to 14 cells: two scan flops, one each of
 ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_a21oi_1``,
 ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``, ``sg13g2_xor2_1``,
 ``sg13g2_inv_1`` and ``sg13g2_buf_8``, three ``sg13g2_tielo`` for the 23
 tie-low pins and one ``sg13g2_tiehi``. The corridor clusters keep their 7
-cells. With the baseline's 52 logic and 4 corridor clusters the top then
-holds 756 spares, 1.59% of the 47,480 other cells that the measures
-leave, and the share stays between 1% and 2% for 37,800 to 75,600 other
-cells. The partition keeps its 18-cell mix, since its 378 spares are
-1.44% of the 26,330 other cells left after its measures. The two spare
-flops of a cluster stay, so the reach of spare flops of each clock is
-unchanged, and the cluster positions and the reach rules stay as they
-are. The spare check on both final layouts judges the result. A change of
-the size of release 1.2.1 (eleven gates, nine inverting) takes two
-clusters, as it did then, since a cluster now holds eight gates.
+cells. The top then holds 844 spares (22 x 18 + 30 x 14 + 4 x 7), 1.78%
+of the 47,480 other cells that the measures leave, and the share stays
+between 1% and 2% for 42,200 to 84,400 other cells. The partition keeps
+its 18-cell mix, since its 378 spares are 1.44% of the 26,260 other cells
+left after its measures. Every cluster keeps its two spare flops, so the
+reach of spare flops of each clock is unchanged, and the cluster
+positions and the reach rules stay as they are. The spare check on both
+final layouts judges the result.
 
 Spare pins in the routed layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2332,13 +2359,21 @@ Spare pins in the routed layout
 Release 1.2.1 found two spare outputs shut in by Metal2 wires of other
 nets, and changed Metal1 where it cut tie connections (review Q1 and Q2).
 Release 1.3 keeps every spare output reachable with a Metal2 routing
-obstruction over each spare output pin, one track wider than the pin on
-each side, placed with the clusters and kept through routing. The
-outputs are open, so the obstruction blocks no net of the design, and it
-carries no shape into the GDS. A later change removes the obstructions
-over the pins it uses before it routes. The spare check on the final
-layout counts a spare as reachable only where no wire of another net
-crosses that box, and fails where a spare output is not reachable.
+obstruction over an access window of each spare output pin. A window
+over the whole pin, widened by a track, would also cover the Via1
+landings of the same cell's inputs (on ``sg13g2_nand2_1`` the output Y
+lies at x 0.83 to 1.09 um and input B at 0.33 to 0.62 um, so a pad on B
+reaches into Y's widened box), and the tie nets could then not reach the
+inputs from Metal2. The window is therefore set for each spare cell type
+as the part of the output pin that stays the Metal2 spacing of 0.21 um
+clear of every input's Via1 landing (on ``sg13g2_nand2_1`` the part of Y
+above y 2.1 um), and pin access is tried on one cluster of each mix
+before the build. The outputs are open, so the obstruction blocks no net
+of the design, and it carries no shape into the GDS. A later change
+removes the obstructions over the pins it uses before it routes. The
+spare check on the final layout counts a spare as reachable only where
+no wire of another net crosses its window, and fails where a spare output
+is not reachable.
 
 The tie nets of the spare cells are routed with Metal2 as their lowest
 layer, so that a change which moves a spare input off its tie net cuts
@@ -2385,20 +2420,20 @@ estimates leave out.
      - Registers and SRAM, tree at half
      - Goal
    * - ``acq_group``
-     - 38.481 mW
-     - 17.160 + 1.981 = 19.141 mW, nine tenths 17.227 mW
-     - at most 21.5 mW
+     - 38.499 mW
+     - 17.475 + 2.015 = 19.490 mW, nine tenths 17.542 mW
+     - at most 21.0 mW
    * - ``acq_top``, own logic (the top's figure less four partitions)
-     - 95.849 mW
-     - 12.368 + 2.549 = 14.917 mW, nine tenths 13.425 mW
+     - 95.591 mW
+     - 12.320 + 2.613 = 14.933 mW, nine tenths 13.440 mW
      - at most 82.5 mW
    * - ``acq_top`` with its partitions
-     - 249.773 mW
+     - 249.587 mW
      -
-     - at most 168.5 mW (4 x 21.5 + 82.5)
+     - at most 166.5 mW (4 x 21.0 + 82.5)
 
 The goals stand in each level's sign-off configuration as goals on the
 figure ``power_mw`` when the measures are built, beside the locked
 limits, which they do not change. Without the list measure, whose saving
-depends on the list, the partition's goal would be 30.5 mW and the top's
-with its partitions 204.5 mW.
+depends on the list, the partition's goal would be 30.0 mW and the top's
+with its partitions 202.5 mW.

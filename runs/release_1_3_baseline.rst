@@ -2,12 +2,12 @@ Release 1.3 baseline
 ====================
 
 The baseline of release 1.3 is one ``make signoff SIGNOFF_FLAGS=--record``
-from a clean checkout of commit ``987b556``, with an empty build folder at
+from a clean checkout of commit ``2bd9e5c``, with an empty build folder at
 8 threads a stage. It built both levels from the RTL that holds
 ``CONTROL.COUNT_OFF`` and ``ID`` 0x4D410104, with the top's setup repair
 at a 0.3 ns margin and no sizing down, signed both off and renewed the
-record in ``runs/signoff.csv``. Every step passed and it ended
-``make signoff: PASS`` after 81.6 minutes.
+record in ``runs/signoff.csv``. Every step passed, the power breakdown
+among them, and it ended ``make signoff: PASS`` after 76 minutes.
 
 .. code-block:: text
 
@@ -23,8 +23,50 @@ record in ``runs/signoff.csv``. Every step passed and it ended
 
 The record check reads "not applicable" because the run wrote the record.
 The partition's RTL and flow are those of release 1.2, and its layout came
-out the same (28,086 cells, +0.348 ns, +0.133 ns). Its power moved from
-38.676 to 38.481 mW because the window moved (below).
+out the same (28,086 cells, +0.348 ns, +0.133 ns).
+
+First run and what changed
+--------------------------
+
+A first run of the same kind at commit ``987b556`` also passed every
+step (82 minutes, ``SIGNOFF PASS`` at both levels, 38.481 and 249.773
+mW). A review of it then showed that its power windows ended before the
+last replays of the workload (6.6 of 11 at the top, 10.2 of 12 in the
+partition), that the top bench's twelve runs took 40.8 s, and that the
+breakdown inverted the clock ratio of ``adc_clk`` and ``ahb_clk``
+(design review, W4 to W7). The streams were lengthened by 20 frames, both
+workload runs now fail when a beat or byte comes after the window, the
+bench sends its closing reads once the traffic has drained, the
+placement stage reports the multiplier's end before its repair too, and
+the breakdown was corrected. The second run at ``2bd9e5c`` is the
+baseline. Its final layouts are the same files as the first run's (equal
+DEF checksums at both levels), so only the bench, power and IR figures
+moved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First run, ``987b556``
+     - Baseline, ``2bd9e5c``
+   * - top window, words
+     - 59.98 us, 3,840
+     - 69.98 us, 4,480
+   * - partition window, frames
+     - 239.54 us, 480
+     - 279.54 us, 560
+   * - replays inside the window, top and partition
+     - 6.6 of 11, 10.2 of 12
+     - 11 of 11, 12 of 12
+   * - top bench, twelve runs (``rtl_simulation_s``)
+     - 40.8 s
+     - 38.3 s
+   * - partition's power
+     - 38.481 mW
+     - 38.499 mW
+   * - top's power, own logic
+     - 249.773 mW, 95.849 mW
+     - 249.587 mW, 95.591 mW
 
 Before and after
 ----------------
@@ -67,10 +109,10 @@ Release 1.2's figures are those of release 1.2.1's release run at
      - 0.182%
    * - power, window
      - 211.9 mW, whole workload run (150.5 us)
-     - 249.8 mW, sustained stream (59.98 us)
+     - 249.6 mW, sustained stream (69.98 us)
    * - partition's power, window
      - 38.7 mW, first run (123.7 us)
-     - 38.5 mW, ``workload`` run (239.54 us)
+     - 38.5 mW, ``workload`` run (279.54 us)
 
 Power rose at the top because the window now holds the sustained stream
 alone, where every unit works, in place of a run in which 59% of the time
@@ -129,14 +171,14 @@ slack and power are not known.
 Power breakdown
 ---------------
 
-``make power-breakdown`` on the baseline's sign-off folders (at commit
-``87d9e53``, ``SIGNOFF_DIR`` and ``POWER_SOURCE`` pointing at the clean
-checkout) took 2 minutes 20 seconds and passed:
+The baseline's ``make signoff`` ran ``make power-breakdown`` on its own
+sign-off folders as its last step, with the clock ratio corrected at
+commit ``3030ece``. It took about 2.5 minutes and passed:
 
 .. code-block:: text
 
-   acq_group: breakdown total 38.481 mW, sign-off power_mw 38.481 mW, difference -0.0000 mW (-0.000%)
-   acq_top: breakdown total 249.773 mW, sign-off power_mw 249.773 mW, difference +0.0000 mW (+0.000%)
+   acq_group: breakdown total 38.499 mW, sign-off power_mw 38.499 mW, difference +0.0000 mW (+0.000%)
+   acq_top: breakdown total 249.587 mW, sign-off power_mw 249.587 mW, difference +0.0000 mW (+0.000%)
    5612 of the 5612 flops traced to the RTL toggle as often as the sign-off activity says (within 1 + 1%)
    8857 of the 8857 flops traced to the RTL toggle as often as the sign-off activity says (within 1 + 1%)
    power-breakdown: PASS

@@ -78,3 +78,5 @@ base13_old_repair_trial_grt,acq_top,global route,0.491,0.000,0.101,,,954979,4893
 base13_old_repair_trial,acq_top,eco route,0.521,0.000,0.132,,,967743,50621,release_1_3_baseline
 base13_group,acq_group,sign-off,0.348,,0.133,,0,568308,28086,release_1_3_baseline
 base13_top,acq_top,sign-off,0.455,,0.122,,0,973094,51004,release_1_3_baseline
+base13b_group,acq_group,sign-off,0.348,,0.133,,0,568308,28086,release_1_3_baseline
+base13b_top,acq_top,sign-off,0.455,,0.122,,0,973094,51004,release_1_3_baseline
