@@ -2309,10 +2309,12 @@ the root, so the estimates are an upper bound and the goals below take
 less.
 
 The sign-off benches, the unit benches and the fault probe judge every
-measure. The fault probe plants a missed load and an extra load in each
-group that a measure gates (verification notes, Fault probe), and each
-fault fails a bench, so a gate enable that misses a load or a hold that
-should load is caught. The sign-off run then judges power on the same
+measure. The fault probe plants a missed load in each group that a
+measure gates, and an extra load in each that holds today (the list and
+the correlators' copies load in every cycle now, so an extra load there
+is today's behaviour), and each fault fails a bench (verification notes,
+Fault probe). A gate enable that misses a load, or a hold that should
+load, is therefore caught. The sign-off run then judges power on the same
 window, the slack of the gated registers (the gating check included),
 the clocks and skew at the gated groups, and the spare share.
 
