@@ -1868,7 +1868,7 @@ enable would.
    * - ``qualifier_best_extra``
      - qualifier best
      - also loads on a tick
-     - top (9 of 12 runs), partition (6 of 7 runs), ``group_lane_tb``
+     - top (9 of 12 runs), partition (7 of 7 runs), ``group_lane_tb``
    * - ``qualifier_candidate_missed``
      - qualifier candidate
      - every fourth load lost
@@ -1886,8 +1886,8 @@ enable would.
    * - ``qualifier_sweep_extra``
      - qualifier sweep state
      - sweep flags also load on a tick
-     - top (5 of 12 runs), partition (``reports``, ``lanes``, ``reset``),
-       ``group_lane_tb``
+     - top (5 of 12 runs), partition (``reports``, ``list``, ``lanes``,
+       ``reset``), ``group_lane_tb``
    * - ``replay_queue_missed``
      - replay queue
      - every second enqueue into entry 1 lost
@@ -1952,8 +1952,8 @@ enable would.
    * - ``config_threshold_missed``
      - partition configuration
      - a ``THRESH[9]`` write lost
-     - top (9 of 12 runs), partition (``reports``, ``lanes``, ``reset``),
-       ``group_memory_tb`` (6 of 6 tests)
+     - top (9 of 12 runs), partition (``reports``, ``list``, ``lanes``,
+       ``reset``), ``group_memory_tb`` (6 of 6 tests)
    * - ``config_registers_extra``
      - partition configuration
      - ``LIST_STAGE`` and every ``THRESH`` also load on a tick
@@ -2080,10 +2080,13 @@ unit bench, most likely because at the top the core side reads an entry
 within a few cycles of its write, so the tick seldom finds one unread.
 That was not traced further.
 
-The probe was run with ``make fault-probe`` on the working tree at commit
-``87d9e53`` with the probe's files added. The unfaulted copy passed every
-run, every one of the 42 faults was caught, and the probe took 42
-minutes. No check had to be added to a unit bench. Some faults are
+The probe was first run with ``make fault-probe`` on the working tree at
+commit ``87d9e53`` with the probe's files added. The unfaulted copy
+passed every run, every one of the 42 faults was caught, and the probe
+took 42 minutes. After the benches reached their final form, all 49
+faults (these and the seven below) ran again at commit ``2c49c09``, one
+copy at a time (``JOBS=1``), in 86 minutes. The unfaulted copy passed,
+all 49 were caught, and the tables give the runs of that last run. No check had to be added to a unit bench. Some faults are
 caught by one bench only, so these benches belong to the set that the
 power work is checked against:
 
