@@ -1965,224 +1965,33 @@ Where the power goes
 ~~~~~~~~~~~~~~~~~~~~
 
 ``make power-breakdown`` splits each level's sign-off power from the
-sign-off run's own power inputs. Both totals agree with the sign-off
-figure to 0.001 mW. The split between a register's clock pin and the rest
-of its internal power is an estimate (a second power run with every other
-pin of the register at zero toggle rate), and so is the share of the tree
-that each unit carries (by the clock pins below each tree cell).
-
-.. list-table:: Power by class on the baseline (mW)
-   :header-rows: 1
-
-   * - Class
-     - ``acq_group``
-     - ``acq_top``, own logic
-   * - clock tree buffers and gates, internal
-     - 2.016
-     - 6.363
-   * - clock nets, switching
-     - 4.374
-     - 8.928
-   * - registers' clock pins, internal (estimate)
-     - 19.923
-     - 32.981
-   * - registers, the rest (estimate)
-     - 3.412
-     - 19.585
-   * - combinational cells
-     - 2.793
-     - 12.229
-   * - SRAM macros
-     - 5.951
-     - 15.382
-   * - leakage
-     - 0.031
-     - 0.124
-   * - total
-     - 38.499
-     - 95.591 (249.587 with four partitions at 38.499)
-
-The registers' clock pins are the largest share at both levels: about
-5.8 uW for each flop at the typical corner whether or not it loads, 52%
-of the partition's power and 35% of the top's own. The windows, the FFT
-and the dispatch buffers are already behind clock gates, so that part of
-the figure comes from registers that hold most of the time behind a hold
+sign-off run's own power inputs by class, unit, register group and SRAM,
+and its tables for the baseline are in the baseline's run record (Release
+1.3 baseline, Power breakdown). Both totals agree with the sign-off
+figure to 0.001 mW. The registers' clock pins are the largest share at
+both levels: about 5.8 uW for each flop at the typical corner whether or
+not it loads, 19.9 mW (52%) of the partition's 38.5 mW and 33.0 mW (35%)
+of the top's own 95.6 mW, an estimate from a second power run with every
+other pin of the register at zero toggle rate. The windows, the FFT and
+the dispatch buffers are already behind clock gates, so that part of the
+figure comes from registers that hold most of the time behind a hold
 multiplexer.
 
-.. list-table:: Power by unit on the baseline, with the clock tree shared out (mW)
-   :header-rows: 1
+Each register group's load share is the share of its clock's cycles in
+the window in which any of its bits changes, from a cycle-by-cycle run
+of the same bench and window whose toggle counts match the sign-off
+activity for every flop. The already gated groups are the windows (load
+share 0.014), the FFT's delay lines and twiddle multipliers (0.93) and
+the dispatch buffers (0.55 and 0.57), and no saving is counted there
+(review S6). The ungated groups that hold most of the time are the ones
+the measures below take.
 
-   * - ``acq_group`` unit
-     - Power
-     - ``acq_top`` unit
-     - Power
-   * - correlators
-     - 11.620
-     - FFT stages
-     - 37.682
-   * - list read and broadcast
-     - 7.232
-     - polyphase filter (with its three SRAMs)
-     - 27.193
-   * - qualifier
-     - 6.225
-     - merger
-     - 16.219
-   * - history and replay
-     - 5.199
-     - bin dispatch
-     - 5.597
-   * - demodulator
-     - 4.062
-     - converter FIFO
-     - 3.295
-   * - configuration
-     - 2.474
-     - register file
-     - 2.468
-   * - windows
-     - 1.022
-     - AHB slave
-     - 1.487
-   * - report port
-     - 0.297
-     - spare cells
-     - 1.158
-   * - spare cells
-     - 0.320
-     - fill, decap and diodes
-     - 0.234
-   * - fill, decap, diodes and reset
-     - 0.047
-     - reset and repeaters
-     - 0.046
-   * - 
-     - 
-     - partitions (4 x 38.499 and their share of the top's tree)
-     - 154.207
-
-Register groups and SRAMs
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The breakdown gives each register group's load share, the share of its
-clock's cycles in the window in which any of its bits changes, from a
-cycle-by-cycle run of the same bench and window whose toggle counts match
-the sign-off activity for every flop. The groups below hold most of the
-time and are not gated yet. The already gated groups are the windows
-(load share 0.014), the FFT's delay lines and twiddle multipliers (0.93)
-and the dispatch buffers (0.55 and 0.57), and no saving is counted there
-(review S6).
-
-.. list-table:: Ungated register groups that hold most of the time (baseline)
-   :header-rows: 1
-
-   * - Level
-     - Group
-     - Bits
-     - Clock-pin power (mW)
-     - Load share
-   * - ``acq_group``
-     - correlators' copies of the list word (``word_address``,
-       ``word_mask``)
-     - 640
-     - 3.330
-     - 0.200, 0.062
-   * - ``acq_group``
-     - correlators' partial sums and score
-     - 320
-     - 1.736
-     - 0.197, 0.188
-   * - ``acq_group``
-     - replay queue
-     - 189
-     - 1.098
-     - 0.000
-   * - ``acq_group``
-     - qualifier (candidate, best, previous sweep, sweep and release
-       counts)
-     - 550
-     - 2.930
-     - 0.000 to 0.054
-   * - ``acq_group``
-     - replay engine (byte buffer, read words, state)
-     - 215
-     - 1.109
-     - 0.068 to 0.084
-   * - ``acq_group``
-     - configuration (thresholds, counters, list request, read data,
-       valid flags)
-     - 320
-     - 1.858
-     - 0.000 to 0.003
-   * - ``acq_group``
-     - history (lost addresses, write data)
-     - 160
-     - 0.808
-     - 0.002, 0.139
-   * - ``acq_group``
-     - list capture and broadcast
-     - 128
-     - 0.666
-     - 0.231
-   * - ``acq_group``
-     - window fill counters
-     - 70
-     - 0.384
-     - 0.002
-   * - ``acq_group``
-     - demodulator's previous phases
-     - 80
-     - 0.365
-     - 0.130
-   * - ``acq_top``
-     - merger report FIFO
-     - 1,488
-     - 8.474
-     - 0.001
-   * - ``acq_top``
-     - merger packet, output and skid registers
-     - 332
-     - 1.866
-     - 0.077 to 0.297
-   * - ``acq_top``
-     - converter FIFO storage (``adc_clk``)
-     - 528
-     - 1.116
-     - 0.999 (one entry in 16, 0.062 each)
-   * - ``acq_top``
-     - register file and AHB holding registers
-     - 256
-     - 1.333
-     - 0.000 to 0.002
-
-.. list-table:: SRAM accesses per cycle on the baseline
-   :header-rows: 1
-
-   * - SRAM
-     - Power (mW)
-     - Accesses
-     - Needed by the function
-   * - ``u_list`` (each partition)
-     - 5.319
-     - 0.985 reads
-     - 0.985 by the sweep rule, 0.169 if only valid entries are read
-   * - ``u_hist_lo``, ``u_hist_hi``
-     - 0.513, 0.121
-     - 0.068, 0.041
-     - the same: a write a frame, a read a replayed sample
-   * - ``u_chan.u_coef``
-     - 5.042
-     - 0.930 reads
-     - the same: a read a converter sample
-   * - ``u_chan.u_hist0``, ``u_hist1``
-     - 5.169, 5.172
-     - 0.930 each
-     - the same: a read and a write a sample over the pair
-
-Only the list reads more than the function needs. The sweep reads an
-entry in every cycle in which a lane is within its sweep, but an entry
-whose valid flag is clear can never win a sweep, and the workload's list
-holds 11 valid entries of 64.
+Of the SRAMs only the list reads more than the function needs. The sweep
+reads an entry in every cycle in which a lane is within its sweep (0.985
+reads a cycle, 5.32 mW in each partition), but an entry whose valid flag
+is clear can never win a sweep, and the workload's list holds 11 valid
+entries of 64, so 0.169 reads a cycle would do. The history SRAMs and the
+channelizer's three SRAMs are accessed exactly as the function needs.
 
 Measures
 ~~~~~~~~

@@ -183,12 +183,233 @@ commit ``3030ece``. It took about 2.5 minutes and passed:
    8857 of the 8857 flops traced to the RTL toggle as often as the sign-off activity says (within 1 + 1%)
    power-breakdown: PASS
 
-The tables by class, unit, register group and SRAM are in the design
-plan (Release 1.3, Where the power goes). The clock-pin share of the
-registers and the tree's share of each unit are estimates, as the script
-prints. The load shares come from a Verilator run of the same bench,
-test and window, because sign-off takes its activity from Verilator too
-and the counts then match flop by flop.
+The clock-pin share of the registers and the tree's share of each unit
+are estimates, as the script prints. The load shares come from a
+Verilator run of the same bench, test and window, because sign-off takes
+its activity from Verilator too and the counts then match flop by flop.
+A group's load share is the share of its clock's cycles in the window in
+which any of its bits changes. ``build/power/LEVEL/`` holds every table
+in full (``classes.tsv``, ``units.tsv``, ``register_groups.tsv``,
+``flops.tsv``, ``srams.tsv``).
+
+.. list-table:: Power by class on the baseline (mW)
+   :header-rows: 1
+
+   * - Class
+     - ``acq_group``
+     - ``acq_top``, own logic
+   * - clock tree buffers and gates, internal
+     - 2.016
+     - 6.363
+   * - clock nets, switching
+     - 4.374
+     - 8.928
+   * - registers' clock pins, internal (estimate)
+     - 19.923
+     - 32.981
+   * - registers, the rest (estimate)
+     - 3.412
+     - 19.585
+   * - combinational cells
+     - 2.793
+     - 12.229
+   * - SRAM macros
+     - 5.951
+     - 15.382
+   * - leakage
+     - 0.031
+     - 0.124
+   * - total
+     - 38.499
+     - 95.591 (249.587 with four partitions at 38.499)
+
+.. list-table:: Power by unit on the baseline, with the clock tree shared out (mW)
+   :header-rows: 1
+
+   * - ``acq_group`` unit
+     - Power
+     - ``acq_top`` unit
+     - Power
+   * - correlators
+     - 11.620
+     - FFT stages
+     - 37.682
+   * - list read and broadcast
+     - 7.232
+     - polyphase filter (with its three SRAMs)
+     - 27.193
+   * - qualifier
+     - 6.225
+     - merger
+     - 16.219
+   * - history and replay
+     - 5.199
+     - bin dispatch
+     - 5.597
+   * - demodulator
+     - 4.062
+     - converter FIFO
+     - 3.295
+   * - configuration
+     - 2.474
+     - register file
+     - 2.468
+   * - windows
+     - 1.022
+     - AHB slave
+     - 1.487
+   * - report port
+     - 0.297
+     - spare cells
+     - 1.158
+   * - spare cells
+     - 0.320
+     - fill, decap and diodes
+     - 0.234
+   * - fill, decap, diodes and reset
+     - 0.047
+     - reset and repeaters
+     - 0.046
+   * - 
+     - 
+     - partitions (4 x 38.499 and their share of the top's tree)
+     - 154.207
+
+.. list-table:: Ungated register groups that hold most of the time (baseline)
+   :header-rows: 1
+
+   * - Level
+     - Group
+     - Bits
+     - Clock-pin power (mW)
+     - Load share
+   * - ``acq_group``
+     - correlators' copies of the list word (``word_address``,
+       ``word_mask``)
+     - 640
+     - 3.330
+     - 0.200, 0.062
+   * - ``acq_group``
+     - correlators' partial sums and score
+     - 320
+     - 1.736
+     - 0.197, 0.188
+   * - ``acq_group``
+     - replay queue
+     - 189
+     - 1.098
+     - 0.000
+   * - ``acq_group``
+     - qualifier (candidate, best, previous sweep, sweep and release
+       counts)
+     - 550
+     - 2.930
+     - 0.000 to 0.054
+   * - ``acq_group``
+     - replay engine (byte buffer, read words, state)
+     - 215
+     - 1.109
+     - 0.068 to 0.084
+   * - ``acq_group``
+     - configuration (thresholds, counters, list request, read data,
+       valid flags)
+     - 320
+     - 1.858
+     - 0.000 to 0.003
+   * - ``acq_group``
+     - history (lost addresses, write data)
+     - 160
+     - 0.808
+     - 0.002, 0.139
+   * - ``acq_group``
+     - list capture and broadcast
+     - 128
+     - 0.666
+     - 0.231
+   * - ``acq_group``
+     - window fill counters
+     - 70
+     - 0.384
+     - 0.002
+   * - ``acq_group``
+     - demodulator's previous phases
+     - 80
+     - 0.365
+     - 0.130
+   * - ``acq_top``
+     - merger report FIFO
+     - 1,488
+     - 8.474
+     - 0.001
+   * - ``acq_top``
+     - merger packet, output and skid registers
+     - 332
+     - 1.866
+     - 0.077 to 0.297
+   * - ``acq_top``
+     - converter FIFO storage (``adc_clk``)
+     - 528
+     - 1.116
+     - 0.999 (one entry in 16, 0.062 each)
+   * - ``acq_top``
+     - register file and AHB holding registers
+     - 256
+     - 1.333
+     - 0.000 to 0.002
+
+.. list-table:: Register groups already behind a clock gate (baseline)
+   :header-rows: 1
+
+   * - Level
+     - Group
+     - Bits
+     - Power (mW)
+     - Load share
+   * - ``acq_group``
+     - window samples
+     - 1,890
+     - 0.317
+     - 0.014
+   * - ``acq_top``
+     - FFT delay lines
+     - 2,016
+     - 17.354
+     - 0.930
+   * - ``acq_top``
+     - FFT twiddle multipliers
+     - 726
+     - 6.357
+     - 0.930
+   * - ``acq_top``
+     - dispatch slots, dispatch lines
+     - 960, 960
+     - 2.377, 1.144
+     - 0.548, 0.570
+
+.. list-table:: SRAM accesses per cycle on the baseline
+   :header-rows: 1
+
+   * - SRAM
+     - Power (mW)
+     - Accesses
+     - Needed by the function
+   * - ``u_list`` (each partition)
+     - 5.319
+     - 0.985 reads
+     - 0.985 by the sweep rule, 0.169 if only valid entries are read
+   * - ``u_hist_lo``, ``u_hist_hi``
+     - 0.513, 0.121
+     - 0.068, 0.041
+     - the same: a write a frame, a read a replayed sample
+   * - ``u_chan.u_coef``
+     - 5.042
+     - 0.930 reads
+     - the same: a read a converter sample
+   * - ``u_chan.u_hist0``, ``u_hist1``
+     - 5.169, 5.172
+     - 0.930 each
+     - the same: a read and a write a sample over the pair
+
 
 What was not checked
 --------------------
