@@ -135,7 +135,10 @@ placement.
    * - Stage
      - Release 1.2's repair (trial)
      - Remedy (baseline)
-   * - placement
+   * - placement, before setup repair
+     - +0.103 ns
+     - +0.103 ns
+   * - placement, after setup repair
      - +0.417 ns
      - +0.417 ns
    * - tree, before setup repair
