@@ -7,7 +7,7 @@ testbenches on RTL and netlists, coverage, mutants, equivalence, timing
 and the physical checks. The project's own simulations below cover the
 scan chains, unknown values on control outputs and the partition's
 replay rules inside the top. The scan and four-state runs use the
-simulator named in ``tools/README.rst``, with the PDK's cell and SRAM
+simulator named in the tools notes (Tools, Steps), with the PDK's cell and SRAM
 models, and write their files to ``build/sims/LEVEL/``. The replay rules
 run in Verilator, as the sign-off command runs the testbenches, and write
 to ``build/replay_rules``.
