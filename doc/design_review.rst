@@ -729,8 +729,9 @@ layout's cells, and reported W1 to W7.
      - serious
      - The top's logic clusters over the channelizer's datapath drop to
        14 cells for the cell count that the measures leave, while the 22
-       near control logic keep 18 (844 spares, 1.78% of about 47,480
-       cells), with the reach rules kept. The baseline stands at 1.93%.
+       near control logic keep 18 (844 spares, 1.86% of about 45,350
+       cells), with the reach rules kept. The baseline stands at 1.93%,
+       and a trial of the report FIFO measure alone reached 2.04%.
      - plan, Release 1.3, Spare cells; spare check of the baseline
    * - S2
      - The top's workload run streams samples for 40.6 to 100.6 us of a
@@ -818,7 +819,7 @@ layout's cells, and reported W1 to W7.
      - Logic clusters within 300 um of a register of the register file,
        AHB slave, converter FIFO or merger keep the full mix of 11 gates
        (22 of 52); the 30 over the channelizer's datapath take 14 cells
-       (844 spares, 1.78% after the measures).
+       (844 spares, 1.86% after the measures).
      - plan, Release 1.3, Spare cells
    * - W4
      - The power breakdown inverted the ratio of clock periods for the

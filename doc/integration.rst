@@ -1673,7 +1673,7 @@ Open items
 * The top's spares are 1.99% of its other cells in release 1.2 and 1.93%
   in the baseline of release 1.3, near the 2% limit of the spare check.
   About 1,840 fewer other cells fail it, and release 1.3's measures are
-  estimated to remove about 2,560, so release 1.3 resizes the clusters
+  estimated to remove about 4,690, so release 1.3 resizes the clusters
   (design plan, Release 1.3, Spare cells).
 * Flat timing of the release run at commit ``f8625c8`` leaves the top +0.089 ns
   of setup slack in ``func`` at the slow corner, against +0.298 ns in

@@ -2041,8 +2041,8 @@ the typical corner, which is left out of the estimates.
    * - merger report FIFO, a gate for each of its 16 entries (top)
      - 8.464
      - 3.108
-     - 11.57
-     - about -1,470 cells, -0.013 mm2
+     - 11.57 (trial: 10.49)
+     - -2,684 cells, -0.020 mm2 (trial)
      - the entry's write enable from ``report_valid``, inside the
        reports budget of 5.2 ns
    * - configuration registers, counters, list request and valid flags
@@ -2105,8 +2105,30 @@ the typical corner, which is left out of the estimates.
 
 Cells count one hold cell for each gated bit and one clock gate for each
 enable. The area counts 9 um2 for a hold cell and 31 um2 for a
-``sg13g2_slgcp_1``. The partition measures remove about 1,450 of its
-27,708 other cells and the top's about 2,560 of its 50,040.
+``sg13g2_slgcp_1``. The trial of the report FIFO below removed 1.8 cells
+for each gated bit, so these counts are low. At 1.8 cells a bit the
+partition measures remove about 2,850 of its 27,708 other cells and the
+top's about 4,690 of its 50,040.
+
+One measure was tried in a build folder of its own on the baseline's RTL
+and partition: the report FIFO with a clock gate for each of its 16
+entries (``sg13g2_slgcp_1`` behind the wrapper, open in the cycle that
+writes the entry, forced open by ``scan_en``). The top bench passed on
+it, and the top was laid out with the flow as it stands and judged by
+the sign-off command's power and slack checks. The top's power fell from
+249.587 to 239.093 mW (10.49 mW against the estimate of 11.57 mW, of
+which 3.11 mW is the tree's share), and its clock power from 15.29 to
+12.56 mW. Synthesis gave 3,835 cells fewer (34,199), and the routed top
+held 48,320 cells (2,684 fewer) on 952,874 um2 (20,220 um2 less). Setup
+slack at sign-off fell from +0.455 to +0.277 ns, on the stage16
+multiplier again (``sum_high[2]`` to ``k3_high[22]``), because placement
+moved, although the flow's own timing held that end at +0.362 ns after
+its repair. The 0.3 ns margin of the repair therefore holds the flow's
+estimate only, which read 0.085 ns more than sign-off here, and each
+measure's build must show the multiplier's end at sign-off. With the
+baseline's spare mix the trial's top would hold 964 spares against 47,356
+other cells, 2.04%, and fail the spare check, as review S1 foresaw. The
+trial was not signed off whole, and its layout is not kept.
 
 The list measure's saving holds only as long as most of the list is
 invalid. The workload's list has 11 valid entries of 64, so 83% of the
@@ -2136,10 +2158,10 @@ cluster, every register within 400 um of a spare flop of its clock. The
 clusters' positions follow reach alone (the diamond pitch and the points
 that the insertion covers), so their count does not fall when a measure
 removes cells. A measure that replaces hold multiplexers by clock gates
-removes about one cell for every held bit. The top stood at 1.93% in the
-baseline (964 spares against 50,040 other cells), and the measures above
-remove about 2,560 of them, which would take it to 2.03% and fail the
-check (review S1). The count of cells in a cluster is therefore set from
+removes one to two cells for every held bit. The top stood at 1.93% in
+the baseline (964 spares against 50,040 other cells), and the measures
+above remove about 4,690 of them, which would take it to 2.13% and fail
+the check (review S1). The report FIFO's trial alone took it to 2.04%. The count of cells in a cluster is therefore set from
 the cell count that the measures leave.
 
 Release 1.2.1's change took 16 gates and one flop, and 11 of the gates
@@ -2155,10 +2177,10 @@ channelizer's datapath and drop to 14 cells: two scan flops, one each of
 ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``, ``sg13g2_xor2_1``,
 ``sg13g2_inv_1`` and ``sg13g2_buf_8``, three ``sg13g2_tielo`` for the 23
 tie-low pins and one ``sg13g2_tiehi``. The corridor clusters keep their 7
-cells. The top then holds 844 spares (22 x 18 + 30 x 14 + 4 x 7), 1.78%
-of the 47,480 other cells that the measures leave, and the share stays
+cells. The top then holds 844 spares (22 x 18 + 30 x 14 + 4 x 7), 1.86%
+of the 45,350 other cells that the measures leave, and the share stays
 between 1% and 2% for 42,200 to 84,400 other cells. The partition keeps
-its 18-cell mix, since its 378 spares are 1.44% of the 26,260 other cells
+its 18-cell mix, since its 378 spares are 1.52% of the 24,860 other cells
 left after its measures. Every cluster keeps its two spare flops, so the
 reach of spare flops of each clock is unchanged, and the cluster
 positions and the reach rules stay as they are. The spare check on both

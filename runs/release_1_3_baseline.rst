@@ -414,6 +414,57 @@ in full (``classes.tsv``, ``units.tsv``, ``register_groups.tsv``,
      - the same: a read and a write a sample over the pair
 
 
+Trial of the report FIFO measure
+--------------------------------
+
+The plan's report FIFO measure was tried in a copy of commit ``004b325``
+in a build folder of its own: each of the 16 entries of ``u_merge``'s
+report FIFO behind a clock gate of its own, open in the cycle that
+writes it and forced open by ``scan_en`` (``u_merge`` gains the
+``scan_en`` input). The partition, its views and its sign-off run were
+the baseline's. ``signoff run --only design,bench`` passed on the top
+(17 of 17), ``make finish-top`` built the top in 2 minutes, and
+``signoff run --only power,slack`` judged it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Baseline
+     - Trial
+   * - power, clock power
+     - 249.587 mW, 15.290 mW
+     - 239.093 mW, 12.563 mW
+   * - synthesized cells, routed cells
+     - 38,034, 51,004
+     - 34,199, 48,320
+   * - cell area
+     - 973,094 um2
+     - 952,874 um2
+   * - setup, hold slack at sign-off
+     - +0.455 ns, +0.122 ns
+     - +0.277 ns, +0.130 ns
+   * - stage16 multiplier's worst end, flow's timing after the ECO stage
+     - +0.519 ns
+     - +0.362 ns
+   * - spare share with the baseline's mix
+     - 1.93%
+     - 2.04% (964 of 47,356)
+
+.. code-block:: text
+
+   Startpoint: u_chan.u_fft.u_stage16.g_twiddle.u_multiplier.sum_high[2]$_DFF_P_
+   Endpoint: u_chan.u_fft.u_stage16.g_twiddle.u_multiplier.k3_high[22]$_DFF_P_
+                                           0.2765   slack (MET)
+
+The measure saved 10.49 mW against an estimate of 11.57 mW and removed
+1.8 cells for each gated bit, against one in the estimate. The top's
+placement moved with the smaller netlist, and the multiplier's worst end
+fell below the 0.3 ns margin at sign-off, though the flow's own timing
+held it at +0.362 ns. The plan takes all three findings (design plan,
+Release 1.3, Measures). The trial's other checks (drc, lvs, gatesim,
+the project's checks) were not run, and nothing of it is kept.
+
 What was not checked
 --------------------
 

@@ -80,3 +80,4 @@ base13_group,acq_group,sign-off,0.348,,0.133,,0,568308,28086,release_1_3_baselin
 base13_top,acq_top,sign-off,0.455,,0.122,,0,973094,51004,release_1_3_baseline
 base13b_group,acq_group,sign-off,0.348,,0.133,,0,568308,28086,release_1_3_baseline
 base13b_top,acq_top,sign-off,0.455,,0.122,,0,973094,51004,release_1_3_baseline
+trial_report_fifo_gating,acq_top,sign-off power and slack,0.277,,0.130,,,952874,48320,release_1_3_baseline
