@@ -417,7 +417,7 @@ in full (``classes.tsv``, ``units.tsv``, ``register_groups.tsv``,
 Trial of the report FIFO measure
 --------------------------------
 
-The plan's report FIFO measure was tried in a copy of commit ``004b325``
+The plan's report FIFO measure was tried in a copy of commit ``ba5b13a``
 in a build folder of its own: each of the 16 entries of ``u_merge``'s
 report FIFO behind a clock gate of its own, open in the cycle that
 writes it and forced open by ``scan_en`` (``u_merge`` gains the
