@@ -1238,6 +1238,40 @@ copies each cell once. It also failed on a copy of an SRAM library with
 one shape added to ``RM_IHPSG13_1P_CTRL``, where the merge itself stopped
 naming the cell.
 
+Antenna rules read strictly
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command's antenna check and the kit's antenna deck both
+count a net as protected when any diffusion joins it, on any layer. A
+driver that joins a long wire only through a higher metal then protects
+the lower layers too, although the gate saw that wire alone while they
+were etched. At the top this can happen on the nets into the
+partitions, whose abstract carries no diffusion. ``make antenna-strict``
+(``flow/antenna.mk``, in ``make signoff``) runs
+``scripts/antenna_strict.py`` on each level's hand-off GDS (the top's
+holds its four partitions). The script writes a copy of the kit's deck
+into the build folder in which a diffusion protects a layer only when it
+already joins the net at that layer, and in which every cumulative ratio
+is held to the limit without a diode (200). It fails on any item, and it
+also fails when an edit does not apply exactly once to the kit's deck,
+when the layout tool stops or leaves no report, and when a rule category
+is missing from the report.
+
+``make antenna-test`` (in ``make test``) writes two small layouts with
+the layout tool's Python module (``tests/antenna/make_cases.py``): a gate
+of 0.5 um2 under a Metal2 plate of 1,600 um2 (ratio 3,200), with a
+diffusion that joins the plate only through Via2 and Metal3, and the
+same with the diffusion joined at Metal1. The strict reading fails the
+first (Ant.b from Metal2 up, six items) and passes the second, and the
+kit's deck unchanged passes the first, which is the case that the strict
+reading adds.
+
+On the baseline's hand-off GDS of both levels (sign-off run at commit
+``2bd9e5c``) the strict reading found no item at either level: 31 rule
+categories, 0 items, in 6.2 minutes for the partition and 28.1 minutes
+for the top at 6 threads, run at commit ``deccf2d`` of the script on
+that run's layouts.
+
 Outline
 ~~~~~~~
 
@@ -1596,6 +1630,11 @@ flow's own targets. It signs off both levels in one run.
    * - ``units``
      - the unit benches of the channelizer, the partition's lanes and
        memories, and the top's FIFO, AHB slave, register file and merger
+   * - ``power-breakdown``
+     - each level's sign-off power by class, unit, register group and
+       SRAM
+   * - ``antenna-strict``
+     - the antenna rules read strictly on both levels' GDS
 
 Every step runs even after another has failed. A step with no target in
 the Makefile is reported as missing, and a sign-off run passes only with

@@ -465,6 +465,20 @@ held it at +0.362 ns. The plan takes all three findings (design plan,
 Release 1.3, Measures). The trial's other checks (drc, lvs, gatesim,
 the project's checks) were not run, and nothing of it is kept.
 
+Antenna rules read strictly
+---------------------------
+
+After the baseline run, ``scripts/antenna_strict.py`` as committed at
+``deccf2d`` read the antenna rules strictly (a diffusion protects a layer
+only when it joins the net at that layer) on that run's hand-off GDS of
+both levels, at 6 threads; ``make antenna-strict`` now runs it in ``make
+signoff``. The baseline run itself did not include this step.
+
+.. code-block:: text
+
+   antenna_strict: acq_group strict deck, 31 rule categories, 0 items: pass   (369 s, 2.2 GB)
+   antenna_strict: acq_top strict deck, 31 rule categories, 0 items: pass     (1,684 s, 6.4 GB)
+
 What was not checked
 --------------------
 
