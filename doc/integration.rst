@@ -1291,6 +1291,11 @@ takes the slow corner's clock to output, and without
 ``set_driving_cell``, which the model would count into every arc through
 the clock port. ``scan_en`` and ``test_mode`` are constants in ``func``
 and have no arcs in the views.
+In the views of the baseline of release 1.3 (sign-off run at commit
+``2bd9e5c``), ``report_valid`` follows ``core_clk`` by 0.720 ns at
+``fast_1p32V_m40C``, 0.753 ns at ``fast_1p32V_m40C_aged``, 1.075 ns at
+``typ_1p20V_25C`` and 1.784 ns at ``slow_1p08V_125C_aged``, each at the
+table's smallest load, so no view carries another corner's delays.
 
 The constraints views are flat, with every sourced file resolved, in
 the units of the Liberty files (ns, pF). They are written per corner as
