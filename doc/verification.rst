@@ -2203,3 +2203,13 @@ The new checks of release 1.2 leave these gaps:
   ``replay_ready`` (a report packet two cycles after ``report_valid``, one
   header cycle before replay bytes), which the specification leaves to
   the merger. The top's own workload run carries the real merger.
+
+The layout checks leave these gaps:
+
+* Current density in the supply grid is not checked. The sign-off
+  command writes each supply segment's current but does not judge it
+  against the technology LEF's limits, and no check of the project
+  reads those files.
+* The strict antenna reading runs on the GDS of the level as handed off.
+  The chip's wires to the top's pins are outside it, and the top's
+  abstract carries the pins' antenna areas for the chip's own check.
