@@ -123,6 +123,7 @@ test:
 	signoff run signoff/acq_top.toml --only lock,design,bench,coverage,mutants --out build/test/acq_top
 	$(MAKE) --no-print-directory units
 	$(MAKE) --no-print-directory antenna-test
+	$(MAKE) --no-print-directory grid-current-test
 
 # unit testbenches of the channelizer, the partition's lanes and memories, and the top's FIFO,
 # AHB slave, register file and merger
@@ -202,7 +203,7 @@ SIGNOFF_BUILD = finish-group synth-top floorplan-top place-top cts-top route-top
 SIGNOFF_CHECKS = signoff-group signoff-top xcheck xcheck-netlist scan-sim trunk-group trunk-top gds-cells-group gds-cells-top \
   clock-slew-group clock-slew-top flat-timing boundary-budgets check-outline-group check-outline-top check-final-group check-final-top \
   check-spares-final-group check-spares-final-top abstracts-compare replay-rules units \
-  power-breakdown antenna-strict
+  power-breakdown grid-current antenna-strict
 FINAL_NETLISTS = NETLIST_acq_group=build/acq_group/final.v NETLIST_acq_top=build/acq_top/final.v
 .PHONY: signoff
 signoff:
