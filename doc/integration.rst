@@ -353,6 +353,13 @@ cross the die. The top is fed at those 98 pin shapes alone. Its power,
 sign-off run. Both figures are from the release run at commit ``f8625c8``. The figures stop at the top's supply pins, and the chip's
 grid adds its own drop.
 
+The same analysis gives each grid segment's current. On the baseline of
+release 1.3 (sign-off run at commit ``2bd9e5c``) every segment of both
+levels stays within the technology LEF's average current limit, taken at
+the layer's minimum width or one cut. The highest load is a Metal1 rail
+of the top at 53% of that bound (verification notes, Supply grid
+current).
+
 .. list-table::
    :header-rows: 1
 

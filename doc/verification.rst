@@ -1272,6 +1272,31 @@ categories, 0 items, in 6.2 minutes for the partition and 28.1 minutes
 for the top at 6 threads, run at commit ``deccf2d`` of the script on
 that run's layouts.
 
+Supply grid current
+~~~~~~~~~~~~~~~~~~~
+
+The sign-off command's static IR analysis writes the current of every
+segment of each supply net, but does not judge it. ``make grid-current``
+(``flow/power.mk``, in ``make signoff``) runs ``scripts/grid_current.py``
+on each level's last sign-off run and holds every segment to the
+technology LEF's average current limit (``DCCURRENTDENSITY AVERAGE``).
+The segment list gives no width and no cut count, so each wire is taken
+at its layer's minimum width and each via as one cut, the smallest limit
+it can have. The check fails on a segment above that bound, on a
+missing net, an empty list, a line that does not parse and a layer
+without a limit. ``make grid-current-test`` (in ``make test``) sees it
+fail on a Metal1 segment of 0.17 mA (bound 0.16 mA), a Via3 of 0.41 mA
+(bound 0.40 mA), a current written with a unit and a missing ``VSS``
+list, and pass on segments within their bounds.
+
+On the baseline's sign-off run at commit ``2bd9e5c`` (``typ_1p20V_25C``,
+the workload's average power) every segment is within its bound. The
+highest loads are on Metal1 rails, at the top at (879.7, 2475.9) um
+(0.085 mA of 0.160 mA, 53%) and in the partition (0.059 mA, 37%). Every via carries
+under 14% of one cut's limit, and TopMetal1 and TopMetal2 under 3%. At
+``fast_1p32V_m40C`` the dynamic power would rise by about the square of
+the supply ratio (21%), which leaves the worst rail near 64%.
+
 Outline
 ~~~~~~~
 
@@ -1633,6 +1658,8 @@ flow's own targets. It signs off both levels in one run.
    * - ``power-breakdown``
      - each level's sign-off power by class, unit, register group and
        SRAM
+   * - ``grid-current``
+     - every supply grid segment's current against its layer's limit
    * - ``antenna-strict``
      - the antenna rules read strictly on both levels' GDS
 
@@ -2206,10 +2233,10 @@ The new checks of release 1.2 leave these gaps:
 
 The layout checks leave these gaps:
 
-* Current density in the supply grid is not checked. The sign-off
-  command writes each supply segment's current but does not judge it
-  against the technology LEF's limits, and no check of the project
-  reads those files.
+* The supply grid current check holds every segment to its layer's
+  minimum width and one cut, since the segment list has no widths. It
+  reads the typical corner's analysis only, and no limit for a
+  temperature or a lifetime other than the LEF's is applied.
 * The strict antenna reading runs on the GDS of the level as handed off.
   The chip's wires to the top's pins are outside it, and the top's
   abstract carries the pins' antenna areas for the chip's own check.

@@ -479,6 +479,25 @@ signoff``. The baseline run itself did not include this step.
    antenna_strict: acq_group strict deck, 31 rule categories, 0 items: pass   (369 s, 2.2 GB)
    antenna_strict: acq_top strict deck, 31 rule categories, 0 items: pass     (1,684 s, 6.4 GB)
 
+Supply grid current
+-------------------
+
+``scripts/grid_current.py`` as committed at ``7ac0832`` read the segment currents of the baseline's
+sign-off runs (``typ_1p20V_25C``) after the run, each segment against its
+layer's average limit at minimum width or one cut. ``make grid-current``
+now runs it in ``make signoff``.
+
+.. code-block:: text
+
+   grid_current: acq_group VSS Metal1    worst 0.0585 mA of 0.160 mA (36.6%) at Metal1 402.3850,869.4000
+   grid_current: acq_group VDD 347211 segments, 0 above the bound: pass
+   grid_current: acq_group VSS 397358 segments, 0 above the bound: pass
+   grid_current: acq_top VDD Metal1    worst 0.0851 mA of 0.160 mA (53.2%) at Metal1 879.7100,2475.9000
+   grid_current: acq_top VSS Via1      worst 0.0553 mA of 0.400 mA (13.8%) at Metal1 891.9650,2472.1200
+   grid_current: acq_top VDD TopMetal1 worst 0.4606 mA of 24.600 mA (1.9%) at TopMetal1 1404.8200,445.8650
+   grid_current: acq_top VDD 1128990 segments, 0 above the bound: pass
+   grid_current: acq_top VSS 1406351 segments, 0 above the bound: pass
+
 What was not checked
 --------------------
 
