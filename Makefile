@@ -122,8 +122,6 @@ test:
 	signoff run signoff/acq_group.toml --only lock,design,bench,coverage,mutants --out build/test/acq_group
 	signoff run signoff/acq_top.toml --only lock,design,bench,coverage,mutants --out build/test/acq_top
 	$(MAKE) --no-print-directory units
-	$(MAKE) --no-print-directory antenna-test
-	$(MAKE) --no-print-directory grid-current-test
 
 # unit testbenches of the channelizer, the partition's lanes and memories, and the top's FIFO,
 # AHB slave, register file and merger
@@ -203,7 +201,7 @@ SIGNOFF_BUILD = finish-group synth-top floorplan-top place-top cts-top route-top
 SIGNOFF_CHECKS = signoff-group signoff-top xcheck xcheck-netlist scan-sim trunk-group trunk-top gds-cells-group gds-cells-top \
   clock-slew-group clock-slew-top flat-timing boundary-budgets check-outline-group check-outline-top check-final-group check-final-top \
   check-spares-final-group check-spares-final-top abstracts-compare replay-rules units \
-  power-breakdown grid-current antenna-strict
+  power-breakdown
 FINAL_NETLISTS = NETLIST_acq_group=build/acq_group/final.v NETLIST_acq_top=build/acq_top/final.v
 .PHONY: signoff
 signoff:
@@ -226,9 +224,6 @@ include flow/views.mk
 
 # each level's sign-off power by class, unit, register group and SRAM
 include flow/power.mk
-
-# the antenna rules read strictly on both levels' GDS
-include flow/antenna.mk
 
 # hand-made faults of the register groups that power measures may gate, through the benches
 include flow/faults.mk

@@ -1176,14 +1176,6 @@ follow the wiring inside the level, so they differ from those of
 release 1.0.1 and 1.1 on most pins (see Views), and the chip's check
 must read them from the abstracts of release 1.2.
 
-The kit's antenna deck and the sign-off command's check count a diode
-that joins a net only through a higher metal as protection for the
-lower layers too. ``make antenna-strict`` reads the rules without that
-allowance on both levels' GDS; on the baseline of release 1.3 (sign-off
-run at commit ``2bd9e5c``) it found no item at either level, the top
-read with its four partitions (verification notes, Antenna rules read
-strictly).
-
 Grade
 -----
 

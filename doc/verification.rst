@@ -1238,65 +1238,6 @@ copies each cell once. It also failed on a copy of an SRAM library with
 one shape added to ``RM_IHPSG13_1P_CTRL``, where the merge itself stopped
 naming the cell.
 
-Antenna rules read strictly
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The sign-off command's antenna check and the kit's antenna deck both
-count a net as protected when any diffusion joins it, on any layer. A
-driver that joins a long wire only through a higher metal then protects
-the lower layers too, although the gate saw that wire alone while they
-were etched. At the top this can happen on the nets into the
-partitions, whose abstract carries no diffusion. ``make antenna-strict``
-(``flow/antenna.mk``, in ``make signoff``) runs
-``scripts/antenna_strict.py`` on each level's hand-off GDS (the top's
-holds its four partitions). The script writes a copy of the kit's deck
-into the build folder in which a diffusion protects a layer only when it
-already joins the net at that layer, and in which every cumulative ratio
-is held to the limit without a diode (200). It fails on any item, and it
-also fails when an edit does not apply exactly once to the kit's deck,
-when the layout tool stops or leaves no report, and when a rule category
-is missing from the report.
-
-``make antenna-test`` (in ``make test``) writes two small layouts with
-the layout tool's Python module (``tests/antenna/make_cases.py``): a gate
-of 0.5 um2 under a Metal2 plate of 1,600 um2 (ratio 3,200), with a
-diffusion that joins the plate only through Via2 and Metal3, and the
-same with the diffusion joined at Metal1. The strict reading fails the
-first (Ant.b from Metal2 up, six items) and passes the second, and the
-kit's deck unchanged passes the first, which is the case that the strict
-reading adds.
-
-On the baseline's hand-off GDS of both levels (sign-off run at commit
-``2bd9e5c``) the strict reading found no item at either level: 31 rule
-categories, 0 items, in 6.2 minutes for the partition and 28.1 minutes
-for the top at 6 threads, run at commit ``deccf2d`` of the script on
-that run's layouts.
-
-Supply grid current
-~~~~~~~~~~~~~~~~~~~
-
-The sign-off command's static IR analysis writes the current of every
-segment of each supply net, but does not judge it. ``make grid-current``
-(``flow/power.mk``, in ``make signoff``) runs ``scripts/grid_current.py``
-on each level's last sign-off run and holds every segment to the
-technology LEF's average current limit (``DCCURRENTDENSITY AVERAGE``).
-The segment list gives no width and no cut count, so each wire is taken
-at its layer's minimum width and each via as one cut, the smallest limit
-it can have. The check fails on a segment above that bound, on a
-missing net, an empty list, a line that does not parse and a layer
-without a limit. ``make grid-current-test`` (in ``make test``) sees it
-fail on a Metal1 segment of 0.17 mA (bound 0.16 mA), a Via3 of 0.41 mA
-(bound 0.40 mA), a current written with a unit and a missing ``VSS``
-list, and pass on segments within their bounds.
-
-On the baseline's sign-off run at commit ``2bd9e5c`` (``typ_1p20V_25C``,
-the workload's average power) every segment is within its bound. The
-highest loads are on Metal1 rails, at the top at (879.7, 2475.9) um
-(0.085 mA of 0.160 mA, 53%) and in the partition (0.059 mA, 37%). Every via carries
-under 14% of one cut's limit, and TopMetal1 and TopMetal2 under 3%. At
-``fast_1p32V_m40C`` the dynamic power would rise by about the square of
-the supply ratio (21%), which leaves the worst rail near 64%.
-
 Outline
 ~~~~~~~
 
@@ -1658,10 +1599,6 @@ flow's own targets. It signs off both levels in one run.
    * - ``power-breakdown``
      - each level's sign-off power by class, unit, register group and
        SRAM
-   * - ``grid-current``
-     - every supply grid segment's current against its layer's limit
-   * - ``antenna-strict``
-     - the antenna rules read strictly on both levels' GDS
 
 Every step runs even after another has failed. A step with no target in
 the Makefile is reported as missing, and a sign-off run passes only with
@@ -2231,12 +2168,3 @@ The new checks of release 1.2 leave these gaps:
   header cycle before replay bytes), which the specification leaves to
   the merger. The top's own workload run carries the real merger.
 
-The layout checks leave these gaps:
-
-* The supply grid current check holds every segment to its layer's
-  minimum width and one cut, since the segment list has no widths. It
-  reads the typical corner's analysis only, and no limit for a
-  temperature or a lifetime other than the LEF's is applied.
-* The strict antenna reading runs on the GDS of the level as handed off.
-  The chip's wires to the top's pins are outside it, and the top's
-  abstract carries the pins' antenna areas for the chip's own check.

@@ -471,8 +471,10 @@ Antenna rules read strictly
 After the baseline run, ``scripts/antenna_strict.py`` as committed at
 ``deccf2d`` read the antenna rules strictly (a diffusion protects a layer
 only when it joins the net at that layer) on that run's hand-off GDS of
-both levels, at 6 threads; ``make antenna-strict`` now runs it in ``make
-signoff``. The baseline run itself did not include this step.
+both levels, at 6 threads. This is a reading outside sign-off: the
+baseline run did not include it, and the script left the tree in
+release 1.3, because it judges again what sign-off's antenna check
+judges (design review, release 1.3 groundwork, X1).
 
 .. code-block:: text
 
@@ -484,8 +486,10 @@ Supply grid current
 
 ``scripts/grid_current.py`` as committed at ``7ac0832`` read the segment currents of the baseline's
 sign-off runs (``typ_1p20V_25C``) after the run, each segment against its
-layer's average limit at minimum width or one cut. ``make grid-current``
-now runs it in ``make signoff``.
+layer's average limit at minimum width or one cut. This is a reading
+outside sign-off, of a limit that the specification does not set, and
+the script left the tree in release 1.3 (design review, release 1.3
+groundwork, X1).
 
 .. code-block:: text
 
