@@ -96,3 +96,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after the first placement"
+
+# release 1.3 power goal on the workload window (design plan, Release 1.3, Power goals)
+[[goal]]
+figure = "power_mw"
+max = 21.5

@@ -117,3 +117,9 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "the slave treats SEQ and NONSEQ alike and IDLE and BUSY alike, so only bit 1 of HTRANS is read"
+
+# release 1.3 power goal on the workload window, the four partitions included (design plan,
+# Release 1.3, Power goals); the top's own logic is held to 82.5 mW by the power breakdown
+[[goal]]
+figure = "power_mw"
+max = 168.5
