@@ -52,6 +52,7 @@ module acq_group #(
   group_demod u_demod (
     .clk             (core_clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .sample_valid    (sample_valid),
     .sample_first    (sample_first),
     .sample_restart  (sample_restart),
@@ -88,6 +89,7 @@ module acq_group #(
   group_list u_list_ctrl (
     .clk                (core_clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .list_request       (list_request),
     .list_request_write (list_request_write),
     .list_request_entry (list_request_entry),
@@ -400,6 +402,7 @@ module acq_group #(
   group_history u_history (
     .clk                (core_clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .sample_valid       (sample_valid),
     .sample_first       (sample_first),
     .demod_valid        (demod_valid),
@@ -449,6 +452,7 @@ module acq_group #(
   group_replay u_replay (
     .clk                    (core_clk),
     .rst_n                  (rst_n),
+    .scan_en                (scan_en),
     .replay_request         (replay_request),
     .replay_request_channel (replay_request_channel),
     .replay_request_number  (replay_request_number),
@@ -479,6 +483,7 @@ module acq_group #(
   ) u_config (
     .clk                (core_clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .config_valid       (config_valid),
     .config_write       (config_write),
     .config_addr        (config_addr),

@@ -3,6 +3,7 @@ module group_config #(
 ) (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire        config_valid,
   input  wire        config_write,
   input  wire [7:0]  config_addr,
@@ -17,7 +18,7 @@ module group_config #(
   input  wire        list_done,
   input  wire [63:0] list_read_word,
   input  wire [63:0] list_valid,
-  output reg  [79:0] threshold,
+  output wire [79:0] threshold,
   input  wire        report_event,
   input  wire        skip_event,
   input  wire [9:0]  lane_dropped,
@@ -44,24 +45,49 @@ module group_config #(
   assign list_request_entry = list_waiting ? waiting_entry : config_addr[5:0];
 
   always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      list_waiting <= 1'b0;
+    else if (list_accept)
+      list_waiting <= 1'b1;
+    else if (list_done)
+      list_waiting <= 1'b0;
+  end
+
+  // held request. reset is a load term of every gated group with a reset: a reset that is low
+  // from the start has no falling edge, and such flops then take their reset values at a clock edge
+  wire request_load = list_accept | ~rst_n;
+  wire mask_load    = list_accept;
+  wire request_clk;
+  wire mask_clk;
+
+  clock_gate u_gate_request (
+    .clk         (clk),
+    .enable      (request_load),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  clock_gate u_gate_mask (
+    .clk         (clk),
+    .enable      (mask_load),
+    .test_enable (scan_en),
+    .gated_clk   (mask_clk)
+  );
+
+  always @(posedge request_clk or negedge rst_n) begin
     if (!rst_n) begin
-      list_waiting         <= 1'b0;
       waiting_write        <= 1'b0;
       waiting_entry        <= 6'd0;
       waiting_address_half <= 1'b0;
-    end else if (list_accept) begin
-      list_waiting         <= 1'b1;
+    end else begin
       waiting_write        <= config_write;
       waiting_entry        <= config_addr[5:0];
       waiting_address_half <= config_addr[6];
-    end else if (list_done) begin
-      list_waiting         <= 1'b0;
     end
   end
 
-  always @(posedge clk) begin
-    if (list_accept)
-      list_request_mask <= config_wdata;
+  always @(posedge mask_clk) begin
+    list_request_mask <= config_wdata;
   end
 
   // counters
@@ -81,21 +107,92 @@ module group_config #(
   end
 
   always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      dropped            <= 10'd0;
-      reports            <= 16'd0;
+    if (!rst_n)
+      dropped <= 10'd0;
+    else
+      dropped <= lane_dropped;
+  end
+
+  // each counter has a gate of its own, open in the cycles that it counts
+  wire reports_load            = report_event | ~rst_n;
+  wire candidates_dropped_load = (|dropped) | ~rst_n;
+  wire replays_skipped_load    = skip_event | ~rst_n;
+  wire samples_lost_load       = (|lost_count) | ~rst_n;
+  wire replays_load            = replay_done | ~rst_n;
+  wire reports_clk;
+  wire candidates_dropped_clk;
+  wire replays_skipped_clk;
+  wire samples_lost_clk;
+  wire replays_clk;
+
+  clock_gate u_gate_reports (
+    .clk         (clk),
+    .enable      (reports_load),
+    .test_enable (scan_en),
+    .gated_clk   (reports_clk)
+  );
+
+  clock_gate u_gate_candidates_dropped (
+    .clk         (clk),
+    .enable      (candidates_dropped_load),
+    .test_enable (scan_en),
+    .gated_clk   (candidates_dropped_clk)
+  );
+
+  clock_gate u_gate_replays_skipped (
+    .clk         (clk),
+    .enable      (replays_skipped_load),
+    .test_enable (scan_en),
+    .gated_clk   (replays_skipped_clk)
+  );
+
+  clock_gate u_gate_samples_lost (
+    .clk         (clk),
+    .enable      (samples_lost_load),
+    .test_enable (scan_en),
+    .gated_clk   (samples_lost_clk)
+  );
+
+  clock_gate u_gate_replays (
+    .clk         (clk),
+    .enable      (replays_load),
+    .test_enable (scan_en),
+    .gated_clk   (replays_clk)
+  );
+
+  always @(posedge reports_clk or negedge rst_n) begin
+    if (!rst_n)
+      reports <= 16'd0;
+    else
+      reports <= reports + 16'd1;
+  end
+
+  always @(posedge candidates_dropped_clk or negedge rst_n) begin
+    if (!rst_n)
       candidates_dropped <= 16'd0;
-      replays_skipped    <= 16'd0;
-      samples_lost       <= 16'd0;
-      replays            <= 16'd0;
-    end else begin
-      dropped            <= lane_dropped;
-      reports            <= reports + {15'd0, report_event};
+    else
       candidates_dropped <= candidates_dropped + {12'd0, dropped_count};
-      replays_skipped    <= replays_skipped + {15'd0, skip_event};
-      samples_lost       <= samples_lost + {12'd0, lost_count};
-      replays            <= replays + {15'd0, replay_done};
-    end
+  end
+
+  always @(posedge replays_skipped_clk or negedge rst_n) begin
+    if (!rst_n)
+      replays_skipped <= 16'd0;
+    else
+      replays_skipped <= replays_skipped + 16'd1;
+  end
+
+  always @(posedge samples_lost_clk or negedge rst_n) begin
+    if (!rst_n)
+      samples_lost <= 16'd0;
+    else
+      samples_lost <= samples_lost + {12'd0, lost_count};
+  end
+
+  always @(posedge replays_clk or negedge rst_n) begin
+    if (!rst_n)
+      replays <= 16'd0;
+    else
+      replays <= replays + 16'd1;
   end
 
   // register read
@@ -121,40 +218,81 @@ module group_config #(
     end
   end
 
-  // register write
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // register write, a gate for each register
+  wire register_write = register_accept & config_write;
+  wire stage_load     = (register_write & (config_addr == 8'h80)) | ~rst_n;
+  wire stage_clk;
+
+  clock_gate u_gate_stage (
+    .clk         (clk),
+    .enable      (stage_load),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always @(posedge stage_clk or negedge rst_n) begin
+    if (!rst_n)
       list_stage <= 32'd0;
-      threshold  <= {CHANNELS{8'h7F}};
-    end else if (register_accept & config_write) begin
-      if (config_addr == 8'h80)
-        list_stage <= config_wdata;
-      for (c = 0; c < CHANNELS; c = c + 1) begin
-        if (config_addr == 8'h90 + c[7:0])
-          threshold[8 * c +: 8] <= config_wdata[7:0];
-      end
-    end
+    else
+      list_stage <= config_wdata;
   end
 
-  // response
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      config_ready <= 1'b0;
-      config_rdata <= 32'd0;
-    end else if (register_accept) begin
-      config_ready <= 1'b1;
-      config_rdata <= config_write ? 32'd0 : register_value;
-    end else if (list_waiting & list_done) begin
-      config_ready <= 1'b1;
-      if (waiting_write)
-        config_rdata <= 32'd0;
-      else if (waiting_address_half)
-        config_rdata <= list_read_word[31:0];
-      else
-        config_rdata <= list_read_word[63:32];
-    end else begin
-      config_ready <= 1'b0;
+  genvar t;
+
+  generate
+    for (t = 0; t < CHANNELS; t = t + 1) begin : threshold_register
+      wire threshold_load = (register_write & (config_addr == 8'h90 + t)) | ~rst_n;
+      wire threshold_clk;
+
+      clock_gate u_gate_threshold (
+        .clk         (clk),
+        .enable      (threshold_load),
+        .test_enable (scan_en),
+        .gated_clk   (threshold_clk)
+      );
+
+      reg [7:0] value;
+
+      always @(posedge threshold_clk or negedge rst_n) begin
+        if (!rst_n)
+          value <= 8'h7F;
+        else
+          value <= config_wdata[7:0];
+      end
+
+      assign threshold[8 * t +: 8] = value;
     end
+  endgenerate
+
+  // response
+  wire rdata_load = register_accept | (list_waiting & list_done) | ~rst_n;
+  wire rdata_clk;
+
+  clock_gate u_gate_rdata (
+    .clk         (clk),
+    .enable      (rdata_load),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      config_ready <= 1'b0;
+    else
+      config_ready <= register_accept | (list_waiting & list_done);
+  end
+
+  always @(posedge rdata_clk or negedge rst_n) begin
+    if (!rst_n)
+      config_rdata <= 32'd0;
+    else if (register_accept)
+      config_rdata <= config_write ? 32'd0 : register_value;
+    else if (waiting_write)
+      config_rdata <= 32'd0;
+    else if (waiting_address_half)
+      config_rdata <= list_read_word[31:0];
+    else
+      config_rdata <= list_read_word[63:32];
   end
 
 endmodule

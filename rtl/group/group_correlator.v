@@ -3,6 +3,7 @@ module group_correlator #(
 ) (
   input  wire                 clk,
   input  wire                 rst_n,
+  input  wire                 scan_en,
   input  wire [3*SYMBOLS-1:0] symbols,
   input  wire [31:0]          list_address,
   input  wire [31:0]          list_mask,
@@ -27,7 +28,18 @@ module group_correlator #(
   reg [31:0] word_address;
   reg [31:0] word_mask;
 
-  always @(posedge clk) begin
+  // each stage loads only for a valid entry within the sweep, the only score that the qualifier takes
+  wire word_load = list_entry_valid & word_valid;
+  wire word_clk;
+
+  clock_gate u_gate_word (
+    .clk         (clk),
+    .enable      (word_load),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always @(posedge word_clk) begin
     word_address <= list_address;
     word_mask    <= list_mask;
   end
@@ -52,8 +64,25 @@ module group_correlator #(
     end
   endgenerate
 
+  // entry and sweep markers beside the word, partial and score registers
+  reg [5:0] entry_delay [0:1];
+  reg [2:0] entry_valid_delay;
+  reg [2:0] valid_delay;
+  reg [2:0] first_delay;
+  reg [2:0] last_delay;
+
   // first tree stage, groups of ten terms
   reg [6*GROUPS-1:0] partials;
+
+  wire partials_load = entry_valid_delay[0] & valid_delay[0];
+  wire partials_clk;
+
+  clock_gate u_gate_partials (
+    .clk         (clk),
+    .enable      (partials_load),
+    .test_enable (scan_en),
+    .gated_clk   (partials_clk)
+  );
 
   genvar g;
 
@@ -71,7 +100,7 @@ module group_correlator #(
           sum = sum + {{3{terms[3*t+2]}}, terms[3*t +: 3]};
       end
 
-      always @(posedge clk) begin
+      always @(posedge partials_clk) begin
         partials[6*g+5:6*g] <= sum;
       end
     end
@@ -87,21 +116,25 @@ module group_correlator #(
       total = total + {{2{partials[6*p+5]}}, partials[6*p +: 6]};
   end
 
-  always @(posedge clk) begin
-    score <= total;
+  wire score_load = entry_valid_delay[1] & valid_delay[1];
+  wire score_clk;
+
+  clock_gate u_gate_score (
+    .clk         (clk),
+    .enable      (score_load),
+    .test_enable (scan_en),
+    .gated_clk   (score_clk)
+  );
+
+  always @(posedge score_clk) begin
+    score       <= total;
+    score_entry <= entry_delay[1];
   end
 
-  // entry and sweep markers beside the word, partial and score registers
-  reg [5:0] entry_delay [0:1];
-  reg [2:0] entry_valid_delay;
-  reg [2:0] valid_delay;
-  reg [2:0] first_delay;
-  reg [2:0] last_delay;
-
+  // markers
   always @(posedge clk) begin
     entry_delay[0] <= list_entry;
     entry_delay[1] <= entry_delay[0];
-    score_entry    <= entry_delay[1];
   end
 
   always @(posedge clk or negedge rst_n) begin

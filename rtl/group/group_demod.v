@@ -1,6 +1,7 @@
 module group_demod (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire        sample_valid,
   input  wire        sample_first,
   input  wire        sample_restart,
@@ -119,7 +120,7 @@ module group_demod (
   end
 
   // iterations 6 and 7, and the angle against the previous phase
-  reg  [7:0] previous_phase [0:CHANNELS-1];
+  wire [7:0] previous_phase [0:CHANNELS-1];
   reg  [3:0] stage_channel  [1:4];
 
   wire [39:0] step6 = vector_step(stage3[39:26], stage3[25:12], stage3[11:0], 6, 12'd10);
@@ -199,27 +200,49 @@ module group_demod (
     end
   end
 
-  // outputs and previous phase
-  integer c;
-
+  // outputs
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       demod_valid   <= 1'b0;
       demod_channel <= 4'd0;
       demod_first   <= 1'b0;
       demod_restart <= 1'b0;
-      for (c = 0; c < CHANNELS; c = c + 1)
-        previous_phase[c] <= 8'd0;
     end else begin
       demod_valid   <= stage_valid[4];
       demod_channel <= stage_channel[4];
       demod_first   <= stage_first[4];
       demod_restart <= stage_restart[4];
-      for (c = 0; c < CHANNELS; c = c + 1)
-        if (stage_valid[4] && stage_channel[4] == c)
-          previous_phase[c] <= phase;
     end
   end
+
+  // previous phase, a gate for each channel. reset opens the gates too, since a reset that is low
+  // from the start has no falling edge and these flops then take their reset value at a clock edge
+  genvar c;
+
+  generate
+    for (c = 0; c < CHANNELS; c = c + 1) begin : previous_entry
+      wire previous_load = (stage_valid[4] & (stage_channel[4] == c)) | ~rst_n;
+      wire previous_clk;
+
+      clock_gate u_gate_previous (
+        .clk         (clk),
+        .enable      (previous_load),
+        .test_enable (scan_en),
+        .gated_clk   (previous_clk)
+      );
+
+      reg [7:0] value;
+
+      always @(posedge previous_clk or negedge rst_n) begin
+        if (!rst_n)
+          value <= 8'd0;
+        else
+          value <= phase;
+      end
+
+      assign previous_phase[c] = value;
+    end
+  endgenerate
 
   always @(posedge clk) begin
     demod_frequency <= stage_restart[4] ? 8'd0 : frequency;

@@ -1,6 +1,7 @@
 module group_history (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire        sample_valid,
   input  wire        sample_first,
   input  wire        demod_valid,
@@ -26,16 +27,32 @@ module group_history (
 
   localparam CHANNELS = 10;
 
-  // frame samples, one byte per channel
-  reg [79:0] frame_word;
-  integer    c;
+  // frame samples, one byte per channel, each behind a gate of its own
+  wire [79:0] frame_word;
+  integer     c;
+  genvar      g;
 
-  always @(posedge clk) begin
-    for (c = 0; c < CHANNELS; c = c + 1) begin
-      if (demod_valid && demod_channel == c[3:0])
-        frame_word[8 * c +: 8] <= demod_frequency;
+  generate
+    for (g = 0; g < CHANNELS; g = g + 1) begin : frame_byte
+      wire frame_load = demod_valid & (demod_channel == g);
+      wire frame_clk;
+
+      clock_gate u_gate_frame (
+        .clk         (clk),
+        .enable      (frame_load),
+        .test_enable (scan_en),
+        .gated_clk   (frame_clk)
+      );
+
+      reg [7:0] value;
+
+      always @(posedge frame_clk) begin
+        value <= demod_frequency;
+      end
+
+      assign frame_word[8 * g +: 8] = value;
     end
-  end
+  endgenerate
 
   assign low_write_data  = frame_word[63:0];
   assign high_write_data = frame_word[79:64];
@@ -93,7 +110,7 @@ module group_history (
   // write pointer and lost samples
   wire       writing = low_enable & sram_write;
   reg  [3:0] masked_count;
-  reg  [7:0] lost_address [0:CHANNELS-1];
+  wire [7:0] lost_address [0:CHANNELS-1];
 
   always @* begin
     masked_count = 4'd0;
@@ -126,11 +143,26 @@ module group_history (
     end
   end
 
-  always @(posedge clk) begin
-    for (c = 0; c < CHANNELS; c = c + 1) begin
-      if (writing && !byte_enable[c])
-        lost_address[c] <= history_pointer;
+  generate
+    for (g = 0; g < CHANNELS; g = g + 1) begin : lost_entry
+      wire lost_load = writing & ~byte_enable[g];
+      wire lost_clk;
+
+      clock_gate u_gate_lost (
+        .clk         (clk),
+        .enable      (lost_load),
+        .test_enable (scan_en),
+        .gated_clk   (lost_clk)
+      );
+
+      reg [7:0] value;
+
+      always @(posedge lost_clk) begin
+        value <= history_pointer;
+      end
+
+      assign lost_address[g] = value;
     end
-  end
+  endgenerate
 
 endmodule

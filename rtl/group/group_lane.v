@@ -71,6 +71,7 @@ module group_lane #(
   ) u_correlator (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .symbols           (symbols),
     .list_address      (list_address),
     .list_mask         (list_mask),
@@ -91,6 +92,7 @@ module group_lane #(
   group_qualifier u_qualifier (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .threshold         (threshold[8*CHANNEL+7:8*CHANNEL]),
     .frame_event       (frame_event),
     .frame_restart     (demod_restart),

@@ -1,6 +1,7 @@
 module group_list (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire        list_request,
   input  wire        list_request_write,
   input  wire [5:0]  list_request_entry,
@@ -32,6 +33,12 @@ module group_list (
   wire       slot_next     = (position_next == SLOT);
   wire       slot_taken    = slot_next & list_request;
 
+  // a sweep read is enabled only for a valid entry
+  // the slot write of this edge lands in the flags before the read, so its flag is taken from the request
+  wire [5:0] read_entry       = position_next[5:0];
+  wire       read_entry_write = sram_enable & sram_write & (sram_address == read_entry);
+  wire       read_entry_valid = read_entry_write ? |list_request_mask : list_valid[read_entry];
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       position     <= SLOT;
@@ -44,7 +51,7 @@ module group_list (
       position    <= position_next;
       access_word <= ~slot_next;
       access_slot <= slot_taken;
-      sram_enable <= ~slot_next | slot_taken;
+      sram_enable <= slot_next ? slot_taken : read_entry_valid;
       sram_write  <= slot_taken & list_request_write;
       if (slot_next)
         sram_address <= list_request_entry;
@@ -56,10 +63,20 @@ module group_list (
   assign sram_write_data = {list_request_mask, list_stage};
 
   // valid flags change with the slot write, at the same edge as the macro
-  always @(posedge clk or negedge rst_n) begin
+  wire valid_load = sram_enable & sram_write;
+  wire valid_clk;
+
+  clock_gate u_gate_valid (
+    .clk         (clk),
+    .enable      (valid_load),
+    .test_enable (scan_en),
+    .gated_clk   (valid_clk)
+  );
+
+  always @(posedge valid_clk or negedge rst_n) begin
     if (!rst_n)
       list_valid <= 64'd0;
-    else if (sram_enable & sram_write)
+    else
       list_valid[sram_address] <= |list_request_mask;
   end
 
@@ -95,7 +112,25 @@ module group_list (
   end
 
   // capture at the macro, no logic in front of this register
+  // the macro holds its output between accesses, so the capture loads only after one
+  // the enable flop has no reset, so an access just before a reset is still captured
+  reg sram_accessed;
+
   always @(posedge clk) begin
+    sram_accessed <= sram_enable;
+  end
+
+  wire capture_load = sram_accessed;
+  wire capture_clk;
+
+  clock_gate u_gate_capture (
+    .clk         (clk),
+    .enable      (capture_load),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always @(posedge capture_clk) begin
     list_read_word <= sram_read_data;
   end
 
@@ -112,7 +147,18 @@ module group_list (
     end
   end
 
-  always @(posedge clk) begin
+  // the lanes take the word only with list_entry_valid, which loads beside it from the same terms
+  wire broadcast_load = captured_word & captured_valid;
+  wire broadcast_clk;
+
+  clock_gate u_gate_broadcast (
+    .clk         (clk),
+    .enable      (broadcast_load),
+    .test_enable (scan_en),
+    .gated_clk   (broadcast_clk)
+  );
+
+  always @(posedge broadcast_clk) begin
     list_address <= list_read_word[31:0];
     list_mask    <= list_read_word[63:32];
   end

@@ -1,6 +1,7 @@
 module group_qualifier (
   input  wire              clk,
   input  wire              rst_n,
+  input  wire              scan_en,
   input  wire signed [7:0] threshold,
   input  wire              frame_event,
   input  wire              frame_restart,
@@ -49,12 +50,22 @@ module group_qualifier (
   reg       sweep_restart;
   reg [6:0] sweep_elapsed;
 
-  always @(posedge clk or negedge rst_n) begin
+  wire sweep_load = word_last;
+  wire sweep_clk;
+
+  clock_gate u_gate_sweep (
+    .clk         (clk),
+    .enable      (sweep_load),
+    .test_enable (scan_en),
+    .gated_clk   (sweep_clk)
+  );
+
+  always @(posedge sweep_clk or negedge rst_n) begin
     if (!rst_n) begin
       sweep_qualified <= 1'b0;
       sweep_restart   <= 1'b0;
       sweep_elapsed   <= 7'd0;
-    end else if (word_last) begin
+    end else begin
       sweep_qualified <= window_full;
       sweep_restart   <= frame_restart_seen;
       sweep_elapsed   <= frame_gap;
@@ -69,22 +80,34 @@ module group_qualifier (
 
   wire best_beaten = !best_found || (score > best_score) || ((score == best_score) && (score_entry < best_entry));
   wire best_take   = score_valid && score_entry_valid && (score_first || best_beaten);
+  wire best_load   = (score_valid && score_first) || best_take;
+  wire best_clk;
 
   always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      best_found <= 1'b0;
+    if (!rst_n)
       sweep_done <= 1'b0;
-    end else begin
+    else
       sweep_done <= score_valid && score_last;
-      if (score_valid && score_first)
-        best_found <= score_entry_valid;
-      else if (best_take)
-        best_found <= 1'b1;
-    end
   end
 
-  always @(posedge clk) begin
-    if (best_take) begin
+  clock_gate u_gate_best (
+    .clk         (clk),
+    .enable      (best_load),
+    .test_enable (scan_en),
+    .gated_clk   (best_clk)
+  );
+
+  // the first score of a sweep opens the gate to clear best_found even for an invalid entry, and
+  // score and entry then hold because the correlator's score of an invalid entry can be stale
+  always @(posedge best_clk or negedge rst_n) begin
+    if (!rst_n)
+      best_found <= 1'b0;
+    else
+      best_found <= score_entry_valid;
+  end
+
+  always @(posedge best_clk) begin
+    if (score_entry_valid) begin
       best_score <= score;
       best_entry <= score_entry;
     end
@@ -95,19 +118,28 @@ module group_qualifier (
   reg              previous_found;
   reg signed [7:0] previous_score;
 
-  always @(posedge clk or negedge rst_n) begin
+  wire previous_load = sweep_done;
+  wire previous_clk;
+
+  clock_gate u_gate_previous (
+    .clk         (clk),
+    .enable      (previous_load),
+    .test_enable (scan_en),
+    .gated_clk   (previous_clk)
+  );
+
+  always @(posedge previous_clk or negedge rst_n) begin
     if (!rst_n) begin
       previous_qualified <= 1'b0;
       previous_found     <= 1'b0;
-    end else if (sweep_done) begin
+    end else begin
       previous_qualified <= sweep_qualified;
       previous_found     <= best_found;
     end
   end
 
-  always @(posedge clk) begin
-    if (sweep_done)
-      previous_score <= best_score;
+  always @(posedge previous_clk) begin
+    previous_score <= best_score;
   end
 
   // candidate, confirmation and release
@@ -129,7 +161,17 @@ module group_qualifier (
   wire start     = sweep_done && forms && !reporting;
   wire release_now = reporting && (release_count == 7'd0);
 
-  always @(posedge clk or negedge rst_n) begin
+  wire candidate_load = start || drop || discard || release_now || confirm;
+  wire candidate_clk;
+
+  clock_gate u_gate_candidate (
+    .clk         (clk),
+    .enable      (candidate_load),
+    .test_enable (scan_en),
+    .gated_clk   (candidate_clk)
+  );
+
+  always @(posedge candidate_clk or negedge rst_n) begin
     if (!rst_n) begin
       candidate_valid     <= 1'b0;
       candidate_confirmed <= 1'b0;
@@ -144,14 +186,29 @@ module group_qualifier (
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge candidate_clk) begin
     if (start) begin
       candidate_score <= best_score;
       candidate_entry <= best_entry;
-      release_count   <= RELEASE_BASE[6:0] - sweep_elapsed;
-    end else if (candidate_valid) begin
-      release_count   <= release_count - 7'd1;
     end
+  end
+
+  // release count
+  wire release_load = start || candidate_valid;
+  wire release_clk;
+
+  clock_gate u_gate_release (
+    .clk         (clk),
+    .enable      (release_load),
+    .test_enable (scan_en),
+    .gated_clk   (release_clk)
+  );
+
+  always @(posedge release_clk) begin
+    if (start)
+      release_count <= RELEASE_BASE[6:0] - sweep_elapsed;
+    else
+      release_count <= release_count - 7'd1;
   end
 
   // outputs, zero between reports so that the lanes can be ORed

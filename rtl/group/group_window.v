@@ -40,14 +40,15 @@ module group_window #(
   endgenerate
 
   // fill count
+  // the count changes only on a shift and shares the window's gate
   reg [6:0] fill;
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n)
       fill <= 7'd0;
-    else if (shift && restart)
+    else if (restart)
       fill <= 7'd0;
-    else if (shift && (fill != LENGTH))
+    else if (fill != LENGTH)
       fill <= fill + 7'd1;
   end
 

@@ -5,6 +5,7 @@ module acq_adc_fifo (
   input  wire [31:0] adc_data,
   input  wire        core_clk,
   input  wire        core_rst_n,
+  input  wire        scan_en,
   output wire        word_valid,
   output wire [31:0] word_data,
   output wire        word_break,
@@ -92,7 +93,7 @@ module acq_adc_fifo (
   reg        overflow_toggle;
   reg [15:0] dropped_bin;
   reg [15:0] dropped_gray;
-  reg [32:0] store [0:15];
+  reg [16 * 33 - 1:0] store;
 
   wire [4:0]  read_bin_sync = from_gray5(read_gray_sync);
   wire        write_accept = port_valid & core_running & ~full;
@@ -119,10 +120,25 @@ module acq_adc_fifo (
     end
   end
 
-  always @(posedge adc_clk) begin
-    if (write_accept)
-      store[write_bin[3:0]] <= {break_pending, port_data};
-  end
+  // storage, one gated clock per entry
+  genvar entry;
+  generate
+    for (entry = 0; entry < 16; entry = entry + 1) begin : g_entry
+      wire entry_load = write_accept & (write_bin[3:0] == entry);
+      wire entry_clk;
+
+      clock_gate u_gate (
+        .clk         (adc_clk),
+        .enable      (entry_load),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        store[33 * entry +: 33] <= {break_pending, port_data};
+      end
+    end
+  endgenerate
 
   always @(posedge adc_clk or negedge adc_rst_n) begin
     if (!adc_rst_n)
@@ -228,7 +244,7 @@ module acq_adc_fifo (
     end
   end
 
-  wire [32:0] head = store[read_bin[3:0]];
+  wire [32:0] head = store[33 * read_bin[3:0] +: 33];
 
   assign word_valid = filled & adc_running;
   assign word_data  = head[31:0];

@@ -13,6 +13,7 @@ module acq_ahb (
   output wire [31:0] ahb_hrdata,
   input  wire        core_clk,
   input  wire        core_rst_n,
+  input  wire        scan_en,
   output reg         access_valid,
   output reg         access_write,
   output reg  [15:2] access_addr,
@@ -104,7 +105,6 @@ module acq_ahb (
       hreadyout <= 1'b1;
       hresp     <= 1'b0;
       request   <= 1'b0;
-      hrdata    <= 32'd0;
     end else begin
       case (state)
         WAIT_FREE: begin
@@ -125,7 +125,6 @@ module acq_ahb (
             state   <= ERROR_FIRST;
           end else if (core_state_sync == DONE) begin
             request   <= 1'b0;
-            hrdata    <= answer;
             hreadyout <= 1'b1;
             state     <= READY;
           end
@@ -153,16 +152,53 @@ module acq_ahb (
     end
   end
 
+  // read data of the bus, its gate also open in reset as a reset from power-up has no edge in simulation
+  wire hrdata_load = ((state == WAIT_ACK) & core_running & (core_state_sync == DONE)) | ~ahb_rst_n;
+  wire hrdata_clk;
+
+  clock_gate u_gate_hrdata (
+    .clk         (ahb_clk),
+    .enable      (hrdata_load),
+    .test_enable (scan_en),
+    .gated_clk   (hrdata_clk)
+  );
+
+  always @(posedge hrdata_clk or negedge ahb_rst_n) begin
+    if (!ahb_rst_n)
+      hrdata <= 32'd0;
+    else
+      hrdata <= answer;
+  end
+
   // request fields, stable from the rise of request until the core side has taken them
   wire address_phase = (state == READY) | (state == ERROR_LAST);
+  wire hold_load     = address_phase & transfer;
+  wire hold_clk;
 
-  always @(posedge ahb_clk) begin
-    if (address_phase && transfer) begin
-      hold_addr  <= ahb_haddr[15:2];
-      hold_write <= ahb_hwrite;
-    end
-    if (state == WAIT_FREE)
-      hold_wdata <= ahb_hwdata;
+  clock_gate u_gate_hold (
+    .clk         (ahb_clk),
+    .enable      (hold_load),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always @(posedge hold_clk) begin
+    hold_addr  <= ahb_haddr[15:2];
+    hold_write <= ahb_hwrite;
+  end
+
+  wire hold_data_load = state == WAIT_FREE;
+  wire hold_data_clk;
+
+  clock_gate u_gate_hold_data (
+    .clk         (ahb_clk),
+    .enable      (hold_data_load),
+    .test_enable (scan_en),
+    .gated_clk   (hold_data_clk)
+  );
+
+  always @(posedge hold_data_clk) begin
+    hold_wdata <= ahb_hwdata;
   end
 
   assign ahb_hreadyout = hreadyout & ~early;
@@ -212,14 +248,36 @@ module acq_ahb (
     end
   end
 
-  always @(posedge core_clk) begin
-    if (core_state == IDLE && request_sync) begin
-      access_write <= hold_write;
-      access_addr  <= hold_addr;
-      access_wdata <= hold_wdata;
-    end
-    if (core_state == BUSY && access_ready)
-      answer <= access_rdata;
+  // core copy of the request fields
+  wire access_load = (core_state == IDLE) & request_sync;
+  wire access_clk;
+
+  clock_gate u_gate_access (
+    .clk         (core_clk),
+    .enable      (access_load),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  always @(posedge access_clk) begin
+    access_write <= hold_write;
+    access_addr  <= hold_addr;
+    access_wdata <= hold_wdata;
+  end
+
+  // answer, held until the slave has taken it
+  wire answer_load = (core_state == BUSY) & access_ready;
+  wire answer_clk;
+
+  clock_gate u_gate_answer (
+    .clk         (core_clk),
+    .enable      (answer_load),
+    .test_enable (scan_en),
+    .gated_clk   (answer_clk)
+  );
+
+  always @(posedge answer_clk) begin
+    answer <= access_rdata;
   end
 
 endmodule

@@ -1,6 +1,7 @@
 module acq_merge (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
   input  wire [3:0]   report_valid,
   input  wire [127:0] report_data,
   input  wire [3:0]   replay_valid,
@@ -78,7 +79,7 @@ module acq_merge (
   end
 
   // report fifo entry: replay kept [92], number [91:84], score [83:76], list entry [75:70], channel [69:64], time [63:0]
-  reg  [92:0] reports [0:15];
+  wire [92:0] reports [0:15];
   reg  [3:0]  report_write_ptr;
   reg  [3:0]  report_read_ptr;
   reg  [4:0]  report_count;
@@ -90,10 +91,32 @@ module acq_merge (
   wire        report_drop = report_seen & report_full;
   wire        report_kept = report_fields[26] & ~report_off;
 
-  always @(posedge clk) begin
-    if (report_push)
-      reports[report_write_ptr] <= {report_kept, report_fields[25:4], report_channel, report_time};
-  end
+  wire [92:0] report_write_data = {report_kept, report_fields[25:4], report_channel, report_time};
+  genvar      slot;
+
+  // one gated clock per fifo entry
+  generate
+    for (slot = 0; slot < 16; slot = slot + 1) begin : report_fifo
+      localparam [3:0] INDEX = slot;
+
+      wire        entry_load = report_push & (report_write_ptr == INDEX);
+      wire        entry_clk;
+      reg  [92:0] entry;
+
+      clock_gate u_gate_entry (
+        .clk         (clk),
+        .enable      (entry_load),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        entry <= report_write_data;
+      end
+
+      assign reports[slot] = entry;
+    end
+  endgenerate
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -180,7 +203,7 @@ module acq_merge (
   reg  [3:0]  replay_select;
   reg  [3:0]  engine_ready;
   reg         collecting;
-  reg  [63:0] assembly;
+  wire [63:0] assembly;
   reg  [3:0]  assembly_count;
   reg         assembly_last;
   reg  [63:0] replay_beat;
@@ -252,9 +275,18 @@ module acq_merge (
   // a report leaves the fifo with the first beat of its packet, and its timestamp waits for the second
   assign report_pop = beat_accept & (mode == REPORT_HEAD);
 
-  always @(posedge clk) begin
-    if (report_pop)
-      report_stamp <= report_head[63:0];
+  wire stamp_load = report_pop;
+  wire stamp_clk;
+
+  clock_gate u_gate_stamp (
+    .clk         (clk),
+    .enable      (stamp_load),
+    .test_enable (scan_en),
+    .gated_clk   (stamp_clk)
+  );
+
+  always @(posedge stamp_clk) begin
+    report_stamp <= report_head[63:0];
   end
 
   // round robin from the partition after the last one served, as a one-hot pick. partition p is
@@ -316,7 +348,7 @@ module acq_merge (
   wire       byte_last  = |(replay_last & engine_ready);
   reg  [7:0] byte_data;
   integer    g;
-  integer    lane;
+  genvar     lane;
 
   always @(*) begin
     byte_data = 8'd0;
@@ -347,29 +379,62 @@ module acq_merge (
       assembly_count    <= 4'd0;
       assembly_last     <= 1'b0;
       replay_beat_valid <= 1'b0;
-      replay_beat_last  <= 1'b0;
       engine_ready      <= 4'd0;
     end else begin
       collecting        <= collecting_next;
       assembly_count    <= assembly_count_next;
       assembly_last     <= (assembly_move ? 1'b0 : assembly_last) | (byte_taken & byte_last);
       replay_beat_valid <= replay_beat_valid_next;
-      if (assembly_move)
-        replay_beat_last <= assembly_last;
       engine_ready      <= engine_ready_next;
     end
   end
 
-  // each byte lane is written under its own compare, because a variable-offset part-select write becomes a
-  // shift by a negative amount in a flattened netlist, and the simulator reads that as no shift
-  always @(posedge clk) begin
-    if (assembly_move)
-      replay_beat <= assembly;
-    for (lane = 0; lane < 8; lane = lane + 1) begin
-      if (byte_taken && assembly_base[2:0] == lane[2:0])
-        assembly[8 * lane +: 8] <= byte_data;
-    end
+  // replay beat
+  wire beat_load = assembly_move;
+  wire beat_clk;
+
+  clock_gate u_gate_beat (
+    .clk         (clk),
+    .enable      (beat_load),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always @(posedge beat_clk or negedge rst_n) begin
+    if (!rst_n)
+      replay_beat_last <= 1'b0;
+    else
+      replay_beat_last <= assembly_last;
   end
+
+  always @(posedge beat_clk) begin
+    replay_beat <= assembly;
+  end
+
+  // each byte lane is written under its own compare and gate, because a variable-offset part-select write
+  // becomes a shift by a negative amount in a flattened netlist, and the simulator reads that as no shift
+  generate
+    for (lane = 0; lane < 8; lane = lane + 1) begin : assembly_lane
+      localparam [2:0] INDEX = lane;
+
+      wire       byte_load = byte_taken & (assembly_base[2:0] == INDEX);
+      wire       byte_clk;
+      reg  [7:0] value;
+
+      clock_gate u_gate_byte (
+        .clk         (clk),
+        .enable      (byte_load),
+        .test_enable (scan_en),
+        .gated_clk   (byte_clk)
+      );
+
+      always @(posedge byte_clk) begin
+        value <= byte_data;
+      end
+
+      assign assembly[8 * lane +: 8] = value;
+    end
+  endgenerate
 
   // output register with a skid register, so that m_axis_tready drives only their enables
   reg        out_valid;
@@ -384,31 +449,57 @@ module acq_merge (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid  <= 1'b0;
-      out_data   <= 64'd0;
-      out_last   <= 1'b0;
       skid_valid <= 1'b0;
     end else if (skid_valid) begin
-      if (m_axis_tready) begin
-        out_data   <= skid_data;
-        out_last   <= skid_last;
+      if (m_axis_tready)
         skid_valid <= 1'b0;
-      end
     end else if (out_valid && !m_axis_tready) begin
       skid_valid <= beat_valid;
     end else begin
       out_valid <= beat_valid;
-      if (beat_valid) begin
-        out_data <= beat_data;
-        out_last <= beat_last;
-      end
     end
   end
 
-  always @(posedge clk) begin
-    if (!skid_valid && out_valid && !m_axis_tready && beat_valid) begin
-      skid_data <= beat_data;
-      skid_last <= beat_last;
+  // both gate enables take m_axis_tready as the last select between terms formed from registers, so that
+  // the port's 2.9 ns budget leaves room for the gate latch, whose clock arrives ahead of the flops'
+  wire output_load_ready   = skid_valid | beat_valid;
+  wire output_load_stalled = ~skid_valid & ~out_valid & beat_valid;
+  wire skid_load_stalled   = ~skid_valid & out_valid & beat_valid;
+  wire output_load         = m_axis_tready ? output_load_ready : output_load_stalled;
+  wire skid_load           = ~m_axis_tready & skid_load_stalled;
+  wire output_clk;
+  wire skid_clk;
+
+  clock_gate u_gate_output (
+    .clk         (clk),
+    .enable      (output_load),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  clock_gate u_gate_skid (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_data <= 64'd0;
+      out_last <= 1'b0;
+    end else if (skid_valid) begin
+      out_data <= skid_data;
+      out_last <= skid_last;
+    end else begin
+      out_data <= beat_data;
+      out_last <= beat_last;
     end
+  end
+
+  always @(posedge skid_clk) begin
+    skid_data <= beat_data;
+    skid_last <= beat_last;
   end
 
   assign m_axis_tvalid = out_valid;

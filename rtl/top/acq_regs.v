@@ -1,6 +1,7 @@
 module acq_regs (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
   input  wire         access_valid,
   input  wire         access_write,
   input  wire [15:2]  access_addr,
@@ -100,23 +101,17 @@ module acq_regs (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       status         <= 3'd0;
-      bin_base       <= 6'd45;
       replay_off     <= 1'b0;
       count_off      <= 1'b0;
-      time_high      <= 32'd0;
       report_dropped <= 16'd0;
       breaks         <= 16'd0;
       frames         <= 32'd0;
     end else begin
       status <= (status & ~status_clear) | status_set;
-      if (bin_base_write)
-        bin_base <= access_wdata[5:0];
       if (control_write) begin
         replay_off <= access_wdata[0];
         count_off  <= access_wdata[1];
       end
-      if (time_low_read)
-        time_high <= time_count[63:32];
       if (events[1] && !count_off)
         report_dropped <= report_dropped + 16'd1;
       if (events[2] && !count_off)
@@ -124,6 +119,43 @@ module acq_regs (
       if (events[3] && !count_off)
         frames <= frames + 32'd1;
     end
+  end
+
+  // bin base. a reset held low from power-up has no falling edge in simulation, so every gate of a
+  // register with a reset also opens in reset, and the register clears at the clock edges as before.
+  wire bin_base_load = bin_base_write | ~rst_n;
+  wire bin_base_clk;
+
+  clock_gate u_gate_bin_base (
+    .clk         (clk),
+    .enable      (bin_base_load),
+    .test_enable (scan_en),
+    .gated_clk   (bin_base_clk)
+  );
+
+  always @(posedge bin_base_clk or negedge rst_n) begin
+    if (!rst_n)
+      bin_base <= 6'd45;
+    else
+      bin_base <= access_wdata[5:0];
+  end
+
+  // upper timestamp latched by a TIME_LO read
+  wire time_high_load = time_low_read | ~rst_n;
+  wire time_high_clk;
+
+  clock_gate u_gate_time_high (
+    .clk         (clk),
+    .enable      (time_high_load),
+    .test_enable (scan_en),
+    .gated_clk   (time_high_clk)
+  );
+
+  always @(posedge time_high_clk or negedge rst_n) begin
+    if (!rst_n)
+      time_high <= 32'd0;
+    else
+      time_high <= time_count[63:32];
   end
 
   // coefficient and partition requests
@@ -143,22 +175,14 @@ module acq_regs (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       coef_valid   <= 1'b0;
-      coef_write   <= 1'b0;
-      coef_addr    <= 7'd0;
       config_valid <= 4'd0;
-      config_write <= 1'b0;
-      config_addr  <= 8'd0;
       access_ready <= 1'b0;
     end else begin
       access_ready <= 1'b0;
       if (start) begin
         if (coef_space) begin
           coef_valid <= 1'b1;
-          coef_write <= access_write;
-          coef_addr  <= access_addr[8:2];
         end else if (group_space || broadcast_space) begin
-          config_write <= access_write;
-          config_addr  <= access_addr[9:2];
           if (group_space)
             config_valid <= group_select;
           else if (access_write)
@@ -181,16 +205,91 @@ module acq_regs (
     end
   end
 
-  always @(posedge clk) begin
-    if (start && coef_space)
-      coef_wdata <= access_wdata;
-    if (start && (group_space || broadcast_space))
-      config_wdata <= access_wdata;
+  // coefficient request. the data has no reset, so its gate stays shut in reset.
+  wire coef_data_load = start & coef_space;
+  wire coef_load      = coef_data_load | ~rst_n;
+  wire coef_clk;
+  wire coef_data_clk;
+
+  clock_gate u_gate_coef (
+    .clk         (clk),
+    .enable      (coef_load),
+    .test_enable (scan_en),
+    .gated_clk   (coef_clk)
+  );
+
+  always @(posedge coef_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coef_write <= 1'b0;
+      coef_addr  <= 7'd0;
+    end else begin
+      coef_write <= access_write;
+      coef_addr  <= access_addr[8:2];
+    end
+  end
+
+  clock_gate u_gate_coef_data (
+    .clk         (clk),
+    .enable      (coef_data_load),
+    .test_enable (scan_en),
+    .gated_clk   (coef_data_clk)
+  );
+
+  always @(posedge coef_data_clk) begin
+    coef_wdata <= access_wdata;
+  end
+
+  // partition request
+  wire config_data_load = start & (group_space | broadcast_space);
+  wire config_load      = config_data_load | ~rst_n;
+  wire config_clk;
+  wire config_data_clk;
+
+  clock_gate u_gate_config (
+    .clk         (clk),
+    .enable      (config_load),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always @(posedge config_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      config_write <= 1'b0;
+      config_addr  <= 8'd0;
+    end else begin
+      config_write <= access_write;
+      config_addr  <= access_addr[9:2];
+    end
+  end
+
+  clock_gate u_gate_config_data (
+    .clk         (clk),
+    .enable      (config_data_load),
+    .test_enable (scan_en),
+    .gated_clk   (config_data_clk)
+  );
+
+  always @(posedge config_data_clk) begin
+    config_wdata <= access_wdata;
+  end
+
+  // read data of the access
+  wire rdata_load = start | (coef_valid & coef_ready) | (|config_taken);
+  wire rdata_clk;
+
+  clock_gate u_gate_rdata (
+    .clk         (clk),
+    .enable      (rdata_load),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always @(posedge rdata_clk) begin
     if (start)
       access_rdata <= local_read ? local_rdata : 32'd0;
     else if (coef_valid && coef_ready)
       access_rdata <= coef_rdata;
-    else if (|config_taken)
+    else
       access_rdata <= config_answer;
   end
 

@@ -69,6 +69,7 @@ module acq_top (
     .adc_data     (adc_data),
     .core_clk     (core_clk),
     .core_rst_n   (core_reset_n),
+    .scan_en      (scan_en),
     .word_valid   (word_valid),
     .word_data    (word_data),
     .word_break   (word_break),
@@ -150,6 +151,7 @@ module acq_top (
     .ahb_hrdata    (ahb_hrdata),
     .core_clk      (core_clk),
     .core_rst_n    (core_reset_n),
+    .scan_en       (scan_en),
     .access_valid  (access_valid),
     .access_write  (access_write),
     .access_addr   (access_addr),
@@ -161,6 +163,7 @@ module acq_top (
   acq_regs u_regs (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
+    .scan_en         (scan_en),
     .access_valid    (access_valid),
     .access_write    (access_write),
     .access_addr     (access_addr),
@@ -326,6 +329,7 @@ module acq_top (
   acq_merge u_merge (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
+    .scan_en         (scan_en),
     .report_valid    (report_valid),
     .report_data     (report_data),
     .replay_valid    (replay_valid),

@@ -12,7 +12,8 @@ lane_rtl="rtl/common/clock_gate.v rtl/group/group_demod.v rtl/group/group_lane.v
 options="--binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Itests/unit"
 
 verilator $options --top-module group_demod_tb -Mdir $build/demod -o group_demod_tb \
-  tests/unit/group_demod_tb.sv rtl/group/group_demod.v > $build/demod_build.log 2>&1 \
+  tests/unit/group_demod_tb.sv rtl/group/group_demod.v rtl/common/clock_gate.v tests/sim/sg13g2_slgcp_1.v \
+  > $build/demod_build.log 2>&1 \
   || { tail -20 $build/demod_build.log; exit 1; }
 for size in $sizes; do
   verilator $options -GCORR_SYMBOLS=$size --top-module group_lane_tb -Mdir $build/lane_$size -o group_lane_tb \

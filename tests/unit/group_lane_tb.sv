@@ -44,6 +44,7 @@ module group_lane_tb #(
   group_demod u_demod (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (1'b0),
     .sample_valid    (sample_valid),
     .sample_first    (sample_first),
     .sample_restart  (sample_restart),

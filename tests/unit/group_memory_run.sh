@@ -13,7 +13,8 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEM
   $sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
   $sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
   $sram/RM_IHPSG13_1P_256x16_c2_bm_bist.v \
-  rtl/common/reset_sync.v rtl/common/sram_64x64.v rtl/common/sram_256x64.v rtl/common/sram_256x16.v \
+  rtl/common/reset_sync.v rtl/common/clock_gate.v tests/sim/sg13g2_slgcp_1.v \
+  rtl/common/sram_64x64.v rtl/common/sram_256x64.v rtl/common/sram_256x16.v \
   rtl/group/group_list.v rtl/group/group_config.v rtl/group/group_report.v \
   rtl/group/group_history.v rtl/group/group_replay.v \
   tests/unit/group_memory_tb.sv > $build/build.log 2>&1 || { tail -20 $build/build.log; exit 1; }

@@ -105,6 +105,7 @@ module group_memory_tb;
   group_list u_list_ctrl (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (1'b0),
     .list_request       (list_request),
     .list_request_write (list_request_write),
     .list_request_entry (list_request_entry),
@@ -138,6 +139,7 @@ module group_memory_tb;
   group_config #(.CORR_SYMBOLS(SYMBOLS)) u_config (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (1'b0),
     .config_valid       (config_valid),
     .config_write       (config_write),
     .config_addr        (config_addr),
@@ -178,6 +180,7 @@ module group_memory_tb;
   group_history u_history (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (1'b0),
     .sample_valid       (sample_valid),
     .sample_first       (sample_first),
     .demod_valid        (demod_valid),
@@ -224,6 +227,7 @@ module group_memory_tb;
   group_replay u_replay (
     .clk                    (clk),
     .rst_n                  (rst_n),
+    .scan_en                (1'b0),
     .replay_request         (replay_request),
     .replay_request_channel (replay_request_channel),
     .replay_request_number  (replay_request_number),

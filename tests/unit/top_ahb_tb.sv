@@ -90,6 +90,7 @@ module top_ahb_tb;
     .ahb_hrdata    (hrdata),
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
+    .scan_en       (1'b0),
     .access_valid  (access_valid),
     .access_write  (access_write),
     .access_addr   (access_addr),
@@ -105,6 +106,7 @@ module top_ahb_tb;
   acq_regs dut_regs (
     .clk             (core_clk),
     .rst_n           (core_rst_n),
+    .scan_en         (1'b0),
     .access_valid    (access_valid),
     .access_write    (access_write),
     .access_addr     (access_addr),

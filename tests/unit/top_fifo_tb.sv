@@ -48,6 +48,7 @@ module top_fifo_tb;
     .adc_data     (adc_data),
     .core_clk     (core_clk),
     .core_rst_n   (core_rst_n),
+    .scan_en      (1'b0),
     .word_valid   (word_valid),
     .word_data    (word_data),
     .word_break   (word_break),

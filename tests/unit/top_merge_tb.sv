@@ -37,6 +37,7 @@ module top_merge_tb;
   acq_merge dut (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (1'b0),
     .report_valid    (report_valid),
     .report_data     (report_data),
     .replay_valid    (replay_valid),
@@ -65,6 +66,7 @@ module top_merge_tb;
   acq_regs regs (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (1'b0),
     .access_valid    (access_valid),
     .access_write    (access_write),
     .access_addr     (access_addr),

@@ -14,15 +14,15 @@ build() {
     --top-module "$top" -Mdir "$out/$name" -o bench "$@" > "$out/$name.build.log" 2>&1
 }
 
-build fifo top_fifo_tb rtl/common/sync_2ff.v rtl/common/reset_sync.v rtl/top/acq_adc_fifo.v tests/unit/top_fifo_tb.sv
+build fifo top_fifo_tb rtl/common/sync_2ff.v rtl/common/reset_sync.v rtl/common/clock_gate.v tests/sim/sg13g2_slgcp_1.v rtl/top/acq_adc_fifo.v tests/unit/top_fifo_tb.sv
 
 # the same bench with synchronizers that resolve a late input change bit by bit at random
-build fifo_random top_fifo_tb tests/sim/random_sync/sync_2ff.v rtl/common/reset_sync.v rtl/top/acq_adc_fifo.v tests/unit/top_fifo_tb.sv
+build fifo_random top_fifo_tb tests/sim/random_sync/sync_2ff.v rtl/common/reset_sync.v rtl/common/clock_gate.v tests/sim/sg13g2_slgcp_1.v rtl/top/acq_adc_fifo.v tests/unit/top_fifo_tb.sv
 
-build ahb top_ahb_tb rtl/common/sync_2ff.v rtl/common/reset_sync.v rtl/top/acq_ahb.v rtl/top/acq_regs.v tests/unit/top_ahb_tb.sv
-build ahb_random top_ahb_tb tests/sim/random_sync/sync_2ff.v rtl/common/reset_sync.v rtl/top/acq_ahb.v rtl/top/acq_regs.v tests/unit/top_ahb_tb.sv
-build merge top_merge_tb rtl/common/reset_sync.v rtl/top/acq_regs.v rtl/top/acq_merge.v tests/unit/top_merge_tb.sv
-build regs top_regs_tb rtl/common/reset_sync.v rtl/top/acq_regs.v tests/unit/top_regs_tb.sv
+build ahb top_ahb_tb rtl/common/sync_2ff.v rtl/common/reset_sync.v rtl/common/clock_gate.v tests/sim/sg13g2_slgcp_1.v rtl/top/acq_ahb.v rtl/top/acq_regs.v tests/unit/top_ahb_tb.sv
+build ahb_random top_ahb_tb tests/sim/random_sync/sync_2ff.v rtl/common/reset_sync.v rtl/common/clock_gate.v tests/sim/sg13g2_slgcp_1.v rtl/top/acq_ahb.v rtl/top/acq_regs.v tests/unit/top_ahb_tb.sv
+build merge top_merge_tb rtl/common/reset_sync.v rtl/common/clock_gate.v tests/sim/sg13g2_slgcp_1.v rtl/top/acq_regs.v rtl/top/acq_merge.v tests/unit/top_merge_tb.sv
+build regs top_regs_tb rtl/common/reset_sync.v rtl/common/clock_gate.v tests/sim/sg13g2_slgcp_1.v rtl/top/acq_regs.v tests/unit/top_regs_tb.sv
 
 passed=0
 failed=0
