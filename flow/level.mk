@@ -129,6 +129,12 @@ check-spares-final: $(RESULTS_DIR)/final.def
 	$(call check_spares,$(SPARES_FINAL_DEF),final,check_spares_final)
 	grep -E '^(spares|check_spares)' $(RESULTS_DIR)/logs/check_spares_final.log
 
+# a copy of a routed layout with a wire across one spare output's window, for the spare check's test
+.PHONY: spares-case
+spares-case:
+	mkdir -p $(RESULTS_DIR)/logs
+	CHECK_DEF=$(SPARES_CASE_SOURCE) SPARES_CASE_DEF=$(SPARES_CASE_DEF) $(ROUTER) tests/spares/cross_window.tcl
+
 # clock trunk wire by layer and width, on the final layout unless TRUNK_DEF names another
 TRUNK_DEF ?= $(RESULTS_DIR)/final.def
 trunk: $(TRUNK_DEF)

@@ -64,6 +64,13 @@ proc fail {text} {
 proc um {dbu} {
   return [expr {double($dbu) / [$::block getDbUnitsPerMicron]}]
 }
+proc nearest {points x y} {
+  set distance Inf
+  foreach {cluster cx cy} $points {
+    set distance [expr {min($distance, abs($x - $cx) + abs($y - $cy))}]
+  }
+  return [um $distance]
+}
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
@@ -73,6 +80,10 @@ proc centre {inst} {
 set logic_mix {
   sg13g2_sdfrbpq_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_mux2_1 1
   sg13g2_xor2_1 1 sg13g2_inv_1 2 sg13g2_buf_8 1 sg13g2_tielo 4 sg13g2_tiehi 1
+}
+set datapath_mix {
+  sg13g2_sdfrbpq_1 2 sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_mux2_1 1
+  sg13g2_xor2_1 1 sg13g2_inv_1 1 sg13g2_buf_8 1 sg13g2_tielo 3 sg13g2_tiehi 1
 }
 set corridor_mix {sg13g2_buf_8 2 sg13g2_inv_2 2 sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_tielo 1}
 set tie_masters [list $::env(TIE_LOW) $::env(TIE_HIGH)]
@@ -140,23 +151,35 @@ if {[dict size $spares] == 0} {
   exit 1
 }
 
+# registers of the control logic, by instance path, near which a logic cluster keeps the full mix.
+# a level that names none has the full mix in every logic cluster.
+set control {}
+if {[info exists ::env(SPARE_CONTROL_CELLS)] && $::env(SPARE_CONTROL_CELLS) ne ""} {
+  if {![info exists ::env(SPARE_CONTROL_REACH)] || ![string is double -strict $::env(SPARE_CONTROL_REACH)]} {
+    puts "FAIL flow/$::env(DESIGN_NAME)/config.mk sets SPARE_CONTROL_CELLS without a SPARE_CONTROL_REACH in um"
+    exit 1
+  }
+  foreach inst [$block getInsts] {
+    if {[is_register [[$inst getMaster] getName]] && ![string match "${prefix}*" [$inst getName]] && [regexp $::env(SPARE_CONTROL_CELLS) [$inst getName]]} {
+      lappend control [$inst getName] {*}[centre $inst]
+    }
+  }
+  if {[llength $control] == 0} {
+    puts "FAIL no register matches SPARE_CONTROL_CELLS $::env(SPARE_CONTROL_CELLS)"
+    exit 1
+  }
+}
+
 # mix of each cluster and the cluster centres
 set logic_clusters 0
 set corridor_clusters 0
+set full_clusters 0
 set centres {}
 set corridor_centres {}
 dict for {cluster members} $spares {
-  set mix [expr {[string index $cluster 0] eq "c" ? $logic_mix : $corridor_mix}]
   set counts {}
   foreach inst $members {
     dict incr counts [[$inst getMaster] getName]
-  }
-  foreach master [lsort -unique [concat [dict keys $mix] [dict keys $counts]]] {
-    set want [expr {[dict exists $mix $master] ? [dict get $mix $master] : 0}]
-    set have [expr {[dict exists $counts $master] ? [dict get $counts $master] : 0}]
-    if {$have != $want} {
-      fail "cluster $prefix$cluster has $have $master, expected $want"
-    }
   }
   set x 0.0
   set y 0.0
@@ -166,6 +189,39 @@ dict for {cluster members} $spares {
     set y [expr {$y + $cy}]
   }
   set point [list $cluster [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+  set near_control [expr {[llength $control] == 0}]
+  if {[llength $control] > 0} {
+    set control_distance [nearest $control [lindex $point 1] [lindex $point 2]]
+    set near_control [expr {$control_distance <= $::env(SPARE_CONTROL_REACH)}]
+  }
+  if {[string index $cluster 0] ne "c"} {
+    set mixes [list $corridor_mix]
+  } elseif {$near_control} {
+    set mixes [list $logic_mix]
+  } else {
+    set mixes [list $logic_mix $datapath_mix]
+  }
+  set matched ""
+  foreach mix $mixes {
+    set differences {}
+    foreach master [lsort -unique [concat [dict keys $mix] [dict keys $counts]]] {
+      set want [expr {[dict exists $mix $master] ? [dict get $mix $master] : 0}]
+      set have [expr {[dict exists $counts $master] ? [dict get $counts $master] : 0}]
+      if {$have != $want} {
+        lappend differences "$have $master, expected $want"
+      }
+    }
+    if {[llength $differences] == 0} {
+      set matched $mix
+      break
+    }
+  }
+  if {$matched eq ""} {
+    set why [expr {[string index $cluster 0] eq "c" && $near_control && [llength $control] > 0 ? [format " (%.0f um from control logic)" $control_distance] : ""}]
+    fail "cluster $prefix$cluster$why has [join $differences {, }]"
+  } elseif {$matched eq $logic_mix} {
+    incr full_clusters
+  }
   if {[string index $cluster 0] eq "c"} {
     incr logic_clusters
     lappend centres {*}$point
@@ -284,6 +340,112 @@ dict for {cluster members} $spares {
         fail "spare input [pin_name $iterm] is tied by [[$driver getMaster] getName], expected $tie_master"
       }
     }
+  }
+}
+
+# access windows of the open spare outputs on the final layout. a spare is reachable only where no
+# Metal2 wire, via pad or patch of another net overlaps its window.
+set blocked_outputs 0
+set window_count 0
+if {$stage eq "final"} {
+  source [file join [file dirname [info script]] .. flow lib spares.tcl]
+  set metal2 [[ord::get_db_tech] findRoutingLayer 2]
+  set bin [expr {10 * [$block getDbUnitsPerMicron]}]
+  set windows {}
+  set bins {}
+  foreach {name pin box} [spare_output_boxes] {
+    if {[dict exists $used $name]} {
+      continue
+    }
+    if {$box eq ""} {
+      fail "spare output $name/$pin has no access window clear of its inputs"
+      continue
+    }
+    lappend windows [list $name $pin $box]
+    lassign $box x0 y0 x1 y1
+    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+      for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+        dict lappend bins $bx,$by [expr {[llength $windows] - 1}]
+      }
+    }
+  }
+  set window_count [llength $windows]
+  set crossings {}
+  proc metal2_shape {net x0 y0 x1 y1} {
+    for {set bx [expr {$x0 / $::bin}]} {$bx <= $x1 / $::bin} {incr bx} {
+      for {set by [expr {$y0 / $::bin}]} {$by <= $y1 / $::bin} {incr by} {
+        if {![dict exists $::bins $bx,$by]} {
+          continue
+        }
+        foreach index [dict get $::bins $bx,$by] {
+          lassign [lindex $::windows $index 2] wx0 wy0 wx1 wy1
+          if {$x0 < $wx1 && $x1 > $wx0 && $y0 < $wy1 && $y1 > $wy0} {
+            dict set ::crossings $index [$net getName]
+          }
+        }
+      }
+    }
+  }
+  proc via_pads {via x y} {
+    set pads {}
+    foreach box [$via getBoxes] {
+      if {[$box getTechLayer] eq $::metal2} {
+        lappend pads [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+      }
+    }
+    return $pads
+  }
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set layer ""
+    set rule ""
+    set last ""
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION || $opcode == $odb::dbWireDecoder_SHORT} {
+        set layer [$decoder getLayer]
+        set rule ""
+        set last ""
+      } elseif {$opcode == $odb::dbWireDecoder_RULE} {
+        set rule [$decoder getRule]
+      } elseif {$opcode == $odb::dbWireDecoder_VIA || $opcode == $odb::dbWireDecoder_TECH_VIA} {
+        set via [expr {$opcode == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+        if {$last ne ""} {
+          foreach pad [via_pads $via {*}$last] {
+            metal2_shape $net {*}$pad
+          }
+        }
+        set layer [$decoder getLayer]
+      } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+        if {$layer eq $metal2 && $last ne ""} {
+          lassign [$decoder getRect] dx0 dy0 dx1 dy1
+          lassign $last x y
+          metal2_shape $net [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]
+        }
+      } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+        set point [lrange [$decoder getPoint] 0 1]
+        if {$layer eq $metal2 && $last ne ""} {
+          set half [expr {($rule eq "" ? [$layer getWidth] : [$rule getWidth]) / 2}]
+          metal2_shape $net [expr {min([lindex $point 0], [lindex $last 0]) - $half}] [expr {min([lindex $point 1], [lindex $last 1]) - $half}] \
+            [expr {max([lindex $point 0], [lindex $last 0]) + $half}] [expr {max([lindex $point 1], [lindex $last 1]) + $half}]
+        }
+        set last $point
+      }
+    }
+  }
+  dict for {index net} $crossings {
+    lassign [lindex $windows $index] name pin box
+    incr blocked_outputs
+    if {$blocked_outputs <= 20} {
+      puts [format "  %s/%s: window (%.3f, %.3f) to (%.3f, %.3f) crossed on Metal2 by %s" $name $pin {*}[lmap value $box {um $value}] $net]
+    }
+  }
+  if {$blocked_outputs > 0} {
+    fail "$blocked_outputs of $window_count spare outputs are shut in by Metal2 of other nets"
   }
 }
 
@@ -470,13 +632,6 @@ if {$corridor_level} {
     set corridor_box [list [$box xMin] [$box yMin] [$box xMax]]
   }
 }
-proc nearest {points x y} {
-  set distance Inf
-  foreach {cluster cx cy} $points {
-    set distance [expr {min($distance, abs($x - $cx) + abs($y - $cy))}]
-  }
-  return [um $distance]
-}
 set worst 0.0
 set worst_cell ""
 set corridor_worst 0.0
@@ -530,9 +685,10 @@ set by_master {}
 foreach master [lsort [dict keys $masters]] {
   lappend by_master "[dict get $masters $master] $master"
 }
-puts [format "spares %s %s: %d logic and %d corridor clusters, %d cells (%.2f%% of %d: %s), worst distance %.0f um at %s%s (limit %s um), spare flops by clock: %s, tie nets up to %d loads, %d unread registers (%d spares): %s" \
-  $::env(DESIGN_NAME) $stage $logic_clusters $corridor_clusters $spare_cells $share $level_cells [join $by_master {, }] \
-  $worst $worst_cell $corridor_summary $limit [join $domain_summary {, }] $worst_tie_loads $unread $unread_spares [expr {$failures > 0 ? "FAIL" : "pass"}]]
+set window_summary [expr {$stage eq "final" ? [format ", %d of %d outputs reachable" [expr {$window_count - $blocked_outputs}] $window_count] : ""}]
+puts [format "spares %s %s: %d logic (%d full) and %d corridor clusters, %d cells (%.2f%% of %d: %s), worst distance %.0f um at %s%s (limit %s um), spare flops by clock: %s, tie nets up to %d loads, %d unread registers (%d spares)%s: %s" \
+  $::env(DESIGN_NAME) $stage $logic_clusters $full_clusters $corridor_clusters $spare_cells $share $level_cells [join $by_master {, }] \
+  $worst $worst_cell $corridor_summary $limit [join $domain_summary {, }] $worst_tie_loads $unread $unread_spares $window_summary [expr {$failures > 0 ? "FAIL" : "pass"}]]
 if {[dict size $used] > 0} {
   puts "spares taken into use, counted as logic: [dict size $used] ([join [lsort [dict keys $used]] { }])"
 }

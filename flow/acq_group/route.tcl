@@ -15,6 +15,10 @@ puts "placed [place_edge_diodes $::env(ANTENNA_CELL)] edge diodes"
 global_connect
 detailed_placement
 
+# spare outputs
+source $lib_dir/spares.tcl
+puts "[block_spare_outputs] spare outputs under Metal2 obstructions"
+
 # global route
 if {[info exists ::env(PRE_GLOBAL_ROUTE_HOOK)]} {
   source $::env(PRE_GLOBAL_ROUTE_HOOK)

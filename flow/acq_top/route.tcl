@@ -16,6 +16,10 @@ puts "placed [place_partition_diodes $::env(ANTENNA_CELL) $::env(BLOCK_NAME) $::
 global_connect
 detailed_placement
 
+# spare outputs
+source $lib_dir/spares.tcl
+puts "[block_spare_outputs] spare outputs under Metal2 obstructions"
+
 # global route
 if {[info exists ::env(PRE_GLOBAL_ROUTE_HOOK)]} {
   source $::env(PRE_GLOBAL_ROUTE_HOOK)

@@ -529,13 +529,47 @@ proc place_spare_cells {} {
     }
   }
 
+  # registers of the control logic
+  # a cluster within SPARE_CONTROL_REACH of one keeps the full mix, because a change of the control
+  # logic can need 11 gates in one cluster. the others take SPARE_DATAPATH_MIX.
+  set control {}
+  if {[info exists ::env(SPARE_DATAPATH_MIX)]} {
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] in [dict values $::env(SCAN_FLOP_MAP)] && [regexp $::env(SPARE_CONTROL_CELLS) [$inst getName]]} {
+        lappend control {*}[spare_point $inst] [$inst getName]
+      }
+    }
+    if {[llength $control] == 0} {
+      error "no register matches SPARE_CONTROL_CELLS $::env(SPARE_CONTROL_CELLS)"
+    }
+  }
+  # the registers still stand where the first global placement put them, and legalization moves
+  # them by tens of microns, so the reach is widened by SPARE_CONTROL_MARGIN here
+  set control_reach 0
+  if {[llength $control] > 0} {
+    set control_reach [ord::microns_to_dbu [expr {$::env(SPARE_CONTROL_REACH) + $::env(SPARE_CONTROL_MARGIN)}]]
+  }
+
   # logic clusters
   set cluster 0
+  set full 0
   foreach {x y} $places pair $clocks {
     set nets [lmap clock $pair {lindex [spare_nearest [dict get $ungated_by_clock $clock] $x $y] 1}]
     set name [format c%02d $cluster]
     set group [spare_place_group $x $y]
-    set cells [spare_cluster $name $::env(SPARE_LOGIC_MIX) $nets $::env(SPARE_TIE_FANOUT)]
+    set mix $::env(SPARE_LOGIC_MIX)
+    set near ""
+    if {[llength $control] > 0} {
+      lassign [spare_nearest $control $x $y] distance register
+      if {$distance > $control_reach} {
+        set mix $::env(SPARE_DATAPATH_MIX)
+      }
+      set near [format ", %.0f um from %s" [ord::dbu_to_microns $distance] $register]
+    }
+    if {$mix eq $::env(SPARE_LOGIC_MIX)} {
+      incr full
+    }
+    set cells [spare_cluster $name $mix $nets $::env(SPARE_TIE_FANOUT)]
     spare_place_rows $cells $x $y 4
     foreach inst $cells {
       if {$group ne ""} {
@@ -546,10 +580,11 @@ proc place_spare_cells {} {
     if {[lindex $nets 1] ne [lindex $nets 0]} {
       append on " and [[lindex $nets 1] getName]"
     }
-    puts [format "spare cells: %s at (%.1f, %.1f) on %s%s" $name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $on \
-      [expr {$group eq "" ? "" : " in [$group getName]"}]]
+    puts [format "spare cells: %s at (%.1f, %.1f) on %s%s, %d cells%s" $name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $on \
+      [expr {$group eq "" ? "" : " in [$group getName]"}] [llength $cells] $near]
     incr cluster
   }
+  puts "spare cells: $cluster logic clusters, $full of them with the full mix"
 
   # corridor clusters, fixed like the repeaters
   set index 0
@@ -617,4 +652,222 @@ proc check_spare_distance {} {
   if {$beyond > 0} {
     error "$beyond cells lie farther than $::env(SPARE_DISTANCE) um from every spare cluster"
   }
+}
+
+# Via1 variants that pin access uses, as their Metal1 and Metal2 boxes about the cut's centre:
+# the kit's default single cuts with the smallest Metal2 pad. the stretched and double variants
+# would leave an inverter's output no window, and the router took them for 6 of 176,232 cuts.
+proc spare_via1_shapes {} {
+  set tech [ord::get_db_tech]
+  set metal1 [$tech findRoutingLayer 1]
+  set metal2 [$tech findRoutingLayer 2]
+  set shapes {}
+  set smallest Inf
+  foreach via [$tech getVias] {
+    if {[$via getBottomLayer] ne $metal1 || [$via getTopLayer] ne $metal2 || ![$via isDefault]} {
+      continue
+    }
+    set bottom {}
+    set top {}
+    set cuts 0
+    foreach box [$via getBoxes] {
+      set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {[$box getTechLayer] eq $metal1} {
+        set bottom $rect
+      } elseif {[$box getTechLayer] eq $metal2} {
+        set top $rect
+      } else {
+        incr cuts
+      }
+    }
+    if {$cuts != 1} {
+      continue
+    }
+    lassign $top x0 y0 x1 y1
+    set area [expr {($x1 - $x0) * ($y1 - $y0)}]
+    if {$area < $smallest} {
+      set smallest $area
+      set shapes {}
+    }
+    if {$area == $smallest} {
+      lappend shapes [list $bottom $top]
+    }
+  }
+  if {[llength $shapes] == 0} {
+    error "the technology has no default via from [$metal1 getName] to [$metal2 getName]"
+  }
+  return $shapes
+}
+
+# access window of each output pin of a master on Metal2, in the master's own frame: the largest
+# part of the pin's Metal1 shapes that holds a Via1 and stays the Metal2 spacing clear of every
+# Metal2 pad that a Via1 anywhere on an input pin can have. an obstruction over the whole pin
+# would also cover those pads, and the tie nets could then not reach the inputs from Metal2.
+proc spare_output_windows {master} {
+  set tech [ord::get_db_tech]
+  set metal1 [$tech findRoutingLayer 1]
+  set spacing [[$tech findRoutingLayer 2] getSpacing]
+  set vias [spare_via1_shapes]
+  set keepouts {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] ne $metal1} {
+          continue
+        }
+        foreach via $vias {
+          lassign $via bottom top
+          set x_low [expr {[$box xMin] - [lindex $bottom 0]}]
+          set x_high [expr {[$box xMax] - [lindex $bottom 2]}]
+          set y_low [expr {[$box yMin] - [lindex $bottom 1]}]
+          set y_high [expr {[$box yMax] - [lindex $bottom 3]}]
+          if {$x_low <= $x_high && $y_low <= $y_high} {
+            lappend keepouts [list [expr {$x_low + [lindex $top 0] - $spacing}] [expr {$y_low + [lindex $top 1] - $spacing}] \
+              [expr {$x_high + [lindex $top 2] + $spacing}] [expr {$y_high + [lindex $top 3] + $spacing}]]
+          }
+        }
+      }
+    }
+  }
+
+  set windows {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getIoType] ne "OUTPUT" || [$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set best {}
+    set best_area 0
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] ne $metal1} {
+          continue
+        }
+        # the largest free rectangle, from every strip between two edges across the shape
+        set edges [list [$box xMin] [$box xMax]]
+        foreach keepout $keepouts {
+          foreach x [list [lindex $keepout 0] [lindex $keepout 2]] {
+            if {$x > [$box xMin] && $x < [$box xMax]} {
+              lappend edges $x
+            }
+          }
+        }
+        set edges [lsort -integer -unique $edges]
+        foreach x0 [lrange $edges 0 end-1] {
+          foreach x1 [lrange $edges [expr {[lsearch $edges $x0] + 1}] end] {
+            set blocked {}
+            foreach keepout $keepouts {
+              lassign $keepout kx0 ky0 kx1 ky1
+              if {$kx0 < $x1 && $kx1 > $x0} {
+                lappend blocked [list $ky0 $ky1]
+              }
+            }
+            set y [$box yMin]
+            foreach span [concat [lsort -integer -index 0 $blocked] [list [list [$box yMax] [$box yMax]]]] {
+              lassign $span y0 y1
+              set top [expr {min($y0, [$box yMax])}]
+              if {$top > $y} {
+                set fits 0
+                foreach via $vias {
+                  lassign [lindex $via 0] bx0 by0 bx1 by1
+                  if {$x1 - $x0 >= $bx1 - $bx0 && $top - $y >= $by1 - $by0} {
+                    set fits 1
+                  }
+                }
+                set area [expr {($x1 - $x0) * ($top - $y)}]
+                if {$fits && $area > $best_area} {
+                  set best [list $x0 $y $x1 $top]
+                  set best_area $area
+                }
+              }
+              set y [expr {max($y, $y1)}]
+            }
+          }
+        }
+      }
+    }
+    dict set windows [$mterm getName] $best
+  }
+  return $windows
+}
+
+# a box of a master's frame placed with an instance
+proc spare_placed_box {inst box} {
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  lassign $box x0 y0 x1 y1
+  switch [$inst getOrient] {
+    R0 {}
+    MX {lassign [list $x0 [expr {$height - $y1}] $x1 [expr {$height - $y0}]] x0 y0 x1 y1}
+    MY {lassign [list [expr {$width - $x1}] $y0 [expr {$width - $x0}] $y1] x0 y0 x1 y1}
+    R180 {lassign [list [expr {$width - $x1}] [expr {$height - $y1}] [expr {$width - $x0}] [expr {$height - $y0}]] x0 y0 x1 y1}
+    default {error "[$inst getName] stands in orientation [$inst getOrient]"}
+  }
+  set origin [$inst getBBox]
+  return [list [expr {$x0 + [$origin xMin]}] [expr {$y0 + [$origin yMin]}] [expr {$x1 + [$origin xMin]}] [expr {$y1 + [$origin yMin]}]]
+}
+
+# the access window of every open output of the level's spare cells, as instance, pin and box
+proc spare_output_boxes {} {
+  set windows {}
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match "$::env(SPARE_PREFIX)*" [$inst getName]]} {
+      continue
+    }
+    set master [$inst getMaster]
+    if {[$master getName] in [list $::env(TIE_LOW) $::env(TIE_HIGH)]} {
+      continue
+    }
+    if {![dict exists $windows [$master getName]]} {
+      dict set windows [$master getName] [spare_output_windows $master]
+    }
+    dict for {pin box} [dict get $windows [$master getName]] {
+      set iterm [$inst findITerm $pin]
+      if {[$iterm getNet] ne "NULL"} {
+        continue
+      }
+      lappend boxes [$inst getName] $pin [expr {$box eq "" ? "" : [spare_placed_box $inst $box]}]
+    }
+  }
+  return $boxes
+}
+
+# Metal2 obstructions over the windows of the spare outputs, on cells that stay where they are from
+# here on, so that no wire of another net shuts an output in
+proc block_spare_outputs {} {
+  set block [ord::get_db_block]
+  set metal2 [[ord::get_db_tech] findRoutingLayer 2]
+  set count 0
+  foreach {name pin box} [spare_output_boxes] {
+    if {$box eq ""} {
+      error "spare output $name/$pin has no access window clear of its inputs"
+    }
+    set inst [$block findInst $name]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+    }
+    odb::dbObstruction_create $block $metal2 {*}$box
+    incr count
+  }
+  return $count
+}
+
+# nets of the level's spare tie cells
+proc spare_tie_nets {} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match "$::env(SPARE_PREFIX)*" [$inst getName]] || [[$inst getMaster] getName] ni [list $::env(TIE_LOW) $::env(TIE_HIGH)]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  return $nets
 }
