@@ -7,6 +7,10 @@ read_db $results/place.odb
 load_constraints
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_TRUNK_LAYERS)
 
+# clock gates
+puts "[place_clock_gates] clock gates at the root of their groups"
+detailed_placement
+
 # clock tree
 # the kit's fanout limit of 8 holds on the tree too, so the leaf clusters stay at 8 sinks. the
 # tree's own rule is left off, because the trunk gets its rule by name below.
@@ -26,6 +30,8 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose -report_file_name $reports/cts_check_placement.rpt
+
+report_clock_gates
 
 # clock trunk rule
 set trunk_layers [string map {- :} $::env(CLOCK_TRUNK_LAYERS)]

@@ -106,6 +106,10 @@ detailed_placement
 fix_corridor clock_east_*
 puts "east strip clock: [llength $east_sinks] pins behind [$east_clock getName]"
 
+# clock gates
+puts "[place_clock_gates] clock gates at the root of their groups"
+detailed_placement
+
 # clock tree
 # the partitions' clock pins carry their internal latency in the timing views, and the tree
 # builder balances the top's registers against it. leaf clusters stay at the fanout limit of 8,
@@ -131,6 +135,8 @@ detailed_placement
 estimate_parasitics -placement
 write_unit_worst_end $reports/cts_unit_end.tsv cts_after_hold_repair $::env(WATCH_UNIT)
 check_placement -verbose -report_file_name $reports/cts_check_placement.rpt
+
+report_clock_gates
 
 # clock trunk rule
 set trunk_layers [string map {- :} $::env(CLOCK_TRUNK_LAYERS)]

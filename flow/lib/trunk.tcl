@@ -132,3 +132,75 @@ proc narrow_trunk_nets {trunk width} {
   }
   return $narrow
 }
+
+# every clock gate of the level, as instances whose Liberty cell is an integrated clock gate
+proc level_clock_gates {} {
+  set gates {}
+  foreach cell [get_cells -hierarchical *] {
+    if {[get_property [get_lib_cells -of_objects $cell] is_clock_gate]} {
+      lappend gates [[ord::get_db_block] findInst [get_full_name $cell]]
+    }
+  }
+  return $gates
+}
+
+# each clock gate moved to the mean place of the clock pins that its output reaches, so that it
+# stands at the root of the group that it stops and the tree below it starts there. placement
+# leaves a gate between its enable logic and its group, and the gate's weak output then drives
+# the way to the group. run before the tree, when a gate's output still drives its registers.
+proc place_clock_gates {} {
+  set moved 0
+  foreach gate [level_clock_gates] {
+    set net [[$gate findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set box [[$iterm getInst] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+    if {[llength $xs] == 0} {
+      continue
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    lassign [$gate getLocation] old_x old_y
+    set distance [expr {abs($x - $old_x) + abs($y - $old_y)}]
+    $gate setLocation [expr {$x - [[$gate getMaster] getWidth] / 2}] [expr {$y - [[$gate getMaster] getHeight] / 2}]
+    puts [format "clock gate %s: %d loads, moved %.0f um to their mean place" [$gate getName] [llength $xs] [ord::dbu_to_microns $distance]]
+    incr moved
+  }
+  return $moved
+}
+
+# loads of each clock gate once the tree is built. a gate that drives registers itself must stay
+# within the clock slew limit with its own weak output, so the count is reported
+proc report_clock_gates {} {
+  set direct 0
+  set gates [level_clock_gates]
+  foreach gate $gates {
+    set net [[$gate findITerm GCLK] getNet]
+    set registers 0
+    set buffers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[get_property [get_lib_cells -of_objects [get_cells [get_name [$iterm getInst]]]] is_buffer]} {
+        incr buffers
+      } else {
+        incr registers
+      }
+    }
+    if {$registers > 0} {
+      incr direct
+      puts "clock gate [$gate getName] drives $registers clock pins itself and $buffers buffers"
+    }
+  }
+  puts "clock gates: [llength $gates], $direct of them driving clock pins without a buffer"
+}
