@@ -60,11 +60,11 @@ SETS = {
         ("replay engine state", r"u_replay\.(running|busy|taken_count|queue_count|request_select|running_select|"
                                 r"request_lost|start_address|issue_address|issue_count|outstanding|offer_wait|read_stage)$"),
         ("replay read words", r"u_replay\.(low_word|high_word)$"),
-        ("replay queue", r"u_replay\.queue$"),
+        ("replay queue", r"u_replay\.(queue|queue_entry\[\*\]\.value|queue_last)$"),
         ("replay byte buffer", r"u_replay\.buffer"),
         ("replay port", r"u_replay\.replay_"),
-        ("history write data", r"u_history\.frame_word$"),
-        ("history lost addresses", r"u_history\.lost_address$"),
+        ("history write data", r"u_history\.(frame_word|frame_byte\[\*\]\.value)$"),
+        ("history lost addresses", r"u_history\.(lost_address|lost_entry\[\*\]\.value)$"),
         ("correlator list word copy", r"u_lane\*\.u_correlator\.word_"),
         ("correlator partial sums", r"u_lane\*\.u_correlator\.partials$"),
         ("window samples", r"u_lane\*\.u_window\.samples$"),
@@ -72,8 +72,8 @@ SETS = {
         ("configuration counters", r"u_config\.(reports|candidates_dropped|replays_skipped|samples_lost|replays)$"),
     ],
     "acq_top": [
-        ("merger report FIFO storage", r"u_merge\.reports$"),
-        ("merger packet registers", r"u_merge\.(assembly|assembly_count|assembly_last|replay_beat|replay_beat_valid|"
+        ("merger report FIFO storage", r"u_merge\.(reports|report_fifo\[\*\]\.entry)$"),
+        ("merger packet registers", r"u_merge\.(assembly|assembly_lane\[\*\]\.value|assembly_count|assembly_last|replay_beat|replay_beat_valid|"
                                     r"replay_beat_last|beat_valid|beat_data|beat_last|header_\w+|report_stamp)$"),
         ("merger output and skid", r"u_merge\.(out_|skid_)"),
         ("merger arrival (report fields and time)", r"u_merge\.report_(fields|time|group|seen|off)$"),
@@ -344,7 +344,7 @@ def run_session(settings, work, threads):
 
 
 class Netlist:
-    def __init__(self, pins):
+    def __init__(self, pins, gate_cells):
         self.cell = {}
         self.outputs = defaultdict(list)
         self.inputs = defaultdict(list)
@@ -358,6 +358,34 @@ class Netlist:
             elif direction == "input":
                 self.inputs[instance].append((pin, net, bool(clock)))
                 self.loads[net].append((instance, pin, bool(clock)))
+        self.gates = {instance for instance, cell in self.cell.items() if cell in gate_cells}
+
+    def clock_input(self, instance):
+        # the net that a clock gate passes on from its clock pin, or a buffer or inverter from its
+        # single input; None for every other cell, registers and macros included
+        inputs = self.inputs.get(instance, [])
+        if not self.outputs.get(instance):
+            return None
+        if instance in self.gates:
+            clocks = [net for _, net, clock in inputs if clock]
+            return clocks[0] if len(clocks) == 1 else None
+        if len(inputs) == 1 and not inputs[0][2]:
+            return inputs[0][1]
+        return None
+
+
+def liberty_gates(path):
+    # integrated clock-gating cells of the standard cell library
+    gates, cell = set(), None
+    for line in open(path):
+        match = re.match(r'^\s*cell\s*\(\s*"?([\w$]+)"?\s*\)', line)
+        if match:
+            cell = match.group(1)
+        elif "clock_gating_integrated_cell" in line and cell:
+            gates.add(cell)
+    if not gates:
+        fail(f"{path}: no integrated clock-gating cell, so gated registers cannot be told apart")
+    return gates
 
 
 # classes
@@ -389,7 +417,7 @@ def classify(table, groups, macros, figures, partition_mw):
 
 def class_table(table, kind, registers, netlist, nets, partitions, partition_mw):
     clock_cells = table[kind == "clock"]
-    gates = clock_cells.cell.str.contains("slgcp")
+    gates = clock_cells.index.isin(list(netlist.gates))
     wire = pins = 0.0
     for instance, row in clock_cells.iterrows():
         capacitance = [(nets.at[net, "wire_f"], nets.at[net, "pin_f"]) for net in netlist.outputs.get(instance, [])
@@ -461,7 +489,7 @@ def assign_units(level, table, kind, netlist, register_names, partitions):
     terminal = set(partitions)
 
     def role(instance, pin):
-        if instance in register_names or netlist.cell.get(instance, "").startswith("sg13g2_slgcp"):
+        if instance in register_names or instance in netlist.gates:
             if pin == "SCE":
                 return (SCAN, SCAN)
             if pin in ("RESET_B", "SET_B"):
@@ -526,7 +554,7 @@ def clock_share(table, kinds, netlist, unit):
         if depth < 200:
             for net in netlist.outputs.get(instance, []):
                 for load, pin, clock in netlist.loads.get(net, []):
-                    if kind.get(load) == "clock" and pin != "GATE" and pin != "SCE":
+                    if netlist.clock_input(load) == net:
                         count.update(sinks(load, depth + 1))
                     elif unit.get(load) not in (None, CLOCK_TREE, PHYSICAL):
                         count[unit[load]] += 1
@@ -598,36 +626,34 @@ def canonical(level, register):
     return name
 
 
-def clock_roots(netlist, kind, flops):
-    # whether a clock gate stands on a register's clock path, and the clock's port
+def clock_roots(netlist, flops):
+    # the clock gate nearest each register on its clock path, through any chain of buffers,
+    # inverters and gates, and the port at the path's start
     memo = {}
 
     def climb(net, depth=0):
         if net in memo:
             return memo[net]
+        memo[net] = (None, net)
         source = netlist.driver.get(net)
-        result = (False, net)
-        if source and depth < 200:
-            instance, _ = source
-            cell = netlist.cell.get(instance, "")
-            clock_inputs = [n for pin, n, clock in netlist.inputs.get(instance, []) if clock]
-            if cell.startswith("sg13g2_slgcp") and clock_inputs:
-                result = (True, climb(clock_inputs[0], depth + 1)[1])
-            elif kind.get(instance) == "clock" and len(netlist.inputs.get(instance, [])) == 1:
-                gated, root = climb(netlist.inputs[instance][0][1], depth + 1)
-                result = (gated, root)
-            else:
-                result = (False, instance)
+        if not source:
+            return memo[net]
+        instance = source[0]
+        through = netlist.clock_input(instance)
+        if through is None or depth >= 200:
+            result = (None, instance)
+        else:
+            gate, root = climb(through, depth + 1)
+            result = (instance if instance in netlist.gates else gate, root)
         memo[net] = result
         return result
-    gated, root = {}, {}
+    gate, root = {}, {}
     for flop in flops:
         nets = [net for pin, net, clock in netlist.inputs.get(flop, []) if clock]
-        if not nets:
-            gated[flop], root[flop] = False, "none"
-            continue
-        gated[flop], root[flop] = climb(nets[0])
-    return gated, root
+        if len(nets) != 1:
+            fail(f"register {flop} has {len(nets)} clock pins on a net")
+        gate[flop], root[flop] = climb(nets[0])
+    return gate, root
 
 
 # simulation of the workload with a value record of every register
@@ -776,7 +802,12 @@ def simulate(level, root, work, window, flops, events, macros_rtl, core_clock, t
 
 def register_table(level, table, kind, clock_pin, netlist, activity, clocks, window, sim):
     flops = [name for name in table.index[(kind == "sequential").values]]
-    gated, root = clock_roots(netlist, kind.to_dict(), flops)
+    gate, root = clock_roots(netlist, flops)
+    unknown = [flop for flop in flops if root[flop] not in clocks]
+    if unknown:
+        fail(f"the clock path of {len(unknown)} registers starts at no clock of the session (first {unknown[0]} from "
+             f"{root[unknown[0]]}, cell {netlist.cell.get(root[unknown[0]], 'port')}), so their domain and gating "
+             f"are unknown")
     parsed = {}
     for flop in flops:
         match = FLOP.match(flop)
@@ -786,17 +817,16 @@ def register_table(level, table, kind, clock_pin, netlist, activity, clocks, win
             parsed[flop] = (flop, "")
     period = {name: value[0] for name, value in clocks.items()}
     window_s = (window["end_ns"] - window["start_ns"]) * 1e-9
-    core = max(clocks, key=lambda name: clocks[name][1])
 
     rows = []
     for flop in flops:
         register, bits = parsed[flop]
         q = activity.get(f"{flop}.Q", (0.0, 0.0))[0]
-        domain = root[flop] if root[flop] in period else core
+        domain = root[flop]
         own_cycles = window_s / period[domain]
         rows.append({
             "flop": flop, "register": register, "bits": bits, "group": canonical(level, register),
-            "gated": gated[flop], "domain": domain,
+            "gated": gate[flop] is not None, "gate": gate[flop] or "", "domain": domain,
             "power_w": table.at[flop, "total"], "clock_pin_w": clock_pin.get(flop, 0.0),
             "toggle_share": q * window_s / own_cycles if own_cycles else 0.0,
             "own_cycles": own_cycles,
@@ -831,6 +861,7 @@ def group_rows(level, frame, sim, sets):
         if shares:
             share = float(np.mean(shares))
         gated = part.gated.sum()
+        gates = part.gate[part.gate != ""].nunique()
         rows.append({
             "group": name, "kind": kind, "domain": ",".join(sorted(part.domain.unique())),
             "instances": len(instances), "bits": len(part),
@@ -838,6 +869,7 @@ def group_rows(level, frame, sim, sets):
             "load_share": share,
             "bit_toggle_bound": float(np.mean(bounds)),
             "gated": "yes" if gated == len(part) else ("no" if gated == 0 else f"partly ({gated} of {len(part)})"),
+            "gates": gates,
         })
     result = pd.DataFrame(rows).sort_values(["kind", "power_mw"], ascending=[True, False])
     return result
@@ -946,7 +978,7 @@ def breakdown(folder, out, root, threads, simulate_run):
 
     mark = time.time()
     pins, nets, registers = run_session(settings, os.path.join(work, "session"), threads)
-    netlist = Netlist(pins)
+    netlist = Netlist(pins, liberty_gates(settings["libs"][0]))
     session_seconds = time.time() - mark
     layout = pd.read_csv(os.path.join(work, "session", "cells.tsv"), sep="\t", keep_default_na=False)
     missing = sorted(set(layout.instance) - set(table.index))
@@ -1027,7 +1059,12 @@ def breakdown(folder, out, root, threads, simulate_run):
         print("  load share: not simulated; bit_toggle_bound is the lower bound from the activity file")
     print(f"\n  load_share: cycles of the group's clock in which any of its bits changes, averaged over the group's "
           f"instances (the ten lanes); bit_toggle_bound: its busiest bit's Q toggles per cycle in the sign-off activity, "
-          f"a lower bound; gated: its clock pins are behind an sg13g2_slgcp_1 in the final netlist")
+          f"a lower bound; gated: its clock pins are behind a clock gate of the library "
+          f"({', '.join(sorted({netlist.cell[name] for name in netlist.gates})) or 'none placed'}) through any chain of "
+          f"buffers and gates in the final netlist; gates: the distinct gates nearest its registers")
+    unmatched = [label for label, pattern in SETS[level] if not frame.group.str.match(pattern).any()]
+    if unmatched:
+        print(f"  note: no register matches the sets {', '.join(unmatched)}")
     show(f"{level}: register sets", groups_frame[groups_frame.kind == "set"].drop(columns="kind"))
     show(f"{level}: registers by power (first 15 of {int((groups_frame.kind == 'register').sum())})",
          groups_frame[groups_frame.kind == "register"].drop(columns="kind"), limit=15)
@@ -1054,6 +1091,32 @@ def breakdown(folder, out, root, threads, simulate_run):
     return figures["power_mw"]
 
 
+def top_own_logic(folders, bound_mw):
+    # the top's sign-off figure less its partitions, each at the partition's own sign-off figure
+    if not math.isfinite(bound_mw):
+        fail(f"the bound on the top's own logic is not a number ({bound_mw})")
+    tops = [folder for folder in folders if os.path.basename(folder.rstrip("/")) == "acq_top"]
+    tops += [os.path.join(os.path.dirname(folder.rstrip("/")), "acq_top") for folder in folders]
+    top = os.path.abspath(tops[0])
+    if not os.path.isdir(top):
+        fail(f"no top folder {top}, so the top's own logic cannot be checked")
+    partition = os.path.join(os.path.dirname(top), "acq_group")
+    figure = {}
+    for name, folder in (("acq_top", top), ("acq_group", partition)):
+        figure[name] = read_report(folder)[0]["power_mw"]
+        if not math.isfinite(figure[name]) or figure[name] <= 0:
+            fail(f"{folder}/report.json: power_mw reads {figure[name]}")
+    table = read_table(top)
+    count = int((table.cell == "acq_group").sum())
+    if count == 0:
+        fail(f"{top}/power/instances.tsv holds no instance of acq_group")
+    own = figure["acq_top"] - count * figure["acq_group"]
+    verdict = "pass" if own <= bound_mw else "FAIL"
+    print(f"acq_top: own logic {own:.3f} mW ({figure['acq_top']:.3f} mW less {count} x {figure['acq_group']:.3f} mW), "
+          f"bound {bound_mw:.3f} mW: {verdict}")
+    return own <= bound_mw
+
+
 def main():
     parser = argparse.ArgumentParser(description="Breaks down each level's sign-off power.")
     parser.add_argument("folders", nargs="+", help="sign-off folders build/signoff/LEVEL")
@@ -1061,13 +1124,21 @@ def main():
     parser.add_argument("--root", default=ROOT, help="source tree of the run, for the simulation")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--no-sim", action="store_true", help="take load shares from the activity file alone")
+    parser.add_argument("--top-own-limit", type=float, metavar="MW",
+                        help="fail when the top's figure less its partitions at their own figure is above this")
     options = parser.parse_args()
     try:
         for folder in options.folders:
             breakdown(folder, os.path.abspath(options.out), os.path.abspath(options.root), options.threads,
                       not options.no_sim)
+        within = True
+        if options.top_own_limit is not None:
+            within = top_own_logic(options.folders, options.top_own_limit)
     except InputError as error:
         print(f"power-breakdown: FAIL: {error}")
+        return 1
+    if not within:
+        print("power-breakdown: FAIL: the top's own logic is above its bound")
         return 1
     print("power-breakdown: PASS")
     return 0
