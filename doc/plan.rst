@@ -1999,15 +1999,94 @@ Measures
 Each measure stops the clock of a register group in the cycles in which
 it would hold, with a clock gate behind the existing wrapper in place of
 the group's hold multiplexer, or stops an SRAM access that the function
-does not need. The estimate counts the clock-pin power of the group's
-flops in the cycles in which they hold (clock-pin power times one less
-the load share), the share of the tree below the new gates in those
-cycles, and for the list the read power of the unneeded reads. The tree
-share assumes that each new gate drives its group's whole subtree, so the
-tree builder must put the gates near the root of the groups that they
-stop. It is counted at half in the goals below, because it rests on
-the tree builder. A gate itself costs about 2 uW of internal power at
-the typical corner, which is left out of the estimates.
+does not need. A gate itself costs about 2 uW of internal power at the
+typical corner, which is left out of the estimates.
+
+The estimates below come from ``scripts/power_estimates.py`` on the
+baseline run at ``2bd9e5c``: its sign-off folders of both levels, their
+power breakdown and a simulation of the partition's ``workload`` run over
+the same window (38,440 core cycles). They replace the first estimates of
+this section, which charged one flat tree rate per held bit in every
+clock domain and one open share to the correlators' three stages
+(design review, release 1.3 measures, Y1 and Y3).
+
+A measure's register saving is the clock-pin power of each gated register
+times one less the share of its clock's cycles in which its gate is open.
+For a gate over one register that share is the register's load share. For
+a gate over several registers it is the share of cycles in which any of
+them loads, and for the correlators' and the list's new gates it is the
+count of cycles in which the gate's own enable holds in the simulation.
+The list read saving is the list macro's power times the share of reads
+that an invalid entry makes, less the disabled cycle's 0.25 pJ against a
+read's 39.05 pJ.
+
+The tree share is taken from the per-cell spread of the baseline's clock
+tree in the gate's own clock domain (``core_clk``, ``adc_clk`` at 64 MHz,
+``ahb_clk`` at 100 MHz). A gate over n sinks is credited, for each of its
+sinks, the power of every tree buffer whose subtree holds at most n sinks,
+since the tree builder will rebuild such buffers below the gate, and the
+sink's own share of the net switching of each larger buffer that drives it
+directly. The per-sink figure is then multiplied by the gate's sinks and by
+one less its open share. Subtrees that already sit behind a gate count as
+one sink at their gate. The following figures result per sink.
+
+.. list-table:: Tree power a sink, baseline (uW)
+   :header-rows: 1
+
+   * - Domain
+     - Sinks
+     - Whole tree
+     - Below a gate of 8
+     - Below a gate of 33
+     - Below a gate of 64
+     - Below a gate of 93
+   * - ``acq_group``, ``core_clk``
+     - 3,777
+     - 1.668
+     - 1.251
+     - 1.264
+     - 1.516
+     - 1.516
+   * - ``acq_top``, ``core_clk``
+     - 3,406
+     - 2.423
+     - 1.448
+     - 1.571
+     - 1.907
+     - 1.964
+   * - ``acq_top``, ``adc_clk``
+     - 632
+     - 1.661
+     - 1.148
+     - 1.216
+     - 1.507
+     - 1.507
+   * - ``acq_top``, ``ahb_clk``
+     - 107
+     - 5.381
+     - 3.662
+     - 4.608
+     - 5.069
+     - 5.069
+
+The report FIFO's trial gives a check of the method. Its clock power fell
+by 2.73 mW (15.290 to 12.563 mW), against 2.92 mW by this method and
+3.11 mW by the plan's flat rate. The clock tree at ``adc_clk`` draws about
+as much a sink as ``core_clk`` at the partition, because its buffers are
+large for 632 sinks, so the converter FIFO's tree share is 0.60 mW and not
+the 0.48 mW that scaling by the clock ratio would give. Each tree share
+still assumes that the tree builder places every gate at the root of its
+own group, and the goals count it at half.
+
+The correlator's three gates per lane are open in 0.1600 of the cycles
+in every lane. The word copy is opened by
+``list_entry_valid`` and ``word_valid``, the partial sums by the next
+stage's markers ``entry_valid_delay[0]`` and ``valid_delay[0]``, and the
+score by ``entry_valid_delay[1]`` and ``valid_delay[1]``. The list's
+capture and broadcast registers are open in 0.1691 of the cycles, the
+valid reads. The correlator saves 4.256 mW a partition in its registers
+(word copies 2.797 mW, partial sums 1.096 mW, score 0.362 mW) and 1.152 mW
+in its tree.
 
 .. list-table:: Measures ranked by estimated saving at the top's figure (partition measures count four times)
    :header-rows: 1
@@ -2018,88 +2097,76 @@ the typical corner, which is left out of the estimates.
      - At the top's figure (mW)
      - Cells, area
      - Slack
-   * - list entries: the list read only for valid entries, its capture
-       register only when the macro is enabled (slot accesses included),
-       the correlators' word copies, partial sums and score only for
-       valid entries (partition)
-     - 9.152
-     - 1.490
-     - 42.57
-     - about +40 cells (a gate a lane, the chip enable from the valid
-       flags), +0.001 mm2
-     - the chip enable from the valid flag of the next read address, or
-       from a slot write to that address in the same cycle; the SRAM's
-       address had 5 ns to spare
-   * - qualifier state, gates a lane for candidate, best, previous
-       sweep and the sweep and release counts (partition)
+   * - list entries: the list read only for valid entries, its capture register only when the macro is enabled (slot accesses included), the correlators' word copies, partial sums and score only for valid entries, a gate for each stage (partition)
+     - 9.186
+     - 1.313
+     - 42.00
+     - about +60 cells (three gates a lane, the chip enable from the valid flags), +0.002 mm2
+     - the chip enable from the valid flag of the next read address, or from a slot write to that address in the same cycle; the SRAM's address had 5 ns to spare
+   * - qualifier state, gates a lane for candidate, best, previous sweep and the sweep and release counts (partition)
      - 2.883
-     - 0.893
-     - 15.11
+     - 0.626
+     - 14.04
      - about -500 cells, -0.003 mm2
-     - enables from the sweep's end and the candidate decision, within
-       the lane
+     - enables from the sweep's end and the candidate decision, within the lane
    * - merger report FIFO, a gate for each of its 16 entries (top)
-     - 8.464
-     - 3.108
-     - 11.57 (trial: 10.49)
+     - 8.473
+     - 2.923
+     - 11.40
      - -2,684 cells, -0.020 mm2 (trial)
-     - the entry's write enable from ``report_valid``, inside the
-       reports budget of 5.2 ns
-   * - configuration registers, counters, list request and valid flags
-       (partition)
-     - 1.857
-     - 0.529
-     - 9.54
+     - the entry's write enable from ``report_push``, inside the reports budget of 5.2 ns
+   * - configuration registers, counters, list request and valid flags (partition)
+     - 1.858
+     - 0.440
+     - 9.19
      - about -310 cells, -0.003 mm2
-     - enables from the decoded configuration request, north pins'
-       budget of 3.9 ns
+     - enables from the decoded configuration request, north pins' budget of 3.9 ns
    * - replay queue, a gate an entry (partition)
      - 1.098
-     - 0.312
-     - 5.64
+     - 0.236
+     - 5.34
      - about -180 cells, -0.001 mm2
-     - enqueue enable from the report
+     - enqueue and shift enables
    * - replay engine, byte buffer, read words and state (partition)
      - 1.028
-     - 0.330
-     - 5.43
+     - 0.302
+     - 5.32
      - about -210 cells, -0.002 mm2
-     - enables from the replay handshake, ``replay_ready`` budget of
-       2.9 ns
+     - enables from the replay handshake and the read pipeline, ``replay_ready`` budget of 2.9 ns
    * - history lost addresses and write data (partition)
      - 0.756
-     - 0.246
-     - 4.01
+     - 0.225
+     - 3.93
      - about -160 cells, -0.001 mm2
      - frame write enable
-   * - converter FIFO storage, a gate an entry (top, ``adc_clk``)
-     - 1.046
-     - 1.035
-     - 2.08
-     - about -510 cells, -0.004 mm2
-     - write pointer decode in ``adc_clk``
+   * - register file and AHB holding registers (top, the holding registers on ``ahb_clk``)
+     - 1.380
+     - 0.640
+     - 2.02
+     - about -250 cells, -0.002 mm2
+     - the handshake's enables, which cross no clock
    * - merger packet, output and skid registers (top)
      - 1.477
-     - 0.549
-     - 2.03
+     - 0.528
+     - 2.01
      - about -320 cells, -0.003 mm2
      - ``m_axis_tready`` into the skid, 2.9 ns
    * - window fill counters (partition)
      - 0.384
-     - 0.116
-     - 2.00
+     - 0.063
+     - 1.78
      - about -60 cells
      - none new
-   * - register file and AHB holding registers (top)
-     - 1.332
-     - 0.535
-     - 1.87
-     - about -250 cells, -0.002 mm2
-     - the handshake's enables, which cross no clock
+   * - converter FIFO storage, a gate an entry (top, ``adc_clk``)
+     - 1.046
+     - 0.602
+     - 1.65
+     - about -510 cells, -0.004 mm2
+     - ``write_accept`` decode in ``adc_clk``
    * - demodulator's previous phases, a gate a channel (partition)
      - 0.317
-     - 0.115
-     - 1.73
+     - 0.087
+     - 1.62
      - about -70 cells
      - the sample's channel decode, once a frame for each channel
 
@@ -2138,6 +2205,22 @@ measures hold for any list. The breakdown does not count the power that a
 measure adds in its enable logic, and the tree share assumes gates near
 the root, so the estimates are an upper bound and the goals below take
 less.
+
+At 64 valid entries the list measure saves almost nothing, and the list
+path draws more. The list macro reads as before, since every entry is
+needed, and the correlators' gates are open in 0.931 of the cycles, which
+leaves 0.41 mW of the measure's saving (tree at half). The data power of
+the list words and the correlators' copies, partial sums and score
+(0.940 mW in the workload) grows with the share of cycles in which a new
+word arrives, from 0.200 to 0.985, and the correlators' and list's logic
+(0.965 mW) grows with the valid entries, 64 against 11. The partition's
+baseline design would then draw about 46.8 mW, 8.3 mW more than on the
+workload's list, and with the measures about 38.1 mW, so a full list
+brings the partition back to about its baseline figure and about 16.6 mW
+above its goal. The top with four such partitions would draw about 235 mW.
+This is an estimate from the breakdown of the workload run and was not
+simulated. It leaves out the qualifier, whose best and candidate registers
+load more often as more entries compete in a sweep.
 
 The sign-off benches, the unit benches and the fault probe judge every
 measure. The fault probe plants a missed load in each group that a
@@ -2239,34 +2322,39 @@ does not occur (review S4).
 Power goals
 ~~~~~~~~~~~
 
-Each level's goal is its baseline figure less nine tenths of the
-estimated saving of all the measures above, with the registers' and the
-list's savings counted in full and the tree's at half. The tenth that is
-held back covers the gates' own power and the enable logic, which the
-estimates leave out.
+Each level's figure by the rule is its baseline less nine tenths of the
+estimated saving, with registers and the list counted in full and the tree
+at half. The goals stand above that figure. The top's own logic is
+249.587 mW less four partitions at 38.499 mW, both as sign-off computes
+them before rounding.
 
-.. list-table::
+.. list-table:: Power goals
    :header-rows: 1
 
    * - Level
      - Baseline
      - Registers and SRAM, tree at half
+     - By the rule
      - Goal
    * - ``acq_group``
      - 38.499 mW
-     - 17.475 + 2.015 = 19.490 mW, nine tenths 17.542 mW
-     - at most 21.0 mW
+     - 17.511 + 1.646 = 19.157 mW, nine tenths 17.241 mW
+     - 21.26 mW
+     - at most 21.5 mW
    * - ``acq_top``, own logic (the top's figure less four partitions)
-     - 95.591 mW
-     - 12.320 + 2.613 = 14.933 mW, nine tenths 13.440 mW
+     - 95.592 mW
+     - 12.377 + 2.346 = 14.723 mW, nine tenths 13.251 mW
+     - 82.34 mW
      - at most 82.5 mW
    * - ``acq_top`` with its partitions
      - 249.587 mW
      -
-     - at most 166.5 mW (4 x 21.0 + 82.5)
+     - 167.37 mW
+     - at most 168.5 mW (4 x 21.5 + 82.5)
 
-The goals stand in each level's sign-off configuration as goals on the
-figure ``power_mw`` when the measures are built, beside the locked
-limits, which they do not change. Without the list measure, whose saving
-depends on the list, the partition's goal would be 30.0 mW and the top's
-with its partitions 202.5 mW.
+The partition's and the top's goals stand in each level's sign-off
+configuration as goals on the figure ``power_mw``, beside the locked
+limits, which they do not change. The goal of the top's own logic is held
+by ``make power-breakdown``, which fails above 82.5 mW. A full list of 64
+valid entries takes most of the list measure's saving away (Measures,
+above), so the goals hold for the workload's list only.
