@@ -122,6 +122,7 @@ test:
 	signoff run signoff/acq_group.toml --only lock,design,bench,coverage,mutants --out build/test/acq_group
 	signoff run signoff/acq_top.toml --only lock,design,bench,coverage,mutants --out build/test/acq_top
 	$(MAKE) --no-print-directory units
+	$(MAKE) --no-print-directory gating-proof-test
 
 # unit testbenches of the channelizer, the partition's lanes and memories, and the top's FIFO,
 # AHB slave, register file and merger
@@ -200,8 +201,8 @@ signoff-group signoff-top: signoff-%:
 SIGNOFF_BUILD = finish-group synth-top floorplan-top place-top cts-top route-top finish-top views
 SIGNOFF_CHECKS = signoff-group signoff-top xcheck xcheck-netlist scan-sim trunk-group trunk-top gds-cells-group gds-cells-top \
   clock-slew-group clock-slew-top flat-timing boundary-budgets check-outline-group check-outline-top check-final-group check-final-top \
-  check-spares-final-group check-spares-final-top abstracts-compare replay-rules units \
-  power-breakdown
+  check-spares-final-group check-spares-final-top spares-window-test abstracts-compare replay-rules units \
+  gating-proof power-breakdown
 FINAL_NETLISTS = NETLIST_acq_group=build/acq_group/final.v NETLIST_acq_top=build/acq_top/final.v
 .PHONY: signoff
 signoff:
@@ -219,11 +220,21 @@ signoff:
 	if [ -n "$$missing$$failed" ]; then echo "make signoff: FAIL"; exit 1; fi; \
 	echo "make signoff: PASS"
 
+.PHONY: spares-window-test
+# the final spare check on each level's layout as built, and on a copy with one spare output's
+# Metal2 window crossed by another net, which it must fail on that output alone
+spares-window-test:
+	LEVEL=acq_group bash tests/spares/run.sh build/acq_group/final.def
+	LEVEL=acq_top bash tests/spares/run.sh build/acq_top/final.def
+
 # hand-off views of both levels
 include flow/views.mk
 
 # each level's sign-off power by class, unit, register group and SRAM
 include flow/power.mk
+
+# sequential equivalence of each clock-gated unit against its baseline version
+include flow/proofs.mk
 
 # hand-made faults of the register groups that power measures may gate, through the benches
 include flow/faults.mk
