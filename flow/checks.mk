@@ -32,7 +32,7 @@ $(addprefix flat-timing.,$(CHECK_RUNS)): flat-timing.%: $(FLAT_NETLIST) $(FLAT_B
 	$(call run,FLAT_NETLIST=$(FLAT_NETLIST) FLAT_SPEF=$(call flat_spef,$*) FLAT_BLOCK_NETLIST="$(FLAT_BLOCK_NETLIST)" FLAT_BLOCK_SPEF="$(call flat_block_spef,$*)" \
 	  FLAT_MODE=$(call run_mode,$*) FLAT_SDC=constraints/$(LEVEL)/$(call run_mode,$*).sdc SIGNOFF_CORNER=$(call run_corner,$*) \
 	  LIB_FILES="$(CORNER_LIBS_$(call run_corner,$*))" FLAT_REPORT=$(RESULTS_DIR)/reports/flat_timing_$*.rpt $(ROUTER) scripts/flat_timing.tcl,flat_timing_$*)
-	grep '^flat timing' $(RESULTS_DIR)/logs/flat_timing_$*.log
+	grep -E '^(flat timing|unit worst end)' $(RESULTS_DIR)/logs/flat_timing_$*.log
 
 # utilization of a partition, aspect ratio and partition channels of a top, on the final layout
 OUTLINE_LAYOUT ?= $(RESULTS_DIR)/final.def

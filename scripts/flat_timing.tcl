@@ -111,4 +111,11 @@ if {$setup < 0 || $hold < 0} {
   puts "flat timing FAIL $summary"
   exit 1
 }
+
+# the watched unit's worst end, on the same parasitics as sign-off, since the flow's own
+# estimate of it read higher than sign-off in release 1.3's trial
+if {[info exists ::env(WATCH_UNIT)] && $mode eq "func"} {
+  source [file join [file dirname [info script]] .. flow lib metrics.tcl]
+  write_unit_worst_end [file rootname $report]_unit_end.tsv flat_$corner $::env(WATCH_UNIT)
+}
 puts "flat timing pass $summary"
