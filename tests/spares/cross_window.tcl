@@ -1,5 +1,5 @@
 # writes SPARES_CASE_DEF: the layout of CHECK_DEF with one Metal2 wire of a new net drawn across
-# the access window of the first open spare output
+# the access window of the first open spare output, short enough to cross no neighbouring window
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
@@ -22,8 +22,8 @@ set net [odb::dbNet_create $block window_probe]
 set encoder [odb::dbWireEncoder]
 $encoder begin [odb::dbWire_create $net]
 $encoder newPath $metal2 ROUTED
-$encoder addPoint [expr {$x0 - 2000}] $y
-$encoder addPoint [expr {$x1 + 2000}] $y
+$encoder addPoint [expr {$x0 - 100}] $y
+$encoder addPoint [expr {$x1 + 100}] $y
 $encoder end
 puts "window_probe crosses $name/$pin"
 write_def $::env(SPARES_CASE_DEF)
