@@ -1657,6 +1657,366 @@ crossing, where ``ADC_DROPPED`` must still count while ``FRAMES`` and
 mutants over the whole top, so the gates of the bit are covered by the
 hand-made faults of the fault probe below rather than by a drawn mutant.
 
+Clock gating proofs
+-------------------
+
+Every unit that a release 1.3 measure changes is proved sequentially
+equivalent to its own RTL at the baseline commit ``2bd9e5c``. Both
+versions start from equal states, take the same inputs and must then
+agree in every cycle at every output and every register. ``make
+gating-proof`` (``flow/proofs.mk``, in ``make signoff``) runs the proofs
+with SBY in prove mode, two at a time with two engines each, and writes
+to ``build/proofs/units/``. It prints one line for each proof with its
+result, engine and run time, and fails when any proof fails, ends
+undecided or cannot run. ``tests/proofs/gate_proof.py`` drives the
+proofs, and ``tests/proofs/units.toml`` lists them.
+
+For each proof the script takes the baseline's files from git (``git
+show 2bd9e5c:PATH``) into the build folder and renames their modules
+with the suffix ``_base``, so no baseline copy is kept in the tree. The
+gated files are read from the working tree. Yosys reads each version
+with ``clock_gate`` as a black box, runs ``proc``, ``flatten`` and
+``memory`` and writes the netlist as JSON. The wrapper
+``rtl/common/clock_gate.v`` must equal the baseline's, because the gate
+model below rests on it.
+
+.. list-table:: Proofs
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Proof
+     - Units
+     - Notes
+   * - ``list``
+     - ``group_list`` with ``group_config``
+     - the configuration block is the only reader of the list's read
+       word, so the proof holds both, connected by port name, and cuts
+       at the list macro
+   * - ``correlator``
+     - ``group_correlator``
+     - list words compared for valid entries only
+   * - ``lane``
+     - ``group_lane`` with its window, correlator and qualifier
+       (``CHANNEL`` 0)
+     - list words compared for valid entries only
+   * - ``qualifier``, ``window``, ``config``, ``history``, ``demod``
+     - each unit alone
+     -
+   * - ``replay``
+     - ``group_history`` with ``group_replay``
+     - cut at the history macros
+   * - ``merge``, ``regs``
+     - ``acq_merge``, ``acq_regs``
+     - 64-bit timestamp counters
+   * - ``adc_fifo``, ``ahb``
+     - ``acq_adc_fifo``, ``acq_ahb`` with their synchronizers
+     - two clocks each, free against each other (``multiclock on``)
+
+The partition's units are proved at a correlation length of 32 symbols,
+the length that ``acq_group`` builds.
+
+Gate model
+~~~~~~~~~~
+
+``tests/proofs/gate_model.py`` rewrites the JSON netlist of each
+version. Every flop whose clock is the ``gated_clk`` of a ``clock_gate``
+is moved to the gate's ``clk`` and given the load enable ``enable |
+test_enable`` (a ``$dff`` becomes a ``$dffe``, an ``$adff`` an
+``$adffe``, and an existing enable is ANDed with it), and the gate is
+removed. This is exact for the ``sg13g2_slgcp_1``: its latch is
+transparent while the clock is low and holds ``GATE | SCE`` while it is
+high, so the gated clock rises at exactly those clock edges before which
+``enable | test_enable`` was high, which are the edges at which the
+enable flop loads. A gate clocked by another gate takes the AND of both
+enables. The rewrite refuses a gated clock that reaches anything other
+than a rising-edge flop clock or another gate's clock input (logic, a
+port, a falling-edge flop), and a ``test_enable`` that is not driven by
+an input port of the unit. The baseline's own gates (the window
+samples) are modelled the same way.
+
+The rewrite then adds an output for each register, named after its net.
+A register is the widest name of its bits, names of the same bits are
+aliases of one register, and outputs of the unit count as the registers
+that drive them.
+
+Proof harness
+~~~~~~~~~~~~~
+
+The harness ``proof.sv`` in each proof's folder instantiates both
+versions on shared inputs. Registers of the two versions are paired by
+name. A memory word of the baseline (``store[3]``) pairs with its slice
+of a vector where a measure has packed the memory into one register
+(``packed`` in ``units.toml``, the converter FIFO's ``store``). A
+baseline register without a partner, or one of another width, stops the
+proof, and so does a flop bit of the baseline without a name. A register
+that only the gated version has is free in the first cycle and is not
+compared, and each run lists these in ``result.json``.
+
+.. list-table:: Assumptions of every proof
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Assumption
+     - Reason
+   * - every paired register and every output register equal in the
+       first cycle, and nothing else assumed of the state
+     - the definition of equivalent start states
+   * - ``scan_en`` (and an added ``test_enable``) low in every cycle
+     - the function is defined in functional mode. In scan shift every
+       gate is open, and the chains are stitched after the floorplan,
+       so the RTL has no shift function to compare
+   * - ``rst_n`` low in the first cycle, for the ``list`` proof only
+     - the list measure adds a flop (``sram_accessed``) that records a
+       macro access of the cycle before. From an arbitrary state it can
+       disagree with the macro's output register, which no reset state
+       allows
+
+The assertions compare every output and every paired register in every
+cycle, each under its own label, with the exceptions in the table
+below. Each proof uses two engines at once, ``smtbmc z3`` by
+k-induction at the depth in ``units.toml`` (2, and 5 for the correlator
+and lane) and ``abc pdr`` with ``aigsmt z3`` for its traces, and the
+first that decides gives the result. A base case that passes while
+induction fails is undecided, and an undecided proof, a time-out (600 s
+for each proof), a refused model or an error fails the target. Yices is
+not used, because the merger and the register file hold 64-bit sums.
+
+Weakened assertions
+~~~~~~~~~~~~~~~~~~~
+
+Two measures leave registers deliberately different. The sweep no
+longer reads an invalid entry, so the list macro's output, the capture
+register, the broadcast words and the correlators' stages hold the last
+valid entry's data where the baseline holds the invalid entry's. The
+replay engine's read words load only after a read. Each of these is
+compared only where it is used.
+
+.. list-table:: Registers and outputs that are compared under a condition
+   :header-rows: 1
+   :widths: 16 38 46
+
+   * - Proof
+     - Register or output
+     - Compared
+   * - ``list``
+     - ``list_address``, ``list_mask``
+     - when ``list_entry_valid`` is set
+   * - ``list``
+     - ``u_list_ctrl.list_read_word``
+     - not compared. Its reader, the configuration block, is in the
+       proof, and its outputs are compared in every cycle
+   * - ``list``
+     - ``sram_enable``
+     - not compared. The write strobe ``sram_enable & sram_write`` is
+       compared in every cycle, and ``sram_address``, ``sram_write`` and
+       ``sram_write_data`` are compared as outputs
+   * - ``correlator``
+     - ``score``, ``score_entry``
+     - when ``score_valid`` and ``score_entry_valid`` are both set, the
+       only scores the qualifier takes
+   * - ``correlator``
+     - ``word_address``, ``word_mask``, ``partials``
+     - not compared, observed through ``score``
+   * - ``lane``
+     - the correlator's ``word_address``, ``word_mask``, ``partials``,
+       ``score`` and ``score_entry``
+     - not compared. The lane's outputs and every qualifier, window and
+       marker register are compared in every cycle
+   * - ``replay``
+     - ``u_replay.low_word``, ``u_replay.high_word``
+     - when ``read_stage[2]`` is set, the cycle that pushes the byte. The
+       gated words load only after a read and keep their start value
+       until the first one, where the baseline copies the macro output
+       in every cycle
+
+In the ``correlator`` and ``lane`` proofs ``list_address`` and
+``list_mask`` are separate inputs of the two versions, equal whenever
+``list_entry_valid`` is set and free and independent otherwise. This is
+exactly what the ``list`` proof shows of the list's outputs, so the two
+proofs join at the broadcast.
+
+SRAM cuts
+~~~~~~~~~
+
+No macro model is in a proof. The macros' read data are inputs of the
+harness (``list_sram.svh`` and ``history_sram.svh`` in ``tests/proofs/``), under
+the behaviour of the kit's model ``RM_IHPSG13_1P_core_behavioral_bm_bist``
+as the wrappers drive it (``A_REN`` is ``~write``, ``A_BIST_EN`` low): the
+output register loads the addressed word in a cycle with chip enable and
+without write, and holds in every other cycle, writes included.
+
+.. list-table:: Assumptions at the SRAM cuts
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Proof
+     - Assumption on the read data
+   * - ``list``
+     - each version has its own ``sram_read_data``. Both are equal in the
+       first cycle. Each holds its value in the cycle after one in which
+       its own version has ``sram_enable`` low or ``sram_write`` high.
+       After a cycle in which both versions read (``sram_enable`` high,
+       ``sram_write`` low) at the same ``sram_address``, both are equal.
+       The last rests on both macros holding the same words, which the
+       compared write strobe, address and write data give
+   * - ``replay``
+     - both versions share ``low_read_data`` and ``high_read_data``,
+       because their macro controls are compared outputs. Each holds its
+       value in the cycle after one in which the history block's
+       ``low_enable`` (or ``high_enable``) is low or ``sram_write`` is
+       high
+
+Seen to fail
+~~~~~~~~~~~~
+
+``make gating-proof-test`` (in ``make test``) runs the proofs on changed
+copies of the baseline's units (``[faults]`` in ``units.toml``), each
+made with a patch from ``tests/proofs/``, a ``sed`` edit or both, and
+each with the outcome it must have. The target fails when any outcome
+differs. A failure counts only with a counterexample trace
+from the base case or the PDR engine.
+
+.. list-table:: Changes to the baseline units
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - Change
+     - Content
+     - Outcome
+   * - ``qualifier_gate``
+     - a clock gate on the candidate score, entry and release count,
+       enabled by ``start | candidate_valid``
+     - proves
+   * - ``qualifier_release_missed``
+     - the same gate enabled by ``start`` alone, which misses the
+       release count's count-down
+     - fails at ``release_count``
+   * - ``correlator_stage_gates``, ``correlator_stage_gates_alone``
+     - gates on the word copy, the partial sums and the score, each
+       opened by its own stage's markers (lane and correlator proofs)
+     - proves
+   * - ``correlator_one_gate``
+     - the partial sums and score opened by the word's enable
+     - fails at the qualifier's ``best_score``
+   * - ``list_valid_reads``
+     - the macro read only for valid entries with the write bypass, its
+       capture only after a read, the broadcast only for a valid entry
+     - proves
+   * - ``list_write_bypass_missed``
+     - the same without the bypass for a slot write to the next entry
+     - fails at ``list_address``
+   * - ``list_slot_read_missed``
+     - the slot read left without chip enable
+     - fails at ``config_rdata``
+   * - ``replay_word_gate``
+     - the read words loaded only with ``read_stage[1]``
+     - proves
+   * - ``replay_word_late``
+     - the read words loaded with ``read_stage[2]``
+     - fails at ``high_word``
+   * - ``window_falling_edge``
+     - the window samples on the falling edge of the gated clock
+     - the model refuses it
+
+Results
+~~~~~~~
+
+Every proof passed on the measures' RTL in a run of ``gate_proof.py``
+at four threads, 83 s in all. The run's ``summary.json`` gives the
+checksum of every file proved. The engine is the one that decided first.
+
+.. list-table:: Proofs on the measures' RTL
+   :header-rows: 1
+
+   * - Proof
+     - Gates
+     - Registers paired
+     - Engine
+     - Time (s)
+   * - ``list``
+     - 22
+     - 23, and ``sram_accessed`` new
+     - ``abc pdr``
+     - 44.7
+   * - ``correlator``
+     - 3
+     - 9
+     - ``abc pdr``
+     - 5.5
+   * - ``lane``
+     - 9
+     - 31
+     - ``abc pdr``
+     - 30.6
+   * - ``qualifier``
+     - 5
+     - 17
+     - k-induction
+     - 0.9
+   * - ``window``
+     - 1
+     - 2
+     - k-induction
+     - 0.8
+   * - ``config``
+     - 19
+     - 10
+     - k-induction
+     - 1.5
+   * - ``replay``
+     - 42
+     - 44
+     - k-induction
+     - 3.6
+   * - ``history``
+     - 20
+     - 11
+     - k-induction
+     - 1.3
+   * - ``demod``
+     - 10
+     - 29
+     - k-induction
+     - 12.8
+   * - ``merge``
+     - 28
+     - 52
+     - k-induction
+     - 30.9
+   * - ``adc_fifo``
+     - 16
+     - 43
+     - k-induction
+     - 25.8
+   * - ``regs``
+     - 7
+     - 8
+     - k-induction
+     - 1.6
+   * - ``ahb``
+     - 5
+     - 18
+     - k-induction
+     - 1.1
+
+The gate counts include the window samples' gate of the baseline, which
+the ``lane`` and ``window`` proofs hold. A register counts once, and so
+does each memory word. The registers that are compared under a
+condition or not at all are those of the table above. ``make
+gating-proof-test`` takes about two minutes, most of it in the three
+list cases, whose counterexamples need a full rotation of the list.
+
+Not covered
+~~~~~~~~~~~
+
+* Scan shift is not compared, because ``scan_en`` is held low.
+* The lane is proved for ``CHANNEL`` 0 only. The parameter sets only the
+  channel number that the frame decode compares with.
+* The partition and the top are not proved whole. The proofs join at
+  the units' ports, and the list and lane proofs at the broadcast
+  condition above.
+* The macros enter as the kit's functional model, without its timing.
+
 Fault probe
 -----------
 
