@@ -63,7 +63,7 @@ module group_list (
   assign sram_write_data = {list_request_mask, list_stage};
 
   // valid flags change with the slot write, at the same edge as the macro
-  wire valid_load = sram_enable & sram_write;
+  wire valid_load = (sram_enable & sram_write) | ~rst_n;
   wire valid_clk;
 
   clock_gate u_gate_valid (

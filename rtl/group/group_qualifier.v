@@ -50,7 +50,7 @@ module group_qualifier (
   reg       sweep_restart;
   reg [6:0] sweep_elapsed;
 
-  wire sweep_load = word_last;
+  wire sweep_load = word_last | ~rst_n;
   wire sweep_clk;
 
   clock_gate u_gate_sweep (
@@ -97,12 +97,13 @@ module group_qualifier (
     .gated_clk   (best_clk)
   );
 
-  // the first score of a sweep opens the gate to clear best_found even for an invalid entry, and
-  // score and entry then hold because the correlator's score of an invalid entry can be stale
-  always @(posedge best_clk or negedge rst_n) begin
+  // the first score of a sweep clears best_found even for an invalid entry, and score and entry
+  // then hold because the correlator's score of an invalid entry can be stale. best_found stays
+  // on the ungated clock, so that a reset held from power-up clears it without a gate edge.
+  always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       best_found <= 1'b0;
-    else
+    else if (best_load)
       best_found <= score_entry_valid;
   end
 
@@ -118,8 +119,16 @@ module group_qualifier (
   reg              previous_found;
   reg signed [7:0] previous_score;
 
-  wire previous_load = sweep_done;
+  wire previous_load = sweep_done | ~rst_n;
   wire previous_clk;
+  wire previous_score_clk;
+
+  clock_gate u_gate_previous_score (
+    .clk         (clk),
+    .enable      (sweep_done),
+    .test_enable (scan_en),
+    .gated_clk   (previous_score_clk)
+  );
 
   clock_gate u_gate_previous (
     .clk         (clk),
@@ -138,7 +147,7 @@ module group_qualifier (
     end
   end
 
-  always @(posedge previous_clk) begin
+  always @(posedge previous_score_clk) begin
     previous_score <= best_score;
   end
 
@@ -161,7 +170,7 @@ module group_qualifier (
   wire start     = sweep_done && forms && !reporting;
   wire release_now = reporting && (release_count == 7'd0);
 
-  wire candidate_load = start || drop || discard || release_now || confirm;
+  wire candidate_load = start || drop || discard || release_now || confirm || !rst_n;
   wire candidate_clk;
 
   clock_gate u_gate_candidate (

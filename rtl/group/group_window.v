@@ -42,8 +42,16 @@ module group_window #(
   // fill count
   // the count changes only on a shift and shares the window's gate
   reg [6:0] fill;
+  wire fill_clk;
 
-  always @(posedge gated_clk or negedge rst_n) begin
+  clock_gate u_gate_fill (
+    .clk         (clk),
+    .enable      (shift | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (fill_clk)
+  );
+
+  always @(posedge fill_clk or negedge rst_n) begin
     if (!rst_n)
       fill <= 7'd0;
     else if (restart)

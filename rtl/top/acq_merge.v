@@ -400,10 +400,11 @@ module acq_merge (
     .gated_clk   (beat_clk)
   );
 
-  always @(posedge beat_clk or negedge rst_n) begin
+  // one flop with a reset, kept on the ungated clock
+  always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       replay_beat_last <= 1'b0;
-    else
+    else if (beat_load)
       replay_beat_last <= assembly_last;
   end
 
@@ -462,8 +463,8 @@ module acq_merge (
 
   // both gate enables take m_axis_tready as the last select between terms formed from registers, so that
   // the port's 2.9 ns budget leaves room for the gate latch, whose clock arrives ahead of the flops'
-  wire output_load_ready   = skid_valid | beat_valid;
-  wire output_load_stalled = ~skid_valid & ~out_valid & beat_valid;
+  wire output_load_ready   = skid_valid | beat_valid | ~rst_n;
+  wire output_load_stalled = (~skid_valid & ~out_valid & beat_valid) | ~rst_n;
   wire skid_load_stalled   = ~skid_valid & out_valid & beat_valid;
   wire output_load         = m_axis_tready ? output_load_ready : output_load_stalled;
   wire skid_load           = ~m_axis_tready & skid_load_stalled;
