@@ -48,6 +48,12 @@ requirements, the fold-in, the workload runs, the baseline's data and the
 plan, worked concrete cases through them in simulation and on the
 layout's cells, and reported W1 to W7.
 
+The groundwork as landed was then read (X1 to X4), and the measures'
+enables were read against the RTL before they were built (Y1 to Y3).
+Before release 1.3's run, a review pass with no part in the measures
+read the gated RTL against the baseline's, the proofs and the plan, ran
+the locked benches from random start states, and reported Z1 to Z3.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 32 20
@@ -853,3 +859,103 @@ layout's cells, and reported W1 to W7.
      - It reports the end before and after (+0.103 and +0.417 ns on the
        baseline's placement).
      - placement stage's ``place_unit_end.tsv``
+   * - X1
+     - Two checks were added that judge again what sign-off's antenna
+       check judges (a strict antenna reading of both GDS files) or what
+       the specification does not ask (supply grid current against the
+       LEF's limits), both in ``make signoff`` with tests in ``make test``.
+     - serious
+     - Their scripts, tests, targets and notes left the tree. The
+       baseline record keeps their one-off readings (no antenna item,
+       worst grid segment 53%) as readings outside sign-off.
+     - baseline record, Antenna rules read strictly and Supply grid
+       current
+   * - X2
+     - The unit benches name each unit's ports and source files, and
+       most units that a measure gates had no test-enable input, so
+       locked unit benches would fail to build on the first measure.
+     - serious
+     - ``tb/`` and the sign-off cases are locked, the unit benches are
+       not. They changed only in the new test-enable connections (tied
+       low) and their file lists, and keep every check.
+     - ``make units``, the fault probe
+   * - X3
+     - The list measure's saving rests on 11 valid entries of 64, and
+       nothing told the chip team what a full list costs.
+     - minor
+     - The plan and the integration notes give the partition at 64 valid
+       entries as an estimate from the breakdown (about 38.1 mW with the
+       measures).
+     - plan, Release 1.3, Measures; integration notes, Power
+   * - X4
+     - The top bench took 38.3 s of the 40 s that sign-off allows.
+     - observation
+     - No measure adds a run. The gates add simulation events, and the
+       runs took 60 s on a loaded machine in the first full run of the
+       measures, which sign-off reports as a note.
+     - sign-off bench of the top
+   * - Y1
+     - One gate a lane for the list measure would open the correlator's
+       word copy in the cycle of a valid entry only, so the partial sums
+       and score of the last valid entry before an invalid one would
+       hold the previous entry's values and the qualifier would take the
+       wrong score.
+     - serious
+     - Three gates a lane, one for each pipeline stage, each opened by
+       that stage's own marker (``list_entry_valid`` with the sweep's
+       ``word_valid``, then the delayed markers). The estimate counts
+       the cycles in which each gate is open.
+     - ``make gating-proof`` (correlator and lane), ``make
+       gating-proof-test`` (one gate for all three stages fails), fault
+       probe
+   * - Y2
+     - Enables read from the plan's short names miss loads of the
+       baseline RTL: the qualifier's best group at the first score of
+       every sweep, its release count in every held cycle, the replay
+       queue's shift on a start from the queue, the replay read words
+       from the read pipeline, the report FIFO's write on
+       ``report_push`` and the converter FIFO's on ``write_accept``.
+     - serious
+     - Each enable is the OR of its group's load terms in the baseline
+       RTL, and each gated unit is proved equal to its baseline version
+       in every output and register.
+     - ``make gating-proof``, ``make gating-proof-test``, fault probe
+   * - Y3
+     - The tree estimates used one flat rate a held bit in every clock
+       domain and charged the converter FIFO and the AHB holding
+       registers at ``core_clk``'s rate.
+     - minor
+     - Each tree share comes from the baseline tree's power a sink in the
+       gate's own domain, counting the buffers that a gate of that size
+       would take below it. The converter FIFO's share is 0.60 mW, since
+       the ``adc_clk`` tree draws about as much a sink as ``core_clk``'s.
+     - ``scripts/power_estimates.py``; plan, Release 1.3, Measures
+   * - Z1
+     - Eight gated groups with an asynchronous reset had no reset term in
+       their gate's enable. With the reset held low from time zero it
+       never falls in simulation, so a shut gate left them at their
+       power-up values: ``LIST_VALID`` read stale bits, a qualifier
+       reported a channel with no frame, the window filled early and the
+       merger's output data were not cleared. Gate-level simulation from
+       random start states failed on the top for the same reason.
+     - minor
+     - Each such group has the reset in its enable, or stays on the
+       ungated clock where it is one flop (``best_found``,
+       ``replay_beat_last``); the window's fill counter and the
+       qualifier's previous score have gates of their own.
+     - sign-off gate-level simulation; ``make gating-proof``
+   * - Z2
+     - The gated RTL simulates about 1.6 times slower, and the top
+       bench's twelve runs took 60 to 88 s on a loaded machine against
+       the 40 s after which sign-off notes that gate-level simulation
+       and mutants slow down.
+     - observation
+     - No run is added. The release run records the bench's time.
+     - sign-off bench of the top
+   * - Z3
+     - ``replay_ready`` and the configuration pins reach gate enables
+       (the replay state, issue and buffer gates, the configuration
+       gates), and a gate's clock arrives ahead of its flops' clock.
+     - observation
+     - The port budgets are judged on the final layout.
+     - sign-off slack; ``make boundary-budgets``; ``make flat-timing``
