@@ -34,12 +34,14 @@ module acq_group #(
   assign scan_out = 8'd0;
 
   wire rst_n;
+  wire reset_held;
 
   reset_sync u_rst (
-    .clk       (core_clk),
-    .rst_n_in  (core_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (rst_n)
+    .clk        (core_clk),
+    .rst_n_in   (core_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_out  (rst_n),
+    .reset_held (reset_held)
   );
 
   // demodulator
@@ -52,6 +54,7 @@ module acq_group #(
   group_demod u_demod (
     .clk             (core_clk),
     .rst_n           (rst_n),
+    .reset_held      (reset_held),
     .scan_en         (scan_en),
     .sample_valid    (sample_valid),
     .sample_first    (sample_first),
@@ -89,6 +92,7 @@ module acq_group #(
   group_list u_list_ctrl (
     .clk                (core_clk),
     .rst_n              (rst_n),
+    .reset_held         (reset_held),
     .scan_en            (scan_en),
     .list_request       (list_request),
     .list_request_write (list_request_write),
@@ -133,6 +137,7 @@ module acq_group #(
   ) u_lane0 (
     .clk               (core_clk),
     .rst_n             (rst_n),
+    .reset_held        (reset_held),
     .scan_en           (scan_en),
     .demod_valid       (demod_valid),
     .demod_channel     (demod_channel),
@@ -156,6 +161,7 @@ module acq_group #(
   ) u_lane1 (
     .clk               (core_clk),
     .rst_n             (rst_n),
+    .reset_held        (reset_held),
     .scan_en           (scan_en),
     .demod_valid       (demod_valid),
     .demod_channel     (demod_channel),
@@ -179,6 +185,7 @@ module acq_group #(
   ) u_lane2 (
     .clk               (core_clk),
     .rst_n             (rst_n),
+    .reset_held        (reset_held),
     .scan_en           (scan_en),
     .demod_valid       (demod_valid),
     .demod_channel     (demod_channel),
@@ -202,6 +209,7 @@ module acq_group #(
   ) u_lane3 (
     .clk               (core_clk),
     .rst_n             (rst_n),
+    .reset_held        (reset_held),
     .scan_en           (scan_en),
     .demod_valid       (demod_valid),
     .demod_channel     (demod_channel),
@@ -225,6 +233,7 @@ module acq_group #(
   ) u_lane4 (
     .clk               (core_clk),
     .rst_n             (rst_n),
+    .reset_held        (reset_held),
     .scan_en           (scan_en),
     .demod_valid       (demod_valid),
     .demod_channel     (demod_channel),
@@ -248,6 +257,7 @@ module acq_group #(
   ) u_lane5 (
     .clk               (core_clk),
     .rst_n             (rst_n),
+    .reset_held        (reset_held),
     .scan_en           (scan_en),
     .demod_valid       (demod_valid),
     .demod_channel     (demod_channel),
@@ -271,6 +281,7 @@ module acq_group #(
   ) u_lane6 (
     .clk               (core_clk),
     .rst_n             (rst_n),
+    .reset_held        (reset_held),
     .scan_en           (scan_en),
     .demod_valid       (demod_valid),
     .demod_channel     (demod_channel),
@@ -294,6 +305,7 @@ module acq_group #(
   ) u_lane7 (
     .clk               (core_clk),
     .rst_n             (rst_n),
+    .reset_held        (reset_held),
     .scan_en           (scan_en),
     .demod_valid       (demod_valid),
     .demod_channel     (demod_channel),
@@ -317,6 +329,7 @@ module acq_group #(
   ) u_lane8 (
     .clk               (core_clk),
     .rst_n             (rst_n),
+    .reset_held        (reset_held),
     .scan_en           (scan_en),
     .demod_valid       (demod_valid),
     .demod_channel     (demod_channel),
@@ -340,6 +353,7 @@ module acq_group #(
   ) u_lane9 (
     .clk               (core_clk),
     .rst_n             (rst_n),
+    .reset_held        (reset_held),
     .scan_en           (scan_en),
     .demod_valid       (demod_valid),
     .demod_channel     (demod_channel),
@@ -452,6 +466,7 @@ module acq_group #(
   group_replay u_replay (
     .clk                    (core_clk),
     .rst_n                  (rst_n),
+    .reset_held             (reset_held),
     .scan_en                (scan_en),
     .replay_request         (replay_request),
     .replay_request_channel (replay_request_channel),
@@ -483,6 +498,7 @@ module acq_group #(
   ) u_config (
     .clk                (core_clk),
     .rst_n              (rst_n),
+    .reset_held         (reset_held),
     .scan_en            (scan_en),
     .config_valid       (config_valid),
     .config_write       (config_write),

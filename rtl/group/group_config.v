@@ -3,6 +3,7 @@ module group_config #(
 ) (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        reset_held,
   input  wire        scan_en,
   input  wire        config_valid,
   input  wire        config_write,
@@ -55,7 +56,7 @@ module group_config #(
 
   // held request. reset is a load term of every gated group with a reset: a reset that is low
   // from the start has no falling edge, and such flops then take their reset values at a clock edge
-  wire request_load = list_accept | ~rst_n;
+  wire request_load = list_accept | reset_held;
   wire mask_load    = list_accept;
   wire request_clk;
   wire mask_clk;
@@ -114,11 +115,11 @@ module group_config #(
   end
 
   // each counter has a gate of its own, open in the cycles that it counts
-  wire reports_load            = report_event | ~rst_n;
-  wire candidates_dropped_load = (|dropped) | ~rst_n;
-  wire replays_skipped_load    = skip_event | ~rst_n;
-  wire samples_lost_load       = (|lost_count) | ~rst_n;
-  wire replays_load            = replay_done | ~rst_n;
+  wire reports_load            = report_event | reset_held;
+  wire candidates_dropped_load = (|dropped) | reset_held;
+  wire replays_skipped_load    = skip_event | reset_held;
+  wire samples_lost_load       = (|lost_count) | reset_held;
+  wire replays_load            = replay_done | reset_held;
   wire reports_clk;
   wire candidates_dropped_clk;
   wire replays_skipped_clk;
@@ -220,7 +221,7 @@ module group_config #(
 
   // register write, a gate for each register
   wire register_write = register_accept & config_write;
-  wire stage_load     = (register_write & (config_addr == 8'h80)) | ~rst_n;
+  wire stage_load     = (register_write & (config_addr == 8'h80)) | reset_held;
   wire stage_clk;
 
   clock_gate u_gate_stage (
@@ -241,7 +242,7 @@ module group_config #(
 
   generate
     for (t = 0; t < CHANNELS; t = t + 1) begin : threshold_register
-      wire threshold_load = (register_write & (config_addr == 8'h90 + t)) | ~rst_n;
+      wire threshold_load = (register_write & (config_addr == 8'h90 + t)) | reset_held;
       wire threshold_clk;
 
       clock_gate u_gate_threshold (
@@ -265,7 +266,7 @@ module group_config #(
   endgenerate
 
   // response
-  wire rdata_load = register_accept | (list_waiting & list_done) | ~rst_n;
+  wire rdata_load = register_accept | (list_waiting & list_done) | reset_held;
   wire rdata_clk;
 
   clock_gate u_gate_rdata (

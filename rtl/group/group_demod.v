@@ -1,6 +1,7 @@
 module group_demod (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        reset_held,
   input  wire        scan_en,
   input  wire        sample_valid,
   input  wire        sample_first,
@@ -221,7 +222,7 @@ module group_demod (
 
   generate
     for (c = 0; c < CHANNELS; c = c + 1) begin : previous_entry
-      wire previous_load = (stage_valid[4] & (stage_channel[4] == c)) | ~rst_n;
+      wire previous_load = (stage_valid[4] & (stage_channel[4] == c)) | reset_held;
       wire previous_clk;
 
       clock_gate u_gate_previous (

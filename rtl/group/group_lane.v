@@ -4,6 +4,7 @@ module group_lane #(
 ) (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        reset_held,
   input  wire        scan_en,
   input  wire        demod_valid,
   input  wire [3:0]  demod_channel,
@@ -34,6 +35,7 @@ module group_lane #(
   ) u_window (
     .clk     (clk),
     .rst_n   (rst_n),
+    .reset_held (reset_held),
     .scan_en (scan_en),
     .shift   (frame_event),
     .restart (demod_restart),
@@ -92,6 +94,7 @@ module group_lane #(
   group_qualifier u_qualifier (
     .clk               (clk),
     .rst_n             (rst_n),
+    .reset_held        (reset_held),
     .scan_en           (scan_en),
     .threshold         (threshold[8*CHANNEL+7:8*CHANNEL]),
     .frame_event       (frame_event),

@@ -1,6 +1,7 @@
 module group_list (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        reset_held,
   input  wire        scan_en,
   input  wire        list_request,
   input  wire        list_request_write,
@@ -63,7 +64,7 @@ module group_list (
   assign sram_write_data = {list_request_mask, list_stage};
 
   // valid flags change with the slot write, at the same edge as the macro
-  wire valid_load = (sram_enable & sram_write) | ~rst_n;
+  wire valid_load = (sram_enable & sram_write) | reset_held;
   wire valid_clk;
 
   clock_gate u_gate_valid (

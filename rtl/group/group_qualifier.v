@@ -1,6 +1,7 @@
 module group_qualifier (
   input  wire              clk,
   input  wire              rst_n,
+  input  wire              reset_held,
   input  wire              scan_en,
   input  wire signed [7:0] threshold,
   input  wire              frame_event,
@@ -50,7 +51,7 @@ module group_qualifier (
   reg       sweep_restart;
   reg [6:0] sweep_elapsed;
 
-  wire sweep_load = word_last | ~rst_n;
+  wire sweep_load = word_last | reset_held;
   wire sweep_clk;
 
   clock_gate u_gate_sweep (
@@ -119,7 +120,7 @@ module group_qualifier (
   reg              previous_found;
   reg signed [7:0] previous_score;
 
-  wire previous_load = sweep_done | ~rst_n;
+  wire previous_load = sweep_done | reset_held;
   wire previous_clk;
   wire previous_score_clk;
 
@@ -170,7 +171,7 @@ module group_qualifier (
   wire start     = sweep_done && forms && !reporting;
   wire release_now = reporting && (release_count == 7'd0);
 
-  wire candidate_load = start || drop || discard || release_now || confirm || !rst_n;
+  wire candidate_load = start || drop || discard || release_now || confirm || reset_held;
   wire candidate_clk;
 
   clock_gate u_gate_candidate (

@@ -1,6 +1,7 @@
 module group_replay (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        reset_held,
   input  wire        scan_en,
   input  wire        replay_request,
   input  wire [3:0]  replay_request_channel,
@@ -87,7 +88,7 @@ module group_replay (
                   | push
                   | replay_request | finishing
                   | enqueue | start_from_queue
-                  | ~rst_n;
+                  | reset_held;
   wire state_clk;
 
   clock_gate u_gate_state (
@@ -189,7 +190,7 @@ module group_replay (
     end
   end
 
-  wire start_load = start | ~rst_n;
+  wire start_load = start | reset_held;
   wire start_clk;
 
   clock_gate u_gate_start (
@@ -213,7 +214,7 @@ module group_replay (
   assign read_address = issue_address;
   assign read_high    = replay_channel[3];
 
-  wire issue_load = start | read_request | ~rst_n;
+  wire issue_load = start | read_request | reset_held;
   wire issue_clk;
 
   clock_gate u_gate_issue (

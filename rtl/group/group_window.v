@@ -3,6 +3,7 @@ module group_window #(
 ) (
   input  wire                 clk,
   input  wire                 rst_n,
+  input  wire                 reset_held,
   input  wire                 scan_en,
   input  wire                 shift,
   input  wire                 restart,
@@ -46,7 +47,7 @@ module group_window #(
 
   clock_gate u_gate_fill (
     .clk         (clk),
-    .enable      (shift | ~rst_n),
+    .enable      (shift | reset_held),
     .test_enable (scan_en),
     .gated_clk   (fill_clk)
   );

@@ -1,6 +1,7 @@
 module acq_ahb (
   input  wire        ahb_clk,
   input  wire        ahb_rst_n,
+  input  wire        ahb_reset_held,
   input  wire        ahb_hsel,
   input  wire [15:0] ahb_haddr,
   input  wire [1:0]  ahb_htrans,
@@ -153,7 +154,7 @@ module acq_ahb (
   end
 
   // read data of the bus, its gate also open in reset as a reset from power-up has no edge in simulation
-  wire hrdata_load = ((state == WAIT_ACK) & core_running & (core_state_sync == DONE)) | ~ahb_rst_n;
+  wire hrdata_load = ((state == WAIT_ACK) & core_running & (core_state_sync == DONE)) | ahb_reset_held;
   wire hrdata_clk;
 
   clock_gate u_gate_hrdata (

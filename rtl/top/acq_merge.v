@@ -1,6 +1,7 @@
 module acq_merge (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         reset_held,
   input  wire         scan_en,
   input  wire [3:0]   report_valid,
   input  wire [127:0] report_data,
@@ -463,8 +464,8 @@ module acq_merge (
 
   // both gate enables take m_axis_tready as the last select between terms formed from registers, so that
   // the port's 2.9 ns budget leaves room for the gate latch, whose clock arrives ahead of the flops'
-  wire output_load_ready   = skid_valid | beat_valid | ~rst_n;
-  wire output_load_stalled = (~skid_valid & ~out_valid & beat_valid) | ~rst_n;
+  wire output_load_ready   = skid_valid | beat_valid | reset_held;
+  wire output_load_stalled = (~skid_valid & ~out_valid & beat_valid) | reset_held;
   wire skid_load_stalled   = ~skid_valid & out_valid & beat_valid;
   wire output_load         = m_axis_tready ? output_load_ready : output_load_stalled;
   wire skid_load           = ~m_axis_tready & skid_load_stalled;

@@ -1,6 +1,7 @@
 module acq_regs (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         reset_held,
   input  wire         scan_en,
   input  wire         access_valid,
   input  wire         access_write,
@@ -123,7 +124,7 @@ module acq_regs (
 
   // bin base. a reset held low from power-up has no falling edge in simulation, so every gate of a
   // register with a reset also opens in reset, and the register clears at the clock edges as before.
-  wire bin_base_load = bin_base_write | ~rst_n;
+  wire bin_base_load = bin_base_write | reset_held;
   wire bin_base_clk;
 
   clock_gate u_gate_bin_base (
@@ -141,7 +142,7 @@ module acq_regs (
   end
 
   // upper timestamp latched by a TIME_LO read
-  wire time_high_load = time_low_read | ~rst_n;
+  wire time_high_load = time_low_read | reset_held;
   wire time_high_clk;
 
   clock_gate u_gate_time_high (
@@ -207,7 +208,7 @@ module acq_regs (
 
   // coefficient request. the data has no reset, so its gate stays shut in reset.
   wire coef_data_load = start & coef_space;
-  wire coef_load      = coef_data_load | ~rst_n;
+  wire coef_load      = coef_data_load | reset_held;
   wire coef_clk;
   wire coef_data_clk;
 
@@ -241,7 +242,7 @@ module acq_regs (
 
   // partition request
   wire config_data_load = start & (group_space | broadcast_space);
-  wire config_load      = config_data_load | ~rst_n;
+  wire config_load      = config_data_load | reset_held;
   wire config_clk;
   wire config_data_clk;
 

@@ -31,26 +31,31 @@ module acq_top (
   wire core_reset_n;
   wire adc_reset_n;
   wire ahb_reset_n;
+  wire core_reset_held;
+  wire ahb_reset_held;
 
   reset_sync u_rst_core (
-    .clk       (core_clk),
-    .rst_n_in  (core_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_reset_n)
+    .clk        (core_clk),
+    .rst_n_in   (core_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_out  (core_reset_n),
+    .reset_held (core_reset_held)
   );
 
   reset_sync u_rst_adc (
-    .clk       (adc_clk),
-    .rst_n_in  (adc_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (adc_reset_n)
+    .clk        (adc_clk),
+    .rst_n_in   (adc_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_out  (adc_reset_n),
+    .reset_held ()
   );
 
   reset_sync u_rst_ahb (
-    .clk       (ahb_clk),
-    .rst_n_in  (ahb_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (ahb_reset_n)
+    .clk        (ahb_clk),
+    .rst_n_in   (ahb_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_out  (ahb_reset_n),
+    .reset_held (ahb_reset_held)
   );
 
   // converter fifo
@@ -139,6 +144,7 @@ module acq_top (
   acq_ahb u_ahb (
     .ahb_clk       (ahb_clk),
     .ahb_rst_n     (ahb_reset_n),
+    .ahb_reset_held (ahb_reset_held),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
     .ahb_htrans    (ahb_htrans),
@@ -163,6 +169,7 @@ module acq_top (
   acq_regs u_regs (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
+    .reset_held      (core_reset_held),
     .scan_en         (scan_en),
     .access_valid    (access_valid),
     .access_write    (access_write),
@@ -329,6 +336,7 @@ module acq_top (
   acq_merge u_merge (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
+    .reset_held      (core_reset_held),
     .scan_en         (scan_en),
     .report_valid    (report_valid),
     .report_data     (report_data),

@@ -16,6 +16,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 REPO = os.path.abspath(os.path.join(HERE, "..", ".."))
 GATE_WRAPPER = "rtl/common/clock_gate.v"
 TEST_INPUTS = ("scan_en", "test_enable")
+RESET_HELD = {"reset_held": "rst_n", "ahb_reset_held": "ahb_rst_n"}
 
 
 class ProofError(Exception):
@@ -223,7 +224,7 @@ def harness(unit, base, gated, folder):
             problems.append(f"input {name} differs or is missing in the gated design")
     added_inputs = [name for name in gated["inputs"] if name not in base["inputs"]]
     for name in added_inputs:
-        if name not in TEST_INPUTS:
+        if name not in TEST_INPUTS and name not in RESET_HELD:
             problems.append(f"the gated design adds input {name}")
     if base["outputs"] != gated["outputs"]:
         problems.append("the outputs differ: " + ", ".join(sorted(set(base["outputs"]) ^ set(gated["outputs"]))))
@@ -304,6 +305,13 @@ def harness(unit, base, gated, folder):
     for name in inputs:
         if name in TEST_INPUTS:
             lines.append(f"  always @* assume ({name} == 1'b0);")
+
+    # a gate's reset term is the synchronizer's register, the inverse of the reset outside test mode
+    for name, reset in RESET_HELD.items():
+        if name in inputs:
+            if reset not in inputs:
+                raise ProofError(f"input {name} without its reset {reset}")
+            lines.append(f"  always @* assume ({name} == !{reset});")
     lines.append("")
 
     # equal initial states

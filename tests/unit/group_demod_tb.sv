@@ -25,6 +25,7 @@ module group_demod_tb;
   group_demod u_dut (
     .clk             (clk),
     .rst_n           (rst_n),
+    .reset_held      (!rst_n),
     .scan_en         (1'b0),
     .sample_valid    (sample_valid),
     .sample_first    (sample_first),

@@ -44,6 +44,7 @@ module group_lane_tb #(
   group_demod u_demod (
     .clk             (clk),
     .rst_n           (rst_n),
+    .reset_held      (!rst_n),
     .scan_en         (1'b0),
     .sample_valid    (sample_valid),
     .sample_first    (sample_first),
@@ -65,6 +66,7 @@ module group_lane_tb #(
     ) u_lane (
       .clk               (clk),
       .rst_n             (rst_n),
+      .reset_held        (!rst_n),
       .scan_en           (scan_en),
       .demod_valid       (demod_valid),
       .demod_channel     (demod_channel),

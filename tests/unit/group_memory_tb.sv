@@ -105,6 +105,7 @@ module group_memory_tb;
   group_list u_list_ctrl (
     .clk                (clk),
     .rst_n              (rst_n),
+    .reset_held         (!rst_n),
     .scan_en            (1'b0),
     .list_request       (list_request),
     .list_request_write (list_request_write),
@@ -139,6 +140,7 @@ module group_memory_tb;
   group_config #(.CORR_SYMBOLS(SYMBOLS)) u_config (
     .clk                (clk),
     .rst_n              (rst_n),
+    .reset_held         (!rst_n),
     .scan_en            (1'b0),
     .config_valid       (config_valid),
     .config_write       (config_write),
@@ -227,6 +229,7 @@ module group_memory_tb;
   group_replay u_replay (
     .clk                    (clk),
     .rst_n                  (rst_n),
+    .reset_held             (!rst_n),
     .scan_en                (1'b0),
     .replay_request         (replay_request),
     .replay_request_channel (replay_request_channel),

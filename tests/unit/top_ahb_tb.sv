@@ -78,6 +78,7 @@ module top_ahb_tb;
   acq_ahb dut_ahb (
     .ahb_clk       (ahb_clk),
     .ahb_rst_n     (ahb_rst_n),
+    .ahb_reset_held (!ahb_rst_n),
     .ahb_hsel      (hsel),
     .ahb_haddr     (haddr),
     .ahb_htrans    (htrans),
@@ -106,6 +107,7 @@ module top_ahb_tb;
   acq_regs dut_regs (
     .clk             (core_clk),
     .rst_n           (core_rst_n),
+    .reset_held      (!core_rst_n),
     .scan_en         (1'b0),
     .access_valid    (access_valid),
     .access_write    (access_write),

@@ -37,6 +37,7 @@ module top_merge_tb;
   acq_merge dut (
     .clk             (clk),
     .rst_n           (rst_n),
+    .reset_held      (!rst_n),
     .scan_en         (1'b0),
     .report_valid    (report_valid),
     .report_data     (report_data),
@@ -66,6 +67,7 @@ module top_merge_tb;
   acq_regs regs (
     .clk             (clk),
     .rst_n           (rst_n),
+    .reset_held      (!rst_n),
     .scan_en         (1'b0),
     .access_valid    (access_valid),
     .access_write    (access_write),

@@ -51,6 +51,7 @@ module top_regs_tb;
   acq_regs dut (
     .clk             (clk),
     .rst_n           (rst_n),
+    .reset_held      (!rst_n),
     .scan_en         (1'b0),
     .access_valid    (access_valid),
     .access_write    (access_write),
