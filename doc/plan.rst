@@ -2299,9 +2299,31 @@ the pin shapes belong to the cell and not to the level's wiring. A change
 can still need Metal1 where the detailed router adds a patch for minimum
 area or pin access, which it may do on any pin. The change's mask list
 then names Metal1, and the plan of that change states its mask set before
-routing. Whether the router takes a lowest layer per net on the tie nets
-without new violations has not been tried, and the first build of
-release 1.3 judges it.
+routing. Both levels route every signal net from Metal2 up, so the tie
+nets already have Metal2 as their lowest routed layer: on the baseline's
+final layouts the spare cells' 264 tie nets of the top and 105 of the
+partition carry no Metal1 wire or patch, only Via1 cuts onto the pins.
+No rule of a net's own is therefore needed, and OpenROAD's commands set
+the layer range only for a whole level. A later change that moves a
+spare input off its tie net cuts Metal2 and Via1 only, unless its router
+adds a Metal1 patch, which its plan then states.
+
+Clock gates in the tree
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The measures add about 170 clock gates to each partition and 56 to the
+top, each over 4 to 93 flops. The clock stage moves every clock gate,
+found by its Liberty property, to the mean place of the clock pins that
+its output reaches before the tree is built, so that the gate stands at
+the root of its group and the tree builder puts its buffers after it.
+The kit's fanout limit of 8 holds on the tree too, so a gate over more
+than eight flops drives a buffer level, and a gate over at most eight
+drives them itself. The sg13g2_slgcp_1 reaches 0.4 ns of slew at about
+62 fF at the slow corner, and eight flops with their wire stay well
+below that, which the clock slew check on the final layout judges at
+every tree pin, corner and mode. A gate's output that drives a further
+buffer level is a trunk net and takes Metal4 and Metal5 at double width
+from the trunk hook, as the windows' and the FFT's gates did before.
 
 What stays fixed
 ~~~~~~~~~~~~~~~~
