@@ -5,6 +5,7 @@ cd "$(dirname "$0")/../.."
 out=${FAULT_OUT:-build/faults}
 jobs=${JOBS:-2}
 limit=${RUN_TIMEOUT:-900}
+scan_limit=${SCAN_TIMEOUT:-2400}
 sram=${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 fail() {
@@ -12,7 +13,7 @@ fail() {
   exit 2
 }
 
-for tool in signoff verilator rsync patch python3 timeout; do
+for tool in signoff verilator rsync patch python3 timeout make; do
   command -v "$tool" > /dev/null || fail "$tool not found"
 done
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
@@ -39,6 +40,9 @@ fi
 
 for patch in "${patches[@]}"; do
   head -n 1 "$patch" | grep -q '^deliberate fault' || fail "$patch: the first line does not mark a deliberate fault"
+  if grep -qE "^\+.*\.test_enable *\(1'b[01]\)" "$patch" && sed -n 's|^+++ b/||p' "$patch" | grep -qv '^rtl/group/'; then
+    fail "$patch: a test enable fault is simulated in scan shift on the partition only"
+  fi
 done
 
 mkdir -p "$out"
@@ -52,7 +56,7 @@ make_copy() {
   local patch=${2:-}
   rm -rf "$copy"
   mkdir -p "$copy/build" "$copy/out"
-  rsync -a rtl tb tests model designs signoff constraints doc flow Makefile "$copy/" || return 2
+  rsync -a rtl tb tests model designs signoff constraints doc flow tools scripts grade Makefile "$copy/" || return 2
   ln -s "$grade" "$copy/build/grade"
   if [ -n "$patch" ]; then
     patch -d "$copy" -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < "$patch" > "$copy/out/patch.log" 2>&1 \
@@ -64,11 +68,17 @@ make_copy() {
     tests/sim/sg13g2_slgcp_1.v $design_files) > "$copy/out/lint.log" 2>&1 || return 4
 }
 
-# runs that see the faulted module
+# runs that see the faulted module. a clock gate whose test enable is tied off shows only in scan
+# shift, so such a fault takes the partition's netlist through placement and the scan shift
+# simulation alone
 runs_for() {
   local patch=$1
   local files
   files=$(sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' "$patch")
+  if grep -qE "^\+.*\.test_enable *\(1'b[01]\)" "$patch"; then
+    echo scan
+    return 0
+  fi
   echo top
   echo "$files" | grep -q '^rtl/group/' && echo group
   echo "$files" | grep -qE 'rtl/top/acq_(regs|merge|ahb|adc_fifo)\.v' && echo units_top
@@ -134,6 +144,27 @@ PYTHON
     units_chan)
       (cd "$copy" && timeout -k 30 "$limit" bash tests/unit/chan_run.sh out/units_chan) > "$log" 2>&1
       ;;
+    scan)
+      (cd "$copy" && timeout -k 30 "$scan_limit" make --no-print-directory place-group SYNTH_THREADS=4 PNR_THREADS=4) \
+        > "$copy/out/place.log" 2>&1
+      status=$?
+      [ $status -eq 124 ] && { echo "error scan(placement time-out)"; return; }
+      [ $status -ne 0 ] && { echo "error scan(placement exit $status)"; return; }
+      (cd "$copy" && timeout -k 30 "$limit" make --no-print-directory scan-sim LEVEL=acq_group SIM_THREADS=4) > "$log" 2>&1
+      status=$?
+      [ $status -eq 0 ] && grep -q '^SCAN PASS' "$copy/build/sims/acq_group/scan/sim.log" && { echo pass; return; }
+      [ $status -eq 124 ] && { echo "fail scan(hang)"; return; }
+      # only chains that the simulation saw break are a catch, not a netlist that does not trace or build
+      local chains
+      chains=$(sed -nE 's/.*chain ([0-9]+) (does not repeat|shifts through).*/\1/p' "$copy/build/sims/acq_group/scan/sim.log" \
+        2> /dev/null | sort -un | paste -sd, -)
+      if [ $status -ne 0 ] && grep -q '^SCAN FAIL' "$copy/build/sims/acq_group/scan/sim.log" 2> /dev/null && [ -n "$chains" ]; then
+        echo "fail scan(chains $chains)"
+      else
+        echo "error scan(exit $status, no chain seen failing)"
+      fi
+      return
+      ;;
   esac
   status=$?
   [ $status -eq 0 ] && { echo pass; return; }
@@ -154,6 +185,7 @@ PYTHON
 tidy() {
   local copy=$1
   rm -rf "$copy"/out/top/bench/obj "$copy"/out/group/bench/obj
+  rm -rf "$copy"/build/acq_group/*.odb "$copy"/build/acq_group/*.def "$copy"/build/acq_group/synth_stages
   find "$copy/out" -mindepth 2 -maxdepth 2 -type d -path '*/units_*/*' -exec rm -rf {} +
 }
 
