@@ -2020,17 +2020,28 @@ Not covered
 Fault probe
 -----------
 
-The power work will put clock gates in place of the hold multiplexers of
-register groups that load in few cycles, and will cut SRAM accesses. The
-benches must therefore catch a register group that misses a load or
-loads when it should hold. ``make fault-probe`` (``tests/faults/run.sh``,
-target in ``flow/faults.mk``) checks this with hand-made faults, one
-patch each in ``tests/faults/``, whose first line marks it as a
-deliberate fault. For each fault the probe copies the working tree
-(``rtl``, ``tb``, ``tests``, ``model``, ``designs``, ``signoff``,
-``constraints``, ``doc``, ``flow`` and the ``Makefile``, with
-``build/grade`` linked in) to ``build/faults/NAME/``, applies the patch,
-compiles the faulted top once in Verilator and then runs on the copy:
+Release 1.3 puts clock gates (``clock_gate``, test enable from
+``scan_en``) in place of the hold multiplexers of register groups that
+hold in most cycles, and reads the partition's list SRAM only for valid
+entries. A gate's enable must open in every cycle in which its group
+loads in the baseline RTL and may open only where the group's input
+equals its value otherwise. The benches must therefore catch an enable
+that misses a load or opens in a cycle in which the group should hold.
+``make fault-probe`` (``tests/faults/run.sh``, target in
+``flow/faults.mk``) checks this with faults of the gated RTL, one patch
+each in ``tests/faults/``. ``tests/faults/make_patches.py`` writes the
+patches from the edits in ``tests/faults/faults.py``, each a text of the
+RTL and its replacement. The script stops with an error when a text does
+not occur exactly once in its file, so after a change to the RTL the
+edits are fixed and every patch is written again (``make
+fault-patches``). The first line of a patch marks it as a deliberate
+fault written by the script, and the lines after it say what it does to
+the gate. For each fault the probe copies the working tree (``rtl``,
+``tb``, ``tests``, ``model``, ``designs``, ``signoff``, ``constraints``,
+``doc``, ``flow``, ``tools``, ``scripts``, ``grade`` and the
+``Makefile``, with ``build/grade`` linked in) to ``build/faults/NAME/``,
+applies the patch with no fuzz, compiles the faulted top once in
+Verilator and then runs on the copy:
 
 .. list-table::
    :header-rows: 1
@@ -2049,26 +2060,26 @@ compiles the faulted top once in Verilator and then runs on the copy:
      - the list, configuration, report, history or replay logic
    * - ``tests/unit/chan_run.sh``
      - the channelizer
+   * - ``make place-group``, then ``make scan-sim LEVEL=acq_group``
+     - a clock gate of the partition whose test enable is tied off, and
+       no other run
 
 A fault is caught when any of its runs fails or hangs (900 s for each
-run). An unfaulted copy takes the same runs first and must pass them all.
-The probe fails when a fault is missed, when a patch does not apply or
-the faulted copy does not compile, when a tool, the SRAM models or the
-graded libraries are missing, and when the unfaulted copy fails. Each of
-these was seen: a path without ``signoff``, a patch whose context had
-changed and a patch that used an undeclared net each made it fail. Two
-copies run at a time and each run uses four threads. The last result
+run, 2,400 s for the placement). The scan run catches a fault only when
+the scan shift simulation reports a chain that does not shift through
+its flops, so a netlist that fails to build or to trace is an error. An
+unfaulted copy takes the same runs first and must pass them all. The
+probe fails when a fault is missed, when a patch does not apply or the
+faulted copy does not compile, when a tool, the SRAM models or the
+graded libraries are missing, when a test enable fault lies outside
+``rtl/group/``, and when the unfaulted copy fails. ``JOBS`` copies run at
+a time (two unless set), and each run uses four threads. The last result
 stands in ``build/faults/summary.txt``.
 
-The groups below were chosen from the RTL as those with a hold
-multiplexer, no clock gate and loads in a small share of cycles. The
-windows, the FFT's delay lines and the dispatch's slots and lines
-already have clock gates. The correlator, the demodulator's and filter's
-pipelines, the list broadcast registers and the merger's report arrival
-registers load in every cycle and have no hold multiplexer. The counters
-and timers (``frame_gap``, ``release_count``, ``sweep_remaining``, the
-history countdown) change in most cycles, the converter FIFO loads at the
-converter rate, and the dispatch's ``frame_base`` has only 6 bits.
+The groups below are those that the measures gate, with the enable of
+each gate as the RTL forms it. ``COUNT_OFF`` is no gated group. It keeps
+the eight faults of its own logic, carried unchanged to the gated
+register file.
 
 .. list-table:: Register groups probed
    :header-rows: 1
@@ -2076,119 +2087,166 @@ converter rate, and the dispatch's ``frame_base`` has only 6 bits.
    * - Group
      - Module
      - Registers
-     - Bits
-     - Loads
+     - Gate enable
    * - qualifier best
      - ``group_qualifier``
-     - ``best_score``, ``best_entry``
-     - 14 a lane, 560 in all
-     - on the first valid word of a sweep and on each new best, a few of
-       the 64 words of a sweep
+     - ``best_found``, ``best_score``, ``best_entry``
+     - first score of every sweep, or ``best_take``
    * - qualifier candidate
      - ``group_qualifier``
-     - ``candidate_score``, ``candidate_entry``
-     - 14 a lane, 560
-     - when a candidate forms, at most once a frame and only on a peak
-       at or above the threshold
+     - ``candidate_valid``, ``candidate_confirmed``, ``candidate_score``,
+       ``candidate_entry``
+     - ``start``, ``drop``, ``discard``, ``release_now`` or ``confirm``
+   * - qualifier release count
+     - ``group_qualifier``
+     - ``release_count``
+     - ``start``, or a candidate held
    * - qualifier sweep state
      - ``group_qualifier``
-     - ``sweep_qualified``, ``sweep_restart``, ``sweep_elapsed``,
+     - ``sweep_qualified``, ``sweep_restart``, ``sweep_elapsed``, and
        ``previous_qualified``, ``previous_found``, ``previous_score``
-     - 19 a lane, 760
-     - once a frame, at the last word and at the end of the sweep
-   * - replay queue
-     - ``group_replay``
-     - ``queue`` (9 entries)
-     - 189 a partition, 756
-     - one entry for each report that queues a replay, and every entry
-       when a replay starts from the queue
-   * - replay header and read pointers
-     - ``group_replay``
-     - ``replay_channel``, ``replay_number``, ``replay_lost``,
-       ``start_address``, ``issue_address``, ``issue_count``
-     - 38 a partition, 152
-     - the header once a replay, which lasts at least 266 cycles, and the
-       pointers on each of its 256 reads, never between replays
-   * - replay byte buffer
-     - ``group_replay``
-     - ``buffer`` (9 bytes)
-     - 72 a partition, 288
-     - on each byte read or taken, only while a replay runs
-   * - history frame word
-     - ``group_history``
-     - ``frame_word``
-     - 80 a partition, 320
-     - each byte once a frame
-   * - history loss records
-     - ``group_history``
-     - ``lost_address``
-     - 80 a partition, 320
-     - only on a history write that masks the channel's byte
-   * - demodulator phases
-     - ``group_demod``
-     - ``previous_phase``
-     - 80 a partition, 320
-     - each channel once a frame
-   * - partition configuration
-     - ``group_config``
-     - ``list_stage``, ``threshold``, ``list_request_mask``
-     - 144 a partition, 576
-     - only on a configuration request
+     - ``word_last``, and ``sweep_done``
+   * - window fill counters
+     - ``group_window``
+     - ``fill``
+     - ``shift``
+   * - correlator word copy
+     - ``group_correlator``
+     - ``word_address``, ``word_mask``
+     - ``list_entry_valid`` and ``word_valid``
+   * - correlator partial sums
+     - ``group_correlator``
+     - ``partials``
+     - the same markers one cycle later
+   * - correlator score
+     - ``group_correlator``
+     - ``score``, ``score_entry``
+     - the same markers two cycles later
+   * - list read
+     - ``group_list``
+     - the macro's chip enable
+     - valid flag of the entry read, or of the slot write to it
+   * - list capture register
+     - ``group_list``
+     - ``list_read_word``
+     - an access of the macro in the cycle before
+   * - list broadcast registers
+     - ``group_list``
+     - ``list_address``, ``list_mask``
+     - a captured rotation word of a valid entry
    * - list valid flags
      - ``group_list``
      - ``list_valid``
-     - 64 a partition, 256
-     - only in a list slot that writes
+     - a slot write
+   * - replay queue
+     - ``group_replay``
+     - ``queue`` (9 entries, one gate each)
+     - the entry's enqueue, or a start from the queue (the last entry
+       its enqueue only)
+   * - replay header and read pointers
+     - ``group_replay``
+     - ``start_address``, and ``issue_address``, ``issue_count``
+     - ``start``, and ``start`` or ``read_request``
+   * - replay read words
+     - ``group_replay``
+     - ``low_word``, ``high_word``
+     - ``read_stage[1]``, the cycle after a read reaches the macros
+   * - replay engine state
+     - ``group_replay``
+     - ``queue_count``, ``busy``, ``outstanding``, ``read_stage``,
+       ``buffer_count``, ``offer_wait``, ``taken_count``
+     - the OR of every event that changes one of them
+   * - replay byte buffer
+     - ``group_replay``
+     - ``buffer`` (9 bytes, one gate each)
+     - a take, or a push at the entry's index (the last byte its push
+       only)
+   * - history frame word
+     - ``group_history``
+     - ``frame_word``, one gate a byte
+     - the channel's demodulator output
+   * - history loss records
+     - ``group_history``
+     - ``lost_address``, one gate a channel
+     - a history write that masks the channel's byte
+   * - demodulator phases
+     - ``group_demod``
+     - ``previous_phase``, one gate a channel
+     - the channel's last pipeline stage
+   * - partition configuration
+     - ``group_config``
+     - ``list_stage``, each ``threshold``, the held list request, the
+       counters and ``config_rdata``
+     - the register's own write, the list request, the counted event,
+       and the answer
    * - report register
      - ``group_report``
      - ``number``, ``report_data``
-     - 40 a partition, 160
-     - once a report
+     - not gated, its hold multiplexer stays
    * - report FIFO
      - ``acq_merge``
-     - ``reports`` (16 entries)
-     - 1,488
-     - one entry for each report kept
+     - 16 entries of 93 bits, one gate each
+     - ``report_push`` at the entry's index
    * - merger beat registers
      - ``acq_merge``
-     - ``report_stamp``, ``assembly``, ``replay_beat``,
+     - ``report_stamp``, the eight assembly byte lanes, ``replay_beat``,
        ``replay_beat_last``
-     - 193
-     - the stamp once a report packet, a byte of the assembly for each
-       replay byte and the beat once in eight bytes
+     - ``report_pop``, a byte taken at the lane's index, and
+       ``assembly_move``
    * - merger output and skid
      - ``acq_merge``
      - ``out_data``, ``out_last``, ``skid_data``, ``skid_last``
-     - 130
-     - the output on each beat sent, the skid register only when
-       ``m_axis_tready`` is low as a beat arrives
+     - a beat that leaves or arrives, and a stalled beat behind the output
    * - register file requests
      - ``acq_regs``
-     - ``coef_addr``, ``coef_write``, ``coef_wdata``, ``config_addr``,
-       ``config_write``, ``config_wdata``, ``access_rdata``,
-       ``time_high``, ``bin_base``, ``replay_off``, ``count_off``
-     - 153
-     - once or twice in each AHB access, which takes about 14 core cycles
+     - ``bin_base``, ``time_high``, ``coef_addr``, ``coef_write``,
+       ``coef_wdata``, ``config_addr``, ``config_write``,
+       ``config_wdata``, ``access_rdata``
+     - their write, read or access start, and the answer of a request
    * - AHB request fields
      - ``acq_ahb``
-     - ``hold_addr``, ``hold_write``, ``hold_wdata``, ``access_addr``,
-       ``access_write``, ``access_wdata``, ``answer``, ``hrdata``
-     - 158
-     - once in each AHB access
+     - ``hold_addr``, ``hold_write``, ``hold_wdata``, ``hrdata``,
+       ``access_addr``, ``access_write``, ``access_wdata``, ``answer``
+     - the address phase, ``WAIT_FREE``, the answer's return, the core
+       side's request and ``access_ready``
+   * - converter FIFO entries
+     - ``acq_adc_fifo``
+     - 16 entries of 33 bits, one gate each
+     - ``write_accept`` at the entry's index
 
-``COUNT_OFF`` gets the eight faults of its own logic. Every other group
-gets one fault that misses a load and one that adds a load. Where a
-fault says "tick", the patch adds a free-running 6-bit counter on the
-module's clock and reset, whose tick is one cycle in 64. An added load
-takes the register's own next-value input, as a clock gate with a wrong
-enable would.
+A missed load holds a gate's enable low in some cycles in which its
+group loads: a term is left out, or the enable is ANDed with a condition
+that is false in some load cycle. An added load opens the enable in a
+cycle in which the group holds and its input differs from its value, by
+an ORed term. Where a fault says "tick", the patch adds a free-running
+6-bit counter on the module's clock and reset, whose tick is one cycle
+in 64. Where a register keeps a condition behind its gate (the
+candidate's score and entry), the added load also lets it take its input
+on the tick, as a gate without that condition would. The enables of
+gated registers with a reset also open while the reset synchronizer
+holds its domain in reset (``reset_held``), and no fault touches that
+term. A group that held before release 1.3 gets a missed and an added
+load, except the release count, whose added count-down is overwritten at
+the next start before it is read, and the engine state, which gets one
+missed load. The list, the correlators and the replay read words loaded
+in every cycle before release 1.3, so only a missed load is planted
+there. The enables that the design review names as traps (Release 1.3
+measures) each get a fault of their own: the correlator's partial sums
+and score opened by another stage's marker, the qualifier's best without
+the first score of every sweep, the release count without its
+count-down, the candidate without each of its five terms, the replay
+queue without the shift on a start from the queue, the read words
+without the read pipeline, the report FIFO written on ``report_valid``
+and the converter FIFO written without the full check.
+``list_valid_test_enable`` ties the test enable of one gate low, which
+only the scan shift simulation can see.
 
 .. list-table:: Faults and the runs that catch them
    :header-rows: 1
 
    * - Fault
      - Group
-     - Change
+     - Change to the gate enable
      - Caught by
    * - ``count_off_drops``
      - ``COUNT_OFF``
@@ -2209,13 +2267,11 @@ enable would.
    * - ``count_off_read_other``
      - ``COUNT_OFF``
      - ``CONTROL`` bit 1 reads ``REPLAY_OFF``
-     - top (8 of 12 runs), ``top_ahb_tb``, ``top_merge_tb``,
-       ``top_regs_tb``
+     - top (8 of 12 runs), ``top_ahb_tb``, ``top_merge_tb``, ``top_regs_tb``
    * - ``count_off_reset_one``
      - ``COUNT_OFF``
      - reset value 1
-     - top (8 of 12 runs), ``top_ahb_tb``, ``top_merge_tb``,
-       ``top_regs_tb``
+     - top (8 of 12 runs), ``top_ahb_tb``, ``top_merge_tb``, ``top_regs_tb``
    * - ``count_off_early``
      - ``COUNT_OFF``
      - the written value takes effect one cycle early
@@ -2226,232 +2282,279 @@ enable would.
      - ``top_regs_tb``
    * - ``qualifier_best_missed``
      - qualifier best
-     - every sixteenth load lost
-     - top (6 of 12 runs), partition (4 of 7 runs), ``group_lane_tb``
+     - enable low at every sixteenth ``best_take``
+     - top (5 of 12 runs), partition (``reports``, ``lanes``, ``reset``), ``group_lane_tb``
    * - ``qualifier_best_extra``
      - qualifier best
-     - also loads on a tick
+     - enable also open on a tick
      - top (9 of 12 runs), partition (7 of 7 runs), ``group_lane_tb``
+   * - ``qualifier_best_first``
+     - qualifier best
+     - enable is ``best_take`` alone, without the first score of the sweep
+     - top (``cases``), partition (``lanes``, ``reset``), ``group_lane_tb``
    * - ``qualifier_candidate_missed``
      - qualifier candidate
-     - every fourth load lost
-     - top (``cases``), partition (``workload``, ``lanes``, ``reset``),
-       ``group_lane_tb``
+     - enable low at every fourth ``start``
+     - top (``cases``), partition (``workload``, ``lanes``, ``reset``), ``group_lane_tb``
    * - ``qualifier_candidate_extra``
      - qualifier candidate
-     - also loads the running sweep's best on a tick
+     - enable also open on a tick, score and entry then take the running sweep's best
+     - top (9 of 12 runs), partition (7 of 7 runs), ``group_lane_tb``
+   * - ``qualifier_candidate_start``
+     - qualifier candidate
+     - enable without ``start``
+     - top (9 of 12 runs), partition (7 of 7 runs), ``group_lane_tb``
+   * - ``qualifier_candidate_drop``
+     - qualifier candidate
+     - enable without ``drop``
+     - top (5 of 12 runs), partition (``restart``, ``lanes``, ``reset``), ``group_lane_tb``
+   * - ``qualifier_candidate_discard``
+     - qualifier candidate
+     - enable without ``discard``
+     - **not caught**
+   * - ``qualifier_candidate_confirm``
+     - qualifier candidate
+     - enable without ``confirm``
+     - top (9 of 12 runs), partition (7 of 7 runs), ``group_lane_tb``
+   * - ``qualifier_candidate_release``
+     - qualifier candidate
+     - enable without ``release_now``
+     - top (9 of 12 runs), partition (7 of 7 runs), ``group_lane_tb``
+   * - ``qualifier_release_held``
+     - qualifier release count
+     - enable is ``start`` alone, so the count does not run down
      - top (9 of 12 runs), partition (7 of 7 runs), ``group_lane_tb``
    * - ``qualifier_sweep_missed``
      - qualifier sweep state
-     - every eighth load of the previous sweep's state lost
-     - top (``cases``), partition (``lanes``, ``reset``),
-       ``group_lane_tb``
+     - previous sweep's enable low at every eighth ``sweep_done``
+     - top (``cases``), partition (``lanes``, ``reset``), ``group_lane_tb``
    * - ``qualifier_sweep_extra``
      - qualifier sweep state
-     - sweep flags also load on a tick
-     - top (5 of 12 runs), partition (``reports``, ``list``, ``lanes``,
-       ``reset``), ``group_lane_tb``
-   * - ``replay_queue_missed``
-     - replay queue
-     - every second enqueue into entry 1 lost
-     - top (4 of 12 runs), partition (``lanes``), ``group_memory_tb``
-       (``list``, ``reset``, ``sparse``)
-   * - ``replay_queue_extra``
-     - replay queue
-     - entries also shift on a tick
-     - top (7 of 12 runs), partition (7 of 7 runs), ``group_memory_tb``
-       (6 of 6 tests)
-   * - ``replay_header_missed``
-     - replay header and read pointers
-     - header not loaded for a replay that starts straight from a report
-       of the channel just replayed
-     - top (``ring``, ``replay_off``), partition (``reports``),
-       ``group_memory_tb`` (``list``, ``sparse``, ``stall``)
-   * - ``replay_pointer_extra``
-     - replay header and read pointers
-     - read address and count also advance on a tick
-     - top (7 of 12 runs), partition (6 of 7 runs), ``group_memory_tb``
-       (6 of 6 tests)
-   * - ``replay_buffer_missed``
-     - replay byte buffer
-     - every 128th byte read lost
-     - top (9 of 12 runs), partition (7 of 7 runs), ``group_memory_tb``
-       (6 of 6 tests)
-   * - ``replay_buffer_extra``
-     - replay byte buffer
-     - also shifts on a tick
-     - top (``lanes``, ``ring``), partition (4 of 7 runs),
-       ``group_memory_tb`` (6 of 6 tests)
-   * - ``history_word_missed``
-     - history frame word
-     - a byte's load lost on a tick
-     - top (7 of 12 runs), partition (7 of 7 runs), ``group_memory_tb``
-       (6 of 6 tests)
-   * - ``history_word_extra``
-     - history frame word
-     - every byte also loads on a tick
-     - top (9 of 12 runs), partition (7 of 7 runs), ``group_memory_tb``
-       (6 of 6 tests)
-   * - ``history_lost_missed``
-     - history loss records
-     - not loaded while the channel is already flagged
-     - partition (``workload``, ``lanes``), ``group_memory_tb`` (5 of 6
-       tests)
-   * - ``history_lost_extra``
-     - history loss records
-     - also loads on a tick
-     - top (``replay_off``), partition (4 of 7 runs), ``group_memory_tb``
-       (6 of 6 tests)
-   * - ``demod_phase_missed``
-     - demodulator phases
-     - a channel's load lost on a tick
-     - top (9 of 12 runs), partition (7 of 7 runs), ``group_demod_tb``,
-       ``group_lane_tb``
-   * - ``demod_phase_extra``
-     - demodulator phases
-     - every channel also loads on a tick
-     - top (9 of 12 runs), partition (7 of 7 runs), ``group_demod_tb``,
-       ``group_lane_tb``
-   * - ``config_threshold_missed``
-     - partition configuration
-     - a ``THRESH[9]`` write lost
-     - top (9 of 12 runs), partition (``reports``, ``list``, ``lanes``,
-       ``reset``), ``group_memory_tb`` (6 of 6 tests)
-   * - ``config_registers_extra``
-     - partition configuration
-     - ``LIST_STAGE`` and every ``THRESH`` also load on a tick
-     - top (10 of 12 runs), partition (7 of 7 runs), ``group_memory_tb``
-       (6 of 6 tests)
+     - sweep flags' enable also open on a tick
+     - top (5 of 12 runs), partition (4 of 7 runs), ``group_lane_tb``
+   * - ``window_fill_missed``
+     - window fill counters
+     - enable low at odd counts in half of the tick period
+     - top (9 of 12 runs), partition (7 of 7 runs), ``group_lane_tb``
+   * - ``window_fill_extra``
+     - window fill counters
+     - enable also open on a tick
+     - top (``cases``), partition (``lanes``, ``reset``), ``group_lane_tb``
+   * - ``correlator_word_missed``
+     - correlator word copy
+     - enable low on a tick
+     - top (``cases``, ``overflow``, ``lanes``), partition (``lanes``, ``reset``), ``group_lane_tb``
+   * - ``correlator_partials_marker``
+     - correlator partial sums
+     - opened by the word stage's marker
+     - top (6 of 12 runs), partition (7 of 7 runs), ``group_lane_tb``
+   * - ``correlator_score_marker``
+     - correlator score
+     - opened by the partial sums' marker
+     - top (6 of 12 runs), partition (7 of 7 runs), ``group_lane_tb``
+   * - ``list_enable_early``
+     - list read
+     - chip enable without the bypass of the slot write's flag
+     - partition (``list``), ``group_memory_tb`` (6 of 6 tests)
+   * - ``list_capture_missed``
+     - list capture register
+     - enable loses the slot reads
+     - top (``cases``), partition (4 of 7 runs), ``group_memory_tb`` (6 of 6 tests)
+   * - ``list_broadcast_missed``
+     - list broadcast registers
+     - enable low on a tick
+     - top (``cases``, ``overflow``, ``lanes``), partition (5 of 7 runs), ``group_memory_tb`` (6 of 6 tests)
    * - ``list_valid_missed``
      - list valid flags
-     - a list write that clears a flag lost
-     - top (``cases``, ``reset_adc``, ``ahb``), partition (``list``),
-       ``group_memory_tb`` (6 of 6 tests)
+     - enable low for a write that clears a flag
+     - top (``cases``, ``reset_adc``, ``ahb``), partition (``list``), ``group_memory_tb`` (6 of 6 tests)
    * - ``list_valid_extra``
      - list valid flags
-     - the flag at the rotation's address also loads on a tick
-     - top (10 of 12 runs), partition (7 of 7 runs), ``group_memory_tb``
-       (6 of 6 tests)
+     - enable also open on a tick
+     - top (10 of 12 runs), partition (7 of 7 runs), ``group_memory_tb`` (6 of 6 tests)
+   * - ``list_valid_test_enable``
+     - list valid flags
+     - test enable of the gate tied low
+     - scan shift simulation (chain 6)
+   * - ``replay_queue_missed``
+     - replay queue
+     - entry 1's enable low at every second enqueue into it
+     - top (4 of 12 runs), partition (``lanes``), ``group_memory_tb`` (``list``, ``reset``, ``sparse``)
+   * - ``replay_queue_extra``
+     - replay queue
+     - shifting entries' enable also open on a tick
+     - top (7 of 12 runs), partition (7 of 7 runs), ``group_memory_tb`` (6 of 6 tests)
+   * - ``replay_queue_shift``
+     - replay queue
+     - entry enables without the shift on a start from the queue
+     - top (5 of 12 runs), partition (``reports``, ``lanes``, ``reset``), ``group_memory_tb`` (6 of 6 tests)
+   * - ``replay_header_missed``
+     - replay header and read pointers
+     - ``start_address`` enable low for a replay that starts straight from a report of the channel just replayed
+     - top (``ring``, ``replay_off``), partition (``reports``), ``group_memory_tb`` (``sparse``, ``stall``)
+   * - ``replay_pointer_extra``
+     - replay header and read pointers
+     - issue enable also open on a tick, so address and count advance
+     - top (7 of 12 runs), partition (6 of 7 runs), ``group_memory_tb`` (6 of 6 tests)
+   * - ``replay_read_word_stage``
+     - replay read words
+     - opened by ``read_stage[2]`` in place of ``read_stage[1]``
+     - top (6 of 12 runs), partition (7 of 7 runs), ``group_memory_tb`` (6 of 6 tests)
+   * - ``replay_state_wait``
+     - replay engine state
+     - enable without the ``offer_wait`` term
+     - ``group_memory_tb`` (5 of 6 tests)
+   * - ``replay_buffer_missed``
+     - replay byte buffer
+     - push term low at every 128th push
+     - top (``lanes``), ``group_memory_tb`` (4 of 6 tests)
+   * - ``replay_buffer_extra``
+     - replay byte buffer
+     - enables also open on a tick, so the buffer shifts
+     - top (``lanes``, ``ring``), partition (4 of 7 runs), ``group_memory_tb`` (6 of 6 tests)
+   * - ``history_word_missed``
+     - history frame word
+     - byte enables low on a tick
+     - top (7 of 12 runs), partition (7 of 7 runs), ``group_memory_tb`` (6 of 6 tests)
+   * - ``history_word_extra``
+     - history frame word
+     - byte enables also open on a tick
+     - top (9 of 12 runs), partition (7 of 7 runs), ``group_memory_tb`` (6 of 6 tests)
+   * - ``history_lost_missed``
+     - history loss records
+     - enable low while the channel is already flagged
+     - partition (``workload``, ``lanes``), ``group_memory_tb`` (5 of 6 tests)
+   * - ``history_lost_extra``
+     - history loss records
+     - enables also open on a tick
+     - top (``replay_off``), partition (4 of 7 runs), ``group_memory_tb`` (6 of 6 tests)
+   * - ``demod_phase_missed``
+     - demodulator phases
+     - channel enables low on a tick
+     - top (9 of 12 runs), partition (7 of 7 runs), ``group_demod_tb``, ``group_lane_tb``
+   * - ``demod_phase_extra``
+     - demodulator phases
+     - channel enables also open on a tick
+     - top (9 of 12 runs), partition (7 of 7 runs), ``group_demod_tb``, ``group_lane_tb``
+   * - ``config_threshold_missed``
+     - partition configuration
+     - ``THRESH[9]`` enable without its write
+     - top (9 of 12 runs), partition (4 of 7 runs), ``group_memory_tb`` (6 of 6 tests)
+   * - ``config_registers_extra``
+     - partition configuration
+     - ``LIST_STAGE`` and ``THRESH`` enables also open on a tick
+     - top (10 of 12 runs), partition (7 of 7 runs), ``group_memory_tb`` (6 of 6 tests)
    * - ``report_register_missed``
      - report register
      - not loaded for a report of the channel that reported last
-     - top (5 of 12 runs), partition (4 of 7 runs), ``group_memory_tb``
-       (6 of 6 tests)
+     - top (5 of 12 runs), partition (4 of 7 runs), ``group_memory_tb`` (6 of 6 tests)
    * - ``report_register_extra``
      - report register
      - also loads on a tick
-     - top (9 of 12 runs), partition (7 of 7 runs), ``group_memory_tb``
-       (6 of 6 tests)
+     - top (9 of 12 runs), partition (7 of 7 runs), ``group_memory_tb`` (6 of 6 tests)
    * - ``merge_fifo_missed``
      - report FIFO
-     - a push that meets a pop lost
+     - entry enable low when a push meets a pop
      - top (5 of 12 runs), ``top_merge_tb``
    * - ``merge_fifo_extra``
      - report FIFO
-     - the entry at the write pointer also loads on a tick
+     - entry enable at the write pointer also open on a tick
      - top (``overflow``, ``ring``), ``top_merge_tb``
+   * - ``merge_fifo_valid``
+     - report FIFO
+     - entry enable from ``report_valid`` in place of ``report_push``
+     - top (9 of 12 runs), ``top_merge_tb``
    * - ``merge_beat_missed``
      - merger beat registers
-     - ``replay_beat`` not loaded when it moves as the beat before is
-       accepted
+     - ``replay_beat`` enable low when the move meets the acceptance of the beat before
      - top (``lanes``), ``top_merge_tb``
    * - ``merge_beat_extra``
      - merger beat registers
-     - ``report_stamp`` also loads on a tick
+     - ``report_stamp`` enable also open on a tick
      - top (``lanes``), ``top_merge_tb``
+   * - ``merge_assembly_missed``
+     - merger beat registers
+     - byte lane enables low on a tick
+     - top (9 of 12 runs), ``top_merge_tb``
    * - ``merge_output_missed``
      - merger output and skid
-     - every fourth load of the skid register lost
+     - skid enable low at every fourth load
      - top (``lanes``), ``top_merge_tb``
    * - ``merge_output_extra``
      - merger output and skid
-     - the skid register also loads on a tick
+     - skid enable also open on a tick
+     - top (5 of 12 runs), ``top_merge_tb``
+   * - ``merge_output_stalled``
+     - merger output and skid
+     - output enable without its term for ``m_axis_tready`` low
      - top (5 of 12 runs), ``top_merge_tb``
    * - ``regs_request_missed``
      - register file requests
-     - ``config_wdata`` not loaded for a broadcast access
+     - ``config_wdata`` enable without broadcast accesses
      - top (10 of 12 runs), ``top_ahb_tb``
    * - ``regs_time_extra``
      - register file requests
-     - ``time_high`` also loads on a tick
+     - ``time_high`` enable also open on a tick
      - ``top_ahb_tb``
+   * - ``regs_rdata_missed``
+     - register file requests
+     - ``access_rdata`` enable without the partitions' answers
+     - top (10 of 12 runs), ``top_ahb_tb``
    * - ``ahb_request_missed``
      - AHB request fields
-     - core-side fields not loaded when the address repeats the last one
+     - core copy's enable low when the address repeats the last one
      - top (9 of 12 runs), ``top_ahb_tb``
    * - ``ahb_request_extra``
      - AHB request fields
-     - ``hold_addr`` and ``hold_write`` also load on a tick of
-       ``ahb_clk``
+     - ``hold_addr`` and ``hold_write`` enable also open on a tick of ``ahb_clk``
      - top (12 of 12 runs), ``top_ahb_tb``
+   * - ``adc_store_missed``
+     - converter FIFO entries
+     - entry enable low on a tick of ``adc_clk``
+     - top (9 of 12 runs), ``top_fifo_tb``
+   * - ``adc_store_extra``
+     - converter FIFO entries
+     - the oldest unread entry's enable open on a tick with no write
+     - ``top_fifo_tb``
+   * - ``adc_store_full``
+     - converter FIFO entries
+     - entry enable from the write request without the full check
+     - ``top_fifo_tb``
 
 In the last column, top and partition name the sign-off bench of each
 level with the runs that failed, and the other names are unit benches.
 
-The design plan's measures (Release 1.3, Measures) also gate the list
-read and the correlators' copies of the list word for valid entries,
-the windows' fill counters and the converter FIFO's entries. Seven more
-faults cover them. The list and the correlators' copies load in every
-cycle today, so only a missed load can be planted there.
+The table gives the run of ``JOBS=4 make fault-probe`` started on 25
+December 2026 at 23:57 UTC on the RTL of commit ``c10e399``, in which
+the reset terms of the gate enables come from ``reset_held``. The probe
+took 2,942 s. The unfaulted copy passed every run, the scan shift
+simulation of its placed partition included (8 chains, 1,660 shifts). 67
+of the 68 faults were caught, each by a bench that reported a wrong
+value and none by a time-out. ``list_valid_test_enable`` broke chain 6,
+which holds the valid flags. Against the probe's earlier run on the
+gated RTL before commit ``9553f2a``, only ``window_fill_extra`` changed.
+The fill count has had a gate of its own since that commit, and the
+fault fails only the top's ``cases``, the partition's ``lanes`` and
+``reset`` and ``group_lane_tb``, where it failed 9 of the 12 top runs
+and every partition run before.
 
-.. list-table:: Faults of the list, windows and converter FIFO
-   :header-rows: 1
+``qualifier_candidate_discard`` was not caught, so the probe failed.
+Without its ``discard`` term the candidate gate still opens in every
+discard cycle that the benches reach, because each of them also raises
+``start`` or ``drop``. A copy of the qualifier at ``c10e399`` that
+printed every discard cycle counted 124 in the partition bench (80 in
+``lanes``, 44 in ``reset``), all with ``start``, and 4,699 in
+``group_lane_tb``, 4,625 with ``start`` and 74 with ``drop``. A discard
+alone needs a candidate that is beaten by a sweep that does not form a
+new one. This happens when ``THRESH`` of the channel is raised above the
+beating score while the candidate is pending, and then the faulted copy
+confirms and reports the old candidate. No bench writes the threshold in
+that window, so this is a gap of the benches, not of the fault. The
+benches are locked, and the gap stays open until a test of that case is
+added.
 
-   * - Fault
-     - Group
-     - What it does
-     - Caught by
-   * - ``list_enable_early``
-     - list read
-     - the chip enable takes the valid flag of the next entry before a
-       slot write to that entry lands
-     - partition (``list``), ``group_memory_tb`` (6 of 6 tests)
-   * - ``list_capture_missed``
-     - list capture register
-     - loads only on enabled reads of the rotation, not on slot reads
-     - top (``cases``), partition (4 of 7 runs), ``group_memory_tb``
-       (6 of 6 tests)
-   * - ``correlator_word_missed``
-     - correlators' copies of the list word
-     - the copy loses its load on a tick
-     - top (``cases``, ``overflow``, ``lanes``), partition (``lanes``,
-       ``reset``), ``group_lane_tb``
-   * - ``window_fill_missed``
-     - window fill counters
-     - the count loses a step at odd counts in half of the tick period
-     - top (9 of 12 runs), partition (7 of 7 runs), ``group_lane_tb``
-   * - ``window_fill_extra``
-     - window fill counters
-     - the count also steps on a tick
-     - top (``cases``), partition (``lanes``, ``reset``),
-       ``group_lane_tb``
-   * - ``adc_store_missed``
-     - converter FIFO entries
-     - an entry loses its write on a tick of ``adc_clk``
-     - top (9 of 12 runs), ``top_fifo_tb``
-   * - ``adc_store_extra``
-     - converter FIFO entries
-     - the oldest unread entry loads the port's data on a tick
-     - ``top_fifo_tb`` only
-
-These seven ran with ``bash tests/faults/run.sh NAME...`` at commit
-``2bd9e5c`` with the probe's files added, after the partition's list
-traffic was extended, and all were caught in 11 minutes. The first is
-caught only by the ``list`` run, whose traffic validates entry 0 right
-after the write slot. ``adc_store_extra`` is caught only by the FIFO's
-unit bench, most likely because at the top the core side reads an entry
-within a few cycles of its write, so the tick seldom finds one unread.
-That was not traced further.
-
-The probe was first run with ``make fault-probe`` on the working tree at
-commit ``87d9e53`` with the probe's files added. The unfaulted copy
-passed every run, every one of the 42 faults was caught, and the probe
-took 42 minutes. After the benches reached their final form, all 49
-faults (these and the seven below) ran again at commit ``2c49c09``, one
-copy at a time (``JOBS=1``), in 86 minutes. The unfaulted copy passed,
-all 49 were caught, and the tables give the runs of that last run. No check had to be added to a unit bench. Some faults are
-caught by one bench only, so these benches belong to the set that the
-power work is checked against:
+Some faults are caught by one bench only, so these benches belong to the
+set that the power work is checked against:
 
 * ``count_off_early`` and ``count_off_late`` are caught only by
   ``top_regs_tb``, because a counter read at the top places an event
@@ -2459,19 +2562,27 @@ power work is checked against:
 * ``regs_time_extra`` is caught only by ``top_ahb_tb``, which sets the
   timestamp counter just below a carry into bit 32. No top run reaches
   2^32 cycles, so ``TIME_HI`` always reads 0 there.
-* ``history_lost_missed`` is caught by the partition bench and
-  ``group_memory_tb`` but by no top run. It shows only in
-  ``replay_lost`` of a channel that is masked again while already
-  flagged.
+* ``adc_store_extra`` and ``adc_store_full`` are caught only by
+  ``top_fifo_tb``. At the top the core side reads an entry within a few
+  cycles of its write, and no top run fills the converter FIFO.
+* ``replay_state_wait`` is caught only by ``group_memory_tb``.
+* ``list_enable_early`` and ``history_lost_missed`` are caught by the
+  partition bench and ``group_memory_tb`` but by no top run.
+* ``replay_buffer_missed`` is caught by the top's ``lanes`` run and
+  ``group_memory_tb``, but by no partition run.
 * ``merge_beat_missed``, ``merge_beat_extra`` and
   ``merge_output_missed`` are caught at the top only by ``lanes``, the
   run whose ``m_axis_tready`` falls in bursts, and by ``top_merge_tb``.
 
 The probe runs the RTL in Verilator with the sign-off command's design
-and bench checks only. Netlists, coverage, mutants and the four-state
-simulator are not run on the faulted copies. Each fault is a single
-change, and a tick keeps a fixed phase from reset, so an added load is
-tried only at the phases that the runs give it.
+and bench checks only, and the test enable fault on the placed
+partition's netlist. Coverage, mutants and the four-state simulator are
+not run on the faulted copies. Each fault is a single change, and a tick
+keeps a fixed phase from reset, so an added load is tried only at the
+phases that the runs give it. A fault that changes no cycle the runs
+reach cannot be told from a weak bench, so every miss is traced by hand
+as above. No test enable fault is planted at the top, whose scan run
+needs the top built with its partitions.
 
 Not covered
 -----------
