@@ -8,10 +8,12 @@ The chip places ``acq_top`` from its views and reads the views of
 levels run from the supplies ``VDD`` and ``VSS`` alone and have no
 pads, analog pins or level shifters.
 
-The hand-off views described here are those of release 1.2, whose top
-release 1.2.1 changed in metal alone (see Release 1.2.1). The tree now
-holds the baseline of release 1.3, which is not a release, and its
-differences are listed in Release 1.3 baseline below.
+The tree holds release 1.3, whose views ``make signoff`` writes, and
+what the chip sees against release 1.2.1 is listed in Release 1.3 below.
+The sections before it describe the views of release 1.2, whose top
+release 1.2.1 changed in metal alone (see Release 1.2.1), and name the
+run that made each figure. Release 1.3 keeps their dies, pins, supply
+pins, grids, clocks, modes and port budgets.
 
 Release 1.2 rebuilds both levels from the RTL, which now holds the
 function of release 1.1 (see Release history). It keeps the dies, cores,
@@ -1364,6 +1366,11 @@ Release history
      - ``2bd9e5c``
      - release 1.2.1's function in the RTL, both levels rebuilt with the
        top's repair held 0.3 ns above zero setup slack
+   * - 1.3
+     - ``c10e399``
+     - clock gates in place of the hold multiplexers of seldom loaded
+       register groups, and the list SRAM read only for valid entries,
+       both levels rebuilt
 
 Release 1.1's ECO, its patches and its own sign-off configuration are not
 part of release 1.2, whose RTL holds ``CONTROL`` and the merger as
@@ -1646,6 +1653,69 @@ The power and IR figures of the earlier releases were taken over whole
 bench runs with idle time in them, so they are not comparable with the
 baseline's, which counts the sustained stream alone.
 
+Release 1.3
+-----------
+
+Release 1.3 lowers the power of both levels on the workload with clock
+gates in place of the hold multiplexers of register groups that load
+seldom, and with list reads of valid entries alone (design plan, Release
+1.3). Nothing seen at a port or register changes, and ``ID`` reads
+0x4D410104 as in the baseline. Its figures come from the release run at
+commit ``c10e399`` (``runs/release_1_3.rst``), which gave ``SIGNOFF
+PASS`` on ``acq_group``. ``acq_top`` passed every sign-off check but the
+drawn mutants (80% against 85%), and the top's clock trunk report and
+spare check failed (see Open items). Against release 1.2.1 the chip
+sees the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2.1
+     - Release 1.3
+   * - die, pins, supply pins and obstructions of both abstracts
+     - those of release 1.0.1
+     - the same, compared equal
+   * - ``ID``
+     - 0x4D410103
+     - 0x4D410104
+   * - power over the sustained stream of each level's ``workload``
+       run, ``typ_1p20V_25C``
+     - not measured on that window (baseline of release 1.3: 38.5 mW
+       for the partition, 249.6 mW for the top with its partitions)
+     - 19.05 mW for the partition, 156.0 mW for the top with its
+       partitions, of it 79.8 mW the top's own logic
+   * - partition at a full list of 64 valid entries
+     - not estimated
+     - about 38.1 mW, an estimate from the baseline's breakdown that was
+       not simulated (design plan, Release 1.3, Measures), so about
+       235 mW for the top
+   * - setup and hold slack of the top at sign-off
+     - +0.119 ns, +0.126 ns
+     - +0.451 ns, +0.131 ns
+   * - flat timing, setup and hold, ``func``
+     - +0.088 ns, +0.124 ns
+     - +0.450 ns, +0.128 ns
+   * - least room of a partition pin budget
+     - 0.81 ns (readback)
+     - 1.30 ns (``replay_ready``)
+   * - core clock arrival at the top's registers, ``slow_1p08V_125C_aged``
+       (sign-off's figure ``clock_arrival``)
+     - see Insertion delay
+     - 2.686 ns (partition 1.494 ns)
+   * - static IR drop, worst rail
+     - 0.074% (top), 0.065% (partition)
+     - 0.085% (top), 0.056% (partition)
+
+The partition's timing views of the four corners are written again from
+its release 1.3 layout. Their pins and clocks are those of release 1.2.
+The reset pin ``core_rst_n`` asks -0.81 ns of setup against ``core_clk``
+at the slow corner (-0.58 ns in the baseline), because the new clock
+gates take their reset term from the synchronizer's register and not
+from the pin. The power figures are typical-corner figures of the
+workload run with activity from a simulation without cell delays, so
+they leave out glitches.
+
 Open items
 ----------
 
@@ -1654,6 +1724,14 @@ Open items
   multiplexer, and the partitions' readback pins reach the same flops, so
   the least room of a partition pin budget fell from 1.18 ns to 0.81 ns
   (readback, above the check's 0.5 ns).
+* Release 1.3's top holds 888 spares, 2.03% of its other cells, over
+  the spare check's 2% bound, because placement gave 54 logic clusters,
+  26 of them with the full mix, where the plan counted 52 and 22. Two of
+  its 525 ``core_clk`` trunk nets, after the root buffers of two report
+  FIFO gates, carry a 0.48 um Metal3 jog each beside the buffer's output
+  pin. Both are listed in ``signoff/pending``.
+* The list measure saves power only while most list entries are invalid.
+  At 64 valid entries the partition draws about its baseline figure.
 * In release 1.2.1 cluster ``c13`` beside the register file has no spare
   gate left, and ``c12`` has six, two of them with outputs shut in by
   Metal2 wires of nets that also run on Metal5. The baseline of release
