@@ -2601,6 +2601,30 @@ on 20,000 random cycles, as its own notes say, and 410 of 27,830 of the
 top (bits of the FFT's twiddle multipliers) in its sign-off of the same
 build.
 
+Release 1.3 leaves these gaps, each from its release run at ``c10e399``
+unless said otherwise:
+
+* The top's drawn mutants are 80% caught (24 of 30), below the 85% bar.
+  The survivors sit in gated groups that hold between loads (a history
+  lost-address bit, a qualifier previous-score bit, the window fill gate
+  held open, the history macro's read enable held during writes, a slot
+  read taken as a valid list word, one gate clocked on the inverted
+  clock), and the locked top bench reaches none of them. The partition's
+  draw passes (93% and 95%). The item is listed in ``signoff/pending``.
+* The fault probe misses the discard term of the qualifier's candidate
+  gate (Fault probe, above).
+* The gated RTL simulates about 1.6 times slower, and the top bench's
+  twelve runs took 60 to 70 s, above the 40 s after which sign-off notes
+  that gate-level simulation and mutants slow down.
+* The clock gating proofs hold ``scan_en`` low, prove the lane for
+  channel 0 and the partition's units at a correlation length of 32, and
+  cut at the SRAM wrappers (Clock gating proofs, above). Neither level
+  is proved whole.
+* A gate's reset term is the synchronizer's second stage, which the
+  proofs take as the inverted reset, as it is outside test mode. The
+  bench's ``late`` case runs with ``test_mode`` at 1 and saw the earlier
+  form of this term load a group after the release.
+
 The new checks of release 1.2 leave these gaps:
 
 * The top's replay rules are checked outside sign-off and on the RTL
