@@ -66,6 +66,9 @@ utilization in ``group_signoff``) and the top's 3024.48 x 3749.76 um
      - release 1.3's baseline: release 1.2.1's function in the RTL, the
        top's repair with its 0.3 ns margin against release 1.2's, power on
        the new window and its breakdown
+   * - ``release_1_3.rst``
+     - release 1.3: the power measures, trial builds, the reset term of
+       the clock gates, the release run against the baseline
    * - ``release.rst``
      - the release runs, one ``make signoff`` from a clean checkout each
    * - ``top_floorplan_redesign.rst``

@@ -81,3 +81,10 @@ base13_top,acq_top,sign-off,0.455,,0.122,,0,973094,51004,release_1_3_baseline
 base13b_group,acq_group,sign-off,0.348,,0.133,,0,568308,28086,release_1_3_baseline
 base13b_top,acq_top,sign-off,0.455,,0.122,,0,973094,51004,release_1_3_baseline
 trial_report_fifo_gating,acq_top,sign-off power and slack,0.277,,0.130,,,952874,48320,release_1_3_baseline
+r13_trial1_group,acq_group,routed (list and qualifier measures),0.441,0.000,0.120,,,567064,27968,release_1_3
+r13_trial2_group,acq_group,routed (every measure),0.203,0.000,0.130,,,563540,27252,release_1_3
+r13_trial2_top,acq_top,routed (every measure),0.448,0.000,0.126,,,927079,44885,release_1_3
+r13_first_group,acq_group,sign-off (stopped run at 9553f2a),0.326,,0.123,,0,563890,27433,release_1_3
+r13_first_top,acq_top,routed (stopped run at 9553f2a),-1.370,-4.534,0.127,,,914675,44037,release_1_3
+r13_group,acq_group,sign-off,0.313,,0.128,,0,560492,27074,release_1_3
+r13_top,acq_top,sign-off,0.451,,0.131,,0,923007,44638,release_1_3
