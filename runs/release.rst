@@ -1,6 +1,29 @@
 Release runs
 ============
 
+Release 1.3
+-----------
+
+Release 1.3 is commit ``c10e399``. One ``make signoff
+SIGNOFF_FLAGS=--record`` ran from a clean checkout of it, with an empty
+``build`` folder, in 86 minutes at 8 threads a stage. ``acq_group`` gave
+``SIGNOFF PASS`` (29 passed). ``acq_top`` gave ``SIGNOFF FAIL`` on the
+drawn mutants alone (80% against 85%), and the project's trunk report,
+spare check and spare window test failed on the top, so the run ended
+``make signoff: FAIL``. Every other check passed, the power goals among
+them (19.052 mW, 155.998 mW, and 79.791 mW for the top's own logic). The
+misses stand in ``signoff/pending``, and ``release_1_3.rst`` gives the
+run's lines and figures.
+
+.. code-block:: text
+
+   SIGNOFF PASS acq_group: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF FAIL acq_top (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, faults, record
+   acq_top: own logic 79.791 mW (155.998 mW less 4 x 19.052 mW), bound 82.500 mW: pass
+   gating proof: all 13 as expected
+   make signoff: failed signoff-top trunk-top check-spares-final-top spares-window-test
+   make signoff: FAIL
+
 Release 1.2.1
 -------------
 
