@@ -2269,6 +2269,15 @@ reach of spare flops of each clock is unchanged, and the cluster
 positions and the reach rules stay as they are. The spare check on both
 final layouts judges the result.
 
+The release run at ``c10e399`` did not hold that count. Its placement
+gave 54 logic clusters, 26 of them within reach of a control register,
+and the measures left 43,750 other cells, so the top held 888 spares,
+2.03%, and failed the spare check. A top built with datapath clusters of
+12 cells (without ``sg13g2_a21oi_1`` and ``sg13g2_o21ai_1``) held 832,
+1.95%, but the check holds this section's mixes, so the mix, the check
+and this section must change together, and the count must be set for
+the cluster count that placement gives rather than the baseline's.
+
 Spare pins in the routed layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -2324,6 +2333,14 @@ below that, which the clock slew check on the final layout judges at
 every tree pin, corner and mode. A gate's output that drives a further
 buffer level is a trunk net and takes Metal4 and Metal5 at double width
 from the trunk hook, as the windows' and the FFT's gates did before.
+
+In the release run two trunk nets at the top broke the trunk rule by
+0.48 um each. Both are the nets after the root buffers below two report
+FIFO gates, whose output the router left on a 2 um Metal2 stub and a
+Metal3 jog before climbing to Metal4, beside the dense trees of the 16
+FIFO entries. The next build must leave room for the via stack over
+each root buffer's output in the merger's strip, and the trunk report
+judges it again.
 
 What stays fixed
 ~~~~~~~~~~~~~~~~
