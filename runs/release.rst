@@ -12,8 +12,9 @@ drawn mutants alone (80% against 85%), and the project's trunk report,
 spare check and spare window test failed on the top, so the run ended
 ``make signoff: FAIL``. Every other check passed, the power goals among
 them (19.052 mW, 155.998 mW, and 79.791 mW for the top's own logic). The
-misses stand in ``signoff/pending``, and ``release_1_3.rst`` gives the
-run's lines and figures.
+misses stand in ``signoff/pending``, and a second sign-off of the same top
+with that list read ``SIGNOFF OPEN`` (30 passed, open: mutants).
+``release_1_3.rst`` gives the run's lines and figures.
 
 .. code-block:: text
 

@@ -29,6 +29,12 @@ the sign-off command.
    make signoff: failed signoff-top trunk-top check-spares-final-top spares-window-test
    make signoff: FAIL
 
+After the run, the top's sign-off ran once more on the same build with
+the pending list of ``signoff/pending`` (34 minutes, output in
+``build/signoff_open/acq_top``), and read ``SIGNOFF OPEN acq_top (not
+signed off): 30 passed; open: mutants; not applicable: frozen, rebuilt,
+faults``, the record compared equal.
+
 The power goals hold at both levels: the partition draws 19.052 mW
 (goal 21.5 mW), the top 155.998 mW with its partitions (goal 168.5 mW),
 and the top's own logic 79.79 mW (goal 82.5 mW, held by ``make
