@@ -30,10 +30,16 @@ Clocks and resets
      - 10.0 ns (100 MHz)
      - AHB-Lite slave and its side of the request handshake
 
-The three clocks are asynchronous to each other. Each clock has an
-active-low reset (``core_rst_n``, ``adc_rst_n``, ``ahb_rst_n``). A reset
-is asserted asynchronously and released through a two-stage synchronizer
-in its own domain. The partition synchronizes its ``core_rst_n`` again.
+The three clocks are asynchronous to each other. Each clock may be up
+to 300 ppm off its period. A slower ``core_clk`` can fill the converter
+FIFO, which then drops words as given under Converter stream.
+
+Each clock has an active-low reset (``core_rst_n``, ``adc_rst_n``,
+``ahb_rst_n``). A reset is asserted asynchronously and released through
+a two-stage synchronizer in its own domain. The partition synchronizes
+its ``core_rst_n`` again. A release that meets a clock edge can leave
+the synchronizer one edge later, and every count of edges after the
+release then moves by one edge of each synchronizer that it passes.
 When a reset is carried into another domain it is synchronized there on
 both edges and applied as a synchronous clear, so that no register of a
 running domain changes on another domain's asynchronous edge.
@@ -174,7 +180,8 @@ a 16-word asynchronous FIFO with Gray-coded pointers. A word that meets a
 full FIFO is dropped, counted in ``ADC_DROPPED`` and sets
 ``STATUS.ADC_OVERFLOW``. Words that arrive while either side is in reset
 are dropped and counted too (the count itself is cleared by
-``adc_rst_n``).
+``adc_rst_n``). Words lost around a reset do not set
+``STATUS.ADC_OVERFLOW``, which only a full FIFO sets.
 
 The converter port cannot make a word wait. After ``adc_rst_n`` rises,
 the words taken at the first two rising edges of ``adc_clk`` are dropped
@@ -186,7 +193,9 @@ the core reset late, so the first one or two words taken while
 are at most 16 words for each core reset. Every later word taken while
 ``core_rst_n`` is low is dropped and counted, and so are the words taken
 at the first one, two or three rising edges of ``adc_clk`` after it
-rises.
+rises. When ``adc_rst_n`` rises while ``core_rst_n`` is low, the word
+taken at the third edge and every later word taken while
+``core_rst_n`` is low are dropped and counted.
 
 Stream breaks
 ~~~~~~~~~~~~~
@@ -387,6 +396,8 @@ in which it rises.
      - a write goes to register a of all four partitions; a read
        returns partition 0's
 
+Bits outside a register's fields read 0 and ignore writes.
+
 Coefficients power up unknown and must be written before use. A
 coefficient access waits for a cycle in which the filter does not read
 the coefficient SRAM, at most one frame while samples stream. A write
@@ -469,8 +480,9 @@ packet takes two cycles and replay bytes are taken at one a cycle. Reports that 
 therefore fill the FIFO. A frame in which all 40 channels report, in 40
 consecutive cycles, loses 5 reports from an idle merger.
 
-The timestamp is the value of the 64-bit core cycle counter (0 at the
-release of core reset, +1 each cycle) in the cycle in which the report
+The timestamp is the value of the 64-bit core cycle counter (0 in the
+cycle after the second rising edge of ``core_clk`` at which
+``core_rst_n`` is 1, +1 each cycle) in the cycle in which the report
 was valid at the partition's ``report_valid``. The sample that completed
 the address entered partition p in cycle timestamp - 150, and the frame's
 dispatch started in cycle timestamp - 150 - k for RF channel k (k =
@@ -896,7 +908,8 @@ cycle.
      - 0
      - [15:0] replays completed
 
-Counters wrap. Unlisted addresses read 0 and ignore writes. A write to a
+Counters wrap. Bits outside a register's fields read 0 and ignore
+writes. Unlisted addresses read 0 and ignore writes. A write to a
 read-only register, ``LIST_ADDR[e]`` included, is ignored and ends in the
 next cycle.
 
@@ -920,9 +933,20 @@ Requests that meet
    * - Report against a replay packet being sent
      - The report waits in the FIFO until the replay packet ends.
    * - Report against a waiting replay at a packet boundary
-     - A report that is in the FIFO when the previous packet's last beat
-       is taken into the merger's output registers goes first. One that
-       arrives later waits for the next boundary.
+     - The merger chooses the next packet in the cycle B in which the
+       previous packet's last beat enters its output register or the
+       skid register behind it: for a report packet, the first cycle in
+       which its first beat is presented; for a replay packet, a cycle
+       from the first in which beat 31 is presented to the one before
+       beat 32 is. A report whose ``report_valid`` cycle is B - 2 or
+       earlier goes first. If nothing waits in cycle B, the merger is
+       idle and starts the first report or replay that comes; otherwise
+       a later report waits for the next boundary.
+   * - ``THRESH[c]`` write against a sweep
+     - A sweep of channel c compares its best with ``THRESH[c]`` once,
+       76 cycles after the channel's sample (75 when the sweep reads
+       entries 0 to 63 without the list slot between them). A write is
+       used from the cycle after its ``config_ready`` cycle.
    * - ``STATUS`` event against a write that clears its bit
      - The bit stays set.
    * - ``CONTROL.COUNT_OFF`` write against an event that
