@@ -1,5 +1,6 @@
 module acq_ahb (
   input  wire        ahb_clk,
+  input  wire        ahb_port_rst_n,
   input  wire        ahb_rst_n,
   input  wire        ahb_reset_held,
   input  wire        ahb_hsel,
@@ -66,12 +67,13 @@ module acq_ahb (
   wire transfer  = ahb_hsel & ahb_hready & ahb_htrans[1];
   wire supported = (ahb_hsize == 3'b010) & (ahb_haddr[1:0] == 2'b00);
 
-  // an address phase taken while the reset synchronizer still holds the slave is kept in flops without reset,
-  // and its data phase waits for the state machine's first edge. the flops hold it for two edges only, so a
-  // power-up value is gone early in the reset.
+  // an address phase taken while the reset synchronizer still holds the slave waits in early_pending
+  // for the state machine's first edge, whichever edge the synchronizer releases at. the flop has no
+  // reset, since the release may meet the edge that takes the address phase. the master keeps
+  // ahb_htrans at idle during the port reset, so every edge there clears the flop, and the port reset
+  // masks it at ahb_hreadyout until the first edge.
   reg  fresh;
-  reg  early_first;
-  reg  early_second;
+  reg  early_pending;
   reg  early_supported;
 
   always @(posedge ahb_clk or negedge ahb_rst_n) begin
@@ -82,13 +84,12 @@ module acq_ahb (
   end
 
   always @(posedge ahb_clk) begin
-    early_first  <= fresh & transfer;
-    early_second <= fresh & early_first;
+    early_pending <= fresh & (transfer | (early_pending & ~ahb_hready));
     if (transfer)
       early_supported <= supported;
   end
 
-  wire early = fresh & (early_first | early_second);
+  wire early = fresh & early_pending;
 
   // data phase
   reg  [2:0]  state;
@@ -202,7 +203,7 @@ module acq_ahb (
     hold_wdata <= ahb_hwdata;
   end
 
-  assign ahb_hreadyout = hreadyout & ~early;
+  assign ahb_hreadyout = hreadyout & ~(early & ahb_port_rst_n);
   assign ahb_hresp     = hresp;
   assign ahb_hrdata    = hrdata;
 

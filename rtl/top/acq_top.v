@@ -143,6 +143,7 @@ module acq_top (
 
   acq_ahb u_ahb (
     .ahb_clk       (ahb_clk),
+    .ahb_port_rst_n (ahb_rst_n),
     .ahb_rst_n     (ahb_reset_n),
     .ahb_reset_held (ahb_reset_held),
     .ahb_hsel      (ahb_hsel),

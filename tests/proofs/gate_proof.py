@@ -57,6 +57,11 @@ def gather(unit, side, args, folder):
     for path in unit["files"]:
         texts[path] = git_show(args.baseline, path) if side == "base" else source_text(args, path)
 
+    # a functional repair made after the baseline is applied to it as well, so that only the gates differ
+    if side == "base" and "baseline_patch" in unit:
+        texts = patched(texts, os.path.join(HERE, unit["baseline_patch"]), folder,
+                        lambda path: git_show(args.baseline, path))
+
     if side == "gated":
         if args.patch:
             texts = patched(texts, args.patch, folder, lambda path: source_text(args, path))

@@ -11,7 +11,7 @@ module top_ahb_tb;
 
   reg ahb_clk = 1'b0;
   reg core_clk = 1'b0;
-  reg ahb_rst_port_n = 1'b0;
+  reg ahb_rst_port_n = 1'b1;
   reg core_rst_port_n = 1'b0;
 
   always #(AHB_HALF) ahb_clk = ~ahb_clk;
@@ -77,6 +77,7 @@ module top_ahb_tb;
 
   acq_ahb dut_ahb (
     .ahb_clk       (ahb_clk),
+    .ahb_port_rst_n (ahb_rst_port_n),
     .ahb_rst_n     (ahb_rst_n),
     .ahb_reset_held (!ahb_rst_n),
     .ahb_hsel      (hsel),
@@ -349,6 +350,7 @@ module top_ahb_tb;
     int low_left;
     bit ready;
     bit error_first;
+    bit bus_free;
     result_t r;
     address_slot = -1;
     data_slot = -1;
@@ -401,7 +403,10 @@ module top_ahb_tb;
           gap_left = (next < queue.size()) ? queue[next].gap : 0;
         end
       end
-      if (address_slot >= 0) begin
+      // the master drives IDLE while the port reset is low, as AHB-Lite requires, except in the
+      // cycle in which a release test lets the reset rise
+      bus_free = ahb_rst_port_n || release_go;
+      if (address_slot >= 0 && bus_free) begin
         hsel   = queue[address_slot].sel;
         htrans = queue[address_slot].trans;
         hwrite = queue[address_slot].write;
@@ -414,7 +419,7 @@ module top_ahb_tb;
       hready_low = (low_left > 0);
       if (low_left > 0) begin
         low_left--;
-      end else if (ready && address_slot >= 0) begin
+      end else if (ready && address_slot >= 0 && bus_free) begin
         if (queue[address_slot].sel && queue[address_slot].trans == NONSEQ)
           data_slot = address_slot;
         else
@@ -589,9 +594,16 @@ module top_ahb_tb;
   bit verbose;
   bit reset_done;
   bit release_go;
+  bit late;
   realtime release_time;
   realtime address_end;
   bit [2:0] sizes [3] = '{3'd0, 3'd1, 3'd3};
+
+  // power-up: the port reset falls at once, so that the flops' asynchronous resets see an edge
+  initial begin
+    #0.01;
+    ahb_rst_port_n = 1'b0;
+  end
 
   initial begin
     verbose = $test$plusargs("verbose");
@@ -978,6 +990,48 @@ module top_ahb_tb;
       expect_read(16'h0008, {26'd0, bin_model}, $sformatf("access in the release cycle %0d took effect", n));
     end
 
+    // an address phase that ends at the edge just after the port reset rises, 0.05 ns before it, with
+    // the reset synchronizer taking the release at that edge or only at the next one
+    if (verbose) $display("%0t: access at the release edge, synchronizer on time and late", $realtime);
+    for (int n = 0; n < 8; n++) begin
+      late = n[1];
+      reset_done = 1'b0;
+      release_go = 1'b0;
+      ahb_rst_port_n = 1'b0;
+      fork
+        begin
+          #(250.0);
+          @(posedge ahb_clk);
+          #2;
+          release_go = 1'b1;
+          @(negedge ahb_clk);
+          #(AHB_HALF - 0.05);
+          ahb_rst_port_n = 1'b1;
+          if (late)
+            force u_rst_ahb.stage1 = 1'b0;
+          @(posedge ahb_clk);
+          #1;
+          if (late)
+            release u_rst_ahb.stage1;
+          reset_done = 1'b1;
+        end
+      join_none
+      wait (release_go);
+      resync_model();
+      single(!n[0], 16'h0008, {26'd0, 6'h15 + 6'(n)}, resp, rdata);
+      check(!resp && (!n[0] || rdata == {26'd0, bin_model}),
+            $sformatf("access at the release edge %0d (synchronizer %s): %0d 0x%08x, expected OKAY 0x%08x",
+                      n, late ? "late" : "on time", resp, rdata, bin_model));
+      check(results[0].cycles > 2,
+            $sformatf("access at the release edge %0d waits for the slave, %0d cycles", n, results[0].cycles));
+      wait (reset_done);
+      if (!n[0])
+        bin_model = 6'h15 + 6'(n);
+      expect_read(16'h0008, {26'd0, bin_model}, $sformatf("access at the release edge %0d took effect", n));
+    end
+
+    release_go = 1'b0;
+
     // ahb reset in random places in random traffic
     if (verbose) $display("%0t: ahb reset in random places", $realtime);
     for (int n = 0; n < 12; n++) begin
@@ -1024,6 +1078,17 @@ module top_ahb_tb;
     $finish;
   end
 
+
+  // ready with OKAY through every ahb reset, from power-up on. the check starts at the first falling
+  // edge of ahb_clk, because before the first rising edge the simulation leaves a flop whose reset
+  // input started low, with no falling edge, at its random start value
+  initial begin
+    forever begin
+      @(negedge ahb_clk);
+      if (!ahb_rst_port_n)
+        check(hreadyout === 1'b1 && hresp === 1'b0, $sformatf("slave ready and OKAY during the ahb reset, %0d %0d", hreadyout, hresp));
+    end
+  end
 
   task automatic expect_read_value(input bit [15:0] addr, output bit [31:0] value);
     bit resp;
