@@ -200,7 +200,7 @@ signoff-group signoff-top: signoff-%:
 # every step runs even after a failure, and the summary names the failed and missing ones.
 SIGNOFF_BUILD = finish-group synth-top floorplan-top place-top cts-top route-top finish-top views
 SIGNOFF_CHECKS = signoff-group signoff-top xcheck xcheck-netlist scan-sim trunk-group trunk-top gds-cells-group gds-cells-top \
-  clock-slew-group clock-slew-top flat-timing boundary-budgets check-outline-group check-outline-top check-final-group check-final-top \
+  clock-slew-group clock-slew-top clock-slew-test flat-timing boundary-budgets check-outline-group check-outline-top check-final-group check-final-top \
   check-spares-final-group check-spares-final-top spares-window-test abstracts-compare replay-rules units \
   gating-proof power-breakdown
 FINAL_NETLISTS = NETLIST_acq_group=build/acq_group/final.v NETLIST_acq_top=build/acq_top/final.v
@@ -219,6 +219,12 @@ signoff:
 	test -z "$$failed" || echo "make signoff: failed$$failed"; \
 	if [ -n "$$missing$$failed" ]; then echo "make signoff: FAIL"; exit 1; fi; \
 	echo "make signoff: PASS"
+
+.PHONY: clock-slew-test
+# the clock slew check on each level's final layout with heavier clock nets, which it must fail
+clock-slew-test:
+	LEVEL=acq_group bash tests/clock_slew/run.sh
+	LEVEL=acq_top bash tests/clock_slew/run.sh
 
 .PHONY: spares-window-test
 # the final spare check on each level's layout as built, and on a copy with one spare output's

@@ -4,15 +4,17 @@ CHECK_RUNS = $(foreach mode,$(SIGNOFF_MODES),$(addprefix $(mode).,$(VIEW_CORNERS
 run_mode = $(word 1,$(subst ., ,$(1)))
 run_corner = $(word 2,$(subst ., ,$(1)))
 
-# the specification's limit on clock-path slew, read at every pin of the clock networks
+# the specification's limit on clock-path slew, read at every pin of the clock networks with the
+# sign-off command's parasitics of each corner, which the hand-off views keep
 CLOCK_SLEW_LIMIT = 0.4
 SLEW_LAYOUT ?= $(RESULTS_DIR)/final.odb
-SLEW_SPEF ?= $(RESULTS_DIR)/final.spef
+SLEW_SPEF ?=
+slew_spef = $(or $(SLEW_SPEF),build/views/$(LEVEL)/spef/$(DESIGN_NAME)_$(call run_corner,$(1)).spef)
 .PHONY: clock-slew
 clock-slew: $(addprefix clock-slew.,$(CHECK_RUNS))
-$(addprefix clock-slew.,$(CHECK_RUNS)): clock-slew.%: $(SLEW_LAYOUT) $(SLEW_SPEF) scripts/clock_slew.tcl
+$(addprefix clock-slew.,$(CHECK_RUNS)): clock-slew.%: $(SLEW_LAYOUT) scripts/clock_slew.tcl
 	mkdir -p $(RESULTS_DIR)/logs $(RESULTS_DIR)/reports
-	$(call run,SLEW_LAYOUT=$(SLEW_LAYOUT) SLEW_SPEF=$(SLEW_SPEF) SLEW_MODE=$(call run_mode,$*) SLEW_SDC=constraints/$(LEVEL)/$(call run_mode,$*).sdc \
+	$(call run,SLEW_LAYOUT=$(SLEW_LAYOUT) SLEW_SPEF=$(call slew_spef,$*) SLEW_MODE=$(call run_mode,$*) SLEW_SDC=constraints/$(LEVEL)/$(call run_mode,$*).sdc \
 	  SIGNOFF_CORNER=$(call run_corner,$*) LIB_FILES="$(CORNER_LIBS_$(call run_corner,$*)) $(if $(BLOCK_NAME),$(BLOCK_DIR)/$(BLOCK_NAME)_$(call run_corner,$*).lib)" \
 	  CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) SLEW_REPORT=$(RESULTS_DIR)/reports/clock_slew_$*.rpt $(ROUTER) scripts/clock_slew.tcl,clock_slew_$*)
 	grep '^clock slew' $(RESULTS_DIR)/logs/clock_slew_$*.log

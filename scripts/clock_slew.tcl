@@ -138,6 +138,7 @@ foreach entry $entries {
 }
 set channel [open $report w]
 puts $channel "clock slew, mode $mode, corner $corner, limit $limit ns"
+puts $channel "parasitics $spef"
 puts $channel "pins by kind: [join [lmap {kind count} [lsort -stride 2 -index 0 $kinds] {list $kind $count}] {, }]"
 puts $channel [format "%-10s %-14s %s" "slew (ns)" kind pin]
 foreach entry [lrange $entries 0 39] {
