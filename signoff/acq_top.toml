@@ -85,7 +85,7 @@ reason = "request level of the AHB handshake through sync_2ff into core_clk"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb.core_state"]
-reason = "two-bit Gray-coded state of the handshake's core side, which changes one bit a step, through sync_2ff into ahb_clk"
+reason = "state of the handshake's core side through sync_2ff into ahb_clk. It steps IDLE (00), BUSY (01), DONE (11), RELEASE (10) one bit at a time, but a core reset takes it from DONE to IDLE at once. A value torn in that step reads as BUSY or RELEASE, and the slave acts only on IDLE and DONE. The set_max_delay of one core_clk period from core_clk to ahb_clk bounds the skew between the two bits."
 
 [[crossing]]
 scheme = "reset"
@@ -95,17 +95,17 @@ reason = "a synchronized reset carried into another domain through sync_2ff and 
 [[crossing]]
 scheme = "qualified"
 from = ["u_adc.store"]
-reason = "FIFO words, written a cycle before the write pointer that covers them moves and read only below the synchronized write pointer"
+reason = "FIFO words. An entry loads at the same adc_clk edge as the Gray write pointer that covers it, and core_clk reads it only below that pointer after the pointer has passed two synchronizer flops. The set_max_delay of one core_clk period from adc_clk to core_clk bounds the word's path, so it has settled before the read."
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb.hold_addr", "u_ahb.hold_write", "u_ahb.hold_wdata"]
-reason = "request fields, held from the rise of the request until the acknowledge and taken when the synchronized request rises"
+reason = "request fields. Address and direction load at the ahb_clk edge that takes the address phase, and the write data at every edge in WAIT_FREE, the last of them the edge at which request rises. All are held until the acknowledge, and core_clk takes them when request has passed two synchronizer flops. The set_max_delay of one core_clk period from ahb_clk to core_clk bounds their path."
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb.answer"]
-reason = "read data, held while the acknowledge is up and taken when the synchronized acknowledge rises"
+reason = "read data. It loads at the core_clk edge at which core_state steps from BUSY to DONE and is held until the next access, and ahb_clk takes it when DONE has passed two synchronizer flops. The set_max_delay of one core_clk period from core_clk to ahb_clk bounds its path."
 
 [[inserted]]
 hold = { scan_en = 0, "u_group*/scan_in*" = 0 }

@@ -59,6 +59,7 @@ set_output_delay {*}$ahb_outside -min 0.0 [get_ports {scan_out[9]}]
 
 # asynchronous resets
 # each reset is asserted at once and released through reset_sync in its own domain, so the raw port is only bounded
+# the bound also covers ahb_rst_n's mask of the slave's early address phase at ahb_hreadyout
 set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n adc_rst_n ahb_rst_n}] $core_period
 # removal from the raw resets is not timed because each is released by a synchronizer of its own domain
 set_false_path -hold -from [get_ports {core_rst_n adc_rst_n ahb_rst_n}]
