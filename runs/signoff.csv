@@ -19,16 +19,16 @@ acq_group,wire_length_um,1.35427e+06
 acq_top,bench_adc_msps,128
 acq_top,bench_stream_end_ns,111368
 acq_top,bench_stream_start_ns,41384.1
-acq_top,cell_area_um2,923007
+acq_top,cell_area_um2,913218
 acq_top,core_area_um2,1.12236e+07
 acq_top,die_area_um2,1.13411e+07
-acq_top,excepted_endpoints,2116
+acq_top,excepted_endpoints,2124
 acq_top,exceptions,24
-acq_top,hold_slack_ns,0.131427
+acq_top,hold_slack_ns,0.120116
 acq_top,max_delays_ns,47.2727
 acq_top,period_ns,7.2727
-acq_top,power_mw,155.998
-acq_top,setup_slack_ns,0.450941
-acq_top,synth_cells,31608
-acq_top,timed_endpoints,38455
-acq_top,wire_length_um,3.36675e+06
+acq_top,power_mw,155.092
+acq_top,setup_slack_ns,0.623182
+acq_top,synth_cells,31559
+acq_top,timed_endpoints,38453
+acq_top,wire_length_um,3.38274e+06
