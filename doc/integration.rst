@@ -687,7 +687,12 @@ Inside the top, each partition's ``core_rst_n`` comes from the top's own
 which leaves reset two cycles after its ``core_rst_n`` rises. In the
 constraints, each reset port is bounded to one ``core_clk`` period
 (7.2727 ns) with clock latency ignored, and its removal is not timed.
-In ``shift`` the bound is the shift period (40 ns), and the reset ports
+Besides its synchronizer, ``ahb_rst_n`` reaches one gate of the AHB
+slave, which masks at ``ahb_hreadyout`` the flop that holds an address
+phase taken while the synchronizer still holds the slave. The port
+therefore reads 1 from the start of the reset, and the path from
+``ahb_rst_n`` to ``ahb_hreadyout`` is combinational, under the same
+bound. In ``shift`` the bound is the shift period (40 ns), and the reset ports
 must be held high while shifting.
 
 Modes
@@ -1283,8 +1288,8 @@ by 1.12 at ``slow_1p08V_125C_aged`` (maximum RC), 1.00 at
 ``typ_1p20V_25C`` and 0.88 at both fast corners (minimum RC). The
 resistance is not scaled. The top's SPEF holds the top's own nets, and
 a flat analysis reads each partition's SPEF under its instance name.
-Flat timing and the boundary budget check read these per-corner
-parasitics of both levels.
+Flat timing, the boundary budget check and the clock slew check read
+these per-corner parasitics of both levels.
 
 The timing views model ``func``. Each is written in a session with its
 own corner loaded alone, because with several corners loaded every view
@@ -1367,10 +1372,10 @@ Release history
      - release 1.2.1's function in the RTL, both levels rebuilt with the
        top's repair held 0.3 ns above zero setup slack
    * - 1.3
-     - ``c10e399``
+     - ``b0839f8`` (first run at ``c10e399``)
      - clock gates in place of the hold multiplexers of seldom loaded
        register groups, and the list SRAM read only for valid entries,
-       both levels rebuilt
+       both levels rebuilt; the AHB slave's reset release repaired
 
 Release 1.1's ECO, its patches and its own sign-off configuration are not
 part of release 1.2, whose RTL holds ``CONTROL`` and the merger as
@@ -1659,13 +1664,13 @@ Release 1.3
 Release 1.3 lowers the power of both levels on the workload with clock
 gates in place of the hold multiplexers of register groups that load
 seldom, and with list reads of valid entries alone (design plan, Release
-1.3). Nothing seen at a port or register changes, and ``ID`` reads
-0x4D410104 as in the baseline. Its figures come from the release run at
-commit ``c10e399`` (``runs/release_1_3.rst``), which gave ``SIGNOFF
-PASS`` on ``acq_group``. ``acq_top`` passed every sign-off check but the
-drawn mutants (80% against 85%), and the top's clock trunk report and
-spare check failed (see Open items). Against release 1.2.1 the chip
-sees the following.
+1.3). ``ID`` reads 0x4D410104 as in the baseline. The AHB slave's
+behaviour at the release of ``ahb_rst_n`` is repaired, and nothing else
+seen at a port or register changes. Its figures come from the release
+run at commit ``b0839f8`` (``runs/release_1_3_repair.rst``), which gave
+``SIGNOFF PASS`` on ``acq_group``. ``acq_top`` passed every sign-off
+check but the drawn mutants (80% against 85%), and every project check
+passed. Against release 1.2.1 the chip sees the following.
 
 .. list-table::
    :header-rows: 1
@@ -1679,12 +1684,21 @@ sees the following.
    * - ``ID``
      - 0x4D410103
      - 0x4D410104
+   * - AHB access whose address phase ends at the first edge after
+       ``ahb_rst_n`` rises, with the slave's synchronizer releasing one
+       edge late
+     - ends OKAY after two wait cycles without effect, a read returning 0
+     - waits and completes
+   * - ``ahb_hreadyout`` in the reset from power-up
+     - can be 0 until the reset's second edge of ``ahb_clk``
+     - 1 from the start of the reset, through a combinational path from
+       ``ahb_rst_n`` (see Resets)
    * - power over the sustained stream of each level's ``workload``
        run, ``typ_1p20V_25C``
      - not measured on that window (baseline of release 1.3: 38.5 mW
        for the partition, 249.6 mW for the top with its partitions)
-     - 19.05 mW for the partition, 156.0 mW for the top with its
-       partitions, of it 79.8 mW the top's own logic
+     - 19.05 mW for the partition, 155.1 mW for the top with its
+       partitions, of it 78.9 mW the top's own logic
    * - partition at a full list of 64 valid entries
      - not estimated
      - about 38.1 mW, an estimate from the baseline's breakdown that was
@@ -1692,20 +1706,20 @@ sees the following.
        235 mW for the top
    * - setup and hold slack of the top at sign-off
      - +0.119 ns, +0.126 ns
-     - +0.451 ns, +0.131 ns
+     - +0.623 ns, +0.120 ns
    * - flat timing, setup and hold, ``func``
      - +0.088 ns, +0.124 ns
-     - +0.450 ns, +0.128 ns
+     - +0.555 ns, +0.049 ns
    * - least room of a partition pin budget
      - 0.81 ns (readback)
-     - 1.30 ns (``replay_ready``)
+     - 1.11 ns (``replay_ready``)
    * - core clock arrival at the top's registers, ``slow_1p08V_125C_aged``
        (sign-off's figure ``clock_arrival``)
      - see Insertion delay
-     - 2.686 ns (partition 1.494 ns)
+     - 2.648 ns (partition 1.494 ns)
    * - static IR drop, worst rail
      - 0.074% (top), 0.065% (partition)
-     - 0.085% (top), 0.056% (partition)
+     - 0.099% (top), 0.056% (partition)
 
 The partition's timing views of the four corners are written again from
 its release 1.3 layout. Their pins and clocks are those of release 1.2.
@@ -1724,12 +1738,14 @@ Open items
   multiplexer, and the partitions' readback pins reach the same flops, so
   the least room of a partition pin budget fell from 1.18 ns to 0.81 ns
   (readback, above the check's 0.5 ns).
-* Release 1.3's top holds 888 spares, 2.03% of its other cells, over
-  the spare check's 2% bound, because placement gave 54 logic clusters,
-  26 of them with the full mix, where the plan counted 52 and 22. Two of
-  its 525 ``core_clk`` trunk nets, after the root buffers of two report
-  FIFO gates, carry a 0.48 um Metal3 jog each beside the buffer's output
-  pin. Both are listed in ``signoff/pending``.
+* Release 1.3's top holds 838 spares, 1.95% of its other cells, near
+  the spare check's 2% bound. The count follows the logic clusters that
+  placement gives and how many of them lie within reach of a control
+  register (51 and 24 in the release run at ``b0839f8``). The first
+  release run at ``c10e399`` placed 54 and 26 and failed the check at
+  2.03%.
+* The top's drawn mutants are 80% caught against 85%, on faults in gated
+  groups that the locked top bench does not reach (``signoff/pending``).
 * The list measure saves power only while most list entries are invalid.
   At 64 valid entries the partition draws about its baseline figure.
 * In release 1.2.1 cluster ``c13`` beside the register file has no spare

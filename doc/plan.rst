@@ -2269,14 +2269,14 @@ reach of spare flops of each clock is unchanged, and the cluster
 positions and the reach rules stay as they are. The spare check on both
 final layouts judges the result.
 
-The release run at ``c10e399`` did not hold that count. Its placement
-gave 54 logic clusters, 26 of them within reach of a control register,
-and the measures left 43,750 other cells, so the top held 888 spares,
-2.03%, and failed the spare check. A top built with datapath clusters of
-12 cells (without ``sg13g2_a21oi_1`` and ``sg13g2_o21ai_1``) held 832,
-1.95%, but the check holds this section's mixes, so the mix, the check
-and this section must change together, and the count must be set for
-the cluster count that placement gives rather than the baseline's.
+The count follows the clusters that placement gives, not the
+baseline's. In the release run at ``b0839f8`` placement gave 51 logic
+clusters, 24 of them within reach of a control register, and the
+measures left 42,937 other cells, so the top holds 838 spares, 1.95%.
+The first release run at ``c10e399`` placed 54 and 26 among 43,750 other
+cells and held 888, 2.03%, over the bound. The spare check holds this
+section's mixes, so a later change of the mix must change the check and
+this section with it.
 
 Spare pins in the routed layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

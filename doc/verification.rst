@@ -411,6 +411,32 @@ them.
    * - ``STATUS.REPORT_OVERFLOW`` never set
      - ``overflow`` and ``ring`` fail at the closing read of ``STATUS``
 
+AHB slave at its reset release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top bench cannot place a release of ``ahb_rst_n`` against an edge of
+``ahb_clk``, so the slave's unit bench ``tests/unit/top_ahb_tb.sv``
+(``make units``) covers it. In eight runs a write or read of
+``BIN_BASE`` has its address phase end at the edge 0.05 ns after the
+port reset rises. In four of them the reset synchronizer's first flop
+takes the release at that edge, and in the other four the bench forces
+it to keep 0 for that edge, so the slave leaves reset one edge later.
+Each access must end with OKAY after more than two cycles, a read must
+return ``BIN_BASE`` and a write must take effect. A second check reads
+``ahb_hreadyout`` and ``ahb_hresp`` at every falling edge of ``ahb_clk``
+while the port reset is low, from power-up on. It starts at the first
+falling edge, because before the first rising edge the simulator leaves
+a flop whose reset input started low, with no falling edge, at its random
+start value. The bench's master drives IDLE while the port reset is low,
+except in the cycle in which a release test lets it rise.
+
+On the slave before its repair (commit ``205d1aa``, with the port reset
+input added and unused) the bench failed on 12 of 12 seeds. With the
+late release the write was lost (``BIN_BASE`` read 0x15 where 0x17 was
+written) and the read returned 0 with OKAY, and ``ahb_hreadyout`` was 0
+at 10 ns, in the power-up reset. On commit ``b76c7a3`` 12 of 12 seeds
+pass.
+
 Mutants
 ~~~~~~~
 
@@ -980,16 +1006,20 @@ Clock slew
 The constraints limit clock-path slew to 0.4 ns
 (``set_max_transition -clock_path``), and the sign-off command reads clock
 slew only at register pins. ``clock_slew.tcl`` reads ``final.odb`` with
-``final.spef``, propagates the clocks and takes every pin that the timer
-places on a clock network: the clock ports, buffers, inverters, clock
-gates, antenna diodes, SRAM clock pins and register clock pins. The limit
-is ``CLOCK_SLEW_LIMIT`` in ``flow/checks.mk``. At the top the partition is
-read through its timing view of the corner, so the clock pin of each
-``u_groupN`` is measured there (kind ``partition``) and its own tree in the
-partition's run. A run also fails when no clock reaches a register or when
-a partition instance has no measured clock pin. The report
-``clock_slew_MODE.CORNER.rpt`` counts the pins by kind, lists the 40 worst
-and names the open drivers.
+the sign-off command's parasitics of the session's corner, the SPEF that
+the hand-off views keep as ``build/views/LEVEL/spef/LEVEL_CORNER.spef``,
+so that the slow corner is judged with sign-off's maximum-RC wire
+capacitance (integration notes, Views). It propagates the clocks and
+takes every pin that the timer places on a clock network: the clock
+ports, buffers, inverters, clock gates, antenna diodes, SRAM clock pins
+and register clock pins. The limit is ``CLOCK_SLEW_LIMIT`` in
+``flow/checks.mk``. At the top the partition is read through its timing
+view of the corner, so the clock pin of each ``u_groupN`` is measured
+there (kind ``partition``) and its own tree in the partition's run. A run
+also fails when its SPEF is missing, when no clock reaches a register or
+when a partition instance has no measured clock pin. The report
+``clock_slew_MODE.CORNER.rpt`` names the SPEF, counts the pins by kind,
+lists the 40 worst and names the open drivers.
 
 A net without parasitics would read as a fast edge, so every driver must
 be annotated. The top's ECO disconnects the macro outputs that nothing
@@ -1002,13 +1032,11 @@ open drivers: ``A_DOUT[48]`` to ``A_DOUT[63]`` of ``u_chan.u_hist0`` and
 ``report_data[31]`` of each partition.
 
 Both levels pass at every mode and corner in the release run at commit
-``f5b636c``. Both modes give the same figures on the same pins, because
-``scan_en`` only opens the clock gates. The partition has 7,375 pins
-(5,612 registers, 3 SRAMs, 1,759 tree cells and the port), the top
-12,039 (8,804 registers, 3 SRAMs, 4 partitions, 3,225 tree cells and 3
-ports). The tree cells include the antenna diodes on the clock nets.
+``b0839f8``. Both modes give the same figures on the same pins, because
+``scan_en`` only opens the clock gates. The partition has 8,242 pins and
+the top 12,693, the antenna diodes on the clock nets included.
 
-.. list-table:: ``make clock-slew-group`` and ``make clock-slew-top``, release run at ``f5b636c``
+.. list-table:: ``make clock-slew-group`` and ``make clock-slew-top``, release run at ``b0839f8``
    :header-rows: 1
 
    * - Corner
@@ -1016,34 +1044,34 @@ ports). The tree cells include the antenna diodes on the clock nets.
      - Top worst (ns)
      - Over 0.4 ns
    * - ``slow_1p08V_125C_aged``
-     - 0.232
-     - 0.258
+     - 0.331
+     - 0.339
      - 0
    * - ``typ_1p20V_25C``
-     - 0.150
-     - 0.168
+     - 0.217
+     - 0.273
      - 0
    * - ``fast_1p32V_m40C_aged``
-     - 0.105
-     - 0.133
+     - 0.145
+     - 0.235
      - 0
    * - ``fast_1p32V_m40C``
-     - 0.104
-     - 0.131
+     - 0.144
+     - 0.233
      - 0
 
-At the slow corner the partition's worst pins are the inputs of two
-branch buffers (``clkbuf_6_7__f_core_clk/A`` and
-``clkbuf_6_8__f_core_clk/A``) and the output of the ``sg13g2_buf_1``
-that drives them (``clkbuf_4_3_0_core_clk/X``). The top's worst pins are
-the inputs of five leaf buffers (``clkbuf_leaf_204_clock_root25658`` to
-``clkbuf_leaf_208_clock_root25658``) and the output of the
-``sg13g2_buf_2`` that drives them (``clkbuf_7_28__f_clock_root25658/X``),
-all at 0.258 ns. Note that
-``final.spef`` is the flow's single extraction, so every corner is read
-with the same wire RC and not with the maximum RC that sign-off applies
-at the slow corner. The slow-corner figure is therefore an estimate, with
-0.168 ns of margin left at the partition and 0.142 ns at the top.
+The worst pin of each level is the input of a leaf buffer at every
+corner (``clkbuf_leaf_0__00331_/A`` in the partition,
+``clkbuf_leaf_3_clock_root24256/A`` at the top), so the slow corner
+leaves 0.069 ns of margin in the partition and 0.061 ns at the top.
+
+``make clock-slew-test``, a step of ``make signoff``, runs the check at
+the slow corner in ``func`` on each level's final layout with every
+``clknet_*`` net's capacitance in the sign-off SPEF multiplied by four
+(``tests/clock_slew/``), and passes only when the check fails with pins
+over the limit. In the release run it failed as it must, at 0.768 ns with 177 pins
+over in the partition (1,107 nets made heavier) and at 1.173 ns with 211
+pins over at the top (1,748 nets).
 
 The first pass of the top failed this check at seven pins, the worst at
 1.040 ns on a clock leaf net that crossed the partition column with
@@ -1052,8 +1080,9 @@ run failed it at eight pins (0.409 ns) behind one ``sg13g2_buf_1``
 branch buffer. Both causes are fixed in the floorplan and the ECO
 (see the run records).
 
-The check was run on three inputs made to break it, each a copy of a
-final SPEF of the first-pass layouts edited as below (``NET`` is the clock net, ``COPY`` the new
+Before it read sign-off's parasitics, the check was run on three inputs
+made to break it, each a copy of a final SPEF of the first-pass layouts
+edited as below (``NET`` is the clock net, ``COPY`` the new
 file):
 
 .. code-block:: sh
@@ -1581,7 +1610,8 @@ flow's own targets. It signs off both levels in one run.
      - the clock trunk report of each level, one line for each clock
    * - ``gds-cells-group``, ``gds-cells-top``
      - every cell of each level's GDS against its source libraries
-   * - ``clock-slew-group``, ``clock-slew-top``, ``flat-timing``,
+   * - ``clock-slew-group``, ``clock-slew-top``, ``clock-slew-test``,
+       ``flat-timing``,
        ``boundary-budgets``, ``check-outline-group``,
        ``check-outline-top``
      - the checks on the final layout
@@ -2533,6 +2563,10 @@ of the 68 faults were caught, each by a bench that reported a wrong
 value and none by a time-out. ``list_valid_test_enable`` broke chain 6,
 which holds the valid flags. Against the probe's earlier run on the
 gated RTL before commit ``9553f2a``, only ``window_fill_extra`` changed.
+After the AHB slave's reset release was repaired, the slave's two faults
+ran again on commit ``b0839f8`` (``JOBS=1 bash tests/faults/run.sh
+ahb_request_missed ahb_request_extra``, 503 s) with the result in the
+table, and the unfaulted copy passed every run.
 The fill count has had a gate of its own since that commit, and the
 fault fails only the top's ``cases``, the partition's ``lanes`` and
 ``reset`` and ``group_lane_tb``, where it failed 9 of the 12 top runs
@@ -2601,7 +2635,7 @@ on 20,000 random cycles, as its own notes say, and 410 of 27,830 of the
 top (bits of the FFT's twiddle multipliers) in its sign-off of the same
 build.
 
-Release 1.3 leaves these gaps, each from its release run at ``c10e399``
+Release 1.3 leaves these gaps, each from its release run at ``b0839f8``
 unless said otherwise:
 
 * The top's drawn mutants are 80% caught (24 of 30), below the 85% bar.
@@ -2614,8 +2648,9 @@ unless said otherwise:
 * The fault probe misses the discard term of the qualifier's candidate
   gate (Fault probe, above).
 * The gated RTL simulates about 1.6 times slower, and the top bench's
-  twelve runs took 60 to 70 s, above the 40 s after which sign-off notes
-  that gate-level simulation and mutants slow down.
+  twelve runs took 91.7 s together (``rtl_simulation_s``), above the 40 s
+  after which sign-off notes that gate-level simulation and mutants slow
+  down.
 * The clock gating proofs hold ``scan_en`` low, prove the lane for
   channel 0 and the partition's units at a correlation length of 32, and
   cut at the SRAM wrappers (Clock gating proofs, above). Neither level
@@ -2624,6 +2659,17 @@ unless said otherwise:
   proofs take as the inverted reset, as it is outside test mode. The
   bench's ``late`` case runs with ``test_mode`` at 1 and saw the earlier
   form of this term load a group after the release.
+* The AHB slave's hold of an address phase taken during its reset
+  release relies on the master keeping ``ahb_htrans`` at IDLE while
+  ``ahb_rst_n`` is low, as the specification requires. An address phase
+  that ends at the last edge before the port reset rises is held like
+  one at the release edge and served when the slave leaves reset, since
+  no register can tell the two edges apart without sampling the port
+  reset at the edge that it may meet. One that ends at an earlier edge
+  of the reset ends OKAY at the next edge without effect.
+* A release one edge late is simulated on the RTL only, by forcing the
+  synchronizer's first flop for one edge. No simulation with cell delays
+  places the release inside that flop's recovery window.
 
 The new checks of release 1.2 leave these gaps:
 
