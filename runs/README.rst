@@ -69,6 +69,10 @@ utilization in ``group_signoff``) and the top's 3024.48 x 3749.76 um
    * - ``release_1_3.rst``
      - release 1.3: the power measures, trial builds, the reset term of
        the clock gates, the release run against the baseline
+   * - ``release_1_3_repair.rst``
+     - release 1.3 rebuilt at ``b0839f8`` after the AHB slave's reset
+       release, the clock slew check's parasitics and four crossing
+       reasons were repaired
    * - ``release.rst``
      - the release runs, one ``make signoff`` from a clean checkout each
    * - ``top_floorplan_redesign.rst``

@@ -4,16 +4,45 @@ Release runs
 Release 1.3
 -----------
 
-Release 1.3 is commit ``c10e399``. One ``make signoff
+Release 1.3 is commit ``b0839f8``, the first release run's commit with
+the AHB slave's reset release, the clock slew check's parasitics and
+four crossing reasons repaired. One ``make signoff
 SIGNOFF_FLAGS=--record`` ran from a clean checkout of it, with an empty
-``build`` folder, in 86 minutes at 8 threads a stage. ``acq_group`` gave
+``build`` folder, in 87 minutes at 8 threads a stage. ``acq_group`` gave
+``SIGNOFF PASS`` (29 passed) with the figures of the first run.
+``acq_top`` gave ``SIGNOFF OPEN`` with the drawn mutants (80% against 85%)
+as its only open item, which ``signoff/pending`` lists, and every project
+check passed, so the run ended ``make signoff: FAIL`` on ``signoff-top``
+alone. ``release_1_3_repair.rst`` gives the run's lines and figures.
+
+.. code-block:: text
+
+   SIGNOFF PASS acq_group: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF OPEN acq_top (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults, record
+   clock slew pass func   slow_1p08V_125C_aged  worst 0.339 ns at clkbuf_leaf_3_clock_root24256/A, 12693 clock pins, 0 over 0.4 ns
+   trunk_report: pass, the trunk of every clock (core_clk adc_clk ahb_clk) on Metal4 Metal5 at 0.40 um or wider
+   check_spares: pass
+   acq_top: own logic 78.886 mW (155.092 mW less 4 x 19.052 mW), bound 82.500 mW: pass
+   gating proof: all 13 as expected in 155 s
+   make signoff: failed signoff-top
+   make signoff: FAIL
+
+The first release run of release 1.3, at commit ``c10e399``, is kept
+below.
+
+First run of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+One ``make signoff
+SIGNOFF_FLAGS=--record`` ran from a clean checkout of commit ``c10e399``,
+with an empty ``build`` folder, in 86 minutes at 8 threads a stage. ``acq_group`` gave
 ``SIGNOFF PASS`` (29 passed). ``acq_top`` gave ``SIGNOFF FAIL`` on the
 drawn mutants alone (80% against 85%), and the project's trunk report,
 spare check and spare window test failed on the top, so the run ended
 ``make signoff: FAIL``. Every other check passed, the power goals among
 them (19.052 mW, 155.998 mW, and 79.791 mW for the top's own logic). The
-misses stand in ``signoff/pending``, and a second sign-off of the same top
-with that list read ``SIGNOFF OPEN`` (30 passed, open: mutants).
+misses stood in ``signoff/pending``, and a second sign-off of the same
+top with that list read ``SIGNOFF OPEN`` (30 passed, open: mutants).
 ``release_1_3.rst`` gives the run's lines and figures.
 
 .. code-block:: text

@@ -88,3 +88,5 @@ r13_first_group,acq_group,sign-off (stopped run at 9553f2a),0.326,,0.123,,0,5638
 r13_first_top,acq_top,routed (stopped run at 9553f2a),-1.370,-4.534,0.127,,,914675,44037,release_1_3
 r13_group,acq_group,sign-off,0.313,,0.128,,0,560492,27074,release_1_3
 r13_top,acq_top,sign-off,0.451,,0.131,,0,923007,44638,release_1_3
+r133_group,acq_group,sign-off (release run at b0839f8),0.313,,0.128,,0,560492,27074,release_1_3_repair
+r133_top,acq_top,sign-off (release run at b0839f8),0.623,,0.120,,0,913218,43775,release_1_3_repair
