@@ -77,7 +77,7 @@ slave at its reset release).
      - 12 fail: late release loses the write (``BIN_BASE`` reads 0x15
        for 0x17) and returns 0 for the read; ``ahb_hreadyout`` 0 at
        10 ns in the power-up reset
-     - 12 pass, 3,918 checks each
+     - 12 pass, 3,860 to 3,927 checks each
    * - gating proof of ``acq_ahb`` against its baseline with the same
        repair
      -
